@@ -1,0 +1,639 @@
+..
+   ============================================================================
+   spec.rst
+   Aeolian-AQM cell admission subsystem specification
+   ============================================================================
+
+=========================
+Aeolian-AQM Specification
+=========================
+
+1 Design
+========
+
+Aeolian-AQM is the fabric-bound cell admission and trimming subsystem of a
+line-card ingress chip. One instance serves four 400G ports, and the chip
+carries two instances. Each port slice takes packets on a 512-bit AXI4-Stream,
+cuts them into 256-byte fabric cells and holds each cell until the admission
+partition decides on it. Admitted cells are written to the packet buffer below
+the subsystem and linked into one of 256 virtual output queues (VOQs), from
+which the fabric scheduler dequeues them through the dequeue port. A refused
+cell trims its packet. The design is implemented in ASAP7 at 1.0625 GHz with
+about 113,000 placed cells and 41 SRAM macros.
+
+The subsystem admits one cell and dequeues one cell in every cycle, and any one
+VOQ is dequeued at most every fourth cycle. Four ports of long packets need
+4 x 400 Gb/s / (240 x 8 bit) = 833 M cells/s, which is 0.784 cells a cycle, so
+the workload must show at least 0.80 cells a cycle on both sides. Each slice
+owns one admission slot in four cycles, which gives it 0.25 cells a cycle
+against the 0.196 that its port needs.
+
+The ports, registers and every observable rule are given in the Aeolian-AQM
+Interface Specification. This document gives the structure behind them.
+
+2 Levels and Partitions
+=======================
+
+The design has three sign-off levels, each with its own limits file of the same
+name. The level table below gives the planned sizes.
+
+========== ============= ============================ ============= =========== ========
+Level      Module        Instances                    Planned cells Cells limit Layers
+========== ============= ============================ ============= =========== ========
+top        ``aqm_top``   one                          14,000 own    28,000      M1 to M7
+port slice ``aqm_slice`` ``u_slice0`` to ``u_slice3`` 20,000        40,000      M1 to M5
+admission  ``aqm_admit`` ``u_admit``                  19,000        38,000      M1 to M6
+========== ============= ============================ ============= =========== ========
+
+M8 and M9 carry power only. The four slices are placed from one abstract in R0,
+with one constraint set and no per-instance exception. The parameter that moves
+size most is ``DROP_PROFILES`` in ``aqm_admit`` (planned 8, accepted 4 to 12).
+It is set once in the module after the first synthesis and never overridden.
+
+3 Clocks and Resets
+===================
+
+3.1 Clocks
+----------
+
+Two clocks are used. They are asynchronous to each other.
+
+============ ======== ========= ===========================================
+Clock        Domain   Period    Source and use
+============ ======== ========= ===========================================
+``clk``      core     941 ps    53.125 GBd lane rate / 50, every partition
+``apb_clk``  APB      10 ns     register block in the top only
+============ ======== ========= ===========================================
+
+Clock uncertainty is 30 ps for setup and 8 ps for hold. Timing is signed off at
+SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. The two domains meet only
+in the APB block, through a four-phase request and acknowledge handshake whose
+signals pass ``aqm_sync`` two-stage synchronisers.
+
+3.2 Resets
+----------
+
+Both resets are active low and asynchronous at the pins. Each enters a
+two-stage synchroniser in its own domain. The synchronised core reset is
+registered once more in the top and fed to every partition as ``rst_n``, and
+each partition registers it once at its input before its own reset tree. Every
+flip-flop has a synchronous reset or none, because no ASAP7 scan flip-flop has
+an asynchronous reset. Wide data registers have no reset and are qualified by
+valid bits that do. A clock gate's enable is forced on while its local reset is
+asserted, because a closed gate would block the synchronous reset.
+
+The minimum lengths are set by the synchronisers and by the one handshake that
+crosses the domains. The reset table gives them.
+
+============= ========== ==================== ==================================
+Reset         Domain     Minimum low time     Clears
+============= ========== ==================== ==================================
+``rst_n``     core       8 ``clk`` cycles     slices, admission, top core logic,
+                                              profiles, map, TRAFFIC_EN, counters
+``apb_rst_n`` APB        4 ``apb_clk`` cycles APB side of the register block,
+                                              SCRATCH
+============= ========== ==================== ==================================
+
+An asynchronous assertion can lose its first cycle in the first synchroniser
+stage, so a core reset of eight cycles is seen for at least seven cycles by
+every core register. That flushes the two stages of each unreset ``aqm_sync``
+in the core domain twice over before the reset ends, so no stale handshake
+value survives it. The same argument gives four cycles for the APB domain,
+whose pipeline is one register deep. The initialisation that follows a core
+reset (section 3.3) lasts far longer than one ``apb_clk`` period, so the APB
+side always sees the core leave the ready state, however short the core reset
+was.
+
+3.3 Initialisation
+------------------
+
+After a core reset ``aqm_admit`` writes the VOQ state (128 cycles) and the top
+writes every descriptor as unlinked while it builds each bank's free list
+(2,048 cycles, the four banks in parallel). ``core_ready`` rises when both have
+finished. Until then no port accepts a transfer and no output is valid. The
+profiles, the VOQ map, TRAFFIC_EN and every counter are cleared, so software
+must write the profiles and set TRAFFIC_EN again before traffic resumes.
+
+4 Modes and Scan
+================
+
+Two modes are signed off. The mode table lists them.
+
+========= ========= ============ ================ =====================
+Mode      scan_en   ``clk``      ``apb_clk``      Port budgets
+========= ========= ============ ================ =====================
+func      0         941 ps       10 ns            section 9
+shift     1         10 ns        10 ns            30% of the period
+========= ========= ============ ================ =====================
+
+In shift both clocks run from their own pins. Scan is full scan with one clock
+domain per chain, so no lock-up latch is needed. The chains are stitched by the
+flow by location after the first global placement. The RTL carries the scan
+ports with inputs unused and outputs tied low. The chain table gives the eight
+chains of ``aqm_top``.
+
+========== ============================= ==========
+Chain      Partition                     Domain
+========== ============================= ==========
+0 to 3     ``u_slice0`` to ``u_slice3``  core
+4 and 5    ``u_admit``                   core
+6          top logic                     core
+7          top logic                     APB
+========== ============================= ==========
+
+No chain ends on the first stage of a synchroniser. Clock gates are ASAP7
+integrated clock gates behind ``aqm_clock_gate``, with the test enable tied to
+``scan_en``. Because the ASAP7 scan flip-flop has only an inverted output, a
+chain may invert its data at each such stage, and the shift simulation
+compares each chain's output with the parity that its flops give.
+
+5 Memories
+==========
+
+All 41 SRAMs are ASAP7 platform macros behind the wrappers ``aqm_ram_64x64``,
+``aqm_ram_128x64`` and ``aqm_ram_2048x39``. The memory table gives their use.
+
+===================== ====================== ====== =======================================
+Use                   Macro                  Count  Organisation
+===================== ====================== ====== =======================================
+slice holding buffer  ``fakeregfile_64x64``  32     8 per slice, one 64-bit lane each,
+                                                    64 beats or 16 cells
+VOQ tail state        ``fakeregfile_128x64`` 2      even and odd VOQ: tail pointer 13,
+                                                    enqueue count 16, WRED average 16
+VOQ head state        ``fakeregfile_128x64`` 2      even and odd VOQ: head pointer 13,
+                                                    dequeue count 16, frozen bit
+dequeue-count copy    ``fakeregfile_64x64``  1      masked, word VOQ[7:2], 16-bit field
+                                                    VOQ[1:0]
+descriptor banks      ``fakeram7_2048x39``   4      one word per pointer, section 6.5
+===================== ====================== ====== =======================================
+
+VOQ v lives in the SRAM of parity v[0] at address v[7:1]. The register files
+are two-port with both clocks on ``clk``, and read data is valid in the cycle
+after the read and held until the next read. A read and a write of one address
+on the same edge are legal, and the read returns the old word. The descriptor
+banks are single-port with one access a cycle. A write replaces the word and
+leaves the read data unchanged.
+
+The platform's behavioural models of the register files have the wrong ports,
+so the project keeps its own models in ``models/``. They start with random
+contents. Every SRAM view is typical-only, so figures that rest on them are
+estimates, and sign-off derates the macros by 10%. Clock-to-data is 218 ps
+(240 ps derated) and input setup and hold are 50 ps.
+
+A pointer is 13 bits, with the bank in bits 12:11 and the index in bits 10:0.
+A pointer is also the cell's slot in the packet buffer.
+
+6 Units and Pipelines
+=====================
+
+6.1 Port Slice
+--------------
+
+``aqm_slice`` contains an input stage, a cutter, a CRC-32 unit, the holding
+buffer, the admission requester and the cell-write stage. A cell carries a
+16-byte header and 240 payload bytes, so the payload of each cell starts one
+16-byte lane earlier in the input beat than that of the cell before. The
+cutter rotates the lanes by 0 to 3 and keeps one beat of carry. The CRC-32
+covers the 240-byte payload field with the pad bytes at zero and is stored in
+the header, so the header lane of beat 0 is written to the buffer after beat 3
+through the write mask (SRAMs 0 and 1 hold the header lane).
+
+The requester issues one request per cell in cell order. An admitted cell is
+read from the buffer and sent as four consecutive beats, with the pointer from
+the reply as the address. A refused cell's slot is freed with no output. The
+slice obeys every reply. The slice cycle table gives its fixed timing, with
+cycle r the cycle in which the reply is at the slice's input.
+
+=============================== ===========================================
+Cycle                           Event
+=============================== ===========================================
+last beat + 1 to + 3            request register set (at most 3 cycles)
+r                               reply at the slice input, registered there
+r + 3                           beat 0 leaves the slice's ``cw`` port
+r + 4 to r + 6                  beats 1 to 3
+r + 4 to r + 7                  beats 0 to 3 at the top's ``cw<n>_`` pins
+=============================== ===========================================
+
+``tready`` falls when the holding buffer has no slot for the beats that may
+still arrive, so an accepted beat is never dropped. Requests of one slice are at
+least four cycles apart, which is the slot period.
+
+6.2 Admission Partition
+-----------------------
+
+``aqm_admit`` serves the slices in fixed slots. A free-running two-bit counter
+started by the reset gives the slot, and slot s serves slice s, so a request
+waits at most three cycles and no slice contends with another. Each slice has a
+two-entry input queue. The admission table follows one cell X that enters A1 in
+cycle t.
+
+====== ====== ===============================================================
+Stage  Cycle  Work
+====== ====== ===============================================================
+A1     t      request register, tail-state and dequeue-count-copy reads,
+              VOQ map lookup, one pointer taken from the pointer buffer
+A2     t + 1  SRAM data, occupancy (enqueue count minus dequeue count), WRED
+A3     t + 2  forwarding, decision, 16-bit increment, reply and link registers
+A4     t + 3  WRED average update, tail-state write
+====== ====== ===============================================================
+
+The reply and the link write leave registered from A3 and are at the ports in
+cycle t + 3. The latency table shows that a decision reaches its slice within
+the 14 cycles allowed after the cell's last beat.
+
+======================================================== =========
+Step                                                     Cycles
+======================================================== =========
+last beat accepted to request register in the slice      3
+slice to admission, registered at the admission input    1
+wait for the slot                                        0 to 3
+A1 to A3                                                 3
+reply register and wire to the slice, registered there   2
+worst case                                               12 of 14
+======================================================== =========
+
+A VOQ's counters updated by one cell are seen by that VOQ's next cell in the
+following cycle. Every stored field of the tail state that X reads is forwarded
+from every older cell that is not yet written, that is from the cells in A2, A3
+and A4 when X is in A1. A3 compares the 8-bit VOQ numbers, selects the
+forwarded state and increments the 16-bit count in one cycle. The WRED decision
+of a first cell uses the average as read in A1, which holds the updates of
+every first cell that entered A1 at least four cycles before X. The average
+update in A4 uses the fully forwarded average, so no update is lost when first
+cells of one VOQ arrive back to back. The occupancy uses the dequeue count as
+read from the copy in A1, so dequeues still in flight are not counted.
+
+WRED runs on a packet's first cell and tail-drop on every data cell, against
+the profile that the VOQ map gives. A3 keeps each slice's packet state (open,
+any cell linked, refused). A slice's next requests are already in flight when a
+refusal reaches it, so A3 refuses every later cell of a refused packet itself,
+with no drop check and no further end-marker, until that slice's next first
+cell. The rules are given in full in the Interface Specification, section 8.
+
+6.3 Dequeue Loop
+----------------
+
+The dequeue side of ``aqm_admit`` and the bank controllers form a four-cycle
+loop. The loop table gives each step, counted from cycle c in which the request
+is accepted at the ``dq_`` pins.
+
+====== ======= ================================================================
+Step   Cycle   Work
+====== ======= ================================================================
+       c       request accepted by the top and registered
+E-1    c + 2   admission input register, head SRAM read, too-soon check
+E0     c + 3   head from the SRAM, forwarded from E3, sent unregistered to the
+               bank as ``hd_ptr``, compared with the queued writes
+E1     c + 4   bank read, SEC-DED decode beside the bank's read-data pins
+E2     c + 5   next pointer registered at the admission input, response at
+               the ``dq_rsp_`` pins
+E3     c + 6   new head and dequeue count written and forwarded
+====== ======= ================================================================
+
+A request for the same VOQ accepted in c + 4 reads the head in its E0 in
+c + 7 through the forward from E3. A request accepted in c + 1 to c + 3 finds
+the first request in E0 to E2 and is answered with the error flag and no
+dequeue. A free pointer and a placeholder always read unlinked, so a dequeue
+that finds an unlinked head answers empty and changes nothing.
+
+6.4 Top
+-------
+
+The top contains four descriptor bank controllers, the free lists, the pointer
+queue, the dequeue port, the APB block, the reset synchronisers and the
+south-edge cell-write stage.
+
+Each bank controller owns one bank with a SEC-DED encoder and decoder and a
+write queue. Every read is compared with the queued writes and returns the
+newest match, so a read never overtakes a write. The dequeue read has priority,
+refill reads come next and writes drain otherwise. The write queue holds
+links and releases. Its depth and the threshold at which ``dq_req_ready`` and
+``dq_rel_ready`` fall are set by the implementation from the writes that can
+still arrive and the reads still accepted once ready has fallen.
+
+Link writes from ``aqm_admit`` pass a fixed delay line and enter the bank's
+write queue together with the announcement on ``dq_enq_``, no earlier than the
+cycle after the cell's last beat has left its ``cw`` pins. With the link at the
+top's port in cycle d + 1 (d is A3), the last beat is on the pins in cycle
+d + 8, so the announcement is on the pins in cycle d + 9 or later.
+
+The pointer queue holds eight pointers and is fed from the banks in turn. The
+starting bank advances by one after every four pointers, so that no slice is
+tied to one bank. Banks whose write queue is at the threshold are skipped. The
+queue pushes pointers to ``aqm_admit`` while it holds credits for the
+six-entry pointer buffer there.
+
+The cell-write stage registers each slice's 528-bit bus once next to its pins
+on the south edge. Its data and address flops are behind a clock gate enabled
+by the incoming valid, and the valid flop is on the free-running clock, so the
+0 after a last beat is always captured.
+
+The APB block runs on ``apb_clk`` and reaches the core-side register block
+through the four-phase handshake. An access to a core-domain register while the
+synchronised ``core_ready`` is 0, or that loses it while waiting, ends with
+``pslverr``. After a core reset the core side takes a request only after it
+has seen the request low.
+
+6.5 Descriptor Format
+---------------------
+
+A descriptor is a (39,32) SEC-DED codeword of a 32-bit data word. The
+descriptor table gives the data fields.
+
+========== ======== =====================================================
+Bits       Field    Meaning
+========== ======== =====================================================
+12:0       next     next pointer, or the next free pointer on a free list
+13         zero     always 0
+14         eop      end of packet
+15         trim     end-marker of a trimmed packet
+23:16      bytes    payload bytes, 1 to 240, 0 for an end-marker
+25:24      slice    source slice
+30:26      spare    always 0
+31         linked   1 once the pointer holds a cell or end-marker
+========== ======== =====================================================
+
+The codeword is {check[6:0], data[31:0]}. The check equations of the Hsiao
+code are set by the implementation. A single-bit error is corrected and
+counted, and a double-bit error is reported as uncorrectable.
+
+7 Queues, Free Lists and Trimming
+=================================
+
+Each VOQ always holds one placeholder descriptor at its tail. A linked cell is
+written to the packet buffer at the placeholder's address, its descriptor is
+written with a newly taken pointer as next, and that pointer becomes the new
+placeholder. End-markers count in the enqueue and dequeue counts like cells.
+The initial placeholder of VOQ v is index v[7:2] in bank v[1:0], so indices 0
+to 63 of each bank are the initial placeholders and indices 64 to 2047 start on
+the bank's free list.
+
+Each bank has its own free list, linked last in, first out through the next
+field. A pointer released on ``dq_rel_`` is written unlinked and goes to the
+pointer queue when it has room, else onto its bank's list. A cell costs three
+bank operations (a link write, a dequeue read and a release write), so a bank
+is busy about three cycles in four at full rate. A dequeued pointer belongs to
+the fabric side until it comes back on ``dq_rel_``, so its buffer slot is never
+rewritten before the fabric has read it.
+
+A refused cell trims its packet. If earlier cells of the packet are linked, a
+pointer closes the packet as an end-marker with trim and end of packet set.
+Otherwise nothing is written and the slot's pointer is reused. Each slice owns
+one reserved end-marker pointer, so an end-marker can always be written. Data
+cells are refused while eight or fewer free pointers remain, which covers the
+reserves and the pointers still in A1 to A3 when the count is read.
+
+8 Floorplan
+===========
+
+8.1 Outline and Areas
+---------------------
+
+The top is an L whose bounding box is 1.6 times as tall as it is wide, with the
+northeast quarter notched out for the fabric-side PCS. Utilization is
+standard-cell plus macro area over core area. A partition counts its own cells
+and SRAMs, and the top counts every cell and SRAM of the design over the L
+without the notch. The first floorplan rests on 0.13 um2 a cell and the macro
+outlines of the platform LEFs (64x64 8.36 x 28.0 um, 128x64 8.36 x 33.6 um,
+2048x39 20.33 x 166.6 um). It is redrawn from the first synthesis and fixed at
+RTL freeze.
+
+The area table derives each outline from its starting utilization.
+
+=============== ======= ========= =========== ========= ============== =========== ======
+Level           Cells   Cell area SRAMs       SRAM area Needed at      Outline     Util.
+                        (um2)                 (um2)     target (um2)   (um2)
+=============== ======= ========= =========== ========= ============== =========== ======
+slice           20,000  2,600     8 x 64x64   1,873     8,283 at 54%   115 x 72    54.0%
+                                                                       = 8,280
+admission       19,000  2,470     4 x 128x64, 1,358     7,361 at 52%   115 x 66    50.4%
+                                  1 x 64x64                            = 7,590
+top, all cells  113,000 14,690    41          22,396    71,319 at 52%  L = 72,030  51.5%
+=============== ======= ========= =========== ========= ============== =========== ======
+
+The L's area is 1.2 W\ :sup:`2` for a width W, so 71,319 um2 gives W = 243.8 um,
+rounded to a die of 245 x 392 um with the notch at x over 122.5 and y over 196.
+The L is then 96,040 - 24,010 = 72,030 um2. The admission partition takes the
+66 um that the stack leaves between ``u_slice1`` and ``u_slice2``, so it starts
+at 50.4%. Its height comes down to meet 52% when the floorplan is redrawn from
+the first synthesis. Outside the partitions the top has 31,320 um2, of which
+its own cells and the four banks fill 49%.
+
+8.2 Regions
+-----------
+
+The region table places every block. Coordinates are in um from the die's
+southwest corner.
+
+================ ============================ ==========================================
+Region           Place                        Contents
+================ ============================ ==========================================
+south strip      y 0 to 12, full width        cell-write stage, ``cw0`` and ``cw1`` under
+                                              the west arm, ``cw2`` and ``cw3`` under the
+                                              south arm
+``u_slice0``     x 2 to 117, y 14 to 86       R0
+``u_slice1``     x 2 to 117, y 90 to 162      R0
+``u_admit``      x 2 to 117, y 166 to 232     at the elbow, beside the banks and the
+                                              dequeue pins
+``u_slice2``     x 2 to 117, y 236 to 308     R0
+``u_slice3``     x 2 to 117, y 312 to 384     R0
+north strip      x 0 to 122.5, y 384 to 392   APB block, APB and scan pins
+column           x 117 to 131, y 12 to 196    repeaters, slice to admission wiring
+descriptor banks x 131 to 221, y 16 to 182.6  two back-to-back pairs, section 8.5
+east strip       x 221 to 245, y 12 to 183    bank controllers, cell-bus descent
+dequeue logic    x 122.5 to 245, y 183 to 196 dequeue port, pointer queue
+================ ============================ ==========================================
+
+Every slice uses R0, so its packet pins face west, its cell-write pins face
+south and its admission pins face east. The partitions stand 2 um inside the
+west die edge, which leaves a row of the top's port buffers between the pins
+and the slice. The stack in y is 12 + 2 + 4 x 72 + 66 + 4 x 4 + 8 = 392 um.
+
+8.3 Channels
+------------
+
+The channels between partitions are 4 um wide, within the 12 um allowed. They
+carry no signal routing of their own, because the top's buses cross the
+partitions on M6 and M7. A channel holds the repeaters of the buses that cross
+it. The channel under ``u_admit`` is the fullest, with one repeater for each of
+the 1,056 wires of ``cw2`` and ``cw3``. Its 14 rows of 115 um hold 4,256
+BUFx4 sites, so those repeaters fill 25% of it (108 um2 of 460 um2). The
+channels at y 86 to 90, 162 to 166, 232 to 236 and 308 to 312 break every
+bus on M7 into spans of at most 76 um.
+
+8.4 Cell-Bus Routing
+--------------------
+
+Each cell bus is 528 wires (valid, 13 address bits, 2 beat bits and 512 data
+bits). The slices route on M1 to M5, so the top's buses cross them on M6 and
+M7, and the banks block only M1 to M4. M6 (horizontal) and M7 (vertical) both
+have a 64 nm pitch in the ASAP7 technology LEF. The buses run south on M7.
+``cw0`` leaves ``u_slice0`` straight into the south strip, and ``cw1`` runs
+down over ``u_slice0``. ``cw2`` turns east on M6 over ``u_slice1`` and ``cw3``
+over ``u_slice0``, and both descend past the banks on M5 and M7 to the south
+strip under the south arm.
+
+The track table gives the load on each span.
+
+=================================== ======= ======== ========= ============
+Span                                Layer   Tracks   Wires     Load
+=================================== ======= ======== ========= ============
+M6 over one slice (72 um)           M6      1,125    528       47%
+M6 in a 4 um channel                M6      62       1,056     does not fit
+M7 over ``u_slice0``, ``u_slice1``  M7      1,797    1,056     59%
+or ``u_admit`` (115 um)
+M7 over ``u_slice2``                M7      1,797    528       29%
+M7 in the south arm (122.5 um)      M7      1,914    1,056     55%
+=================================== ======= ======== ========= ============
+
+The second row is the reason that neither bus turns in the channel under
+``u_admit``. Two buses there would need 1,056 x 64 nm = 67.6 um of M6. The
+margins left on M6 and M7 carry the via stacks of the power grid down to the
+partitions' supply pins and the top's own routing.
+
+8.5 Descriptor Banks
+--------------------
+
+The four banks stand in x 131 to 221 and y 16 to 182.6, as two back-to-back
+pairs. Each pair is one bank in MX with its pins on the west and one in R180
+with its pins on the east. The west pair spans x 131 to 171.66 and the east
+pair x 180.34 to 221, so the 8.68 um between them is the pin channel of the two
+inner banks. The outer banks face the column and the east strip. Both
+orientations put the read data (pins at y 0 to 67.5 in the macro) at the north
+end of each bank, at y 115 to 182.6 beside ``u_admit``, where the SEC-DED
+decoders stand. The address, control and clock pins come to the south end
+(y 16 to 42), which the unregistered head pointer reaches in E0.
+
+8.6 Pins
+--------
+
+The pin table gives each edge's load.
+
+=============================== ================================== ======
+Edge                            Interfaces                         Pins
+=============================== ================================== ======
+west, y 14 to 384               ``pkt0_`` to ``pkt3_``             2,356
+south, full width               ``cw0_`` to ``cw3_``               2,112
+notch horizontal edge, y 196    ``dq_``                            62
+notch vertical edge, x 122.5    ``clk``, ``rst_n``                 2
+north, west arm                 ``apb_``, ``apb_clk``,             100
+                                ``apb_rst_n``, ``scan_``
+=============================== ================================== ======
+
+Each slice's 589 packet pins lie within its own 72 um of the west edge, at a
+mean pitch of 122 nm, which is every 2.5 M4 tracks. The south edge places 1,056
+pins in each half at a mean pitch of 116 nm. The dequeue pins lie beside the
+elbow, and ``clk`` and ``rst_n`` enter next to it.
+
+9 Timing Budgets
+================
+
+9.1 Version 1
+-------------
+
+Version 1 gives each partition 40% of the period inside for a registered port,
+which is 376 ps, and the top the rest. In a partition's own constraints every
+such port therefore has an external delay of 565 ps, with minimum delays of
+0 ps so that each side holds on its own. Budgets count from the mean clock
+arrival at the partition's registers. The top's share is then 565 ps between a
+top register and a partition, and 188 ps between two partitions. Every slice
+port carries the same budget, so the farthest slice sets what the top must
+deliver.
+
+The farthest slices are ``u_slice0`` and ``u_slice3``, about 200 um of wire
+from ``u_admit``. A repeated M5 wire at the slow corner, timed with the
+platform's layer RC and a BUFx8 every 100 um, takes 0.64 ps/um, so the request
+and reply paths of those slices need about 128 ps of the top's 188 ps. The
+longest cell bus (``cw3``, about 430 um to the south strip) needs about 280 ps
+of its 565 ps at the same rate.
+
+The budget table lists the port groups of the partitions.
+
+============ ================================= ====== ========== ================
+Partition    Ports                             Dir.   Inside     External delay
+============ ================================= ====== ========== ================
+slice        ``pkt_*``                         in     376 ps     565 ps
+slice        ``pkt_tready``                    out    376 ps     565 ps
+slice        ``req_*``, ``cw_*``               out    376 ps     565 ps
+slice        ``rsp_*``, ``enable``, ``rst_n``  in     376 ps     565 ps
+admission    ``req_*``, ``ptr_*``,             in     376 ps     565 ps
+             ``dq_valid``, ``dq_voq``,
+             ``cfg_*``, ``rst_n``
+admission    ``rsp_*``, ``lnk_*``,             out    376 ps     565 ps
+             ``ptr_credit``, ``ptr_return*``,
+             ``hd_valid``, ``hd_error``,
+             ``cfg_ack``, ``cfg_rdata``,
+             ``cfg_hit``, ``init_done``
+admission    ``hd_ptr`` (unregistered)         out    376 ps     565 ps
+admission    ``nx_*``                          in     141 ps     800 ps
+both         ``scan_*``                        in/out 30% of the mode's period
+============ ================================= ====== ========== ================
+
+For the packet interface the top's 375 ps outside leaves the top 190 ps
+between its pins and the slice. For the head pointer the 376 ps inside
+``aqm_admit`` hold the head SRAM's 240 ps and the forward multiplexer. The
+top's 565 ps hold up to about 230 um of wire to the address pins at the south
+end of the east bank (150 ps), the bank's address multiplexer and the 55 ps
+setup. The next pointer is the one exception to the rule. It is registered at
+the pins of ``aqm_admit``, while the top must fit the 240 ps read, about
+290 ps of SEC-DED decode and up to 130 um of wire from the east bank
+(80 ps), about 610 ps in all, so version 1 gives the top 85% of the period on
+that port.
+
+9.2 Version 2
+-------------
+
+The budgets are revised once, after the first flat run with extracted
+parasitics across both levels. Version 2 and the flat WNS and TNS of both runs
+are recorded here when that run has been made.
+
+10 Power
+========
+
+10.1 IR Drop
+------------
+
+The static IR-drop limit of 3% per rail is divided between the levels, whose
+drops add. The top has 2% and each partition 1%. IR analysis takes 1.2 mW per
+64x64, 1.8 mW per 128x64 and 5 mW per 2048x39, which is 66.8 mW for the 41
+SRAMs over the L's 0.072 mm2. With about 23 mW of flip-flops this is about
+1.25 W/mm2 before the clock tree and the logic. The top is fed from M9 straps
+under 16 um pads at a 50 um pitch, standing for the chip's bump grid. A single
+source point a bump would read about 2.1% at this density, over the top's
+share, while the pad model reads about 1.0%.
+
+10.2 Threshold Voltages
+-----------------------
+
+Every level is built from LVT cells, and RVT cells may replace them where
+timing allows. SLVT cells are at most 25% of each level's cells, counted at
+that level.
+
+11 Verification and Sign-off
+============================
+
+The reference model and this specification come before the RTL. The
+self-checking testbench belongs to ``aqm_top``, is written from the
+specifications by an engineer other than the RTL's authors and tests each
+partition where it stands. Its runs are listed in the test plan. The workload
+run prints ``FIGURE cells_admitted_per_cycle`` and
+``FIGURE cells_dequeued_per_cycle``, and both must be at least 0.80. The same
+run gives the activity for power.
+
+Each level has its sign-off configuration (``signoff/aqm_top.toml``,
+``signoff/aqm_slice.toml`` and ``signoff/aqm_admit.toml``), each including the
+locked limits file of its name. Sign-off covers the testbench on RTL and
+netlists, coverage and mutants, equivalence, clock-domain crossings, timing in
+both modes at the slow and fast corners, electrical rules, layout, the power
+grid and IR drop, DRC and LVS. The project's own scripts cover the rest: a scan
+shift simulation through every chain, a four-state simulation in which no
+control output is unknown after reset, flat timing across the hierarchy, and
+the floorplan and scan targets (utilization, keep-outs, pin sides, macro
+orientation, chains and routing layers).
+
+Every landing runs the design and bench checks, the flow through global
+placement of the main partition, the equivalence check of that netlist against
+the RTL, and the early constraint check on every level. ``make signoff``
+rebuilds every level from a clean checkout to GDS and runs the whole sign-off.
+The design is signed off when one such run passes at every level with the
+single slice constraint set.
