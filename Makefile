@@ -1,0 +1,132 @@
+# ==============================================================================
+# Makefile
+# Build of the three Aeolian-AQM levels
+# ==============================================================================
+
+LEVELS := aqm_slice aqm_admit aqm_top
+LEVEL  ?= aqm_slice
+MODES  := func shift
+
+BUILD     := build
+OUT       ?= $(BUILD)
+LEVEL_DIR  = $(OUT)/$(LEVEL)
+LIB_DIR   := $(BUILD)/lib
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+NLDM_DIR     := $(PLATFORM_DIR)/lib/NLDM
+
+.DEFAULT_GOAL := synth
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+# Packages go first, the common one ahead of the rest.
+ordered = $(filter rtl/common/aqm_pkg.sv,$(1)) \
+          $(filter-out rtl/common/aqm_pkg.sv,$(filter %_pkg.sv,$(1))) \
+          $(filter-out %_pkg.sv,$(1))
+sources = $(call ordered,$(sort $(foreach dir,$(1),$(wildcard rtl/$(dir)/*.sv))))
+
+RTL_aqm_slice ?= $(call sources,common slice)
+RTL_aqm_admit ?= $(call sources,common admit)
+RTL_aqm_top   ?= $(call sources,common slice admit top)
+
+# The top is built with its partitions as hardened blocks.
+BLOCKS_aqm_slice :=
+BLOCKS_aqm_admit :=
+BLOCKS_aqm_top   := aqm_slice aqm_admit
+
+CLOCKS_aqm_slice := clk
+CLOCKS_aqm_admit := clk
+CLOCKS_aqm_top   := clk apb_clk
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+# LVT is listed first and preferred; SLVT is left out of synthesis.
+CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
+SLOW_VT     := LVT RVT
+FAST_VT     := LVT RVT SLVT
+
+kit_libs = $(foreach vt,$(2),$(foreach group,$(CELL_GROUPS), \
+             $(firstword $(wildcard $(NLDM_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))))
+unpacked = $(foreach lib,$(1),$(if $(filter %.gz,$(lib)),$(LIB_DIR)/$(notdir $(lib:.gz=)),$(lib)))
+
+MACROS     := fakeregfile_64x64 fakeregfile_128x64 fakeram7_2048x39
+MACRO_LIBS := $(foreach macro,$(MACROS),$(NLDM_DIR)/$(macro).lib)
+
+# Macros come last, because the first library sets the units.
+SLOW_LIBS := $(call unpacked,$(call kit_libs,SS,$(SLOW_VT))) $(MACRO_LIBS)
+FAST_LIBS := $(call unpacked,$(call kit_libs,FF,$(FAST_VT))) $(MACRO_LIBS)
+
+$(LIB_DIR)/%.lib: $(NLDM_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+libs: $(filter $(LIB_DIR)/%,$(SLOW_LIBS) $(FAST_LIBS))
+
+# ------------------------------------------------------------------------------
+# Cells that no level may use
+# ------------------------------------------------------------------------------
+
+# Every flop must have a scan twin for the swap to SDFH, so DFFHQx4, the
+# falling-edge flops, the set-reset flop and the latches are barred. The
+# integrated clock gates stay, but for the DC variants.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQNx1_* \
+                  DHLx* DLLx* ICGx*DC*
+SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) SDF*
+
+CHECK_SCRIPT := constraints/check_sdc.tcl
+
+include tools/tools.mk
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+$(OUT)/%/synth.v: $$(RTL_$$*) constraints/%.func.sdc $(SLOW_LIBS) $(SYNTH_SCRIPT)
+	$(call synthesize,$*,$(@D))
+
+synth: $(LEVEL_DIR)/synth.v
+synth-all: $(foreach level,$(LEVELS),$(OUT)/$(level)/synth.v)
+
+# The top's blocks are timed by views written from their own synthesis.
+$(OUT)/%/view.lib: $(OUT)/%/synth.v constraints/%.func.sdc $(CHECK_SCRIPT)
+	$(call timing_view,$*,$(@D))
+
+# ------------------------------------------------------------------------------
+# Constraint checks
+# ------------------------------------------------------------------------------
+
+$(OUT)/%/check_func.txt $(OUT)/%/check_shift.txt: $(OUT)/%/synth.v \
+    constraints/%.func.sdc constraints/%.shift.sdc $(CHECK_SCRIPT) \
+    $$(foreach block,$$(BLOCKS_$$*),$(OUT)/$$(block)/view.lib)
+	$(call check_constraints,$*,$(@D),func)
+	$(call check_constraints,$*,$(@D),shift)
+
+check-sdc: $(LEVEL_DIR)/check_func.txt
+check-sdc-all: $(foreach level,$(LEVELS),$(OUT)/$(level)/check_func.txt)
+
+# ------------------------------------------------------------------------------
+# Equivalence of the synthesised netlist with the RTL
+# ------------------------------------------------------------------------------
+
+$(OUT)/%/equivalence/passed: $(OUT)/%/synth.v $(EQUIV_TEMPLATE) $(EQUIV_GENERATOR)
+	$(call prove_equal,$*,$(OUT)/$*/synth.v,$(@D))
+
+equivalence: $(LEVEL_DIR)/equivalence/passed
+equivalence-all: $(foreach level,$(LEVELS),$(OUT)/$(level)/equivalence/passed)
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+-include flow/flow.mk
+
+clean-level:
+	rm -rf $(LEVEL_DIR)
+
+.PHONY: libs synth synth-all check-sdc check-sdc-all equivalence equivalence-all clean-level
