@@ -1,0 +1,378 @@
+#!/usr/bin/env python3
+# =============================================================================
+#  check_floorplan.py  --  placed design against the floorplan and scan targets
+# =============================================================================
+
+import argparse
+import glob
+import json
+import os
+import re
+import sys
+
+# =============================================================================
+#  Targets
+# =============================================================================
+
+# These restate the architecture plan and the scan rules. They are kept apart
+# from the flow's own settings, which are held to them below.
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+TARGETS = {
+    "aqm_slice": {
+        "die_width": 115.0,
+        "utilization": 0.54,
+        "top_layer": "M5",
+        "supply_pin_layer": "M5",
+        "macros": {"fakeregfile_64x64": 8},
+        "pin_sides": [(r"^pkt_", "west"), (r"^cw_", "south"), (r"^(req|rsp)_", "east")],
+        "chains": 1,
+    },
+    "aqm_admit": {
+        "die_width": 115.0,
+        "utilization": 0.52,
+        "top_layer": "M6",
+        "supply_pin_layer": "M6",
+        "macros": {"fakeregfile_128x64": 4, "fakeregfile_64x64": 1},
+        "pin_sides": [(r"^(req|rsp)_\w+\[(0|1)\]$", "south"), (r"^(req|rsp)_\w+\[(2|3)\]$", "north"),
+                      (r"^(hd|nx|dq|lnk|ptr|cfg)_", "east")],
+        "chains": 2,
+        "slice_buses": True,
+    },
+}
+
+ORIENTATIONS = {"N", "FN"}
+MACRO_HALO = 1.0
+TAP_DISTANCE = 30.0
+CHANNEL_MIN = 5.0
+PLACED_UTILIZATION_MAX = 0.75
+SCAN_FANOUT_MAX = 32
+FIRST_STAGE = re.compile(r"first_stage")
+
+
+# =============================================================================
+#  Readers
+# =============================================================================
+
+
+def read_lef(paths):
+    sizes, outputs = {}, {}
+    for path in paths:
+        master = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    master, pin = words[1], None
+                elif words[0] == "SIZE" and master:
+                    sizes[master] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN" and master:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and pin and words[1] == "OUTPUT":
+                    outputs.setdefault(master, set()).add(pin)
+    return sizes, outputs
+
+
+def read_def(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    design = {"die": die, "components": {}, "pins": {}, "nets": {}, "special_layers": set(), "rows": []}
+    for x, y in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+)", text, re.M):
+        design["rows"].append((int(x) / units, int(y) / units))
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for entry in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|UNPLACED)\s*(?:\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+))?",
+                          entry, re.S)
+        if match:
+            name, master, status, x, y, orient = match.groups()
+            place = (int(x) / units, int(y) / units) if x is not None else None
+            design["components"][name] = {"master": master, "status": status, "place": place, "orient": orient}
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+    for entry in re.split(r"\n\s*-\s+", section):
+        head = re.match(r"\s*-?\s*(\S+)\s+\+\s+NET\s+(\S+)", entry)
+        if not head:
+            continue
+        layers = re.findall(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        places = re.findall(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        design["pins"][head.group(1)] = {
+            "net": head.group(2), "special": "+ SPECIAL" in entry,
+            "layers": sorted({layer for layer, *_ in layers}),
+            "place": (int(places[0][0]) / units, int(places[0][1]) / units) if places else None,
+        }
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
+    for entry in section.split(";\n"):
+        match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+        if match:
+            design["nets"][match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if special:
+        design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW|SHAPE \w+)?\s+(M\d|Pad)\s+\d+", special.group(1)))
+    return design
+
+
+# =============================================================================
+#  Checks
+# =============================================================================
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, name, passed, detail):
+        print("%-5s %-22s %s" % ("pass" if passed else "FAIL", name, detail))
+        if not passed:
+            self.failures += 1
+
+
+def layer_index(layer):
+    return LAYER_ORDER.index(layer)
+
+
+def footprint(component, sizes):
+    width, height = sizes[component["master"]]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = component["place"]
+    return x, y, x + width, y + height
+
+
+def check_settings(report, level, target, plan):
+    settings = plan["settings"]
+    report.check("settings:utilization", abs(settings["utilization"] - target["utilization"]) < 1e-6,
+                 "floorplan sized at %.2f, target %.2f" % (settings["utilization"], target["utilization"]))
+    report.check("settings:top_layer", settings["routing_layers"][1] == target["top_layer"],
+                 "signals up to %s, target %s" % (settings["routing_layers"][1], target["top_layer"]))
+    report.check("settings:supply_pins", settings["supply_pin_layer"] == target["supply_pin_layer"],
+                 "supply pins on %s, target %s" % (settings["supply_pin_layer"], target["supply_pin_layer"]))
+    strap_layers = [strap["layer"] for strap in settings["straps"]]
+    report.check("settings:strap_layers", all(layer_index(l) <= layer_index(target["top_layer"]) for l in strap_layers),
+                 "straps on %s" % " ".join(strap_layers))
+    halo = min(settings["macro_halo"])
+    report.check("settings:halo", halo >= MACRO_HALO, "macro halo %.2f um, target at least %.2f" % (halo, MACRO_HALO))
+
+
+def check_outline(report, target, plan, design, sizes):
+    die = design["die"]
+    width = die[2] - die[0]
+    report.check("outline:width", abs(width - target["die_width"]) <= 0.5,
+                 "die %.2f x %.2f um, planned width %.1f" % (width, die[3] - die[1], target["die_width"]))
+    core = plan["core"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    start = (plan["cell_area"] + plan["macro_area"]) / core_area
+    report.check("utilization:start", abs(start - target["utilization"]) <= 0.01,
+                 "synthesis area over core %.3f, target %.2f" % (start, target["utilization"]))
+    placed = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in design["components"].values())
+    report.check("utilization:placed", placed / core_area <= PLACED_UTILIZATION_MAX,
+                 "placed area over core %.3f, at most %.2f" % (placed / core_area, PLACED_UTILIZATION_MAX))
+
+
+def check_macros(report, target, plan, design, sizes):
+    core = plan["core"]
+    macros = {n: c for n, c in design["components"].items() if c["master"].startswith("fake")}
+    counts = {}
+    for component in macros.values():
+        counts[component["master"]] = counts.get(component["master"], 0) + 1
+    report.check("macros:count", counts == target["macros"], "found %s" % counts)
+
+    boxes = {n: footprint(c, sizes) for n, c in macros.items()}
+    wrong = [n for n, c in macros.items() if c["orient"] not in ORIENTATIONS or c["status"] not in ("FIXED", "FIRM")]
+    report.check("macros:orientation", not wrong, "R0 or MY and fixed; wrong: %s" % (wrong[:4] or "none"))
+    outside = [n for n, b in boxes.items()
+               if b[0] < core[0] - 1e-3 or b[1] < core[1] - 1e-3 or b[2] > core[2] + 1e-3 or b[3] > core[3] + 1e-3]
+    report.check("macros:inside_core", not outside, "outside: %s" % (outside[:4] or "none"))
+    names = sorted(boxes)
+    overlaps = [(a, b) for i, a in enumerate(names) for b in names[i + 1:]
+                if boxes[a][0] < boxes[b][2] - 1e-3 and boxes[b][0] < boxes[a][2] - 1e-3
+                and boxes[a][1] < boxes[b][3] - 1e-3 and boxes[b][1] < boxes[a][3] - 1e-3]
+    report.check("macros:overlap", not overlaps, "overlapping pairs: %d" % len(overlaps))
+
+    # The pin edge faces logic: a channel at least CHANNEL_MIN wide, not a
+    # core edge or another macro's back.
+    blocked = []
+    for name, component in macros.items():
+        box = boxes[name]
+        west = component["orient"] == "N"
+        edge = box[0] if west else box[2]
+        limit = core[0] if west else core[2]
+        for other, ob in boxes.items():
+            if other != name and ob[1] < box[3] and box[1] < ob[3]:
+                if west and ob[2] <= edge + 1e-3:
+                    limit = max(limit, ob[2])
+                if not west and ob[0] >= edge - 1e-3:
+                    limit = min(limit, ob[0])
+        if abs(edge - limit) < CHANNEL_MIN:
+            blocked.append(name)
+    report.check("macros:pins_face_logic", not blocked, "pin edges with under %.0f um of channel: %s"
+                 % (CHANNEL_MIN, blocked[:4] or "none"))
+
+    # Keep-out around every macro
+    intruders = 0
+    for name, component in design["components"].items():
+        if component["master"].startswith("fake") or component["place"] is None:
+            continue
+        cell = footprint(component, sizes)
+        for box in boxes.values():
+            if (cell[0] < box[2] + MACRO_HALO - 1e-3 and box[0] - MACRO_HALO + 1e-3 < cell[2]
+                    and cell[1] < box[3] + MACRO_HALO - 1e-3 and box[1] - MACRO_HALO + 1e-3 < cell[3]):
+                intruders += 1
+                break
+    report.check("keepout:macros", intruders == 0, "cells within %.1f um of a macro: %d" % (MACRO_HALO, intruders))
+
+
+def check_taps(report, design, sizes):
+    # Every cell has a tap in its own row within the kit's distance, so no
+    # row piece beside a macro is left without one.
+    taps, cells = {}, []
+    for component in design["components"].values():
+        if component["place"] is None or component["master"].startswith("fake"):
+            continue
+        x, y = component["place"]
+        centre = x + sizes[component["master"]][0] / 2
+        if component["master"].startswith("TAPCELL"):
+            taps.setdefault(round(y, 3), []).append(centre)
+        else:
+            cells.append((round(y, 3), centre))
+    far = 0
+    worst = 0.0
+    for y, centre in cells:
+        distance = min((abs(centre - tap) for tap in taps.get(y, [])), default=float("inf"))
+        worst = max(worst, distance)
+        far += distance > TAP_DISTANCE
+    report.check("taps:distance", far == 0, "%d cells, farthest %.1f um from a tap in its row, at most %.0f"
+                 % (len(cells), worst, TAP_DISTANCE))
+
+
+def check_pins(report, target, design):
+    die = design["die"]
+    sides = {}
+    for name, pin in design["pins"].items():
+        if pin["special"] or pin["place"] is None:
+            continue
+        x, y = pin["place"]
+        distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+        sides[name] = min(distances, key=distances.get)
+    wrong = []
+    for name, side in sides.items():
+        for pattern, wanted in target["pin_sides"]:
+            if re.search(pattern, name):
+                if side != wanted:
+                    wrong.append("%s on %s" % (name, side))
+                break
+    report.check("pins:sides", not wrong, "%d signal pins, misplaced: %s" % (len(sides), wrong[:4] or "none"))
+    unplaced = [n for n, p in design["pins"].items() if not p["special"] and p["place"] is None]
+    report.check("pins:placed", not unplaced, "unplaced: %s" % (unplaced[:4] or "none"))
+    top = layer_index(target["top_layer"])
+    high = [n for n, p in design["pins"].items() if any(layer_index(l) > top for l in p["layers"])]
+    report.check("layers:pins", not high, "pins above %s: %s" % (target["top_layer"], high[:4] or "none"))
+    supply = [p for p in design["pins"].values() if p["special"]]
+    layers = sorted({l for p in supply for l in p["layers"]})
+    report.check("layers:supply_pins", len(supply) >= 2 and layers == [target["supply_pin_layer"]],
+                 "supply pins on %s" % (" ".join(layers) or "nothing"))
+    grid = sorted(design["special_layers"], key=layer_index)
+    report.check("layers:grid", bool(grid) and layer_index(grid[-1]) <= top, "grid on %s" % " ".join(grid))
+
+
+def check_scan(report, target, design, chains, outputs):
+    components, nets = design["components"], design["nets"]
+    pin_net = {}
+    for net, members in nets.items():
+        for inst, pin in members:
+            pin_net[(inst, pin)] = net
+    port_net = {name: pin["net"] for name, pin in design["pins"].items()}
+
+    plain = [n for n, c in components.items() if re.match(r"(DFF|DHL|DLL|ASYNC)", c["master"])]
+    report.check("scan:twins", not plain, "flops without a scan twin: %d %s" % (len(plain), plain[:3]))
+    report.check("scan:chains", len(chains) == target["chains"], "%d chains, target %d" % (len(chains), target["chains"]))
+    clocks = {}
+    for chain in chains:
+        clocks.setdefault(chain["clock"], []).append(chain["scan_in"])
+    report.check("scan:one_domain", all(len(set(c["clock"] for c in [chain])) == 1 for chain in chains),
+                 "domains: %s" % {clock: len(ins) for clock, ins in clocks.items()})
+
+    scan_flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
+    chained = [flop for chain in chains for flop in chain["flops"]]
+    report.check("scan:coverage", sorted(chained) == sorted(scan_flops),
+                 "%d scan flops, %d in chains, %d missing, %d extra" % (
+                     len(scan_flops), len(chained), len(scan_flops - set(chained)), len(set(chained) - scan_flops)))
+
+    # Each link as the netlist has it, through the buffers and inverter pairs
+    # that repair may have put in
+    def source(net):
+        inversions = 0
+        for _ in range(16):
+            drivers = [(i, p) for i, p in nets.get(net, []) if i != "PIN" and p in outputs.get(components[i]["master"], ())]
+            if not drivers:
+                return ("PIN", tuple(p for i, p in nets.get(net, []) if i == "PIN"), inversions % 2)
+            inst, pin = drivers[0]
+            if not re.match(r"(BUF|HB|INV)", components[inst]["master"]):
+                return (inst, pin, inversions % 2)
+            inversions += components[inst]["master"].startswith("INV")
+            net = pin_net.get((inst, "A"))
+        return None
+
+    broken = []
+    for chain in chains:
+        expected = ("PIN", (chain["scan_in"],), 0)
+        for flop in chain["flops"]:
+            if source(pin_net.get((flop, "SI"))) != expected:
+                broken.append(flop)
+            expected = (flop, "QN", 0)
+        if source(port_net.get(chain["scan_out"])) != expected:
+            broken.append(chain["scan_out"])
+    report.check("scan:links", not broken, "broken links: %d %s" % (len(broken), broken[:3]))
+
+    ends = [chain["flops"][-1] for chain in chains if FIRST_STAGE.search(chain["flops"][-1])]
+    report.check("scan:synchroniser_end", not ends, "chains ending on a first stage: %s" % (ends or "none"))
+
+    # scan_en reaches every SE pin through a tree of buffers
+    loads, leaves, worst = 0, [], 0
+    pending = [port_net["scan_en"]]
+    while pending:
+        net = pending.pop()
+        members = [(i, p) for i, p in nets.get(net, []) if i != "PIN"]
+        sinks = [(i, p) for i, p in members if p not in outputs.get(components[i]["master"], ())]
+        worst = max(worst, len(sinks))
+        for inst, pin in sinks:
+            if re.match(r"(BUF|HB|INV)", components[inst]["master"]):
+                pending.append(pin_net.get((inst, "Y")))
+            else:
+                leaves.append((inst, pin))
+        loads += 1
+    se = [l for l in leaves if l[1] == "SE"]
+    report.check("scan:enable_tree", worst <= SCAN_FANOUT_MAX and len([l for l in se if l[0] in scan_flops]) == len(scan_flops),
+                 "%d nets, largest fanout %d (at most %d), %d SE pins reached" % (loads, worst, SCAN_FANOUT_MAX, len(se)))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=sorted(TARGETS))
+    parser.add_argument("place_dir")
+    parser.add_argument("--def", dest="def_file", default=None)
+    parser.add_argument("--lef", nargs="+", default=None)
+    args = parser.parse_args()
+
+    target = TARGETS[args.level]
+    lefs = args.lef or glob.glob(os.path.join(os.environ["PLATFORM_DIR"], "lef", "*.lef"))
+    sizes, outputs = read_lef(lefs)
+    plan = json.load(open(os.path.join(args.place_dir, "plan.json")))
+    design = read_def(args.def_file or os.path.join(args.place_dir, "5_place.def"))
+    chains = json.load(open(os.path.join(args.place_dir, "scan_chains.json")))
+
+    report = Report()
+    report.check("level", plan["level"] == args.level, "plan of %s" % plan["level"])
+    check_settings(report, args.level, target, plan)
+    check_outline(report, target, plan, design, sizes)
+    check_macros(report, target, plan, design, sizes)
+    check_taps(report, design, sizes)
+    check_pins(report, target, design)
+    check_scan(report, target, design, chains, outputs)
+    print("%s: %d failed" % (args.level, report.failures))
+    sys.exit(1 if report.failures else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,390 @@
+#!/usr/bin/env python3
+# =============================================================================
+#  floorplan.py  --  die, macro and pin plan of one level
+# =============================================================================
+
+import argparse
+import glob
+import json
+import math
+import os
+import re
+import sys
+
+ROW_HEIGHT = 0.27
+SITE_WIDTH = 0.054
+TRACKS = {"M4": (0.012, 0.048), "M5": (0.012, 0.048), "M6": (0.016, 0.064)}
+
+# =============================================================================
+#  Level settings
+# =============================================================================
+
+LEVELS = {
+    "aqm_slice": {
+        "width": 115.0,
+        "utilization": 0.54,
+        "core_margin": 1.08,
+        "routing_layers": ("M2", "M5"),
+        "pin_layers": {"west": "M4", "east": "M4", "south": "M5", "north": "M5"},
+        "supply_pin_layer": "M5",
+        "straps": [
+            {"layer": "M5", "width": 0.12, "spacing": 0.072, "pitch": 5.4, "offset": 1.2},
+        ],
+        "macro_halo": (1.0, 1.0),
+        "west_band": 10.0,
+        "place_density": 0.62,
+        "max_fanout": 24,
+        "setup_margin": 0.0,
+    },
+    "aqm_admit": {
+        "width": 115.0,
+        "utilization": 0.52,
+        "core_margin": 1.08,
+        "routing_layers": ("M2", "M6"),
+        "pin_layers": {"west": "M4", "east": "M4", "south": "M5", "north": "M5"},
+        "supply_pin_layer": "M6",
+        "straps": [
+            {"layer": "M5", "width": 0.12, "spacing": 0.072, "pitch": 5.4, "offset": 1.2},
+            {"layer": "M6", "width": 0.288, "spacing": 0.096, "pitch": 5.4, "offset": 1.2},
+        ],
+        "macro_halo": (1.0, 1.0),
+        "channel": 9.0,
+        "place_density": 0.62,
+        "max_fanout": 24,
+        "setup_margin": 0.0,
+    },
+}
+
+# =============================================================================
+#  Netlist and LEF reading
+# =============================================================================
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+                    name = None
+    return sizes
+
+
+def read_netlist(path, top):
+    text = open(path).read()
+    start = re.search(r"^module\s+%s\s*\(" % re.escape(top), text, re.M)
+    if not start:
+        sys.exit("floorplan: module %s not found in %s" % (top, path))
+    body = text[start.start():text.index("endmodule", start.start())]
+    ports = []
+    for direction, msb, lsb, names in re.findall(
+            r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);", body, re.M):
+        for name in names.split(","):
+            name = name.strip()
+            if msb == "":
+                ports.append((name, direction, None))
+            else:
+                for bit in range(int(lsb), int(msb) + 1):
+                    ports.append((name, direction, bit))
+    instances = re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(", body, re.M)
+    keywords = {"module", "input", "output", "inout", "wire", "assign", "reg"}
+    instances = [(master, name.lstrip("\\")) for master, name in instances if master not in keywords]
+    return ports, instances
+
+
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+# =============================================================================
+#  Die and core
+# =============================================================================
+
+
+def size_die(settings, cell_area, macro_area):
+    margin = settings["core_margin"]
+    core_width = math.floor((settings["width"] - 2 * margin) / SITE_WIDTH) * SITE_WIDTH
+    core_height = (cell_area + macro_area) / (settings["utilization"] * core_width)
+    core_height = math.ceil(core_height / ROW_HEIGHT) * ROW_HEIGHT
+    die = (0.0, 0.0, round(core_width + 2 * margin, 3), round(core_height + 2 * margin, 3))
+    core = (margin, margin, round(margin + core_width, 3), round(margin + core_height, 3))
+    return die, core
+
+
+# =============================================================================
+#  Macro placement
+# =============================================================================
+
+
+def snap(value, step):
+    return round(round(value / step) * step, 3)
+
+
+def place_slice_macros(settings, core, macros, sizes):
+    # Lane i of the holding buffer sits above the cell-write pins of lane i.
+    # Each pair faces one channel, so a channel serves two lanes' pins, and the
+    # row stays flush with the north and east core edges, where the rows are
+    # whole and every remaining row piece is wide enough for taps.
+    lanes = sorted(macros, key=lambda item: natural_key(item[1]))
+    width, height = sizes[lanes[0][0]]
+    left = core[0] + settings["west_band"]
+    span = core[2] - left
+    channel = (span - len(lanes) * width) / (len(lanes) // 2)
+    placed = []
+    y = round(core[3] - height, 3)
+    for index, (master, name) in enumerate(lanes):
+        pair, side = divmod(index, 2)
+        x = left + pair * (2 * width + channel) + side * (width + channel)
+        placed.append({"name": name, "master": master, "x": snap(x, SITE_WIDTH), "y": y,
+                       "orient": "MY" if side == 0 else "R0",
+                       "pins": "east" if side == 0 else "west", "lane": index})
+    return placed, channel
+
+
+def place_admit_macros(settings, core, macros, sizes):
+    # The row runs along the south edge from the west core edge, in the order
+    # tail even, tail odd, dequeue-count copy, head even, head odd. The tail
+    # pair shares a channel, the copy is read beside the tail state and written
+    # beside the even head macro, and the odd head macro faces east towards the
+    # bank pins that its unregistered head pointer drives.
+    def find(pattern, master):
+        found = [m for m in macros if m[0] == master and re.search(pattern, m[1])]
+        return sorted(found, key=lambda item: natural_key(item[1]))
+
+    tail = find(r"tail", "fakeregfile_128x64")
+    head = find(r"head", "fakeregfile_128x64")
+    copy = [m for m in macros if m[0] == "fakeregfile_64x64"]
+    if len(tail) != 2 or len(head) != 2 or len(copy) != 1:
+        sys.exit("floorplan: expected two tail, two head and one copy macro, found %d %d %d"
+                 % (len(tail), len(head), len(copy)))
+    order = [(tail[0], "MY"), (tail[1], "R0"), (copy[0], "MY"), (head[0], "R0"), (head[1], "MY")]
+    channel = settings["channel"]
+    placed = []
+    x = core[0]
+    for index, ((master, name), orient) in enumerate(order):
+        width = sizes[master][0]
+        placed.append({"name": name, "master": master, "x": snap(x, SITE_WIDTH), "y": core[1],
+                       "orient": orient, "pins": "east" if orient == "MY" else "west"})
+        x += width + (channel if orient == "MY" and index < len(order) - 1 else 0)
+    return placed, channel
+
+
+# =============================================================================
+#  Pin placement
+# =============================================================================
+
+
+def track_positions(layer, low, high, count, blocked=()):
+    offset, pitch = TRACKS[layer]
+    first = math.ceil((low - offset) / pitch)
+    last = math.floor((high - offset) / pitch)
+    free = [k for k in range(first, last + 1)
+            if not any(a - pitch <= offset + k * pitch <= b + pitch for a, b in blocked)]
+    if count > len(free):
+        sys.exit("floorplan: %d pins do not fit on %s between %.2f and %.2f" % (count, layer, low, high))
+    if count == 0:
+        return []
+    step = len(free) / count
+    return [round(offset + free[int(step * (i + 0.5))] * pitch, 4) for i in range(count)]
+
+
+def strap_spans(settings, core, layer):
+    spans = []
+    for strap in settings["straps"]:
+        if strap["layer"] != layer:
+            continue
+        start = core[0] + strap["offset"]
+        while start < core[2]:
+            spans.append((start, start + 2 * strap["width"] + strap["spacing"]))
+            start += strap["pitch"]
+    return spans
+
+
+def bit_name(name, bit):
+    return name if bit is None else "%s[%d]" % (name, bit)
+
+
+def slice_pins(settings, die, core, ports, macros):
+    by_name = {}
+    for name, direction, bit in ports:
+        by_name.setdefault(name, []).append(bit)
+    pins = []
+
+    # packet input, west edge, south to north
+    # Bits at one offset within the four 16-byte lanes stand together, because
+    # the cutter rotates whole lanes and so only mixes those four bits.
+    west = ["pkt_tvalid", "pkt_tlast", "pkt_tready"]
+    west += ["pkt_tuser[%d]" % b for b in sorted(by_name["pkt_tuser"])]
+    for byte in range(16):
+        west += ["pkt_tkeep[%d]" % (16 * lane + byte) for lane in range(4)]
+    for offset in range(128):
+        west += ["pkt_tdata[%d]" % (128 * lane + offset) for lane in range(4)]
+    for name, y in zip(west, track_positions("M4", core[1], core[3], len(west))):
+        pins.append((name, "west", "M4", die[0], y))
+
+    # cell write, south edge, each lane under its macro pair
+    spans = strap_spans(settings, core, "M5")
+    south = []
+    pairs = {}
+    for macro in macros:
+        pairs.setdefault(macro["lane"] // 2, []).append(macro)
+    for pair, members in sorted(pairs.items()):
+        low = min(m["x"] for m in members) - (settings["west_band"] / 2 if pair == 0 else 0)
+        high = max(m["x"] for m in members) + 8.36
+        names = []
+        for macro in sorted(members, key=lambda m: m["lane"]):
+            names += ["cw_data[%d]" % (64 * macro["lane"] + b) for b in range(64)]
+        if pair == len(pairs) - 1:
+            names += ["cw_valid"] + ["cw_beat[%d]" % b for b in range(2)]
+            names += ["cw_addr[%d]" % b for b in range(13)]
+        south.append((names, low, min(high, core[2])))
+    for names, low, high in south:
+        for name, x in zip(names, track_positions("M5", low, high, len(names), spans)):
+            pins.append((name, "south", "M5", x, die[1]))
+
+    # admission and control, east edge below the macro row
+    east = ["req_valid", "req_first", "req_last"]
+    east += ["req_voq[%d]" % b for b in range(8)] + ["req_dp[%d]" % b for b in range(2)]
+    east += ["req_bytes[%d]" % b for b in range(8)]
+    east += ["rsp_valid", "rsp_admit"] + ["rsp_addr[%d]" % b for b in range(13)]
+    east += ["clk", "rst_n", "enable", "scan_en", "scan_in", "scan_out"]
+    top = min(m["y"] for m in macros) - settings["macro_halo"][1]
+    for name, y in zip(east, track_positions("M4", core[1] + 4.0, top - 4.0, len(east))):
+        pins.append((name, "east", "M4", die[2], y))
+    return pins
+
+
+def admit_pins(settings, die, core, ports, macros):
+    by_name = {}
+    for name, direction, bit in ports:
+        by_name.setdefault(name, []).append(bit)
+    pins = []
+
+    def slice_group(index):
+        names = ["req_valid[%d]" % index, "req_first[%d]" % index, "req_last[%d]" % index]
+        names += ["req_voq[%d]" % (8 * index + b) for b in range(8)]
+        names += ["req_dp[%d]" % (2 * index + b) for b in range(2)]
+        names += ["req_bytes[%d]" % (8 * index + b) for b in range(8)]
+        names += ["rsp_valid[%d]" % index, "rsp_admit[%d]" % index]
+        names += ["rsp_addr[%d]" % (13 * index + b) for b in range(13)]
+        return names
+
+    # slice ports, south edge for slices 0 and 1, north edge for 2 and 3
+    # They sit at the east end, next to the column that brings them in.
+    spans = strap_spans(settings, core, "M5")
+    row_end = max(m["x"] for m in macros) + 8.36 + settings["macro_halo"][0]
+    low = max(row_end, core[2] - 40.0)
+    south = slice_group(0) + slice_group(1)
+    for name, x in zip(south, track_positions("M5", low, core[2] - 2.0, len(south), spans)):
+        pins.append((name, "south", "M5", x, die[1]))
+    north = slice_group(3) + slice_group(2)
+    for name, x in zip(north, track_positions("M5", low, core[2] - 2.0, len(north), spans)):
+        pins.append((name, "north", "M5", x, die[3]))
+
+    # bank side, lower east edge, and configuration, upper east edge
+    def bus(name):
+        return [bit_name(name, bit) for bit in sorted(by_name[name], key=lambda b: -1 if b is None else b)]
+
+    bank = []
+    for name in ("hd_valid", "hd_error", "hd_ptr", "nx_valid", "nx_linked", "nx_uncorr", "nx_ptr",
+                 "dq_valid", "dq_voq", "lnk_valid", "lnk_addr", "lnk_next", "lnk_eop", "lnk_trim",
+                 "lnk_bytes", "lnk_slice", "lnk_voq", "ptr_valid", "ptr_value", "ptr_credit",
+                 "ptr_low", "ptr_return_valid", "ptr_return"):
+        bank += bus(name)
+    middle = (core[1] + core[3]) / 2
+    for name, y in zip(bank, track_positions("M4", core[1] + 2.0, middle - 1.0, len(bank))):
+        pins.append((name, "east", "M4", die[2], y))
+    control = ["clk", "rst_n", "init_done", "scan_en"] + bus("scan_in") + bus("scan_out")
+    for name in ("cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata", "cfg_ack", "cfg_hit", "cfg_rdata"):
+        control += bus(name)
+    for name, y in zip(control, track_positions("M4", middle + 1.0, core[3] - 2.0, len(control))):
+        pins.append((name, "east", "M4", die[2], y))
+    return pins
+
+
+# =============================================================================
+#  Output
+# =============================================================================
+
+
+def tcl_name(name):
+    return "{%s}" % name
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=sorted(LEVELS))
+    parser.add_argument("netlist")
+    parser.add_argument("out")
+    parser.add_argument("--lef", nargs="+", default=None)
+    args = parser.parse_args()
+
+    settings = LEVELS[args.level]
+    lefs = args.lef or glob.glob(os.path.join(os.environ["PLATFORM_DIR"], "lef", "*.lef"))
+    sizes = read_lef_sizes(lefs)
+    ports, instances = read_netlist(args.netlist, args.level)
+
+    missing = sorted({master for master, _ in instances if master not in sizes})
+    if missing:
+        sys.exit("floorplan: no LEF size for %s" % ", ".join(missing))
+    macros = [(master, name) for master, name in instances if master.startswith("fake")]
+    macro_area = sum(sizes[m][0] * sizes[m][1] for m, _ in macros)
+    cell_area = sum(sizes[m][0] * sizes[m][1] for m, _ in instances) - macro_area
+    die, core = size_die(settings, cell_area, macro_area)
+
+    if args.level == "aqm_slice":
+        placed, channel = place_slice_macros(settings, core, macros, sizes)
+        pins = slice_pins(settings, die, core, ports, placed)
+    else:
+        placed, channel = place_admit_macros(settings, core, macros, sizes)
+        pins = admit_pins(settings, die, core, ports, placed)
+
+    port_names = {bit_name(n, b) for n, _, b in ports}
+    placed_names = [p[0] for p in pins]
+    unplaced = sorted(port_names - set(placed_names))
+    unknown = sorted(set(placed_names) - port_names)
+    if unplaced or unknown or len(placed_names) != len(set(placed_names)):
+        sys.exit("floorplan: pin plan and ports differ: unplaced %s, unknown %s" % (unplaced[:8], unknown[:8]))
+
+    os.makedirs(args.out, exist_ok=True)
+    with open(os.path.join(args.out, "plan.tcl"), "w") as out:
+        out.write("set plan_die_area {%s}\n" % " ".join("%.3f" % v for v in die))
+        out.write("set plan_core_area {%s}\n" % " ".join("%.3f" % v for v in core))
+        out.write("set plan_routing_layers %s-%s\n" % settings["routing_layers"])
+        out.write("set plan_macro_halo {%s %s}\n" % settings["macro_halo"])
+        out.write("set plan_supply_pin_layer %s\n" % settings["supply_pin_layer"])
+        out.write("set plan_place_density %s\n" % settings["place_density"])
+        out.write("set plan_max_fanout %s\n" % settings["max_fanout"])
+        out.write("set plan_setup_margin %s\n" % settings["setup_margin"])
+        out.write("set plan_straps {\n")
+        for strap in settings["straps"]:
+            out.write("  {%(layer)s %(width)s %(spacing)s %(pitch)s %(offset)s}\n" % strap)
+        out.write("}\n")
+    with open(os.path.join(args.out, "macros.tcl"), "w") as out:
+        for macro in placed:
+            out.write("place_macro -macro_name %s -location {%.3f %.3f} -orientation %s -exact\n"
+                      % (tcl_name(macro["name"]), macro["x"], macro["y"], macro["orient"]))
+    with open(os.path.join(args.out, "pins.tcl"), "w") as out:
+        for name, side, layer, x, y in pins:
+            out.write("place_pin -pin_name %s -layer %s -location {%.4f %.4f} -force_to_die_boundary\n"
+                      % (tcl_name(name), layer, x, y))
+    plan = {
+        "level": args.level, "die": die, "core": core, "cell_area": round(cell_area, 2),
+        "macro_area": round(macro_area, 2), "settings": settings, "channel": round(channel, 3),
+        "macros": placed, "pins": {name: side for name, side, _, _, _ in pins},
+    }
+    with open(os.path.join(args.out, "plan.json"), "w") as out:
+        json.dump(plan, out, indent=1)
+    utilization = (cell_area + macro_area) / ((core[2] - core[0]) * (core[3] - core[1]))
+    print("floorplan: %s die %.2f x %.2f um, core %.2f x %.2f um, %d macros, %d pins, utilization %.3f"
+          % (args.level, die[2], die[3], core[2] - core[0], core[3] - core[1], len(placed), len(pins),
+             utilization))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,46 @@
+# =============================================================================
+#  floorplan.tcl  --  die, macros, taps, power grid and pins
+# =============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $::env(NETLIST)
+link_design $level
+read_constraints
+
+# -----------------------------------------------------------------------------
+#  Die, rows and tracks
+# -----------------------------------------------------------------------------
+
+initialize_floorplan -die_area $plan_die_area -core_area $plan_core_area -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $plan_routing_layers -clock $plan_routing_layers
+
+# -----------------------------------------------------------------------------
+#  Macros
+# -----------------------------------------------------------------------------
+
+source $out/macros.tcl
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# -----------------------------------------------------------------------------
+#  Rows and taps
+# -----------------------------------------------------------------------------
+
+# Rows stop at the halo, and pieces too short for a tap are dropped.
+lassign $plan_macro_halo halo_x halo_y
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo_x -halo_width_y $halo_y
+
+# -----------------------------------------------------------------------------
+#  Power grid and pins
+# -----------------------------------------------------------------------------
+
+source $flow_dir/pdn.tcl
+source $out/pins.tcl
+
+save_stage 1_floorplan

@@ -1,0 +1,141 @@
+# ==============================================================================
+# flow.mk
+# Layout stages from floorplan to placement
+# ==============================================================================
+
+PLACE_STAGES := 1_floorplan 2_scan_swap 3_global_place 4_scan_stitch 5_place
+PLACE_DIR     = $(LEVEL_DIR)/place
+PICTURE_WIDTH := 1200
+
+place_dir  = $(OUT)/$(1)/place
+flow_setup = flow/setup.tcl $(call place_dir,$(1))/plan.tcl
+
+# Settings that every stage of one level sees
+define stage_env
+LEVEL=$(1) STAGE_DIR=$(abspath $(call place_dir,$(1))) PLATFORM_DIR=$(PLATFORM_DIR) \
+NETLIST=$(abspath $(OUT)/$(1)/synth.v) SDC=$(abspath constraints/$(1).func.sdc) \
+LIBERTY="$(abspath $(SLOW_LIBS))" DONT_USE="$(DONT_USE_CELLS)" THREADS=$(PNR_THREADS) \
+BLOCK_LEFS="$(foreach block,$(BLOCKS_$(1)),$(abspath $(OUT)/$(block)/abstract/$(block).lef))"
+endef
+
+# ------------------------------------------------------------------------------
+# Stage inputs by content
+# ------------------------------------------------------------------------------
+
+# A stage reruns when the hash of its inputs and settings changes. The hash
+# file is rewritten only then, so its date is what make compares.
+define hash_inputs
+@mkdir -p $(@D)
+@{ echo '$(call stage_env,$(1))'; sha256sum $(2); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A failed stage takes its hash along, so that the next call runs it again.
+define run_stage
+@echo "$(1): $(2)"
+@$(call stage_env,$(1)) $(4) $(PNR) -log $(@D)/$(2).log flow/$(3).tcl > /dev/null \
+  || { rm -f $@ $<; tail -n 30 $(@D)/$(2).log; false; }
+endef
+
+# Stage results are kept, though each is only reached through others.
+.SECONDARY:
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+$(OUT)/%/place/plan.sha: FORCE $(OUT)/%/synth.v flow/floorplan.py
+	$(call hash_inputs,$*,$(filter-out FORCE,$^))
+
+$(OUT)/%/place/plan.tcl: $(OUT)/%/place/plan.sha
+	@echo "$*: plan"
+	@PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/floorplan.py $* $(OUT)/$*/synth.v $(@D) \
+	  || { rm -f $<; false; }
+
+$(OUT)/%/place/1_floorplan.sha: FORCE $(OUT)/%/place/plan.tcl flow/floorplan.tcl flow/pdn.tcl \
+    flow/setup.tcl $(SLOW_LIBS) constraints/%.func.sdc
+	$(call hash_inputs,$*,$(filter-out FORCE $(SLOW_LIBS),$^) $(@D)/macros.tcl $(@D)/pins.tcl)
+
+$(OUT)/%/place/1_floorplan.odb: $(OUT)/%/place/1_floorplan.sha
+	$(call run_stage,$*,1_floorplan,floorplan)
+
+# ------------------------------------------------------------------------------
+# Scan swap, global placement, scan stitch
+# ------------------------------------------------------------------------------
+
+$(OUT)/%/place/2_scan_swap.sha: FORCE $(OUT)/%/place/1_floorplan.odb flow/scan_swap.tcl \
+    $$(call flow_setup,$$*) constraints/%.func.sdc
+	$(call hash_inputs,$*,$(filter-out FORCE,$^))
+
+$(OUT)/%/place/2_scan_swap.odb: $(OUT)/%/place/2_scan_swap.sha
+	$(call run_stage,$*,2_scan_swap,scan_swap)
+
+$(OUT)/%/place/3_global_place.sha: FORCE $(OUT)/%/place/2_scan_swap.odb flow/global_place.tcl \
+    $$(call flow_setup,$$*) constraints/%.func.sdc
+	$(call hash_inputs,$*,$(filter-out FORCE,$^))
+
+$(OUT)/%/place/3_global_place.odb: $(OUT)/%/place/3_global_place.sha
+	$(call run_stage,$*,3_global_place,global_place)
+
+$(OUT)/%/place/scan_chains.sha: FORCE $(OUT)/%/place/3_global_place.odb flow/scan_chains.py
+	$(call hash_inputs,$*,$(filter-out FORCE,$^) $(@D)/3_global_place.def)
+
+$(OUT)/%/place/scan_chains.tcl: $(OUT)/%/place/scan_chains.sha
+	@echo "$*: scan chains"
+	@PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/scan_chains.py $* $(@D)/3_global_place.def $@ \
+	  || { rm -f $<; false; }
+
+$(OUT)/%/place/4_scan_stitch.sha: FORCE $(OUT)/%/place/3_global_place.odb \
+    $(OUT)/%/place/scan_chains.tcl flow/scan_stitch.tcl $$(call flow_setup,$$*) constraints/%.func.sdc
+	$(call hash_inputs,$*,$(filter-out FORCE,$^))
+
+$(OUT)/%/place/4_scan_stitch.odb: $(OUT)/%/place/4_scan_stitch.sha
+	$(call run_stage,$*,4_scan_stitch,scan_stitch)
+
+# ------------------------------------------------------------------------------
+# Placement repair, timing and checks
+# ------------------------------------------------------------------------------
+
+$(OUT)/%/place/5_place.sha: FORCE $(OUT)/%/place/4_scan_stitch.odb flow/place_repair.tcl \
+    $$(call flow_setup,$$*) constraints/%.func.sdc
+	$(call hash_inputs,$*,$(filter-out FORCE,$^))
+
+$(OUT)/%/place/5_place.odb: $(OUT)/%/place/5_place.sha
+	$(call run_stage,$*,5_place,place_repair)
+
+$(OUT)/%/place/timing.sha: FORCE $(OUT)/%/place/5_place.odb flow/timing.tcl \
+    $$(call flow_setup,$$*) constraints/%.func.sdc
+	$(call hash_inputs,$*,$(filter-out FORCE,$^))
+
+$(OUT)/%/place/reports/5_place_figures.tcl: $(OUT)/%/place/timing.sha
+	@mkdir -p $(@D)
+	$(call run_stage,$*,timing,timing,TIMING_STAGE=5_place)
+	@cat $@
+
+$(OUT)/%/place/check.txt: $(OUT)/%/place/reports/5_place_figures.tcl flow/check_floorplan.py
+	@echo "$*: floorplan check"
+	@PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/check_floorplan.py $* $(@D) > $@.new \
+	  || { cat $@.new; rm $@.new; false; }
+	@mv $@.new $@
+	@tail -n 1 $@
+
+doc/img/%_placed.png: $(OUT)/%/place/5_place.odb flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(OUT)/$*/place/5_place.def \
+	PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	BLOCK_LEFS="$(foreach block,$(BLOCKS_$*),$(abspath $(OUT)/$(block)/abstract/$(block).lef))" \
+	$(LAYOUT_VIEWER) flow/picture.tcl > $(OUT)/$*/place/picture.log 2>&1 \
+	  || { tail -n 30 $(OUT)/$*/place/picture.log; false; }
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+floorplan: $(PLACE_DIR)/1_floorplan.odb
+place: $(PLACE_DIR)/check.txt
+place-all: $(foreach level,aqm_slice aqm_admit,$(call place_dir,$(level))/check.txt)
+place-picture: doc/img/$(LEVEL)_placed.png
+
+.PHONY: FORCE floorplan place place-all place-picture

@@ -1,0 +1,11 @@
+# =============================================================================
+#  global_place.tcl  --  timing-driven global placement
+# =============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 2_scan_swap
+run_hook global_place
+
+global_placement -timing_driven -density $plan_place_density
+
+save_stage 3_global_place

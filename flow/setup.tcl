@@ -1,0 +1,74 @@
+# =============================================================================
+#  setup.tcl  --  libraries and helpers shared by every stage
+# =============================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+set platform $::env(PLATFORM_DIR)
+set level $::env(LEVEL)
+set out $::env(STAGE_DIR)
+set_thread_count $::env(THREADS)
+
+# -----------------------------------------------------------------------------
+#  Technology, cells and macros
+# -----------------------------------------------------------------------------
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram7_2048x39} {
+  read_lef $platform/lef/$macro.lef
+}
+foreach block [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}] {
+  read_lef $block
+}
+
+# -----------------------------------------------------------------------------
+#  Slow corner
+# -----------------------------------------------------------------------------
+
+foreach liberty $::env(LIBERTY) {
+  read_liberty $liberty
+}
+
+# -----------------------------------------------------------------------------
+#  Stage helpers
+# -----------------------------------------------------------------------------
+
+source $out/plan.tcl
+
+# The layout stages read the functional constraints with scan_en left free,
+# so that repair builds its tree and times the shift paths too. The timing
+# report reads them as written.
+proc read_constraints {{mode layout}} {
+  global platform
+  read_sdc $::env(SDC)
+  if {$mode eq "layout"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  source $platform/setRC.tcl
+  set_dont_use $::env(DONT_USE)
+}
+
+proc load_stage {name {mode layout}} {
+  global out plan_routing_layers
+  read_db $out/$name.odb
+  read_constraints $mode
+  set_routing_layers -signal $plan_routing_layers -clock $plan_routing_layers
+}
+
+# A hook holds what the place-and-route tool of the day adds to a stage.
+proc run_hook {name} {
+  if {[info exists ::env(FLOW_HOOKS)]} {
+    set path [file join $::env(FLOW_HOOKS) $name.tcl]
+    if {[file exists $path]} {
+      uplevel #0 [list source $path]
+    }
+  }
+}
+
+proc save_stage {name} {
+  global out
+  write_db $out/$name.odb
+  write_def $out/$name.def
+}
