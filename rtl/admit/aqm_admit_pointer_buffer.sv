@@ -1,0 +1,101 @@
+// =============================================================================
+// aqm_admit_pointer_buffer.sv
+// Free-pointer buffer, credits and pointer returns
+// =============================================================================
+
+module aqm_admit_pointer_buffer (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        ptr_valid,
+  input  logic [12:0] ptr_value,
+  output logic        ptr_credit,
+
+  input  logic        take,
+  output logic        available,
+  output logic [12:0] head,
+
+  input  logic        unused_valid,
+  input  logic [12:0] unused_pointer,
+  output logic        ptr_return_valid,
+  output logic [12:0] ptr_return
+);
+
+  localparam int DEPTH = 6;
+
+  logic        push_valid;
+  logic [12:0] push_value;
+  logic [12:0] entry [DEPTH];
+  logic [2:0]  read_index;
+  logic [2:0]  write_index;
+  logic [2:0]  count;
+  logic        pop;
+
+  // ---------------------------------------------------------------------------
+  // Input register
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_valid <= 1'b0;
+    end else begin
+      push_valid <= ptr_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_value <= ptr_value;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Buffer
+  // ---------------------------------------------------------------------------
+  assign available = (count != 3'd0);
+  assign head      = entry[read_index];
+  assign pop       = take && available;
+
+  always_ff @(posedge clk) begin
+    if (push_valid) begin
+      entry[write_index] <= push_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_index  <= '0;
+      write_index <= '0;
+      count       <= '0;
+    end else begin
+      if (pop) begin
+        read_index <= (read_index == 3'(DEPTH - 1)) ? 3'd0 : read_index + 3'd1;
+      end
+      if (push_valid) begin
+        write_index <= (write_index == 3'(DEPTH - 1)) ? 3'd0 : write_index + 3'd1;
+      end
+      count <= count + 3'(push_valid) - 3'(pop);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Credits and returns
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ptr_credit       <= 1'b0;
+      ptr_return_valid <= 1'b0;
+    end else begin
+      ptr_credit       <= pop;
+      ptr_return_valid <= unused_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ptr_return <= unused_pointer;
+  end
+
+`ifndef SYNTHESIS
+  buffer_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    !(push_valid && count == 3'(DEPTH) && !pop))
+    else $error("pointer buffer overflowed");
+`endif
+
+endmodule
