@@ -46,8 +46,8 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Slice requests, registered at the input, and replies
-set_input_delay  {*}$outside -max 800 [get_ports {req_valid[*] req_voq[*] req_dp[*] req_first[*] req_last[*] req_bytes[*]}]
+# Slice requests, written into the slot queues at the input, and replies
+set_input_delay  {*}$outside -max 706 [get_ports {req_valid[*] req_voq[*] req_dp[*] req_first[*] req_last[*] req_bytes[*]}]
 set_input_delay  {*}$outside -min 0   [get_ports {req_valid[*] req_voq[*] req_dp[*] req_first[*] req_last[*] req_bytes[*]}]
 set_output_delay {*}$outside -max 565 [get_ports {rsp_valid[*] rsp_admit[*] rsp_addr[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {rsp_valid[*] rsp_admit[*] rsp_addr[*]}]
