@@ -19,6 +19,9 @@ SIM          := poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS
 SIM_VERILATE := poppy verilate -j $(SIM_THREADS)
 EQUIV        := eqcheck
 
+# The layout stages source this file after each read of the constraints.
+PNR_CONSTRAINTS_HOOK := tools/hooks/pnr_constraints.tcl
+
 SYNTH_SCRIPT    := tools/synth.tcl
 EQUIV_TEMPLATE  := tools/equivalence.yaml.in
 EQUIV_GENERATOR := tools/equivalence_job.py
