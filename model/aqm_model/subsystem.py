@@ -2,6 +2,7 @@
 # subsystem.py : cell-level model of admission, queues and dequeue
 # ----------------------------------------------------------------------------
 
+from array import array
 from collections import deque
 from dataclasses import dataclass, field
 
@@ -193,6 +194,7 @@ class AqmModel:
         self.first_frozen_voq = 0
         self.counts = dict.fromkeys(("admit", "drop", "trim", "deq", "corr"), 0)
         self.lfsr = LFSR_SEED
+        self.random_decisions = 0
 
         self.tail = [placeholder(voq) for voq in range(VOQS)]
         self.head = list(self.tail)
@@ -203,9 +205,10 @@ class AqmModel:
         self.frozen = [False] * VOQS
         self.last_request = {}
 
-        self.memory = [UNLINKED_CODEWORD] * POINTERS
-        self.free_lists = [[bank << 11 | index
-                            for index in reversed(range(PLACEHOLDERS_PER_BANK, BANK_WORDS))]
+        self.memory = array("Q", [UNLINKED_CODEWORD]) * POINTERS
+        self.free_lists = [array("H", [bank << 11 | index
+                                       for index in reversed(range(PLACEHOLDERS_PER_BANK,
+                                                                   BANK_WORDS))])
                            for bank in range(BANKS)]
         self.pointer_queue = deque()
         self.admit_buffer = deque()
@@ -319,6 +322,7 @@ class AqmModel:
             return False
         if average >= profile.max_th:
             return True
+        self.random_decisions += 1
         return lfsr < min(0xFFFF, (average - profile.min_th) * profile.slope)
 
     # ------------------------------------------------------------------
