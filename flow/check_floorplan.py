@@ -34,12 +34,16 @@ TARGETS = {
         "top_layer": "M6",
         "supply_pin_layer": "M6",
         "macros": {"fakeregfile_128x64": 4, "fakeregfile_64x64": 1},
-        "pin_sides": [(r"^(req|rsp)_\w+\[(0|1)\]$", "south"), (r"^(req|rsp)_\w+\[(2|3)\]$", "north"),
-                      (r"^(hd|nx|dq|lnk|ptr|cfg)_", "east")],
+        "pin_sides": [(r"^(req|rsp)_", "slice"), (r"^(hd|nx|dq|lnk|ptr|cfg)_", "east")],
         "chains": 2,
-        "slice_buses": True,
     },
 }
+
+# Slices 0 and 1 lie south of the admission partition and 2 and 3 north, so
+# each packed slice bus sits on the edge of its slice.
+SLICE_BUS_WIDTHS = {"req_valid": 1, "req_first": 1, "req_last": 1, "req_voq": 8, "req_dp": 2,
+                    "req_bytes": 8, "rsp_valid": 1, "rsp_admit": 1, "rsp_addr": 13}
+SLICE_SIDES = ["south", "south", "north", "north"]
 
 ORIENTATIONS = {"N", "FN"}
 MACRO_HALO = 1.0
@@ -259,6 +263,9 @@ def check_pins(report, target, design):
     for name, side in sides.items():
         for pattern, wanted in target["pin_sides"]:
             if re.search(pattern, name):
+                if wanted == "slice":
+                    bus, bit = re.match(r"(\w+)\[(\d+)\]$", name).groups()
+                    wanted = SLICE_SIDES[int(bit) // SLICE_BUS_WIDTHS[bus]]
                 if side != wanted:
                     wrong.append("%s on %s" % (name, side))
                 break

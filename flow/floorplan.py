@@ -32,6 +32,7 @@ LEVELS = {
         ],
         "macro_halo": (1.0, 1.0),
         "west_band": 10.0,
+        "north_strip": 4.05,
         "place_density": 0.62,
         "max_fanout": 24,
         "setup_margin": 0.0,
@@ -127,16 +128,19 @@ def snap(value, step):
 
 def place_slice_macros(settings, core, macros, sizes):
     # Lane i of the holding buffer sits above the cell-write pins of lane i.
-    # Each pair faces one channel, so a channel serves two lanes' pins, and the
-    # row stays flush with the north and east core edges, where the rows are
-    # whole and every remaining row piece is wide enough for taps.
+    # Each pair faces one channel, so a channel serves two lanes' pins. The row
+    # ends flush with the east core edge and leaves the west band to the
+    # packet pins.
+    # The row stops 15 rows short of the north edge. With signals on M1 to M5
+    # it closes every horizontal layer across the slice, and without that strip
+    # global routing overflowed below the channel mouths.
     lanes = sorted(macros, key=lambda item: natural_key(item[1]))
     width, height = sizes[lanes[0][0]]
     left = core[0] + settings["west_band"]
     span = core[2] - left
     channel = (span - len(lanes) * width) / (len(lanes) // 2)
     placed = []
-    y = round(core[3] - height, 3)
+    y = round(core[3] - height - settings["north_strip"], 3)
     for index, (master, name) in enumerate(lanes):
         pair, side = divmod(index, 2)
         x = left + pair * (2 * width + channel) + side * (width + channel)

@@ -114,7 +114,17 @@ $(OUT)/%/place/reports/5_place_figures.tcl: $(OUT)/%/place/timing.sha
 	$(call run_stage,$*,timing,timing,TIMING_STAGE=5_place)
 	@cat $@
 
-$(OUT)/%/place/check.txt: $(OUT)/%/place/reports/5_place_figures.tcl flow/check_floorplan.py
+$(OUT)/%/place/congestion.sha: FORCE $(OUT)/%/place/5_place.odb flow/congestion.tcl \
+    $$(call flow_setup,$$*) constraints/%.func.sdc
+	$(call hash_inputs,$*,$(filter-out FORCE,$^))
+
+$(OUT)/%/place/reports/5_place_congestion.tcl: $(OUT)/%/place/congestion.sha
+	@mkdir -p $(@D)
+	$(call run_stage,$*,congestion,congestion)
+	@cat $@
+
+$(OUT)/%/place/check.txt: $(OUT)/%/place/reports/5_place_figures.tcl \
+    $(OUT)/%/place/reports/5_place_congestion.tcl flow/check_floorplan.py
 	@echo "$*: floorplan check"
 	@PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/check_floorplan.py $* $(@D) > $@.new \
 	  || { cat $@.new; rm $@.new; false; }
