@@ -294,11 +294,30 @@ def check_scan(report, target, design, chains, outputs):
     plain = [n for n, c in components.items() if re.match(r"(DFF|DHL|DLL|ASYNC)", c["master"])]
     report.check("scan:twins", not plain, "flops without a scan twin: %d %s" % (len(plain), plain[:3]))
     report.check("scan:chains", len(chains) == target["chains"], "%d chains, target %d" % (len(chains), target["chains"]))
-    clocks = {}
+    def clock_root(flop):
+        net = pin_net.get((flop, "CLK"))
+        for _ in range(32):
+            drivers = [(i, p) for i, p in nets.get(net, [])
+                       if i != "PIN" and p in outputs.get(components[i]["master"], ())]
+            if not drivers:
+                ports = [p for i, p in nets.get(net, []) if i == "PIN"]
+                return ports[0] if ports else None
+            inst = drivers[0][0]
+            master = components[inst]["master"]
+            if master.startswith("ICG"):
+                net = pin_net.get((inst, "CLK"))
+            elif re.match(r"(BUF|INV|HB)", master):
+                net = pin_net.get((inst, "A"))
+            else:
+                return None
+        return None
+
+    mixed = []
     for chain in chains:
-        clocks.setdefault(chain["clock"], []).append(chain["scan_in"])
-    report.check("scan:one_domain", all(len(set(c["clock"] for c in [chain])) == 1 for chain in chains),
-                 "domains: %s" % {clock: len(ins) for clock, ins in clocks.items()})
+        roots = {clock_root(flop) for flop in chain["flops"]}
+        if roots != {chain["clock"]}:
+            mixed.append("%s: %s" % (chain["scan_in"], sorted(str(r) for r in roots)))
+    report.check("scan:one_domain", not mixed, "chains with flops of another clock: %s" % (mixed or "none"))
 
     scan_flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
     chained = [flop for chain in chains for flop in chain["flops"]]
