@@ -138,6 +138,7 @@ module aqm_admit #(
   aqm_admit_map u_map (
     .clk            (clk),
     .rst_n          (local_rst_n),
+    .test_enable    (scan_en),
     .lookup_voq     (select_voq),
     .lookup_profile (select_profile),
     .write_enable   (map_write),
@@ -175,6 +176,7 @@ module aqm_admit #(
   ) u_profile (
     .clk            (clk),
     .rst_n          (local_rst_n),
+    .test_enable    (scan_en),
     .lookup_profile (lookup_profile),
     .lookup_dp      (lookup_dp),
     .lookup_ok      (lookup_ok),

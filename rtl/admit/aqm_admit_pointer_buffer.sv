@@ -50,8 +50,14 @@ module aqm_admit_pointer_buffer (
   // Buffer
   // ---------------------------------------------------------------------------
   assign available = (count != 3'd0);
-  assign head      = entry[read_index];
   assign pop       = take && available;
+
+  always_comb begin
+    head = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      head |= {13{read_index == 3'(index)}} & entry[index];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (push_valid) begin
