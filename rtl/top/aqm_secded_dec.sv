@@ -1,0 +1,40 @@
+// =============================================================================
+// aqm_secded_dec.sv
+// SEC-DED (39,32) decoder and corrector
+// =============================================================================
+
+module aqm_secded_dec
+  import aqm_desc_pkg::*;
+(
+  input  logic [38:0] codeword,
+  output logic [31:0] data,
+  output logic        corrected,
+  output logic        uncorrectable
+);
+
+  logic [6:0]  syndrome;
+  logic [31:0] flip;
+  logic        check_error;
+
+  assign syndrome = secded_check(codeword[31:0]) ^ codeword[38:32];
+
+  // Data bit flips
+  always_comb begin
+    for (int data_bit = 0; data_bit < 32; data_bit++) begin
+      flip[data_bit] = syndrome == secded_column(5'(data_bit));
+    end
+  end
+
+  // Check bit errors
+  always_comb begin
+    check_error = 1'b0;
+    for (int row = 0; row < 7; row++) begin
+      check_error = check_error | (syndrome == 7'(1 << row));
+    end
+  end
+
+  assign data          = codeword[31:0] ^ flip;
+  assign corrected     = (|flip) | check_error;
+  assign uncorrectable = (|syndrome) & ~corrected;
+
+endmodule
