@@ -1,0 +1,237 @@
+// =============================================================================
+// aqm_bank_ctrl.sv
+// Descriptor bank, write queue and read forwarding
+// =============================================================================
+
+module aqm_bank_ctrl
+  import aqm_desc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Lane A: link writes and returns to the free list
+  input  logic        lane_a_valid,
+  input  logic [10:0] lane_a_index,
+  input  logic [38:0] lane_a_word,
+
+  // Lane B: releases and initialisation
+  input  logic        lane_b_valid,
+  input  logic [10:0] lane_b_index,
+  input  logic [38:0] lane_b_word,
+
+  // Reads
+  input  logic        dq_read,
+  input  logic [10:0] dq_index,
+  input  logic        refill_read,
+  input  logic [10:0] refill_index,
+  output logic        refill_granted,
+
+  // Result of the read in the cycle before
+  output descriptor_t read_data,
+  output logic        read_corrected,
+  output logic        read_uncorrectable,
+
+  output logic        below_limit,
+  output logic        refill_ok
+);
+
+  // Ready falls in the cycle after a queue and the writes arriving in that
+  // cycle reach five. Two releases accepted before ready fell still arrive, and
+  // four accepted dequeue reads hold the port while links keep arriving at the
+  // drain rate, so a queue never holds more than 4 + 2 + 4 = 10 writes. A
+  // refill read needs fewer than three writes queued, which with at most two
+  // arriving keeps it out of that window too.
+  localparam int QUEUE_DEPTH  = 10;
+  localparam int READY_LIMIT  = 5;
+  localparam int REFILL_LIMIT = 3;
+
+  // ---------------------------------------------------------------------------
+  // Write queue state
+  // ---------------------------------------------------------------------------
+  // An entry keeps the check bits and the data bits that can be set. The spare
+  // bits are always written 0, so they are put back as 0 on the way out.
+  logic [10:0]            entry_index [QUEUE_DEPTH];
+  logic [32:0]            entry_code  [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] entry_valid;
+  logic [3:0]             read_slot;
+  logic [3:0]             write_slot;
+  logic [3:0]             lane_b_slot;
+  logic [3:0]             occupancy;
+  logic [3:0]             occupancy_next;
+  logic                   drain;
+
+  function automatic logic [3:0] slot_after(input logic [3:0] slot);
+    return (slot == 4'(QUEUE_DEPTH - 1)) ? 4'd0 : slot + 4'd1;
+  endfunction
+
+  function automatic logic [32:0] stored_code(input logic [38:0] codeword);
+    return {codeword[38:31], codeword[25:14], codeword[12:0]};
+  endfunction
+
+  function automatic logic [38:0] full_code(input logic [32:0] code);
+    return {code[32:25], 5'd0, code[24:13], 1'b0, code[12:0]};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Port arbitration
+  // ---------------------------------------------------------------------------
+  logic        ram_en;
+  logic        ram_we;
+  logic [10:0] ram_addr;
+  logic [38:0] ram_rdata;
+  logic [10:0] drain_index;
+  logic [32:0] drain_code;
+
+  always_comb begin
+    drain_index = '0;
+    drain_code  = '0;
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      if (read_slot == 4'(slot)) begin
+        drain_index = entry_index[slot];
+        drain_code  = entry_code[slot];
+      end
+    end
+  end
+
+  assign refill_granted = refill_read & ~dq_read;
+  assign drain          = (occupancy != 4'd0) & ~dq_read & ~refill_read;
+
+  assign ram_en   = dq_read | refill_read | drain;
+  assign ram_we   = drain;
+  assign ram_addr = dq_read ? dq_index : (refill_read ? refill_index : drain_index);
+
+  aqm_ram_2048x39 u_ram (
+    .clk   (clk),
+    .en    (ram_en),
+    .we    (ram_we),
+    .addr  (ram_addr),
+    .wdata (full_code(drain_code)),
+    .rdata (ram_rdata)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Read forwarding
+  // ---------------------------------------------------------------------------
+  // The newest matching entry is picked in the read cycle: slots below the
+  // write slot are newer than those at or above it. It stays in place for the
+  // next cycle, because a read cycle drains nothing and new writes only fill
+  // empty slots, so its word is selected beside the SRAM access.
+  logic [10:0]            compare_index;
+  logic [QUEUE_DEPTH-1:0] match;
+  logic [QUEUE_DEPTH-1:0] newer;
+  logic [QUEUE_DEPTH-1:0] newer_match;
+  logic [QUEUE_DEPTH-1:0] older_match;
+  logic [QUEUE_DEPTH-1:0] pick_held;
+  logic                   forward_held;
+  logic [32:0]            forward_code;
+  logic [38:0]            read_word;
+  logic [31:0]            read_bits;
+
+  function automatic logic [QUEUE_DEPTH-1:0] highest(input logic [QUEUE_DEPTH-1:0] slots);
+    logic above;
+    above = 1'b0;
+    for (int slot = QUEUE_DEPTH - 1; slot >= 0; slot--) begin
+      highest[slot] = slots[slot] & ~above;
+      above         = above | slots[slot];
+    end
+  endfunction
+
+  assign compare_index = dq_read ? dq_index : refill_index;
+
+  always_comb begin
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      match[slot] = entry_valid[slot] & (entry_index[slot] == compare_index);
+      newer[slot] = 4'(slot) < write_slot;
+    end
+  end
+
+  assign newer_match = match & newer;
+  assign older_match = match & ~newer;
+
+  always_ff @(posedge clk) begin
+    pick_held    <= (|newer_match) ? highest(newer_match) : highest(older_match);
+    forward_held <= |match;
+  end
+
+  always_comb begin
+    forward_code = '0;
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      forward_code = forward_code | (entry_code[slot] & {33{pick_held[slot]}});
+    end
+  end
+
+  assign read_word = forward_held ? full_code(forward_code) : ram_rdata;
+
+  aqm_secded_dec u_decoder (
+    .codeword      (read_word),
+    .data          (read_bits),
+    .corrected     (read_corrected),
+    .uncorrectable (read_uncorrectable)
+  );
+
+  assign read_data = descriptor_t'(read_bits);
+
+  // ---------------------------------------------------------------------------
+  // Queue update
+  // ---------------------------------------------------------------------------
+  assign lane_b_slot    = lane_a_valid ? slot_after(write_slot) : write_slot;
+  assign occupancy_next = occupancy + 4'(lane_a_valid) + 4'(lane_b_valid) - 4'(drain);
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      if (lane_a_valid && write_slot == 4'(slot)) begin
+        entry_index[slot] <= lane_a_index;
+        entry_code[slot]  <= stored_code(lane_a_word);
+      end else if (lane_b_valid && lane_b_slot == 4'(slot)) begin
+        entry_index[slot] <= lane_b_index;
+        entry_code[slot]  <= stored_code(lane_b_word);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      read_slot   <= 4'd0;
+      write_slot  <= 4'd0;
+      occupancy   <= 4'd0;
+    end else begin
+      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+        if ((lane_a_valid && write_slot == 4'(slot)) || (lane_b_valid && lane_b_slot == 4'(slot))) begin
+          entry_valid[slot] <= 1'b1;
+        end else if (drain && read_slot == 4'(slot)) begin
+          entry_valid[slot] <= 1'b0;
+        end
+      end
+      occupancy <= occupancy_next;
+      if (drain) begin
+        read_slot <= slot_after(read_slot);
+      end
+      if (lane_a_valid && lane_b_valid) begin
+        write_slot <= slot_after(lane_b_slot);
+      end else if (lane_a_valid || lane_b_valid) begin
+        write_slot <= slot_after(write_slot);
+      end
+    end
+  end
+
+  assign below_limit = occupancy + 4'(lane_a_valid) + 4'(lane_b_valid) < 4'(READY_LIMIT);
+  assign refill_ok   = occupancy < 4'(REFILL_LIMIT);
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  queue_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    occupancy_next <= 4'(QUEUE_DEPTH));
+
+  lanes_distinct : assert property (@(posedge clk) disable iff (!rst_n)
+    !(lane_a_valid && lane_b_valid && lane_a_index == lane_b_index));
+
+  spare_bits_zero : assert property (@(posedge clk) disable iff (!rst_n)
+    !(lane_a_valid && (lane_a_word[30:26] != 5'd0 || lane_a_word[13]))
+    && !(lane_b_valid && (lane_b_word[30:26] != 5'd0 || lane_b_word[13])));
+
+  dequeue_read_first : assert property (@(posedge clk) disable iff (!rst_n)
+    dq_read |-> ram_en && !ram_we && ram_addr == dq_index);
+
+endmodule
