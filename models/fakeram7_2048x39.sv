@@ -23,7 +23,7 @@ module fakeram7_2048x39 (
   end
 
   // A write replaces the word and leaves the read data unchanged.
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
     end

@@ -27,13 +27,13 @@ module fakeregfile_128x64 (
   end
 
   // A read on the edge of a write to its address returns the old word.
-  always_ff @(posedge rclk) begin
+  always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
     end
   end
 
-  always_ff @(posedge wclk) begin
+  always @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     end
