@@ -73,18 +73,57 @@ module aqm_slice_cutter
   assign starting    = (cell_index == 8'd0) && (cell_beat == 2'd0);
   assign head_pop    = consume;
 
-  // Byte count of the packet from the start of this cell
-  logic [8:0] packet_bytes_next;
-  logic       ended_next;
+  // Byte count of the packet from the start of this cell, with this beat
+  logic [8:0] bytes_seen;
+  logic       ended_seen;
   logic       cell_full;
   logic       cell_last;
   logic [7:0] cell_bytes;
 
-  assign packet_bytes_next = consume ? packet_bytes + 9'(head_last_byte) + 9'd1 : packet_bytes;
-  assign ended_next        = ended || (consume && head_last);
-  assign cell_full         = packet_bytes_next >= 9'(PAYLOAD_BYTES);
-  assign cell_last         = ended_next && (packet_bytes_next <= 9'(PAYLOAD_BYTES));
-  assign cell_bytes        = cell_full ? 8'(PAYLOAD_BYTES) : packet_bytes_next[7:0];
+  assign bytes_seen = consume ? packet_bytes + 9'(head_last_byte) + 9'd1 : packet_bytes;
+  assign ended_seen = ended || (consume && head_last);
+  assign cell_full  = bytes_seen >= 9'(PAYLOAD_BYTES);
+  assign cell_last  = ended_seen && (bytes_seen <= 9'(PAYLOAD_BYTES));
+  assign cell_bytes = cell_full ? 8'(PAYLOAD_BYTES) : bytes_seen[7:0];
+
+  logic [7:0] cell_index_next;
+  logic [1:0] cell_beat_next;
+  logic       ended_next;
+  logic       carry_live_next;
+  logic       reported_next;
+  logic [8:0] packet_bytes_next;
+
+  always_comb begin
+    cell_index_next   = cell_index;
+    cell_beat_next    = cell_beat;
+    ended_next        = ended;
+    carry_live_next   = carry_live;
+    reported_next     = reported;
+    packet_bytes_next = packet_bytes;
+    if (emit) begin
+      cell_beat_next = cell_beat + 2'd1;
+      if (consume) begin
+        carry_live_next = 1'b1;
+      end else if (ended) begin
+        carry_live_next = 1'b0;
+      end
+      if (cell_beat != 2'd3) begin
+        ended_next        = ended_seen;
+        packet_bytes_next = bytes_seen;
+        reported_next     = reported || cell_full || ended_seen;
+      end else if (cell_last) begin
+        cell_index_next   = '0;
+        ended_next        = 1'b0;
+        packet_bytes_next = '0;
+        reported_next     = 1'b0;
+      end else begin
+        cell_index_next   = cell_index + 8'd1;
+        ended_next        = ended_seen;
+        packet_bytes_next = bytes_seen - 9'(PAYLOAD_BYTES);
+        reported_next     = 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -94,28 +133,13 @@ module aqm_slice_cutter
       carry_live   <= 1'b0;
       reported     <= 1'b0;
       packet_bytes <= '0;
-    end else if (emit) begin
-      cell_beat <= cell_beat + 2'd1;
-      if (consume) begin
-        carry_live <= 1'b1;
-      end else if (ended) begin
-        carry_live <= 1'b0;
-      end
-      if (cell_beat != 2'd3) begin
-        ended        <= ended_next;
-        packet_bytes <= packet_bytes_next;
-        reported     <= reported || cell_full || ended_next;
-      end else if (cell_last) begin
-        cell_index   <= '0;
-        ended        <= 1'b0;
-        packet_bytes <= '0;
-        reported     <= 1'b0;
-      end else begin
-        cell_index   <= cell_index + 8'd1;
-        ended        <= ended_next;
-        packet_bytes <= packet_bytes_next - 9'(PAYLOAD_BYTES);
-        reported     <= 1'b0;
-      end
+    end else begin
+      cell_index   <= cell_index_next;
+      cell_beat    <= cell_beat_next;
+      ended        <= ended_next;
+      carry_live   <= carry_live_next;
+      reported     <= reported_next;
+      packet_bytes <= packet_bytes_next;
     end
   end
 
@@ -170,22 +194,35 @@ module aqm_slice_cutter
 
   // Output lane l takes lane (shift + l) of the window {head, carry}, where
   // shift is 0 for a beat made of the carry alone and 4 for a whole head beat.
-  // A dead carry or head selects zero, which pads the last cell.
-  logic [4:0] shift_select;
+  // A dead carry or head selects zero, which pads the last cell. The selects
+  // are registered from the next state, because each one drives 512 gates.
+  function automatic logic [4:0] lane_shift(logic [1:0] index, logic [1:0] beat);
+    logic [1:0] offset;
+    offset     = 2'd3 - index;
+    lane_shift = '0;
+    if (offset == 2'd0 && beat == 2'd0) begin
+      lane_shift[0] = 1'b1;
+    end else if (offset == 2'd0) begin
+      lane_shift[4] = 1'b1;
+    end else begin
+      lane_shift[{1'b0, offset}] = 1'b1;
+    end
+  endfunction
+
+  logic [4:0] shift_next;
   logic [4:0] carry_select;
   logic [4:0] head_select;
 
-  always_comb begin
-    shift_select = '0;
-    if (carry_only) begin
-      shift_select[0] = 1'b1;
-    end else if (rotation == 2'd0) begin
-      shift_select[4] = 1'b1;
+  assign shift_next = lane_shift(cell_index_next[1:0], cell_beat_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      carry_select <= '0;
+      head_select  <= lane_shift(2'd0, 2'd0);
     end else begin
-      shift_select[{1'b0, rotation}] = 1'b1;
+      carry_select <= shift_next & {5{carry_live_next}};
+      head_select  <= shift_next & {5{!ended_next}};
     end
-    carry_select = shift_select & {5{carry_live}};
-    head_select  = shift_select & {5{!ended}};
   end
 
   always_comb begin
@@ -216,7 +253,7 @@ module aqm_slice_cutter
   assign cell_voq = (consume && starting) ? head_user[VOQ_WIDTH-1:0] : packet_voq;
   assign cell_dp  = (consume && starting) ? head_user[VOQ_WIDTH +: DP_WIDTH] : packet_dp;
 
-  assign done_valid = emit && !reported && (cell_full || ended_next);
+  assign done_valid = emit && !reported && (cell_full || ended_seen);
   assign done_voq   = cell_voq;
   assign done_dp    = cell_dp;
   assign done_first = (cell_index == 8'd0);
