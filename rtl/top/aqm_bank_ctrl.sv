@@ -221,17 +221,17 @@ module aqm_bank_ctrl
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  queue_bound : assert property (@(posedge clk) disable iff (!rst_n)
+  queue_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     occupancy_next <= 4'(QUEUE_DEPTH));
 
-  lanes_distinct : assert property (@(posedge clk) disable iff (!rst_n)
+  lanes_distinct : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(lane_a_valid && lane_b_valid && lane_a_index == lane_b_index));
 
-  spare_bits_zero : assert property (@(posedge clk) disable iff (!rst_n)
+  spare_bits_zero : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(lane_a_valid && (lane_a_word[30:26] != 5'd0 || lane_a_word[13]))
     && !(lane_b_valid && (lane_b_word[30:26] != 5'd0 || lane_b_word[13])));
 
-  dequeue_read_first : assert property (@(posedge clk) disable iff (!rst_n)
+  dequeue_read_first : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     dq_read |-> ram_en && !ram_we && ram_addr == dq_index);
 
 endmodule

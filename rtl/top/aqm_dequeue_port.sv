@@ -179,7 +179,7 @@ module aqm_dequeue_port
   // Checks
   // ---------------------------------------------------------------------------
   // One head from the admission partition for every request, two cycles on
-  head_per_request : assert property (@(posedge clk) disable iff (!rst_n)
+  head_per_request : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     hd_valid == $past(dq_valid, 2));
 
 endmodule

@@ -197,7 +197,7 @@ module aqm_free_lists (
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  no_release_in_init : assert property (@(posedge clk) disable iff (!rst_n)
+  no_release_in_init : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     init_write |-> !release_valid && !return_valid);
 
 endmodule

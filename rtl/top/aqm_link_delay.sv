@@ -89,7 +89,7 @@ module aqm_link_delay (
   assign out_voq   = stage_entry[STAGES-1].voq;
 
   // One pointer outcome per admission slot
-  link_or_return : assert property (@(posedge clk) disable iff (!rst_n)
+  link_or_return : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(lnk_valid && ptr_return_valid));
 
 endmodule

@@ -109,13 +109,13 @@ module aqm_pointer_queue (
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  queue_bound : assert property (@(posedge clk) disable iff (!rst_n)
+  queue_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     queue_count + 4'(push_release) + 4'(push_refill) <= 4'(QUEUE_SIZE));
 
-  credit_bound : assert property (@(posedge clk) disable iff (!rst_n)
+  credit_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     credit - 3'(send) + 3'(ptr_credit) <= ADMIT_BUFFER);
 
-  held_bound : assert property (@(posedge clk) disable iff (!rst_n)
+  held_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     6'(admit_held) + 6'(send) >= 6'(link_taken) + 6'(return_resolved));
 
 endmodule
