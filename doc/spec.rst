@@ -48,7 +48,8 @@ admission  ``aqm_admit`` ``u_admit``                  19,000        38,000      
 M8 and M9 carry power only. The four slices are placed from one abstract in R0,
 with one constraint set and no per-instance exception. The parameter that moves
 size most is ``DROP_PROFILES`` in ``aqm_admit`` (planned 8, accepted 4 to 12).
-It is set once in the module after the first synthesis and never overridden.
+It is 8, set in the module and never overridden, and it is fixed once after
+the first synthesis.
 
 3 Clocks and Resets
 ===================
@@ -76,7 +77,9 @@ signals pass ``aqm_sync`` two-stage synchronisers.
 Both resets are active low and asynchronous at the pins. Each enters a
 two-stage synchroniser in its own domain. The synchronised core reset is
 registered once more in the top and fed to every partition as ``rst_n``, and
-each partition registers it once at its input before its own reset tree. Every
+each partition registers it once at its input before its own reset tree. The
+top's own logic takes two registers after the synchroniser, so it leaves reset
+on the same edge as the partitions. Every
 flip-flop has a synchronous reset or none, because no ASAP7 scan flip-flop has
 an asynchronous reset. Wide data registers have no reset and are qualified by
 valid bits that do. A clock gate's enable is forced on while its local reset is
@@ -119,12 +122,12 @@ must write the profiles and set TRAFFIC_EN again before traffic resumes.
 
 Two modes are signed off. The mode table lists them.
 
-========= ========= ============ ================ =====================
-Mode      scan_en   ``clk``      ``apb_clk``      Port budgets
-========= ========= ============ ================ =====================
-func      0         941 ps       10 ns            section 9
-shift     1         10 ns        10 ns            30% of the period
-========= ========= ============ ================ =====================
+===== =========== ======= =========== ===============================
+Mode  ``scan_en`` ``clk`` ``apb_clk`` Outside share at the top's pins
+===== =========== ======= =========== ===============================
+func  0           941 ps  10 ns       section 9
+shift 1           10 ns   10 ns       30% of the period
+===== =========== ======= =========== ===============================
 
 In shift both clocks run from their own pins. Scan is full scan with one clock
 domain per chain, so no lock-up latch is needed. The chains are stitched by the
@@ -161,13 +164,18 @@ slice holding buffer  ``fakeregfile_64x64``  32     8 per slice, one 64-bit lane
 VOQ tail state        ``fakeregfile_128x64`` 2      even and odd VOQ: tail pointer 13,
                                                     enqueue count 16, WRED average 16
 VOQ head state        ``fakeregfile_128x64`` 2      even and odd VOQ: head pointer 13,
-                                                    dequeue count 16, frozen bit
+                                                    dequeue count 16
 dequeue-count copy    ``fakeregfile_64x64``  1      masked, word VOQ[7:2], 16-bit field
                                                     VOQ[1:0]
 descriptor banks      ``fakeram7_2048x39``   4      one word per pointer, section 6.5
 ===================== ====================== ====== =======================================
 
-VOQ v lives in the SRAM of parity v[0] at address v[7:1]. The register files
+VOQ v lives in the SRAM of parity v[0] at address v[7:1]. A tail-state word
+holds the tail pointer in bits 12:0, the enqueue count in 28:13 and the WRED
+average in 44:29, and a head-state word the head pointer in 12:0 and the
+dequeue count in 28:13. The frozen flags of the 256 VOQs are flip-flops,
+because the error answer leaves registered in E0, before the head word
+arrives. The register files
 are two-port with both clocks on ``clk``, and read data is valid in the cycle
 after the read and held until the next read. A read and a write of one address
 on the same edge are legal, and the read returns the old word. The descriptor
@@ -195,8 +203,9 @@ buffer, the admission requester and the cell-write stage. A cell carries a
 16-byte lane earlier in the input beat than that of the cell before. The
 cutter rotates the lanes by 0 to 3 and keeps one beat of carry. The CRC-32
 covers the 240-byte payload field with the pad bytes at zero and is stored in
-the header, so the header lane of beat 0 is written to the buffer after beat 3
-through the write mask (SRAMs 0 and 1 hold the header lane).
+the header. SRAMs 0 and 1 hold the header lane, so they skip their beat-0
+write and take the header in the cycle after beat 3, which is always a beat 0
+or an idle cycle of the buffer.
 
 The requester issues one request per cell in cell order. An admitted cell is
 read from the buffer and sent as four consecutive beats, with the pointer from
@@ -214,9 +223,14 @@ r + 4 to r + 6                  beats 1 to 3
 r + 4 to r + 7                  beats 0 to 3 at the top's ``cw<n>_`` pins
 =============================== ===========================================
 
-``tready`` falls when the holding buffer has no slot for the beats that may
-still arrive, so an accepted beat is never dropped. Requests of one slice are at
-least four cycles apart, which is the slot period.
+Fifteen input beats fill four cells, so the cutter writes one cell beat in
+every fifteen that takes no input, and after ``tlast`` it writes the pad of
+the last cell. The input stage holds ``tready`` low for those cycles, so every
+accepted beat reaches the cutter in the next cycle and no cell waits behind
+earlier beats. ``tready`` also falls when the input stage's skid register is
+full, which happens while the holding buffer has no free slot. An accepted beat
+is never dropped. Requests of one slice are at least four cycles apart, which
+is the slot period.
 
 6.2 Admission Partition
 -----------------------
@@ -255,8 +269,12 @@ worst case                                               12 of 14
 A VOQ's counters updated by one cell are seen by that VOQ's next cell in the
 following cycle. Every stored field of the tail state that X reads is forwarded
 from every older cell that is not yet written, that is from the cells in A2, A3
-and A4 when X is in A1. A3 compares the 8-bit VOQ numbers, selects the
-forwarded state and increments the 16-bit count in one cycle. The WRED decision
+and A4 when X is in A1. A2 takes the tail pointer and count from the cell in A4
+or from the one written on the edge of the read. A3 then compares the VOQ with
+the cell one ahead, selects its state and increments the 16-bit count in one
+cycle, with both occupancies and both tail-drop compares formed before the
+select. The WRED product is formed in A2 as average x slope against
+min_th x slope + lfsr, which needs no subtraction first. The WRED decision
 of a first cell uses the average as read in A1, which holds the updates of
 every first cell that entered A1 at least four cycles before X. The average
 update in A4 uses the fully forwarded average, so no update is lost when first
@@ -269,6 +287,20 @@ any cell linked, refused). A slice's next requests are already in flight when a
 refusal reaches it, so A3 refuses every later cell of a refused packet itself,
 with no drop check and no further end-marker, until that slice's next first
 cell. The rules are given in full in the Interface Specification, section 8.
+
+The top pushes free pointers into a six-entry pointer buffer and gets a credit
+back for each one taken. Every slot takes one pointer in A1, whether the cell
+needs it or not. Each slice also keeps one reserved end-marker pointer. An
+unused slot pointer fills its slice's empty reserve, else it returns to the top
+through the link delay line onto its bank's free list. A slot with no request
+tops up its slice's empty reserve from the buffer.
+
+The configuration bus from the top's register block reaches the map, the
+profiles, WRED_SHIFT and the admission counters. ``cfg_ack`` follows
+``cfg_valid`` by exactly two cycles, with ``cfg_hit`` set when the address is a
+register of ``aqm_admit`` that allows the access. A COMMIT copies the map one
+cycle after its decode, the profiles one cycle later and the shift three cycles
+after that, which are the stages at which a cell reads each of them.
 
 6.3 Dequeue Loop
 ----------------
@@ -304,24 +336,35 @@ queue, the dequeue port, the APB block, the reset synchronisers and the
 south-edge cell-write stage.
 
 Each bank controller owns one bank with a SEC-DED encoder and decoder and a
-write queue. Every read is compared with the queued writes and returns the
-newest match, so a read never overtakes a write. The dequeue read has priority,
-refill reads come next and writes drain otherwise. The write queue holds
-links and releases. Its depth and the threshold at which ``dq_req_ready`` and
-``dq_rel_ready`` fall are set by the implementation from the writes that can
-still arrive and the reads still accepted once ready has fallen.
+ten-entry write queue. Two write lanes feed the queues. Lane A carries link
+writes and the return of unused pointers, lane B releases and initialisation,
+and each gives at most one write a cycle. Every read is compared with the
+queued writes in the cycle of the read and returns the newest match, so a read
+never overtakes a write. A write that arrives in the cycle of the read is not
+yet queued and is not seen by it. The dequeue read has priority, refill reads
+come next and writes drain otherwise.
 
-Link writes from ``aqm_admit`` pass a fixed delay line and enter the bank's
-write queue together with the announcement on ``dq_enq_``, no earlier than the
-cycle after the cell's last beat has left its ``cw`` pins. With the link at the
-top's port in cycle d + 1 (d is A3), the last beat is on the pins in cycle
-d + 8, so the announcement is on the pins in cycle d + 9 or later.
+``dq_req_ready`` and ``dq_rel_ready`` are registered and fall in the cycle
+after any queue, counting the writes that arrive in that cycle, reaches five.
+A queue then holds at most four older writes and the two arriving ones, and
+while the dequeue reads already accepted hold the bank for up to four more
+cycles, at most four further writes arrive, so ten entries never overflow. A
+refill read is issued only while fewer than three writes are queued, which
+keeps it out of that window.
 
-The pointer queue holds eight pointers and is fed from the banks in turn. The
-starting bank advances by one after every four pointers, so that no slice is
-tied to one bank. Banks whose write queue is at the threshold are skipped. The
-queue pushes pointers to ``aqm_admit`` while it holds credits for the
-six-entry pointer buffer there.
+Link writes and returns from ``aqm_admit`` pass a seven-stage delay line. A
+link at the top's port in cycle d + 1 (d is A3) enters lane A in cycle d + 8,
+together with its announcement, which is on the ``dq_enq_`` pins in cycle
+d + 9. The cell's last beat is on the ``cw`` pins in d + 8, so a cell can be
+dequeued only after its data has left.
+
+The pointer queue holds eight pointers. A release takes a free place first,
+and refills from the banks take what room is left. Refills visit the banks in
+turn from a starting bank that advances by one after every four turns, so that
+no slot is tied to one bank. A bank whose list is empty or whose write queue
+holds three or more writes is passed over. The queue pushes pointers to
+``aqm_admit`` while it holds credits for the six-entry pointer buffer there.
+``ptr_low`` is set while eight or fewer pointers are free in all.
 
 The cell-write stage registers each slice's 528-bit bus once next to its pins
 on the south edge. Its data and address flops are behind a clock gate enabled
@@ -353,9 +396,30 @@ Bits       Field    Meaning
 31         linked   1 once the pointer holds a cell or end-marker
 ========== ======== =====================================================
 
-The codeword is {check[6:0], data[31:0]}. The check equations of the Hsiao
-code are set by the implementation. A single-bit error is corrected and
-counted, and a double-bit error is reported as uncorrectable.
+The codeword is {check[6:0], data[31:0]}, so check bit ck is codeword bit
+32 + k. The code is a Hsiao (39,32) code. Every data bit enters exactly three
+check equations, and each check bit is the XOR of the data bits in its mask, as
+the check table gives.
+
+========= ========== =================================================================
+Check bit Mask       Data bits
+========= ========== =================================================================
+c0        0x00003FFF d0 to d13
+c1        0x00FFC00F d0 to d3, d14 to d23
+c2        0x1F03C0F1 d0, d4 to d7, d14 to d17, d24 to d28
+c3        0xE31C4712 d1, d4, d8 to d10, d14, d18 to d20, d24, d25, d29 to d31
+c4        0x6D649924 d2, d5, d8, d11, d12, d15, d18, d21, d22, d24, d26, d27, d29, d30
+c5        0xB6A92A40 d6, d9, d11, d13, d16, d19, d21, d23, d25, d26, d28, d29, d31
+c6        0xD8D23488 d3, d7, d10, d12, d13, d17, d20, d22, d23, d27, d28, d30, d31
+========= ========== =================================================================
+
+The syndrome is the recomputed check XOR the stored one. A zero syndrome is
+clean. A syndrome with one bit set is a check-bit error, the column of a data
+bit flips that bit, and both are corrected and counted. Any other syndrome is
+uncorrectable. A free descriptor and a placeholder are unlinked, with next[11]
+marking the last pointer of a free list and next[10:0] the index of the next
+free pointer in the same bank. An initial placeholder's word is all zero, which
+is a valid codeword.
 
 7 Queues, Free Lists and Trimming
 =================================
@@ -531,54 +595,58 @@ elbow, and ``clk`` and ``rst_n`` enter next to it.
 9.1 Version 1
 -------------
 
-Version 1 gives each partition 40% of the period inside for a registered port,
-which is 376 ps, and the top the rest. In a partition's own constraints every
-such port therefore has an external delay of 565 ps, with minimum delays of
-0 ps so that each side holds on its own. Budgets count from the mean clock
-arrival at the partition's registers. The top's share is then 565 ps between a
-top register and a partition, and 188 ps between two partitions. Every slice
-port carries the same budget, so the farthest slice sets what the top must
-deliver.
+Version 1 gives a partition 40% of the period (376 ps) inside for a registered
+port, and the top the rest. A port whose first flip-flop stands right at the
+pin needs only the wire and the setup inside, so there the partition keeps
+15% (141 ps) and the top gets 800 ps. The head pointer leaves ``aqm_admit``
+unregistered, and the partition keeps 423 ps for the SRAM's 240 ps, the forward
+multiplexer and the wire to its pin. Minimum delays are 0 ps, so each side
+holds on its own. Budgets count from the mean clock arrival at the partition's
+registers. In shift every partition port keeps 40% of the 10 ns period.
 
-The farthest slices are ``u_slice0`` and ``u_slice3``, about 200 um of wire
-from ``u_admit``. A repeated M5 wire at the slow corner, timed with the
-platform's layer RC and a BUFx8 every 100 um, takes 0.64 ps/um, so the request
-and reply paths of those slices need about 128 ps of the top's 188 ps. The
-longest cell bus (``cw3``, about 430 um to the south strip) needs about 280 ps
-of its 565 ps at the same rate.
+The budget table lists the port groups of the partitions in the functional
+mode. The external delay is the one that the partition's own constraints give.
 
-The budget table lists the port groups of the partitions.
+========= ================================================================================== ======= ====== ==============
+Partition Ports                                                                              Dir.    Inside External delay
+========= ================================================================================== ======= ====== ==============
+slice     ``pkt_*``                                                                          in      376 ps 565 ps
+slice     ``pkt_tready``, ``req_*``, ``cw_*``                                                out     376 ps 565 ps
+slice     ``rsp_*``, ``rst_n``                                                               in      141 ps 800 ps
+slice     ``enable``                                                                         in      376 ps 565 ps
+admission ``req_*``, ``dq_valid``, ``dq_voq``, ``nx_*``, ``rst_n``                           in      141 ps 800 ps
+admission ``ptr_valid``, ``ptr_value``, ``ptr_low``, ``cfg_*``                               in      376 ps 565 ps
+admission ``rsp_*``, ``lnk_*``, ``ptr_credit``, ``ptr_return*``                              out     376 ps 565 ps
+admission ``hd_valid``, ``hd_error``, ``cfg_ack``, ``cfg_rdata``, ``cfg_hit``, ``init_done`` out     376 ps 565 ps
+admission ``hd_ptr``                                                                         out     423 ps 518 ps
+both      ``scan_*``                                                                         in, out 376 ps 565 ps
+========= ================================================================================== ======= ====== ==============
 
-============ ================================= ====== ========== ================
-Partition    Ports                             Dir.   Inside     External delay
-============ ================================= ====== ========== ================
-slice        ``pkt_*``                         in     376 ps     565 ps
-slice        ``pkt_tready``                    out    376 ps     565 ps
-slice        ``req_*``, ``cw_*``               out    376 ps     565 ps
-slice        ``rsp_*``, ``enable``, ``rst_n``  in     376 ps     565 ps
-admission    ``req_*``, ``ptr_*``,             in     376 ps     565 ps
-             ``dq_valid``, ``dq_voq``,
-             ``cfg_*``, ``rst_n``
-admission    ``rsp_*``, ``lnk_*``,             out    376 ps     565 ps
-             ``ptr_credit``, ``ptr_return*``,
-             ``hd_valid``, ``hd_error``,
-             ``cfg_ack``, ``cfg_rdata``,
-             ``cfg_hit``, ``init_done``
-admission    ``hd_ptr`` (unregistered)         out    376 ps     565 ps
-admission    ``nx_*``                          in     141 ps     800 ps
-both         ``scan_*``                        in/out 30% of the mode's period
-============ ================================= ====== ========== ================
+Every slice carries the same budget, so the farthest slice sets what the top
+must deliver. The farthest slices are ``u_slice0`` and ``u_slice3``, about
+200 um of wire from ``u_admit``. Their requests and replies leave 376 ps in one
+partition and 141 ps in the other, which gives the top 424 ps. A repeated M5
+wire at the slow corner, timed with the platform's layer RC and a BUFx8 every
+100 um, takes 0.64 ps/um, so those paths need about 128 ps of it.
 
-For the packet interface the top's 375 ps outside leaves the top 190 ps
-between its pins and the slice. For the head pointer the 376 ps inside
-``aqm_admit`` hold the head SRAM's 240 ps and the forward multiplexer. The
-top's 565 ps hold up to about 230 um of wire to the address pins at the south
-end of the east bank (150 ps), the bank's address multiplexer and the 55 ps
-setup. The next pointer is the one exception to the rule. It is registered at
-the pins of ``aqm_admit``, while the top must fit the 240 ps read, about
-290 ps of SEC-DED decode and up to 130 um of wire from the east bank
-(80 ps), about 610 ps in all, so version 1 gives the top 85% of the period on
-that port.
+The paths inside the top are estimated in the path table at the same wire rate.
+
+============================ =========== ======== ========================================================
+Path                         Top's share Estimate Made of
+============================ =========== ======== ========================================================
+slice request to ``u_admit`` 424 ps      128 ps   200 um of wire
+``cw3`` to the south strip   565 ps      275 ps   about 430 um of wire and the register's setup
+``hd_ptr`` to the east bank  518 ps      260 ps   230 um of wire, address multiplexer, 55 ps setup
+east bank to ``nx_*``        800 ps      610 ps   240 ps read, about 290 ps SEC-DED decode, 130 um of wire
+packet pins to a slice       190 ps      40 ps    port buffer and 2 um of wire
+============================ =========== ======== ========================================================
+
+At the top's pins the outside takes 375 ps each way on the packet ports,
+470 ps on the cell-write outputs, 425 ps each way on the dequeue port, 5 ns
+each way on APB and 30% of the period on scan. Both
+reset pins and every path between the clock domains are bounded to one core
+period, with their hold checks dropped, because each ends on a synchroniser or
+on data that the handshake holds still.
 
 9.2 Version 2
 -------------
