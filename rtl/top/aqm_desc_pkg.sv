@@ -37,9 +37,9 @@ package aqm_desc_pkg;
   // ---------------------------------------------------------------------------
   // Hsiao (39,32) SEC-DED code
   // ---------------------------------------------------------------------------
-  // Each data bit enters exactly three check equations (32 of the 35 weight-3
-  // columns, leaving out rows {0,1,5}, {2,3,6} and {4,5,6}), so row weights are
-  // 14 or 13. A check bit is the XOR of the data bits set in its mask.
+  // Each data bit enters exactly three check equations. The columns are the
+  // 35 of weight 3 less those on rows {0,1,5}, {2,3,6} and {4,5,6}, so rows
+  // hold 14 or 13 data bits. A check bit is the XOR of the bits in its mask.
   //
   //   c0  32'h0000_3FFF  d0-d13
   //   c1  32'h00FF_C00F  d0-d3 d14-d23
