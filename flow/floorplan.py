@@ -147,7 +147,7 @@ def place_slice_macros(settings, core, macros, sizes):
         placed.append({"name": name, "master": master, "x": snap(x, SITE_WIDTH), "y": y,
                        "orient": "MY" if side == 0 else "R0",
                        "pins": "east" if side == 0 else "west", "lane": index})
-    return placed, channel
+    return placed, channel, facing_channels(placed, sizes)
 
 
 def place_admit_macros(settings, core, macros, sizes):
@@ -175,7 +175,21 @@ def place_admit_macros(settings, core, macros, sizes):
         placed.append({"name": name, "master": master, "x": snap(x, SITE_WIDTH), "y": core[1],
                        "orient": orient, "pins": "east" if orient == "MY" else "west"})
         x += width + (channel if orient == "MY" and index < len(order) - 1 else 0)
-    return placed, channel
+    return placed, channel, facing_channels(placed, sizes)
+
+
+def facing_channels(placed, sizes):
+    # The channel between two pin edges that face each other is kept free of
+    # cells during global placement. Filled with logic, its mouth overflowed in
+    # global routing, and the legaliser may still put cells there.
+    channels = []
+    ordered = sorted(placed, key=lambda m: m["x"])
+    for left, right in zip(ordered, ordered[1:]):
+        if left["pins"] == "east" and right["pins"] == "west":
+            width, height = sizes[left["master"]]
+            channels.append((round(left["x"] + width, 3), round(max(left["y"], right["y"]), 3),
+                             round(right["x"], 3), round(min(left["y"] + height, right["y"] + sizes[right["master"]][1]), 3)))
+    return channels
 
 
 # =============================================================================
@@ -342,10 +356,10 @@ def main():
     die, core = size_die(settings, cell_area, macro_area)
 
     if args.level == "aqm_slice":
-        placed, channel = place_slice_macros(settings, core, macros, sizes)
+        placed, channel, channels = place_slice_macros(settings, core, macros, sizes)
         pins = slice_pins(settings, die, core, ports, placed)
     else:
-        placed, channel = place_admit_macros(settings, core, macros, sizes)
+        placed, channel, channels = place_admit_macros(settings, core, macros, sizes)
         pins = admit_pins(settings, die, core, ports, placed)
 
     port_names = {bit_name(n, b) for n, _, b in ports}
@@ -365,6 +379,10 @@ def main():
         out.write("set plan_place_density %s\n" % settings["place_density"])
         out.write("set plan_max_fanout %s\n" % settings["max_fanout"])
         out.write("set plan_setup_margin %s\n" % settings["setup_margin"])
+        out.write("set plan_channels {\n")
+        for region in channels:
+            out.write("  {%.3f %.3f %.3f %.3f}\n" % region)
+        out.write("}\n")
         out.write("set plan_straps {\n")
         for strap in settings["straps"]:
             out.write("  {%(layer)s %(width)s %(spacing)s %(pitch)s %(offset)s}\n" % strap)
@@ -380,7 +398,7 @@ def main():
     plan = {
         "level": args.level, "die": die, "core": core, "cell_area": round(cell_area, 2),
         "macro_area": round(macro_area, 2), "settings": settings, "channel": round(channel, 3),
-        "macros": placed, "pins": {name: side for name, side, _, _, _ in pins},
+        "macros": placed, "channels": channels, "pins": {name: side for name, side, _, _, _ in pins},
     }
     with open(os.path.join(args.out, "plan.json"), "w") as out:
         json.dump(plan, out, indent=1)

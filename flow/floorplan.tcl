@@ -21,10 +21,19 @@ set_routing_layers -signal $plan_routing_layers -clock $plan_routing_layers
 # -----------------------------------------------------------------------------
 
 source $out/macros.tcl
-foreach inst [[ord::get_db_block] getInsts] {
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
   }
+}
+
+# Soft blockages keep global placement out of the channels between facing
+# pin edges.
+set units [$block getDbUnitsPerMicron]
+foreach channel $plan_channels {
+  lassign [lmap value $channel {expr {round($value * $units)}}] x1 y1 x2 y2
+  [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
 }
 
 # -----------------------------------------------------------------------------

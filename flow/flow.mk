@@ -8,13 +8,14 @@ PLACE_DIR     = $(LEVEL_DIR)/place
 PICTURE_WIDTH := 1200
 
 place_dir  = $(OUT)/$(1)/place
-flow_setup = flow/setup.tcl $(call place_dir,$(1))/plan.tcl
+flow_setup = flow/setup.tcl $(call place_dir,$(1))/plan.tcl $(PNR_CONSTRAINTS_HOOK)
 
 # Settings that every stage of one level sees
 define stage_env
 LEVEL=$(1) STAGE_DIR=$(abspath $(call place_dir,$(1))) PLATFORM_DIR=$(PLATFORM_DIR) \
 NETLIST=$(abspath $(OUT)/$(1)/synth.v) SDC=$(abspath constraints/$(1).func.sdc) \
 LIBERTY="$(abspath $(SLOW_LIBS))" DONT_USE="$(DONT_USE_CELLS)" THREADS=$(PNR_THREADS) \
+CONSTRAINTS_HOOK=$(abspath $(PNR_CONSTRAINTS_HOOK)) \
 BLOCK_LEFS="$(foreach block,$(BLOCKS_$(1)),$(abspath $(OUT)/$(block)/abstract/$(block).lef))"
 endef
 
@@ -55,7 +56,7 @@ $(OUT)/%/place/plan.tcl: $(OUT)/%/place/plan.sha
 	  || { rm -f $<; false; }
 
 $(OUT)/%/place/1_floorplan.sha: FORCE $(OUT)/%/place/plan.tcl flow/floorplan.tcl flow/pdn.tcl \
-    flow/setup.tcl $(SLOW_LIBS) constraints/%.func.sdc
+    flow/setup.tcl $(PNR_CONSTRAINTS_HOOK) $(SLOW_LIBS) constraints/%.func.sdc
 	$(call hash_inputs,$*,$(filter-out FORCE $(SLOW_LIBS),$^) $(@D)/macros.tcl $(@D)/pins.tcl)
 
 $(OUT)/%/place/1_floorplan.odb: $(OUT)/%/place/1_floorplan.sha

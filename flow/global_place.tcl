@@ -4,7 +4,6 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 2_scan_swap
-run_hook global_place
 
 global_placement -timing_driven -density $plan_place_density
 

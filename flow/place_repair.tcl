@@ -4,7 +4,6 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 4_scan_stitch
-run_hook place_repair
 
 # -----------------------------------------------------------------------------
 #  Repair on placement wires

@@ -39,7 +39,8 @@ source $out/plan.tcl
 
 # The layout stages read the functional constraints with scan_en left free,
 # so that repair builds its tree and times the shift paths too. The timing
-# report reads them as written.
+# report reads them as written. The router's own settings come from the hook
+# that the tool layer names.
 proc read_constraints {{mode layout}} {
   global platform
   read_sdc $::env(SDC)
@@ -48,6 +49,9 @@ proc read_constraints {{mode layout}} {
   }
   source $platform/setRC.tcl
   set_dont_use $::env(DONT_USE)
+  if {[info exists ::env(CONSTRAINTS_HOOK)] && $::env(CONSTRAINTS_HOOK) ne ""} {
+    uplevel #0 [list source $::env(CONSTRAINTS_HOOK)]
+  }
 }
 
 proc load_stage {name {mode layout}} {
@@ -55,16 +59,6 @@ proc load_stage {name {mode layout}} {
   read_db $out/$name.odb
   read_constraints $mode
   set_routing_layers -signal $plan_routing_layers -clock $plan_routing_layers
-}
-
-# A hook holds what the place-and-route tool of the day adds to a stage.
-proc run_hook {name} {
-  if {[info exists ::env(FLOW_HOOKS)]} {
-    set path [file join $::env(FLOW_HOOKS) $name.tcl]
-    if {[file exists $path]} {
-      uplevel #0 [list source $path]
-    }
-  }
 }
 
 proc save_stage {name} {
