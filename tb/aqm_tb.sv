@@ -1,0 +1,2250 @@
+// =============================================================================
+// aqm_tb.sv
+// Self-checking top-level testbench of aqm_top
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module aqm_tb;
+
+  import aqm_tb_pkg::*;
+
+  // ===========================================================================
+  // Clocks and resets
+  // ===========================================================================
+
+  real    period_ns = 0.941;
+  logic   clk       = 1'b0;
+  logic   apb_clk   = 1'b0;
+  logic   rst_n     = 1'b0;
+  logic   apb_rst_n = 1'b0;
+
+  initial begin : core_clock
+    real high_ns;
+    real low_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.941;
+    end
+    high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns  = period_ns - high_ns;
+    #0.2;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // The APB clock starts at an odd offset and drifts against clk.
+  initial begin : apb_clock
+    #3.7;
+    forever begin
+      #5.0 apb_clk = ~apb_clk;
+    end
+  end
+
+  // ===========================================================================
+  // Device under test
+  // ===========================================================================
+
+  logic [3:0]         pkt_tvalid = '0;
+  logic [3:0][511:0]  pkt_tdata  = '0;
+  logic [3:0][63:0]   pkt_tkeep  = '0;
+  logic [3:0]         pkt_tlast  = '0;
+  logic [3:0][9:0]    pkt_tuser  = '0;
+  wire  [3:0]         pkt_tready;
+  wire  [3:0]         cw_valid;
+  wire  [3:0][12:0]   cw_addr;
+  wire  [3:0][1:0]    cw_beat;
+  wire  [3:0][511:0]  cw_data;
+
+  logic               dq_req_valid = 1'b0;
+  logic [7:0]         dq_req_voq   = '0;
+  wire                dq_req_ready;
+  wire                dq_rsp_valid;
+  wire  [12:0]        dq_rsp_ptr;
+  wire  [7:0]         dq_rsp_bytes;
+  wire  [1:0]         dq_rsp_slice;
+  wire                dq_rsp_eop;
+  wire                dq_rsp_trim;
+  wire                dq_rsp_empty;
+  wire                dq_rsp_error;
+  logic               dq_rel_valid = 1'b0;
+  logic [12:0]        dq_rel_ptr   = '0;
+  wire                dq_rel_ready;
+  wire                dq_enq_valid;
+  wire  [7:0]         dq_enq_voq;
+
+  logic               apb_psel    = 1'b0;
+  logic               apb_penable = 1'b0;
+  logic               apb_pwrite  = 1'b0;
+  logic [11:0]        apb_paddr   = '0;
+  logic [31:0]        apb_pwdata  = '0;
+  wire  [31:0]        apb_prdata;
+  wire                apb_pready;
+  wire                apb_pslverr;
+
+  logic               scan_en = 1'b0;
+  logic [7:0]         scan_in = '0;
+  wire  [7:0]         scan_out;
+
+  aqm_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .apb_clk      (apb_clk),
+    .apb_rst_n    (apb_rst_n),
+    .pkt0_tvalid  (pkt_tvalid[0]),
+    .pkt0_tdata   (pkt_tdata[0]),
+    .pkt0_tkeep   (pkt_tkeep[0]),
+    .pkt0_tlast   (pkt_tlast[0]),
+    .pkt0_tuser   (pkt_tuser[0]),
+    .pkt0_tready  (pkt_tready[0]),
+    .pkt1_tvalid  (pkt_tvalid[1]),
+    .pkt1_tdata   (pkt_tdata[1]),
+    .pkt1_tkeep   (pkt_tkeep[1]),
+    .pkt1_tlast   (pkt_tlast[1]),
+    .pkt1_tuser   (pkt_tuser[1]),
+    .pkt1_tready  (pkt_tready[1]),
+    .pkt2_tvalid  (pkt_tvalid[2]),
+    .pkt2_tdata   (pkt_tdata[2]),
+    .pkt2_tkeep   (pkt_tkeep[2]),
+    .pkt2_tlast   (pkt_tlast[2]),
+    .pkt2_tuser   (pkt_tuser[2]),
+    .pkt2_tready  (pkt_tready[2]),
+    .pkt3_tvalid  (pkt_tvalid[3]),
+    .pkt3_tdata   (pkt_tdata[3]),
+    .pkt3_tkeep   (pkt_tkeep[3]),
+    .pkt3_tlast   (pkt_tlast[3]),
+    .pkt3_tuser   (pkt_tuser[3]),
+    .pkt3_tready  (pkt_tready[3]),
+    .cw0_valid    (cw_valid[0]),
+    .cw0_addr     (cw_addr[0]),
+    .cw0_beat     (cw_beat[0]),
+    .cw0_data     (cw_data[0]),
+    .cw1_valid    (cw_valid[1]),
+    .cw1_addr     (cw_addr[1]),
+    .cw1_beat     (cw_beat[1]),
+    .cw1_data     (cw_data[1]),
+    .cw2_valid    (cw_valid[2]),
+    .cw2_addr     (cw_addr[2]),
+    .cw2_beat     (cw_beat[2]),
+    .cw2_data     (cw_data[2]),
+    .cw3_valid    (cw_valid[3]),
+    .cw3_addr     (cw_addr[3]),
+    .cw3_beat     (cw_beat[3]),
+    .cw3_data     (cw_data[3]),
+    .dq_req_valid (dq_req_valid),
+    .dq_req_voq   (dq_req_voq),
+    .dq_req_ready (dq_req_ready),
+    .dq_rsp_valid (dq_rsp_valid),
+    .dq_rsp_ptr   (dq_rsp_ptr),
+    .dq_rsp_bytes (dq_rsp_bytes),
+    .dq_rsp_slice (dq_rsp_slice),
+    .dq_rsp_eop   (dq_rsp_eop),
+    .dq_rsp_trim  (dq_rsp_trim),
+    .dq_rsp_empty (dq_rsp_empty),
+    .dq_rsp_error (dq_rsp_error),
+    .dq_rel_valid (dq_rel_valid),
+    .dq_rel_ptr   (dq_rel_ptr),
+    .dq_rel_ready (dq_rel_ready),
+    .dq_enq_valid (dq_enq_valid),
+    .dq_enq_voq   (dq_enq_voq),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ===========================================================================
+  // Run state and reporting
+  // ===========================================================================
+
+  string       test_name = "workload";
+  int          seed_value = 1;
+  longint      cycle = 0;
+  int          errors = 0;
+  string       first_error = "";
+  logic [31:0] random_state = 32'h1234_5678;
+  string       figures [$];
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors == 1) begin
+      first_error = $sformatf("cycle %0d: %s", cycle, message);
+    end
+    if (errors <= 40) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("INFO cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(random32() % 100) < percent;
+  endfunction
+
+  // ===========================================================================
+  // Scoreboard state
+  // ===========================================================================
+
+  // Packet drivers
+  packet_t     send_queue [SLICES][$];
+  bit          driver_active [SLICES];
+  packet_t     driver_packet [SLICES];
+  int          driver_beat [SLICES];
+  int          driver_gap [SLICES];
+  bit          discard [SLICES];
+  int          valid_percent = 100;
+  int          packet_number = 0;
+
+  // Feeders that keep the drivers busy
+  bit          feed_on [SLICES];
+  int          feed_min_length = 64;
+  int          feed_max_length = 1500;
+  int          feed_voq_base [SLICES];
+  int          feed_voq_count = 1;
+  int          feed_voq_stride = 1;
+  int          feed_gap_max = 0;
+
+  // Expected cells and packet records
+  expected_t   expected_queue [SLICES][$];
+  record_t     records [int];
+  bit          refusals_allowed = 1'b1;
+
+  // Cell-write monitors
+  bit            cw_in_cell [SLICES];
+  int            cw_next_beat [SLICES];
+  logic [12:0]   cw_cell_addr [SLICES];
+  logic [2047:0] cw_cell_data [SLICES];
+  longint        cw_cell_beat0 [SLICES];
+  longint        last_activity = 0;
+
+  // Written cells waiting for their announcement, in decision order
+  written_t    written_queue [$];
+  int          announce_offset = -1;
+
+  // Queues as the fabric sees them
+  entry_t      voq_queue [VOQS][$];
+  bit          head_known [VOQS];
+  logic [12:0] head_pointer [VOQS];
+  bit          frozen [VOQS];
+  int          in_flight [VOQS];
+  longint      last_accept [VOQS];
+  kind_t       last_kind [VOQS];
+  int          responses_seen = 0;
+
+  // Pointer ownership
+  owner_t      owner [POINTERS];
+  longint      owner_since [POINTERS];
+
+  // Dequeue requests in flight
+  request_t    request_queue [$];
+
+  // Releases
+  held_t       held_queue [$];
+  held_t       stale_queue [$];
+  int          release_min = 16;
+  int          release_max = 64;
+  bit          release_hold = 1'b0;
+  bit          release_bank0_burst = 1'b0;
+  bit          bank0_bursting = 1'b0;
+  bit          release_stale = 1'b0;
+  bit          drop_release = 1'b0;
+  bit          release_busy = 1'b0;
+  held_t       release_current;
+
+  // Scheduler
+  localparam int SCHED_OFF    = 0;
+  localparam int SCHED_AUTO   = 1;
+  localparam int SCHED_DIRECT = 2;
+  localparam int SCHED_SWEEP  = 3;
+  int          sched_mode = SCHED_OFF;
+  bit [255:0]  sched_mask = '1;
+  int          sched_percent = 100;
+  int          probe_percent = 20;
+  int          sched_next = 0;
+  int          sweep_base = 0;
+  int          sweep_count = 4;
+  logic [7:0]  direct_voq [$];
+  int          direct_delay [$];
+  longint      direct_last = 0;
+  int          direct_issued = 0;
+
+  // Counts since the last core reset
+  int          cells_admitted = 0;
+  int          cells_refused = 0;
+  int          markers_announced = 0;
+  int          descriptors_dequeued = 0;
+  int          markers_expected [VOQS];
+  int          markers_seen [VOQS];
+  int          marker_slices [SLICES][VOQS];
+  int          marker_slices_expected [SLICES][VOQS];
+  int          empty_before_announce = 0;
+
+  // Throughput window
+  bit          measuring = 1'b0;
+  longint      window_cycles = 0;
+  int          window_admitted = 0;
+  int          window_dequeued = 0;
+  int          ready_low_cycles = 0;
+
+  // Reset tracking
+  longint      reset_fall = -1;
+  longint      reset_rise = -1;
+  bit          last_rst_n = 1'b1;
+  bit          outputs_judged = 1'b0;
+  bit          traffic_written = 1'b0;
+  bit          core_ready_seen = 1'b0;
+
+  // The pins are not judged in the first cycles after rst_n falls, before
+  // the reset has reached the core through its synchronisers.
+  localparam int RESET_ENTRY = 6;
+
+  function automatic bit in_blackout();
+    return reset_fall >= 0 && cycle >= reset_fall && cycle < reset_fall + RESET_ENTRY;
+  endfunction
+
+  // ===========================================================================
+  // Packet registration and decisions
+  // ===========================================================================
+
+  function automatic void register_packet(int s, packet_t packet);
+    expected_t expected;
+    record_t   record;
+    expected.number    = packet.number;
+    expected.seed      = packet.seed;
+    expected.length    = packet.length;
+    expected.voq       = packet.voq;
+    expected.dp        = packet.dp;
+    expected.cells     = cell_count(packet.length);
+    expected.next_cell = 0;
+    expected_queue[s].push_back(expected);
+    record.number       = packet.number;
+    record.slice        = s;
+    record.voq          = packet.voq;
+    record.cells        = expected.cells;
+    record.admitted     = 0;
+    record.decided      = 1'b0;
+    record.expect_cells = packet.expect_cells;
+    record.group        = packet.group;
+    records[packet.number] = record;
+  endfunction
+
+  function automatic void decide_packet(int number, int admitted);
+    record_t record;
+    if (!records.exists(number)) begin
+      return;
+    end
+    record = records[number];
+    record.admitted = admitted;
+    record.decided  = 1'b1;
+    records[number] = record;
+    cells_refused += record.cells - admitted;
+    if (admitted > 0 && admitted < record.cells) begin
+      markers_expected[record.voq]++;
+      marker_slices_expected[record.slice][record.voq]++;
+    end
+  endfunction
+
+  // ===========================================================================
+  // Cell-write checks
+  // ===========================================================================
+
+  function automatic string header_text(logic [511:0] beat);
+    return $sformatf("voq %0d dp %0d first %0d last %0d bytes %0d index %0d crc %h",
+                     beat[7:0], beat[9:8], beat[10], beat[11], beat[23:16], beat[31:24],
+                     beat[63:32]);
+  endfunction
+
+  // Header fields and CRC name a cell, and the CRC stands for its payload.
+  function automatic bit same_identity(logic [2047:0] expected, logic [2047:0] got);
+    return expected[63:0] == got[63:0];
+  endfunction
+
+  function automatic void report_content(int s, logic [2047:0] expected, logic [2047:0] got);
+    for (int i = 0; i < 256; i++) begin
+      if (expected[8*i +: 8] !== got[8*i +: 8]) begin
+        fail($sformatf("cw%0d cell at 0x%h: beat %0d byte %0d expected %h got %h (%s)", s,
+                       cw_cell_addr[s], i / 64, i % 64, expected[8*i +: 8], got[8*i +: 8],
+                       i < 16 ? "header" : "payload"));
+        return;
+      end
+    end
+  endfunction
+
+  // The cell must be the next one of the front packet, or the first cell of
+  // a later packet when the cells between them were refused.
+  function automatic void cell_complete(int s);
+    logic [2047:0] expected;
+    expected_t     front;
+    written_t      written;
+    int            match;
+    last_activity = cycle;
+
+    if (expected_queue[s].size() == 0) begin
+      fail($sformatf("cw%0d: cell at 0x%h with no packet left to send it (%s)", s,
+                     cw_cell_addr[s], header_text(cw_cell_data[s][511:0])));
+      return;
+    end
+    match = -1;
+    for (int i = 0; i < expected_queue[s].size(); i++) begin
+      front    = expected_queue[s][i];
+      expected = build_cell(front.seed, front.length, front.voq, front.dp,
+                            i == 0 ? front.next_cell : 0);
+      if (same_identity(expected, cw_cell_data[s])) begin
+        match = i;
+        break;
+      end
+    end
+    if (match < 0) begin
+      front    = expected_queue[s][0];
+      expected = build_cell(front.seed, front.length, front.voq, front.dp, front.next_cell);
+      fail($sformatf("cw%0d cell at 0x%h matches no cell sent: expected %s, got %s", s,
+                     cw_cell_addr[s], header_text(expected[511:0]),
+                     header_text(cw_cell_data[s][511:0])));
+      return;
+    end
+    if (match > 0 && !refusals_allowed) begin
+      front    = expected_queue[s][0];
+      expected = build_cell(front.seed, front.length, front.voq, front.dp, front.next_cell);
+      fail($sformatf("cw%0d cell at 0x%h: expected %s, got %s", s, cw_cell_addr[s],
+                     header_text(expected[511:0]), header_text(cw_cell_data[s][511:0])));
+    end
+    for (int i = 0; i < match; i++) begin
+      front = expected_queue[s].pop_front();
+      decide_packet(front.number, front.next_cell);
+    end
+    if (match > 0) begin
+      front = expected_queue[s][0];
+      expected = build_cell(front.seed, front.length, front.voq, front.dp, 0);
+    end
+    if (expected !== cw_cell_data[s]) begin
+      report_content(s, expected, cw_cell_data[s]);
+    end
+
+    front = expected_queue[s][0];
+    front.next_cell++;
+    expected_queue[s][0] = front;
+    cells_admitted++;
+    if (measuring) begin
+      window_admitted++;
+    end
+
+    written.voq    = front.voq;
+    written.ptr    = cw_cell_addr[s];
+    written.slice  = s;
+    written.nbytes = cw_cell_data[s][23:16];
+    written.last   = cw_cell_data[s][11];
+    written.beat0  = cw_cell_beat0[s];
+    written.number = front.number;
+    written_queue.push_back(written);
+
+    if (front.next_cell == front.cells) begin
+      decide_packet(front.number, front.cells);
+      void'(expected_queue[s].pop_front());
+    end
+  endfunction
+
+  function automatic string owner_name(owner_t value);
+    case (value)
+      OWNER_CORE:    return "free or a placeholder";
+      OWNER_WRITTEN: return "a queued cell";
+      default:       return "held by the fabric";
+    endcase
+  endfunction
+
+  // A written cell not yet announced sits at its VOQ's placeholder, which
+  // an empty answer may name.
+  function automatic bit unannounced_cell(logic [7:0] voq, logic [12:0] ptr, longint accepted);
+    for (int s = 0; s < SLICES; s++) begin
+      if (cw_in_cell[s] && cw_cell_addr[s] == ptr) begin
+        return 1'b1;
+      end
+    end
+    foreach (written_queue[i]) begin
+      if (written_queue[i].voq == voq && written_queue[i].ptr == ptr) begin
+        return 1'b1;
+      end
+    end
+    for (int i = 0; i < voq_queue[voq].size(); i++) begin
+      if (voq_queue[voq][i].ptr == ptr && voq_queue[voq][i].announced >= accepted) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void cell_write_owner(int s, logic [12:0] addr, int beat);
+    if (owner[addr] == OWNER_FABRIC) begin
+      fail($sformatf("cw%0d beat %0d writes 0x%h, held by the fabric since cycle %0d", s, beat,
+                     addr, owner_since[addr]));
+    end else if (beat == 0 && owner[addr] == OWNER_WRITTEN) begin
+      fail($sformatf("cw%0d writes 0x%h, which holds a cell queued since cycle %0d", s, addr,
+                     owner_since[addr]));
+    end
+    if (beat == 0) begin
+      owner[addr]       = OWNER_WRITTEN;
+      owner_since[addr] = cycle;
+    end
+  endfunction
+
+  function automatic void monitor_cell_writes();
+    for (int s = 0; s < SLICES; s++) begin
+      if (cw_valid[s] === 1'b1) begin
+        if (cw_beat[s] == 2'd0) begin
+          if (cw_in_cell[s]) begin
+            fail($sformatf("cw%0d: beat 0 at 0x%h while beat %0d of the cell at 0x%h is due", s,
+                           cw_addr[s], cw_next_beat[s], cw_cell_addr[s]));
+          end
+          cw_in_cell[s]    = 1'b1;
+          cw_next_beat[s]  = 1;
+          cw_cell_addr[s]  = cw_addr[s];
+          cw_cell_beat0[s] = cycle;
+          cw_cell_data[s][511:0] = cw_data[s];
+          cell_write_owner(s, cw_addr[s], 0);
+        end else if (!cw_in_cell[s] || int'(cw_beat[s]) != cw_next_beat[s]
+                     || cw_addr[s] != cw_cell_addr[s]) begin
+          if (cw_in_cell[s]) begin
+            fail($sformatf("cw%0d: beat %0d at 0x%h, expected beat %0d at 0x%h", s, cw_beat[s],
+                           cw_addr[s], cw_next_beat[s], cw_cell_addr[s]));
+          end else begin
+            fail($sformatf("cw%0d: beat %0d at 0x%h with no cell open, valid did not fall", s,
+                           cw_beat[s], cw_addr[s]));
+          end
+          cw_in_cell[s] = 1'b0;
+        end else begin
+          cw_cell_data[s][512*cw_next_beat[s] +: 512] = cw_data[s];
+          cell_write_owner(s, cw_addr[s], cw_next_beat[s]);
+          cw_next_beat[s]++;
+          if (cw_next_beat[s] == 4) begin
+            cw_in_cell[s] = 1'b0;
+            cell_complete(s);
+          end
+        end
+      end else if (cw_in_cell[s]) begin
+        fail($sformatf("cw%0d: valid fell before beat %0d of the cell at 0x%h", s,
+                       cw_next_beat[s], cw_cell_addr[s]));
+        cw_in_cell[s] = 1'b0;
+      end
+    end
+  endfunction
+
+  // ===========================================================================
+  // Announcements
+  // ===========================================================================
+
+  function automatic void push_entry(logic [7:0] voq, entry_t entry);
+    voq_queue[voq].push_back(entry);
+  endfunction
+
+  function automatic void monitor_announcements();
+    entry_t   entry;
+    written_t written;
+    if (dq_enq_valid === 1'b1) begin
+      last_activity = cycle;
+      if (announce_offset < 0) begin
+        if (written_queue.size() == 0) begin
+          fail($sformatf("dq_enq for voq %0d before any cell was written", dq_enq_voq));
+        end else begin
+          announce_offset = int'(cycle - written_queue[0].beat0);
+          note($sformatf("announcements follow beat 0 by %0d cycles", announce_offset));
+          if (announce_offset < 4) begin
+            fail($sformatf("dq_enq for voq %0d in cycle %0d, before the last beat of its cell",
+                           dq_enq_voq, cycle));
+          end
+        end
+      end
+      entry.announced = cycle;
+      entry.corrupt   = 1'b0;
+      if (written_queue.size() > 0 && announce_offset >= 0
+          && written_queue[0].beat0 + announce_offset == cycle) begin
+        written = written_queue.pop_front();
+        if (written.voq != dq_enq_voq) begin
+          fail($sformatf("dq_enq_voq %0d, the cell at 0x%h written in cycle %0d is for voq %0d",
+                         dq_enq_voq, written.ptr, written.beat0, written.voq));
+        end
+        entry.kind   = KIND_DATA;
+        entry.ptr    = written.ptr;
+        entry.slice  = written.slice;
+        entry.nbytes = written.nbytes;
+        entry.eop    = written.last;
+        push_entry(written.voq, entry);
+      end else begin
+        entry.kind   = KIND_MARKER;
+        entry.ptr    = '0;
+        entry.slice  = 0;
+        entry.nbytes = '0;
+        entry.eop    = 1'b1;
+        markers_announced++;
+        markers_seen[dq_enq_voq]++;
+        push_entry(dq_enq_voq, entry);
+      end
+    end
+
+    if (written_queue.size() > 0) begin
+      if (announce_offset >= 0 && written_queue[0].beat0 + announce_offset < cycle) begin
+        written = written_queue.pop_front();
+        fail($sformatf("cell at 0x%h for voq %0d written in cycle %0d not announced in cycle %0d",
+                       written.ptr, written.voq, written.beat0, written.beat0 + announce_offset));
+      end else if (announce_offset < 0 && written_queue[0].beat0 + 200 < cycle) begin
+        written = written_queue.pop_front();
+        fail($sformatf("cell at 0x%h for voq %0d written in cycle %0d never announced",
+                       written.ptr, written.voq, written.beat0));
+      end
+    end
+  endfunction
+
+  // ===========================================================================
+  // Dequeue responses
+  // ===========================================================================
+
+  function automatic kind_t response_kind();
+    if (dq_rsp_error) begin
+      return KIND_ERROR;
+    end
+    if (dq_rsp_empty) begin
+      return KIND_EMPTY;
+    end
+    if (dq_rsp_trim) begin
+      return KIND_MARKER;
+    end
+    return KIND_DATA;
+  endfunction
+
+  function automatic string response_text();
+    return $sformatf("ptr 0x%h bytes %0d slice %0d eop %0d trim %0d empty %0d error %0d",
+                     dq_rsp_ptr, dq_rsp_bytes, dq_rsp_slice, dq_rsp_eop, dq_rsp_trim,
+                     dq_rsp_empty, dq_rsp_error);
+  endfunction
+
+  function automatic void hold_pointer(logic [12:0] ptr);
+    held_t held;
+    held.ptr = ptr;
+    held.due = cycle + random_range(release_min, release_max);
+    held_queue.push_back(held);
+  endfunction
+
+  function automatic void check_response(request_t request);
+    logic [7:0] voq;
+    kind_t      expected;
+    kind_t      got;
+    entry_t     entry;
+    bit         has_entry;
+    string      where;
+
+    voq       = request.voq;
+    got       = response_kind();
+    has_entry = voq_queue[voq].size() > 0;
+    where     = $sformatf("dq response for voq %0d accepted in cycle %0d", voq,
+                          request.accepted);
+    responses_seen++;
+
+    if ($isunknown({dq_rsp_ptr, dq_rsp_bytes, dq_rsp_slice, dq_rsp_eop, dq_rsp_trim,
+                    dq_rsp_empty, dq_rsp_error})) begin
+      fail($sformatf("%s: unknown bits (%s)", where, response_text()));
+      return;
+    end
+    if (dq_rsp_error + dq_rsp_empty + dq_rsp_trim > 1) begin
+      fail($sformatf("%s: more than one of error, empty and trim (%s)", where, response_text()));
+    end
+
+    if (has_entry) begin
+      entry = voq_queue[voq][0];
+    end
+    if (request.too_soon || frozen[voq]) begin
+      expected = KIND_ERROR;
+    end else if (has_entry && entry.announced < request.accepted) begin
+      expected = entry.corrupt ? KIND_ERROR : entry.kind;
+    end else if (has_entry && entry.announced == request.accepted && got != KIND_EMPTY) begin
+      expected = entry.corrupt ? KIND_ERROR : entry.kind;
+    end else begin
+      expected = KIND_EMPTY;
+      if (has_entry && entry.announced <= request.accepted + 4) begin
+        empty_before_announce++;
+      end
+    end
+    last_kind[voq] = got;
+
+    if (got != expected) begin
+      fail($sformatf("%s: expected %s, got %s (%s)", where, kind_name(expected), kind_name(got),
+                     response_text()));
+      if ((got == KIND_DATA || got == KIND_MARKER) && has_entry) begin
+        void'(voq_queue[voq].pop_front());
+      end
+      return;
+    end
+
+    case (expected)
+      KIND_ERROR: begin
+        if ({dq_rsp_ptr, dq_rsp_bytes, dq_rsp_slice, dq_rsp_eop, dq_rsp_trim} != '0) begin
+          fail($sformatf("%s: error answer with fields set (%s)", where, response_text()));
+        end
+        if (!request.too_soon && !frozen[voq] && has_entry && entry.corrupt) begin
+          frozen[voq] = 1'b1;
+        end
+      end
+
+      KIND_EMPTY: begin
+        if ({dq_rsp_bytes, dq_rsp_slice, dq_rsp_eop, dq_rsp_trim} != '0) begin
+          fail($sformatf("%s: empty answer with fields set (%s)", where, response_text()));
+        end
+        if (head_known[voq] && dq_rsp_ptr != head_pointer[voq]) begin
+          fail($sformatf("%s: empty with head 0x%h, the head is 0x%h", where, dq_rsp_ptr,
+                         head_pointer[voq]));
+        end
+        if (owner[dq_rsp_ptr] == OWNER_FABRIC
+            || owner[dq_rsp_ptr] == OWNER_WRITTEN
+               && !unannounced_cell(voq, dq_rsp_ptr, request.accepted)) begin
+          fail($sformatf("%s: empty head 0x%h is %s", where, dq_rsp_ptr,
+                         owner_name(owner[dq_rsp_ptr])));
+        end
+        head_known[voq]   = 1'b1;
+        head_pointer[voq] = dq_rsp_ptr;
+      end
+
+      KIND_DATA: begin
+        void'(voq_queue[voq].pop_front());
+        if (dq_rsp_ptr != entry.ptr || dq_rsp_bytes != entry.nbytes
+            || int'(dq_rsp_slice) != entry.slice || dq_rsp_eop != entry.eop) begin
+          fail($sformatf("%s: expected ptr 0x%h bytes %0d slice %0d eop %0d, got %s", where,
+                         entry.ptr, entry.nbytes, entry.slice, entry.eop, response_text()));
+        end
+        if (head_known[voq] && entry.ptr != head_pointer[voq]) begin
+          fail($sformatf("%s: cell at 0x%h linked where the head was 0x%h", where, entry.ptr,
+                         head_pointer[voq]));
+        end
+        if (owner[dq_rsp_ptr] != OWNER_WRITTEN) begin
+          fail($sformatf("%s: pointer 0x%h returned twice or never written", where, dq_rsp_ptr));
+        end
+        owner[dq_rsp_ptr]       = OWNER_FABRIC;
+        owner_since[dq_rsp_ptr] = cycle;
+        head_known[voq] = 1'b0;
+        hold_pointer(dq_rsp_ptr);
+        descriptors_dequeued++;
+        if (measuring) begin
+          window_dequeued++;
+        end
+      end
+
+      KIND_MARKER: begin
+        void'(voq_queue[voq].pop_front());
+        if (!dq_rsp_eop || dq_rsp_bytes != 0) begin
+          fail($sformatf("%s: end-marker needs eop 1 and bytes 0 (%s)", where, response_text()));
+        end
+        if (head_known[voq] && dq_rsp_ptr != head_pointer[voq]) begin
+          fail($sformatf("%s: end-marker at 0x%h where the head was 0x%h", where, dq_rsp_ptr,
+                         head_pointer[voq]));
+        end
+        if (owner[dq_rsp_ptr] != OWNER_CORE) begin
+          fail($sformatf("%s: end-marker pointer 0x%h is %s", where, dq_rsp_ptr,
+                         owner_name(owner[dq_rsp_ptr])));
+        end
+        marker_slices[dq_rsp_slice][voq]++;
+        owner[dq_rsp_ptr]       = OWNER_FABRIC;
+        owner_since[dq_rsp_ptr] = cycle;
+        head_known[voq] = 1'b0;
+        hold_pointer(dq_rsp_ptr);
+        descriptors_dequeued++;
+        if (measuring) begin
+          window_dequeued++;
+        end
+      end
+
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void monitor_responses();
+    request_t request;
+    if (request_queue.size() > 0 && request_queue[0].due == cycle) begin
+      request = request_queue.pop_front();
+      in_flight[request.voq]--;
+      if (dq_rsp_valid !== 1'b1) begin
+        fail($sformatf("no dq response in cycle %0d for voq %0d accepted in cycle %0d", cycle,
+                       request.voq, request.accepted));
+      end else begin
+        check_response(request);
+      end
+    end else if (dq_rsp_valid === 1'b1) begin
+      fail($sformatf("dq response (%s) with no request accepted 5 cycles before",
+                     response_text()));
+    end
+  endfunction
+
+  // ===========================================================================
+  // Scheduler and releases
+  // ===========================================================================
+
+  function automatic bit eligible(int voq);
+    return sched_mask[voq] && !frozen[voq] && voq_queue[voq].size() > in_flight[voq]
+           && cycle + 1 - last_accept[voq] >= 4;
+  endfunction
+
+  function automatic void drive_requests();
+    bit accepted;
+    int voq;
+    accepted = dq_req_valid && dq_req_ready === 1'b1;
+    if (accepted && !in_blackout()) begin
+      request_t request;
+      request.voq      = dq_req_voq;
+      request.accepted = cycle;
+      request.due      = cycle + 5;
+      request.too_soon = cycle - last_accept[dq_req_voq] < 4;
+      last_accept[dq_req_voq] = cycle;
+      in_flight[dq_req_voq]++;
+      request_queue.push_back(request);
+      direct_last = cycle;
+    end
+    if (dq_req_valid && !accepted) begin
+      return;
+    end
+    dq_req_valid <= 1'b0;
+
+    case (sched_mode)
+      SCHED_AUTO: begin
+        bit found;
+        found = 1'b0;
+        if (chance(sched_percent)) begin
+          for (int i = 0; i < VOQS; i++) begin
+            voq = (sched_next + i) % VOQS;
+            if (eligible(voq)) begin
+              dq_req_valid <= 1'b1;
+              dq_req_voq   <= 8'(voq);
+              sched_next   = (voq + 1) % VOQS;
+              found        = 1'b1;
+              break;
+            end
+          end
+        end
+
+        // Idle cycles probe a queue at random, often an empty one, whose
+        // placeholder may be a pointer released before.
+        if (!found && chance(probe_percent)) begin
+          voq = random_range(0, VOQS - 1);
+          if (sched_mask[voq] && !frozen[voq] && cycle + 1 - last_accept[voq] >= 4) begin
+            dq_req_valid <= 1'b1;
+            dq_req_voq   <= 8'(voq);
+          end
+        end
+      end
+
+      SCHED_DIRECT: begin
+        if (direct_voq.size() > 0 && cycle + 1 >= direct_last + direct_delay[0]) begin
+          dq_req_valid <= 1'b1;
+          dq_req_voq   <= direct_voq.pop_front();
+          void'(direct_delay.pop_front());
+          direct_issued++;
+        end
+      end
+
+      SCHED_SWEEP: begin
+        dq_req_valid <= 1'b1;
+        dq_req_voq   <= 8'(sweep_base + int'((cycle + 1) % sweep_count));
+      end
+
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void drive_releases();
+    bit accepted;
+    int pick;
+    accepted = dq_rel_valid && dq_rel_ready === 1'b1;
+    if (accepted && !in_blackout()) begin
+      if (release_stale) begin
+        void'(stale_queue.pop_front());
+        if (traffic_written) begin
+          fail($sformatf("dq_rel took 0x%h, held from before the core reset", dq_rel_ptr));
+        end
+      end else begin
+        if (owner[dq_rel_ptr] != OWNER_FABRIC) begin
+          fail($sformatf("release of 0x%h accepted, but the fabric does not hold it",
+                         dq_rel_ptr));
+        end
+        owner[dq_rel_ptr]       = OWNER_CORE;
+        owner_since[dq_rel_ptr] = cycle;
+      end
+    end
+    if (accepted) begin
+      release_busy = 1'b0;
+    end
+    if (dq_rel_valid && !accepted && !drop_release) begin
+      return;
+    end
+    dq_rel_valid <= 1'b0;
+    if (drop_release) begin
+      release_busy = 1'b0;
+      return;
+    end
+
+    if (release_stale) begin
+      if (stale_queue.size() > 0) begin
+        dq_rel_valid <= 1'b1;
+        dq_rel_ptr   <= stale_queue[0].ptr;
+      end
+      return;
+    end
+    if (release_hold) begin
+      return;
+    end
+
+    if (release_bank0_burst) begin
+      int bank0;
+      bank0 = 0;
+      foreach (held_queue[i]) begin
+        bank0 += (held_queue[i].ptr[12:11] == 2'd0);
+      end
+      if (bank0 >= 48) begin
+        bank0_bursting = 1'b1;
+      end else if (bank0 == 0) begin
+        bank0_bursting = 1'b0;
+      end
+    end
+
+    pick = -1;
+    foreach (held_queue[i]) begin
+      if (release_bank0_burst && held_queue[i].ptr[12:11] == 2'd0) begin
+        if (bank0_bursting) begin
+          pick = i;
+          break;
+        end
+      end else if (held_queue[i].due <= cycle && !bank0_bursting) begin
+        pick = i;
+        if (!release_bank0_burst) begin
+          break;
+        end
+      end
+    end
+    if (pick >= 0) begin
+      dq_rel_valid    <= 1'b1;
+      dq_rel_ptr      <= held_queue[pick].ptr;
+      release_current = held_queue[pick];
+      release_busy    = 1'b1;
+      held_queue.delete(pick);
+    end
+  endfunction
+
+  // ===========================================================================
+  // Packet drivers and feeders
+  // ===========================================================================
+
+  function automatic void feed_packets();
+    packet_t packet;
+    for (int s = 0; s < SLICES; s++) begin
+      if (feed_on[s] && send_queue[s].size() < 2) begin
+        packet.number       = packet_number++;
+        packet.voq          = 8'(feed_voq_base[s]
+                                 + feed_voq_stride * random_range(0, feed_voq_count - 1));
+        packet.dp           = 2'(random_range(0, 3));
+        packet.length       = random_range(feed_min_length, feed_max_length);
+        packet.seed         = random32();
+        packet.gap          = feed_gap_max > 0 ? random_range(0, feed_gap_max) : 0;
+        packet.group        = 0;
+        packet.expect_cells = ANY;
+        send_queue[s].push_back(packet);
+      end
+    end
+  endfunction
+
+  function automatic void drive_packets();
+    bit     accepted;
+    packet_t packet;
+    for (int s = 0; s < SLICES; s++) begin
+      accepted = pkt_tvalid[s] && pkt_tready[s] === 1'b1;
+      if (accepted) begin
+        last_activity = cycle;
+        if (in_blackout()) begin
+          // lost with the reset
+        end else if (discard[s]) begin
+          if (pkt_tlast[s]) begin
+            discard[s] = 1'b0;
+          end
+        end else if (driver_beat[s] == 0) begin
+          register_packet(s, driver_packet[s]);
+        end
+        driver_beat[s]++;
+        if (pkt_tlast[s]) begin
+          driver_active[s] = 1'b0;
+        end
+      end
+      if (pkt_tvalid[s] && !accepted) begin
+        continue;
+      end
+
+      if (!driver_active[s] && send_queue[s].size() > 0) begin
+        driver_packet[s] = send_queue[s].pop_front();
+        driver_active[s] = 1'b1;
+        driver_beat[s]   = 0;
+        driver_gap[s]    = driver_packet[s].gap;
+      end
+      packet = driver_packet[s];
+      if (driver_active[s] && driver_gap[s] > 0) begin
+        driver_gap[s]--;
+        pkt_tvalid[s] <= 1'b0;
+      end else if (driver_active[s] && chance(valid_percent)) begin
+        pkt_tvalid[s] <= 1'b1;
+        pkt_tdata[s]  <= input_beat(packet.seed, packet.length, driver_beat[s]);
+        pkt_tkeep[s]  <= input_keep(packet.length, driver_beat[s]);
+        pkt_tlast[s]  <= driver_beat[s] == beat_count(packet.length) - 1;
+        pkt_tuser[s]  <= {packet.dp, packet.voq};
+      end else begin
+        pkt_tvalid[s] <= 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic bit drivers_idle();
+    for (int s = 0; s < SLICES; s++) begin
+      if (send_queue[s].size() > 0 || driver_active[s] || pkt_tvalid[s]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // ===========================================================================
+  // Core reset of the scoreboard
+  // ===========================================================================
+
+  function automatic void scoreboard_reset();
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < expected_queue[s].size(); i++) begin
+        if (records.exists(expected_queue[s][i].number)) begin
+          records.delete(expected_queue[s][i].number);
+        end
+      end
+      expected_queue[s].delete();
+      cw_in_cell[s] = 1'b0;
+      discard[s]    = 1'b1;
+      for (int voq = 0; voq < VOQS; voq++) begin
+        marker_slices[s][voq]          = 0;
+        marker_slices_expected[s][voq] = 0;
+      end
+    end
+    written_queue.delete();
+    request_queue.delete();
+    announce_offset = -1;
+    for (int voq = 0; voq < VOQS; voq++) begin
+      voq_queue[voq].delete();
+      head_known[voq]       = 1'b1;
+      head_pointer[voq]     = placeholder(8'(voq));
+      frozen[voq]           = 1'b0;
+      in_flight[voq]        = 0;
+      last_accept[voq]      = -100;
+      markers_expected[voq] = 0;
+      markers_seen[voq]     = 0;
+    end
+    if (release_busy && !release_stale) begin
+      stale_queue.push_back(release_current);
+    end
+    foreach (held_queue[i]) begin
+      stale_queue.push_back(held_queue[i]);
+    end
+    held_queue.delete();
+    release_stale = stale_queue.size() > 0;
+    for (int ptr = 0; ptr < POINTERS; ptr++) begin
+      owner[ptr]       = OWNER_CORE;
+      owner_since[ptr] = cycle;
+    end
+    cells_admitted       = 0;
+    cells_refused        = 0;
+    markers_announced    = 0;
+    descriptors_dequeued = 0;
+    traffic_written      = 1'b0;
+    core_ready_seen      = 1'b0;
+  endfunction
+
+  // ===========================================================================
+  // Port rules around resets
+  // ===========================================================================
+
+  function automatic void check_reset_rules();
+    bit in_window;
+    if (!rst_n && last_rst_n) begin
+      reset_fall = cycle;
+      scoreboard_reset();
+    end
+    if (rst_n && !last_rst_n) begin
+      reset_rise = cycle;
+    end
+    last_rst_n = rst_n;
+    if (reset_fall < 0) begin
+      return;
+    end
+
+    if (in_blackout()) begin
+      return;
+    end
+    in_window = !rst_n || cycle < reset_rise + INIT_CYCLES;
+    outputs_judged = 1'b1;
+    if (in_window) begin
+      if (pkt_tready !== 4'b0000 || dq_req_ready !== 1'b0 || dq_rel_ready !== 1'b0) begin
+        fail($sformatf("a ready is not 0 in reset or initialisation (tready %b req %b rel %b)",
+                       pkt_tready, dq_req_ready, dq_rel_ready));
+      end
+      if (cw_valid !== 4'b0000 || dq_rsp_valid !== 1'b0 || dq_enq_valid !== 1'b0) begin
+        fail($sformatf("a valid is not 0 in reset or initialisation (cw %b rsp %b enq %b)",
+                       cw_valid, dq_rsp_valid, dq_enq_valid));
+      end
+    end
+    if (outputs_judged && !in_window) begin
+      if ($isunknown({pkt_tready, cw_valid, dq_req_ready, dq_rsp_valid, dq_rel_ready,
+                      dq_enq_valid})) begin
+        fail($sformatf("unknown control output (tready %b cw %b req %b rsp %b rel %b enq %b)",
+                       pkt_tready, cw_valid, dq_req_ready, dq_rsp_valid, dq_rel_ready,
+                       dq_enq_valid));
+      end
+      if (!traffic_written && (pkt_tready !== 4'b0000 || dq_rel_ready !== 1'b0)) begin
+        fail($sformatf("tready %b or dq_rel_ready %b rose before TRAFFIC_EN was written",
+                       pkt_tready, dq_rel_ready));
+      end
+    end
+  endfunction
+
+  // ===========================================================================
+  // Clock tick
+  // ===========================================================================
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    check_reset_rules();
+    if (outputs_judged && !in_blackout()) begin
+      monitor_cell_writes();
+      monitor_announcements();
+      monitor_responses();
+    end
+    if (measuring) begin
+      window_cycles++;
+      ready_low_cycles += (dq_req_ready !== 1'b1);
+    end
+    drive_requests();
+    drive_releases();
+    feed_packets();
+    drive_packets();
+  end
+
+  // ===========================================================================
+  // APB master
+  // ===========================================================================
+
+  int apb_reset_edges = 0;
+
+  always @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      apb_reset_edges++;
+      if (apb_reset_edges >= 3 && apb_pready === 1'b1) begin
+        fail("apb_pready is 1 during the APB reset");
+      end
+    end else begin
+      apb_reset_edges = 0;
+    end
+  end
+
+  // Inputs change 1 ns after a rising edge and pready is sampled at the
+  // falling edge, so no result depends on the order of processes at an edge.
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output bit aborted);
+    int waited;
+    aborted = 1'b0;
+    rdata   = '0;
+    error   = 1'b0;
+    @(posedge apb_clk);
+    #1.0;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = addr;
+    apb_pwdata  = wdata;
+    @(posedge apb_clk);
+    #1.0;
+    apb_penable = 1'b1;
+    waited = 0;
+    forever begin
+      @(negedge apb_clk);
+      if (!apb_rst_n) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      if ($isunknown(apb_pready)) begin
+        fail($sformatf("apb_pready unknown in an access to 0x%h", addr));
+      end
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("APB %s of 0x%h never ended", write ? "write" : "read", addr));
+        aborted = 1'b1;
+        break;
+      end
+    end
+    @(posedge apb_clk);
+    #1.0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data,
+                           input bit expect_error = 1'b0);
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+    if (addr == REG_CTRL && data[0]) begin
+      traffic_written = 1'b1;
+    end
+    apb_access(1'b1, addr, data, rdata, error, aborted);
+    if (!aborted && error !== expect_error) begin
+      fail($sformatf("APB write of 0x%h to 0x%h: pslverr %b, expected %b", data, addr, error,
+                     expect_error));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data,
+                          input bit expect_error = 1'b0);
+    bit error;
+    bit aborted;
+    apb_access(1'b0, addr, '0, data, error, aborted);
+    if (!aborted && error !== expect_error) begin
+      fail($sformatf("APB read of 0x%h: pslverr %b, expected %b", addr, error, expect_error));
+    end
+  endtask
+
+  task automatic reg_check(input logic [11:0] addr, input logic [31:0] expected,
+                           input logic [31:0] mask = '1);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("register 0x%h reads 0x%h, expected 0x%h (mask 0x%h)", addr, data,
+                     expected, mask));
+    end
+  endtask
+
+  // ===========================================================================
+  // Sequencing helpers
+  // ===========================================================================
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    longint      start;
+    start = cycle;
+    forever begin
+      apb_access(1'b0, REG_STATUS, '0, data, error, aborted);
+      if (!aborted && error === 1'b0 && data[0] === 1'b1) begin
+        break;
+      end
+      if (cycle - start > 3 * INIT_CYCLES) begin
+        fail("STATUS never showed core ready after the core reset");
+        break;
+      end
+    end
+    if (reset_rise >= 0 && cycle < reset_rise + INIT_CYCLES) begin
+      fail($sformatf("core ready %0d cycles after the reset, before initialisation can end",
+                     cycle - reset_rise));
+    end
+    core_ready_seen = 1'b1;
+    @(negedge clk);
+  endtask
+
+  task automatic core_reset(input int length);
+    @(negedge clk);
+    #0.13;
+    rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    #0.29;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset(input int length);
+    @(negedge apb_clk);
+    #1.3;
+    apb_rst_n = 1'b0;
+    repeat (length) @(posedge apb_clk);
+    #2.1;
+    apb_rst_n = 1'b1;
+  endtask
+
+  task automatic power_up(input int core_length = 16, input int apb_length = 6);
+    rst_n     = 1'b0;
+    apb_rst_n = 1'b0;
+    fork
+      begin
+        repeat (core_length) @(posedge clk);
+        #0.29;
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (apb_length) @(posedge apb_clk);
+        #2.1;
+        apb_rst_n = 1'b1;
+      end
+    join
+    wait_core_ready();
+  endtask
+
+  task automatic set_profile(input int profile, input int dp, input logic [15:0] min_th,
+                             input logic [15:0] max_th, input logic [7:0] slope,
+                             input logic [15:0] tail_limit);
+    logic [11:0] base;
+    base = REG_PROFILE + 12'(64 * profile + 16 * dp);
+    reg_write(base, {max_th, min_th});
+    reg_write(base + 12'd4, {24'd0, slope});
+    reg_write(base + 12'd8, {16'd0, tail_limit});
+  endtask
+
+  task automatic base_config(input bit enable = 1'b1);
+    for (int dp = 0; dp < 4; dp++) begin
+      reg_write(REG_PROFILE + 12'(16 * dp), 32'hFFFF_FFFF);
+      reg_write(REG_PROFILE + 12'(16 * dp) + 12'd8, 32'h0000_FFFF);
+    end
+    reg_write(REG_COMMIT, 32'd1);
+    if (enable) begin
+      reg_write(REG_CTRL, 32'd1);
+    end
+  endtask
+
+  task automatic send(input int s, input logic [7:0] voq, input logic [1:0] dp,
+                      input int length, input int gap = 0, input int expect_cells = ANY,
+                      input int group = 0, input logic [31:0] seed = 0);
+    packet_t packet;
+    packet.number       = packet_number++;
+    packet.voq          = voq;
+    packet.dp           = dp;
+    packet.length       = length;
+    packet.seed         = seed != 0 ? seed : random32();
+    packet.gap          = gap;
+    packet.group        = group;
+    packet.expect_cells = expect_cells;
+    send_queue[s].push_back(packet);
+  endtask
+
+  task automatic wait_drivers_idle(input int limit = 40000);
+    longint start;
+    start = cycle;
+    while (!drivers_idle()) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail("packet drivers did not finish");
+        break;
+      end
+    end
+  endtask
+
+  // Waits until every cell written has been announced and nothing has moved
+  // for 64 cycles, then takes every cell not written as refused.
+  task automatic settle();
+    longint start;
+    wait_drivers_idle();
+    start = cycle;
+    forever begin
+      @(negedge clk);
+      if (written_queue.size() == 0 && cycle - last_activity > 64) begin
+        break;
+      end
+      if (cycle - start > 20000) begin
+        fail("traffic did not settle");
+        break;
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      while (expected_queue[s].size() > 0) begin
+        expected_t front;
+        front = expected_queue[s].pop_front();
+        decide_packet(front.number, front.next_cell);
+      end
+    end
+    check_settled();
+  endtask
+
+  task automatic check_settled();
+    foreach (records[number]) begin
+      record_t record;
+      record = records[number];
+      if (!record.decided) begin
+        fail($sformatf("packet %0d was never decided", number));
+      end
+      if (record.expect_cells != ANY && record.admitted != record.expect_cells) begin
+        fail($sformatf("packet %0d (slice %0d, voq %0d, %0d cells): %0d cells admitted, %0d expected",
+                       number, record.slice, record.voq, record.cells, record.admitted,
+                       record.expect_cells));
+      end
+    end
+    for (int voq = 0; voq < VOQS; voq++) begin
+      if (markers_seen[voq] != markers_expected[voq]) begin
+        fail($sformatf("voq %0d: %0d end-markers announced, %0d trimmed packets", voq,
+                       markers_seen[voq], markers_expected[voq]));
+      end
+    end
+  endtask
+
+  task automatic wait_responses();
+    longint start;
+    start = cycle;
+    while (request_queue.size() > 0 || dq_req_valid || direct_voq.size() > 0) begin
+      @(negedge clk);
+      if (cycle - start > 20000) begin
+        fail("dequeue requests were not answered");
+        break;
+      end
+    end
+  endtask
+
+  task automatic dequeue_once(input logic [7:0] voq, input int delay = 4);
+    int mode;
+    mode = sched_mode;
+    sched_mode = SCHED_DIRECT;
+    direct_voq.push_back(voq);
+    direct_delay.push_back(delay);
+    wait_responses();
+    sched_mode = mode;
+  endtask
+
+  task automatic drain(input logic [7:0] voq, input int expected = ANY);
+    int count;
+    count = 0;
+    forever begin
+      dequeue_once(voq);
+      if (last_kind[voq] != KIND_DATA && last_kind[voq] != KIND_MARKER) begin
+        break;
+      end
+      count++;
+      if (count > POINTERS) begin
+        break;
+      end
+    end
+    if (expected != ANY && count != expected) begin
+      fail($sformatf("voq %0d drained %0d descriptors, %0d expected", voq, count, expected));
+    end
+  endtask
+
+  task automatic drain_all();
+    int mode;
+    longint start;
+    mode = sched_mode;
+    sched_mode = SCHED_AUTO;
+    sched_mask = '1;
+    start = cycle;
+    forever begin
+      int left;
+      left = 0;
+      for (int voq = 0; voq < VOQS; voq++) begin
+        if (!frozen[voq]) begin
+          left += voq_queue[voq].size();
+        end
+      end
+      if (left == 0 && request_queue.size() == 0 && !dq_req_valid) begin
+        break;
+      end
+      @(negedge clk);
+      if (cycle - start > 40000) begin
+        fail("queues did not drain");
+        break;
+      end
+    end
+    sched_mode = mode;
+  endtask
+
+  task automatic release_all();
+    longint start;
+    release_hold        = 1'b0;
+    release_bank0_burst = 1'b0;
+    bank0_bursting      = 1'b0;
+    release_min         = 0;
+    release_max         = 0;
+    foreach (held_queue[i]) begin
+      held_queue[i].due = cycle;
+    end
+    start = cycle;
+    while (held_queue.size() > 0 || dq_rel_valid) begin
+      @(negedge clk);
+      if (cycle - start > 20000) begin
+        fail("released pointers were not taken");
+        break;
+      end
+    end
+  endtask
+
+  task automatic discard_stale();
+    drop_release = 1'b1;
+    wait_cycles(2);
+    stale_queue.delete();
+    release_stale = 1'b0;
+    drop_release  = 1'b0;
+  endtask
+
+  // The first packet after a core reset is discarded whole, and the second
+  // leaves each slice's end-marker reserve filled.
+  task automatic primers();
+    for (int s = 0; s < SLICES; s++) begin
+      send(s, 8'd255, 2'd0, 64);
+      send(s, 8'd255, 2'd0, 64);
+    end
+    settle();
+    drain(8'd255);
+  endtask
+
+  // Drains every queue, returns every pointer and compares the counters
+  task automatic final_checks(input bit check_corrections = 1'b1,
+                              input bit return_pointers = 1'b1);
+    int linked;
+    logic [31:0] status;
+    for (int s = 0; s < SLICES; s++) begin
+      feed_on[s] = 1'b0;
+    end
+    settle();
+    drain_all();
+    if (return_pointers) begin
+      release_all();
+    end else begin
+      release_hold = 1'b1;
+    end
+    wait_cycles(32);
+    linked = 0;
+    for (int voq = 0; voq < VOQS; voq++) begin
+      linked += voq_queue[voq].size();
+      for (int s = 0; s < SLICES; s++) begin
+        if (!frozen[voq] && marker_slices[s][voq] != marker_slices_expected[s][voq]) begin
+          fail($sformatf("voq %0d: %0d end-markers from slice %0d, %0d trimmed packets", voq,
+                         marker_slices[s][voq], s, marker_slices_expected[s][voq]));
+        end
+      end
+    end
+    reg_check(REG_ADMIT_COUNT, 32'(cells_admitted));
+    reg_check(REG_DROP_COUNT, 32'(cells_refused));
+    reg_check(REG_TRIM_COUNT, 32'(markers_announced));
+    reg_check(REG_DEQ_COUNT, 32'(descriptors_dequeued));
+    reg_check(REG_FREE_COUNT, 32'(FREE_AT_IDLE - linked - held_queue.size()));
+    if (check_corrections) begin
+      reg_check(REG_CORR_COUNT, 32'd0);
+      reg_check(REG_STATUS, 32'd1, 32'h0000_0003);
+    end
+    note($sformatf("%0d cells admitted, %0d refused, %0d end-markers, %0d dequeued, %0d responses",
+                   cells_admitted, cells_refused, markers_announced, descriptors_dequeued,
+                   responses_seen));
+  endtask
+
+  task automatic start_traffic(input int min_length, input int max_length, input int voq_count,
+                               input int gap_max = 0);
+    feed_min_length = min_length;
+    feed_max_length = max_length;
+    feed_voq_count  = voq_count;
+    feed_gap_max    = gap_max;
+    for (int s = 0; s < SLICES; s++) begin
+      feed_voq_base[s] = s * voq_count;
+      feed_on[s]       = 1'b1;
+    end
+  endtask
+
+  task automatic stop_traffic();
+    for (int s = 0; s < SLICES; s++) begin
+      feed_on[s] = 1'b0;
+    end
+  endtask
+
+  function automatic void figure(string name, real value);
+    figures.push_back($sformatf("FIGURE %s %0.3f", name, value));
+  endfunction
+
+  // ===========================================================================
+  // Programs from the model
+  // ===========================================================================
+
+  logic [127:0] program_words [0:1023];
+
+  task automatic run_program(input string name);
+    logic [127:0] op_word;
+    logic [31:0]  data;
+    bit           error;
+    bit           aborted;
+    int           index;
+    string        path;
+
+    path = {"tests/cases/", name, ".hex"};
+    for (int i = 0; i < 1024; i++) begin
+      program_words[i] = '0;
+    end
+    $readmemh(path, program_words);
+    if (program_words[0] == '0) begin
+      fail($sformatf("program %s is empty or missing", path));
+      return;
+    end
+    sched_mode = SCHED_DIRECT;
+
+    for (index = 0; index < 1024; index++) begin
+      op_word = program_words[index];
+      @(negedge clk);
+      case (op_word[127:120])
+        OP_END: break;
+
+        OP_APB_WRITE: begin
+          reg_write(op_word[107:96], op_word[31:0], op_word[112]);
+        end
+
+        OP_APB_READ: begin
+          apb_access(1'b0, op_word[107:96], '0, data, error, aborted);
+          if (error !== op_word[112]) begin
+            fail($sformatf("%s step %0d: read of 0x%h pslverr %b, expected %b", name, index,
+                           op_word[107:96], error, op_word[112]));
+          end else if (!error && (data & op_word[31:0]) !== op_word[63:32]) begin
+            fail($sformatf("%s step %0d: read of 0x%h gives 0x%h, expected 0x%h", name, index,
+                           op_word[107:96], data & op_word[31:0], op_word[63:32]));
+          end
+        end
+
+        OP_PACKET: begin
+          send(int'(op_word[113:112]), op_word[111:104], op_word[97:96], int'(op_word[95:80]),
+               int'(op_word[47:40]), int'(op_word[31:16]), int'(op_word[39:32]),
+               op_word[79:48]);
+        end
+
+        OP_SETTLE: begin
+          settle();
+        end
+
+        OP_GROUP: begin
+          int total;
+          total = 0;
+          foreach (records[number]) begin
+            if (records[number].group == int'(op_word[39:32])) begin
+              total += records[number].admitted;
+            end
+          end
+          if (total != int'(op_word[15:0])) begin
+            fail($sformatf("%s step %0d: group %0d admitted %0d cells, %0d expected", name,
+                           index, op_word[39:32], total, op_word[15:0]));
+          end
+        end
+
+        OP_DRAIN: begin
+          drain(op_word[111:104], int'(op_word[15:0]));
+        end
+
+        OP_DEQUEUE: begin
+          dequeue_once(op_word[111:104]);
+          if (last_kind[op_word[111:104]] != kind_t'(op_word[2:0])) begin
+            fail($sformatf("%s step %0d: dequeue of voq %0d answered %s, expected %s", name,
+                           index, op_word[111:104], kind_name(last_kind[op_word[111:104]]),
+                           kind_name(kind_t'(op_word[2:0]))));
+          end
+        end
+
+        OP_CORRUPT: begin
+          if (voq_queue[op_word[111:104]].size() == 0) begin
+            fail($sformatf("%s step %0d: voq %0d has no cell to corrupt", name, index,
+                           op_word[111:104]));
+          end else begin
+            voq_queue[op_word[111:104]][0].corrupt = 1'b1;
+          end
+        end
+
+        OP_WAIT: begin
+          wait_cycles(int'(op_word[31:0]));
+        end
+
+        OP_SYNC: begin
+          wait_drivers_idle();
+        end
+
+        default: begin
+          fail($sformatf("%s step %0d: unknown operation %h", name, index, op_word[127:120]));
+        end
+      endcase
+    end
+  endtask
+
+  // Compares the bench's own cell builder with the model's cells.
+  task automatic check_cell_vectors();
+    logic [127:0]  table_words [0:15];
+    logic [511:0]  beats [0:255];
+    logic [2047:0] cell_bits;
+    int            checked;
+    for (int i = 0; i < 16; i++) begin
+      table_words[i] = '0;
+    end
+    $readmemh("tests/cases/cell_packets.hex", table_words);
+    $readmemh("tests/cases/cells.hex", beats);
+    checked = 0;
+    for (int p = 0; p < 16; p++) begin
+      int length;
+      length = int'(table_words[p][63:48]);
+      if (length == 0) begin
+        continue;
+      end
+      for (int c = 0; c < cell_count(length); c++) begin
+        cell_bits = build_cell(table_words[p][47:16], length, table_words[p][79:72],
+                          table_words[p][65:64], c);
+        for (int b = 0; b < 4; b++) begin
+          if (cell_bits[512*b +: 512] !== beats[4 * (int'(table_words[p][15:0]) + c) + b]) begin
+            fail($sformatf("bench cell builder differs from the model: packet %0d cell %0d beat %0d",
+                           p, c, b));
+          end
+        end
+        checked++;
+      end
+    end
+    if (checked == 0) begin
+      fail("tests/cases/cells.hex holds no cells");
+    end
+  endtask
+
+  // ===========================================================================
+  // Runs
+  // ===========================================================================
+
+  task automatic test_workload();
+    int  backlog;
+    int  target;
+    longint start;
+    real rate;
+
+    power_up();
+    base_config();
+    primers();
+
+    refusals_allowed = 1'b0;
+    sched_mode    = SCHED_AUTO;
+    release_min   = 16;
+    release_max   = 96;
+    start_traffic(1500, 9000, 8);
+    wait_cycles(700);
+
+    measuring = 1'b1;
+    wait_cycles(2000);
+    measuring = 1'b0;
+    figure("cells_admitted_per_cycle", real'(window_admitted) / real'(window_cycles));
+    figure("cells_dequeued_per_cycle", real'(window_dequeued) / real'(window_cycles));
+    note($sformatf("window of %0d cycles: %0d admitted, %0d dequeued, dq_req_ready low %0d",
+                   window_cycles, window_admitted, window_dequeued, ready_low_cycles));
+    if (real'(window_admitted) < 0.80 * real'(window_cycles)) begin
+      fail($sformatf("%0d cells admitted in %0d cycles, below 0.80 a cycle", window_admitted,
+                     window_cycles));
+    end
+    if (real'(window_dequeued) < 0.80 * real'(window_cycles)) begin
+      fail($sformatf("%0d cells dequeued in %0d cycles, below 0.80 a cycle", window_dequeued,
+                     window_cycles));
+    end
+
+    // Slice 0 alone fills its queues while the others drain
+    for (int s = 1; s < SLICES; s++) begin
+      feed_on[s] = 1'b0;
+    end
+    sched_mask = '0;
+    for (int voq = 8; voq < 32; voq++) begin
+      sched_mask[voq] = 1'b1;
+    end
+    wait_cycles(1000);
+    feed_on[0] = 1'b0;
+    wait_drivers_idle();
+    wait_cycles(40);
+    backlog = 0;
+    for (int voq = 0; voq < 8; voq++) begin
+      backlog += voq_queue[voq].size();
+    end
+
+    // Drain them with nothing else queued
+    sched_mask = '0;
+    for (int voq = 0; voq < 8; voq++) begin
+      sched_mask[voq] = 1'b1;
+    end
+    target = descriptors_dequeued + backlog / 2;
+    start  = cycle;
+    while (descriptors_dequeued < target && cycle - start < 4000) begin
+      @(negedge clk);
+    end
+    rate = real'(backlog / 2) / real'(cycle - start);
+    figure("one_slice_dequeued_per_cycle", rate);
+    note($sformatf("one slice: %0d of %0d queued cells dequeued in %0d cycles", backlog / 2,
+                   backlog, cycle - start));
+    if (backlog < 64) begin
+      fail($sformatf("slice 0 queued only %0d cells for its drain phase", backlog));
+    end else if (rate < 0.80) begin
+      fail($sformatf("one slice's queues drain at %0.3f cells a cycle, below 0.80", rate));
+    end
+    sched_mask = '1;
+    final_checks();
+  endtask
+
+  task automatic test_program(input string name, input bit check_corrections = 1'b1);
+    power_up();
+    run_program(name);
+    final_checks(check_corrections);
+  endtask
+
+  task automatic test_apb();
+    logic [31:0] data;
+    test_program("apb");
+
+    // Core registers during a core reset
+    reg_write(REG_SCRATCH, 32'h600D_CAFE);
+    reg_write(REG_CTRL, 32'd1);
+    fork
+      core_reset(40);
+      begin
+        wait_cycles(10);
+        reg_read(REG_CTRL, data, 1'b1);
+        reg_check(REG_ID, ID_VALUE);
+        reg_write(REG_WRED_SHIFT, 32'd2, 1'b1);
+        reg_read(REG_ADMIT_COUNT, data, 1'b1);
+      end
+    join
+    reg_read(REG_STATUS, data, 1'b1);
+    reg_check(REG_SCRATCH, 32'h600D_CAFE);
+    wait_core_ready();
+    reg_check(REG_CTRL, 32'd0);
+    reg_check(REG_WRED_SHIFT, 32'd3);
+    reg_check(REG_ADMIT_COUNT, 32'd0);
+    reg_check(REG_FREE_COUNT, 32'(FREE_AT_IDLE));
+    base_config();
+    primers();
+    send(0, 8'd9, 2'd1, 1000, 0, 5);
+    settle();
+    final_checks();
+  endtask
+
+  task automatic test_bank_stress();
+    power_up();
+    base_config();
+    primers();
+    refusals_allowed = 1'b0;
+    sched_mode  = SCHED_AUTO;
+    sched_mask  = '0;
+    for (int i = 0; i < 16; i++) begin
+      sched_mask[4 * i] = 1'b1;
+    end
+    release_bank0_burst = 1'b1;
+    release_min         = 8;
+    release_max         = 40;
+    feed_voq_stride     = 4;
+    measuring           = 1'b1;
+    start_traffic(64, 480, 16);
+    for (int s = 0; s < SLICES; s++) begin
+      feed_voq_base[s] = 0;
+    end
+    wait_cycles(3000);
+    stop_traffic();
+    measuring = 1'b0;
+    note($sformatf("bank stress: %0d dequeued in %0d cycles, dq_req_ready low %0d cycles",
+                   window_dequeued, window_cycles, ready_low_cycles));
+    feed_voq_stride = 1;
+    final_checks();
+  endtask
+
+  task automatic test_empty();
+    logic [7:0] voqs [7];
+    voqs = '{8'd0, 8'd1, 8'd2, 8'd3, 8'd5, 8'd128, 8'd255};
+    power_up();
+
+    // Never-used queues after the reset, before any traffic
+    foreach (voqs[i]) begin
+      dequeue_once(voqs[i]);
+      dequeue_once(voqs[i]);
+      if (last_kind[voqs[i]] != KIND_EMPTY) begin
+        fail($sformatf("never-used voq %0d did not answer empty", voqs[i]));
+      end
+    end
+    base_config();
+    primers();
+
+    // A drained queue stays empty and keeps its head
+    send(1, 8'd10, 2'd2, 3 * 240, 0, 3);
+    settle();
+    drain(8'd10, 3);
+    dequeue_once(8'd10);
+    dequeue_once(8'd10);
+    send(2, 8'd10, 2'd3, 100, 0, 1);
+    settle();
+    drain(8'd10, 1);
+
+    // Requests meet cells just admitted
+    sched_mode  = SCHED_SWEEP;
+    sweep_base  = 20;
+    sweep_count = 4;
+    for (int i = 0; i < 32; i++) begin
+      send(i % SLICES, 8'(20 + random_range(0, 3)), 2'd0, random_range(1, 300),
+           random_range(4, 40));
+    end
+    settle();
+    sched_mode = SCHED_OFF;
+    wait_responses();
+    note($sformatf("%0d empty answers to requests within 4 cycles of an announcement",
+                   empty_before_announce));
+    if (empty_before_announce == 0) begin
+      fail("no request met a cell just before its announcement");
+    end
+    final_checks();
+  endtask
+
+  task automatic test_dq_limit();
+    power_up();
+    base_config();
+    primers();
+    send(0, 8'd30, 2'd0, 40 * 240, 0, 40);
+    send(1, 8'd31, 2'd1, 30 * 240, 0, 30);
+    send(2, 8'd32, 2'd2, 30 * 240, 0, 30);
+    send(3, 8'd33, 2'd3, 30 * 240, 0, 30);
+    settle();
+    sched_mode = SCHED_DIRECT;
+
+    // One queue at the four-cycle limit
+    for (int i = 0; i < 12; i++) begin
+      direct_voq.push_back(8'd30);
+      direct_delay.push_back(4);
+    end
+    wait_responses();
+
+    // Sooner requests answer error and dequeue nothing
+    for (int gap = 1; gap < 4; gap++) begin
+      direct_voq.push_back(8'd30);
+      direct_delay.push_back(8);
+      direct_voq.push_back(8'd30);
+      direct_delay.push_back(gap);
+      direct_voq.push_back(8'd30);
+      direct_delay.push_back(4);
+      wait_responses();
+    end
+
+    // Four queues in turn, each at its limit
+    for (int i = 0; i < 64; i++) begin
+      direct_voq.push_back(8'(30 + i % 4));
+      direct_delay.push_back(1);
+    end
+    wait_responses();
+
+    // Back to back for one queue
+    for (int i = 0; i < 4; i++) begin
+      direct_voq.push_back(8'd31);
+      direct_delay.push_back(1);
+    end
+    wait_responses();
+    final_checks();
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] data;
+    power_up();
+    base_config();
+    primers();
+    sched_mode  = SCHED_AUTO;
+    release_min = 60;
+    release_max = 200;
+    valid_percent = 90;
+    start_traffic(64, 3000, 16, 3);
+    wait_cycles(1500);
+
+    // Core reset alone, with packets and held pointers in flight
+    if (held_queue.size() == 0) begin
+      fail("the fabric held no pointer when the core reset came");
+    end
+    note($sformatf("core reset with %0d pointers held by the fabric", held_queue.size()));
+    fork
+      core_reset(12);
+      begin
+        @(posedge rst_n);
+        @(posedge apb_clk);
+        reg_read(REG_CTRL, data, 1'b1);
+      end
+      begin
+        sched_mode = SCHED_DIRECT;
+        @(posedge rst_n);
+        direct_voq.push_back(8'd0);
+        direct_delay.push_back(0);
+      end
+    join
+    sched_mode = SCHED_OFF;
+    wait_core_ready();
+    reg_check(REG_CTRL, 32'd0);
+    reg_check(REG_ADMIT_COUNT, 32'd0);
+    reg_check(REG_FREE_COUNT, 32'(FREE_AT_IDLE));
+    base_config(1'b0);
+    wait_cycles(50);
+
+    // The fabric discards its old pointers before traffic is enabled
+    discard_stale();
+    reg_write(REG_CTRL, 32'd1);
+    wait_responses();
+    sched_mode = SCHED_AUTO;
+    wait_cycles(1500);
+
+    // A second reset while the inputs are stalled in mid-packet
+    valid_percent = 40;
+    wait_cycles(200);
+    core_reset(9);
+    wait_core_ready();
+    base_config(1'b0);
+    discard_stale();
+    valid_percent = 100;
+    reg_write(REG_CTRL, 32'd1);
+    wait_cycles(1200);
+    final_checks();
+  endtask
+
+  task automatic test_reset_apb();
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    power_up();
+    base_config();
+    primers();
+    sched_mode  = SCHED_AUTO;
+    start_traffic(64, 2000, 16);
+    reg_write(REG_SCRATCH, 32'h1357_9BDF);
+
+    // APB resets at several points of an access to a core register
+    for (int phase = 0; phase < 6; phase++) begin
+      fork
+        apb_access(phase % 2, phase < 2 ? REG_ADMIT_COUNT : REG_WRED_SHIFT, 32'd3, data, error,
+                   aborted);
+        begin
+          repeat (phase) @(posedge apb_clk);
+          apb_reset(4 + phase % 2);
+        end
+      join
+      reg_check(REG_ID, ID_VALUE);
+      reg_check(REG_SCRATCH, 32'd0);
+      reg_check(REG_CTRL, 32'd1);
+      reg_check(REG_STATUS, 32'd1, 32'h0000_0003);
+      reg_write(REG_SCRATCH, 32'(phase));
+      wait_cycles(random_range(50, 200));
+    end
+
+    // APB reset while idle, then an access in the first cycle after
+    apb_reset(7);
+    reg_check(REG_CTRL, 32'd1);
+    wait_cycles(500);
+    final_checks();
+  endtask
+
+  task automatic test_reset_min();
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    int          transfer_cycles;
+    longint      start;
+
+    // Minimum resets from the power-up state
+    power_up(8, 4);
+    base_config();
+    primers();
+    sched_mode  = SCHED_AUTO;
+    start_traffic(64, 2000, 16, 5);
+    wait_cycles(600);
+
+    // Each alone and both together in mid-traffic
+    core_reset(8);
+    wait_core_ready();
+    base_config(1'b0);
+    discard_stale();
+    reg_write(REG_CTRL, 32'd1);
+    wait_cycles(400);
+    apb_reset(4);
+    reg_check(REG_CTRL, 32'd1);
+    wait_cycles(300);
+    fork
+      core_reset(8);
+      apb_reset(4);
+    join
+    wait_core_ready();
+    base_config(1'b0);
+    discard_stale();
+    reg_write(REG_CTRL, 32'd1);
+    wait_cycles(300);
+    stop_traffic();
+    settle();
+    drain_all();
+    release_all();
+
+    // Length of one transfer to a core register
+    start = cycle;
+    reg_check(REG_CTRL, 32'd1);
+    transfer_cycles = int'(cycle - start);
+    note($sformatf("a core register read takes %0d core cycles", transfer_cycles));
+
+    // A minimum core reset in each cycle of that transfer
+    sched_mode = SCHED_OFF;
+    for (int offset = 0; offset <= transfer_cycles + 2; offset++) begin
+      fork
+        begin
+          apb_access(1'b0, REG_CTRL, '0, data, error, aborted);
+          if (!aborted && !error && data !== 32'd1 && data !== 32'd0) begin
+            fail($sformatf("CTRL read across a core reset at offset %0d gives 0x%h", offset,
+                           data));
+          end
+        end
+        begin
+          @(posedge apb_clk);
+          repeat (offset) @(posedge clk);
+          #0.1;
+          rst_n = 1'b0;
+          repeat (8) @(posedge clk);
+          #0.29;
+          rst_n = 1'b1;
+        end
+      join
+      reg_check(REG_ID, ID_VALUE);
+      reg_read(REG_CTRL, data, 1'b1);
+    end
+    wait_core_ready();
+    reg_check(REG_CTRL, 32'd0);
+
+    // A minimum APB reset in each APB cycle of a core register access
+    for (int offset = 0; offset <= transfer_cycles / 10 + 3; offset++) begin
+      fork
+        apb_access(1'b1, REG_WRED_SHIFT, 32'(offset % 8), data, error, aborted);
+        begin
+          repeat (offset + 1) @(posedge apb_clk);
+          #1.1;
+          apb_rst_n = 1'b0;
+          repeat (4) @(posedge apb_clk);
+          #2.1;
+          apb_rst_n = 1'b1;
+        end
+      join
+      reg_check(REG_ID, ID_VALUE);
+      reg_read(REG_WRED_SHIFT, data);
+      if (data > 32'd7) begin
+        fail($sformatf("WRED_SHIFT reads 0x%h after an APB reset", data));
+      end
+      reg_write(REG_WRED_SHIFT, 32'd3);
+      reg_check(REG_WRED_SHIFT, 32'd3);
+    end
+
+    // Traffic again after the last reset
+    base_config();
+    primers();
+    send(3, 8'd77, 2'd0, 2500, 0, 11);
+    settle();
+    final_checks();
+  endtask
+
+  task automatic test_ptr_low();
+    int     refused_before;
+    longint start;
+    power_up();
+    base_config();
+    primers();
+    sched_mode   = SCHED_AUTO;
+    release_hold = 1'b1;
+    start_traffic(1500, 6000, 16);
+
+    // Hold every dequeued pointer until the free pointers run out
+    start = cycle;
+    while (held_queue.size() < FREE_AT_IDLE - 64 && cycle - start < 14000) begin
+      @(negedge clk);
+    end
+    if (held_queue.size() < FREE_AT_IDLE - 64) begin
+      fail($sformatf("the fabric holds only %0d pointers after %0d cycles", held_queue.size(),
+                     cycle - start));
+    end
+    wait_cycles(600);
+    refused_before = cells_refused;
+    note($sformatf("free pointers ran out near cycle %0d, %0d held by the fabric",
+                   cycle, held_queue.size()));
+
+    // Return them at full rate while the slices keep sending
+    release_hold = 1'b0;
+    release_min  = 0;
+    release_max  = 0;
+    foreach (held_queue[i]) begin
+      held_queue[i].due = cycle;
+    end
+    wait_cycles(1500);
+    stop_traffic();
+    settle();
+    note($sformatf("%0d cells refused, %0d end-markers", cells_refused, markers_announced));
+    if (markers_announced == 0) begin
+      fail("no packet was trimmed by the pointer shortage");
+    end
+    final_checks(1'b1, 1'b0);
+  endtask
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+
+  initial begin : main
+    int limit_cycles;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed_value)) begin
+      seed_value = 1;
+    end
+    random_state = 32'h9E37_79B9 ^ (32'(seed_value) * 32'h0101_0101);
+    if (random_state == 0) begin
+      random_state = 32'h1;
+    end
+    for (int ptr = 0; ptr < POINTERS; ptr++) begin
+      owner[ptr] = OWNER_CORE;
+    end
+    for (int voq = 0; voq < VOQS; voq++) begin
+      last_accept[voq] = -100;
+      head_known[voq]  = 1'b1;
+      head_pointer[voq] = placeholder(8'(voq));
+    end
+    $display("INFO test %s seed %0d period %0.3f ns", test_name, seed_value, period_ns);
+    check_cell_vectors();
+
+    case (test_name)
+      "workload":    test_workload();
+      "trim":        test_program("trim");
+      "incast":      test_program("incast");
+      "bank_stress": test_bank_stress();
+      "empty":       test_empty();
+      "dq_limit":    test_dq_limit();
+      "apb":         test_apb();
+      "ecc":         test_program("ecc", 1'b0);
+      "reset_core":  test_reset_core();
+      "reset_apb":   test_reset_apb();
+      "reset_min":   test_reset_min();
+      "ptr_low":     test_ptr_low();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin : watchdog
+    #(400_000.0);
+    fail("watchdog: the run passed 400 us of simulated time");
+    finish_run();
+  end
+
+  task automatic finish_run();
+    foreach (figures[i]) begin
+      $display("%s", figures[i]);
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in test %s, first at %s", errors, test_name, first_error);
+    end
+    $finish;
+  endtask
+
+endmodule
