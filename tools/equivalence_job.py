@@ -12,6 +12,16 @@ import string
 import sys
 
 
+# Register by register first. The kit's flops store the complement of D by
+# their Liberty, so a paired register may hold the complement of its partner.
+# The settled job frees the registers and is run only where pairing gives no
+# answer.
+JOBS = {
+    "paired": "registers: paired\npolarity: either\ncontrols: plain",
+    "settled": "mode: settled",
+}
+
+
 def remove_ports(text, top, names):
     """Turns the named outputs of the netlist's top into plain wires."""
     for name in names:
@@ -68,9 +78,11 @@ def main():
         "wall": args.wall,
     }
     with open(args.template) as source:
-        job = string.Template(source.read()).substitute(fields)
-    with open(os.path.join(folder, "job.yaml"), "w") as target:
-        target.write(job)
+        template = string.Template(source.read())
+    for name, registers in JOBS.items():
+        job = template.substitute(fields, name=name, registers=registers)
+        with open(os.path.join(folder, f"{name}.yaml"), "w") as target:
+            target.write(job)
 
 
 if __name__ == "__main__":

@@ -75,7 +75,9 @@ endef
 
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs in in/. Scan outputs are taken off
-# both designs and scan_en is held at 0.
+# both designs and scan_en is held at 0. Only exit 0 passes. Where the paired
+# job gives no answer (exit 2), the settled job with free registers is run,
+# and its verdict is the one that counts.
 define prove_equal
 @echo "equivalence of $(2) with the RTL of $(1)"
 @rm -rf $(3)
@@ -85,12 +87,15 @@ define prove_equal
   --findings $(3)/in/ref.findings -o $(3)/in/ref.v $(RTL_$(1)) > $(3)/ref.log 2>&1 \
   || { tail -n 30 $(3)/ref.log; false; }
 @python3 $(EQUIV_GENERATOR) --template $(EQUIV_TEMPLATE) --top $(1) \
-  --netlist $(2) --stages $(dir $(2))stages --folder $(3) \
+  --netlist $(2) --stages $(OUT)/$(1)/stages --folder $(3) \
   --clocks "$(CLOCKS_$(1))" --libs "$(SLOW_LIBS)" --remove-port scan_out \
   --constant scan_en=0 --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL)
-@cd "$$(realpath $(3))" && $(EQUIV) --config job.yaml > equivalence.log 2>&1 \
-  || { tail -n 30 equivalence.log; false; }
-@grep -h "Verdict" $(3)/equivalence.log
+@cd "$$(realpath $(3))" && { $(EQUIV) --config paired.yaml > paired.log 2>&1; \
+  status=$$?; grep -h "Verdict" paired.log; \
+  if [ $$status -eq 2 ]; then \
+    $(EQUIV) --config settled.yaml > settled.log 2>&1; \
+    status=$$?; grep -h "Verdict" settled.log; \
+  fi; [ $$status -eq 0 ]; }
 @touch $(3)/passed
 endef
 
