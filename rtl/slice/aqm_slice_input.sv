@@ -31,13 +31,13 @@ module aqm_slice_input
   // ---------------------------------------------------------------------------
   // Port side
   // ---------------------------------------------------------------------------
-  logic                  accept;
-  logic                  push;
-  logic                  synced;
-  logic                  in_packet;
-  logic                  in_packet_next;
-  logic [DATA_WIDTH-1:0] masked_data;
-  logic [5:0]            last_byte;
+  logic                   accept;
+  logic                   push;
+  logic                   synced;
+  logic                   in_packet;
+  logic                   in_packet_next;
+  logic [DATA_WIDTH-1:0]  masked_data;
+  logic [5:0]             last_byte;
   logic [ENTRY_WIDTH-1:0] port_entry;
 
   assign accept = pkt_tvalid && pkt_tready;
