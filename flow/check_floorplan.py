@@ -25,6 +25,7 @@ TARGETS = {
         "top_layer": "M5",
         "supply_pin_layer": "M5",
         "macros": {"fakeregfile_64x64": 8},
+        "orientations": {"fakeregfile_64x64": {"N", "FN"}},
         "pin_sides": [(r"^pkt_", "west"), (r"^cw_", "south"), (r"^(req|rsp)_", "east")],
         "chains": 1,
     },
@@ -34,7 +35,22 @@ TARGETS = {
         "top_layer": "M6",
         "supply_pin_layer": "M6",
         "macros": {"fakeregfile_128x64": 4, "fakeregfile_64x64": 1},
+        "orientations": {"fakeregfile_128x64": {"N", "FN"}, "fakeregfile_64x64": {"N", "FN"}},
         "pin_sides": [(r"^(req|rsp)_", "slice"), (r"^(hd|nx|dq|lnk|ptr|cfg)_", "east")],
+        "chains": 2,
+    },
+    # The top's outline is set by its west arm, a slice and the repeater
+    # column, so its starting utilization is a ceiling.
+    "aqm_top": {
+        "die_width": 245.0,
+        "utilization": 0.52,
+        "utilization_ceiling": True,
+        "top_layer": "M7",
+        "supply_pin_layer": "M9",
+        "macros": {"aqm_slice": 4, "aqm_admit": 1, "fakeram7_2048x39": 4},
+        "orientations": {"aqm_slice": {"N"}, "aqm_admit": {"N"}, "fakeram7_2048x39": {"FS", "S"}},
+        "pin_sides": [(r"^pkt\d_", "west"), (r"^cw\d_", "south"), (r"^dq_", "notch"), (r"^(apb|scan)_", "north"),
+                      (r"^(clk|rst_n)$", "notch")],
         "chains": 2,
     },
 }
@@ -45,7 +61,8 @@ SLICE_BUS_WIDTHS = {"req_valid": 1, "req_first": 1, "req_last": 1, "req_voq": 8,
                     "req_bytes": 8, "rsp_valid": 1, "rsp_admit": 1, "rsp_addr": 13}
 SLICE_SIDES = ["south", "south", "north", "north"]
 
-ORIENTATIONS = {"N", "FN"}
+# Macro pins lie on the LEF's west edge, so these orientations put them east.
+PINS_EAST = {"FN", "S"}
 MACRO_HALO = 1.0
 TAP_DISTANCE = 30.0
 CHANNEL_MIN = 5.0
@@ -82,8 +99,13 @@ def read_lef(paths):
 def read_def(path):
     text = open(path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
-    design = {"die": die, "components": {}, "pins": {}, "nets": {}, "special_layers": set(), "rows": []}
+    line = re.search(r"DIEAREA(.*?);", text).group(1)
+    points = [(int(x) / units, int(y) / units) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)]
+    if len(points) == 2:
+        (x1, y1), (x2, y2) = points
+        points = [(x1, y1), (x2, y1), (x2, y2), (x1, y2)]
+    die = [min(p[0] for p in points), min(p[1] for p in points), max(p[0] for p in points), max(p[1] for p in points)]
+    design = {"die": die, "outline": points, "components": {}, "pins": {}, "nets": {}, "special_layers": set(), "rows": []}
     for x, y in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+)", text, re.M):
         design["rows"].append((int(x) / units, int(y) / units))
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
@@ -153,10 +175,31 @@ def check_settings(report, level, target, plan):
     report.check("settings:supply_pins", settings["supply_pin_layer"] == target["supply_pin_layer"],
                  "supply pins on %s, target %s" % (settings["supply_pin_layer"], target["supply_pin_layer"]))
     strap_layers = [strap["layer"] for strap in settings["straps"]]
-    report.check("settings:strap_layers", all(layer_index(l) <= layer_index(target["top_layer"]) for l in strap_layers),
-                 "straps on %s" % " ".join(strap_layers))
+    report.check("settings:strap_layers",
+                 all(layer_index(l) <= layer_index(target["supply_pin_layer"]) for l in strap_layers),
+                 "straps on %s, up to %s" % (" ".join(strap_layers), target["supply_pin_layer"]))
     halo = min(settings["macro_halo"])
     report.check("settings:halo", halo >= MACRO_HALO, "macro halo %.2f um, target at least %.2f" % (halo, MACRO_HALO))
+
+
+def core_polygon(plan):
+    core = plan["core"]
+    if isinstance(core[0], (list, tuple)):
+        return [tuple(p) for p in core]
+    return [(core[0], core[1]), (core[2], core[1]), (core[2], core[3]), (core[0], core[3])]
+
+
+def inside(point, polygon):
+    x, y = point
+    crossings = 0
+    for (x1, y1), (x2, y2) in zip(polygon, polygon[1:] + polygon[:1]):
+        if (y1 > y) != (y2 > y) and x < x1 + (y - y1) * (x2 - x1) / (y2 - y1):
+            crossings += 1
+    return crossings % 2 == 1
+
+
+def area_of(polygon):
+    return abs(sum(x1 * y2 - x2 * y1 for (x1, y1), (x2, y2) in zip(polygon, polygon[1:] + polygon[:1]))) / 2
 
 
 def check_outline(report, target, plan, design, sizes):
@@ -164,29 +207,37 @@ def check_outline(report, target, plan, design, sizes):
     width = die[2] - die[0]
     report.check("outline:width", abs(width - target["die_width"]) <= 0.5,
                  "die %.2f x %.2f um, planned width %.1f" % (width, die[3] - die[1], target["die_width"]))
-    core = plan["core"]
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    core_area = area_of(core_polygon(plan))
     start = (plan["cell_area"] + plan["macro_area"]) / core_area
-    report.check("utilization:start", abs(start - target["utilization"]) <= 0.01,
-                 "synthesis area over core %.3f, target %.2f" % (start, target["utilization"]))
-    placed = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in design["components"].values())
+    if target.get("utilization_ceiling"):
+        passed = start <= target["utilization"] + 0.01
+    else:
+        passed = abs(start - target["utilization"]) <= 0.01
+    report.check("utilization:start", passed, "synthesis area over core %.3f, target %.2f%s" % (
+        start, target["utilization"], " at most" if target.get("utilization_ceiling") else ""))
+    placed = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in design["components"].values()
+                 if c["master"] not in target["macros"] or c["master"].startswith("fake"))
+    placed += plan["macro_area"] - sum(sizes[m][0] * sizes[m][1] * n for m, n in target["macros"].items()
+                                       if m.startswith("fake"))
     report.check("utilization:placed", placed / core_area <= PLACED_UTILIZATION_MAX,
                  "placed area over core %.3f, at most %.2f" % (placed / core_area, PLACED_UTILIZATION_MAX))
 
 
 def check_macros(report, target, plan, design, sizes):
-    core = plan["core"]
-    macros = {n: c for n, c in design["components"].items() if c["master"].startswith("fake")}
+    core = core_polygon(plan)
+    macros = {n: c for n, c in design["components"].items() if c["master"] in target["macros"]}
     counts = {}
     for component in macros.values():
         counts[component["master"]] = counts.get(component["master"], 0) + 1
     report.check("macros:count", counts == target["macros"], "found %s" % counts)
 
     boxes = {n: footprint(c, sizes) for n, c in macros.items()}
-    wrong = [n for n, c in macros.items() if c["orient"] not in ORIENTATIONS or c["status"] not in ("FIXED", "FIRM")]
-    report.check("macros:orientation", not wrong, "R0 or MY and fixed; wrong: %s" % (wrong[:4] or "none"))
+    wrong = [n for n, c in macros.items()
+             if c["orient"] not in target["orientations"][c["master"]] or c["status"] not in ("FIXED", "FIRM")]
+    report.check("macros:orientation", not wrong, "planned orientations and fixed; wrong: %s" % (wrong[:4] or "none"))
     outside = [n for n, b in boxes.items()
-               if b[0] < core[0] - 1e-3 or b[1] < core[1] - 1e-3 or b[2] > core[2] + 1e-3 or b[3] > core[3] + 1e-3]
+               if not all(inside(corner, core) for corner in ((b[0] + 1e-3, b[1] + 1e-3), (b[2] - 1e-3, b[1] + 1e-3),
+                                                              (b[2] - 1e-3, b[3] - 1e-3), (b[0] + 1e-3, b[3] - 1e-3)))]
     report.check("macros:inside_core", not outside, "outside: %s" % (outside[:4] or "none"))
     names = sorted(boxes)
     overlaps = [(a, b) for i, a in enumerate(names) for b in names[i + 1:]
@@ -198,10 +249,12 @@ def check_macros(report, target, plan, design, sizes):
     # core edge or another macro's back.
     blocked = []
     for name, component in macros.items():
+        if not component["master"].startswith("fake"):
+            continue
         box = boxes[name]
-        west = component["orient"] == "N"
+        west = component["orient"] not in PINS_EAST
         edge = box[0] if west else box[2]
-        limit = core[0] if west else core[2]
+        limit = min(x for x, _ in core) if west else max(x for x, _ in core)
         for other, ob in boxes.items():
             if other != name and ob[1] < box[3] and box[1] < ob[3]:
                 if west and ob[2] <= edge + 1e-3:
@@ -216,7 +269,7 @@ def check_macros(report, target, plan, design, sizes):
     # Keep-out around every macro
     intruders = 0
     for name, component in design["components"].items():
-        if component["master"].startswith("fake") or component["place"] is None:
+        if component["master"] in target["macros"] or component["place"] is None:
             continue
         cell = footprint(component, sizes)
         for box in boxes.values():
@@ -232,7 +285,7 @@ def check_taps(report, design, sizes):
     # row piece beside a macro is left without one.
     taps, cells = {}, []
     for component in design["components"].values():
-        if component["place"] is None or component["master"].startswith("fake"):
+        if component["place"] is None or sizes[component["master"]][1] > 0.3:
             continue
         x, y = component["place"]
         centre = x + sizes[component["master"]][0] / 2
@@ -252,13 +305,29 @@ def check_taps(report, design, sizes):
 
 def check_pins(report, target, design):
     die = design["die"]
+    outline = design["outline"]
+
+    def edge_name(a, b):
+        if a[1] == b[1]:
+            if a[1] == die[1]:
+                return "south"
+            return "north" if a[1] == die[3] else "notch"
+        if a[0] == die[0]:
+            return "west"
+        return "east" if a[0] == die[2] else "notch"
+
+    def distance(point, a, b):
+        x = min(max(point[0], min(a[0], b[0])), max(a[0], b[0]))
+        y = min(max(point[1], min(a[1], b[1])), max(a[1], b[1]))
+        return abs(point[0] - x) + abs(point[1] - y)
+
     sides = {}
     for name, pin in design["pins"].items():
         if pin["special"] or pin["place"] is None:
             continue
-        x, y = pin["place"]
-        distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
-        sides[name] = min(distances, key=distances.get)
+        edges = list(zip(outline, outline[1:] + outline[:1]))
+        a, b = min(edges, key=lambda edge: distance(pin["place"], *edge))
+        sides[name] = edge_name(a, b)
     wrong = []
     for name, side in sides.items():
         for pattern, wanted in target["pin_sides"]:
@@ -273,14 +342,14 @@ def check_pins(report, target, design):
     unplaced = [n for n, p in design["pins"].items() if not p["special"] and p["place"] is None]
     report.check("pins:placed", not unplaced, "unplaced: %s" % (unplaced[:4] or "none"))
     top = layer_index(target["top_layer"])
-    high = [n for n, p in design["pins"].items() if any(layer_index(l) > top for l in p["layers"])]
+    high = [n for n, p in design["pins"].items() if not p["special"] and any(layer_index(l) > top for l in p["layers"])]
     report.check("layers:pins", not high, "pins above %s: %s" % (target["top_layer"], high[:4] or "none"))
     supply = [p for p in design["pins"].values() if p["special"]]
     layers = sorted({l for p in supply for l in p["layers"]})
     report.check("layers:supply_pins", len(supply) >= 2 and layers == [target["supply_pin_layer"]],
                  "supply pins on %s" % (" ".join(layers) or "nothing"))
     grid = sorted(design["special_layers"], key=layer_index)
-    report.check("layers:grid", bool(grid) and layer_index(grid[-1]) <= top, "grid on %s" % " ".join(grid))
+    report.check("layers:grid", bool(grid) and grid[-1] == target["supply_pin_layer"], "grid on %s" % " ".join(grid))
 
 
 def check_scan(report, target, design, chains, outputs):
@@ -383,6 +452,7 @@ def main():
 
     target = TARGETS[args.level]
     lefs = args.lef or glob.glob(os.path.join(os.environ["PLATFORM_DIR"], "lef", "*.lef"))
+    lefs += os.environ.get("BLOCK_LEFS", "").split()
     sizes, outputs = read_lef(lefs)
     plan = json.load(open(os.path.join(args.place_dir, "plan.json")))
     design = read_def(args.def_file or os.path.join(args.place_dir, "5_place.def"))

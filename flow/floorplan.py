@@ -54,6 +54,29 @@ LEVELS = {
         "max_fanout": 24,
         "setup_margin": 0.0,
     },
+    "aqm_top": {
+        "aspect": 1.6,
+        "utilization": 0.52,
+        "core_margin": 1.08,
+        "routing_layers": ("M2", "M7"),
+        "pin_layers": {"west": "M4", "east": "M4", "south": "M5", "north": "M5"},
+        "supply_pin_layer": "M9",
+        "straps": [
+            {"layer": "M5", "width": 0.12, "spacing": 0.072, "pitch": 5.4, "offset": 1.2},
+            {"layer": "M8", "width": 1.6, "spacing": 0.4, "pitch": 20.0, "offset": 4.0},
+            {"layer": "M9", "width": 1.6, "spacing": 0.4, "pitch": 25.0, "offset": 4.0},
+        ],
+        "macro_halo": (1.0, 1.0),
+        "place_density": 0.62,
+        "max_fanout": 24,
+        "setup_margin": 0.0,
+        "west_margin": 2.0,
+        "column": 5.5,
+        "south_strip": 14.0,
+        "partition_gap": 4.0,
+        "bank_column": 8.5,
+        "bank_y": 16.0,
+    },
 }
 
 # =============================================================================
@@ -114,6 +137,31 @@ def size_die(settings, cell_area, macro_area):
     core_height = math.ceil(core_height / ROW_HEIGHT) * ROW_HEIGHT
     die = (0.0, 0.0, round(core_width + 2 * margin, 3), round(core_height + 2 * margin, 3))
     core = (margin, margin, round(margin + core_width, 3), round(margin + core_height, 3))
+    return die, core
+
+
+def polygon_area(points):
+    area = 0.0
+    for (x1, y1), (x2, y2) in zip(points, points[1:] + points[:1]):
+        area += x1 * y2 - x2 * y1
+    return abs(area) / 2
+
+
+def size_top_die(settings, design_area, partition_width):
+    # The west arm holds a partition, its west margin and the repeater column
+    # beside it, and the arm is half the width of the L. The area at the
+    # starting utilization sets the width only where it asks for more.
+    arm = settings["west_margin"] + partition_width + settings["column"]
+    margin = settings["core_margin"]
+    width = max(2 * arm, math.sqrt(design_area / (settings["utilization"] * 0.75 * settings["aspect"])))
+    width = math.ceil(width / (2 * SITE_WIDTH)) * 2 * SITE_WIDTH
+    height = math.ceil(settings["aspect"] * width / (2 * ROW_HEIGHT)) * 2 * ROW_HEIGHT
+    half_x, half_y = round(width / 2, 3), round(height / 2, 3)
+    die = [(0.0, 0.0), (width, 0.0), (width, half_y), (half_x, half_y), (half_x, height), (0.0, height)]
+    core = [(margin, margin), (width - margin, margin), (width - margin, half_y - margin),
+            (half_x - margin, half_y - margin), (half_x - margin, height - margin), (margin, height - margin)]
+    die = [(round(x, 3), round(y, 3)) for x, y in die]
+    core = [(round(x, 3), round(y, 3)) for x, y in core]
     return die, core
 
 
@@ -190,6 +238,42 @@ def facing_channels(placed, sizes):
             channels.append((round(left["x"] + width, 3), round(max(left["y"], right["y"]), 3),
                              round(right["x"], 3), round(min(left["y"] + height, right["y"] + sizes[right["master"]][1]), 3)))
     return channels
+
+
+def place_top_blocks(settings, die, instances, sizes):
+    # Partitions stack along the west edge in the order of the plan, slices 0
+    # and 1 below the admission partition and 2 and 3 above it, all R0, so
+    # every slice is one abstract. The banks stand in the south arm as two
+    # back-to-back pairs in MX and R180, with their read data at the top next
+    # to the admission partition and their pins in the channels.
+    blocks = dict((name, master) for master, name in instances if master in ("aqm_slice", "aqm_admit"))
+    order = ["u_slice0", "u_slice1", "u_admit", "u_slice2", "u_slice3"]
+    if sorted(blocks) != sorted(order):
+        sys.exit("floorplan: expected %s, found %s" % (order, sorted(blocks)))
+    placed = []
+    y = settings["south_strip"]
+    for name in order:
+        width, height = sizes[blocks[name]]
+        placed.append({"name": name, "master": blocks[name], "x": settings["west_margin"], "y": round(y, 3),
+                       "orient": "R0", "pins": "west"})
+        y += height + settings["partition_gap"]
+    top = die[4][1] - settings["core_margin"]
+    if y - settings["partition_gap"] > top:
+        sys.exit("floorplan: the partitions reach %.2f um, above the core at %.2f um" % (y, top))
+
+    banks = sorted((name for master, name in instances if master == "fakeram7_2048x39"), key=natural_key)
+    width, height = sizes["fakeram7_2048x39"]
+    half_x = die[3][0]
+    right = die[1][0] - settings["core_margin"]
+    left = half_x + settings["bank_column"]
+    channel = (right - left - len(banks) * width) / 2
+    x = snap(left, SITE_WIDTH)
+    for index, name in enumerate(banks):
+        orient = "MX" if index % 2 == 0 else "R180"
+        placed.append({"name": name, "master": "fakeram7_2048x39", "x": x,
+                       "y": settings["bank_y"], "orient": orient, "pins": "west" if orient == "MX" else "east"})
+        x = round(math.ceil((x + width + (channel if index % 2 == 1 else 0)) / SITE_WIDTH) * SITE_WIDTH, 3)
+    return placed, channel
 
 
 # =============================================================================
@@ -325,9 +409,76 @@ def admit_pins(settings, die, core, ports, macros):
     return pins
 
 
+def top_pins(settings, die, core, ports, placed, slice_plan):
+    by_name = {}
+    for name, direction, bit in ports:
+        by_name.setdefault(name, []).append(bit)
+    origin = {m["name"]: (m["x"], m["y"]) for m in placed}
+    slice_pins = slice_plan["pin_places"]
+    pins = []
+
+    def bus(name):
+        return [bit_name(name, bit) for bit in sorted(by_name[name], key=lambda b: -1 if b is None else b)]
+
+    # packet input, west edge, level with the pins of each slice
+    for index in range(4):
+        x0, y0 = origin["u_slice%d" % index]
+        for name in by_name:
+            if name.startswith("pkt%d_" % index):
+                for pin in bus(name):
+                    side, layer, _, y = slice_pins[pin.replace("pkt%d_" % index, "pkt_")]
+                    pins.append((pin, "west", layer, die[0][0], round(y0 + y, 4)))
+
+    # cell write, south edge
+    # Slices 0 and 1 come down the west arm and 2 and 3 down the south arm.
+    # The two buses of an arm share the positions of the slice's own pins,
+    # one on M5 and one on M7, so neither shifts sideways on its way down.
+    half_x = die[3][0]
+    for index, layer in ((0, "M5"), (1, "M7"), (2, "M5"), (3, "M7")):
+        x0 = origin["u_slice%d" % index][0] + (half_x if index >= 2 else 0.0)
+        for name in by_name:
+            if name.startswith("cw%d_" % index):
+                for pin in bus(name):
+                    _, _, x, _ = slice_pins[pin.replace("cw%d_" % index, "cw_")]
+                    pins.append((pin, "south", layer, round(x0 + x, 4), die[0][1]))
+
+    # dequeue port on the notch's horizontal edge, clock and reset on its
+    # vertical edge, both beside the elbow
+    notch_y = die[3][1]
+    dequeue = []
+    for name in sorted(by_name):
+        if name.startswith("dq_"):
+            dequeue += bus(name)
+    for name, x in zip(dequeue, track_positions("M5", half_x + 4.0, half_x + 4.0 + 0.4 * len(dequeue),
+                                                len(dequeue))):
+        pins.append((name, "north", "M5", x, notch_y))
+    for name, y in zip(["clk", "rst_n"], track_positions("M4", notch_y + 4.0, notch_y + 8.0, 2)):
+        pins.append((name, "east", "M4", half_x, y))
+
+    # register access and test, north edge
+    north = ["apb_clk", "apb_rst_n"]
+    for name in sorted(by_name):
+        if name.startswith("apb_") and name not in north:
+            north += bus(name)
+    north += ["scan_en"] + bus("scan_in") + bus("scan_out")
+    for name, x in zip(north, track_positions("M5", core[0][0] + 10.0, half_x - 10.0, len(north))):
+        pins.append((name, "north", "M5", x, die[4][1]))
+    return pins
+
+
 # =============================================================================
 #  Output
 # =============================================================================
+
+
+def flatten(area):
+    return [value for point in pairs(area) for value in point]
+
+
+def pairs(area):
+    if isinstance(area[0], (list, tuple)):
+        return list(area)
+    return [(area[0], area[1]), (area[2], area[3])]
 
 
 def tcl_name(name):
@@ -340,10 +491,12 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("out")
     parser.add_argument("--lef", nargs="+", default=None)
+    parser.add_argument("--block-plans", nargs="*", default=[])
     args = parser.parse_args()
 
     settings = LEVELS[args.level]
     lefs = args.lef or glob.glob(os.path.join(os.environ["PLATFORM_DIR"], "lef", "*.lef"))
+    lefs += os.environ.get("BLOCK_LEFS", "").split()
     sizes = read_lef_sizes(lefs)
     ports, instances = read_netlist(args.netlist, args.level)
 
@@ -351,16 +504,34 @@ def main():
     if missing:
         sys.exit("floorplan: no LEF size for %s" % ", ".join(missing))
     macros = [(master, name) for master, name in instances if master.startswith("fake")]
+    blocks = [(master, name) for master, name in instances if master.startswith("aqm_")]
     macro_area = sum(sizes[m][0] * sizes[m][1] for m, _ in macros)
     cell_area = sum(sizes[m][0] * sizes[m][1] for m, _ in instances) - macro_area
-    die, core = size_die(settings, cell_area, macro_area)
+    channels = []
 
-    if args.level == "aqm_slice":
-        placed, channel, channels = place_slice_macros(settings, core, macros, sizes)
-        pins = slice_pins(settings, die, core, ports, placed)
+    if args.level == "aqm_top":
+        # The top counts the synthesised area of its partitions, not their
+        # outlines.
+        plans = {}
+        for entry in args.block_plans:
+            master, path = entry.split("=")
+            plans[master] = json.load(open(path))
+        block_area = sum(plans[m]["cell_area"] + plans[m]["macro_area"] for m, _ in blocks)
+        cell_area -= sum(sizes[m][0] * sizes[m][1] for m, _ in blocks)
+        macro_area += block_area
+        die, core = size_top_die(settings, cell_area + macro_area, sizes["aqm_slice"][0])
+        placed, channel = place_top_blocks(settings, die, instances, sizes)
+        pins = top_pins(settings, die, core, ports, placed, plans["aqm_slice"])
+        core_area = polygon_area(core)
     else:
-        placed, channel, channels = place_admit_macros(settings, core, macros, sizes)
-        pins = admit_pins(settings, die, core, ports, placed)
+        die, core = size_die(settings, cell_area, macro_area)
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        if args.level == "aqm_slice":
+            placed, channel, channels = place_slice_macros(settings, core, macros, sizes)
+            pins = slice_pins(settings, die, core, ports, placed)
+        else:
+            placed, channel, channels = place_admit_macros(settings, core, macros, sizes)
+            pins = admit_pins(settings, die, core, ports, placed)
 
     port_names = {bit_name(n, b) for n, _, b in ports}
     placed_names = [p[0] for p in pins]
@@ -371,11 +542,12 @@ def main():
 
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "plan.tcl"), "w") as out:
-        out.write("set plan_die_area {%s}\n" % " ".join("%.3f" % v for v in die))
-        out.write("set plan_core_area {%s}\n" % " ".join("%.3f" % v for v in core))
+        out.write("set plan_die_area {%s}\n" % " ".join("%.3f" % v for v in flatten(die)))
+        out.write("set plan_core_area {%s}\n" % " ".join("%.3f" % v for v in flatten(core)))
         out.write("set plan_routing_layers %s-%s\n" % settings["routing_layers"])
         out.write("set plan_macro_halo {%s %s}\n" % settings["macro_halo"])
         out.write("set plan_supply_pin_layer %s\n" % settings["supply_pin_layer"])
+        out.write("set plan_grid %s\n" % ("pdn_top.tcl" if args.level == "aqm_top" else "pdn.tcl"))
         out.write("set plan_place_density %s\n" % settings["place_density"])
         out.write("set plan_max_fanout %s\n" % settings["max_fanout"])
         out.write("set plan_setup_margin %s\n" % settings["setup_margin"])
@@ -398,14 +570,16 @@ def main():
     plan = {
         "level": args.level, "die": die, "core": core, "cell_area": round(cell_area, 2),
         "macro_area": round(macro_area, 2), "settings": settings, "channel": round(channel, 3),
-        "macros": placed, "channels": channels, "pins": {name: side for name, side, _, _, _ in pins},
+        "macros": placed, "channels": channels, "core_area": round(core_area, 2),
+        "pins": {name: side for name, side, _, _, _ in pins},
+        "pin_places": {name: (side, layer, x, y) for name, side, layer, x, y in pins},
     }
     with open(os.path.join(args.out, "plan.json"), "w") as out:
         json.dump(plan, out, indent=1)
-    utilization = (cell_area + macro_area) / ((core[2] - core[0]) * (core[3] - core[1]))
-    print("floorplan: %s die %.2f x %.2f um, core %.2f x %.2f um, %d macros, %d pins, utilization %.3f"
-          % (args.level, die[2], die[3], core[2] - core[0], core[3] - core[1], len(placed), len(pins),
-             utilization))
+    utilization = (cell_area + macro_area) / core_area
+    box = [max(v[0] for v in pairs(die)), max(v[1] for v in pairs(die))]
+    print("floorplan: %s die %.2f x %.2f um, core area %.0f um2, %d macros, %d pins, utilization %.3f"
+          % (args.level, box[0], box[1], core_area, len(placed), len(pins), utilization))
 
 
 if __name__ == "__main__":

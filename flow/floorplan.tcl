@@ -49,7 +49,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 #  Power grid and pins
 # -----------------------------------------------------------------------------
 
-source $flow_dir/pdn.tcl
+source $flow_dir/$plan_grid
 source $out/pins.tcl
 
 save_stage 1_floorplan

@@ -16,8 +16,10 @@ LEVEL=$(1) STAGE_DIR=$(abspath $(call place_dir,$(1))) PLATFORM_DIR=$(PLATFORM_D
 NETLIST=$(abspath $(OUT)/$(1)/synth.v) SDC=$(abspath constraints/$(1).func.sdc) \
 LIBERTY="$(abspath $(SLOW_LIBS))" DONT_USE="$(DONT_USE_CELLS)" THREADS=$(PNR_THREADS) \
 CONSTRAINTS_HOOK=$(abspath $(PNR_CONSTRAINTS_HOOK)) \
-BLOCK_LEFS="$(foreach block,$(BLOCKS_$(1)),$(abspath $(OUT)/$(block)/abstract/$(block).lef))"
+BLOCK_LEFS="$(call block_views,$(1),lef)" BLOCK_LIBS="$(call block_views,$(1),lib)"
 endef
+
+block_views = $(foreach block,$(BLOCKS_$(1)),$(abspath $(OUT)/$(block)/abstract/$(block).$(2)))
 
 # ------------------------------------------------------------------------------
 # Stage inputs by content
@@ -47,17 +49,26 @@ FORCE:
 # Floorplan
 # ------------------------------------------------------------------------------
 
-$(OUT)/%/place/plan.sha: FORCE $(OUT)/%/synth.v flow/floorplan.py
-	$(call hash_inputs,$*,$(filter-out FORCE,$^))
+# The top is planned around its partitions' abstracts and their plans.
+block_inputs = $(foreach block,$(BLOCKS_$(1)),$(OUT)/$(block)/abstract/written \
+                 $(OUT)/$(block)/place/plan.json $(call block_views,$(1),lef) $(call block_views,$(1),lib))
+
+$(OUT)/%/place/plan.sha: FORCE $(OUT)/%/synth.v flow/floorplan.py $$(call block_inputs,$$*)
+	$(call hash_inputs,$*,$(filter-out FORCE %/written,$^))
 
 $(OUT)/%/place/plan.tcl: $(OUT)/%/place/plan.sha
 	@echo "$*: plan"
-	@PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/floorplan.py $* $(OUT)/$*/synth.v $(@D) \
+	@PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(call block_views,$*,lef)" python3 flow/floorplan.py \
+	  $* $(OUT)/$*/synth.v $(@D) \
+	  --block-plans $(foreach block,$(BLOCKS_$*),$(block)=$(OUT)/$(block)/place/plan.json) \
 	  || { rm -f $<; false; }
 
+$(OUT)/%/place/plan.json: $(OUT)/%/place/plan.tcl ;
+
 $(OUT)/%/place/1_floorplan.sha: FORCE $(OUT)/%/place/plan.tcl flow/floorplan.tcl flow/pdn.tcl \
-    flow/setup.tcl $(PNR_CONSTRAINTS_HOOK) $(SLOW_LIBS) constraints/%.func.sdc
-	$(call hash_inputs,$*,$(filter-out FORCE $(SLOW_LIBS),$^) $(@D)/macros.tcl $(@D)/pins.tcl)
+    flow/pdn_top.tcl flow/setup.tcl $(PNR_CONSTRAINTS_HOOK) $(SLOW_LIBS) constraints/%.func.sdc \
+    $$(call block_inputs,$$*)
+	$(call hash_inputs,$*,$(filter-out FORCE $(SLOW_LIBS) %/written,$^) $(@D)/macros.tcl $(@D)/pins.tcl)
 
 $(OUT)/%/place/1_floorplan.odb: $(OUT)/%/place/1_floorplan.sha
 	$(call run_stage,$*,1_floorplan,floorplan)
@@ -127,7 +138,7 @@ $(OUT)/%/place/reports/5_place_congestion.tcl: $(OUT)/%/place/congestion.sha
 $(OUT)/%/place/check.txt: $(OUT)/%/place/reports/5_place_figures.tcl \
     $(OUT)/%/place/reports/5_place_congestion.tcl flow/check_floorplan.py
 	@echo "$*: floorplan check"
-	@PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/check_floorplan.py $* $(@D) > $@.new \
+	@PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(call block_views,$*,lef)" python3 flow/check_floorplan.py $* $(@D) > $@.new \
 	  || { cat $@.new; rm $@.new; false; }
 	@mv $@.new $@
 	@tail -n 1 $@
@@ -136,9 +147,23 @@ doc/img/%_placed.png: $(OUT)/%/place/5_place.odb flow/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(OUT)/$*/place/5_place.def \
 	PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	BLOCK_LEFS="$(foreach block,$(BLOCKS_$*),$(abspath $(OUT)/$(block)/abstract/$(block).lef))" \
+	BLOCK_LEFS="$(call block_views,$*,lef)" \
 	$(LAYOUT_VIEWER) flow/picture.tcl > $(OUT)/$*/place/picture.log 2>&1 \
 	  || { tail -n 30 $(OUT)/$*/place/picture.log; false; }
+
+# ------------------------------------------------------------------------------
+# Partition abstracts for the top
+# ------------------------------------------------------------------------------
+
+# These come from the placed partition, so the top's figures that rest on them
+# are estimates until the routed views replace them.
+$(OUT)/%/abstract/abstract.sha: FORCE $(OUT)/%/place/5_place.odb flow/abstract.tcl \
+    $$(call flow_setup,$$*) constraints/%.func.sdc
+	$(call hash_inputs,$*,$(filter-out FORCE,$^))
+
+$(OUT)/%/abstract/written: $(OUT)/%/abstract/abstract.sha
+	$(call run_stage,$*,abstract,abstract,ABSTRACT_DIR=$(abspath $(@D)))
+	@touch $@
 
 # ------------------------------------------------------------------------------
 # Targets
@@ -146,7 +171,7 @@ doc/img/%_placed.png: $(OUT)/%/place/5_place.odb flow/picture.tcl
 
 floorplan: $(PLACE_DIR)/1_floorplan.odb
 place: $(PLACE_DIR)/check.txt
-place-all: $(foreach level,aqm_slice aqm_admit,$(call place_dir,$(level))/check.txt)
+place-all: $(foreach level,$(LEVELS),$(call place_dir,$(level))/check.txt)
 place-picture: doc/img/$(LEVEL)_placed.png
 
 .PHONY: FORCE floorplan place place-all place-picture

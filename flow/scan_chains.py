@@ -115,7 +115,8 @@ def second_stage(flop, scan_flops, components, nets, pin_net, outputs):
     for _ in range(4):
         if net is None:
             return None
-        loads = [(inst, pin) for inst, pin in nets[net] if inst != "PIN" and inst != flop]
+        loads = [(inst, pin) for inst, pin in nets[net]
+                 if inst != "PIN" and inst != flop and pin not in outputs.get(components[inst][0], ())]
         for inst, pin in loads:
             if inst in scan_flops and pin == "D":
                 return inst

@@ -27,7 +27,7 @@ foreach block [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}]
 #  Slow corner
 # -----------------------------------------------------------------------------
 
-foreach liberty $::env(LIBERTY) {
+foreach liberty [concat $::env(LIBERTY) [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]] {
   read_liberty $liberty
 }
 

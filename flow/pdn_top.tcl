@@ -1,0 +1,50 @@
+# =============================================================================
+#  pdn_top.tcl  --  power grid of the top
+# =============================================================================
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+#  Core grid
+# -----------------------------------------------------------------------------
+
+# Rails and M5 straps feed the top's own cells. M8 and M9 carry the supply
+# over the whole L, and the M5 to M8 stacks land only where the M5 straps
+# run, outside the partitions.
+define_pdn_grid -name core -voltage_domains CORE -pins $plan_supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_connect -grid core -layers {M1 M2}
+foreach strap $plan_straps {
+  lassign $strap layer width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
+    -offset $offset -extend_to_core_ring
+}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# -----------------------------------------------------------------------------
+#  Macro grids
+# -----------------------------------------------------------------------------
+
+# The banks have their rails on M4 and take vias from the M5 straps. Each
+# partition brings its supply pins up to its own top supply layer, and the M8
+# straps reach them through via stacks alone, which leaves M6 and M7 over the
+# partitions to the top's buses.
+define_pdn_grid -name banks -macro -cells fakeram7_2048x39 -voltage_domains CORE \
+  -halo [concat $plan_macro_halo $plan_macro_halo]
+add_pdn_connect -grid banks -layers {M4 M5}
+
+define_pdn_grid -name slices -macro -cells aqm_slice -voltage_domains CORE \
+  -halo [concat $plan_macro_halo $plan_macro_halo]
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+define_pdn_grid -name admission -macro -cells aqm_admit -voltage_domains CORE \
+  -halo [concat $plan_macro_halo $plan_macro_halo]
+add_pdn_connect -grid admission -layers {M6 M8} -cut_pitch {0.078 0.078}
+
+pdngen
