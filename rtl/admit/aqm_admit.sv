@@ -447,10 +447,8 @@ module aqm_admit #(
     .event_trim         (event_trim)
   );
 
-`ifndef SYNTHESIS
-  quiet_during_init : assert property (@(posedge clk) disable iff (!local_rst_n)
+  quiet_during_init : assert property (@(posedge clk) disable iff (local_rst_n !== 1'b1)
     !init_done |-> (req_valid == 4'b0) && !dq_valid)
     else $error("request during initialisation");
-`endif
 
 endmodule

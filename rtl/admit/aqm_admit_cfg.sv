@@ -190,10 +190,8 @@ module aqm_admit_cfg #(
     cfg_rdata <= request_write ? 32'b0 : read_data;
   end
 
-`ifndef SYNTHESIS
-  commit_settled : assert property (@(posedge clk) disable iff (!rst_n)
+  commit_settled : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (commit_delay != 5'b0) |-> !request_valid)
     else $error("register access while a commit is being applied");
-`endif
 
 endmodule

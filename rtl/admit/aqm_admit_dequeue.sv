@@ -233,10 +233,8 @@ module aqm_admit_dequeue (
     end
   end
 
-`ifndef SYNTHESIS
-  next_in_step : assert property (@(posedge clk) disable iff (!rst_n)
+  next_in_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     next_valid == e2_active)
     else $error("bank result out of step with the dequeue pipeline");
-`endif
 
 endmodule

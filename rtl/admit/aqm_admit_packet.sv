@@ -117,18 +117,16 @@ module aqm_admit_packet (
     end
   end
 
-`ifndef SYNTHESIS
-  packet_order : assert property (@(posedge clk) disable iff (!rst_n)
+  packet_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     cell_valid |-> (cell_first == ~open[cell_slice]))
     else $error("slice %0d broke packet order", cell_slice);
 
-  reserve_present : assert property (@(posedge clk) disable iff (!rst_n)
+  reserve_present : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     use_reserve |-> reserve_valid[cell_slice])
     else $error("end-marker of slice %0d found no reserve", cell_slice);
 
-  idle_apart : assert property (@(posedge clk) disable iff (!rst_n)
+  idle_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (idle_fill && cell_valid) |-> (idle_slice != cell_slice))
     else $error("reserve top-up met a cell of its slice");
-`endif
 
 endmodule

@@ -455,7 +455,6 @@ module aqm_admit_pipe (
     written2_average <= written1_average;
   end
 
-`ifndef SYNTHESIS
   // ---------------------------------------------------------------------------
   // Forwarding check against a copy of every tail-state write
   // ---------------------------------------------------------------------------
@@ -476,15 +475,14 @@ module aqm_admit_pipe (
   assign expected_a3 = (a4_write && a4_voq == a3_voq) ? state_word[44:0] : written_state[a3_voq];
   assign expected_a4 = written_state[a4_voq];
 
-  forwarded_count : assert property (@(posedge clk) disable iff (!rst_n)
+  forwarded_count : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     a3_valid |-> (count_in == expected_a3[28:13]) && (tail_in == expected_a3[12:0]))
     else $error("VOQ %0d: A3 saw count %0d, last written %0d", a3_voq, count_in,
                 expected_a3[28:13]);
 
-  forwarded_average : assert property (@(posedge clk) disable iff (!rst_n)
+  forwarded_average : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     a4_valid |-> (average_in == expected_a4[44:29]))
     else $error("VOQ %0d: A4 saw average %0d, last written %0d", a4_voq, average_in,
                 expected_a4[44:29]);
-`endif
 
 endmodule

@@ -98,10 +98,8 @@ module aqm_admit_pointer_buffer (
     ptr_return <= unused_pointer;
   end
 
-`ifndef SYNTHESIS
-  buffer_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  buffer_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(push_valid && count == 3'(DEPTH) && !pop))
     else $error("pointer buffer overflowed");
-`endif
 
 endmodule

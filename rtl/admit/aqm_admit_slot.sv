@@ -70,11 +70,9 @@ module aqm_admit_slot (
       end
     end
 
-`ifndef SYNTHESIS
-    queue_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(req_valid[s] && count[s] == 2'd2 && !read[s]))
       else $error("request queue of slice %0d overflowed", s);
-`endif
   end
 
   // ---------------------------------------------------------------------------
