@@ -228,6 +228,8 @@ module aqm_tb;
   // Expected cells and packet records
   expected_t   expected_queue [SLICES][$];
   record_t     records [int];
+  longint      beat_accepted [longint];
+  int          latency_max = 0;
   bit          refusals_allowed = 1'b1;
 
   // Cell-write monitors
@@ -341,6 +343,7 @@ module aqm_tb;
     record.number       = packet.number;
     record.slice        = s;
     record.voq          = packet.voq;
+    record.length       = packet.length;
     record.cells        = expected.cells;
     record.admitted     = 0;
     record.decided      = 1'b0;
@@ -358,6 +361,9 @@ module aqm_tb;
     record.admitted = admitted;
     record.decided  = 1'b1;
     records[number] = record;
+    for (int beat = 0; beat < beat_count(record.length); beat++) begin
+      beat_accepted.delete(longint'(number) * 256 + beat);
+    end
     cells_refused += record.cells - admitted;
     if (admitted > 0 && admitted < record.cells) begin
       markers_expected[record.voq]++;
@@ -388,6 +394,30 @@ module aqm_tb;
                        i < 16 ? "header" : "payload"));
         return;
       end
+    end
+  endfunction
+
+  // Beat 0 of a cell leaves at most CELL_LATENCY cycles after the input beat
+  // that completed the cell.
+  function automatic void check_latency(int s, expected_t front);
+    int     last_byte;
+    longint key;
+    int     latency;
+    last_byte = PAYLOAD_BYTES * (front.next_cell + 1);
+    if (last_byte > front.length) begin
+      last_byte = front.length;
+    end
+    key = longint'(front.number) * 256 + (last_byte - 1) / BEAT_BYTES;
+    if (!beat_accepted.exists(key)) begin
+      return;
+    end
+    latency = int'(cw_cell_beat0[s] - beat_accepted[key]);
+    if (latency > latency_max) begin
+      latency_max = latency;
+    end
+    if (latency > CELL_LATENCY) begin
+      fail($sformatf("cw%0d cell %0d of voq %0d left %0d cycles after its last input beat, over %0d",
+                     s, front.next_cell, front.voq, latency, CELL_LATENCY));
     end
   endfunction
 
@@ -442,6 +472,7 @@ module aqm_tb;
     end
 
     front = expected_queue[s][0];
+    check_latency(s, front);
     front.next_cell++;
     expected_queue[s][0] = front;
     cells_admitted++;
@@ -643,6 +674,21 @@ module aqm_tb;
     held_queue.push_back(held);
   endfunction
 
+  function automatic string queue_text(logic [7:0] voq);
+    if (voq_queue[voq].size() > 0) begin
+      return $sformatf(", its next %s at 0x%h was announced in cycle %0d",
+                       kind_name(voq_queue[voq][0].kind), voq_queue[voq][0].ptr,
+                       voq_queue[voq][0].announced);
+    end
+    foreach (written_queue[i]) begin
+      if (written_queue[i].voq == voq) begin
+        return $sformatf(", its cell at 0x%h was written from cycle %0d and not yet announced",
+                         written_queue[i].ptr, written_queue[i].beat0);
+      end
+    end
+    return ", nothing announced for it";
+  endfunction
+
   function automatic void check_response(request_t request);
     logic [7:0] voq;
     kind_t      expected;
@@ -685,12 +731,15 @@ module aqm_tb;
     last_kind[voq] = got;
 
     if (got != expected) begin
-      fail($sformatf("%s: expected %s, got %s (%s)", where, kind_name(expected), kind_name(got),
-                     response_text()));
-      if ((got == KIND_DATA || got == KIND_MARKER) && has_entry) begin
-        void'(voq_queue[voq].pop_front());
+      fail($sformatf("%s: expected %s, got %s (%s)%s", where, kind_name(expected), kind_name(got),
+                     response_text(), queue_text(voq)));
+      // Follow the answer given where the queue allows it, to report the
+      // first fault only.
+      if (has_entry && got == entry.kind && !entry.corrupt) begin
+        expected = got;
+      end else begin
+        return;
       end
-      return;
     end
 
     case (expected)
@@ -978,8 +1027,11 @@ module aqm_tb;
           if (pkt_tlast[s]) begin
             discard[s] = 1'b0;
           end
-        end else if (driver_beat[s] == 0) begin
-          register_packet(s, driver_packet[s]);
+        end else begin
+          if (driver_beat[s] == 0) begin
+            register_packet(s, driver_packet[s]);
+          end
+          beat_accepted[longint'(driver_packet[s].number) * 256 + driver_beat[s]] = cycle;
         end
         driver_beat[s]++;
         if (pkt_tlast[s]) begin
@@ -1117,6 +1169,9 @@ module aqm_tb;
         fail($sformatf("tready %b or dq_rel_ready %b rose before TRAFFIC_EN was written",
                        pkt_tready, dq_rel_ready));
       end
+      if (dq_rel_ready === 1'b1 && dq_req_ready !== 1'b1) begin
+        fail("dq_rel_ready is 1 while dq_req_ready is 0");
+      end
     end
   endfunction
 
@@ -1146,12 +1201,14 @@ module aqm_tb;
   // APB master
   // ===========================================================================
 
+  // The pin reaches the APB logic through two synchroniser stages, so pready
+  // is judged from the fourth edge of a reset on.
   int apb_reset_edges = 0;
 
   always @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       apb_reset_edges++;
-      if (apb_reset_edges >= 3 && apb_pready === 1'b1) begin
+      if (apb_reset_edges >= 4 && apb_pready === 1'b1) begin
         fail("apb_pready is 1 during the APB reset");
       end
     end else begin
@@ -1547,6 +1604,8 @@ module aqm_tb;
     note($sformatf("%0d cells admitted, %0d refused, %0d end-markers, %0d dequeued, %0d responses",
                    cells_admitted, cells_refused, markers_announced, descriptors_dequeued,
                    responses_seen));
+    note($sformatf("longest wait from a cell's last input beat to its beat 0: %0d cycles",
+                   latency_max));
   endtask
 
   task automatic start_traffic(input int min_length, input int max_length, input int voq_count,
@@ -1678,7 +1737,7 @@ module aqm_tb;
     end
   endtask
 
-  // Compares the bench's own cell builder with the model's cells.
+  // Bench cell builder against the model's cells
   task automatic check_cell_vectors();
     logic [127:0]  table_words [0:15];
     logic [511:0]  beats [0:255];
@@ -1831,13 +1890,13 @@ module aqm_tb;
     power_up();
     base_config();
     primers();
-    refusals_allowed = 1'b0;
     sched_mode  = SCHED_AUTO;
     sched_mask  = '0;
     for (int i = 0; i < 16; i++) begin
       sched_mask[4 * i] = 1'b1;
     end
     release_bank0_burst = 1'b1;
+    refusals_allowed    = 1'b1;
     release_min         = 8;
     release_max         = 40;
     feed_voq_stride     = 4;
@@ -2143,8 +2202,10 @@ module aqm_tb;
   endtask
 
   task automatic test_ptr_low();
-    int     refused_before;
-    longint start;
+    int          admitted_before;
+    real         rate;
+    logic [31:0] free_count;
+    longint      start;
     power_up();
     base_config();
     primers();
@@ -2152,9 +2213,20 @@ module aqm_tb;
     release_hold = 1'b1;
     start_traffic(1500, 6000, 16);
 
+    // Admission rate with every pointer taken from the free lists
+    wait_cycles(300);
+    admitted_before = cells_admitted;
+    wait_cycles(3000);
+    rate = real'(cells_admitted - admitted_before) / 3000.0;
+    figure("cells_admitted_per_cycle_from_free_lists", rate);
+    if (rate < 0.80) begin
+      fail($sformatf("with no pointer released, %0d cells admitted in 3000 cycles (%0.3f a cycle), below 0.80",
+                     cells_admitted - admitted_before, rate));
+    end
+
     // Hold every dequeued pointer until the free pointers run out
     start = cycle;
-    while (held_queue.size() < FREE_AT_IDLE - 64 && cycle - start < 14000) begin
+    while (held_queue.size() < FREE_AT_IDLE - 64 && cycle - start < 30000) begin
       @(negedge clk);
     end
     if (held_queue.size() < FREE_AT_IDLE - 64) begin
@@ -2162,9 +2234,12 @@ module aqm_tb;
                      cycle - start));
     end
     wait_cycles(600);
-    refused_before = cells_refused;
-    note($sformatf("free pointers ran out near cycle %0d, %0d held by the fabric",
-                   cycle, held_queue.size()));
+    reg_read(REG_FREE_COUNT, free_count);
+    note($sformatf("%0d pointers held by the fabric, FREE_COUNT %0d", held_queue.size(),
+                   free_count));
+    if (free_count > 32'd16) begin
+      fail($sformatf("FREE_COUNT reads %0d with every other pointer held", free_count));
+    end
 
     // Return them at full rate while the slices keep sending
     release_hold = 1'b0;

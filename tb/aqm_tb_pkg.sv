@@ -13,6 +13,7 @@ package aqm_tb_pkg;
   localparam int INIT_CYCLES   = 2048;
   localparam int FREE_AT_IDLE  = POINTERS - VOQS;
   localparam int ANY           = 16'hFFFF;
+  localparam int CELL_LATENCY  = 16;
 
   // ===========================================================================
   // Register map
@@ -83,6 +84,7 @@ package aqm_tb_pkg;
     int          number;
     int          slice;
     logic [7:0]  voq;
+    int          length;
     int          cells;
     int          admitted;
     bit          decided;

@@ -523,8 +523,7 @@ class AqmModel:
 
     def apb_read(self, addr):
         """Return (data, pslverr)."""
-        if addr & 3:
-            return 0, True
+        addr &= 0xFFC
         if addr == REG_ID:
             return ID_VALUE, False
         if addr == REG_SCRATCH:
@@ -574,8 +573,7 @@ class AqmModel:
     def apb_write(self, addr, data):
         """Return pslverr."""
         data &= 0xFFFFFFFF
-        if addr & 3:
-            return True
+        addr &= 0xFFC
         if addr == REG_SCRATCH:
             self.scratch = data
             return False

@@ -43,6 +43,13 @@ def test_errors():
     assert not AqmModel(drop_profiles=12).apb_read(profile_address(11, 0, 0))[1]
 
 
+def test_address_bits_1_0_ignored():
+    model = AqmModel()
+    assert model.apb_read(REG_ID | 3) == (ID_VALUE, False)
+    assert not model.apb_write(REG_SCRATCH | 1, 7)
+    assert model.apb_read(REG_SCRATCH | 2) == (7, False)
+
+
 def test_core_registers_refused_while_not_ready():
     model = AqmModel()
     model.core_ready = False
