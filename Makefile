@@ -124,7 +124,7 @@ equivalence-all: $(foreach level,$(LEVELS),$(OUT)/$(level)/equivalence/passed)
 # Layout
 # ------------------------------------------------------------------------------
 
--include flow/flow.mk
+include flow/flow.mk
 
 clean-level:
 	rm -rf $(LEVEL_DIR)
