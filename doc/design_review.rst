@@ -73,9 +73,10 @@ The findings table lists the eleven findings of the first review.
        overflows, or a delayed read breaks the four-cycle loop and dequeues
        one cell twice.
      - medium
-     - Deeper write queues with a threshold sized for the reads still in
-       flight. Reads keep priority and the queue drains once the accepted
-       reads have passed.
+     - Ten-entry write queues. The registered ready falls when a queue with
+       its arriving writes reaches five, which leaves room for the writes
+       that come while accepted reads hold the bank. Reads keep priority and
+       the queue drains once they have passed.
      - bank_stress, with assertions that no queue overflows and no dequeue
        read is delayed
    * - 5

@@ -79,9 +79,10 @@ two-stage synchroniser in its own domain. The synchronised core reset is
 registered once more in the top and fed to every partition as ``rst_n``, and
 each partition registers it once at its input before its own reset tree. The
 top's own logic takes two registers after the synchroniser, so it leaves reset
-on the same edge as the partitions. Every
-flip-flop has a synchronous reset or none, because no ASAP7 scan flip-flop has
-an asynchronous reset. Wide data registers have no reset and are qualified by
+on the same edge as the partitions. The synchronisers assert and release the
+reset alike, so a reset acts only while its clock runs. Every flip-flop has a
+synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous
+reset. Wide data registers have no reset and are qualified by
 valid bits that do. A clock gate's enable is forced on while its local reset is
 asserted, because a closed gate would block the synchronous reset.
 
@@ -97,23 +98,28 @@ Reset         Domain     Minimum low time     Clears
                                               SCRATCH
 ============= ========== ==================== ==================================
 
-An asynchronous assertion can lose its first cycle in the first synchroniser
-stage, so a core reset of eight cycles is seen for at least seven cycles by
-every core register. That flushes the two stages of each unreset ``aqm_sync``
-in the core domain twice over before the reset ends, so no stale handshake
-value survives it. The same argument gives four cycles for the APB domain,
-whose pipeline is one register deep. The initialisation that follows a core
-reset (section 3.3) lasts far longer than one ``apb_clk`` period, so the APB
-side always sees the core leave the ready state, however short the core reset
-was.
+An asynchronous assertion can be lost for one cycle in the first synchroniser
+stage, so a core reset of eight cycles holds every core register in reset for
+at least seven edges. One edge clears a register with a synchronous reset. A
+register behind a clock gate needs a second one, because the gate's latch takes
+the forced enable in the low phase after the reset reaches it. The
+synchronisers have no reset, and a stale value in them does no harm. The core
+side of the register handshake takes a request only after it has seen the
+request low, and the APB side raises a request only after it has seen the
+response low. The initialisation after a core reset lasts over 2,000 cycles,
+about 190 ``apb_clk`` periods, so the APB side always sees the core leave the
+ready state and ends a waiting access with ``pslverr``, however short the core
+reset was. The APB domain needs the same two edges after its first-stage
+margin, and four cycles leave one edge to spare.
 
 3.3 Initialisation
 ------------------
 
 After a core reset ``aqm_admit`` writes the VOQ state (128 cycles) and the top
 writes every descriptor as unlinked while it builds each bank's free list
-(2,048 cycles, the four banks in parallel). ``core_ready`` rises when both have
-finished. Until then no port accepts a transfer and no output is valid. The
+(2,048 cycles, one word a cycle into each bank's write queue, the four banks in
+parallel). ``core_ready`` is registered from both done flags. Its exact timing
+is given in the Interface Specification, section 2.3. Until then no port accepts a transfer and no output is valid. The
 profiles, the VOQ map, TRAFFIC_EN and every counter are cleared, so software
 must write the profiles and set TRAFFIC_EN again before traffic resumes.
 
@@ -216,7 +222,8 @@ cycle r the cycle in which the reply is at the slice's input.
 =============================== ===========================================
 Cycle                           Event
 =============================== ===========================================
-last beat + 1 to + 3            request register set (at most 3 cycles)
+last beat + 1                   request register set (+ 5 for the second of
+                                two cells closed by one beat)
 r                               reply at the slice input, registered there
 r + 3                           beat 0 leaves the slice's ``cw`` port
 r + 4 to r + 6                  beats 1 to 3
@@ -253,18 +260,25 @@ A4     t + 3  WRED average update, tail-state write
 
 The reply and the link write leave registered from A3 and are at the ports in
 cycle t + 3. The latency table shows that a decision reaches its slice within
-the 14 cycles allowed after the cell's last beat.
+the 14 cycles allowed after the cell's last beat. The figures were measured on
+the RTL over all four slot phases.
 
-======================================================== =========
-Step                                                     Cycles
-======================================================== =========
-last beat accepted to request register in the slice      3
-slice to admission, registered at the admission input    1
-wait for the slot                                        0 to 3
-A1 to A3                                                 3
-reply register and wire to the slice, registered there   2
-worst case                                               12 of 14
-======================================================== =========
+====================================================== ========
+Step                                                   Cycles
+====================================================== ========
+last beat accepted to request register in the slice    1
+slice to admission, registered at the admission input  1
+wait for the slot                                      0 to 3
+A1 to A3                                               3
+reply register and wire to the slice, registered there 2
+worst case for a cell                                  10 of 14
+second of two cells that one ``tlast`` beat closes     14 of 14
+====================================================== ========
+
+The second of two cells closed by one beat has its cell beats written in the
+four cycles after those of the first, and its request follows the first by the
+four-cycle request spacing. It therefore takes exactly the 14 cycles allowed,
+with no margin. The other cells measured were decided within 10.
 
 A VOQ's counters updated by one cell are seen by that VOQ's next cell in the
 following cycle. Every stored field of the tail state that X reads is forwarded
