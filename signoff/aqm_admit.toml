@@ -11,6 +11,43 @@ synth = "build/aqm_admit/synth.v"
 def   = "build/aqm_admit/final.def"
 gds   = "build/aqm_admit/final.gds"
 
+# ------------------------------------------------------------------------------
+# Port budgets, version 1
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["req_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.706]
+
+[[timing.port]]
+name      = ["dq_*", "nx_*", "rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.800]
+
+[[timing.port]]
+name      = ["hd_ptr*"]
+modes     = ["func"]
+output_ns = [0.0, 0.518]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.565]
+output_ns = [0.0, 0.565]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name    = ["*"]
+modes   = ["func", "shift"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/aqm_admit.func.sdc"]

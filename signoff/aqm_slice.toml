@@ -11,6 +11,33 @@ synth = "build/aqm_slice/synth.v"
 def   = "build/aqm_slice/final.def"
 gds   = "build/aqm_slice/final.gds"
 
+# ------------------------------------------------------------------------------
+# Port budgets, version 1
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["rsp_*", "rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.800]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.565]
+output_ns = [0.0, 0.565]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name    = ["*"]
+modes   = ["func", "shift"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/aqm_slice.func.sdc"]

@@ -4,7 +4,7 @@
 // =============================================================================
 
 module aqm_admit #(
-  parameter int DROP_PROFILES = 8
+  parameter int DROP_PROFILES = 9
 ) (
   input  logic        clk,
   input  logic        rst_n,
