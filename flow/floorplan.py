@@ -276,6 +276,28 @@ def place_top_blocks(settings, die, instances, sizes):
     return placed, channel
 
 
+def top_regions(settings, die, core, placed, sizes):
+    # Units that the plan puts next to their pins are held in their strips:
+    # each cell-write stage in the south strip under its arm, the dequeue
+    # port above the banks beside the elbow, and the register block in the
+    # north strip.
+    halo = settings["macro_halo"][1]
+    half_x, half_y = die[3]
+    left, bottom = core[0]
+    right = core[1][0]
+    partitions_top = max(m["y"] + sizes[m["master"]][1] for m in placed if m["master"].startswith("aqm_"))
+    banks_top = max(m["y"] + sizes[m["master"]][1] for m in placed if m["master"] == "fakeram7_2048x39")
+    west_strip = (left, bottom, half_x - settings["core_margin"], settings["south_strip"] - halo)
+    south_strip = (half_x, bottom, right, settings["bank_y"] - halo)
+    return [
+        ("west_strip", "u_cw0 u_cw1", west_strip),
+        ("south_strip", "u_cw2 u_cw3", south_strip),
+        ("elbow", "u_dequeue_port", (half_x + settings["bank_column"], banks_top + halo, right,
+                                     half_y - settings["core_margin"])),
+        ("north_strip", "u_apb", (left, partitions_top + halo, half_x - settings["core_margin"], core[4][1])),
+    ]
+
+
 # =============================================================================
 #  Pin placement
 # =============================================================================
@@ -508,6 +530,7 @@ def main():
     macro_area = sum(sizes[m][0] * sizes[m][1] for m, _ in macros)
     cell_area = sum(sizes[m][0] * sizes[m][1] for m, _ in instances) - macro_area
     channels = []
+    regions = []
 
     if args.level == "aqm_top":
         # The top counts the synthesised area of its partitions, not their
@@ -521,6 +544,7 @@ def main():
         macro_area += block_area
         die, core = size_top_die(settings, cell_area + macro_area, sizes["aqm_slice"][0])
         placed, channel = place_top_blocks(settings, die, instances, sizes)
+        regions = top_regions(settings, die, core, placed, sizes)
         pins = top_pins(settings, die, core, ports, placed, plans["aqm_slice"])
         core_area = polygon_area(core)
     else:
@@ -555,6 +579,10 @@ def main():
         for region in channels:
             out.write("  {%.3f %.3f %.3f %.3f}\n" % region)
         out.write("}\n")
+        out.write("set plan_regions {\n")
+        for name, units, box in regions:
+            out.write("  {%s {%s} %.3f %.3f %.3f %.3f}\n" % ((name, units) + tuple(box)))
+        out.write("}\n")
         out.write("set plan_straps {\n")
         for strap in settings["straps"]:
             out.write("  {%(layer)s %(width)s %(spacing)s %(pitch)s %(offset)s}\n" % strap)
@@ -570,7 +598,7 @@ def main():
     plan = {
         "level": args.level, "die": die, "core": core, "cell_area": round(cell_area, 2),
         "macro_area": round(macro_area, 2), "settings": settings, "channel": round(channel, 3),
-        "macros": placed, "channels": channels, "core_area": round(core_area, 2),
+        "macros": placed, "channels": channels, "regions": regions, "core_area": round(core_area, 2),
         "pins": {name: side for name, side, _, _, _ in pins},
         "pin_places": {name: (side, layer, x, y) for name, side, layer, x, y in pins},
     }

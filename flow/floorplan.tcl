@@ -30,10 +30,28 @@ foreach inst [$block getInsts] {
 
 # Soft blockages keep global placement out of the channels between facing
 # pin edges.
-set units [$block getDbUnitsPerMicron]
+set units_per_um [$block getDbUnitsPerMicron]
 foreach channel $plan_channels {
-  lassign [lmap value $channel {expr {round($value * $units)}}] x1 y1 x2 y2
+  lassign [lmap value $channel {expr {round($value * $units_per_um)}}] x1 y1 x2 y2
   [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
+}
+
+# Units held in the strips next to their pins
+foreach region $plan_regions {
+  lassign $region name units x1 y1 x2 y2
+  set fence [odb::dbRegion_create $block $name]
+  odb::dbBox_create $fence {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units_per_um)}}]
+  set group [odb::dbGroup_create $fence $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach unit $units {
+      if {[string match "$unit.*" [$inst getName]]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+  }
+  puts "floorplan: $members cells of $units held in {$x1 $y1 $x2 $y2}"
 }
 
 # -----------------------------------------------------------------------------

@@ -18,7 +18,8 @@ if {$scan_enable eq "NULL"} {
 
 # SDFH has the same clock, data and inverted output as DFFHQN, plus SE and SI,
 # so the swap keeps function and polarity. It has no asynchronous reset, and
-# nor may any flop that comes here.
+# nor may any flop that comes here. The twin joins the group of the flop it
+# replaces, so a unit held in a strip stays there.
 set swapped 0
 set missing {}
 foreach inst [$block getInsts] {
@@ -31,10 +32,14 @@ foreach inst [$block getInsts] {
     foreach pin {CLK D QN} {
       dict set nets $pin [[$inst findITerm $pin] getNet]
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set inst [odb::dbInst_create $block $twin $inst_name]
     dict for {pin net} $nets {
       [$inst findITerm $pin] connect $net
+    }
+    if {$group ne "NULL"} {
+      $group addInst $inst
     }
     [$inst findITerm SE] connect $scan_enable
     incr swapped
