@@ -1945,8 +1945,13 @@ module aqm_tb;
     sweep_base  = 20;
     sweep_count = 4;
     for (int i = 0; i < 32; i++) begin
-      send(i % SLICES, 8'(20 + random_range(0, 3)), 2'd0, random_range(1, 300),
-           random_range(4, 40));
+      int voq;
+      int length;
+      int gap;
+      voq    = 20 + random_range(0, 3);
+      length = random_range(1, 300);
+      gap    = random_range(4, 40);
+      send(i % SLICES, 8'(voq), 2'd0, length, gap);
     end
     settle();
     sched_mode = SCHED_OFF;
