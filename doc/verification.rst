@@ -217,7 +217,7 @@ file, overrides no parameter and reaches no signal inside ``dut``.
 6 Results
 =========
 
-The results table gives the first run of every test on the RTL as of commit 427ee51,
+The results table gives the first run of every test on the RTL as of commit ff88637,
 with seed 1 in Verilator. Times are wall-clock seconds on one core, about 4 s
 for all twelve runs. The four-state simulator gave the same verdicts and the
 same first failing observations.

@@ -172,7 +172,7 @@ class ModelError(Exception):
 class AqmModel:
     """Aeolian-AQM at cell level: cells in the order they enter A1."""
 
-    def __init__(self, drop_profiles=8, reserve_at_init=True):
+    def __init__(self, drop_profiles=9, reserve_at_init=True):
         if not 4 <= drop_profiles <= 12:
             raise ValueError("DROP_PROFILES is accepted from 4 to 12")
         self.drop_profiles = drop_profiles

@@ -38,7 +38,9 @@ def test_errors():
     assert model.apb_read(0x034)[1]
     assert model.apb_read(0x200)[1]
     assert model.apb_read(profile_address(0, 0, 12))[1]
-    assert model.apb_read(profile_address(8, 0, 0))[1]
+    assert model.apb_read(profile_address(9, 0, 0))[1]
+    assert not model.apb_read(profile_address(8, 0, 0))[1]
+    assert AqmModel(drop_profiles=8).apb_read(profile_address(8, 0, 0))[1]
     assert model.apb_read(0x7C0)[1]
     assert not AqmModel(drop_profiles=12).apb_read(profile_address(11, 0, 0))[1]
 
