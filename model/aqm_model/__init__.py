@@ -1,6 +1,7 @@
-# ----------------------------------------------------------------------------
-# aqm_model : reference model of the Aeolian-AQM subsystem
-# ----------------------------------------------------------------------------
+# ==============================================================================
+# aqm_model
+# Reference model of the Aeolian-AQM subsystem
+# ==============================================================================
 
 from .cells import (Cell, cut_packet, crc32, input_beats, make_cell, parse_header,
                     pattern_byte, pattern_packet)

@@ -1,6 +1,7 @@
-# ----------------------------------------------------------------------------
-# subsystem.py : cell-level model of admission, queues and dequeue
-# ----------------------------------------------------------------------------
+# ==============================================================================
+# subsystem.py
+# Cell-level model of admission, queues and dequeue
+# ==============================================================================
 
 from array import array
 from collections import deque

@@ -1,6 +1,7 @@
-# ----------------------------------------------------------------------------
-# helpers.py : common set-up of the model for the tests
-# ----------------------------------------------------------------------------
+# ==============================================================================
+# helpers.py
+# Common set-up of the model for the tests
+# ==============================================================================
 
 from aqm_model.subsystem import (REG_COMMIT, REG_CTRL, REG_WRED_SHIFT, AqmModel,
                                  map_address, profile_address)

@@ -1,6 +1,7 @@
-# ----------------------------------------------------------------------------
-# test_registers.py : register map, shadows and errors
-# ----------------------------------------------------------------------------
+# ==============================================================================
+# test_registers.py
+# Register map, shadows and errors
+# ==============================================================================
 
 from aqm_model.subsystem import (ID_VALUE, REG_ADMIT_COUNT, REG_COMMIT, REG_CTRL, REG_ID,
                                  REG_SCRATCH, REG_STATUS, REG_WRED_SHIFT, AqmModel,
