@@ -74,17 +74,17 @@ signals pass ``aqm_sync`` two-stage synchronisers.
 3.2 Resets
 ----------
 
-Both resets are active low and asynchronous at the pins. Each enters a
-two-stage synchroniser in its own domain. The synchronised core reset is
-registered once more in the top and fed to every partition as ``rst_n``, and
-each partition registers it once at its input before its own reset tree. The
-top's own logic takes two registers after the synchroniser, so it leaves reset
-on the same edge as the partitions. The synchronisers assert and release the
-reset alike, so a reset acts only while its clock runs. Every flip-flop has a
+Both resets are active low and asynchronous at the pins. Each enters a two-
+stage synchroniser in its own domain. The synchronised core reset is registered
+once more in the top and fed to every partition as ``rst_n``, and each
+partition registers it once at its input before its own reset tree. The top's
+own logic takes two registers after the synchroniser, so it leaves reset on the
+same edge as the partitions. The synchronisers assert and release the reset
+alike, so a reset acts only while its clock runs. Every flip-flop has a
 synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous
-reset. Wide data registers have no reset and are qualified by
-valid bits that do. A clock gate's enable is forced on while its local reset is
-asserted, because a closed gate would block the synchronous reset.
+reset. Wide data registers have no reset and are qualified by valid bits that
+do. A clock gate's enable is forced on while its local reset is asserted,
+because a closed gate would block the synchronous reset.
 
 The minimum lengths are set by the synchronisers and by the one handshake that
 crosses the domains. The reset table gives them.
@@ -98,19 +98,18 @@ Reset         Domain     Minimum low time     Clears
                                               SCRATCH
 ============= ========== ==================== ==================================
 
-An asynchronous assertion can be lost for one cycle in the first synchroniser
-stage, so a core reset of eight cycles holds every core register in reset for
-at least seven edges. One edge clears a register with a synchronous reset. A
-register behind a clock gate needs a second one, because the gate's latch takes
-the forced enable in the low phase after the reset reaches it. The
-synchronisers have no reset, and a stale value in them does no harm. The core
-side of the register handshake takes a request only after it has seen the
-request low, and the APB side raises a request only after it has seen the
-response low. The initialisation after a core reset lasts over 2,000 cycles,
-about 190 ``apb_clk`` periods, so the APB side always sees the core leave the
-ready state and ends a waiting access with ``pslverr``, however short the core
-reset was. The APB domain needs the same two edges after its first-stage
-margin, and four cycles leave one edge to spare.
+Every reset is synchronous and every clock gate is forced open in the cycle in
+which its reset arrives, so one edge in reset clears every register. A pulse at
+the pin must span two rising edges to be caught, because the first may be lost
+to metastability in the first synchroniser stage. The synchronisers themselves
+have no reset, and a stale value in them does no harm. The core side of the
+register handshake takes a request only after it has seen the request low, and
+the APB side raises a request only after it has seen the response low. The
+initialisation after a core reset lasts over 2,000 cycles, about 190
+``apb_clk`` periods, so the APB side always sees the core leave the ready state
+and ends a waiting access with ``pslverr``, however short the core reset was.
+The minimum lengths of eight and four cycles therefore leave six and two edges
+of margin over the two that a reset needs.
 
 3.3 Initialisation
 ------------------
@@ -119,9 +118,10 @@ After a core reset ``aqm_admit`` writes the VOQ state (128 cycles) and the top
 writes every descriptor as unlinked while it builds each bank's free list
 (2,048 cycles, one word a cycle into each bank's write queue, the four banks in
 parallel). ``core_ready`` is registered from both done flags. Its exact timing
-is given in the Interface Specification, section 2.3. Until then no port accepts a transfer and no output is valid. The
-profiles, the VOQ map, TRAFFIC_EN and every counter are cleared, so software
-must write the profiles and set TRAFFIC_EN again before traffic resumes.
+is given in the Interface Specification, section 2.3. Until it rises no port
+accepts a transfer and no output is valid. The profiles, the VOQ map,
+TRAFFIC_EN and every counter are cleared, so software must write the profiles
+and set TRAFFIC_EN again before traffic resumes.
 
 4 Modes and Scan
 ================
@@ -153,8 +153,7 @@ Chain      Partition                     Domain
 No chain ends on the first stage of a synchroniser. Clock gates are ASAP7
 integrated clock gates behind ``aqm_clock_gate``, with the test enable tied to
 ``scan_en``. Because the ASAP7 scan flip-flop has only an inverted output, a
-chain may invert its data at each such stage, and the shift simulation
-compares each chain's output with the parity that its flops give.
+chain may invert its data at each such stage.
 
 5 Memories
 ==========
@@ -180,13 +179,12 @@ VOQ v lives in the SRAM of parity v[0] at address v[7:1]. A tail-state word
 holds the tail pointer in bits 12:0, the enqueue count in 28:13 and the WRED
 average in 44:29, and a head-state word the head pointer in 12:0 and the
 dequeue count in 28:13. The frozen flags of the 256 VOQs are flip-flops,
-because the error answer leaves registered in E0, before the head word
-arrives. The register files
-are two-port with both clocks on ``clk``, and read data is valid in the cycle
-after the read and held until the next read. A read and a write of one address
-on the same edge are legal, and the read returns the old word. The descriptor
-banks are single-port with one access a cycle. A write replaces the word and
-leaves the read data unchanged.
+because the error answer leaves registered in E0, before the head word arrives.
+The register files are two-port with both clocks on ``clk``, and read data is
+valid in the cycle after the read and held until the next read. A read and a
+write of one address on the same edge are legal, and the read returns the old
+word. The descriptor banks are single-port with one access a cycle. A write
+replaces the word and leaves the read data unchanged.
 
 The platform's behavioural models of the register files have the wrong ports,
 so the project keeps its own models in ``models/``. They start with random
@@ -339,7 +337,7 @@ E3     c + 6   new head and dequeue count written and forwarded
 A request for the same VOQ accepted in c + 4 reads the head in its E0 in
 c + 7 through the forward from E3. A request accepted in c + 1 to c + 3 finds
 the first request in E0 to E2 and is answered with the error flag and no
-dequeue. A free pointer and a placeholder always read unlinked, so a dequeue
+dequeue. Requests answered with the error flag count in this check too. A free pointer and a placeholder always read unlinked, so a dequeue
 that finds an unlinked head answers empty and changes nothing.
 
 6.4 Top
@@ -389,7 +387,10 @@ The APB block runs on ``apb_clk`` and reaches the core-side register block
 through the four-phase handshake. An access to a core-domain register while the
 synchronised ``core_ready`` is 0, or that loses it while waiting, ends with
 ``pslverr``. After a core reset the core side takes a request only after it
-has seen the request low.
+has seen the request low. CTRL, ECC_INJECT, DEQ_COUNT, CORR_COUNT and
+FREE_COUNT are kept in the core side of the block, and every other core-domain
+address goes over the configuration bus to ``aqm_admit``. STATUS is answered
+there and merged with the top's core-ready and uncorrectable bits.
 
 6.5 Descriptor Format
 ---------------------
@@ -456,7 +457,8 @@ rewritten before the fabric has read it.
 
 A refused cell trims its packet. If earlier cells of the packet are linked, a
 pointer closes the packet as an end-marker with trim and end of packet set.
-Otherwise nothing is written and the slot's pointer is reused. Each slice owns
+Otherwise nothing is written, and the slot's pointer fills the slice's
+reserve or goes back to its free list. Each slice owns
 one reserved end-marker pointer, so an end-marker can always be written. Data
 cells are refused while eight or fewer free pointers remain, which covers the
 reserves and the pointers still in A1 to A3 when the count is read.
@@ -687,9 +689,10 @@ share, while the pad model reads about 1.0%.
 10.2 Threshold Voltages
 -----------------------
 
-Every level is built from LVT cells, and RVT cells may replace them where
-timing allows. SLVT cells are at most 25% of each level's cells, counted at
-that level.
+Synthesis maps every level to LVT and RVT cells, with LVT preferred, so the
+flip-flops and clock buffers are LVT. SLVT cells are left out of synthesis and
+may enter only through timing repair, at most 25% of each level's cells,
+counted at that level. LVT is unrestricted.
 
 11 Verification and Sign-off
 ============================
