@@ -349,8 +349,8 @@ Address               Name             Domain Access Reset      Fields
 ===================== ================ ====== ====== ========== ===================================================
 
 w runs from 0 to 31, p from 0 to DROP_PROFILES - 1 and d, the drop
-precedence, from 0 to 3. DROP_PROFILES is 8, so the profiles occupy 0x400 to
-0x5FB. Every other address is unmapped, and so is offset +0xC of each profile
+precedence, from 0 to 3. DROP_PROFILES is 9, so the profiles occupy 0x400 to
+0x63B. Every other address is unmapped, and so is offset +0xC of each profile
 entry.
 
 7.4 Register Behaviour

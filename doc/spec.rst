@@ -48,8 +48,9 @@ admission  ``aqm_admit`` ``u_admit``                  19,000        38,000      
 M8 and M9 carry power only. The four slices are placed from one abstract in R0,
 with one constraint set and no per-instance exception. The parameter that moves
 size most is ``DROP_PROFILES`` in ``aqm_admit`` (planned 8, accepted 4 to 12).
-It is 8, set in the module and never overridden, and it is fixed once after
-the first synthesis.
+It is set once in the module and never overridden. The first synthesis at
+941 ps gave ``aqm_admit`` 14,072 cells at 4 profiles, 17,703 at 8, 18,604 at 9
+and 21,332 at 12, so it is 9, the nearest to the planned 19,000.
 
 3 Clocks and Resets
 ===================
@@ -614,8 +615,10 @@ elbow, and ``clk`` and ``rst_n`` enter next to it.
 Version 1 gives a partition 40% of the period (376 ps) inside for a registered
 port, and the top the rest. A port whose first flip-flop stands right at the
 pin needs only the wire and the setup inside, so there the partition keeps
-15% (141 ps) and the top gets 800 ps. The head pointer leaves ``aqm_admit``
-unregistered, and the partition keeps 423 ps for the SRAM's 240 ps, the forward
+15% (141 ps) and the top gets 800 ps. The slice requests are written into the
+slot queues of ``aqm_admit`` at the pins, through the queue's write select, so
+there the partition keeps 25% (235 ps) and the top gets 706 ps. The head
+pointer leaves ``aqm_admit`` unregistered, and the partition keeps 423 ps for the SRAM's 240 ps, the forward
 multiplexer and the wire to its pin. Minimum delays are 0 ps, so each side
 holds on its own. Budgets count from the mean clock arrival at the partition's
 registers. In shift every partition port keeps 40% of the 10 ns period.
@@ -630,7 +633,8 @@ slice     ``pkt_*``                                                             
 slice     ``pkt_tready``, ``req_*``, ``cw_*``                                                out     376 ps 565 ps
 slice     ``rsp_*``, ``rst_n``                                                               in      141 ps 800 ps
 slice     ``enable``                                                                         in      376 ps 565 ps
-admission ``req_*``, ``dq_valid``, ``dq_voq``, ``nx_*``, ``rst_n``                           in      141 ps 800 ps
+admission ``req_*``                                                                          in      235 ps 706 ps
+admission ``dq_valid``, ``dq_voq``, ``nx_*``, ``rst_n``                                      in      141 ps 800 ps
 admission ``ptr_valid``, ``ptr_value``, ``ptr_low``, ``cfg_*``                               in      376 ps 565 ps
 admission ``rsp_*``, ``lnk_*``, ``ptr_credit``, ``ptr_return*``                              out     376 ps 565 ps
 admission ``hd_valid``, ``hd_error``, ``cfg_ack``, ``cfg_rdata``, ``cfg_hit``, ``init_done`` out     376 ps 565 ps
@@ -640,9 +644,9 @@ both      ``scan_*``                                                            
 
 Every slice carries the same budget, so the farthest slice sets what the top
 must deliver. The farthest slices are ``u_slice0`` and ``u_slice3``, about
-200 um of wire from ``u_admit``. Their requests and replies leave 376 ps in one
-partition and 141 ps in the other, which gives the top 424 ps. A repeated M5
-wire at the slow corner, timed with the platform's layer RC and a BUFx8 every
+200 um of wire from ``u_admit``. Their requests leave the top 330 ps (376 ps in
+the slice and 235 ps in ``u_admit``) and their replies 424 ps (376 ps and
+141 ps). A repeated M5 wire at the slow corner, timed with the platform's layer RC and a BUFx8 every
 100 um, takes 0.64 ps/um, so those paths need about 128 ps of it.
 
 The paths inside the top are estimated in the path table at the same wire rate.
@@ -650,7 +654,7 @@ The paths inside the top are estimated in the path table at the same wire rate.
 ============================ =========== ======== ========================================================
 Path                         Top's share Estimate Made of
 ============================ =========== ======== ========================================================
-slice request to ``u_admit`` 424 ps      128 ps   200 um of wire
+slice request to ``u_admit`` 330 ps      128 ps   200 um of wire
 ``cw3`` to the south strip   565 ps      275 ps   about 430 um of wire and the register's setup
 ``hd_ptr`` to the east bank  518 ps      260 ps   230 um of wire, address multiplexer, 55 ps setup
 east bank to ``nx_*``        800 ps      610 ps   240 ps read, about 290 ps SEC-DED decode, 130 um of wire
@@ -659,9 +663,8 @@ packet pins to a slice       190 ps      40 ps    port buffer and 2 um of wire
 
 At the top's pins the outside takes 375 ps each way on the packet ports,
 470 ps on the cell-write outputs, 425 ps each way on the dequeue port, 5 ns
-each way on APB and 30% of the period on scan. Both
-reset pins and every path between the clock domains are bounded to one core
-period, with their hold checks dropped, because each ends on a synchroniser or
+each way on APB and 30% of the period on scan. Both reset pins and every path
+between the clock domains are bounded to one core period, with their hold checks dropped, because each ends on a synchroniser or
 on data that the handshake holds still.
 
 9.2 Version 2
