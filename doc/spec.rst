@@ -643,11 +643,11 @@ both      ``scan_*``                                                            
 ========= ================================================================================== ======= ====== ==============
 
 Every slice carries the same budget, so the farthest slice sets what the top
-must deliver. The farthest slices are ``u_slice0`` and ``u_slice3``, about
-200 um of wire from ``u_admit``. Their requests leave the top 330 ps (376 ps in
-the slice and 235 ps in ``u_admit``) and their replies 424 ps (376 ps and
-141 ps). A repeated M5 wire at the slow corner, timed with the platform's layer RC and a BUFx8 every
-100 um, takes 0.64 ps/um, so those paths need about 128 ps of it.
+must deliver. The farthest slices are ``u_slice0`` and ``u_slice3``, about 200
+um of wire from ``u_admit``. Their requests leave the top 330 ps (376 ps in the
+slice and 235 ps in ``u_admit``) and their replies 424 ps (376 ps and 141 ps).
+A repeated M5 wire at the slow corner, timed with the platform's layer RC and a
+BUFx8 every 100 um, takes 0.64 ps/um, so those paths need about 128 ps of it.
 
 The paths inside the top are estimated in the path table at the same wire rate.
 
@@ -661,11 +661,12 @@ east bank to ``nx_*``        800 ps      610 ps   240 ps read, about 290 ps SEC-
 packet pins to a slice       190 ps      40 ps    port buffer and 2 um of wire
 ============================ =========== ======== ========================================================
 
-At the top's pins the outside takes 375 ps each way on the packet ports,
-470 ps on the cell-write outputs, 425 ps each way on the dequeue port, 5 ns
-each way on APB and 30% of the period on scan. Both reset pins and every path
-between the clock domains are bounded to one core period, with their hold checks dropped, because each ends on a synchroniser or
-on data that the handshake holds still.
+At the top's pins the outside takes 375 ps each way on the packet ports, 470 ps
+on the cell-write outputs, 425 ps each way on the dequeue port, 5 ns each way
+on APB and 30% of the period on scan. Both reset pins and every path between
+the clock domains are bounded to one core period, with their hold checks
+dropped, because each ends on a synchroniser or on data that the handshake
+holds still.
 
 9.2 Version 2
 -------------
