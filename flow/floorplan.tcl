@@ -54,6 +54,40 @@ foreach region $plan_regions {
   puts "floorplan: $members cells of $units held in {$x1 $y1 $x2 $y2}"
 }
 
+# A cell outside every unit whose signals reach only one unit's cells and the
+# top's ports, such as the inverter between a stage's flop and its pin, joins
+# that unit. Left out, it was kept out of the fence and placed far from both.
+foreach pass {1 2} {
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set groups {}
+    set outside 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} {
+          continue
+        }
+        set group [$neighbour getGroup]
+        if {$group eq "NULL"} {
+          set outside 1
+        } elseif {[lsearch $groups [$group getName]] < 0} {
+          lappend groups [$group getName]
+        }
+      }
+    }
+    if {!$outside && [llength $groups] == 1} {
+      [$block findGroup [lindex $groups 0]] addInst $inst
+    }
+  }
+}
+
 # -----------------------------------------------------------------------------
 #  Rows and taps
 # -----------------------------------------------------------------------------

@@ -16,10 +16,10 @@ LEVEL=$(1) STAGE_DIR=$(abspath $(call place_dir,$(1))) PLATFORM_DIR=$(PLATFORM_D
 NETLIST=$(abspath $(OUT)/$(1)/synth.v) SDC=$(abspath constraints/$(1).func.sdc) \
 LIBERTY="$(abspath $(SLOW_LIBS))" DONT_USE="$(DONT_USE_CELLS)" THREADS=$(PNR_THREADS) \
 CONSTRAINTS_HOOK=$(abspath $(PNR_CONSTRAINTS_HOOK)) \
-BLOCK_LEFS="$(call block_views,$(1),lef)" BLOCK_LIBS="$(call block_views,$(1),lib)"
+BLOCK_LEFS="$(abspath $(call block_views,$(1),lef))" BLOCK_LIBS="$(abspath $(call block_views,$(1),lib))"
 endef
 
-block_views = $(foreach block,$(BLOCKS_$(1)),$(abspath $(OUT)/$(block)/abstract/$(block).$(2)))
+block_views = $(foreach block,$(BLOCKS_$(1)),$(OUT)/$(block)/abstract/$(block).$(2))
 
 # ------------------------------------------------------------------------------
 # Stage inputs by content
@@ -58,7 +58,7 @@ $(OUT)/%/place/plan.sha: FORCE $(OUT)/%/synth.v flow/floorplan.py $$(call block_
 
 $(OUT)/%/place/plan.tcl: $(OUT)/%/place/plan.sha
 	@echo "$*: plan"
-	@PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(call block_views,$*,lef)" python3 flow/floorplan.py \
+	@PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(abspath $(call block_views,$*,lef))" python3 flow/floorplan.py \
 	  $* $(OUT)/$*/synth.v $(@D) \
 	  --block-plans $(foreach block,$(BLOCKS_$*),$(block)=$(OUT)/$(block)/place/plan.json) \
 	  || { rm -f $<; false; }
@@ -138,7 +138,7 @@ $(OUT)/%/place/reports/5_place_congestion.tcl: $(OUT)/%/place/congestion.sha
 $(OUT)/%/place/check.txt: $(OUT)/%/place/reports/5_place_figures.tcl \
     $(OUT)/%/place/reports/5_place_congestion.tcl flow/check_floorplan.py
 	@echo "$*: floorplan check"
-	@PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(call block_views,$*,lef)" python3 flow/check_floorplan.py $* $(@D) > $@.new \
+	@PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(abspath $(call block_views,$*,lef))" python3 flow/check_floorplan.py $* $(@D) > $@.new \
 	  || { cat $@.new; rm $@.new; false; }
 	@mv $@.new $@
 	@tail -n 1 $@
@@ -147,7 +147,7 @@ doc/img/%_placed.png: $(OUT)/%/place/5_place.odb flow/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(OUT)/$*/place/5_place.def \
 	PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	BLOCK_LEFS="$(call block_views,$*,lef)" \
+	BLOCK_LEFS="$(abspath $(call block_views,$*,lef))" \
 	$(LAYOUT_VIEWER) flow/picture.tcl > $(OUT)/$*/place/picture.log 2>&1 \
 	  || { tail -n 30 $(OUT)/$*/place/picture.log; false; }
 
@@ -164,6 +164,9 @@ $(OUT)/%/abstract/abstract.sha: FORCE $(OUT)/%/place/5_place.odb flow/abstract.t
 $(OUT)/%/abstract/written: $(OUT)/%/abstract/abstract.sha
 	$(call run_stage,$*,abstract,abstract,ABSTRACT_DIR=$(abspath $(@D)))
 	@touch $@
+
+$(foreach level,$(LEVELS),$(eval \
+  $(OUT)/$(level)/abstract/$(level).lef $(OUT)/$(level)/abstract/$(level).lib: $(OUT)/$(level)/abstract/written ;))
 
 # ------------------------------------------------------------------------------
 # Targets

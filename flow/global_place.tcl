@@ -7,4 +7,18 @@ load_stage 2_scan_swap
 
 global_placement -timing_driven -density $plan_place_density
 
+# The fences only guide global placement. The legaliser keeps every cell that
+# is not a member out of a fence, and the buffers that repair adds join no
+# group, so the fences go before repair and the units stay where they are.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 save_stage 3_global_place

@@ -31,10 +31,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 #  Macro grids
 # -----------------------------------------------------------------------------
 
-# The banks have their rails on M4 and take vias from the M5 straps. Each
-# partition brings its supply pins up to its own top supply layer, and the M8
-# straps reach them through via stacks alone, which leaves M6 and M7 over the
-# partitions to the top's buses.
+# The banks have their rails on M4 and take vias from the M5 straps. The
+# slices' upright M5 supply pins meet the M8 straps in via stacks alone, which
+# leaves M6 and M7 over them to the top's buses.
 define_pdn_grid -name banks -macro -cells fakeram7_2048x39 -voltage_domains CORE \
   -halo [concat $plan_macro_halo $plan_macro_halo]
 add_pdn_connect -grid banks -layers {M4 M5}
@@ -43,8 +42,14 @@ define_pdn_grid -name slices -macro -cells aqm_slice -voltage_domains CORE \
   -halo [concat $plan_macro_halo $plan_macro_halo]
 add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.078 0.078}
 
+# The admission partition's supply pins run on M6, parallel to the M8 straps.
+# Joined directly, a pin under a strap became one via array across the whole
+# partition, whose M7 pads closed every vertical M7 track over it. Upright M7
+# straps cross both instead.
 define_pdn_grid -name admission -macro -cells aqm_admit -voltage_domains CORE \
   -halo [concat $plan_macro_halo $plan_macro_halo]
-add_pdn_connect -grid admission -layers {M6 M8} -cut_pitch {0.078 0.078}
+add_pdn_stripe -grid admission -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid admission -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid admission -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 pdngen

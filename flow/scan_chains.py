@@ -64,8 +64,10 @@ def read_def(path):
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
     for entry in section.split(";\n"):
         match = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+).*?DIRECTION\s+(\w+)", entry, re.S)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         if match:
-            ports[match.group(1)] = (match.group(2), match.group(3))
+            ports[match.group(1)] = (match.group(2), match.group(3),
+                                     int(place.group(2)) / units if place else None)
     nets = {}
     pin_net = {}
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
@@ -94,7 +96,7 @@ def clock_root(flop, components, ports, nets, pin_net, outputs):
         driver = None
         for inst, pin in nets[net]:
             if inst == "PIN":
-                if ports.get(pin, (None, ""))[1] == "INPUT":
+                if ports.get(pin, (None, "", None))[1] == "INPUT":
                     return pin
             elif pin in outputs.get(components[inst][0], ()):
                 driver = (inst, pin)
@@ -112,7 +114,7 @@ def clock_root(flop, components, ports, nets, pin_net, outputs):
 
 def second_stage(flop, scan_flops, components, nets, pin_net, outputs):
     net = pin_net.get((flop, "QN"))
-    for _ in range(4):
+    for _ in range(8):
         if net is None:
             return None
         loads = [(inst, pin) for inst, pin in nets[net]
@@ -132,7 +134,9 @@ def second_stage(flop, scan_flops, components, nets, pin_net, outputs):
 # =============================================================================
 
 
-def serpentine(units, components):
+def serpentine(units, components, start_y):
+    # Bands run from the edge nearer the scan input, so that the chain does
+    # not begin with a wire across the die.
     def centre(unit):
         _, x, y = components[unit[0]]
         return x, y
@@ -141,8 +145,10 @@ def serpentine(units, components):
     for unit in units:
         x, y = centre(unit)
         bands.setdefault(int(y // BAND_HEIGHT), []).append(unit)
+    heights = sorted(centre(unit)[1] for unit in units)
+    downwards = start_y is not None and heights and start_y > heights[len(heights) // 2]
     order = []
-    for index, band in enumerate(sorted(bands)):
+    for index, band in enumerate(sorted(bands, reverse=downwards)):
         members = sorted(bands[band], key=lambda unit: centre(unit)[0], reverse=index % 2 == 1)
         order += members
     return order
@@ -196,7 +202,9 @@ def main():
                 partners.add(partner)
         units += [[flop] for flop in sorted(flops - partners - {u[0] for u in units})]
         ports_of = [(scan_in, scan_out) for c, scan_in, scan_out in CHAINS[args.level] if c == clock]
-        for (scan_in, scan_out), members in zip(ports_of, split(serpentine(units, components), len(ports_of))):
+        start_y = ports.get(ports_of[0][0], (None, None, None))[2]
+        order = serpentine(units, components, start_y)
+        for (scan_in, scan_out), members in zip(ports_of, split(order, len(ports_of))):
             chains.append({"clock": clock, "scan_in": scan_in, "scan_out": scan_out, "flops": members})
 
     with open(args.out, "w") as out:
