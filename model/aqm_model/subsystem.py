@@ -524,7 +524,8 @@ class AqmModel:
 
     def apb_read(self, addr):
         """Return (data, pslverr)."""
-        addr &= 0xFFC
+        if addr & 3:
+            return 0, True
         if addr == REG_ID:
             return ID_VALUE, False
         if addr == REG_SCRATCH:
@@ -574,7 +575,8 @@ class AqmModel:
     def apb_write(self, addr, data):
         """Return pslverr."""
         data &= 0xFFFFFFFF
-        addr &= 0xFFC
+        if addr & 3:
+            return True
         if addr == REG_SCRATCH:
             self.scratch = data
             return False

@@ -422,10 +422,12 @@ def apb_program():
     program.read(REG_SCRATCH)
     program.write(REG_SCRATCH, 0xA5C3_0F96)
     program.read(REG_SCRATCH)
-    program.read(REG_ID | 3)
-    program.write(REG_SCRATCH | 2, 0x0000_5A5A)
-    program.read(REG_SCRATCH | 1)
-    program.read(REG_CTRL | 3)
+    for low_bits in (1, 2, 3):
+        program.read(REG_ID | low_bits)
+        program.write(REG_SCRATCH | low_bits, 0x0000_5A5A)
+        program.read(REG_CTRL | low_bits)
+        program.write(REG_CTRL | low_bits, 1)
+    program.read(REG_SCRATCH)
     program.write(REG_ID, 0)
     program.read(REG_ID)
     program.read(REG_CTRL)
@@ -440,14 +442,15 @@ def apb_program():
     program.write(REG_STATUS, 0)
     program.read(0x028)
     program.write(0x028, 0)
-    for addr in (0x034, 0x03C, 0x0FC, 0x180, 0x200, 0x3FC, 0x40C, 0x41C, 0x7C0, 0x7FC, 0xFFC):
+    for addr in (0x034, 0x03C, 0x0FC, 0x180, 0x200, 0x3FC, 0x40C, 0x41C, 0x5FC, 0x60C, 0x63C,
+                 0x640, 0x648, 0x7C0, 0x7FC, 0x800, 0xFFC):
         program.read(addr)
         program.write(addr, 0)
     for index in (0, 17, 31):
         program.read(map_address(8 * index))
         program.write(map_address(8 * index), 0x1234_5670 + index)
         program.read(map_address(8 * index))
-    for profile, precedence in ((0, 0), (3, 2), (3, 3)):
+    for profile, precedence in ((0, 0), (3, 2), (3, 3), (8, 1), (8, 3)):
         for offset, value in ((0, 0x89AB_CDEF), (4, 0x1234_56FE), (8, 0xFEDC_BA98)):
             program.read(profile_address(profile, precedence, offset))
             program.write(profile_address(profile, precedence, offset), value)
@@ -464,7 +467,7 @@ def apb_program():
     program.commit()
     program.packet(1, 71, 2, 100, expect=0)
     program.settle()
-    program.map_voqs({72: 15})
+    program.map_voqs({72: 15, 73: 8, 74: 9})
     program.packet(2, 72, 0, 100, expect=1)
     program.settle()
     program.write(REG_COMMIT, 0)
@@ -473,10 +476,18 @@ def apb_program():
     program.commit()
     program.read(map_address(72))
     program.packet(3, 72, 0, 100, expect=0)
+    program.packet(0, 73, 0, 100, expect=0)
+    program.packet(1, 74, 1, 300, expect=0)
+    program.settle()
+    open_profile(program, 8)
+    program.commit()
+    program.packet(0, 73, 1, 300, expect=2)
+    program.packet(1, 74, 2, 100, expect=0)
     program.settle()
     program.drain(70)
     program.drain(71)
     program.drain(72)
+    program.drain(73)
     return program
 
 

@@ -46,11 +46,16 @@ def test_errors():
     assert not AqmModel(drop_profiles=12).apb_read(profile_address(11, 0, 0))[1]
 
 
-def test_address_bits_1_0_ignored():
+def test_unaligned_address_unmapped():
     model = AqmModel()
-    assert model.apb_read(REG_ID | 3) == (ID_VALUE, False)
-    assert not model.apb_write(REG_SCRATCH | 1, 7)
-    assert model.apb_read(REG_SCRATCH | 2) == (7, False)
+    assert model.apb_read(REG_ID | 3) == (0, True)
+    assert not model.apb_write(REG_SCRATCH, 5)
+    assert model.apb_write(REG_SCRATCH | 1, 7)
+    assert model.apb_read(REG_SCRATCH | 2) == (0, True)
+    assert model.apb_read(REG_SCRATCH) == (5, False)
+    assert model.apb_write(REG_CTRL | 2, 1)
+    assert model.apb_read(REG_CTRL) == (0, False)
+    assert model.apb_read(map_address(0) | 1)[1]
 
 
 def test_core_registers_refused_while_not_ready():
