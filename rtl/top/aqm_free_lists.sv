@@ -30,7 +30,7 @@ module aqm_free_lists (
   // Bank reads
   input  logic [3:0]  bank_refill_ok,
   output logic [3:0]  refill_read,
-  output logic [10:0] refill_index,
+  output logic [10:0] refill_index [4],
   input  logic [3:0]  refill_granted,
   input  logic [11:0] bank_next [4],
   input  logic [3:0]  bank_uncorrectable,
@@ -44,6 +44,13 @@ module aqm_free_lists (
   localparam logic [10:0] LAST_INDEX = 11'd2047;
   localparam logic [12:0] FREE_START = 13'd7936;
   localparam logic [3:0]  QUEUE_SIZE = 4'd8;
+
+  // A bank's list gives one pointer per dependent read, at best one in two
+  // cycles, so each bank keeps pointers taken off its list ready for the
+  // pointer queue. Two per bank cover a turn every fourth cycle with one read
+  // in flight.
+  localparam int         AHEAD       = 2;
+  localparam logic [2:0] AHEAD_LIMIT = 3'(AHEAD);
 
   // ---------------------------------------------------------------------------
   // Initialisation
@@ -69,14 +76,19 @@ module aqm_free_lists (
   // ---------------------------------------------------------------------------
   // Routing of returned and released pointers
   // ---------------------------------------------------------------------------
-  // A return goes onto its bank's list. A release takes the pointer queue if
-  // it has room, else its bank's list, and a refill takes what room is left.
+  // A return joins its bank's pointers held ahead if there is room, else its
+  // bank's list. A release takes the pointer queue if it has room, else its
+  // bank's list, and a refill takes what room is left.
   logic [1:0]  return_bank;
   logic [1:0]  release_bank;
   logic [3:0]  room;
   logic        release_to_list;
+  logic        return_to_list;
   logic [10:0] head  [4];
   logic [3:0]  empty;
+  logic [1:0]  held  [4];
+  logic [3:0]  reserved;
+  logic [3:0]  return_ahead;
   logic [3:0]  list_push;
   logic [1:0]  push_count;
 
@@ -87,13 +99,25 @@ module aqm_free_lists (
   assign push_release    = release_valid & (room != 4'd0);
   assign release_to_list = release_valid & ~push_release;
 
+  // A head read in flight keeps a place for its pointer.
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      return_ahead[bank] = return_valid & (return_bank == 2'(bank))
+                         & (3'(held[bank]) + 3'(reserved[bank]) < AHEAD_LIMIT);
+    end
+  end
+
+  assign return_to_list = return_valid & ~(|return_ahead);
+
+  // A return held ahead is written with the list link all the same. It is
+  // unlinked and on no list, so the link is never followed.
   assign return_next  = {empty[return_bank], head[return_bank]};
-  assign release_next = (return_valid && return_bank == release_bank) ? {1'b0, return_ptr[10:0]}
-                                                                      : {empty[release_bank], head[release_bank]};
+  assign release_next = (return_to_list && return_bank == release_bank) ? {1'b0, return_ptr[10:0]}
+                                                                        : {empty[release_bank], head[release_bank]};
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      list_push[bank] = (return_valid    && return_bank  == 2'(bank))
+      list_push[bank] = (return_to_list  && return_bank  == 2'(bank))
                       | (release_to_list && release_bank == 2'(bank));
     end
   end
@@ -103,67 +127,117 @@ module aqm_free_lists (
   // ---------------------------------------------------------------------------
   // Refill turns
   // ---------------------------------------------------------------------------
-  // Turns visit start, start+1, start+2, start+3, and the start bank advances
-  // after every four turns. A bank that cannot give a pointer in its turn is
-  // passed over. Two turns of one bank are always at least three cycles apart,
-  // which is the time from a head read to its commit.
-  logic [3:0]  turn;
-  logic [1:0]  turn_bank;
-  logic        refill_active;
-  logic        refill_issue;
-  logic        read_valid;
-  logic [1:0]  read_bank;
-  logic        read_pushed;
-  logic        result_valid;
-  logic [1:0]  result_bank;
-  logic [11:0] result_next;
-  logic        result_uncorrectable;
-  logic        refill_commit;
-
-  assign turn_bank     = turn[3:2] + turn[1:0];
-  assign refill_active = init_done
-                       & ((queue_count + 4'(read_valid) + 4'(result_valid)) < QUEUE_SIZE);
-  assign refill_issue  = refill_active & ~empty[turn_bank] & bank_refill_ok[turn_bank];
-  assign refill_index  = head[turn_bank];
+  // A round takes four pointers from the held ones, trying the banks in order
+  // from the bank after the last one that gave. A round starts at its starting
+  // bank, which advances by one after every four pointers. A bank holding none
+  // is passed over in the same cycle.
+  logic             refill_room;
+  logic [AHEAD-1:0] ahead_valid [4];
+  logic [3:0]       has_ahead;
+  logic [1:0]       start_bank;
+  logic [1:0]       next_bank;
+  logic [1:0]       round_count;
+  logic             pick_found;
+  logic [1:0]       pick_bank;
+  logic [3:0]       take;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      refill_read[bank] = refill_issue & (turn_bank == 2'(bank));
+      has_ahead[bank] = |ahead_valid[bank];
     end
   end
 
-  // The head read is speculative. It is dropped when a push to the same list
-  // comes before its commit, because the push has moved the head, and when a
-  // release leaves the queue no room.
+  assign refill_room = init_done & (room > 4'(push_release));
+
+  always_comb begin
+    pick_found = 1'b0;
+    pick_bank  = next_bank;
+    for (int step = 3; step >= 0; step--) begin
+      if (has_ahead[next_bank + 2'(step)]) begin
+        pick_found = 1'b1;
+        pick_bank  = next_bank + 2'(step);
+      end
+    end
+  end
+
+  assign push_refill = refill_room & pick_found;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      take[bank] = push_refill & (pick_bank == 2'(bank));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      turn         <= 4'd0;
-      read_valid   <= 1'b0;
-      result_valid <= 1'b0;
-    end else begin
-      if (refill_active) begin
-        turn <= turn + 4'd1;
+      start_bank  <= 2'd0;
+      next_bank   <= 2'd0;
+      round_count <= 2'd0;
+    end else if (push_refill) begin
+      round_count <= round_count + 2'd1;
+      if (round_count == 2'd3) begin
+        start_bank <= start_bank + 2'd1;
+        next_bank  <= start_bank + 2'd1;
+      end else begin
+        next_bank  <= pick_bank + 2'd1;
       end
-      read_valid   <= refill_issue & refill_granted[turn_bank];
-      result_valid <= read_valid & ~read_pushed & ~list_push[read_bank];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Head reads
+  // ---------------------------------------------------------------------------
+  // Each bank has at most one head read in flight: issued in cycle t, data in
+  // t+1, taken off the list in t+2. The read of the next head is issued from
+  // the registered next pointer in t+2, so one bank gives a pointer every
+  // second cycle. A push onto the list in t to t+2 moves the head, so the
+  // read is dropped, and a read that commits is always of the head.
+  logic [3:0]  read_valid;
+  logic [3:0]  result_valid;
+  logic [11:0] result_next [4];
+  logic [3:0]  result_uncorrectable;
+  logic [3:0]  commit;
+  logic [3:0]  commit_hold;
+  logic [3:0]  fresh_read;
+  logic [3:0]  chain_read;
+
+  assign reserved = read_valid | result_valid;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      commit[bank]      = result_valid[bank] & ~list_push[bank];
+      commit_hold[bank] = commit[bank] & ~result_uncorrectable[bank];
+
+      fresh_read[bank]  = init_done & ~reserved[bank] & ~empty[bank] & ~list_push[bank]
+                        & (3'(held[bank]) + 3'(return_ahead[bank]) < AHEAD_LIMIT) & bank_refill_ok[bank];
+      chain_read[bank]  = commit_hold[bank] & ~result_next[bank][11]
+                        & (3'(held[bank]) + 3'(return_ahead[bank]) + 3'd1 < AHEAD_LIMIT) & bank_refill_ok[bank];
+
+      refill_read[bank]  = fresh_read[bank] | chain_read[bank];
+      refill_index[bank] = result_valid[bank] ? result_next[bank][10:0] : head[bank];
     end
   end
 
   always_ff @(posedge clk) begin
-    read_bank            <= turn_bank;
-    read_pushed          <= list_push[turn_bank];
-    result_bank          <= read_bank;
-    result_next          <= bank_next[read_bank];
-    result_uncorrectable <= bank_uncorrectable[read_bank];
+    if (!rst_n) begin
+      read_valid   <= 4'd0;
+      result_valid <= 4'd0;
+    end else begin
+      read_valid   <= refill_read & refill_granted;
+      result_valid <= read_valid & ~list_push;
+    end
   end
 
-  assign refill_commit = result_valid & ~list_push[result_bank] & (room > 4'(push_release));
-  assign push_refill   = refill_commit & ~result_uncorrectable;
-  assign refill_ptr    = {result_bank, head[result_bank]};
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      result_next[bank]          <= bank_next[bank];
+      result_uncorrectable[bank] <= bank_uncorrectable[bank];
+    end
+  end
 
   // An uncorrectable free descriptor ends its list. The pointers behind it are
   // lost until a core reset, and they stay in the count.
-  assign refill_uncorrectable = refill_commit & result_uncorrectable;
+  assign refill_uncorrectable = |(commit & result_uncorrectable);
 
   // ---------------------------------------------------------------------------
   // List heads
@@ -176,16 +250,87 @@ module aqm_free_lists (
       end else if (release_to_list && release_bank == 2'(bank)) begin
         head[bank]  <= release_ptr[10:0];
         empty[bank] <= 1'b0;
-      end else if (return_valid && return_bank == 2'(bank)) begin
+      end else if (return_to_list && return_bank == 2'(bank)) begin
         head[bank]  <= return_ptr[10:0];
         empty[bank] <= 1'b0;
-      end else if (refill_commit && result_bank == 2'(bank)) begin
-        head[bank]  <= result_next[10:0];
-        empty[bank] <= result_next[11] | result_uncorrectable;
+      end else if (commit[bank]) begin
+        head[bank]  <= result_next[bank][10:0];
+        empty[bank] <= result_next[bank][11] | result_uncorrectable[bank];
       end
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Pointers held ahead
+  // ---------------------------------------------------------------------------
+  // The pointer queue takes the lowest held slot. A return goes to the lowest
+  // free slot and a committed head to the next one, so a slot is never taken
+  // and written in one cycle.
+  logic [10:0]      ahead_entry  [4][AHEAD];
+  logic [AHEAD-1:0] take_slot    [4];
+  logic [AHEAD-1:0] return_slot  [4];
+  logic [AHEAD-1:0] commit_slot  [4];
+  logic [10:0]      taken_entry  [4];
+
+  always_comb begin
+    logic found_taken;
+    logic found_free;
+    logic found_second;
+    for (int bank = 0; bank < 4; bank++) begin
+      found_taken        = 1'b0;
+      found_free         = 1'b0;
+      found_second       = 1'b0;
+      take_slot[bank]    = '0;
+      return_slot[bank]  = '0;
+      commit_slot[bank]  = '0;
+      taken_entry[bank]  = '0;
+      held[bank]         = '0;
+      for (int slot = 0; slot < AHEAD; slot++) begin
+        held[bank] = held[bank] + 2'(ahead_valid[bank][slot]);
+        if (ahead_valid[bank][slot] && !found_taken) begin
+          found_taken             = 1'b1;
+          take_slot[bank][slot]   = take[bank];
+          taken_entry[bank]       = ahead_entry[bank][slot];
+        end
+        if (!ahead_valid[bank][slot]) begin
+          if (!found_free) begin
+            found_free              = 1'b1;
+            return_slot[bank][slot] = return_ahead[bank];
+            commit_slot[bank][slot] = commit_hold[bank] & ~return_ahead[bank];
+          end else if (!found_second) begin
+            found_second            = 1'b1;
+            commit_slot[bank][slot] = commit_hold[bank] & return_ahead[bank];
+          end
+        end
+      end
+    end
+  end
+
+  assign refill_ptr = {pick_bank, taken_entry[pick_bank]};
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int slot = 0; slot < AHEAD; slot++) begin
+        if (return_slot[bank][slot]) begin
+          ahead_entry[bank][slot] <= return_ptr[10:0];
+        end else if (commit_slot[bank][slot]) begin
+          ahead_entry[bank][slot] <= head[bank];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (!rst_n) begin
+        ahead_valid[bank] <= '0;
+      end else begin
+        ahead_valid[bank] <= (ahead_valid[bank] & ~take_slot[bank]) | return_slot[bank] | commit_slot[bank];
+      end
+    end
+  end
+
+  // Held pointers are still counted as on their lists.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       list_total <= FREE_START;
@@ -199,5 +344,22 @@ module aqm_free_lists (
   // ---------------------------------------------------------------------------
   no_release_in_init : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     init_write |-> !release_valid && !return_valid);
+
+  generate
+    for (genvar bank = 0; bank < 4; bank++) begin : check
+      ahead_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        3'(held[bank]) + 3'(reserved[bank]) <= AHEAD_LIMIT);
+
+      one_read_in_flight : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        !(read_valid[bank] && result_valid[bank]));
+
+      held_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        (!return_ahead[bank] || (|return_slot[bank])) && (!commit_hold[bank] || (|commit_slot[bank])));
+
+      head_read : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        commit[bank] |-> !empty[bank] && $past(refill_read[bank] && refill_granted[bank], 2)
+                         && $past(refill_index[bank], 2) == head[bank]);
+    end
+  endgenerate
 
 endmodule

@@ -540,7 +540,7 @@ module aqm_top
   logic [3:0]        dq_read;
   logic [10:0]       dq_index;
   logic [3:0]        refill_read;
-  logic [10:0]       refill_index;
+  logic [10:0]       refill_index [4];
   logic [3:0]        refill_granted;
   descriptor_t [3:0] bank_data;
   logic [11:0]       bank_next [4];
@@ -561,7 +561,7 @@ module aqm_top
     .dq_read            (dq_read[0]),
     .dq_index           (dq_index),
     .refill_read        (refill_read[0]),
-    .refill_index       (refill_index),
+    .refill_index       (refill_index[0]),
     .refill_granted     (refill_granted[0]),
     .read_data          (bank_data[0]),
     .read_corrected     (bank_corrected[0]),
@@ -584,7 +584,7 @@ module aqm_top
     .dq_read            (dq_read[1]),
     .dq_index           (dq_index),
     .refill_read        (refill_read[1]),
-    .refill_index       (refill_index),
+    .refill_index       (refill_index[1]),
     .refill_granted     (refill_granted[1]),
     .read_data          (bank_data[1]),
     .read_corrected     (bank_corrected[1]),
@@ -607,7 +607,7 @@ module aqm_top
     .dq_read            (dq_read[2]),
     .dq_index           (dq_index),
     .refill_read        (refill_read[2]),
-    .refill_index       (refill_index),
+    .refill_index       (refill_index[2]),
     .refill_granted     (refill_granted[2]),
     .read_data          (bank_data[2]),
     .read_corrected     (bank_corrected[2]),
@@ -630,7 +630,7 @@ module aqm_top
     .dq_read            (dq_read[3]),
     .dq_index           (dq_index),
     .refill_read        (refill_read[3]),
-    .refill_index       (refill_index),
+    .refill_index       (refill_index[3]),
     .refill_granted     (refill_granted[3]),
     .read_data          (bank_data[3]),
     .read_corrected     (bank_corrected[3]),
