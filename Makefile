@@ -130,3 +130,59 @@ clean-level:
 	rm -rf $(LEVEL_DIR)
 
 .PHONY: libs synth synth-all check-sdc check-sdc-all equivalence equivalence-all clean-level
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# CI places the slice through global placement, scan stitching and detailed
+# placement (under a minute), holds that layout to its supplies, macros,
+# constraints, floorplan and scan targets, proves its netlist equal to the
+# RTL, and runs the early and functional sign-off checks at every level.
+PYTHON      ?= python3
+SIGNOFF     ?= signoff
+CI_LEVEL    := aqm_slice
+CI_PLACE     = $(OUT)/$(CI_LEVEL)/place
+CI_DIR       = $(OUT)/ci
+CI_FUNCTION ?= lock,design,bench
+CI_CORES    ?= 8
+
+$(OUT)/%/place/gate.txt: $(OUT)/%/place/5_place.odb flow/gate.tcl flow/setup.tcl
+	@echo "$*: gate"
+	@$(call stage_env,$*) $(PNR) -log $(@D)/gate.log flow/gate.tcl > /dev/null \
+	  || { cat $@ 2> /dev/null || tail -n 30 $(@D)/gate.log; rm -f $@; false; }
+	@tail -n 1 $@
+
+$(OUT)/%/place/gate_sdc.txt: $(OUT)/%/place/gate.txt constraints/%.func.sdc $(CHECK_SCRIPT)
+	@echo "$*: constraint check of the placed netlist"
+	@CHECK_TOP=$* CHECK_NETLIST=$(@D)/5_place.v CHECK_LIBS="$(SLOW_LIBS)" \
+	CHECK_SDC=constraints/$*.func.sdc CHECK_REPORT=$@.new CHECK_LOG=$(@D)/gate_sdc.log \
+	$(PNR) -log $(@D)/gate_sdc.log $(CHECK_SCRIPT) > /dev/null \
+	  || { cat $@.new 2> /dev/null || tail -n 30 $(@D)/gate_sdc.log; false; }
+	@mv $@.new $@
+	@grep -h "^check" $@
+
+$(OUT)/%/place/equivalence/passed: $(OUT)/%/place/gate.txt $(OUT)/%/synth.v $(EQUIV_TEMPLATE) $(EQUIV_GENERATOR)
+	$(call prove_equal,$*,$(OUT)/$*/place/5_place.v,$(@D))
+
+ci-model:
+	$(PYTHON) -m pytest -q model/tests
+
+ci-function:
+	@for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only $(CI_FUNCTION) --out $(CI_DIR)/$$level.function \
+	    -j $(CI_CORES) || exit 1; \
+	done
+
+ci-layout: $(CI_PLACE)/gate_sdc.txt $(CI_PLACE)/check.txt
+
+ci-equivalence: $(CI_PLACE)/equivalence/passed
+
+ci-early: $(CI_PLACE)/gate.txt $(OUT)/aqm_admit/synth.v $(OUT)/aqm_top/synth.v
+	$(SIGNOFF) run signoff/$(CI_LEVEL).toml --early $(CI_PLACE)/5_place.def --out $(CI_DIR)/$(CI_LEVEL).early
+	$(SIGNOFF) run signoff/aqm_admit.toml --early $(OUT)/aqm_admit/synth.v --out $(CI_DIR)/aqm_admit.early
+	$(SIGNOFF) run signoff/aqm_top.toml --early $(OUT)/aqm_top/synth.v --out $(CI_DIR)/aqm_top.early
+
+ci: ci-model ci-layout ci-equivalence ci-early ci-function
+
+.PHONY: ci ci-model ci-function ci-layout ci-equivalence ci-early

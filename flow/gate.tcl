@@ -1,9 +1,9 @@
 # =============================================================================
-#  gate.tcl  --  globally placed design held to its supplies and macros
+#  gate.tcl  --  placed design held to its supplies and macros
 # =============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 3_global_place
+load_stage 5_place
 
 set block  [ord::get_db_block]
 set report [open $out/gate.txt w]
@@ -19,7 +19,7 @@ proc finding {kind text} {
 #  Netlist for the constraint check and the equivalence proof
 # -----------------------------------------------------------------------------
 
-write_verilog $out/3_global_place.v
+write_verilog $out/5_place.v
 
 # -----------------------------------------------------------------------------
 #  Supplies
