@@ -359,8 +359,9 @@ entry.
 Counters are 32 bits and wrap, and a read during an update returns the value
 before or after it. DEQ_COUNT counts data cells and end-markers dequeued, and
 CORR_COUNT the corrected errors found by dequeue reads. FREE_COUNT (13 bits) is
-the number of free pointers: those on the free lists, in the pointer queue,
-and in the admission partition's pointer buffer and end-marker reserves. It is
+the number of free pointers: those on the free lists (including the up to
+eight that the banks hold ahead), in the pointer queue, and in the admission
+partition's pointer buffer and end-marker reserves. It is
 7,936 after initialisation. An uncorrectable descriptor met on a free list
 ends that list, and the pointers behind it stay in FREE_COUNT but are not used
 again before a core reset.

@@ -372,11 +372,17 @@ d + 9. The cell's last beat is on the ``cw`` pins in d + 8, so a cell can be
 dequeued only after its data has left.
 
 The pointer queue holds eight pointers. A release takes a free place first,
-and refills from the banks take what room is left. Refills visit the banks in
-turn from a starting bank that advances by one after every four turns, so that
-no slot is tied to one bank. A bank whose list is empty or whose write queue
-holds three or more writes is passed over. The queue pushes pointers to
-``aqm_admit`` while it holds credits for the six-entry pointer buffer there.
+and refills take what room is left, at most one a cycle. Each bank holds up
+to two pointers taken ahead from its free list. A bank reads the head of its
+list while a place is free for the pointer and fewer than three writes are
+queued, with one read in flight, and it reads the next head from the
+registered next pointer in the cycle the read completes, so one bank can give
+a pointer every second cycle. A push onto the list while a read is in flight
+cancels that read. The queue takes the held pointers in turn from a starting
+bank that advances by one after every four pointers, so that no slot is tied
+to one bank, and a bank that holds none is passed over in the same cycle. The
+queue pushes pointers to ``aqm_admit`` while it holds credits for the
+six-entry pointer buffer there.
 ``ptr_low`` is set while eight or fewer pointers are free in all.
 
 The cell-write stage registers each slice's 528-bit bus once next to its pins
@@ -459,7 +465,8 @@ rewritten before the fabric has read it.
 A refused cell trims its packet. If earlier cells of the packet are linked, a
 pointer closes the packet as an end-marker with trim and end of packet set.
 Otherwise nothing is written, and the slot's pointer fills the slice's
-reserve or goes back to its free list. Each slice owns
+reserve or goes back to its bank, where it joins the pointers held ahead if
+there is room and the free list otherwise. Each slice owns
 one reserved end-marker pointer, so an end-marker can always be written. Data
 cells are refused while eight or fewer free pointers remain, which covers the
 reserves and the pointers still in A1 to A3 when the count is read.
