@@ -213,6 +213,11 @@ module aqm_tb;
   int          driver_beat [SLICES];
   int          driver_gap [SLICES];
   bit          discard [SLICES];
+  int          idle_reason [SLICES];
+  int          idle_count [SLICES];
+  int          gap_idle_max = 0;
+  int          tlast_idle_max = 0;
+  bit          starts_barred = 1'b0;
   int          valid_percent = 100;
   int          packet_number = 0;
 
@@ -229,7 +234,10 @@ module aqm_tb;
   expected_t   expected_queue [SLICES][$];
   record_t     records [int];
   longint      beat_accepted [longint];
+  longint      request_model [SLICES];
+  int          request_delay [longint];
   int          latency_max = 0;
+  int          latency_single_max = 0;
   bit          refusals_allowed = 1'b1;
 
   // Cell-write monitors
@@ -238,11 +246,14 @@ module aqm_tb;
   logic [12:0]   cw_cell_addr [SLICES];
   logic [2047:0] cw_cell_data [SLICES];
   longint        cw_cell_beat0 [SLICES];
+  bit            cw_hold_known [SLICES];
+  logic [12:0]   cw_hold_addr [SLICES];
+  logic [1:0]    cw_hold_beat [SLICES];
+  logic [511:0]  cw_hold_data [SLICES];
   longint        last_activity = 0;
 
   // Written cells waiting for their announcement, in decision order
   written_t    written_queue [$];
-  int          announce_offset = -1;
 
   // Queues as the fabric sees them
   entry_t      voq_queue [VOQS][$];
@@ -300,7 +311,7 @@ module aqm_tb;
   int          markers_seen [VOQS];
   int          marker_slices [SLICES][VOQS];
   int          marker_slices_expected [SLICES][VOQS];
-  int          empty_before_announce = 0;
+  int          announce_meetings [1:2 * DEQUEUE_SPACING];
 
   // Throughput window
   bit          measuring = 1'b0;
@@ -315,14 +326,22 @@ module aqm_tb;
   bit          last_rst_n = 1'b1;
   bit          outputs_judged = 1'b0;
   bit          traffic_written = 1'b0;
+  bit          release_open = 1'b0;
   bit          core_ready_seen = 1'b0;
 
-  // The pins are not judged in the first cycles after rst_n falls, before
-  // the reset has reached the core through its synchronisers.
-  localparam int RESET_ENTRY = 6;
-
+  // reset_fall and reset_rise are the cycles of the first edge that sees the
+  // new level of rst_n. Transfers at the first RESET_ENTRY edges are lost, and
+  // dq_req_ready is seen high from the edge after the one that raised it.
   function automatic bit in_blackout();
     return reset_fall >= 0 && cycle >= reset_fall && cycle < reset_fall + RESET_ENTRY;
+  endfunction
+
+  function automatic longint ready_cycle();
+    return reset_rise + READY_EDGE + 1;
+  endfunction
+
+  function automatic bit core_in_reset();
+    return reset_fall >= 0 && (!rst_n || reset_rise < reset_fall || cycle < ready_cycle());
   endfunction
 
   // ===========================================================================
@@ -364,6 +383,9 @@ module aqm_tb;
     for (int beat = 0; beat < beat_count(record.length); beat++) begin
       beat_accepted.delete(longint'(number) * 256 + beat);
     end
+    for (int index = 0; index < record.cells; index++) begin
+      request_delay.delete(longint'(number) * 256 + index);
+    end
     cells_refused += record.cells - admitted;
     if (admitted > 0 && admitted < record.cells) begin
       markers_expected[record.voq]++;
@@ -397,27 +419,65 @@ module aqm_tb;
     end
   endfunction
 
-  // Beat 0 of a cell leaves at most CELL_LATENCY cycles after the input beat
-  // that completed the cell.
+  // A slice's request leaves the cycle after the beat that completes its
+  // cell, or four cycles after the request before it if that is later. Beat 0
+  // then reaches the pins at most CELL_LATENCY_1 cycles after the request's
+  // earliest cycle, and never more than CELL_LATENCY after the beat.
+  function automatic void note_cell_requests(int s, packet_t packet, int beat);
+    longint request;
+    int     last_byte;
+    for (int index = BEAT_BYTES * beat / PAYLOAD_BYTES;
+         index <= (BEAT_BYTES * beat + BEAT_BYTES - 1) / PAYLOAD_BYTES; index++) begin
+      last_byte = PAYLOAD_BYTES * (index + 1);
+      if (last_byte > packet.length) begin
+        last_byte = packet.length;
+      end
+      if (index < cell_count(packet.length) && (last_byte - 1) / BEAT_BYTES == beat) begin
+        request = cycle + 1;
+        if (request < request_model[s] + SLOT_PERIOD) begin
+          request = request_model[s] + SLOT_PERIOD;
+        end
+        request_model[s] = request;
+        request_delay[longint'(packet.number) * 256 + index] = int'(request - cycle - 1);
+      end
+    end
+  endfunction
+
   function automatic void check_latency(int s, expected_t front);
     int     last_byte;
+    int     last_beat;
     longint key;
+    longint cell_key;
     int     latency;
+    int     limit;
     last_byte = PAYLOAD_BYTES * (front.next_cell + 1);
     if (last_byte > front.length) begin
       last_byte = front.length;
     end
-    key = longint'(front.number) * 256 + (last_byte - 1) / BEAT_BYTES;
+    last_beat = (last_byte - 1) / BEAT_BYTES;
+    key = longint'(front.number) * 256 + last_beat;
     if (!beat_accepted.exists(key)) begin
       return;
+    end
+    cell_key = longint'(front.number) * 256 + front.next_cell;
+    limit = CELL_LATENCY_1;
+    if (request_delay.exists(cell_key)) begin
+      limit += request_delay[cell_key];
+      request_delay.delete(cell_key);
+    end
+    if (limit > CELL_LATENCY) begin
+      limit = CELL_LATENCY;
     end
     latency = int'(cw_cell_beat0[s] - beat_accepted[key]);
     if (latency > latency_max) begin
       latency_max = latency;
     end
-    if (latency > CELL_LATENCY) begin
+    if (limit == CELL_LATENCY_1 && latency > latency_single_max) begin
+      latency_single_max = latency;
+    end
+    if (latency > limit) begin
       fail($sformatf("cw%0d cell %0d of voq %0d left %0d cycles after its last input beat, over %0d",
-                     s, front.next_cell, front.voq, latency, CELL_LATENCY));
+                     s, front.next_cell, front.voq, latency, limit));
     end
   endfunction
 
@@ -517,7 +577,8 @@ module aqm_tb;
       end
     end
     for (int i = 0; i < voq_queue[voq].size(); i++) begin
-      if (voq_queue[voq][i].ptr == ptr && voq_queue[voq][i].announced >= accepted) begin
+      if (voq_queue[voq][i].ptr == ptr
+          && voq_queue[voq][i].announced > accepted + ANNOUNCE_SEEN) begin
         return 1'b1;
       end
     end
@@ -538,8 +599,27 @@ module aqm_tb;
     end
   endfunction
 
+  // Between beats the address, beat number and data hold the last beat's values.
+  function automatic void check_cell_write_hold(int s);
+    if (core_in_reset()) begin
+      cw_hold_known[s] = 1'b0;
+    end else if (cw_valid[s] === 1'b1) begin
+      cw_hold_known[s] = 1'b1;
+      cw_hold_addr[s]  = cw_addr[s];
+      cw_hold_beat[s]  = cw_beat[s];
+      cw_hold_data[s]  = cw_data[s];
+    end else if (cw_hold_known[s] && (cw_addr[s] !== cw_hold_addr[s]
+                                      || cw_beat[s] !== cw_hold_beat[s]
+                                      || cw_data[s] !== cw_hold_data[s])) begin
+      fail($sformatf("cw%0d: address, beat or data changed with valid 0 (addr 0x%h beat %0d, held 0x%h beat %0d)",
+                     s, cw_addr[s], cw_beat[s], cw_hold_addr[s], cw_hold_beat[s]));
+      cw_hold_known[s] = 1'b0;
+    end
+  endfunction
+
   function automatic void monitor_cell_writes();
     for (int s = 0; s < SLICES; s++) begin
+      check_cell_write_hold(s);
       if (cw_valid[s] === 1'b1) begin
         if (cw_beat[s] == 2'd0) begin
           if (cw_in_cell[s]) begin
@@ -592,22 +672,9 @@ module aqm_tb;
     written_t written;
     if (dq_enq_valid === 1'b1) begin
       last_activity = cycle;
-      if (announce_offset < 0) begin
-        if (written_queue.size() == 0) begin
-          fail($sformatf("dq_enq for voq %0d before any cell was written", dq_enq_voq));
-        end else begin
-          announce_offset = int'(cycle - written_queue[0].beat0);
-          note($sformatf("announcements follow beat 0 by %0d cycles", announce_offset));
-          if (announce_offset < 4) begin
-            fail($sformatf("dq_enq for voq %0d in cycle %0d, before the last beat of its cell",
-                           dq_enq_voq, cycle));
-          end
-        end
-      end
       entry.announced = cycle;
       entry.corrupt   = 1'b0;
-      if (written_queue.size() > 0 && announce_offset >= 0
-          && written_queue[0].beat0 + announce_offset == cycle) begin
+      if (written_queue.size() > 0 && written_queue[0].beat0 + ANNOUNCE_DELAY == cycle) begin
         written = written_queue.pop_front();
         if (written.voq != dq_enq_voq) begin
           fail($sformatf("dq_enq_voq %0d, the cell at 0x%h written in cycle %0d is for voq %0d",
@@ -631,16 +698,10 @@ module aqm_tb;
       end
     end
 
-    if (written_queue.size() > 0) begin
-      if (announce_offset >= 0 && written_queue[0].beat0 + announce_offset < cycle) begin
-        written = written_queue.pop_front();
-        fail($sformatf("cell at 0x%h for voq %0d written in cycle %0d not announced in cycle %0d",
-                       written.ptr, written.voq, written.beat0, written.beat0 + announce_offset));
-      end else if (announce_offset < 0 && written_queue[0].beat0 + 200 < cycle) begin
-        written = written_queue.pop_front();
-        fail($sformatf("cell at 0x%h for voq %0d written in cycle %0d never announced",
-                       written.ptr, written.voq, written.beat0));
-      end
+    if (written_queue.size() > 0 && written_queue[0].beat0 + ANNOUNCE_DELAY <= cycle) begin
+      written = written_queue.pop_front();
+      fail($sformatf("cell at 0x%h for voq %0d written from cycle %0d not announced in cycle %0d",
+                     written.ptr, written.voq, written.beat0, written.beat0 + ANNOUNCE_DELAY));
     end
   endfunction
 
@@ -718,14 +779,15 @@ module aqm_tb;
     end
     if (request.too_soon || frozen[voq]) begin
       expected = KIND_ERROR;
-    end else if (has_entry && entry.announced < request.accepted) begin
+    end else if (has_entry && entry.announced <= request.accepted + ANNOUNCE_SEEN) begin
       expected = entry.corrupt ? KIND_ERROR : entry.kind;
-    end else if (has_entry && entry.announced == request.accepted && got != KIND_EMPTY) begin
-      expected = entry.corrupt ? KIND_ERROR : entry.kind;
+      if (entry.announced > request.accepted) begin
+        announce_meetings[entry.announced - request.accepted]++;
+      end
     end else begin
       expected = KIND_EMPTY;
-      if (has_entry && entry.announced <= request.accepted + 4) begin
-        empty_before_announce++;
+      if (has_entry && entry.announced <= request.accepted + 2 * DEQUEUE_SPACING) begin
+        announce_meetings[entry.announced - request.accepted]++;
       end
     end
     last_kind[voq] = got;
@@ -1014,11 +1076,60 @@ module aqm_tb;
     end
   endfunction
 
+  function automatic logic [511:0] random512();
+    logic [511:0] value;
+    for (int i = 0; i < 16; i++) begin
+      value[32*i +: 32] = random32();
+    end
+    return value;
+  endfunction
+
+  function automatic logic [511:0] keep_mask(logic [63:0] keep);
+    logic [511:0] mask;
+    for (int i = 0; i < BEAT_BYTES; i++) begin
+      mask[8*i +: 8] = {8{keep[i]}};
+    end
+    return mask;
+  endfunction
+
+  // tready idles for exactly one cycle after beat 12 of every 15 and for up
+  // to TLAST_IDLE cycles after a tlast beat.
+  localparam int IDLE_NONE  = 0;
+  localparam int IDLE_GAP   = 1;
+  localparam int IDLE_TLAST = 2;
+
+  function automatic void check_input_idle(int s);
+    bit ready;
+    ready = pkt_tready[s] === 1'b1;
+    if (idle_reason[s] == IDLE_NONE) begin
+      return;
+    end
+    if (!ready) begin
+      idle_count[s]++;
+      return;
+    end
+    if (idle_reason[s] == IDLE_GAP) begin
+      if (idle_count[s] == 0) begin
+        fail($sformatf("pkt%0d_tready stayed 1 in the cycle after beat %0d of a packet", s,
+                       driver_beat[s]));
+      end
+      gap_idle_max = idle_count[s] > gap_idle_max ? idle_count[s] : gap_idle_max;
+    end else begin
+      tlast_idle_max = idle_count[s] > tlast_idle_max ? idle_count[s] : tlast_idle_max;
+    end
+    idle_reason[s] = IDLE_NONE;
+  endfunction
+
   function automatic void drive_packets();
     bit     accepted;
     packet_t packet;
     for (int s = 0; s < SLICES; s++) begin
       accepted = pkt_tvalid[s] && pkt_tready[s] === 1'b1;
+      if (!in_blackout() && !core_in_reset() && !discard[s]) begin
+        check_input_idle(s);
+      end else begin
+        idle_reason[s] = IDLE_NONE;
+      end
       if (accepted) begin
         last_activity = cycle;
         if (in_blackout()) begin
@@ -1030,8 +1141,18 @@ module aqm_tb;
         end else begin
           if (driver_beat[s] == 0) begin
             register_packet(s, driver_packet[s]);
+            if (starts_barred) begin
+              fail($sformatf("pkt%0d took the first beat of a packet with TRAFFIC_EN cleared", s));
+            end
           end
           beat_accepted[longint'(driver_packet[s].number) * 256 + driver_beat[s]] = cycle;
+          note_cell_requests(s, driver_packet[s], driver_beat[s]);
+          idle_count[s] = 0;
+          if (pkt_tlast[s]) begin
+            idle_reason[s] = IDLE_TLAST;
+          end else if (driver_beat[s] % 15 == INPUT_GAP_BEAT - 1) begin
+            idle_reason[s] = IDLE_GAP;
+          end
         end
         driver_beat[s]++;
         if (pkt_tlast[s]) begin
@@ -1049,17 +1170,27 @@ module aqm_tb;
         driver_gap[s]    = driver_packet[s].gap;
       end
       packet = driver_packet[s];
-      if (driver_active[s] && driver_gap[s] > 0) begin
-        driver_gap[s]--;
-        pkt_tvalid[s] <= 1'b0;
-      end else if (driver_active[s] && chance(valid_percent)) begin
+
+      // Fields that the port ignores carry noise: the data of every idle
+      // cycle and of bytes without tkeep, and tuser after the first beat.
+      if (driver_active[s] && driver_gap[s] == 0 && chance(valid_percent)) begin
+        logic [63:0] keep;
+        keep = input_keep(packet.length, driver_beat[s]);
         pkt_tvalid[s] <= 1'b1;
-        pkt_tdata[s]  <= input_beat(packet.seed, packet.length, driver_beat[s]);
-        pkt_tkeep[s]  <= input_keep(packet.length, driver_beat[s]);
+        pkt_tdata[s]  <= input_beat(packet.seed, packet.length, driver_beat[s])
+                         | random512() & ~keep_mask(keep);
+        pkt_tkeep[s]  <= keep;
         pkt_tlast[s]  <= driver_beat[s] == beat_count(packet.length) - 1;
-        pkt_tuser[s]  <= {packet.dp, packet.voq};
+        pkt_tuser[s]  <= driver_beat[s] == 0 ? {packet.dp, packet.voq} : 10'(random32());
       end else begin
+        if (driver_active[s] && driver_gap[s] > 0) begin
+          driver_gap[s]--;
+        end
         pkt_tvalid[s] <= 1'b0;
+        pkt_tdata[s]  <= random512();
+        pkt_tkeep[s]  <= {random32(), random32()};
+        pkt_tlast[s]  <= random32() & 1;
+        pkt_tuser[s]  <= 10'(random32());
       end
     end
   endfunction
@@ -1085,8 +1216,9 @@ module aqm_tb;
         end
       end
       expected_queue[s].delete();
-      cw_in_cell[s] = 1'b0;
-      discard[s]    = 1'b1;
+      cw_in_cell[s]    = 1'b0;
+      discard[s]       = 1'b1;
+      request_model[s] = -100;
       for (int voq = 0; voq < VOQS; voq++) begin
         marker_slices[s][voq]          = 0;
         marker_slices_expected[s][voq] = 0;
@@ -1094,7 +1226,6 @@ module aqm_tb;
     end
     written_queue.delete();
     request_queue.delete();
-    announce_offset = -1;
     for (int voq = 0; voq < VOQS; voq++) begin
       voq_queue[voq].delete();
       head_known[voq]       = 1'b1;
@@ -1122,6 +1253,7 @@ module aqm_tb;
     markers_announced    = 0;
     descriptors_dequeued = 0;
     traffic_written      = 1'b0;
+    release_open         = 1'b0;
     core_ready_seen      = 1'b0;
   endfunction
 
@@ -1139,14 +1271,11 @@ module aqm_tb;
       reset_rise = cycle;
     end
     last_rst_n = rst_n;
-    if (reset_fall < 0) begin
+    if (reset_fall < 0 || in_blackout()) begin
       return;
     end
 
-    if (in_blackout()) begin
-      return;
-    end
-    in_window = !rst_n || cycle < reset_rise + INIT_CYCLES;
+    in_window = core_in_reset();
     outputs_judged = 1'b1;
     if (in_window) begin
       if (pkt_tready !== 4'b0000 || dq_req_ready !== 1'b0 || dq_rel_ready !== 1'b0) begin
@@ -1157,21 +1286,29 @@ module aqm_tb;
         fail($sformatf("a valid is not 0 in reset or initialisation (cw %b rsp %b enq %b)",
                        cw_valid, dq_rsp_valid, dq_enq_valid));
       end
+      return;
     end
-    if (outputs_judged && !in_window) begin
-      if ($isunknown({pkt_tready, cw_valid, dq_req_ready, dq_rsp_valid, dq_rel_ready,
-                      dq_enq_valid})) begin
-        fail($sformatf("unknown control output (tready %b cw %b req %b rsp %b rel %b enq %b)",
-                       pkt_tready, cw_valid, dq_req_ready, dq_rsp_valid, dq_rel_ready,
-                       dq_enq_valid));
-      end
-      if (!traffic_written && (pkt_tready !== 4'b0000 || dq_rel_ready !== 1'b0)) begin
-        fail($sformatf("tready %b or dq_rel_ready %b rose before TRAFFIC_EN was written",
-                       pkt_tready, dq_rel_ready));
-      end
-      if (dq_rel_ready === 1'b1 && dq_req_ready !== 1'b1) begin
-        fail("dq_rel_ready is 1 while dq_req_ready is 0");
-      end
+
+    if (cycle == ready_cycle() && dq_req_ready !== 1'b1) begin
+      fail($sformatf("dq_req_ready is %b at the edge %0d after the rise of rst_n", dq_req_ready,
+                     READY_EDGE + 2));
+    end
+    if ($isunknown({pkt_tready, cw_valid, dq_req_ready, dq_rsp_valid, dq_rel_ready,
+                    dq_enq_valid})) begin
+      fail($sformatf("unknown control output (tready %b cw %b req %b rsp %b rel %b enq %b)",
+                     pkt_tready, cw_valid, dq_req_ready, dq_rsp_valid, dq_rel_ready,
+                     dq_enq_valid));
+    end
+    if (!traffic_written && (pkt_tready !== 4'b0000 || dq_rel_ready !== 1'b0)) begin
+      fail($sformatf("tready %b or dq_rel_ready %b rose before TRAFFIC_EN was written",
+                     pkt_tready, dq_rel_ready));
+    end
+    if (dq_rel_ready === 1'b1) begin
+      release_open = 1'b1;
+    end
+    if (release_open && dq_rel_ready !== dq_req_ready) begin
+      fail($sformatf("dq_rel_ready %b differs from dq_req_ready %b once releases are open",
+                     dq_rel_ready, dq_req_ready));
     end
   endfunction
 
@@ -1216,16 +1353,66 @@ module aqm_tb;
     end
   end
 
+  // The wait states of an access are judged only where the core's state
+  // is settled: ready, or in reset, for APB_SETTLE core cycles on both sides
+  // of the access. The first access after an APB reset may wait longer.
+  localparam int APB_SETTLE = 60;
+  bit apb_first_after_reset = 1'b1;
+
+  always @(negedge apb_rst_n) begin
+    apb_first_after_reset = 1'b1;
+  end
+
+  function automatic void check_wait_states(logic [11:0] addr, bit write, bit error,
+                                            int waited, longint start, longint fall_at_start);
+    bit    settled;
+    bit    ready;
+    string access;
+    access = $sformatf("APB %s of 0x%h", write ? "write" : "read ", addr);
+    if (apb_register(addr)) begin
+      if (waited != 0) begin
+        fail($sformatf("%s took %0d wait states, none expected", access, waited));
+      end
+      return;
+    end
+    if (!core_register(addr) || reset_fall != fall_at_start) begin
+      return;
+    end
+    ready   = reset_rise > reset_fall && start >= ready_cycle() + APB_SETTLE;
+    settled = ready || start >= reset_fall + RESET_ENTRY + APB_SETTLE
+                       && (reset_rise < reset_fall || cycle + APB_SETTLE < ready_cycle());
+    if (!settled) begin
+      return;
+    end
+    if (ready && (waited < 4 || waited > 5)) begin
+      fail($sformatf("%s took %0d wait states with the core ready, 4 or 5 expected", access,
+                     waited));
+    end
+    if (!ready && (waited != 1 || !error)) begin
+      fail($sformatf("%s took %0d wait states (pslverr %b) with the core in reset, 1 expected",
+                     access, waited, error));
+    end
+  endfunction
+
   // Inputs change 1 ns after a rising edge and pready is sampled at the
   // falling edge, so no result depends on the order of processes at an edge.
+  // With hold_in_reset the access stays presented through an APB reset, and
+  // the answer after the reset is the one returned.
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit error, output bit aborted);
-    int waited;
+                            output logic [31:0] rdata, output bit error, output bit aborted,
+                            input bit hold_in_reset = 1'b0);
+    int     waited;
+    bit     judged;
+    longint start;
+    longint fall_at_start;
     aborted = 1'b0;
     rdata   = '0;
     error   = 1'b0;
     @(posedge apb_clk);
     #1.0;
+    judged        = apb_rst_n && !apb_first_after_reset;
+    start         = cycle;
+    fall_at_start = reset_fall;
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite  = write;
@@ -1238,15 +1425,17 @@ module aqm_tb;
     forever begin
       @(negedge apb_clk);
       if (!apb_rst_n) begin
-        aborted = 1'b1;
-        break;
-      end
-      if (apb_pready === 1'b1) begin
+        judged = 1'b0;
+        if (!hold_in_reset) begin
+          aborted = 1'b1;
+          break;
+        end
+      end else if (apb_pready === 1'b1) begin
         rdata = apb_prdata;
         error = apb_pslverr;
         break;
       end
-      if ($isunknown(apb_pready)) begin
+      if (apb_rst_n && $isunknown(apb_pready)) begin
         fail($sformatf("apb_pready unknown in an access to 0x%h", addr));
       end
       waited++;
@@ -1254,6 +1443,12 @@ module aqm_tb;
         fail($sformatf("APB %s of 0x%h never ended", write ? "write" : "read", addr));
         aborted = 1'b1;
         break;
+      end
+    end
+    if (!aborted) begin
+      apb_first_after_reset = 1'b0;
+      if (judged) begin
+        check_wait_states(addr, write, error, waited, start, fall_at_start);
       end
     end
     @(posedge apb_clk);
@@ -1316,12 +1511,12 @@ module aqm_tb;
       if (!aborted && error === 1'b0 && data[0] === 1'b1) begin
         break;
       end
-      if (cycle - start > 3 * INIT_CYCLES) begin
+      if (cycle - start > 3 * READY_EDGE) begin
         fail("STATUS never showed core ready after the core reset");
         break;
       end
     end
-    if (reset_rise >= 0 && cycle < reset_rise + INIT_CYCLES) begin
+    if (reset_rise >= 0 && cycle < reset_rise + READY_EDGE) begin
       fail($sformatf("core ready %0d cycles after the reset, before initialisation can end",
                      cycle - reset_rise));
     end
@@ -1604,8 +1799,8 @@ module aqm_tb;
     note($sformatf("%0d cells admitted, %0d refused, %0d end-markers, %0d dequeued, %0d responses",
                    cells_admitted, cells_refused, markers_announced, descriptors_dequeued,
                    responses_seen));
-    note($sformatf("longest wait from a cell's last input beat to its beat 0: %0d cycles",
-                   latency_max));
+    note($sformatf("longest wait from a cell's last input beat to its beat 0: %0d cycles, %0d for requests not held back",
+                   latency_max, latency_single_max));
   endtask
 
   task automatic start_traffic(input int min_length, input int max_length, input int voq_count,
@@ -1793,9 +1988,21 @@ module aqm_tb;
     start_traffic(1500, 9000, 8);
     wait_cycles(700);
 
-    measuring = 1'b1;
+    measuring      = 1'b1;
+    gap_idle_max   = 0;
+    tlast_idle_max = 0;
     wait_cycles(2000);
     measuring = 1'b0;
+    note($sformatf("tready idle for up to %0d cycles after beat 12 of 15, %0d after tlast",
+                   gap_idle_max, tlast_idle_max));
+    if (gap_idle_max != 1) begin
+      fail($sformatf("tready idled for %0d cycles after beat 12 of 15, exactly 1 expected",
+                     gap_idle_max));
+    end
+    if (tlast_idle_max > TLAST_IDLE) begin
+      fail($sformatf("tready idled for %0d cycles after a tlast beat, at most %0d expected",
+                     tlast_idle_max, TLAST_IDLE));
+    end
     figure("cells_admitted_per_cycle", real'(window_admitted) / real'(window_cycles));
     figure("cells_dequeued_per_cycle", real'(window_dequeued) / real'(window_cycles));
     note($sformatf("window of %0d cycles: %0d admitted, %0d dequeued, dq_req_ready low %0d",
@@ -1956,10 +2163,13 @@ module aqm_tb;
     settle();
     sched_mode = SCHED_OFF;
     wait_responses();
-    note($sformatf("%0d empty answers to requests within 4 cycles of an announcement",
-                   empty_before_announce));
-    if (empty_before_announce == 0) begin
-      fail("no request met a cell just before its announcement");
+    for (int offset = 1; offset <= 2 * DEQUEUE_SPACING; offset++) begin
+      note($sformatf("%0d requests accepted %0d cycles before the announcement of their head",
+                     announce_meetings[offset], offset));
+    end
+    if (announce_meetings[ANNOUNCE_SEEN] == 0 || announce_meetings[ANNOUNCE_SEEN + 1] == 0) begin
+      fail($sformatf("no request met a cell %0d or %0d cycles before its announcement",
+                     ANNOUNCE_SEEN, ANNOUNCE_SEEN + 1));
     end
     final_checks();
   endtask
@@ -2072,6 +2282,7 @@ module aqm_tb;
     logic [31:0] data;
     bit          error;
     bit          aborted;
+    int          start;
     power_up();
     base_config();
     primers();
@@ -2101,6 +2312,54 @@ module aqm_tb;
     apb_reset(7);
     reg_check(REG_CTRL, 32'd1);
     wait_cycles(500);
+
+    // Accesses still presented when the reset ends are taken afresh
+    fork
+      apb_access(1'b1, REG_WRED_SHIFT, 32'd5, data, error, aborted, 1'b1);
+      begin
+        repeat (3) @(posedge apb_clk);
+        apb_reset(4);
+      end
+    join
+    if (aborted || error) begin
+      fail($sformatf("write held through an APB reset: aborted %b pslverr %b", aborted, error));
+    end
+    reg_check(REG_WRED_SHIFT, 32'd5);
+    fork
+      apb_access(1'b0, REG_CTRL, '0, data, error, aborted, 1'b1);
+      begin
+        repeat (2) @(posedge apb_clk);
+        apb_reset(5);
+      end
+    join
+    if (aborted || error || data !== 32'd1) begin
+      fail($sformatf("read of CTRL held through an APB reset: aborted %b pslverr %b data 0x%h",
+                     aborted, error, data));
+    end
+    reg_write(REG_WRED_SHIFT, 32'd3);
+
+    // Clearing TRAFFIC_EN stops each port at its next packet start, and
+    // the dequeue port and releases carry on
+    refusals_allowed = 1'b0;
+    reg_write(REG_CTRL, 32'd0);
+    wait_cycles(4);
+    starts_barred = 1'b1;
+    start = descriptors_dequeued;
+    wait_cycles(400);
+    for (int s = 0; s < SLICES; s++) begin
+      if (driver_active[s] && driver_beat[s] > 0) begin
+        fail($sformatf("pkt%0d did not finish its packet after TRAFFIC_EN was cleared", s));
+      end
+    end
+    if (descriptors_dequeued == start) begin
+      fail("nothing was dequeued while TRAFFIC_EN was cleared");
+    end
+    reg_check(REG_CTRL, 32'd0);
+    starts_barred = 1'b0;
+
+    // Traffic resumes with no packet discarded
+    reg_write(REG_CTRL, 32'd1);
+    wait_cycles(600);
     final_checks();
   endtask
 

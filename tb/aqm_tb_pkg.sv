@@ -10,10 +10,25 @@ package aqm_tb_pkg;
   localparam int POINTERS      = 8192;
   localparam int PAYLOAD_BYTES = 240;
   localparam int BEAT_BYTES    = 64;
-  localparam int INIT_CYCLES   = 2048;
   localparam int FREE_AT_IDLE  = POINTERS - VOQS;
   localparam int ANY           = 16'hFFFF;
-  localparam int CELL_LATENCY  = 16;
+  localparam int DROP_PROFILES = 9;
+
+  // ===========================================================================
+  // Timing at the pins, in clk cycles
+  // ===========================================================================
+
+  localparam int RESET_ENTRY     = 5;     // edges from the fall of rst_n to the core in reset
+  localparam int READY_EDGE      = 2053;  // edge with rst_n high at which core_ready rises
+  localparam int CELL_LATENCY    = 18;    // last beat of a cell to its beat 0
+  localparam int CELL_LATENCY_1  = 14;    // the same for a request not held back
+  localparam int SLOT_PERIOD     = 4;     // least spacing of one slice's requests
+  localparam int ANNOUNCE_DELAY  = 4;     // beat 0 to the announcement
+  localparam int ANNOUNCE_SEEN   = 3;     // latest request before it that sees the cell
+  localparam int RESPONSE_DELAY  = 5;
+  localparam int DEQUEUE_SPACING = 4;
+  localparam int INPUT_GAP_BEAT  = 12;    // of every 15 beats, followed by one idle cycle
+  localparam int TLAST_IDLE      = 4;
 
   // ===========================================================================
   // Register map
@@ -217,6 +232,26 @@ package aqm_tb_pkg;
     cell_bits[31:24] = 8'(index);
     cell_bits[63:32] = crc;
     return cell_bits;
+  endfunction
+
+  // Register decode of the map, for the wait-state rules
+  function automatic bit apb_register(logic [11:0] addr);
+    return addr == REG_ID || addr == REG_SCRATCH;
+  endfunction
+
+  function automatic bit core_register(logic [11:0] addr);
+    int profile;
+    if (addr[1:0] != 2'b00) begin
+      return 1'b0;
+    end
+    if (addr >= REG_CTRL && addr <= REG_ECC_INJECT) begin
+      return 1'b1;
+    end
+    if (addr >= REG_MAP && addr < REG_MAP + 12'h080) begin
+      return 1'b1;
+    end
+    profile = int'(addr - REG_PROFILE) / 64;
+    return addr >= REG_PROFILE && profile < DROP_PROFILES && addr[3:2] != 2'b11;
   endfunction
 
   function automatic logic [12:0] placeholder(logic [7:0] voq);
