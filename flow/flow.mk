@@ -65,7 +65,7 @@ $(OUT)/%/place/plan.tcl: $(OUT)/%/place/plan.sha
 
 $(OUT)/%/place/plan.json: $(OUT)/%/place/plan.tcl ;
 
-$(OUT)/%/place/1_floorplan.sha: FORCE $(OUT)/%/place/plan.tcl flow/floorplan.tcl flow/pdn.tcl \
+$(OUT)/%/place/1_floorplan.sha: FORCE $(OUT)/%/synth.v $(OUT)/%/place/plan.tcl flow/floorplan.tcl flow/pdn.tcl \
     flow/pdn_top.tcl flow/setup.tcl $(PNR_CONSTRAINTS_HOOK) $(SLOW_LIBS) constraints/%.func.sdc \
     $$(call block_inputs,$$*)
 	$(call hash_inputs,$*,$(filter-out FORCE $(SLOW_LIBS) %/written,$^) $(@D)/macros.tcl $(@D)/pins.tcl)
