@@ -15,12 +15,14 @@ foreach block [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}]
 }
 read_def $::env(PICTURE_DEF)
 
-# Rows, rails and signal wires are left out, so that the cells, macros, pins
-# and power straps stay readable.
+# Rows, rails, signal wires and the top's M8 and M9 straps are left out, so
+# that the cells, macros, pins and lower straps stay readable.
 save_image -width $::env(PICTURE_WIDTH) \
   -display_option {Rows/asap7sc7p5t false} \
   -display_option {Layers/M1 false} \
   -display_option {Layers/M2 false} \
+  -display_option {Layers/M8 false} \
+  -display_option {Layers/M9 false} \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Clock false} \
   -display_option {{Instances/Physical/Fill cell} false} \

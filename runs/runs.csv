@@ -1,0 +1,15 @@
+run,level,rtl,stage,setup_wns_ps,setup_tns_ps,setup_worst_ps,hold_worst_ps,overflow_tracks,drc,area_um2,cells,record
+slice_first,aqm_slice,working tree,5_place,0.0,0.0,32.7,-7.8,2579,not run,4009.3,13476,slice_macro_row.rst
+slice_north_strip,aqm_slice,working tree,5_place,0.0,0.0,21.9,-6.6,767,not run,4009.2,13461,slice_macro_row.rst
+slice_router_aim,aqm_slice,working tree,5_place,0.0,0.0,10.6,-8.1,4176,not run,4103.1,13918,slice_channels.rst
+slice_channel_blockage,aqm_slice,working tree,5_place,0.0,0.0,7.6,-7.1,2493,not run,4194.4,14717,slice_channels.rst
+admit_channel_blockage,aqm_admit,working tree,5_place,0.0,0.0,16.3,-8.3,0,not run,6048.2,25924,slice_channels.rst
+top_first,aqm_top,working tree,5_place,-391.3,-52900.0,-391.3,-5.7,86061,not run,57600.3,33597,top_placement.rst
+top_fences,aqm_top,working tree,5_place,-1149.3,-177794.8,-1149.3,0.6,180419,not run,58343.9,41341,top_placement.rst
+top_fence_groups,aqm_top,working tree,5_place,-621.0,-151738.2,-621.0,5.3,254720,not run,58619.5,42436,top_placement.rst
+top_lifted_fences,aqm_top,3b9edeb,5_place,-370.8,-37177.3,-370.8,-4.3,201307,not run,57353.4,42107,top_placement.rst
+top_port_cells,aqm_top,3b9edeb,5_place,-829.2,-168957.6,-829.2,-4.7,282420,not run,57535.6,44328,top_placement.rst
+top_admit_m7,aqm_top,3b9edeb,5_place,-262.6,-28757.2,-262.6,6.4,126970,not run,56738.4,36393,top_placement.rst
+slice_final,aqm_slice,ff88637,5_place,-8.1,-8.1,-8.1,-7.1,2182,not run,4099.1,13848,placement.rst
+admit_final,aqm_admit,ff88637,5_place,0.0,0.0,12.2,-9.2,0,not run,5490.6,21286,placement.rst
+top_final,aqm_top,8ccdd0c,5_place,-368.7,-128658.4,-368.7,-2.6,137567,not run,56651.5,36019,placement.rst
