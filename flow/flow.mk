@@ -3,7 +3,6 @@
 # Layout stages from floorplan to placement
 # ==============================================================================
 
-PLACE_STAGES := 1_floorplan 2_scan_swap 3_global_place 4_scan_stitch 5_place
 PLACE_DIR     = $(LEVEL_DIR)/place
 PICTURE_WIDTH := 1200
 
@@ -143,7 +142,9 @@ $(OUT)/%/place/check.txt: $(OUT)/%/place/reports/5_place_figures.tcl \
 	@mv $@.new $@
 	@tail -n 1 $@
 
+# The picture needs the layout viewer's command from the tool layer.
 doc/img/%_placed.png: $(OUT)/%/place/5_place.odb flow/picture.tcl
+	@test -n "$(LAYOUT_VIEWER)" || { echo "LAYOUT_VIEWER is not defined by the tool layer"; false; }
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(OUT)/$*/place/5_place.def \
 	PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=$(PICTURE_WIDTH) \
