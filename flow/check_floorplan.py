@@ -14,8 +14,8 @@ import sys
 #  Targets
 # =============================================================================
 
-# These restate the architecture plan and the scan rules. They are kept apart
-# from the flow's own settings, which are held to them below.
+# These restate the design's floorplan and scan targets. They are kept
+# apart from the flow's own settings, which are held to them below.
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 TARGETS = {

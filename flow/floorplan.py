@@ -241,7 +241,7 @@ def facing_channels(placed, sizes):
 
 
 def place_top_blocks(settings, die, instances, sizes):
-    # Partitions stack along the west edge in the order of the plan, slices 0
+    # Partitions stack along the west edge from the south strip, slices 0
     # and 1 below the admission partition and 2 and 3 above it, all R0, so
     # every slice is one abstract. The banks stand in the south arm as two
     # back-to-back pairs in MX and R180, with their read data at the top next
@@ -277,7 +277,8 @@ def place_top_blocks(settings, die, instances, sizes):
 
 
 def top_regions(settings, die, core, placed, sizes):
-    # Units that the plan puts next to their pins are held in their strips:
+    # Units that belong next to their pins are fenced into their strips for
+    # global placement:
     # each cell-write stage in the south strip under its arm, the dequeue
     # port above the banks beside the elbow, and the register block in the
     # north strip.
