@@ -323,8 +323,11 @@ class AqmModel:
             return False
         if average >= profile.max_th:
             return True
-        self.random_decisions += 1
-        return lfsr < min(0xFFFF, (average - profile.min_th) * profile.slope)
+        limit = min(0xFFFF, (average - profile.min_th) * profile.slope)
+        # The LFSR is never 0, so a limit of 0 or 1 passes whatever its value.
+        if limit > 1:
+            self.random_decisions += 1
+        return lfsr < limit
 
     # ------------------------------------------------------------------
     # Admission

@@ -35,6 +35,7 @@ ANY = 0xFFFF
 KIND_CODE = {"data": 0, "marker": 1, "empty": 2, "error": 3}
 
 PRIMER_VOQ = 255
+PROFILES = 9
 
 
 def word(op, **fields):
@@ -318,6 +319,22 @@ def trim_program():
 
     for voq in (32, 34, 35, 36, 40, 41, 42, 43, 44, 45, 46, 47):
         program.drain(voq)
+
+    # Every profile entry in use, each with its own tail limit
+    sweep = []
+    for entry in range(4 * PROFILES):
+        profile, precedence = divmod(entry, 4)
+        voq = 100 + 4 * entry + entry % 4
+        program.profile(profile, precedence, tail_limit=1 + entry % 3)
+        sweep.append((voq, profile, precedence, 1 + entry % 3))
+    program.map_voqs({voq: profile for voq, profile, _, _ in sweep})
+    program.commit()
+    program.sync()
+    for entry, (voq, _, precedence, tail_limit) in enumerate(sweep):
+        program.packet(entry % 4, voq, precedence, 4 * 240, expect=tail_limit)
+    program.settle()
+    for voq, _, _, _ in sweep:
+        program.drain(voq)
     return program
 
 
@@ -362,6 +379,13 @@ def incast_program():
     program.packet(0, 50, 0, 60, expect=0)
     program.settle()
     program.packet(0, 50, 1, 60, expect=1)
+    program.settle()
+
+    # A first cell whose average equals min_th passes whatever the LFSR
+    average = program.models[0].average[50]
+    program.profile(2, 2, min_th=average, max_th=average + 1000, slope=255)
+    program.commit()
+    program.packet(1, 50, 2, 60, expect=1)
     program.settle()
 
     program.sync()
@@ -488,6 +512,16 @@ def apb_program():
     program.drain(71)
     program.drain(72)
     program.drain(73)
+
+    # Every shadow register with a pattern and then its complement
+    registers = [map_address(8 * index) for index in range(32)]
+    registers += [profile_address(profile, precedence, offset) for profile in range(PROFILES)
+                  for precedence in range(4) for offset in (0, 4, 8)]
+    for complement in (0, 0xFFFFFFFF):
+        for position, addr in enumerate(registers):
+            program.write(addr, (0x9E3779B1 * (position + 1) & 0xFFFFFFFF) ^ complement)
+        for addr in registers:
+            program.read(addr)
     return program
 
 

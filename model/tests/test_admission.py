@@ -68,6 +68,17 @@ def test_wred_regions():
     assert not model.wred_refuses(profile, 19, 1800)
 
 
+def test_wred_at_min_threshold_always_passes():
+    model = open_model()
+    set_profile(model, 0, 0, min_th=12, max_th=40, slope=255)
+    model.apb_write(REG_COMMIT, 1)
+    profile = model.active.profiles[0][0]
+    assert not model.wred_refuses(profile, 12, 1)
+    assert model.random_decisions == 0
+    assert model.wred_refuses(profile, 13, 1)
+    assert model.random_decisions == 1
+
+
 def test_wred_probability_saturates():
     model = open_model()
     set_profile(model, 0, 0, min_th=0, max_th=0xFFFF, slope=255)

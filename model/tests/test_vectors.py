@@ -47,4 +47,7 @@ def test_trim_expectations():
     # Primers are free, every other packet has a fixed outcome
     assert all(cells == vectors.ANY for cells, _ in outcomes[:8])
     assert all(cells != vectors.ANY for cells, _ in outcomes[8:])
-    assert sum(markers for _, markers in outcomes[8:]) == 7
+    assert sum(markers for _, markers in outcomes[8:25]) == 7
+    # Each profile entry's packet is trimmed at its tail limit
+    assert [cells for cells, _ in outcomes[25:]] == [1 + entry % 3 for entry in range(36)]
+    assert all(markers == 1 for _, markers in outcomes[25:])
