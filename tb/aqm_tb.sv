@@ -2086,6 +2086,16 @@ module aqm_tb;
     reg_check(REG_WRED_SHIFT, 32'd3);
     reg_check(REG_ADMIT_COUNT, 32'd0);
     reg_check(REG_FREE_COUNT, 32'(FREE_AT_IDLE));
+
+    // The reset clears every shadow that the program left set
+    for (int word = 0; word < 32; word++) begin
+      reg_check(REG_MAP + 12'(4 * word), 32'd0);
+    end
+    for (int entry = 0; entry < 4 * DROP_PROFILES; entry++) begin
+      for (int offset = 0; offset < 12; offset += 4) begin
+        reg_check(REG_PROFILE + 12'(16 * entry + offset), 32'd0);
+      end
+    end
     base_config();
     primers();
     send(0, 8'd9, 2'd1, 1000, 0, 5);
