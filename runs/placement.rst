@@ -58,7 +58,9 @@ the tail macros follow at +20.9 ps. The top misses by 368.7 ps, for the
 reasons given in the record of the top's placement.
 
 The floorplan check passes at all three levels, and exits with 1 on the case
-in ``tests/cases/floorplan_bad`` with 17 failed items.
+in ``tests/cases/floorplan_bad`` with 17 failed items. The early sign-off run
+on the placed DEF of each partition passed its lock, placement (taps),
+exceptions, constrained and sdc checks.
 
 3 Not checked
 =============
