@@ -96,7 +96,7 @@ module aqm_bank_ctrl
   assign refill_granted = refill_read & ~dq_read;
   assign drain          = (occupancy != 4'd0) & ~dq_read & ~refill_read;
 
-  assign ram_en   = dq_read | refill_read | drain;
+  assign ram_en   = dq_read | refill_read | (occupancy != 4'd0);
   assign ram_we   = drain;
   assign ram_addr = dq_read ? dq_index : (refill_read ? refill_index : drain_index);
 
@@ -116,11 +116,11 @@ module aqm_bank_ctrl
   // write slot are newer than those at or above it. It stays in place for the
   // next cycle, because a read cycle drains nothing and new writes only fill
   // empty slots, so its word is selected beside the SRAM access.
-  logic [10:0]            compare_index;
-  logic [QUEUE_DEPTH-1:0] match;
+  logic [QUEUE_DEPTH-1:0] dq_match;
+  logic [QUEUE_DEPTH-1:0] refill_match;
   logic [QUEUE_DEPTH-1:0] newer;
-  logic [QUEUE_DEPTH-1:0] newer_match;
-  logic [QUEUE_DEPTH-1:0] older_match;
+  logic [QUEUE_DEPTH-1:0] dq_pick;
+  logic [QUEUE_DEPTH-1:0] refill_pick;
   logic [QUEUE_DEPTH-1:0] pick_held;
   logic                   forward_held;
   logic [32:0]            forward_code;
@@ -136,21 +136,27 @@ module aqm_bank_ctrl
     end
   endfunction
 
-  assign compare_index = dq_read ? dq_index : refill_index;
+  function automatic logic [QUEUE_DEPTH-1:0] newest(input logic [QUEUE_DEPTH-1:0] slots,
+                                                     input logic [QUEUE_DEPTH-1:0] after_write);
+    return (|(slots & after_write)) ? highest(slots & after_write) : highest(slots & ~after_write);
+  endfunction
 
+  // Both reads are compared in full and the dequeue read, whose head arrives
+  // late in the cycle, only selects between the results.
   always_comb begin
     for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-      match[slot] = entry_valid[slot] & (entry_index[slot] == compare_index);
-      newer[slot] = 4'(slot) < write_slot;
+      dq_match[slot]     = entry_valid[slot] & (entry_index[slot] == dq_index);
+      refill_match[slot] = entry_valid[slot] & (entry_index[slot] == refill_index);
+      newer[slot]        = 4'(slot) < write_slot;
     end
   end
 
-  assign newer_match = match & newer;
-  assign older_match = match & ~newer;
+  assign dq_pick     = newest(dq_match, newer);
+  assign refill_pick = newest(refill_match, newer);
 
   always_ff @(posedge clk) begin
-    pick_held    <= (|newer_match) ? highest(newer_match) : highest(older_match);
-    forward_held <= |match;
+    pick_held    <= dq_read ? dq_pick : refill_pick;
+    forward_held <= dq_read ? (|dq_match) : (|refill_match);
   end
 
   always_comb begin

@@ -9,22 +9,28 @@ module aqm_desc_writer
   input  logic        clk,
   input  logic        rst_n,
 
+  // Delay line, one stage before its output
+  input  logic        early_valid,
+  input  logic        early_cell,
+  input  logic [12:0] early_ptr,
+  input  logic [12:0] early_next,
+  input  logic        early_eop,
+  input  logic        early_trim,
+  input  logic [7:0]  early_bytes,
+  input  logic [1:0]  early_slice,
+
   // Delay line output
   input  logic        link_valid,
   input  logic        link_cell,
-  input  logic [12:0] link_ptr,
-  input  logic [12:0] link_next,
-  input  logic        link_eop,
-  input  logic        link_trim,
-  input  logic [7:0]  link_bytes,
-  input  logic [1:0]  link_slice,
   input  logic [7:0]  link_voq,
-  input  logic [11:0] return_next,
+
+  // Free-list heads and routing
+  input  logic [38:0] list_word [4],
+  input  logic [3:0]  return_listed,
 
   // Releases and initialisation
   input  logic        release_valid,
   input  logic [12:0] release_ptr,
-  input  logic [11:0] release_next,
   input  logic        init_write,
   input  logic [10:0] init_index,
   input  logic [11:0] init_next,
@@ -35,11 +41,11 @@ module aqm_desc_writer
 
   // Lanes to the banks
   output logic [3:0]  lane_a_valid,
-  output logic [10:0] lane_a_index,
-  output logic [38:0] lane_a_word,
+  output logic [10:0] lane_a_index [4],
+  output logic [38:0] lane_a_word  [4],
   output logic [3:0]  lane_b_valid,
   output logic [10:0] lane_b_index,
-  output logic [38:0] lane_b_word,
+  output logic [38:0] lane_b_word  [4],
 
   // Announcement
   output logic        dq_enq_valid,
@@ -47,54 +53,80 @@ module aqm_desc_writer
 );
 
   // ---------------------------------------------------------------------------
-  // Lane A: links and returns
+  // Link codeword, one stage early
   // ---------------------------------------------------------------------------
-  descriptor_t lane_a_data;
-  logic [38:0] lane_a_clean;
+  // The last stage of the delay line is kept once per bank next to its write
+  // queue, with a linked cell's codeword already encoded. A return's word is
+  // the head of its bank's free list, which the free lists keep encoded.
+  descriptor_t early_data;
+  logic [38:0] early_code;
   logic        inject_taken;
-  logic        inject_now;
+  logic        inject_early;
+  logic        inject_late;
   logic [38:0] inject_mask;
 
   always_comb begin
-    lane_a_data = '0;
-    if (link_cell) begin
-      lane_a_data.linked = 1'b1;
-      lane_a_data.slice  = link_slice;
-      lane_a_data.bytes  = link_bytes;
-      lane_a_data.trim   = link_trim;
-      lane_a_data.eop    = link_eop;
-      lane_a_data.next   = link_next;
-    end else begin
-      lane_a_data.next   = {1'b0, return_next};
-    end
+    early_data        = '0;
+    early_data.linked = 1'b1;
+    early_data.slice  = early_slice;
+    early_data.bytes  = early_bytes;
+    early_data.trim   = early_trim;
+    early_data.eop    = early_eop;
+    early_data.next   = early_next;
   end
 
-  aqm_secded_enc u_lane_a_encoder (
-    .data     (lane_a_data),
-    .codeword (lane_a_clean)
+  aqm_secded_enc u_link_encoder (
+    .data     (early_data),
+    .codeword (early_code)
   );
 
   // One injection per register write: it is held off until the request is
-  // cleared, whenever the register block clears it.
-  assign inject_now  = link_valid & link_cell & (|ecc_inject) & ~inject_taken;
-  assign inject_mask = {37'd0, inject_now & ecc_inject[1], inject_now};
-  assign lane_a_word = lane_a_clean ^ inject_mask;
+  // cleared, whenever the register block clears it. The choice is made one
+  // cycle before the write, and the done pulse keeps its cycle.
+  assign inject_early = early_valid & early_cell & (|ecc_inject) & ~inject_taken;
+  assign inject_mask  = {37'd0, inject_early & ecc_inject[1], inject_early};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inject_taken    <= 1'b0;
+      inject_late     <= 1'b0;
       ecc_inject_done <= 1'b0;
     end else begin
-      inject_taken    <= (inject_taken | inject_now) & (|ecc_inject);
-      ecc_inject_done <= inject_now;
+      inject_taken    <= (inject_taken | inject_early) & (|ecc_inject);
+      inject_late     <= inject_early;
+      ecc_inject_done <= inject_late;
     end
   end
 
-  assign lane_a_index = link_ptr[10:0];
+  // ---------------------------------------------------------------------------
+  // Lane A: links and returns, one register per bank
+  // ---------------------------------------------------------------------------
+  logic [3:0]  bank_cell;
+  logic [38:0] bank_code   [4];
+  logic [6:0]  bank_return [4];
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (!rst_n) begin
+        lane_a_valid[bank] <= 1'b0;
+      end else begin
+        lane_a_valid[bank] <= early_valid & (early_ptr[12:11] == 2'(bank));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_cell[bank]    <= early_cell;
+      lane_a_index[bank] <= early_ptr[10:0];
+      bank_code[bank]    <= early_code ^ inject_mask;
+      bank_return[bank]  <= secded_check({21'd0, early_ptr[10:0]});
+    end
+  end
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      lane_a_valid[bank] = link_valid & (link_ptr[12:11] == 2'(bank));
+      lane_a_word[bank] = bank_cell[bank] ? bank_code[bank] : list_word[bank];
     end
   end
 
@@ -102,18 +134,23 @@ module aqm_desc_writer
   // Lane B: releases and initialisation
   // ---------------------------------------------------------------------------
   // Both write an unlinked descriptor whose next field is a free-list link.
-  // Initialisation writes the same word to the same index of every bank.
-  descriptor_t lane_b_data;
+  // Initialisation writes the same word to the same index of every bank. A
+  // release links to its bank's head, or to a return listed in that cycle.
+  logic [38:0] init_word;
+
+  assign init_word = {secded_check({20'd0, init_next}), 20'd0, init_next};
 
   always_comb begin
-    lane_b_data      = '0;
-    lane_b_data.next = {1'b0, init_write ? init_next : release_next};
+    for (int bank = 0; bank < 4; bank++) begin
+      if (init_write) begin
+        lane_b_word[bank] = init_word;
+      end else if (return_listed[bank]) begin
+        lane_b_word[bank] = {bank_return[bank], 21'd0, lane_a_index[bank]};
+      end else begin
+        lane_b_word[bank] = list_word[bank];
+      end
+    end
   end
-
-  aqm_secded_enc u_lane_b_encoder (
-    .data     (lane_b_data),
-    .codeword (lane_b_word)
-  );
 
   assign lane_b_index = init_write ? init_index : release_ptr[10:0];
 
@@ -137,5 +174,11 @@ module aqm_desc_writer
   always_ff @(posedge clk) begin
     dq_enq_voq <= link_voq;
   end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  lane_a_follows_line : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (|lane_a_valid) == link_valid);
 
 endmodule

@@ -3,7 +3,9 @@
 // Per-bank free lists, initialisation and refill
 // =============================================================================
 
-module aqm_free_lists (
+module aqm_free_lists
+  import aqm_desc_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
 
@@ -18,8 +20,8 @@ module aqm_free_lists (
   input  logic [12:0] return_ptr,
   input  logic        release_valid,
   input  logic [12:0] release_ptr,
-  output logic [11:0] return_next,
-  output logic [11:0] release_next,
+  output logic [38:0] list_word [4],
+  output logic [3:0]  return_listed,
 
   // Pointer queue
   input  logic [3:0]  queue_count,
@@ -110,15 +112,12 @@ module aqm_free_lists (
   assign return_to_list = return_valid & ~(|return_ahead);
 
   // A return held ahead is written with the list link all the same. It is
-  // unlinked and on no list, so the link is never followed.
-  assign return_next  = {empty[return_bank], head[return_bank]};
-  assign release_next = (return_to_list && return_bank == release_bank) ? {1'b0, return_ptr[10:0]}
-                                                                        : {empty[release_bank], head[release_bank]};
-
+  // unlinked and on no list, so the link is never followed. A release links
+  // to a return listed in the same cycle, else to its bank's head.
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      list_push[bank] = (return_to_list  && return_bank  == 2'(bank))
-                      | (release_to_list && release_bank == 2'(bank));
+      return_listed[bank] = return_to_list & (return_bank == 2'(bank));
+      list_push[bank]     = return_listed[bank] | (release_to_list && release_bank == 2'(bank));
     end
   end
 
@@ -242,21 +241,46 @@ module aqm_free_lists (
   // ---------------------------------------------------------------------------
   // List heads
   // ---------------------------------------------------------------------------
+  // Each head is also kept as the check bits of the free descriptor that links
+  // to it, so a write that links to the head needs no encoder.
+  logic [10:0] head_next  [4];
+  logic [3:0]  empty_next;
+  logic [6:0]  head_check [4];
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      head_next[bank]  = head[bank];
+      empty_next[bank] = empty[bank];
+      if (release_to_list && release_bank == 2'(bank)) begin
+        head_next[bank]  = release_ptr[10:0];
+        empty_next[bank] = 1'b0;
+      end else if (return_listed[bank]) begin
+        head_next[bank]  = return_ptr[10:0];
+        empty_next[bank] = 1'b0;
+      end else if (commit[bank]) begin
+        head_next[bank]  = result_next[bank][10:0];
+        empty_next[bank] = result_next[bank][11] | result_uncorrectable[bank];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
       if (!rst_n) begin
-        head[bank]  <= FIRST_FREE;
-        empty[bank] <= 1'b0;
-      end else if (release_to_list && release_bank == 2'(bank)) begin
-        head[bank]  <= release_ptr[10:0];
-        empty[bank] <= 1'b0;
-      end else if (return_to_list && return_bank == 2'(bank)) begin
-        head[bank]  <= return_ptr[10:0];
-        empty[bank] <= 1'b0;
-      end else if (commit[bank]) begin
-        head[bank]  <= result_next[bank][10:0];
-        empty[bank] <= result_next[bank][11] | result_uncorrectable[bank];
+        head[bank]       <= FIRST_FREE;
+        empty[bank]      <= 1'b0;
+        head_check[bank] <= secded_check({21'd0, FIRST_FREE});
+      end else begin
+        head[bank]       <= head_next[bank];
+        empty[bank]      <= empty_next[bank];
+        head_check[bank] <= secded_check({20'd0, empty_next[bank], head_next[bank]});
       end
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      list_word[bank] = {head_check[bank], 20'd0, empty[bank], head[bank]};
     end
   end
 

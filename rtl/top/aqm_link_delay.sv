@@ -19,15 +19,20 @@ module aqm_link_delay (
   input  logic        ptr_return_valid,
   input  logic [12:0] ptr_return,
 
+  // Entry one stage before the output
+  output logic        early_valid,
+  output logic        early_link,
+  output logic [12:0] early_ptr,
+  output logic [12:0] early_next,
+  output logic        early_eop,
+  output logic        early_trim,
+  output logic [7:0]  early_bytes,
+  output logic [1:0]  early_slice,
+
   // Delayed entry
   output logic        out_valid,
   output logic        out_link,
   output logic [12:0] out_ptr,
-  output logic [12:0] out_next,
-  output logic        out_eop,
-  output logic        out_trim,
-  output logic [7:0]  out_bytes,
-  output logic [1:0]  out_slice,
   output logic [7:0]  out_voq
 );
 
@@ -49,7 +54,7 @@ module aqm_link_delay (
   } entry_t;
 
   logic   [STAGES-1:0] stage_valid;
-  entry_t              stage_entry [STAGES];
+  entry_t              stage_entry [STAGES-1];
   entry_t              port_entry;
 
   assign port_entry = '{
@@ -73,20 +78,30 @@ module aqm_link_delay (
 
   always_ff @(posedge clk) begin
     stage_entry[0] <= port_entry;
-    for (int stage = 1; stage < STAGES; stage++) begin
+    for (int stage = 1; stage < STAGES - 1; stage++) begin
       stage_entry[stage] <= stage_entry[stage-1];
     end
   end
 
+  // Last stage
+  // The descriptor fields leave one stage early for encoding, so only what
+  // the free lists and the announcement use is kept here.
+  always_ff @(posedge clk) begin
+    out_link <= stage_entry[STAGES-2].link;
+    out_ptr  <= stage_entry[STAGES-2].ptr;
+    out_voq  <= stage_entry[STAGES-2].voq;
+  end
+
+  assign early_valid = stage_valid[STAGES-2];
+  assign early_link  = stage_entry[STAGES-2].link;
+  assign early_ptr   = stage_entry[STAGES-2].ptr;
+  assign early_next  = stage_entry[STAGES-2].next;
+  assign early_eop   = stage_entry[STAGES-2].eop;
+  assign early_trim  = stage_entry[STAGES-2].trim;
+  assign early_bytes = stage_entry[STAGES-2].bytes;
+  assign early_slice = stage_entry[STAGES-2].slice;
+
   assign out_valid = stage_valid[STAGES-1];
-  assign out_link  = stage_entry[STAGES-1].link;
-  assign out_ptr   = stage_entry[STAGES-1].ptr;
-  assign out_next  = stage_entry[STAGES-1].next;
-  assign out_eop   = stage_entry[STAGES-1].eop;
-  assign out_trim  = stage_entry[STAGES-1].trim;
-  assign out_bytes = stage_entry[STAGES-1].bytes;
-  assign out_slice = stage_entry[STAGES-1].slice;
-  assign out_voq   = stage_entry[STAGES-1].voq;
 
   // One pointer outcome per admission slot
   link_or_return : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

@@ -33,8 +33,27 @@ module aqm_secded_dec
     end
   end
 
+  // Uncorrectable syndromes
+  // The flag is looked up from the syndrome alone, so it does not wait for
+  // the 32 column compares.
+  function automatic logic [127:0] uncorrectable_table();
+    logic known;
+    for (int value = 0; value < 128; value++) begin
+      known = value == 0;
+      for (int row = 0; row < 7; row++) begin
+        known = known | (7'(value) == 7'(1 << row));
+      end
+      for (int data_bit = 0; data_bit < 32; data_bit++) begin
+        known = known | (7'(value) == secded_column(5'(data_bit)));
+      end
+      uncorrectable_table[value] = ~known;
+    end
+  endfunction
+
+  localparam logic [127:0] UNCORRECTABLE = uncorrectable_table();
+
   assign data          = codeword[31:0] ^ flip;
   assign corrected     = (|flip) | check_error;
-  assign uncorrectable = (|syndrome) & ~corrected;
+  assign uncorrectable = UNCORRECTABLE[syndrome];
 
 endmodule

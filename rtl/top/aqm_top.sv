@@ -421,7 +421,18 @@ module aqm_top
   logic        corr_event;
   logic        uncorr_event;
   logic        refill_uncorrectable;
+  logic        refill_uncorrectable_held;
   logic [12:0] free_count;
+
+  // The free lists sit beside the banks, far from the register block, so
+  // their error event is registered once before it travels north.
+  always_ff @(posedge clk) begin
+    if (!top_rst_n) begin
+      refill_uncorrectable_held <= 1'b0;
+    end else begin
+      refill_uncorrectable_held <= refill_uncorrectable;
+    end
+  end
 
   aqm_apb_regs u_apb (
     .apb_clk         (apb_clk),
@@ -442,7 +453,7 @@ module aqm_top
     .ecc_inject_done (ecc_inject_done),
     .deq_event       (deq_event),
     .corr_event      (corr_event),
-    .uncorr_event    (uncorr_event | refill_uncorrectable),
+    .uncorr_event    (uncorr_event | refill_uncorrectable_held),
     .free_count      (free_count),
     .cfg_valid       (cfg_valid),
     .cfg_write       (cfg_write),
@@ -456,28 +467,31 @@ module aqm_top
   // ---------------------------------------------------------------------------
   // Link delay line and descriptor writes
   // ---------------------------------------------------------------------------
+  logic        early_valid;
+  logic        early_cell;
+  logic [12:0] early_ptr;
+  logic [12:0] early_next;
+  logic        early_eop;
+  logic        early_trim;
+  logic [7:0]  early_bytes;
+  logic [1:0]  early_slice;
   logic        link_valid;
   logic        link_cell;
   logic [12:0] link_ptr;
-  logic [12:0] link_next;
-  logic        link_eop;
-  logic        link_trim;
-  logic [7:0]  link_bytes;
-  logic [1:0]  link_slice;
   logic [7:0]  link_voq;
-  logic [11:0] return_next;
+  logic [38:0] list_word [4];
+  logic [3:0]  return_listed;
   logic        release_valid;
   logic [12:0] release_ptr;
-  logic [11:0] release_next;
   logic        init_write;
   logic [10:0] init_index;
   logic [11:0] init_next;
   logic [3:0]  lane_a_valid;
-  logic [10:0] lane_a_index;
-  logic [38:0] lane_a_word;
+  logic [10:0] lane_a_index [4];
+  logic [38:0] lane_a_word  [4];
   logic [3:0]  lane_b_valid;
   logic [10:0] lane_b_index;
-  logic [38:0] lane_b_word;
+  logic [38:0] lane_b_word  [4];
 
   aqm_link_delay u_link_delay (
     .clk              (clk),
@@ -492,33 +506,38 @@ module aqm_top
     .lnk_voq          (lnk_voq),
     .ptr_return_valid (ptr_return_valid),
     .ptr_return       (ptr_return),
+    .early_valid      (early_valid),
+    .early_link       (early_cell),
+    .early_ptr        (early_ptr),
+    .early_next       (early_next),
+    .early_eop        (early_eop),
+    .early_trim       (early_trim),
+    .early_bytes      (early_bytes),
+    .early_slice      (early_slice),
     .out_valid        (link_valid),
     .out_link         (link_cell),
     .out_ptr          (link_ptr),
-    .out_next         (link_next),
-    .out_eop          (link_eop),
-    .out_trim         (link_trim),
-    .out_bytes        (link_bytes),
-    .out_slice        (link_slice),
     .out_voq          (link_voq)
   );
 
   aqm_desc_writer u_desc_writer (
     .clk             (clk),
     .rst_n           (top_rst_n),
+    .early_valid     (early_valid),
+    .early_cell      (early_cell),
+    .early_ptr       (early_ptr),
+    .early_next      (early_next),
+    .early_eop       (early_eop),
+    .early_trim      (early_trim),
+    .early_bytes     (early_bytes),
+    .early_slice     (early_slice),
     .link_valid      (link_valid),
     .link_cell       (link_cell),
-    .link_ptr        (link_ptr),
-    .link_next       (link_next),
-    .link_eop        (link_eop),
-    .link_trim       (link_trim),
-    .link_bytes      (link_bytes),
-    .link_slice      (link_slice),
     .link_voq        (link_voq),
-    .return_next     (return_next),
+    .list_word       (list_word),
+    .return_listed   (return_listed),
     .release_valid   (release_valid),
     .release_ptr     (release_ptr),
-    .release_next    (release_next),
     .init_write      (init_write),
     .init_index      (init_index),
     .init_next       (init_next),
@@ -553,11 +572,11 @@ module aqm_top
     .clk                (clk),
     .rst_n              (top_rst_n),
     .lane_a_valid       (lane_a_valid[0]),
-    .lane_a_index       (lane_a_index),
-    .lane_a_word        (lane_a_word),
+    .lane_a_index       (lane_a_index[0]),
+    .lane_a_word        (lane_a_word[0]),
     .lane_b_valid       (lane_b_valid[0]),
     .lane_b_index       (lane_b_index),
-    .lane_b_word        (lane_b_word),
+    .lane_b_word        (lane_b_word[0]),
     .dq_read            (dq_read[0]),
     .dq_index           (dq_index),
     .refill_read        (refill_read[0]),
@@ -576,11 +595,11 @@ module aqm_top
     .clk                (clk),
     .rst_n              (top_rst_n),
     .lane_a_valid       (lane_a_valid[1]),
-    .lane_a_index       (lane_a_index),
-    .lane_a_word        (lane_a_word),
+    .lane_a_index       (lane_a_index[1]),
+    .lane_a_word        (lane_a_word[1]),
     .lane_b_valid       (lane_b_valid[1]),
     .lane_b_index       (lane_b_index),
-    .lane_b_word        (lane_b_word),
+    .lane_b_word        (lane_b_word[1]),
     .dq_read            (dq_read[1]),
     .dq_index           (dq_index),
     .refill_read        (refill_read[1]),
@@ -599,11 +618,11 @@ module aqm_top
     .clk                (clk),
     .rst_n              (top_rst_n),
     .lane_a_valid       (lane_a_valid[2]),
-    .lane_a_index       (lane_a_index),
-    .lane_a_word        (lane_a_word),
+    .lane_a_index       (lane_a_index[2]),
+    .lane_a_word        (lane_a_word[2]),
     .lane_b_valid       (lane_b_valid[2]),
     .lane_b_index       (lane_b_index),
-    .lane_b_word        (lane_b_word),
+    .lane_b_word        (lane_b_word[2]),
     .dq_read            (dq_read[2]),
     .dq_index           (dq_index),
     .refill_read        (refill_read[2]),
@@ -622,11 +641,11 @@ module aqm_top
     .clk                (clk),
     .rst_n              (top_rst_n),
     .lane_a_valid       (lane_a_valid[3]),
-    .lane_a_index       (lane_a_index),
-    .lane_a_word        (lane_a_word),
+    .lane_a_index       (lane_a_index[3]),
+    .lane_a_word        (lane_a_word[3]),
     .lane_b_valid       (lane_b_valid[3]),
     .lane_b_index       (lane_b_index),
-    .lane_b_word        (lane_b_word),
+    .lane_b_word        (lane_b_word[3]),
     .dq_read            (dq_read[3]),
     .dq_index           (dq_index),
     .refill_read        (refill_read[3]),
@@ -661,8 +680,8 @@ module aqm_top
     .return_ptr           (link_ptr),
     .release_valid        (release_valid),
     .release_ptr          (release_ptr),
-    .return_next          (return_next),
-    .release_next         (release_next),
+    .list_word            (list_word),
+    .return_listed        (return_listed),
     .queue_count          (queue_count),
     .push_release         (push_release),
     .push_refill          (push_refill),
