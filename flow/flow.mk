@@ -179,3 +179,40 @@ place-all: $(foreach level,$(LEVELS),$(call place_dir,$(level))/check.txt)
 place-picture: doc/img/$(LEVEL)_placed.png
 
 .PHONY: FORCE floorplan place place-all place-picture
+
+# ------------------------------------------------------------------------------
+# Clock tree and routing
+# ------------------------------------------------------------------------------
+
+# These stages time the slow and the fast corner together, so they read their
+# own libraries and setup.tcl reads none. The fast corner takes the same
+# threshold voltages as the slow one, so that repair picks from one set.
+CORNER_FAST_LIBS = $(foreach lib,$(FAST_LIBS),$(if $(findstring _SLVT_,$(lib)),,$(lib)))
+corner_env = LIBERTY= SLOW_LIBERTY="$(abspath $(SLOW_LIBS))" FAST_LIBERTY="$(abspath $(CORNER_FAST_LIBS))"
+
+define hash_corner_inputs
+@mkdir -p $(@D)
+@{ echo '$(call stage_env,$(1)) $(corner_env)'; sha256sum $(2); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+corner_setup = $(call flow_setup,$(1)) flow/corners.tcl
+
+$(OUT)/%/place/6_cts.sha: FORCE $(OUT)/%/place/5_place.odb flow/cts.tcl \
+    $$(call corner_setup,$$*) constraints/%.func.sdc $(CORNER_FAST_LIBS)
+	$(call hash_corner_inputs,$*,$(filter-out FORCE $(CORNER_FAST_LIBS),$^))
+
+$(OUT)/%/place/6_cts.odb: $(OUT)/%/place/6_cts.sha
+	$(call run_stage,$*,6_cts,cts,$(corner_env))
+
+$(OUT)/%/place/7_route.sha: FORCE $(OUT)/%/place/6_cts.odb flow/route.tcl \
+    $$(call corner_setup,$$*) constraints/%.func.sdc
+	$(call hash_corner_inputs,$*,$(filter-out FORCE,$^))
+
+$(OUT)/%/place/7_route.odb: $(OUT)/%/place/7_route.sha
+	$(call run_stage,$*,7_route,route,$(corner_env))
+
+cts: $(PLACE_DIR)/6_cts.odb
+route: $(PLACE_DIR)/7_route.odb
+
+.PHONY: cts route
