@@ -13,3 +13,5 @@ top_admit_m7,aqm_top,3b9edeb,5_place,-262.6,-28757.2,-262.6,6.4,126970,not run,5
 slice_final,aqm_slice,ff88637,5_place,-8.1,-8.1,-8.1,-7.1,2182,not run,4099.1,13848,placement.rst
 admit_final,aqm_admit,ff88637,5_place,0.0,0.0,12.2,-9.2,0,not run,5490.6,21286,placement.rst
 top_final,aqm_top,8ccdd0c,5_place,-368.7,-128658.4,-368.7,-2.6,137567,not run,56651.5,36019,placement.rst
+slice_cts,aqm_slice,2db7b0d,6_cts,-46.9,-2880.9,-46.9,-9.1,2182,not run,,19248,slice_route.rst
+slice_route_first,aqm_slice,2db7b0d,7_route (stopped),-149.9,,-149.9,,3402,not run,,,slice_route.rst
