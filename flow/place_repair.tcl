@@ -22,6 +22,13 @@ repair_timing -setup -setup_margin $plan_setup_margin
 
 detailed_placement
 optimize_mirroring
+
+# Legalising moves the repaired cells off their ideal spots, which costs the
+# long dequeue and link paths most, so setup is repaired once more on the
+# legal placement and legalised again.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $plan_setup_margin
+detailed_placement
 check_placement -verbose
 
 save_stage 5_place
