@@ -13,11 +13,14 @@ module aqm_bank_ctrl
   input  logic        lane_a_valid,
   input  logic [10:0] lane_a_index,
   input  logic [38:0] lane_a_word,
+  input  logic [1:0]  lane_a_flip,
 
   // Lane B: releases and initialisation
   input  logic        lane_b_valid,
   input  logic [10:0] lane_b_index,
   input  logic [38:0] lane_b_word,
+  input  logic        release_valid,
+  input  logic [10:0] release_index,
 
   // Reads
   input  logic        dq_read,
@@ -49,10 +52,14 @@ module aqm_bank_ctrl
   // Write queue state
   // ---------------------------------------------------------------------------
   // An entry keeps the check bits and the data bits that can be set. The spare
-  // bits are always written 0, so they are put back as 0 on the way out.
+  // bits are always written 0, so they are put back as 0 on the way out. The
+  // codeword is kept clean, with the injected bit flips beside it. Only the
+  // newest entry of an index is live, so a read matches at most one entry.
   logic [10:0]            entry_index [QUEUE_DEPTH];
   logic [32:0]            entry_code  [QUEUE_DEPTH];
+  logic [1:0]             entry_flip  [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] entry_valid;
+  logic [QUEUE_DEPTH-1:0] entry_live;
   logic [3:0]             read_slot;
   logic [3:0]             write_slot;
   logic [3:0]             lane_b_slot;
@@ -81,14 +88,17 @@ module aqm_bank_ctrl
   logic [38:0] ram_rdata;
   logic [10:0] drain_index;
   logic [32:0] drain_code;
+  logic [1:0]  drain_flip;
 
   always_comb begin
     drain_index = '0;
     drain_code  = '0;
+    drain_flip  = '0;
     for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
       if (read_slot == 4'(slot)) begin
         drain_index = entry_index[slot];
         drain_code  = entry_code[slot];
+        drain_flip  = entry_flip[slot];
       end
     end
   end
@@ -105,77 +115,69 @@ module aqm_bank_ctrl
     .en    (ram_en),
     .we    (ram_we),
     .addr  (ram_addr),
-    .wdata (full_code(drain_code)),
+    .wdata (full_code(drain_code) ^ {37'd0, drain_flip}),
     .rdata (ram_rdata)
   );
 
   // ---------------------------------------------------------------------------
   // Read forwarding
   // ---------------------------------------------------------------------------
-  // The newest matching entry is picked in the read cycle: slots below the
-  // write slot are newer than those at or above it. It stays in place for the
-  // next cycle, because a read cycle drains nothing and new writes only fill
-  // empty slots, so its word is selected beside the SRAM access.
-  logic [QUEUE_DEPTH-1:0] dq_match;
-  logic [QUEUE_DEPTH-1:0] refill_match;
-  logic [QUEUE_DEPTH-1:0] newer;
-  logic [QUEUE_DEPTH-1:0] dq_pick;
-  logic [QUEUE_DEPTH-1:0] refill_pick;
-  logic [QUEUE_DEPTH-1:0] pick_held;
+  // The read address and the live flags of the read cycle are registered, and
+  // the compare runs in the cycle after, beside the SRAM access. Entries live
+  // in the read cycle keep their contents then, because a read cycle drains
+  // nothing and new writes only fill empty slots. The dequeue head arrives
+  // late in its cycle, so it only reaches the address register.
+  logic [10:0]            read_index_held;
+  logic [QUEUE_DEPTH-1:0] live_held;
+  logic [QUEUE_DEPTH-1:0] pick;
   logic                   forward_held;
   logic [32:0]            forward_code;
-  logic [38:0]            read_word;
-  logic [31:0]            read_bits;
-
-  function automatic logic [QUEUE_DEPTH-1:0] highest(input logic [QUEUE_DEPTH-1:0] slots);
-    logic above;
-    above = 1'b0;
-    for (int slot = QUEUE_DEPTH - 1; slot >= 0; slot--) begin
-      highest[slot] = slots[slot] & ~above;
-      above         = above | slots[slot];
-    end
-  endfunction
-
-  function automatic logic [QUEUE_DEPTH-1:0] newest(input logic [QUEUE_DEPTH-1:0] slots,
-                                                     input logic [QUEUE_DEPTH-1:0] after_write);
-    return (|(slots & after_write)) ? highest(slots & after_write) : highest(slots & ~after_write);
-  endfunction
-
-  // Both reads are compared in full and the dequeue read, whose head arrives
-  // late in the cycle, only selects between the results.
-  always_comb begin
-    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-      dq_match[slot]     = entry_valid[slot] & (entry_index[slot] == dq_index);
-      refill_match[slot] = entry_valid[slot] & (entry_index[slot] == refill_index);
-      newer[slot]        = 4'(slot) < write_slot;
-    end
-  end
-
-  assign dq_pick     = newest(dq_match, newer);
-  assign refill_pick = newest(refill_match, newer);
+  logic [1:0]             forward_flip;
+  logic [38:0]            forward_word;
+  logic [31:0]            forward_bits;
+  logic [31:0]            ram_bits;
+  logic                   ram_corrected;
+  logic                   ram_uncorrectable;
 
   always_ff @(posedge clk) begin
-    pick_held    <= dq_read ? dq_pick : refill_pick;
-    forward_held <= dq_read ? (|dq_match) : (|refill_match);
+    read_index_held <= dq_read ? dq_index : refill_index;
+    live_held       <= entry_live;
   end
+
+  always_comb begin
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      pick[slot] = live_held[slot] & (entry_index[slot] == read_index_held);
+    end
+  end
+
+  assign forward_held = |pick;
 
   always_comb begin
     forward_code = '0;
+    forward_flip = '0;
     for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-      forward_code = forward_code | (entry_code[slot] & {33{pick_held[slot]}});
+      forward_code = forward_code | (entry_code[slot] & {33{pick[slot]}});
+      forward_flip = forward_flip | (entry_flip[slot] & {2{pick[slot]}});
     end
   end
 
-  assign read_word = forward_held ? full_code(forward_code) : ram_rdata;
+  // Forwarded word
+  // A queued word is a clean codeword plus the injected flips of bits 0 and
+  // 1, so its decoded form follows from the flips alone and only the SRAM
+  // word passes the decoder.
+  assign forward_word = full_code(forward_code);
+  assign forward_bits = forward_word[31:0] ^ {30'd0, {2{&forward_flip}}};
 
   aqm_secded_dec u_decoder (
-    .codeword      (read_word),
-    .data          (read_bits),
-    .corrected     (read_corrected),
-    .uncorrectable (read_uncorrectable)
+    .codeword      (ram_rdata),
+    .data          (ram_bits),
+    .corrected     (ram_corrected),
+    .uncorrectable (ram_uncorrectable)
   );
 
-  assign read_data = descriptor_t'(read_bits);
+  assign read_data          = descriptor_t'(forward_held ? forward_bits : ram_bits);
+  assign read_corrected     = forward_held ? (^forward_flip) : ram_corrected;
+  assign read_uncorrectable = forward_held ? (&forward_flip) : ram_uncorrectable;
 
   // ---------------------------------------------------------------------------
   // Queue update
@@ -188,9 +190,11 @@ module aqm_bank_ctrl
       if (lane_a_valid && write_slot == 4'(slot)) begin
         entry_index[slot] <= lane_a_index;
         entry_code[slot]  <= stored_code(lane_a_word);
+        entry_flip[slot]  <= lane_a_flip;
       end else if (lane_b_valid && lane_b_slot == 4'(slot)) begin
         entry_index[slot] <= lane_b_index;
         entry_code[slot]  <= stored_code(lane_b_word);
+        entry_flip[slot]  <= 2'b00;
       end
     end
   end
@@ -198,6 +202,7 @@ module aqm_bank_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
+      entry_live  <= '0;
       read_slot   <= 4'd0;
       write_slot  <= 4'd0;
       occupancy   <= 4'd0;
@@ -205,8 +210,18 @@ module aqm_bank_ctrl
       for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
         if ((lane_a_valid && write_slot == 4'(slot)) || (lane_b_valid && lane_b_slot == 4'(slot))) begin
           entry_valid[slot] <= 1'b1;
-        end else if (drain && read_slot == 4'(slot)) begin
-          entry_valid[slot] <= 1'b0;
+          entry_live[slot]  <= 1'b1;
+        end else begin
+          if (drain && read_slot == 4'(slot)) begin
+            entry_valid[slot] <= 1'b0;
+            entry_live[slot]  <= 1'b0;
+          end
+          // Initialisation writes distinct indices into an empty queue, so
+          // only links, returns and releases can make an entry stale.
+          if ((lane_a_valid && entry_index[slot] == lane_a_index)
+              || (release_valid && entry_index[slot] == release_index)) begin
+            entry_live[slot] <= 1'b0;
+          end
         end
       end
       occupancy <= occupancy_next;
@@ -230,12 +245,18 @@ module aqm_bank_ctrl
   queue_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     occupancy_next <= 4'(QUEUE_DEPTH));
 
+  release_on_lane_b : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    release_valid |-> lane_b_valid && lane_b_index == release_index);
+
   lanes_distinct : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(lane_a_valid && lane_b_valid && lane_a_index == lane_b_index));
 
   spare_bits_zero : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(lane_a_valid && (lane_a_word[30:26] != 5'd0 || lane_a_word[13]))
     && !(lane_b_valid && (lane_b_word[30:26] != 5'd0 || lane_b_word[13])));
+
+  one_live_match : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $onehot0(pick) && (entry_live & ~entry_valid) == '0);
 
   dequeue_read_first : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     dq_read |-> ram_en && !ram_we && ram_addr == dq_index);

@@ -43,7 +43,9 @@ module aqm_desc_writer
   output logic [3:0]  lane_a_valid,
   output logic [10:0] lane_a_index [4],
   output logic [38:0] lane_a_word  [4],
+  output logic [1:0]  lane_a_flip  [4],
   output logic [3:0]  lane_b_valid,
+  output logic [3:0]  lane_b_release,
   output logic [10:0] lane_b_index,
   output logic [38:0] lane_b_word  [4],
 
@@ -63,7 +65,7 @@ module aqm_desc_writer
   logic        inject_taken;
   logic        inject_early;
   logic        inject_late;
-  logic [38:0] inject_mask;
+  logic [1:0]  inject_flip;
 
   always_comb begin
     early_data        = '0;
@@ -84,7 +86,7 @@ module aqm_desc_writer
   // cleared, whenever the register block clears it. The choice is made one
   // cycle before the write, and the done pulse keeps its cycle.
   assign inject_early = early_valid & early_cell & (|ecc_inject) & ~inject_taken;
-  assign inject_mask  = {37'd0, inject_early & ecc_inject[1], inject_early};
+  assign inject_flip  = {inject_early & ecc_inject[1], inject_early};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,7 +121,8 @@ module aqm_desc_writer
     for (int bank = 0; bank < 4; bank++) begin
       bank_cell[bank]    <= early_cell;
       lane_a_index[bank] <= early_ptr[10:0];
-      bank_code[bank]    <= early_code ^ inject_mask;
+      bank_code[bank]    <= early_code;
+      lane_a_flip[bank]  <= inject_flip;
       bank_return[bank]  <= secded_check({21'd0, early_ptr[10:0]});
     end
   end
@@ -156,7 +159,8 @@ module aqm_desc_writer
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      lane_b_valid[bank] = init_write | (release_valid & (release_ptr[12:11] == 2'(bank)));
+      lane_b_release[bank] = release_valid & (release_ptr[12:11] == 2'(bank));
+      lane_b_valid[bank]   = init_write | lane_b_release[bank];
     end
   end
 

@@ -243,23 +243,42 @@ module aqm_free_lists
   // ---------------------------------------------------------------------------
   // Each head is also kept as the check bits of the free descriptor that links
   // to it, so a write that links to the head needs no encoder.
-  logic [10:0] head_next  [4];
+  logic [10:0] head_next   [4];
   logic [3:0]  empty_next;
-  logic [6:0]  head_check [4];
+  logic [6:0]  head_check  [4];
+  logic [6:0]  check_next  [4];
+  logic [6:0]  release_check;
+  logic [6:0]  return_check;
+  logic [6:0]  result_check [4];
+
+  // Check bits of every candidate head, formed before the select
+  assign release_check = secded_check({21'd0, release_ptr[10:0]});
+  assign return_check  = secded_check({21'd0, return_ptr[10:0]});
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      result_check[bank] = secded_check({20'd0, result_next[bank][11] | result_uncorrectable[bank],
+                                         result_next[bank][10:0]});
+    end
+  end
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       head_next[bank]  = head[bank];
       empty_next[bank] = empty[bank];
+      check_next[bank] = head_check[bank];
       if (release_to_list && release_bank == 2'(bank)) begin
         head_next[bank]  = release_ptr[10:0];
         empty_next[bank] = 1'b0;
+        check_next[bank] = release_check;
       end else if (return_listed[bank]) begin
         head_next[bank]  = return_ptr[10:0];
         empty_next[bank] = 1'b0;
+        check_next[bank] = return_check;
       end else if (commit[bank]) begin
         head_next[bank]  = result_next[bank][10:0];
         empty_next[bank] = result_next[bank][11] | result_uncorrectable[bank];
+        check_next[bank] = result_check[bank];
       end
     end
   end
@@ -273,7 +292,7 @@ module aqm_free_lists
       end else begin
         head[bank]       <= head_next[bank];
         empty[bank]      <= empty_next[bank];
-        head_check[bank] <= secded_check({20'd0, empty_next[bank], head_next[bank]});
+        head_check[bank] <= check_next[bank];
       end
     end
   end

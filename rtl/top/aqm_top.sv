@@ -489,7 +489,9 @@ module aqm_top
   logic [3:0]  lane_a_valid;
   logic [10:0] lane_a_index [4];
   logic [38:0] lane_a_word  [4];
+  logic [1:0]  lane_a_flip  [4];
   logic [3:0]  lane_b_valid;
+  logic [3:0]  lane_b_release;
   logic [10:0] lane_b_index;
   logic [38:0] lane_b_word  [4];
 
@@ -546,7 +548,9 @@ module aqm_top
     .lane_a_valid    (lane_a_valid),
     .lane_a_index    (lane_a_index),
     .lane_a_word     (lane_a_word),
+    .lane_a_flip     (lane_a_flip),
     .lane_b_valid    (lane_b_valid),
+    .lane_b_release  (lane_b_release),
     .lane_b_index    (lane_b_index),
     .lane_b_word     (lane_b_word),
     .dq_enq_valid    (dq_enq_valid),
@@ -574,9 +578,12 @@ module aqm_top
     .lane_a_valid       (lane_a_valid[0]),
     .lane_a_index       (lane_a_index[0]),
     .lane_a_word        (lane_a_word[0]),
+    .lane_a_flip        (lane_a_flip[0]),
     .lane_b_valid       (lane_b_valid[0]),
     .lane_b_index       (lane_b_index),
     .lane_b_word        (lane_b_word[0]),
+    .release_valid      (lane_b_release[0]),
+    .release_index      (release_ptr[10:0]),
     .dq_read            (dq_read[0]),
     .dq_index           (dq_index),
     .refill_read        (refill_read[0]),
@@ -597,9 +604,12 @@ module aqm_top
     .lane_a_valid       (lane_a_valid[1]),
     .lane_a_index       (lane_a_index[1]),
     .lane_a_word        (lane_a_word[1]),
+    .lane_a_flip        (lane_a_flip[1]),
     .lane_b_valid       (lane_b_valid[1]),
     .lane_b_index       (lane_b_index),
     .lane_b_word        (lane_b_word[1]),
+    .release_valid      (lane_b_release[1]),
+    .release_index      (release_ptr[10:0]),
     .dq_read            (dq_read[1]),
     .dq_index           (dq_index),
     .refill_read        (refill_read[1]),
@@ -620,9 +630,12 @@ module aqm_top
     .lane_a_valid       (lane_a_valid[2]),
     .lane_a_index       (lane_a_index[2]),
     .lane_a_word        (lane_a_word[2]),
+    .lane_a_flip        (lane_a_flip[2]),
     .lane_b_valid       (lane_b_valid[2]),
     .lane_b_index       (lane_b_index),
     .lane_b_word        (lane_b_word[2]),
+    .release_valid      (lane_b_release[2]),
+    .release_index      (release_ptr[10:0]),
     .dq_read            (dq_read[2]),
     .dq_index           (dq_index),
     .refill_read        (refill_read[2]),
@@ -643,9 +656,12 @@ module aqm_top
     .lane_a_valid       (lane_a_valid[3]),
     .lane_a_index       (lane_a_index[3]),
     .lane_a_word        (lane_a_word[3]),
+    .lane_a_flip        (lane_a_flip[3]),
     .lane_b_valid       (lane_b_valid[3]),
     .lane_b_index       (lane_b_index),
     .lane_b_word        (lane_b_word[3]),
+    .release_valid      (lane_b_release[3]),
+    .release_index      (release_ptr[10:0]),
     .dq_read            (dq_read[3]),
     .dq_index           (dq_index),
     .refill_read        (refill_read[3]),
