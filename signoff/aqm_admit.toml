@@ -64,6 +64,11 @@ model = ["models/fakeregfile_64x64.sv"]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# Only the bench, which runs the whole design, uses this macro.
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["models/fakeram7_2048x39.sv"]
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

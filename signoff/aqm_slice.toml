@@ -50,6 +50,16 @@ sdc  = ["constraints/aqm_slice.shift.sdc"]
 name  = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# Only the bench, which runs the whole design, uses this macro.
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# Only the bench, which runs the whole design, uses this macro.
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["models/fakeram7_2048x39.sv"]
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
