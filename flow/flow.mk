@@ -181,7 +181,7 @@ place-picture: doc/img/$(LEVEL)_placed.png
 .PHONY: FORCE floorplan place place-all place-picture
 
 # ------------------------------------------------------------------------------
-# Clock tree and routing
+# Clock tree, routing and final views
 # ------------------------------------------------------------------------------
 
 # These stages time the slow and the fast corner together, so they read their
@@ -212,7 +212,27 @@ $(OUT)/%/place/7_route.sha: FORCE $(OUT)/%/place/6_cts.odb flow/route.tcl \
 $(OUT)/%/place/7_route.odb: $(OUT)/%/place/7_route.sha
 	$(call run_stage,$*,7_route,route,$(corner_env))
 
+# The final stage writes the sign-off views next to the netlist.
+$(OUT)/%/place/8_final.sha: FORCE $(OUT)/%/place/7_route.odb flow/final.tcl \
+    $$(call corner_setup,$$*) constraints/%.func.sdc
+	$(call hash_corner_inputs,$*,$(filter-out FORCE,$^))
+
+$(OUT)/%/final.def: $(OUT)/%/place/8_final.sha
+	$(call run_stage,$*,8_final,final,$(corner_env) FINAL_DIR=$(abspath $(@D)))
+	@cat $(OUT)/$*/place/reports/8_final_figures.tcl
+
+$(OUT)/%/final.v $(OUT)/%/final.spef: $(OUT)/%/final.def ;
+
+# Standard cells take their layout from the kit. The register files have none
+# and stay empty cells, which sign-off treats as black boxes.
+$(OUT)/%/final.gds: $(OUT)/%/final.def flow/stream_gds.py
+	@echo "$*: GDS"
+	@PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/stream_gds.py $* $< $@ \
+	  > $(OUT)/$*/place/stream_gds.log 2>&1 || { tail -n 30 $(OUT)/$*/place/stream_gds.log; rm -f $@; false; }
+	@tail -n 1 $(OUT)/$*/place/stream_gds.log
+
 cts: $(PLACE_DIR)/6_cts.odb
 route: $(PLACE_DIR)/7_route.odb
+final: $(LEVEL_DIR)/final.gds
 
-.PHONY: cts route
+.PHONY: cts route final

@@ -24,10 +24,13 @@ check_antennas -report_file $reports/7_route_antenna.rpt
 #  Repair on global routes
 # -----------------------------------------------------------------------------
 
+# Hold was met with margin behind the tree. Here it is only mended where it
+# fails, and with few buffers, because each round of hold buffers crowded
+# the die further and cost setup on the next global route.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $plan_setup_margin
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_timing -hold -hold_margin 0 -max_buffer_percent 5
 
 global_route -start_incremental
 detailed_placement
@@ -37,42 +40,13 @@ global_route -end_incremental
 #  Detailed route
 # -----------------------------------------------------------------------------
 
-# The register files stand off the M4 track grid, so their pins get tracks
-# of their own, added as a second pattern of that layer's grid.
-set block [ord::get_db_block]
-set layer [[ord::get_db_tech] findLayer M4]
-set grid [$block findTrackGrid $layer]
-lassign [$grid getGridPatternY 0] origin count step
-set offsets {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    foreach shape [$iterm getGeometries] {
-      lassign $shape shape_layer box
-      if {$shape_layer eq $layer} {
-        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-        set offset [expr {($centre - $origin) % $step}]
-        if {$offset != 0 && $offset ni $offsets} {
-          lappend offsets $offset
-        }
-      }
-    }
-  }
-}
-foreach offset $offsets {
-  $grid addGridPatternY [expr {$origin + $offset}] [expr {$count - 1}] $step
-}
-puts "route: [llength $offsets] M4 track patterns added for register file pins"
-
 detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
 
 # -----------------------------------------------------------------------------
 #  Fill
 # -----------------------------------------------------------------------------
 
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
 check_placement -verbose
 
