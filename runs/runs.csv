@@ -15,3 +15,13 @@ admit_final,aqm_admit,ff88637,5_place,0.0,0.0,12.2,-9.2,0,not run,5490.6,21286,p
 top_final,aqm_top,8ccdd0c,5_place,-368.7,-128658.4,-368.7,-2.6,137567,not run,56651.5,36019,placement.rst
 slice_cts,aqm_slice,2db7b0d,6_cts,-46.9,-2880.9,-46.9,-9.1,2182,not run,,19248,slice_route.rst
 slice_route_first,aqm_slice,2db7b0d,7_route (stopped),-149.9,,-149.9,,3402,not run,,,slice_route.rst
+top_link_encoded,aqm_top,2db7b0d,5_place,-178.2,-13416.5,-178.2,-3.9,119233,not run,56837.3,37192,top_timing.rst
+top_live_entries,aqm_top,working tree,5_place,-326.3,-19863.6,-326.3,-4.2,163289,not run,57277.8,40888,top_timing.rst
+top_head_check,aqm_top,working tree,5_place,-193.6,-14897.2,-193.6,6.4,156040,not run,57276.8,40114,top_timing.rst
+top_second_repair,aqm_top,working tree,5_place,-182.9,-8836.4,-182.9,6.4,155297,not run,57288.9,40189,top_timing.rst
+top_read_compare_e1,aqm_top,c2073bf,5_place,-103.0,-3503.9,-103.0,-2.5,126214,not run,57058.7,38730,top_timing.rst
+top_bank_qualified,aqm_top,working tree,5_place,-243.1,-17368.9,-243.1,-2.8,112504,not run,56889.4,38068,top_timing.rst
+top_repair_margin,aqm_top,c2073bf,5_place,-110.2,-7547.1,-110.2,-2.9,142601,not run,57094.2,39958,top_timing.rst
+top_syndrome_tables,aqm_top,working tree,5_place,-183.8,-9231.7,-183.8,-4.7,129263,not run,57097.1,39164,top_timing.rst
+top_column_compares,aqm_top,working tree,5_place,-189.1,-10233.3,-189.1,6.4,127787,not run,56901.7,37503,top_timing.rst
+slice_second_repair,aqm_slice,c2073bf,5_place,0.0,0.0,5.7,-7.1,1983,not run,4101.9,13849,top_timing.rst
