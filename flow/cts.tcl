@@ -12,13 +12,44 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
+#  Port buffers
+# -----------------------------------------------------------------------------
+
+# Every switching port must meet a buffer. Placement leaves ports whose budget
+# the constraints give without one, so each port net that reaches any other
+# cell gets a buffer here. The clock and the scan enable are left to the tree
+# and the fanout repair.
+set block [ord::get_db_block]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk scan_en}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+  incr port_buffers
+}
+puts "cts: $port_buffers ports buffered"
+detailed_placement
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
 #  Register file clocks off the tree
 # -----------------------------------------------------------------------------
 
 # The tree builder would give the register files a macro tree of their own,
 # clocked well ahead of the flops. Their clock pins are taken off the net
 # here and hung on the register tree afterwards.
-set block [ord::get_db_block]
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
