@@ -25,3 +25,5 @@ top_repair_margin,aqm_top,c2073bf,5_place,-110.2,-7547.1,-110.2,-2.9,142601,not 
 top_syndrome_tables,aqm_top,working tree,5_place,-183.8,-9231.7,-183.8,-4.7,129263,not run,57097.1,39164,top_timing.rst
 top_column_compares,aqm_top,working tree,5_place,-189.1,-10233.3,-189.1,6.4,127787,not run,56901.7,37503,top_timing.rst
 slice_second_repair,aqm_slice,c2073bf,5_place,0.0,0.0,5.7,-7.1,1983,not run,4101.9,13849,top_timing.rst
+slice_routed,aqm_slice,c2073bf,8_final,-122.1,-28054.7,-122.1,0.9,,9,4522.4,19036,slice_route.rst
+slice_port_buffers,aqm_slice,c2073bf,8_final,-248.2,-50790.2,-248.2,-5.8,,9,4674.3,21188,slice_route.rst
