@@ -447,7 +447,16 @@ module aqm_admit #(
     .event_trim         (event_trim)
   );
 
-  quiet_during_init : assert property (@(posedge clk) disable iff (local_rst_n !== 1'b1)
+  // Checks start at the first reset, since the state before it is arbitrary.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (local_rst_n == 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  quiet_during_init : assert property (@(posedge clk) disable iff (local_rst_n !== 1'b1 || !checks_armed)
     !init_done |-> (req_valid == 4'b0) && !dq_valid)
     else $error("request during initialisation");
 

@@ -44,6 +44,15 @@ module aqm_admit_cfg #(
   input  logic        event_trim
 );
 
+  // Checks start at the first reset, since the state before it is arbitrary.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic        request_valid;
   logic        request_write;
   logic [11:0] request_addr;
@@ -190,7 +199,7 @@ module aqm_admit_cfg #(
     cfg_rdata <= request_write ? 32'b0 : read_data;
   end
 
-  commit_settled : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  commit_settled : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (commit_delay != 5'b0) |-> !request_valid)
     else $error("register access while a commit is being applied");
 

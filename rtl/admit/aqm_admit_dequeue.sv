@@ -44,6 +44,15 @@ module aqm_admit_dequeue (
   output logic [7:0]  frozen_voq
 );
 
+  // Checks start at the first reset, since the state before it is arbitrary.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Head state word: dequeue count[28:13], head pointer[12:0]
 
   logic        request_valid;
@@ -233,7 +242,7 @@ module aqm_admit_dequeue (
     end
   end
 
-  next_in_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  next_in_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     next_valid == e2_active)
     else $error("bank result out of step with the dequeue pipeline");
 

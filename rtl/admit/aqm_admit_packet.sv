@@ -33,6 +33,15 @@ module aqm_admit_packet (
   output logic [12:0] unused_pointer
 );
 
+  // Checks start at the first reset, since the state before it is arbitrary.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [3:0]  open;
   logic [3:0]  linked;
   logic [3:0]  refused;
@@ -117,15 +126,15 @@ module aqm_admit_packet (
     end
   end
 
-  packet_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  packet_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     cell_valid |-> (cell_first == ~open[cell_slice]))
     else $error("slice %0d broke packet order", cell_slice);
 
-  reserve_present : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  reserve_present : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     use_reserve |-> reserve_valid[cell_slice])
     else $error("end-marker of slice %0d found no reserve", cell_slice);
 
-  idle_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  idle_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (idle_fill && cell_valid) |-> (idle_slice != cell_slice))
     else $error("reserve top-up met a cell of its slice");
 

@@ -77,6 +77,15 @@ module aqm_admit_pipe (
   output logic        event_trim
 );
 
+  // Checks start at the first reset, since the state before it is arbitrary.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Tail state word: average[44:29], enqueue count[28:13], tail pointer[12:0]
 
   // ---------------------------------------------------------------------------
@@ -475,12 +484,12 @@ module aqm_admit_pipe (
   assign expected_a3 = (a4_write && a4_voq == a3_voq) ? state_word[44:0] : written_state[a3_voq];
   assign expected_a4 = written_state[a4_voq];
 
-  forwarded_count : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  forwarded_count : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     a3_valid |-> (count_in == expected_a3[28:13]) && (tail_in == expected_a3[12:0]))
     else $error("VOQ %0d: A3 saw count %0d, last written %0d", a3_voq, count_in,
                 expected_a3[28:13]);
 
-  forwarded_average : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  forwarded_average : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     a4_valid |-> (average_in == expected_a4[44:29]))
     else $error("VOQ %0d: A4 saw average %0d, last written %0d", a4_voq, average_in,
                 expected_a4[44:29]);

@@ -21,6 +21,15 @@ module aqm_admit_pointer_buffer (
   output logic [12:0] ptr_return
 );
 
+  // Checks start at the first reset, since the state before it is arbitrary.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int DEPTH = 6;
 
   logic        push_valid;
@@ -98,7 +107,7 @@ module aqm_admit_pointer_buffer (
     ptr_return <= unused_pointer;
   end
 
-  buffer_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  buffer_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(push_valid && count == 3'(DEPTH) && !pop))
     else $error("pointer buffer overflowed");
 

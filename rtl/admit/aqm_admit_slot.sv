@@ -23,6 +23,15 @@ module aqm_admit_slot (
   output logic [7:0]  select_bytes
 );
 
+  // Checks start at the first reset, since the state before it is arbitrary.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Entry: bytes[19:12], last[11], first[10], dp[9:8], voq[7:0]
   localparam int ENTRY_BITS = 20;
 
@@ -70,7 +79,7 @@ module aqm_admit_slot (
       end
     end
 
-    queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       !(req_valid[s] && count[s] == 2'd2 && !read[s]))
       else $error("request queue of slice %0d overflowed", s);
   end

@@ -38,6 +38,15 @@ module aqm_bank_ctrl
   output logic        refill_ok
 );
 
+  // Checks start at the first reset, since the state before it is arbitrary.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Ready falls in the cycle after a queue and the writes arriving in that
   // cycle reach five. Two releases accepted before ready fell still arrive, and
   // four accepted dequeue reads hold the port while links keep arriving at the
@@ -242,23 +251,23 @@ module aqm_bank_ctrl
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  queue_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  queue_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     occupancy_next <= 4'(QUEUE_DEPTH));
 
-  release_on_lane_b : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  release_on_lane_b : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     release_valid |-> lane_b_valid && lane_b_index == release_index);
 
-  lanes_distinct : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  lanes_distinct : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(lane_a_valid && lane_b_valid && lane_a_index == lane_b_index));
 
-  spare_bits_zero : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  spare_bits_zero : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(lane_a_valid && (lane_a_word[30:26] != 5'd0 || lane_a_word[13]))
     && !(lane_b_valid && (lane_b_word[30:26] != 5'd0 || lane_b_word[13])));
 
-  one_live_match : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_live_match : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     $onehot0(pick) && (entry_live & ~entry_valid) == '0);
 
-  dequeue_read_first : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  dequeue_read_first : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     dq_read |-> ram_en && !ram_we && ram_addr == dq_index);
 
 endmodule

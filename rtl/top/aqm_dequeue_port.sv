@@ -56,6 +56,15 @@ module aqm_dequeue_port
   output logic        uncorr_event
 );
 
+  // Checks start at the first reset, since the state before it is arbitrary.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic all_below;
 
   assign all_below = &bank_below;
@@ -179,7 +188,7 @@ module aqm_dequeue_port
   // Checks
   // ---------------------------------------------------------------------------
   // One head from the admission partition for every request, two cycles on
-  head_per_request : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  head_per_request : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     hd_valid == $past(dq_valid, 2));
 
 endmodule

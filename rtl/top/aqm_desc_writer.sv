@@ -54,6 +54,15 @@ module aqm_desc_writer
   output logic [7:0]  dq_enq_voq
 );
 
+  // Checks start at the first reset, since the state before it is arbitrary.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Link codeword, one stage early
   // ---------------------------------------------------------------------------
@@ -182,7 +191,7 @@ module aqm_desc_writer
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  lane_a_follows_line : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  lane_a_follows_line : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (|lane_a_valid) == link_valid);
 
 endmodule

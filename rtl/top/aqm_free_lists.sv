@@ -41,6 +41,15 @@ module aqm_free_lists
   output logic [12:0] list_total
 );
 
+  // Checks start at the first reset, since the state before it is arbitrary.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Indices 0 to 63 of every bank are the initial placeholders.
   localparam logic [10:0] FIRST_FREE = 11'd64;
   localparam logic [10:0] LAST_INDEX = 11'd2047;
@@ -385,21 +394,21 @@ module aqm_free_lists
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  no_release_in_init : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_release_in_init : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     init_write |-> !release_valid && !return_valid);
 
   generate
     for (genvar bank = 0; bank < 4; bank++) begin : check
-      ahead_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      ahead_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
         3'(held[bank]) + 3'(reserved[bank]) <= AHEAD_LIMIT);
 
-      one_read_in_flight : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      one_read_in_flight : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
         !(read_valid[bank] && result_valid[bank]));
 
-      held_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      held_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
         (!return_ahead[bank] || (|return_slot[bank])) && (!commit_hold[bank] || (|commit_slot[bank])));
 
-      head_read : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      head_read : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
         commit[bank] |-> !empty[bank] && $past(refill_read[bank] && refill_granted[bank], 2)
                          && $past(refill_index[bank], 2) == head[bank]);
     end

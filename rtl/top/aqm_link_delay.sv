@@ -36,6 +36,15 @@ module aqm_link_delay (
   output logic [7:0]  out_voq
 );
 
+  // Checks start at the first reset, since the state before it is arbitrary.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A link at the port in cycle d+1 (d = A3) leaves here in d+8, so its write
   // and announcement are registered in d+8 and seen in d+9, one cycle after
   // the cell's last beat has left the cell-write pins. Returns take the same
@@ -104,7 +113,7 @@ module aqm_link_delay (
   assign out_valid = stage_valid[STAGES-1];
 
   // One pointer outcome per admission slot
-  link_or_return : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  link_or_return : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(lnk_valid && ptr_return_valid));
 
 endmodule

@@ -28,6 +28,15 @@ module aqm_pointer_queue (
   output logic [12:0] free_count
 );
 
+  // Checks start at the first reset, since the state before it is arbitrary.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int          QUEUE_SIZE     = 8;
   localparam logic [2:0]  ADMIT_BUFFER   = 3'd6;
   localparam logic [12:0] LOW_WATERMARK  = 13'd8;
@@ -109,13 +118,13 @@ module aqm_pointer_queue (
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  queue_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  queue_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     queue_count + 4'(push_release) + 4'(push_refill) <= 4'(QUEUE_SIZE));
 
-  credit_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  credit_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     credit - 3'(send) + 3'(ptr_credit) <= ADMIT_BUFFER);
 
-  held_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  held_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     6'(admit_held) + 6'(send) >= 6'(link_taken) + 6'(return_resolved));
 
 endmodule
