@@ -30,6 +30,7 @@ OP_DEQUEUE = 0x07
 OP_CORRUPT = 0x08
 OP_WAIT = 0x09
 OP_SYNC = 0x0A
+OP_SWEEP = 0x0B
 
 ANY = 0xFFFF
 KIND_CODE = {"data": 0, "marker": 1, "empty": 2, "error": 3}
@@ -46,6 +47,7 @@ def word(op, **fields):
         "slice": (112, 2), "voq": (104, 8), "dp": (96, 2), "length": (80, 16),
         "seed": (48, 32), "gap": (40, 8), "group": (32, 8), "cells": (16, 16),
         "marker": (8, 2), "count": (0, 16), "kind": (0, 4), "cycles": (0, 32),
+        "stride": (16, 8),
     }
     for name, number in fields.items():
         low, width = layout[name]
@@ -242,6 +244,19 @@ class Program:
         self.words.append(word(OP_DEQUEUE, voq=voq, kind=KIND_CODE[kind]))
         return kind
 
+    def sweep(self, base, stride, count):
+        """Requests in every cycle to empty VOQs, which change nothing."""
+        self._flush()
+        for index in range(count):
+            voq = base + stride * index
+            if any(model.occupancy(voq) for model in self.models):
+                raise ProgramError("%s: swept voq %d is not empty" % (self.name, voq))
+        self.words.append(word(OP_SWEEP, voq=base, stride=stride, count=count))
+
+    def sweep_stop(self):
+        self._flush()
+        self.words.append(word(OP_SWEEP, count=0))
+
     def corrupt(self, voq):
         self.words.append(word(OP_CORRUPT, voq=voq))
 
@@ -437,6 +452,21 @@ def ecc_program():
     program.dequeue(61)
     program.dequeue(63)
     program.dequeue(63)
+
+    # Injected link writes held in bank 3's write queue by dequeue reads of
+    # that bank in every cycle (VOQs 3, 7, 11 and 15)
+    for inject, voq in ((1, 59), (2, 55)):
+        program.sweep(3, 4, 4)
+        program.write(REG_ECC_INJECT, inject)
+        program.packet(0, voq, 0, 100, expect=1)
+        program.settle()
+        program.sweep_stop()
+        program.read(REG_ECC_INJECT)
+        if inject == 2:
+            program.corrupt(voq)
+        program.dequeue(voq)
+        program.read(REG_CORR_COUNT)
+        program.read(REG_STATUS)
     return program
 
 
