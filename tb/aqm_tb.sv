@@ -297,6 +297,7 @@ module aqm_tb;
   int          sched_next = 0;
   int          sweep_base = 0;
   int          sweep_count = 4;
+  int          sweep_stride = 1;
   logic [7:0]  direct_voq [$];
   int          direct_delay [$];
   longint      direct_last = 0;
@@ -969,7 +970,7 @@ module aqm_tb;
 
       SCHED_SWEEP: begin
         dq_req_valid <= 1'b1;
-        dq_req_voq   <= 8'(sweep_base + int'((cycle + 1) % sweep_count));
+        dq_req_voq   <= 8'(sweep_base + sweep_stride * int'((cycle + 1) % sweep_count));
       end
 
       default: ;
@@ -1925,6 +1926,20 @@ module aqm_tb;
           wait_drivers_idle();
         end
 
+        // Requests in every cycle over count VOQs, stride apart, until a
+        // sweep of count 0
+        OP_SWEEP: begin
+          if (op_word[15:0] == 0) begin
+            sched_mode = SCHED_DIRECT;
+            wait_responses();
+          end else begin
+            sweep_base   = int'(op_word[111:104]);
+            sweep_stride = int'(op_word[23:16]);
+            sweep_count  = int'(op_word[15:0]);
+            sched_mode   = SCHED_SWEEP;
+          end
+        end
+
         default: begin
           fail($sformatf("%s step %0d: unknown operation %h", name, index, op_word[127:120]));
         end
@@ -2106,7 +2121,18 @@ module aqm_tb;
   task automatic test_bank_stress();
     power_up();
     base_config();
+
+    // Half of the VOQs trim at two cells, so unused slot pointers return
+    // to the free lists while the fabric releases into the same banks
+    for (int dp = 0; dp < 4; dp++) begin
+      set_profile(1, dp, 16'hFFFF, 16'hFFFF, 8'd0, 16'd2);
+    end
+    for (int word = 0; word < 8; word++) begin
+      reg_write(REG_MAP + 12'(4 * word), 32'h0000_0001);
+    end
+    reg_write(REG_COMMIT, 32'd1);
     primers();
+    probe_percent = 50;
     sched_mode  = SCHED_AUTO;
     sched_mask  = '0;
     for (int i = 0; i < 16; i++) begin
@@ -2122,11 +2148,40 @@ module aqm_tb;
     for (int s = 0; s < SLICES; s++) begin
       feed_voq_base[s] = 0;
     end
-    wait_cycles(3000);
-    stop_traffic();
+    wait_cycles(2400);
     measuring = 1'b0;
     note($sformatf("bank stress: %0d dequeued in %0d cycles, dq_req_ready low %0d cycles",
                    window_dequeued, window_cycles, ready_low_cycles));
+
+    // Every cell refused while the fabric returns a backlog at full rate, so
+    // returns and releases meet on the free lists
+    release_hold = 1'b1;
+    wait_cycles(500);
+    for (int dp = 0; dp < 4; dp++) begin
+      set_profile(0, dp, 16'd0, 16'd0, 8'd0, 16'hFFFF);
+      set_profile(1, dp, 16'd0, 16'd0, 8'd0, 16'hFFFF);
+    end
+    reg_write(REG_COMMIT, 32'd1);
+    release_bank0_burst = 1'b0;
+    release_hold        = 1'b0;
+    release_min         = 0;
+    release_max         = 0;
+    foreach (held_queue[i]) begin
+      held_queue[i].due = cycle;
+    end
+    wait_cycles(600);
+
+    // Open again, so the pointers released last become placeholders that
+    // the scheduler's probes read while their VOQs are empty
+    for (int dp = 0; dp < 4; dp++) begin
+      set_profile(0, dp, 16'hFFFF, 16'hFFFF, 8'd0, 16'hFFFF);
+      set_profile(1, dp, 16'hFFFF, 16'hFFFF, 8'd0, 16'd2);
+    end
+    reg_write(REG_COMMIT, 32'd1);
+    release_min = 8;
+    release_max = 40;
+    wait_cycles(1500);
+    stop_traffic();
     feed_voq_stride = 1;
     final_checks();
   endtask

@@ -66,6 +66,7 @@ package aqm_tb_pkg;
   localparam logic [7:0] OP_CORRUPT   = 8'h08;
   localparam logic [7:0] OP_WAIT      = 8'h09;
   localparam logic [7:0] OP_SYNC      = 8'h0A;
+  localparam logic [7:0] OP_SWEEP     = 8'h0B;
 
   // ===========================================================================
   // Scoreboard types
