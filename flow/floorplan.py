@@ -14,6 +14,8 @@ import sys
 ROW_HEIGHT = 0.27
 SITE_WIDTH = 0.054
 TRACKS = {"M4": (0.012, 0.048), "M5": (0.012, 0.048), "M6": (0.016, 0.064)}
+PIN_WIDTH = 0.024
+PIN_DEPTH = 0.084
 
 # =============================================================================
 #  Level settings
@@ -474,9 +476,9 @@ def top_pins(settings, die, core, ports, placed, slice_plan):
             dequeue += bus(name)
     for name, x in zip(dequeue, track_positions("M5", half_x + 4.0, half_x + 4.0 + 0.4 * len(dequeue),
                                                 len(dequeue))):
-        pins.append((name, "north", "M5", x, notch_y))
+        pins.append((name, "notch", "M5", x, round(notch_y - PIN_DEPTH / 2, 4)))
     for name, y in zip(["clk", "rst_n"], track_positions("M4", notch_y + 4.0, notch_y + 8.0, 2)):
-        pins.append((name, "east", "M4", half_x, y))
+        pins.append((name, "notch", "M4", round(half_x - PIN_DEPTH / 2, 4), y))
 
     # register access and test, north edge
     north = ["apb_clk", "apb_rst_n"]
@@ -593,9 +595,16 @@ def main():
             out.write("place_macro -macro_name %s -location {%.3f %.3f} -orientation %s -exact\n"
                       % (tcl_name(macro["name"]), macro["x"], macro["y"], macro["orient"]))
     with open(os.path.join(args.out, "pins.tcl"), "w") as out:
+        # Snapping moves a pin to the bounding box, which misses the notch, so
+        # notch pins are placed by their centres just inside its edges.
         for name, side, layer, x, y in pins:
-            out.write("place_pin -pin_name %s -layer %s -location {%.4f %.4f} -force_to_die_boundary\n"
-                      % (tcl_name(name), layer, x, y))
+            if side == "notch":
+                size = (PIN_WIDTH, PIN_DEPTH) if layer == "M5" else (PIN_DEPTH, PIN_WIDTH)
+                out.write("place_pin -pin_name %s -layer %s -location {%.4f %.4f} -pin_size {%.3f %.3f}\n"
+                          % ((tcl_name(name), layer, x, y) + size))
+            else:
+                out.write("place_pin -pin_name %s -layer %s -location {%.4f %.4f} -force_to_die_boundary\n"
+                          % (tcl_name(name), layer, x, y))
     plan = {
         "level": args.level, "die": die, "core": core, "cell_area": round(cell_area, 2),
         "macro_area": round(macro_area, 2), "settings": settings, "channel": round(channel, 3),
