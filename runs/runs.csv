@@ -27,3 +27,8 @@ top_column_compares,aqm_top,working tree,5_place,-189.1,-10233.3,-189.1,6.4,1277
 slice_second_repair,aqm_slice,c2073bf,5_place,0.0,0.0,5.7,-7.1,1983,not run,4101.9,13849,top_timing.rst
 slice_routed,aqm_slice,c2073bf,8_final,-122.1,-28054.7,-122.1,0.9,,9,4522.4,19036,slice_route.rst
 slice_port_buffers,aqm_slice,c2073bf,8_final,-248.2,-50790.2,-248.2,-5.8,,9,4674.3,21188,slice_route.rst
+top_notch_pins,aqm_top,c5e590b,5_place,-137.0,-5338.4,-137.0,-6.8,136881,not run,57159.0,39385,top_timing.rst
+top_bank_strips_wide,aqm_top,c5e590b,5_place,-3651.6,-3602395.0,-3651.6,2.2,614804,not run,61482.3,74697,top_timing.rst
+top_bank_strips,aqm_top,c5e590b,5_place,-2669.0,-3392293.7,-2669.0,-0.4,1098326,not run,61355.5,80264,top_timing.rst
+top_three_strips,aqm_top,c5e590b,5_place,-131.5,-15356.3,-131.5,-7.0,140163,not run,57146.0,38765,top_timing.rst
+top_shared_strip,aqm_top,c5e590b,5_place,-251.8,-44277.7,-251.8,-8.0,156038,not run,57460.5,42817,top_timing.rst

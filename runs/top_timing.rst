@@ -117,7 +117,44 @@ follows at -54.2 ps, and the response registers of the dequeue port stand far
 from their pins on the notch (-63.7 ps from ``dq_rsp_ptr[3]`` to its pin).
 The target of -47 ps is not reached.
 
-6 Not checked
+6 Pins and bank strips
+=====================
+
+The pins of the dequeue port, ``clk`` and ``rst_n`` were snapped to the
+die's bounding box, which put them 196 um north of the notch and outside the
+outline. They now stand on the notch's edges. The dequeue response registers
+then meet their pins, but bank 0's decoder spreads into the channels east of
+its macro and sets the new worst path::
+
+    Startpoint: u_bank0.u_ram.u_macro (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_dequeue_port.dq_rsp_bytes[4]$_DFF_P_
+      1018.6   data arrival time
+      -137.0   slack (VIOLATED)
+
+Each bank's registers, and every gate whose registered fan-in lies in that
+bank alone, were then held in a strip along the bank's pin edge during
+global placement. The table lists these runs, each on the pins above. With
+four strips, global placement put about 3,700 of the top's cells over the
+partitions, and repair added 36,000 to 41,500 cells. The pairs and triples tried
+did not do so, but with three the decoder of the bank left without one
+spread instead, and sharing one strip across the middle channel was worse
+still. The strips were withdrawn and only the pins were kept.
+
+======================== ========= ============ ========= ======= ===================================================
+Run                      WNS (ps)  TNS (ps)     Hold (ps) Cells   Change
+======================== ========= ============ ========= ======= ===================================================
+``top_read_compare_e1``  -103.0    -3,504       -2.5      38,730  none
+``top_notch_pins``       -137.0    -5,338       -6.8      39,385  pins on the notch (kept)
+``top_bank_strips_wide`` -3,651.6  -3,602,395   2.2       74,697  four strips, each to the middle of its channel
+``top_bank_strips``      -2,669.0  -3,392,294   -0.4      80,264  four strips 5.4 um wide
+``top_three_strips``     -131.5    -15,356      -7.0      38,765  banks 0, 1 and 3 only
+``top_shared_strip``     -251.8    -44,278      -8.0      42,817  banks 1 and 2 share one strip across the channel
+======================== ========= ============ ========= ======= ===================================================
+
+The target of -47 ps is not reached. The floorplan check does not notice a
+pin outside the outline, because it names a pin's side by the nearest edge.
+
+7 Not checked
 =============
 
 No clock tree, routing or hold repair was run. The partitions' timing views
