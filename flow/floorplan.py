@@ -190,11 +190,17 @@ def place_slice_macros(settings, core, macros, sizes):
     span = core[2] - left
     channel = (span - len(lanes) * width) / (len(lanes) // 2)
     placed = []
-    y = round(core[3] - height - settings["north_strip"], 3)
+    # The macros' pins are on M4, so the row's origin sits on an M4 track.
+    pitch = TRACKS["M4"][1]
+    y = round(math.floor((core[3] - height - settings["north_strip"]) / pitch + 1e-6) * pitch, 3)
     for index, (master, name) in enumerate(lanes):
         pair, side = divmod(index, 2)
-        x = left + pair * (2 * width + channel) + side * (width + channel)
-        placed.append({"name": name, "master": master, "x": snap(x, SITE_WIDTH), "y": y,
+        x = snap(left + pair * (2 * width + channel) + side * (width + channel), SITE_WIDTH)
+        # Pairs stand back to back and abut exactly, because a gap of a few
+        # nanometres between their obstructions breaks metal spacing.
+        if side == 0 and placed:
+            x = round(placed[-1]["x"] + width, 3)
+        placed.append({"name": name, "master": master, "x": x, "y": y,
                        "orient": "MY" if side == 0 else "R0",
                        "pins": "east" if side == 0 else "west", "lane": index})
     return placed, channel, facing_channels(placed, sizes)
@@ -220,11 +226,15 @@ def place_admit_macros(settings, core, macros, sizes):
     channel = settings["channel"]
     placed = []
     x = core[0]
+    abut = False
     for index, ((master, name), orient) in enumerate(order):
         width = sizes[master][0]
-        placed.append({"name": name, "master": master, "x": snap(x, SITE_WIDTH), "y": core[1],
+        # Macros with no channel between them abut exactly, as in the slice.
+        x_placed = round(placed[-1]["x"] + sizes[placed[-1]["master"]][0], 3) if abut else snap(x, SITE_WIDTH)
+        placed.append({"name": name, "master": master, "x": x_placed, "y": core[1],
                        "orient": orient, "pins": "east" if orient == "MY" else "west"})
-        x += width + (channel if orient == "MY" and index < len(order) - 1 else 0)
+        abut = not (orient == "MY" and index < len(order) - 1)
+        x = x_placed + width + (0 if abut else channel)
     return placed, channel, facing_channels(placed, sizes)
 
 
