@@ -69,3 +69,24 @@ Hold is reported with ideal clocks and was not repaired. No clock tree,
 detailed routing, DRC or sign-off check was run on these layouts. The SRAM
 views are typical-only, so the slack figures are estimates, and the top's
 also rest on the partitions' placed abstracts.
+
+5 Register Files on Tracks
+==========================
+
+The slice's first routed run stopped at a register-file pin with no access
+point, because the row's origin (y 28.970 um) was off the M4 track pitch of
+48 nm, and the router found M1 to M3 spacing markers between back-to-back
+register files placed 10 nm apart. The floorplan now puts the row's origin on
+a track (y 28.944 um) and makes back-to-back macros abut exactly, in the slice
+and in the admission partition. The table gives the placed figures at
+ed7de04.
+
+============= ============ =========== ========== ======== ======
+Level         Setup WNS    Setup TNS   Worst hold Overflow Cells
+============= ============ =========== ========== ======== ======
+``aqm_slice`` -25.6 ps     -103.9 ps   -7.1 ps    1,873    14,049
+``aqm_admit`` 0 (+16.9 ps) 0           -8.0 ps    0        21,683
+============= ============ =========== ========== ======== ======
+
+The slice lost 31 ps against the run with the second setup repair (+5.7 ps)
+and stays within the placement target of -47 ps.

@@ -32,3 +32,5 @@ top_bank_strips_wide,aqm_top,c5e590b,5_place,-3651.6,-3602395.0,-3651.6,2.2,6148
 top_bank_strips,aqm_top,c5e590b,5_place,-2669.0,-3392293.7,-2669.0,-0.4,1098326,not run,61355.5,80264,top_timing.rst
 top_three_strips,aqm_top,c5e590b,5_place,-131.5,-15356.3,-131.5,-7.0,140163,not run,57146.0,38765,top_timing.rst
 top_shared_strip,aqm_top,c5e590b,5_place,-251.8,-44277.7,-251.8,-8.0,156038,not run,57460.5,42817,top_timing.rst
+slice_macro_track,aqm_slice,ed7de04,5_place,-25.6,-103.9,-25.6,-7.1,1873,not run,4115.5,14049,placement.rst
+admit_macro_abut,aqm_admit,ed7de04,5_place,0.0,0.0,16.9,-8.0,0,not run,5473.3,21683,placement.rst
