@@ -184,9 +184,12 @@ Review, section 2, and the second review's cases as in its section 4.
        interleaved packets link in full
      - finding 6, forwarding
    * - bank_stress
-     - sixteen VOQs whose placeholders lie in bank 0, fed by every slice, their heads
-       dequeued as soon as announced, and the fabric's bank 0 pointers returned in bursts of
-       48 or more. No lost write and no stale read show as a wrong or empty answer
+     - sixteen VOQs whose placeholders lie in bank 0, fed by every slice, half of them
+       trimmed at two cells, their heads dequeued as soon as announced, and the fabric's bank
+       0 pointers returned in bursts of 48 or more. Then every cell is refused while the
+       fabric returns its backlog at full rate, so unused slot pointers and releases reach the
+       free lists together, and traffic opens again. No lost write and no stale read show as a
+       wrong or empty answer
      - findings 2 and 4, case 1
    * - empty
      - never-used VOQs after reset answer empty with their placeholder, twice. A drained
@@ -210,7 +213,8 @@ Review, section 2, and the second review's cases as in its section 4.
    * - ecc
      - model program: ECC_INJECT bit 0 corrected and counted, bit 1 answered with the error
        flag, the VOQ frozen and named in STATUS, a second frozen VOQ leaving STATUS
-       unchanged, other VOQs served
+       unchanged, other VOQs served. Both injections again while requests to four bank 3
+       VOQs in every cycle hold the injected write in that bank's write queue
      - minor point on uncorrectable heads
    * - reset_core
      - core reset alone in mid-traffic with pointers held, an APB access, a request and
@@ -254,10 +258,10 @@ overrides no parameter and reaches no signal inside ``dut``.
 6.1 Runs
 --------
 
-The results table gives every run on the RTL as of commit c2073bf, with seed 1
-in Verilator. Times are wall-clock seconds of one run on one core. The
-four-state simulator gave the same verdicts, and seeds 2 to 4 passed in
-Verilator as well.
+The results table gives every run of the bench as of commit 7a555cc on the RTL
+as of commit c5e590b, with seed 1 in Verilator. Times are wall-clock seconds of
+one run on one core of a loaded machine. The four-state simulator gave the
+same verdicts, and seeds 2 to 4 passed in Verilator as well.
 
 .. list-table::
    :header-rows: 1
@@ -270,66 +274,66 @@ Verilator as well.
      - Figures
    * - workload
      - 8,012
-     - 0.43
+     - 0.38
      - pass
      - 1.000 cells admitted and 0.929 dequeued a cycle, 0.968 for one slice's VOQs
    * - trim
      - 16,376
-     - 0.53
+     - 0.63
      - pass
      -
    * - incast
      - 6,089
-     - 0.13
+     - 0.24
      - pass
      -
    * - bank_stress
-     - 7,545
-     - 0.30
+     - 13,942
+     - 0.74
      - pass
      -
    * - empty
      - 4,176
-     - 0.13
+     - 0.18
      - pass
      -
    * - dq_limit
      - 4,070
-     - 0.16
+     - 0.14
      - pass
      -
    * - apb
      - 73,761
-     - 1.64
+     - 2.38
      - pass
      -
    * - ecc
-     - 4,633
-     - 0.10
+     - 5,387
+     - 0.20
      - pass
      -
    * - reset_core
      - 14,272
-     - 0.45
+     - 0.55
      - pass
      -
    * - reset_apb
      - 8,820
-     - 0.43
+     - 0.44
      - pass
      -
    * - reset_min
      - 28,108
-     - 0.66
+     - 1.05
      - pass
      -
    * - ptr_low
      - 13,900
-     - 0.77
+     - 0.62
      - pass
      - 1.000 cells admitted a cycle from the free lists
 
-All twelve runs take 5.7 s of simulation together, against the 40 s allowed.
+All twelve runs take 7.6 s of simulation together, against the 40 s allowed.
 The longest wait from a cell's last input beat to its beat 0 was 18 cycles,
 and 14 for every request that the request spacing did not hold back.
 
@@ -342,7 +346,7 @@ Sign-off's coverage check over all twelve runs gave the figures below.
 Measure    Reached   Bar
 ========== ========= ======
 lines      99.8%     90%
-branches   98.7%     90%
+branches   98.8%     90%
 ========== ========= ======
 
 Six branch points were not reached. The ``else`` arms of the two
@@ -357,23 +361,30 @@ request queue in ``aqm_slice_requester``, the idle arm of the response bus in
 6.3 Mutants
 -----------
 
-Sign-off drew 30 mutants over all modules and 20 more in control logic. The
-mutant table gives the outcome.
+Sign-off draws 30 mutants over all modules and 20 more in control logic, from
+the text of each expression. On the RTL as of commit ee2d2a9 the bench caught
+26 of 30 and 15 of 20, which meets both bars. The RTL of the free lists, the
+descriptor writer and the bank controllers changed after that, the draw moved
+with it, and the mutant table gives the outcome on the RTL as of commit
+c5e590b.
 
 ============= ====== ==== ========== ======== ====== ======
 Draw          Caught Hung Equivalent Survived Result Bar
 ============= ====== ==== ========== ======== ====== ======
-all modules   23     3    2          4        26/30  26/30
-control logic 13     2    2          5        15/20  14/20
+all modules   21     3    2          6        24/30  26/30
+control logic 13     1    2          6        14/20  14/20
 ============= ====== ==== ========== ======== ====== ======
 
-The first draw left seven and eight survivors. Six were caught after the
-trim, incast and apb runs were extended (section 4): the active copy of
-profile 3, precedence 2 stuck, a WRED product bit inverted, a stuck map
+The draw on ee2d2a9 first left seven and eight survivors. Six were caught
+after the trim, incast and apb runs were extended (section 4): the active copy
+of profile 3, precedence 2 stuck, a WRED product bit inverted, a stuck map
 shadow bit, the threshold shadow of profile 8 written by the wrong field, and
-two slope shadows that a core reset did not clear.
+two slope shadows that a core reset did not clear. On c5e590b a flip of an
+injected link write lost in bank 3's write queue was caught after the ecc run
+was extended.
 
-The survivors table lists the nine that remain and why no run shows them.
+The survivors table lists the twelve survivors on c5e590b and why no run
+shows them.
 
 .. list-table::
    :header-rows: 1
@@ -384,9 +395,9 @@ The survivors table lists the nine that remain and why no run shows them.
    * - ``aqm_admit_packet``: a first cell no longer refused while its slice's
        end-marker reserve is empty
      - the reserve is empty only after an end-marker found no slot pointer, and
-       it refills at the next unused pointer. A run would need a first cell in
-       that window with more than eight pointers free, which no pin sequence
-       sets up with a known outcome
+       it refills at the next unused pointer or idle slot. A run would need a
+       first cell in that window with more than eight pointers free, which no
+       pin sequence sets up with a known outcome
    * - ``aqm_dequeue_port``: ``nx_valid`` raised for an error answer
      - ``aqm_admit`` drops the result of an error request in E2 itself, so no
        output changes
@@ -394,9 +405,24 @@ The survivors table lists the nine that remain and why no run shows them.
        skid valid set without a push (three mutants)
      - the skid register is used only with the holding buffer full, which no
        input reaches (section 6.2)
+   * - ``aqm_free_lists``: reset value of the list head's check bits stuck at
+       0 (drawn twice)
+     - every bank pops its list head after initialisation, which replaces the
+       reset value before a release or return can be linked to it
    * - ``aqm_cw_stage``: gate of ``cw1`` not forced open in reset
-     - only the held data after a reset changes, which the specification leaves
-       undefined until the next beat
+     - only the address and data on the pins during and after a core reset
+       change, and the specification does not say what they hold then
+   * - ``aqm_desc_writer``: one check bit of a returned pointer's list word
+       stuck at 0 in bank 0
+     - the word is written only when a release and a return reach bank 0's
+       list in one cycle. The single check-bit error is corrected silently on
+       the free list and is seen only if that pointer becomes a placeholder
+       and is read by an empty answer before its VOQ's next cell. bank_stress
+       brings releases and returns together on the lists but does not reach
+       that last step
+   * - ``aqm_desc_writer``: reset of the delayed injection flag lost
+     - a stray flag after reset clears ECC_INJECT, which the reset has already
+       cleared
    * - ``aqm_admit_packet``: the slot pointer of an admitted cell also offered
        as unused
      - that pointer would leave on lane A in the cycle of the cell's own link
@@ -405,9 +431,6 @@ The survivors table lists the nine that remain and why no run shows them.
        every cycle but the last beat
      - the precedence cannot change between the third and fourth beat of one
        cell, so the header holds the same value
-   * - ``aqm_bank_ctrl``: bank 1 enabled in every idle cycle
-     - the extra reads only change the bank's read data in cycles in which
-       nothing uses it
 
 6.4 Not Checked
 ---------------
@@ -418,6 +441,8 @@ not seen at the pins. A WRED decision between the thresholds with a refusal
 limit above 1 is not judged, because the pins do not show the LFSR value.
 The wait states of an unmapped address are not judged. ``tready`` idling for
 at most four cycles after ``tlast`` is judged only in the workload window,
-where the holding buffer never fills. Counter wrap, the write-queue threshold
-behind ``dq_req_ready`` and an uncorrectable descriptor on a free list are not
-reached from the pins in a run of this length.
+where the holding buffer never fills. The cell-write address and data are not
+judged during a core reset or before the first beat after it. Counter wrap,
+the write-queue threshold behind ``dq_req_ready`` and an uncorrectable
+descriptor on a free list are not reached from the pins in a run of this
+length.
