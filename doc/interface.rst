@@ -195,11 +195,16 @@ Pin             Dir. Width Description
 An admitted cell leaves as four beats in consecutive cycles, beat 0 first, with
 one address. ``cw<n>_valid`` is 0 in every cycle that carries no beat, and
 ``cw<n>_addr``, ``cw<n>_beat`` and ``cw<n>_data`` then hold their last values.
-Cells of one slice leave in the order of the slice's input. The decision
-reaches the slice at most 14 cycles after the cycle in which the cell's last
-input beat was accepted, so beat 0 is at the pins at most 18 cycles after it.
-The 14 cycles are reached by the second of two cells that one ``tlast`` beat
-closes, and every other cell takes at most 10. A refused cell is never written. The cell is announced on
+During a core reset, and from its end until the first beat after it, these
+three are undefined, because the clock gate of the cell-write stage is held
+open while the reset is asserted. Cells of one slice leave in the order of the
+slice's input. The decision reaches the slice at most 14 cycles after the
+cycle in which the cell's last input beat was accepted, so beat 0 is at the
+pins at most 18 cycles after it. Requests of one slice are at least four
+cycles apart, so a cell completed less than four cycles after the one before
+it waits for its request. The 14 cycles are reached by the second of two cells
+that one ``tlast`` beat closes, and a cell that waits for no request spacing is
+decided within 10. A refused cell is never written. The cell is announced on
 ``dq_enq_`` in the cycle after its last beat is at the pins.
 
 6 Dequeue Port

@@ -277,7 +277,9 @@ second of two cells that one ``tlast`` beat closes     14 of 14
 The second of two cells closed by one beat has its cell beats written in the
 four cycles after those of the first, and its request follows the first by the
 four-cycle request spacing. It therefore takes exactly the 14 cycles allowed,
-with no margin. The other cells measured were decided within 10.
+with no margin. Any other cell completed less than four cycles after the one
+before it also waits for the request spacing and is decided within 14, and a
+cell that does not wait is decided within 10.
 
 A VOQ's counters updated by one cell are seen by that VOQ's next cell in the
 following cycle. Every stored field of the tail state that X reads is forwarded
