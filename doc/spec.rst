@@ -330,8 +330,9 @@ Step   Cycle   Work
        c       request accepted by the top and registered
 E-1    c + 2   admission input register, head SRAM read, too-soon check
 E0     c + 3   head from the SRAM, forwarded from E3, sent unregistered to the
-               bank as ``hd_ptr``, compared with the queued writes
-E1     c + 4   bank read, SEC-DED decode beside the bank's read-data pins
+               bank as ``hd_ptr``, read address and live entries registered
+E1     c + 4   bank read, compared with the queued writes, SEC-DED decode
+               beside the bank's read-data pins
 E2     c + 5   next pointer registered at the admission input, response at
                the ``dq_rsp_`` pins
 E3     c + 6   new head and dequeue count written and forwarded
@@ -353,10 +354,14 @@ south-edge cell-write stage.
 Each bank controller owns one bank with a SEC-DED encoder and decoder and a
 ten-entry write queue. Two write lanes feed the queues. Lane A carries link
 writes and the return of unused pointers, lane B releases and initialisation,
-and each gives at most one write a cycle. Every read is compared with the
-queued writes in the cycle of the read and returns the newest match, so a read
+and each gives at most one write a cycle. Only the newest queued write of an
+index is live, so a read matches at most one entry. The read address and the
+live flags are registered in the cycle of the read, and the compare runs in
+the next cycle beside the bank's read data, which a match replaces, so a read
 never overtakes a write. A write that arrives in the cycle of the read is not
-yet queued and is not seen by it. The dequeue read has priority, refill reads
+yet queued and is not seen by it. Queued words are kept without their
+injected bit flips, which are stored beside them, so a forwarded word needs no
+decode. The dequeue read has priority, refill reads
 come next and writes drain otherwise.
 
 ``dq_req_ready`` and ``dq_rel_ready`` are registered and fall in the cycle
