@@ -1696,6 +1696,24 @@ module aqm_tb;
     end
   endtask
 
+  task automatic burst(input logic [7:0] voq, input int count, input int gap);
+    int mode;
+    int queued;
+    mode = sched_mode;
+    sched_mode = SCHED_DIRECT;
+    queued = voq_queue[voq].size();
+    for (int i = 0; i < count; i++) begin
+      direct_voq.push_back(voq);
+      direct_delay.push_back(gap);
+    end
+    wait_responses();
+    sched_mode = mode;
+    if (queued - voq_queue[voq].size() != count) begin
+      fail($sformatf("voq %0d: %0d of %0d requests %0d cycles apart dequeued", voq,
+                     queued - voq_queue[voq].size(), count, gap));
+    end
+  endtask
+
   task automatic drain_all();
     int mode;
     longint start;
@@ -1830,7 +1848,9 @@ module aqm_tb;
   // Programs from the model
   // ===========================================================================
 
-  logic [127:0] program_words [0:1023];
+  localparam int PROGRAM_WORDS = 4096;
+
+  logic [127:0] program_words [0:PROGRAM_WORDS-1];
 
   task automatic run_program(input string name);
     logic [127:0] op_word;
@@ -1841,7 +1861,7 @@ module aqm_tb;
     string        path;
 
     path = {"tests/cases/", name, ".hex"};
-    for (int i = 0; i < 1024; i++) begin
+    for (int i = 0; i < PROGRAM_WORDS; i++) begin
       program_words[i] = '0;
     end
     $readmemh(path, program_words);
@@ -1851,7 +1871,7 @@ module aqm_tb;
     end
     sched_mode = SCHED_DIRECT;
 
-    for (index = 0; index < 1024; index++) begin
+    for (index = 0; index < PROGRAM_WORDS; index++) begin
       op_word = program_words[index];
       @(negedge clk);
       case (op_word[127:120])
@@ -1897,7 +1917,11 @@ module aqm_tb;
         end
 
         OP_DRAIN: begin
-          drain(op_word[111:104], int'(op_word[15:0]));
+          if (op_word[47:40] != 8'd0) begin
+            burst(op_word[111:104], int'(op_word[15:0]), int'(op_word[47:40]));
+          end else begin
+            drain(op_word[111:104], int'(op_word[15:0]));
+          end
         end
 
         OP_DEQUEUE: begin

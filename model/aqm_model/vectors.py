@@ -244,6 +244,18 @@ class Program:
         self.words.append(word(OP_DEQUEUE, voq=voq, kind=KIND_CODE[kind]))
         return kind
 
+    def burst(self, voq, count):
+        """Requests for one VOQ at the four-cycle limit, each one dequeueing."""
+        self._flush()
+        for model in self.models:
+            for _ in range(count):
+                if model.dequeue(voq).kind not in ("data", "marker"):
+                    raise ProgramError("%s: burst on voq %d runs past its cells"
+                                       % (self.name, voq))
+            for pointer in sorted(model.fabric):
+                model.release(pointer)
+        self.words.append(word(OP_DRAIN, voq=voq, gap=4, count=count))
+
     def sweep(self, base, stride, count):
         """Requests in every cycle to empty VOQs, which change nothing."""
         self._flush()
@@ -416,7 +428,92 @@ def incast_program():
     program.drain(50)
     program.drain(51)
     program.drain(52)
+
+    average_probes(program)
+    dequeue_count_probes(program)
+    threshold_probes(program)
     return program
+
+
+def average_probes(program):
+    # Cells of VOQs 111 to 113 follow cells of VOQ 110, whose average is
+    # high, in consecutive slots. Their own averages stay 0, which a probe
+    # with min_th = max_th = 1 shows.
+    program.write(REG_WRED_SHIFT, 0)
+    program.profile(4, 0)
+    program.profile(4, 1, min_th=1, max_th=1)
+    program.map_voqs({voq: 4 for voq in range(110, 114)})
+    program.commit()
+    program.packet(0, 110, 0, 20 * 240, expect=20)
+    program.settle()
+    program.packet(0, 110, 0, 60, expect=1)
+    program.settle()
+
+    program.sync()
+    for slice_index in range(4):
+        program.packet(slice_index, 110 + slice_index, 0, 8 * 240, expect=8)
+    program.settle()
+    program.sync()
+    for slice_index in range(1, 4):
+        program.packet(slice_index, 110 + slice_index, 1, 60, expect=1)
+    program.settle()
+    for voq in range(110, 114):
+        program.drain(voq)
+
+
+def dequeue_count_probes(program):
+    # Occupancy after dequeues, seen through a tail limit of 4. VOQs 100 to
+    # 103 share one word of the dequeue-count copy.
+    program.profile(1, 0, tail_limit=4)
+    program.map_voqs({voq: 1 for voq in range(100, 108)})
+    program.commit()
+    program.sync()
+    for voq in range(100, 108):
+        program.packet(voq % 4, voq, 0, 4 * 240, expect=4)
+    program.settle()
+
+    # Single dequeues on 100 to 103, requests at the four-cycle limit on 104 to 107
+    for voq in range(100, 104):
+        program.dequeue(voq)
+        program.dequeue(voq)
+    for voq in range(104, 108):
+        program.burst(voq, 3)
+    program.sync()
+    for voq in range(100, 104):
+        program.packet(voq % 4, voq, 0, 4 * 240, expect=2)
+    for voq in range(104, 108):
+        program.packet(voq % 4, voq, 0, 4 * 240, expect=3)
+    program.settle()
+    for voq in range(100, 108):
+        program.drain(voq)
+
+
+def threshold_probes(program):
+    # Every bit of min_th and max_th of every profile entry decides one probe.
+    # A shift of 3 keeps the average of a VOQ at 0 while it holds fewer than
+    # eight cells, so each probe compares the thresholds with 0.
+    entries = [divmod(entry, 4) for entry in range(4 * PROFILES)]
+    voqs = [64 + entry for entry in range(4 * PROFILES)]
+    program.write(REG_WRED_SHIFT, 3)
+    for profile, precedence in entries:
+        program.profile(profile, precedence, min_th=0, max_th=0, slope=0)
+    program.map_voqs({voq: profile for voq, (profile, _) in zip(voqs, entries)})
+    program.commit()
+
+    rounds = [(0, 0, 0)]
+    rounds += [(1 << bit, 0, 1) for bit in range(16)]
+    rounds += [(0, 1 << bit, 1) for bit in range(16)]
+    for number, (min_th, max_th, cells) in enumerate(rounds):
+        for profile, precedence in entries:
+            program.write(profile_address(profile, precedence, 0), min_th | max_th << 16)
+        program.commit()
+        program.sync()
+        for entry, voq in enumerate(voqs):
+            program.packet(entry % 4, voq, entries[entry][1], 64, expect=cells)
+        program.settle()
+        if number % 6 == 5 or number == len(rounds) - 1:
+            for voq in voqs:
+                program.drain(voq)
 
 
 def ecc_program():
