@@ -436,9 +436,9 @@ def incast_program():
 
 
 def average_probes(program):
-    # Cells of VOQs 111 to 113 follow cells of VOQ 110, whose average is
-    # high, in consecutive slots. Their own averages stay 0, which a probe
-    # with min_th = max_th = 1 shows.
+    # Middle cells of VOQs 111 to 113 follow first cells of VOQ 110, whose
+    # average is high, in consecutive slots. Their own averages stay 0, which
+    # a probe with min_th = max_th = 1 shows.
     program.write(REG_WRED_SHIFT, 0)
     program.profile(4, 0)
     program.profile(4, 1, min_th=1, max_th=1)
@@ -450,7 +450,9 @@ def average_probes(program):
     program.settle()
 
     program.sync()
-    for slice_index in range(4):
+    for _ in range(12):
+        program.packet(0, 110, 0, 100, expect=1)
+    for slice_index in range(1, 4):
         program.packet(slice_index, 110 + slice_index, 0, 8 * 240, expect=8)
     program.settle()
     program.sync()
