@@ -432,6 +432,23 @@ shows them.
      - the precedence cannot change between the third and fourth beat of one
        cell, so the header holds the same value
 
+6.3.1 Admission Level
+~~~~~~~~~~~~~~~~~~~~~
+
+At the admission partition's own level, sign-off drew 30 mutants over its
+modules and 20 in its control logic. The first CI run caught 20 and 14. The
+incast program was then extended so that every bit of min_th and max_th of all
+36 profile entries decides a WRED probe whose outcome the LFSR cannot change,
+first cells of a VOQ with a high average precede middle cells of other VOQs,
+and VOQs that share one word of the dequeue-count copy are dequeued singly and
+at the four-cycle limit before their occupancy is read through a tail limit of
+4. On 6a06470 the draws then gave 25 of 30 (bar 26) and 16 of 20. The
+survivors are a slope lookup bit and an LFSR bit, which act only between the
+thresholds where the pins do not show the LFSR value, the reserve fill after an
+end-marker without a slot pointer, TRIM_COUNT bit 13 (8,192 end-markers), two
+resets held at 1 during initialisation, and two inverted register-file clocks,
+which only move a write by half a cycle. The incast run now takes about 2.3 s.
+
 6.4 Not Checked
 ---------------
 
