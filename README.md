@@ -22,7 +22,8 @@ south arm, and the notch for the fabric-side PCS to the northeast.
 ## Status
 
 Figures come from the runs that the table names, at commit 7a555cc unless a
-row names another.
+row names another. The last `.ci/run` on a clean clone (commit 6cc62a4) passed
+in 18 minutes, with the two mutant draws open as listed.
 
 The design is **not signed off**. No level has a `SIGNOFF PASS` yet, and the
 open items stand in `signoff/pending`.
@@ -68,7 +69,7 @@ The table compares each target of the specification with what was measured.
 | Routing layers | slices M1 to M5, admission M1 to M6, top M1 to M7, M8 and M9 power | held by the floorplan check on each placed level; slice routed within M5 | `flow/check_floorplan.py`, slice sign-off routing check |
 | Static IR drop | 3% per rail, 1% in a partition | slice 0.79% (5.5 mV); admission and top not run | slice whole sign-off |
 | Coverage | 90% of lines and branches | 99.8% and 98.7% at the top; 99.2% and 96.6% at the slice | sign-off coverage check |
-| Mutants | 26 of 30, 14 of 20 in control | top 24 of 30 and 14 of 20 (c5e590b); admission 25 of 30 and 16 of 20 (6a06470); slice 28 of 30 and 15 of 20 | sign-off mutant check; the two all-modules misses stand in `signoff/pending` |
+| Mutants | 26 of 30, 14 of 20 in control | top 24 of 30 and 14 of 20 (6a06470); admission 25 of 30 and 16 of 20 (6a06470); slice 28 of 30 and 15 of 20 | sign-off mutant check; the two all-modules misses stand in `signoff/pending` |
 | DRC and LVS | no class of error beyond a stock block's | slice passes both | slice whole sign-off |
 
 ## Building and testing
