@@ -239,7 +239,7 @@ Pin              Dir. Width Description
 6.2 Requests and Responses
 --------------------------
 
-Every accepted request gets exactly one response, 5 cycles after the cycle in
+Every accepted request gets exactly one response, 6 cycles after the cycle in
 which it was accepted, so responses come in request order. A request accepted
 in cycle c for VOQ v is served in this order: the head of v is read in c + 3,
 its descriptor in c + 4, and the new head is written in c + 6. The response table

@@ -333,9 +333,10 @@ E0     c + 3   head from the SRAM, forwarded from E3, sent unregistered to the
                bank as ``hd_ptr``, read address and live entries registered
 E1     c + 4   bank read, compared with the queued writes, SEC-DED decode
                beside the bank's read-data pins
-E2     c + 5   next pointer registered at the admission input, response at
+E2     c + 5   next pointer registered at the admission input, decoded
+               descriptor registered for the response
+E3     c + 6   new head and dequeue count written and forwarded, response at
                the ``dq_rsp_`` pins
-E3     c + 6   new head and dequeue count written and forwarded
 ====== ======= ================================================================
 
 A request for the same VOQ accepted in c + 4 reads the head in its E0 in

@@ -97,7 +97,7 @@ clock edges at which the bench samples the pins.
        order, and every other announcement counted as an end-marker
      - 6.4
    * - responses
-     - one response 5 cycles after each accepted request, with the fields of the outcome
+     - one response 6 cycles after each accepted request, with the fields of the outcome
        table
      - 6.2
    * - queue order

@@ -897,8 +897,8 @@ module aqm_tb;
         check_response(request);
       end
     end else if (dq_rsp_valid === 1'b1) begin
-      fail($sformatf("dq response (%s) with no request accepted 5 cycles before",
-                     response_text()));
+      fail($sformatf("dq response (%s) with no request accepted %0d cycles before",
+                     response_text(), RESPONSE_DELAY));
     end
   endfunction
 
@@ -919,7 +919,7 @@ module aqm_tb;
       request_t request;
       request.voq      = dq_req_voq;
       request.accepted = cycle;
-      request.due      = cycle + 5;
+      request.due      = cycle + RESPONSE_DELAY;
       request.too_soon = cycle - last_accept[dq_req_voq] < 4;
       last_accept[dq_req_voq] = cycle;
       in_flight[dq_req_voq]++;

@@ -25,7 +25,7 @@ package aqm_tb_pkg;
   localparam int SLOT_PERIOD     = 4;     // least spacing of one slice's requests
   localparam int ANNOUNCE_DELAY  = 4;     // beat 0 to the announcement
   localparam int ANNOUNCE_SEEN   = 3;     // latest request before it that sees the cell
-  localparam int RESPONSE_DELAY  = 5;
+  localparam int RESPONSE_DELAY  = 6;     // accepted request to its response
   localparam int DEQUEUE_SPACING = 4;
   localparam int INPUT_GAP_BEAT  = 12;    // of every 15 beats, followed by one idle cycle
   localparam int TLAST_IDLE      = 4;
