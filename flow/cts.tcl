@@ -64,6 +64,8 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clock_pins] register file clock pins taken off the tree"
 
+level_step cts_before_tree
+
 # -----------------------------------------------------------------------------
 #  Tree
 # -----------------------------------------------------------------------------
@@ -173,6 +175,7 @@ dict for {name pairs} $macros {
   incr count
 }
 global_connect
+level_step cts_after_tree
 
 # -----------------------------------------------------------------------------
 #  Repair behind the tree

@@ -15,6 +15,7 @@ set final $::env(FINAL_DIR)
 # -----------------------------------------------------------------------------
 
 # The DEF is written ahead of extraction, which drops the router's patches.
+level_step final_before_views
 write_def $final/final.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $final/final.v
 save_stage 8_final

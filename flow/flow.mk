@@ -7,7 +7,7 @@ PLACE_DIR     = $(LEVEL_DIR)/place
 PICTURE_WIDTH := 1200
 
 place_dir  = $(OUT)/$(1)/place
-flow_setup = flow/setup.tcl $(call place_dir,$(1))/plan.tcl $(PNR_CONSTRAINTS_HOOK)
+flow_setup = flow/setup.tcl $(call place_dir,$(1))/plan.tcl $(PNR_CONSTRAINTS_HOOK) $(wildcard flow/$(1)/*.tcl)
 
 # Settings that every stage of one level sees
 define stage_env

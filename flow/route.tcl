@@ -14,11 +14,13 @@ file mkdir $reports
 # -----------------------------------------------------------------------------
 
 set_global_routing_layer_adjustment $plan_routing_layers 0.25
+level_step route_before_global
 global_route -congestion_report_file $reports/7_route_congestion.rpt -allow_congestion
 
 # The kit's technology LEF carries no antenna rules, so the check is kept as
 # a record and repair would have nothing to act on.
 check_antennas -report_file $reports/7_route_antenna.rpt
+level_step route_after_global
 
 # -----------------------------------------------------------------------------
 #  Repair on global routes

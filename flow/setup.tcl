@@ -61,6 +61,16 @@ proc load_stage {name {mode layout}} {
   set_routing_layers -signal $plan_routing_layers -clock $plan_routing_layers
 }
 
+# A level may add steps of its own to a stage, in flow/LEVEL/STEP.tcl.
+proc level_step {step} {
+  global flow_dir level
+  set script [file join $flow_dir $level $step.tcl]
+  if {[file exists $script]} {
+    puts "$level: $step"
+    uplevel #0 [list source $script]
+  }
+}
+
 proc save_stage {name} {
   global out
   write_db $out/$name.odb
