@@ -126,6 +126,12 @@ equivalence-all: $(foreach level,$(LEVELS),$(OUT)/$(level)/equivalence/passed)
 
 include flow/flow.mk
 
+# ------------------------------------------------------------------------------
+# Own sign-off checks
+# ------------------------------------------------------------------------------
+
+include $(wildcard checks/*.mk)
+
 clean-level:
 	rm -rf $(LEVEL_DIR)
 
