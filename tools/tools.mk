@@ -104,3 +104,22 @@ eqcheck: equivalence
 eqcheck-all: equivalence-all
 
 .PHONY: eqcheck eqcheck-all
+
+# ------------------------------------------------------------------------------
+# Own sign-off simulations: $(call simulate,FILES,TOP,LOG,KIND)
+# ------------------------------------------------------------------------------
+
+# KIND is rtl or netlist. The netlists run with the kit's cell models at zero
+# delay, so their timing paths and checks are left out. A simulator that
+# fails leaves its exit code in the log, where the judging step finds no
+# result and fails the check.
+CHECK_SIM_THREADS  := 2
+CHECK_SIM          := poppy sim --threads $(CHECK_SIM_THREADS) --build-threads $(CHECK_SIM_THREADS)
+CHECK_SIM_SEED     ?= 1
+CHECK_SIM_rtl      :=
+CHECK_SIM_netlist  := -nospecify
+
+define simulate
+$(CHECK_SIM) $(CHECK_SIM_$(4)) -f $(1) --top $(2) --seed $(CHECK_SIM_SEED) > $(3) 2>&1 \
+  || echo "simulator exit $$?" >> $(3)
+endef
