@@ -66,3 +66,14 @@ flat-timing:
 	@! grep -L "^flat \S* \S* PASS" $(FLAT_REPORTS) | grep -q .
 
 .PHONY: flat-timing
+
+# ------------------------------------------------------------------------------
+# Targets that sign-off leaves out
+# ------------------------------------------------------------------------------
+
+TARGETS_ARGS ?=
+
+targets:
+	@PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) checks/targets.py --build $(OUT) --signoff $(SIGNOFF_RUNS) $(TARGETS_ARGS)
+
+.PHONY: targets
