@@ -116,12 +116,20 @@ note "flat $mode $corner copies: [join [lmap {name level} $copies {string cat $n
 proc read_parasitics {} {
   global top copies parasitics
   if {[dict exists $parasitics $top]} {
-    read_spef [dict get $parasitics $top]
+    read_spef_checked {} [dict get $parasitics $top]
   }
   dict for {name level} $copies {
     if {[dict exists $parasitics $level]} {
-      read_spef -path $name [dict get $parasitics $level]
+      read_spef_checked $name [dict get $parasitics $level]
     }
+  }
+}
+
+proc read_spef_checked {path file} {
+  set options [expr {$path eq "" ? {} : [list -path $path]}]
+  if {[catch {read_spef {*}$options $file} message]} {
+    fail "parasitics $file not read: $message"
+    dict unset ::parasitics [expr {$path eq "" ? $::top : [dict get $::copies $path]}]
   }
 }
 
