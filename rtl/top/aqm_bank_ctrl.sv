@@ -33,8 +33,11 @@ module aqm_bank_ctrl
   output descriptor_t read_data,
   output logic        read_corrected,
   output logic        read_uncorrectable,
+  output logic [12:0] loop_next,
+  output logic        loop_linked,
 
-  output logic        below_limit,
+  output logic        below_without_release,
+  output logic        below_with_release,
   output logic        refill_ok
 );
 
@@ -131,13 +134,14 @@ module aqm_bank_ctrl
   // ---------------------------------------------------------------------------
   // Read forwarding
   // ---------------------------------------------------------------------------
-  // The read address and the live flags of the read cycle are registered, and
-  // the compare runs in the cycle after, beside the SRAM access. Entries live
-  // in the read cycle keep their contents then, because a read cycle drains
-  // nothing and new writes only fill empty slots. The dequeue head arrives
-  // late in its cycle, so it only reaches the address register.
-  logic [10:0]            read_index_held;
-  logic [QUEUE_DEPTH-1:0] live_held;
+  // The read address is compared with the live entries in the read cycle and
+  // the match is registered, so the forwarded word is selected by flops beside
+  // the SRAM access. Entries live in the read cycle keep their contents into
+  // the next one, because a read cycle drains nothing and new writes only fill
+  // empty slots. The dequeue index arrives late, so it has a compare of its
+  // own and the read select only picks between the two results.
+  logic [QUEUE_DEPTH-1:0] dq_match;
+  logic [QUEUE_DEPTH-1:0] refill_match;
   logic [QUEUE_DEPTH-1:0] pick;
   logic                   forward_held;
   logic [32:0]            forward_code;
@@ -145,18 +149,19 @@ module aqm_bank_ctrl
   logic [38:0]            forward_word;
   logic [31:0]            forward_bits;
   logic [31:0]            ram_bits;
+  logic [31:0]            ram_loop_bits;
   logic                   ram_corrected;
   logic                   ram_uncorrectable;
 
-  always_ff @(posedge clk) begin
-    read_index_held <= dq_read ? dq_index : refill_index;
-    live_held       <= entry_live;
-  end
-
   always_comb begin
     for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-      pick[slot] = live_held[slot] & (entry_index[slot] == read_index_held);
+      dq_match[slot]     = entry_live[slot] & (entry_index[slot] == dq_index);
+      refill_match[slot] = entry_live[slot] & (entry_index[slot] == refill_index);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    pick <= dq_read ? dq_match : refill_match;
   end
 
   assign forward_held = |pick;
@@ -178,15 +183,22 @@ module aqm_bank_ctrl
   assign forward_bits = forward_word[31:0] ^ {30'd0, {2{&forward_flip}}};
 
   aqm_secded_dec u_decoder (
-    .codeword      (ram_rdata),
-    .data          (ram_bits),
-    .corrected     (ram_corrected),
-    .uncorrectable (ram_uncorrectable)
+    .codeword            (ram_rdata),
+    .data                (ram_bits),
+    .data_if_correctable (ram_loop_bits),
+    .corrected           (ram_corrected),
+    .uncorrectable       (ram_uncorrectable)
   );
 
   assign read_data          = descriptor_t'(forward_held ? forward_bits : ram_bits);
   assign read_corrected     = forward_held ? (^forward_flip) : ram_corrected;
   assign read_uncorrectable = forward_held ? (&forward_flip) : ram_uncorrectable;
+
+  // Dequeue loop fields
+  // The admission partition ignores the next pointer and the linked bit of an
+  // uncorrectable word, so these take the shallower decode.
+  assign loop_next   = forward_held ? forward_bits[12:0] : ram_loop_bits[12:0];
+  assign loop_linked = forward_held ? forward_bits[31] : ram_loop_bits[31];
 
   // ---------------------------------------------------------------------------
   // Queue update
@@ -245,7 +257,11 @@ module aqm_bank_ctrl
     end
   end
 
-  assign below_limit = occupancy + 4'(lane_a_valid) + 4'(lane_b_valid) < 4'(READY_LIMIT);
+  // The ready limit counts the writes arriving in the cycle. A release is
+  // known beside the dequeue port, so both cases are given and the port picks
+  // one. Initialisation writes are left out, since no port is ready then.
+  assign below_without_release = occupancy + 4'(lane_a_valid) < 4'(READY_LIMIT);
+  assign below_with_release    = occupancy + 4'(lane_a_valid) < 4'(READY_LIMIT - 1);
   assign refill_ok   = occupancy < 4'(REFILL_LIMIT);
 
   // ---------------------------------------------------------------------------
@@ -266,6 +282,9 @@ module aqm_bank_ctrl
 
   one_live_match : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     $onehot0(pick) && (entry_live & ~entry_valid) == '0);
+
+  loop_decode_exact : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    !$isunknown(ram_rdata) && !ram_uncorrectable |-> ram_loop_bits == ram_bits);
 
   dequeue_read_first : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     dq_read |-> ram_en && !ram_we && ram_addr == dq_index);

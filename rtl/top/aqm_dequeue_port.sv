@@ -10,7 +10,8 @@ module aqm_dequeue_port
   input  logic        rst_n,
   input  logic        core_ready,
   input  logic        traffic_en,
-  input  logic [3:0]  bank_below,
+  input  logic [3:0]  bank_below_without_release,
+  input  logic [3:0]  bank_below_with_release,
 
   // Fabric scheduler
   input  logic        dq_req_valid,
@@ -45,6 +46,8 @@ module aqm_dequeue_port
   input  descriptor_t [3:0] bank_data,
   input  logic [3:0]  bank_corrected,
   input  logic [3:0]  bank_uncorrectable,
+  input  logic [3:0][12:0] bank_loop_next,
+  input  logic [3:0]  bank_loop_linked,
 
   // Released pointers
   output logic        release_valid,
@@ -65,7 +68,25 @@ module aqm_dequeue_port
     end
   end
 
-  logic all_below;
+  // ---------------------------------------------------------------------------
+  // Write queue limit
+  // ---------------------------------------------------------------------------
+  // A bank counts a release arriving in this cycle, and the release register
+  // stands here, so the bank's two results are picked here. Initialisation
+  // writes are not counted, because core_ready and release_open are 0 while
+  // they run.
+  logic [3:0] bank_below;
+  logic       all_below;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (release_valid && release_ptr[12:11] == 2'(bank)) begin
+        bank_below[bank] = bank_below_with_release[bank];
+      end else begin
+        bank_below[bank] = bank_below_without_release[bank];
+      end
+    end
+  end
 
   assign all_below = &bank_below;
 
@@ -121,16 +142,12 @@ module aqm_dequeue_port
   assign dq_index = hd_ptr[10:0];
 
   // ---------------------------------------------------------------------------
-  // E1: decoded descriptor
+  // E1: loop fields to the admission partition
   // ---------------------------------------------------------------------------
   logic        e1_valid;
   logic        e1_error;
   logic [12:0] e1_ptr;
-  descriptor_t head_data;
-  logic        head_corrected;
-  logic        head_uncorrectable;
-  logic        head_error;
-  logic        head_cell;
+  logic [3:0]  e1_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -143,22 +160,80 @@ module aqm_dequeue_port
   always_ff @(posedge clk) begin
     e1_error <= hd_error;
     e1_ptr   <= hd_ptr;
+    for (int bank = 0; bank < 4; bank++) begin
+      e1_bank[bank] <= hd_ptr[12:11] == 2'(bank);
+    end
   end
 
-  assign head_data          = bank_data[e1_ptr[12:11]];
-  assign head_corrected     = bank_corrected[e1_ptr[12:11]];
-  assign head_uncorrectable = bank_uncorrectable[e1_ptr[12:11]];
+  always_comb begin
+    nx_ptr    = '0;
+    nx_linked = 1'b0;
+    nx_uncorr = 1'b0;
+    for (int bank = 0; bank < 4; bank++) begin
+      nx_ptr    = nx_ptr | (bank_loop_next[bank] & {13{e1_bank[bank]}});
+      nx_linked = nx_linked | (bank_loop_linked[bank] & e1_bank[bank]);
+      nx_uncorr = nx_uncorr | (bank_uncorrectable[bank] & e1_bank[bank]);
+    end
+  end
 
-  assign nx_valid  = e1_valid & ~e1_error;
-  assign nx_ptr    = head_data.next;
-  assign nx_linked = head_data.linked;
-  assign nx_uncorr = head_uncorrectable;
-
-  assign head_error = e1_error | head_uncorrectable;
-  assign head_cell  = e1_valid & ~head_error & head_data.linked;
+  assign nx_valid = e1_valid & ~e1_error;
 
   // ---------------------------------------------------------------------------
-  // Response, five cycles after the request was accepted
+  // E2: decoded descriptor, held per bank
+  // ---------------------------------------------------------------------------
+  // Every bank's result is registered and the bank is chosen after the
+  // register, so the response does not follow the decoder in one cycle.
+  logic        e2_valid;
+  logic        e2_error;
+  logic [12:0] e2_ptr;
+  logic [7:0]  held_bytes         [4];
+  logic [1:0]  held_slice         [4];
+  logic [3:0]  held_eop;
+  logic [3:0]  held_trim;
+  logic [3:0]  held_linked;
+  logic [3:0]  held_corrected;
+  logic [3:0]  held_uncorrectable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e2_valid <= 1'b0;
+    end else begin
+      e2_valid <= e1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e2_error <= e1_error;
+    e2_ptr   <= e1_ptr;
+    for (int bank = 0; bank < 4; bank++) begin
+      held_bytes[bank]         <= bank_data[bank].bytes;
+      held_slice[bank]         <= bank_data[bank].slice;
+      held_eop[bank]           <= bank_data[bank].eop;
+      held_trim[bank]          <= bank_data[bank].trim;
+      held_linked[bank]        <= bank_data[bank].linked;
+      held_corrected[bank]     <= bank_corrected[bank];
+      held_uncorrectable[bank] <= bank_uncorrectable[bank];
+    end
+  end
+
+  logic [1:0] e2_bank;
+  logic       head_valid;
+  logic       head_linked;
+  logic       head_corrected;
+  logic       head_uncorrectable;
+  logic       head_error;
+  logic       head_cell;
+
+  assign e2_bank            = e2_ptr[12:11];
+  assign head_valid         = e2_valid & ~e2_error;
+  assign head_linked        = held_linked[e2_bank];
+  assign head_corrected     = held_corrected[e2_bank];
+  assign head_uncorrectable = held_uncorrectable[e2_bank];
+  assign head_error         = e2_error | head_uncorrectable;
+  assign head_cell          = e2_valid & ~head_error & head_linked;
+
+  // ---------------------------------------------------------------------------
+  // E3: response, six cycles after the request was accepted
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -167,21 +242,21 @@ module aqm_dequeue_port
       corr_event   <= 1'b0;
       uncorr_event <= 1'b0;
     end else begin
-      dq_rsp_valid <= e1_valid;
+      dq_rsp_valid <= e2_valid;
       deq_event    <= head_cell;
-      corr_event   <= nx_valid & head_corrected;
-      uncorr_event <= nx_valid & head_uncorrectable;
+      corr_event   <= head_valid & head_corrected;
+      uncorr_event <= head_valid & head_uncorrectable;
     end
   end
 
   always_ff @(posedge clk) begin
-    dq_rsp_error <= e1_valid & head_error;
-    dq_rsp_empty <= e1_valid & ~head_error & ~head_data.linked;
-    dq_rsp_ptr   <= (e1_valid & ~head_error) ? e1_ptr : 13'd0;
-    dq_rsp_bytes <= head_cell ? head_data.bytes : 8'd0;
-    dq_rsp_slice <= head_cell ? head_data.slice : 2'd0;
-    dq_rsp_eop   <= head_cell & head_data.eop;
-    dq_rsp_trim  <= head_cell & head_data.trim;
+    dq_rsp_error <= e2_valid & head_error;
+    dq_rsp_empty <= e2_valid & ~head_error & ~head_linked;
+    dq_rsp_ptr   <= (e2_valid & ~head_error) ? e2_ptr : 13'd0;
+    dq_rsp_bytes <= head_cell ? held_bytes[e2_bank] : 8'd0;
+    dq_rsp_slice <= head_cell ? held_slice[e2_bank] : 2'd0;
+    dq_rsp_eop   <= head_cell & held_eop[e2_bank];
+    dq_rsp_trim  <= head_cell & held_trim[e2_bank];
   end
 
   // ---------------------------------------------------------------------------
@@ -190,5 +265,9 @@ module aqm_dequeue_port
   // One head from the admission partition for every request, two cycles on
   head_per_request : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     hd_valid == $past(dq_valid, 2));
+
+  // The write queue limit leaves initialisation writes out
+  release_after_init : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    release_open |-> core_ready);
 
 endmodule

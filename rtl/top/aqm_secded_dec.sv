@@ -8,12 +8,14 @@ module aqm_secded_dec
 (
   input  logic [38:0] codeword,
   output logic [31:0] data,
+  output logic [31:0] data_if_correctable,
   output logic        corrected,
   output logic        uncorrectable
 );
 
   logic [6:0]  syndrome;
   logic [31:0] flip;
+  logic [31:0] column_flip;
   logic        check_error;
 
   assign syndrome = secded_check(codeword[31:0]) ^ codeword[38:32];
@@ -22,6 +24,16 @@ module aqm_secded_dec
   always_comb begin
     for (int data_bit = 0; data_bit < 32; data_bit++) begin
       flip[data_bit] = syndrome == secded_column(5'(data_bit));
+    end
+  end
+
+  // Flips of a correctable word
+  // A correctable syndrome with three bits set is exactly one column, so the
+  // three bits of a column are enough to flip its data bit. The result only
+  // differs from data for an uncorrectable word, and it is one gate shallower.
+  always_comb begin
+    for (int data_bit = 0; data_bit < 32; data_bit++) begin
+      column_flip[data_bit] = &(syndrome | ~secded_column(5'(data_bit)));
     end
   end
 
@@ -52,8 +64,9 @@ module aqm_secded_dec
 
   localparam logic [127:0] UNCORRECTABLE = uncorrectable_table();
 
-  assign data          = codeword[31:0] ^ flip;
-  assign corrected     = (|flip) | check_error;
-  assign uncorrectable = UNCORRECTABLE[syndrome];
+  assign data                = codeword[31:0] ^ flip;
+  assign data_if_correctable = codeword[31:0] ^ column_flip;
+  assign corrected           = (|flip) | check_error;
+  assign uncorrectable       = UNCORRECTABLE[syndrome];
 
 endmodule

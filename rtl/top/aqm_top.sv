@@ -569,109 +569,124 @@ module aqm_top
   logic [11:0]       bank_next [4];
   logic [3:0]        bank_corrected;
   logic [3:0]        bank_uncorrectable;
-  logic [3:0]        bank_below;
+  logic [3:0][12:0]  bank_loop_next;
+  logic [3:0]        bank_loop_linked;
+  logic [3:0]        bank_below_without_release;
+  logic [3:0]        bank_below_with_release;
   logic [3:0]        bank_refill_ok;
 
   aqm_bank_ctrl u_bank0 (
-    .clk                (clk),
-    .rst_n              (top_rst_n),
-    .lane_a_valid       (lane_a_valid[0]),
-    .lane_a_index       (lane_a_index[0]),
-    .lane_a_word        (lane_a_word[0]),
-    .lane_a_flip        (lane_a_flip[0]),
-    .lane_b_valid       (lane_b_valid[0]),
-    .lane_b_index       (lane_b_index),
-    .lane_b_word        (lane_b_word[0]),
-    .release_valid      (lane_b_release[0]),
-    .release_index      (release_ptr[10:0]),
-    .dq_read            (dq_read[0]),
-    .dq_index           (dq_index),
-    .refill_read        (refill_read[0]),
-    .refill_index       (refill_index[0]),
-    .refill_granted     (refill_granted[0]),
-    .read_data          (bank_data[0]),
-    .read_corrected     (bank_corrected[0]),
-    .read_uncorrectable (bank_uncorrectable[0]),
-    .below_limit        (bank_below[0]),
-    .refill_ok          (bank_refill_ok[0])
+    .clk                   (clk),
+    .rst_n                 (top_rst_n),
+    .lane_a_valid          (lane_a_valid[0]),
+    .lane_a_index          (lane_a_index[0]),
+    .lane_a_word           (lane_a_word[0]),
+    .lane_a_flip           (lane_a_flip[0]),
+    .lane_b_valid          (lane_b_valid[0]),
+    .lane_b_index          (lane_b_index),
+    .lane_b_word           (lane_b_word[0]),
+    .release_valid         (lane_b_release[0]),
+    .release_index         (release_ptr[10:0]),
+    .dq_read               (dq_read[0]),
+    .dq_index              (dq_index),
+    .refill_read           (refill_read[0]),
+    .refill_index          (refill_index[0]),
+    .refill_granted        (refill_granted[0]),
+    .read_data             (bank_data[0]),
+    .read_corrected        (bank_corrected[0]),
+    .read_uncorrectable    (bank_uncorrectable[0]),
+    .loop_next             (bank_loop_next[0]),
+    .loop_linked           (bank_loop_linked[0]),
+    .below_without_release (bank_below_without_release[0]),
+    .below_with_release    (bank_below_with_release[0]),
+    .refill_ok             (bank_refill_ok[0])
   );
 
   assign bank_next[0] = bank_data[0].next[11:0];
 
   aqm_bank_ctrl u_bank1 (
-    .clk                (clk),
-    .rst_n              (top_rst_n),
-    .lane_a_valid       (lane_a_valid[1]),
-    .lane_a_index       (lane_a_index[1]),
-    .lane_a_word        (lane_a_word[1]),
-    .lane_a_flip        (lane_a_flip[1]),
-    .lane_b_valid       (lane_b_valid[1]),
-    .lane_b_index       (lane_b_index),
-    .lane_b_word        (lane_b_word[1]),
-    .release_valid      (lane_b_release[1]),
-    .release_index      (release_ptr[10:0]),
-    .dq_read            (dq_read[1]),
-    .dq_index           (dq_index),
-    .refill_read        (refill_read[1]),
-    .refill_index       (refill_index[1]),
-    .refill_granted     (refill_granted[1]),
-    .read_data          (bank_data[1]),
-    .read_corrected     (bank_corrected[1]),
-    .read_uncorrectable (bank_uncorrectable[1]),
-    .below_limit        (bank_below[1]),
-    .refill_ok          (bank_refill_ok[1])
+    .clk                   (clk),
+    .rst_n                 (top_rst_n),
+    .lane_a_valid          (lane_a_valid[1]),
+    .lane_a_index          (lane_a_index[1]),
+    .lane_a_word           (lane_a_word[1]),
+    .lane_a_flip           (lane_a_flip[1]),
+    .lane_b_valid          (lane_b_valid[1]),
+    .lane_b_index          (lane_b_index),
+    .lane_b_word           (lane_b_word[1]),
+    .release_valid         (lane_b_release[1]),
+    .release_index         (release_ptr[10:0]),
+    .dq_read               (dq_read[1]),
+    .dq_index              (dq_index),
+    .refill_read           (refill_read[1]),
+    .refill_index          (refill_index[1]),
+    .refill_granted        (refill_granted[1]),
+    .read_data             (bank_data[1]),
+    .read_corrected        (bank_corrected[1]),
+    .read_uncorrectable    (bank_uncorrectable[1]),
+    .loop_next             (bank_loop_next[1]),
+    .loop_linked           (bank_loop_linked[1]),
+    .below_without_release (bank_below_without_release[1]),
+    .below_with_release    (bank_below_with_release[1]),
+    .refill_ok             (bank_refill_ok[1])
   );
 
   assign bank_next[1] = bank_data[1].next[11:0];
 
   aqm_bank_ctrl u_bank2 (
-    .clk                (clk),
-    .rst_n              (top_rst_n),
-    .lane_a_valid       (lane_a_valid[2]),
-    .lane_a_index       (lane_a_index[2]),
-    .lane_a_word        (lane_a_word[2]),
-    .lane_a_flip        (lane_a_flip[2]),
-    .lane_b_valid       (lane_b_valid[2]),
-    .lane_b_index       (lane_b_index),
-    .lane_b_word        (lane_b_word[2]),
-    .release_valid      (lane_b_release[2]),
-    .release_index      (release_ptr[10:0]),
-    .dq_read            (dq_read[2]),
-    .dq_index           (dq_index),
-    .refill_read        (refill_read[2]),
-    .refill_index       (refill_index[2]),
-    .refill_granted     (refill_granted[2]),
-    .read_data          (bank_data[2]),
-    .read_corrected     (bank_corrected[2]),
-    .read_uncorrectable (bank_uncorrectable[2]),
-    .below_limit        (bank_below[2]),
-    .refill_ok          (bank_refill_ok[2])
+    .clk                   (clk),
+    .rst_n                 (top_rst_n),
+    .lane_a_valid          (lane_a_valid[2]),
+    .lane_a_index          (lane_a_index[2]),
+    .lane_a_word           (lane_a_word[2]),
+    .lane_a_flip           (lane_a_flip[2]),
+    .lane_b_valid          (lane_b_valid[2]),
+    .lane_b_index          (lane_b_index),
+    .lane_b_word           (lane_b_word[2]),
+    .release_valid         (lane_b_release[2]),
+    .release_index         (release_ptr[10:0]),
+    .dq_read               (dq_read[2]),
+    .dq_index              (dq_index),
+    .refill_read           (refill_read[2]),
+    .refill_index          (refill_index[2]),
+    .refill_granted        (refill_granted[2]),
+    .read_data             (bank_data[2]),
+    .read_corrected        (bank_corrected[2]),
+    .read_uncorrectable    (bank_uncorrectable[2]),
+    .loop_next             (bank_loop_next[2]),
+    .loop_linked           (bank_loop_linked[2]),
+    .below_without_release (bank_below_without_release[2]),
+    .below_with_release    (bank_below_with_release[2]),
+    .refill_ok             (bank_refill_ok[2])
   );
 
   assign bank_next[2] = bank_data[2].next[11:0];
 
   aqm_bank_ctrl u_bank3 (
-    .clk                (clk),
-    .rst_n              (top_rst_n),
-    .lane_a_valid       (lane_a_valid[3]),
-    .lane_a_index       (lane_a_index[3]),
-    .lane_a_word        (lane_a_word[3]),
-    .lane_a_flip        (lane_a_flip[3]),
-    .lane_b_valid       (lane_b_valid[3]),
-    .lane_b_index       (lane_b_index),
-    .lane_b_word        (lane_b_word[3]),
-    .release_valid      (lane_b_release[3]),
-    .release_index      (release_ptr[10:0]),
-    .dq_read            (dq_read[3]),
-    .dq_index           (dq_index),
-    .refill_read        (refill_read[3]),
-    .refill_index       (refill_index[3]),
-    .refill_granted     (refill_granted[3]),
-    .read_data          (bank_data[3]),
-    .read_corrected     (bank_corrected[3]),
-    .read_uncorrectable (bank_uncorrectable[3]),
-    .below_limit        (bank_below[3]),
-    .refill_ok          (bank_refill_ok[3])
+    .clk                   (clk),
+    .rst_n                 (top_rst_n),
+    .lane_a_valid          (lane_a_valid[3]),
+    .lane_a_index          (lane_a_index[3]),
+    .lane_a_word           (lane_a_word[3]),
+    .lane_a_flip           (lane_a_flip[3]),
+    .lane_b_valid          (lane_b_valid[3]),
+    .lane_b_index          (lane_b_index),
+    .lane_b_word           (lane_b_word[3]),
+    .release_valid         (lane_b_release[3]),
+    .release_index         (release_ptr[10:0]),
+    .dq_read               (dq_read[3]),
+    .dq_index              (dq_index),
+    .refill_read           (refill_read[3]),
+    .refill_index          (refill_index[3]),
+    .refill_granted        (refill_granted[3]),
+    .read_data             (bank_data[3]),
+    .read_corrected        (bank_corrected[3]),
+    .read_uncorrectable    (bank_uncorrectable[3]),
+    .loop_next             (bank_loop_next[3]),
+    .loop_linked           (bank_loop_linked[3]),
+    .below_without_release (bank_below_without_release[3]),
+    .below_with_release    (bank_below_with_release[3]),
+    .refill_ok             (bank_refill_ok[3])
   );
 
   assign bank_next[3] = bank_data[3].next[11:0];
@@ -735,45 +750,64 @@ module aqm_top
   // Dequeue port
   // ---------------------------------------------------------------------------
   aqm_dequeue_port u_dequeue_port (
-    .clk                (clk),
-    .rst_n              (top_rst_n),
-    .core_ready         (core_ready),
-    .traffic_en         (traffic_en),
-    .bank_below         (bank_below),
-    .dq_req_valid       (dq_req_valid),
-    .dq_req_voq         (dq_req_voq),
-    .dq_req_ready       (dq_req_ready),
-    .dq_rsp_valid       (dq_rsp_valid),
-    .dq_rsp_ptr         (dq_rsp_ptr),
-    .dq_rsp_bytes       (dq_rsp_bytes),
-    .dq_rsp_slice       (dq_rsp_slice),
-    .dq_rsp_eop         (dq_rsp_eop),
-    .dq_rsp_trim        (dq_rsp_trim),
-    .dq_rsp_empty       (dq_rsp_empty),
-    .dq_rsp_error       (dq_rsp_error),
-    .dq_rel_valid       (dq_rel_valid),
-    .dq_rel_ptr         (dq_rel_ptr),
-    .dq_rel_ready       (dq_rel_ready),
-    .dq_valid           (dq_valid),
-    .dq_voq             (dq_voq),
-    .hd_valid           (hd_valid),
-    .hd_error           (hd_error),
-    .hd_ptr             (hd_ptr),
-    .nx_valid           (nx_valid),
-    .nx_ptr             (nx_ptr),
-    .nx_linked          (nx_linked),
-    .nx_uncorr          (nx_uncorr),
-    .dq_read            (dq_read),
-    .dq_index           (dq_index),
-    .bank_data          (bank_data),
-    .bank_corrected     (bank_corrected),
-    .bank_uncorrectable (bank_uncorrectable),
-    .release_valid      (release_valid),
-    .release_ptr        (release_ptr),
-    .deq_event          (deq_event),
-    .corr_event         (corr_event),
-    .uncorr_event       (uncorr_event)
+    .clk                        (clk),
+    .rst_n                      (top_rst_n),
+    .core_ready                 (core_ready),
+    .traffic_en                 (traffic_en),
+    .bank_below_without_release (bank_below_without_release),
+    .bank_below_with_release    (bank_below_with_release),
+    .dq_req_valid               (dq_req_valid),
+    .dq_req_voq                 (dq_req_voq),
+    .dq_req_ready               (dq_req_ready),
+    .dq_rsp_valid               (dq_rsp_valid),
+    .dq_rsp_ptr                 (dq_rsp_ptr),
+    .dq_rsp_bytes               (dq_rsp_bytes),
+    .dq_rsp_slice               (dq_rsp_slice),
+    .dq_rsp_eop                 (dq_rsp_eop),
+    .dq_rsp_trim                (dq_rsp_trim),
+    .dq_rsp_empty               (dq_rsp_empty),
+    .dq_rsp_error               (dq_rsp_error),
+    .dq_rel_valid               (dq_rel_valid),
+    .dq_rel_ptr                 (dq_rel_ptr),
+    .dq_rel_ready               (dq_rel_ready),
+    .dq_valid                   (dq_valid),
+    .dq_voq                     (dq_voq),
+    .hd_valid                   (hd_valid),
+    .hd_error                   (hd_error),
+    .hd_ptr                     (hd_ptr),
+    .nx_valid                   (nx_valid),
+    .nx_ptr                     (nx_ptr),
+    .nx_linked                  (nx_linked),
+    .nx_uncorr                  (nx_uncorr),
+    .dq_read                    (dq_read),
+    .dq_index                   (dq_index),
+    .bank_data                  (bank_data),
+    .bank_corrected             (bank_corrected),
+    .bank_uncorrectable         (bank_uncorrectable),
+    .bank_loop_next             (bank_loop_next),
+    .bank_loop_linked           (bank_loop_linked),
+    .release_valid              (release_valid),
+    .release_ptr                (release_ptr),
+    .deq_event                  (deq_event),
+    .corr_event                 (corr_event),
+    .uncorr_event               (uncorr_event)
   );
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  // Checks start at the first reset, since the state before it is arbitrary.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (top_rst_n == 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // The write queue limit leaves initialisation writes out
+  ready_after_init : assert property (@(posedge clk) disable iff (top_rst_n !== 1'b1 || !checks_armed)
+    init_write |-> !core_ready);
 
   // ---------------------------------------------------------------------------
   // Test
