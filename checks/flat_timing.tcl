@@ -173,7 +173,7 @@ foreach line [split $text \n] {
   }
   set loads 0
   if {[llength $net]} {
-    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input || direction == inout"]]
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input || direction == bidirect"]]
     if {[llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
       incr loads
     }
