@@ -33,6 +33,10 @@ def main():
             lines.append("PASS fourstate %s %s: %s cycles judged, 0 unknown" % (args.name, output, judged))
     if not watches:
         lines.append("FAIL fourstate %s: no output was judged (see %s)" % (args.name, args.log))
+    errors = re.search(r"^simulator exit (\d+)", log, re.M)
+    if errors:
+        lines.append("FAIL fourstate %s: the simulator ended with exit %s (see %s)" %
+                     (args.name, errors.group(1), args.log))
     if not finished:
         lines.append("FAIL fourstate %s: the simulation did not finish (see %s)" % (args.name, args.log))
 
@@ -41,7 +45,7 @@ def main():
         # The input is broken on purpose, so the check passes only if the
         # simulation ran to its end and saw an unknown output.
         seen = any(int(unknown) > 0 for _, _, unknown in watches)
-        verdict = "PASS" if seen and finished else "FAIL"
+        verdict = "PASS" if seen and finished and not errors else "FAIL"
         lines = ["%s expected failure, fourstate %s: %d of %d checks failed" %
                  (verdict, args.name, failed, len(lines))] + ["  " + line for line in lines]
     else:
