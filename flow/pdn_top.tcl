@@ -45,11 +45,12 @@ add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.078 0.078}
 # The admission partition's supply pins run on M6, parallel to the M8 straps.
 # Joined directly, a pin under a strap became one via array across the whole
 # partition, whose M7 pads closed every vertical M7 track over it. Upright M7
-# straps cross both instead.
+# straps cross both instead. Their V6 cuts are 288 nm long, so they are
+# spaced 340 nm along M6 and 80 nm across it to keep the 45 nm cut spacing.
 define_pdn_grid -name admission -macro -cells aqm_admit -voltage_domains CORE \
   -halo [concat $plan_macro_halo $plan_macro_halo]
 add_pdn_stripe -grid admission -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_connect -grid admission -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid admission -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid admission -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 pdngen
