@@ -30,6 +30,16 @@ lefdef.lef_files = [os.path.join(platform, "lef", name) for name in [
     "fakeregfile_128x64.lef",
     "fakeram7_2048x39.lef",
 ]]
+
+# A top also reads the LEF of each hardened block from its own folder, the
+# routed view where one is written and the placed abstract before.
+out_dir = os.path.dirname(os.path.dirname(os.path.abspath(def_file)))
+for folder in sorted(os.listdir(out_dir)):
+    for view in (f"views/{folder}.lef", f"abstract/{folder}.lef"):
+        path = os.path.join(out_dir, folder, view)
+        if folder != level and os.path.exists(path):
+            lefdef.lef_files = lefdef.lef_files + [path]
+            break
 lefdef.macro_resolution_mode = 1
 options.lefdef_config = lefdef
 
@@ -49,6 +59,43 @@ for cell in layout.each_cell():
 
 for vt in ("L", "R", "SL"):
     layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
+
+kit_cells = {cell.name for cell in layout.each_cell()
+             if not cell.is_empty() and cell.name != level and not cell.name.startswith("VIA")}
+
+# -----------------------------------------------------------------------------
+#  Hardened blocks
+# -----------------------------------------------------------------------------
+
+# An instance that is still empty and no register file is a hardened block,
+# filled from its own final GDS (BLOCK_GDS_DIR, by default the folder of this
+# level's build). The block's own vias and other cells take its name as a
+# prefix, and its standard cells are the kit's already read.
+block_dir = os.environ.get("BLOCK_GDS_DIR", out_dir)
+blocks = sorted({layout.cell(index).name for index in top.each_child_cell()
+                 if layout.cell(index).is_empty()
+                 and not re.match(r"^(fake(regfile|ram7)_|VIA)", layout.cell(index).name)})
+for block in blocks:
+    block_gds = os.path.join(block_dir, block, "final.gds")
+    if not os.path.exists(block_gds):
+        sys.exit(f"stream_gds: no GDS of the hardened block {block} at {block_gds}")
+    source = db.Layout()
+    source.read(block_gds)
+    if not source.has_cell(block):
+        sys.exit(f"stream_gds: {block_gds} has no cell {block}")
+    for cell in list(source.each_cell()):
+        if cell.name != block and cell.name not in kit_cells and not re.match(r"^fake(regfile|ram7)_", cell.name):
+            cell.name = f"{block}_{cell.name}"
+    staged = gds_file + f".{block}.gds"
+    source.write(staged)
+    layout.cell(block).ghost_cell = True
+    merge = db.LoadLayoutOptions()
+    merge.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+    layout.read(staged, merge)
+    os.remove(staged)
+    if layout.cell(block).is_empty():
+        sys.exit(f"stream_gds: {block} stayed empty after reading {block_gds}")
+    print(f"stream_gds: {block} merged from {block_gds}")
 
 # -----------------------------------------------------------------------------
 #  Top cell alone
