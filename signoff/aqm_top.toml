@@ -3,7 +3,9 @@
 # Sign-off configuration of the assembled top level
 # ==============================================================================
 
-include = "signoff/aqm_top.limits.toml"
+# The bump feed points are generated from the floorplan by flow/ir_sources.py
+# and must be written again whenever the outline or the M9 straps move.
+include = ["signoff/aqm_top.limits.toml", "signoff/aqm_top.bumps.toml"]
 design  = "designs/aqm_top.json"
 patience = 4
 
