@@ -14,6 +14,49 @@ file mkdir $reports
 # -----------------------------------------------------------------------------
 
 set_global_routing_layer_adjustment $plan_routing_layers 0.25
+
+# -----------------------------------------------------------------------------
+#  Register file pin columns
+# -----------------------------------------------------------------------------
+
+# The 128x64 register file has its M4 rails 24 nm from its pins. A via
+# dropped onto such a pin carries an M4 patch into the rail, which the router
+# left as 59 shorts. V4 is blocked over the pin column and the gap, so these
+# pins are reached along M4 from outside the macro.
+set block [ord::get_db_block]
+set cut [[ord::get_db_tech] findLayer V4]
+set gap [expr {round(0.024 * [$block getDbUnitsPerMicron])}]
+set blocked 0
+foreach inst [$block getInsts] {
+  if {![string match fakeregfile_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set low ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {$low eq ""} {
+      lassign [list [$pin xMin] [$pin xMax]] low high
+    }
+    set low [expr {min($low, [$pin xMin])}]
+    set high [expr {max($high, [$pin xMax])}]
+  }
+  if {$low eq ""} {
+    continue
+  }
+  if {$low == [$box xMin]} {
+    set high [expr {$high + $gap}]
+  } else {
+    set low [expr {$low - $gap}]
+  }
+  odb::dbObstruction_create $block $cut $low [$box yMin] $high [$box yMax]
+  incr blocked
+}
+puts "route: V4 blocked over the pin columns of $blocked register files"
+
 level_step route_before_global
 global_route -congestion_report_file $reports/7_route_congestion.rpt -allow_congestion
 
