@@ -49,6 +49,7 @@ CLOCKS_aqm_top   := clk apb_clk
 # LVT is listed first and preferred; SLVT is left out of synthesis.
 CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
 SLOW_VT     := LVT RVT
+TYPICAL_VT  := LVT RVT
 FAST_VT     := LVT RVT SLVT
 
 kit_libs = $(foreach vt,$(2),$(foreach group,$(CELL_GROUPS), \
@@ -59,14 +60,15 @@ MACROS     := fakeregfile_64x64 fakeregfile_128x64 fakeram7_2048x39
 MACRO_LIBS := $(foreach macro,$(MACROS),$(NLDM_DIR)/$(macro).lib)
 
 # Macros come last, because the first library sets the units.
-SLOW_LIBS := $(call unpacked,$(call kit_libs,SS,$(SLOW_VT))) $(MACRO_LIBS)
-FAST_LIBS := $(call unpacked,$(call kit_libs,FF,$(FAST_VT))) $(MACRO_LIBS)
+SLOW_LIBS    := $(call unpacked,$(call kit_libs,SS,$(SLOW_VT))) $(MACRO_LIBS)
+TYPICAL_LIBS := $(call unpacked,$(call kit_libs,TT,$(TYPICAL_VT))) $(MACRO_LIBS)
+FAST_LIBS    := $(call unpacked,$(call kit_libs,FF,$(FAST_VT))) $(MACRO_LIBS)
 
 $(LIB_DIR)/%.lib: $(NLDM_DIR)/%.lib.gz
 	@mkdir -p $(@D)
 	gunzip -c $< > $@
 
-libs: $(filter $(LIB_DIR)/%,$(SLOW_LIBS) $(FAST_LIBS))
+libs: $(filter $(LIB_DIR)/%,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
 
 # ------------------------------------------------------------------------------
 # Cells that no level may use

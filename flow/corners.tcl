@@ -2,13 +2,14 @@
 #  corners.tcl  --  slow and fast corners for the stages after placement
 # =============================================================================
 
-# The stage is started with LIBERTY empty, so that setup.tcl reads no library
-# and the corners can still be defined here.
+# The stage is started with LIBERTY and BLOCK_LIBS empty, so that setup.tcl
+# reads no library and the corners can still be defined here. Partitions come
+# with one view for each corner.
 define_corners slow fast
-foreach liberty $::env(SLOW_LIBERTY) {
+foreach liberty [concat $::env(SLOW_LIBERTY) [expr {[info exists ::env(SLOW_BLOCK_LIBS)] ? $::env(SLOW_BLOCK_LIBS) : ""}]] {
   read_liberty -corner slow $liberty
 }
-foreach liberty $::env(FAST_LIBERTY) {
+foreach liberty [concat $::env(FAST_LIBERTY) [expr {[info exists ::env(FAST_BLOCK_LIBS)] ? $::env(FAST_BLOCK_LIBS) : ""}]] {
   read_liberty -corner fast $liberty
 }
 

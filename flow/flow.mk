@@ -15,10 +15,15 @@ LEVEL=$(1) STAGE_DIR=$(abspath $(call place_dir,$(1))) PLATFORM_DIR=$(PLATFORM_D
 NETLIST=$(abspath $(OUT)/$(1)/synth.v) SDC=$(abspath constraints/$(1).func.sdc) \
 LIBERTY="$(abspath $(SLOW_LIBS))" DONT_USE="$(DONT_USE_CELLS)" THREADS=$(PNR_THREADS) \
 CONSTRAINTS_HOOK=$(abspath $(PNR_CONSTRAINTS_HOOK)) \
-BLOCK_LEFS="$(abspath $(call block_views,$(1),lef))" BLOCK_LIBS="$(abspath $(call block_views,$(1),lib))"
+BLOCK_LEFS="$(abspath $(call block_views,$(1),lef))" BLOCK_LIBS="$(abspath $(call block_views,$(1),SS.lib))"
 endef
 
-block_views = $(foreach block,$(BLOCKS_$(1)),$(OUT)/$(block)/abstract/$(block).$(2))
+# A partition is seen through its routed views once they are written, and
+# through the abstract of its placement before. VIEW is lef, SS.lib or FF.lib.
+routed_view = $(OUT)/$(1)/views/$(1).$(2)
+placed_view = $(OUT)/$(1)/abstract/$(1).$(if $(filter lef,$(2)),lef,lib)
+block_view  = $(or $(wildcard $(call routed_view,$(1),$(2))),$(call placed_view,$(1),$(2)))
+block_views = $(foreach block,$(BLOCKS_$(1)),$(call block_view,$(block),$(2)))
 
 # ------------------------------------------------------------------------------
 # Stage inputs by content
@@ -50,7 +55,7 @@ FORCE:
 
 # The top is planned around its partitions' abstracts and their plans.
 block_inputs = $(foreach block,$(BLOCKS_$(1)),$(OUT)/$(block)/abstract/written \
-                 $(OUT)/$(block)/place/plan.json $(call block_views,$(1),lef) $(call block_views,$(1),lib))
+                 $(OUT)/$(block)/place/plan.json $(call block_views,$(1),lef) $(call block_views,$(1),SS.lib))
 
 $(OUT)/%/place/plan.sha: FORCE $(OUT)/%/synth.v flow/floorplan.py $$(call block_inputs,$$*)
 	$(call hash_inputs,$*,$(filter-out FORCE %/written,$^))
@@ -186,31 +191,35 @@ place-picture: doc/img/$(LEVEL)_placed.png
 
 # These stages time the slow and the fast corner together, so they read their
 # own libraries and setup.tcl reads none. The fast corner takes the same
-# threshold voltages as the slow one, so that repair picks from one set.
+# threshold voltages as the slow one, so that repair picks from one set. A
+# partition's slow view serves the slow corner and its fast view the fast one.
 CORNER_FAST_LIBS = $(foreach lib,$(FAST_LIBS),$(if $(findstring _SLVT_,$(lib)),,$(lib)))
-corner_env = LIBERTY= SLOW_LIBERTY="$(abspath $(SLOW_LIBS))" FAST_LIBERTY="$(abspath $(CORNER_FAST_LIBS))"
+corner_env = LIBERTY= BLOCK_LIBS= \
+  SLOW_LIBERTY="$(abspath $(SLOW_LIBS))" FAST_LIBERTY="$(abspath $(CORNER_FAST_LIBS))" \
+  SLOW_BLOCK_LIBS="$(abspath $(call block_views,$(1),SS.lib))" \
+  FAST_BLOCK_LIBS="$(abspath $(call block_views,$(1),FF.lib))"
 
 define hash_corner_inputs
 @mkdir -p $(@D)
-@{ echo '$(call stage_env,$(1)) $(corner_env)'; sha256sum $(2); } | sha256sum > $@.new
+@{ echo '$(call stage_env,$(1)) $(call corner_env,$(1))'; sha256sum $(2); } | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-corner_setup = $(call flow_setup,$(1)) flow/corners.tcl
+corner_setup = $(call flow_setup,$(1)) flow/corners.tcl $(call block_views,$(1),FF.lib)
 
 $(OUT)/%/place/6_cts.sha: FORCE $(OUT)/%/place/5_place.odb flow/cts.tcl \
     $$(call corner_setup,$$*) constraints/%.func.sdc $(CORNER_FAST_LIBS)
 	$(call hash_corner_inputs,$*,$(filter-out FORCE $(CORNER_FAST_LIBS),$^))
 
 $(OUT)/%/place/6_cts.odb: $(OUT)/%/place/6_cts.sha
-	$(call run_stage,$*,6_cts,cts,$(corner_env))
+	$(call run_stage,$*,6_cts,cts,$(call corner_env,$*))
 
 $(OUT)/%/place/7_route.sha: FORCE $(OUT)/%/place/6_cts.odb flow/route.tcl \
     $$(call corner_setup,$$*) constraints/%.func.sdc
 	$(call hash_corner_inputs,$*,$(filter-out FORCE,$^))
 
 $(OUT)/%/place/7_route.odb: $(OUT)/%/place/7_route.sha
-	$(call run_stage,$*,7_route,route,$(corner_env))
+	$(call run_stage,$*,7_route,route,$(call corner_env,$*))
 
 # The final stage writes the sign-off views next to the netlist.
 $(OUT)/%/place/8_final.sha: FORCE $(OUT)/%/place/7_route.odb flow/final.tcl \
@@ -218,7 +227,7 @@ $(OUT)/%/place/8_final.sha: FORCE $(OUT)/%/place/7_route.odb flow/final.tcl \
 	$(call hash_corner_inputs,$*,$(filter-out FORCE,$^))
 
 $(OUT)/%/final.def: $(OUT)/%/place/8_final.sha
-	$(call run_stage,$*,8_final,final,$(corner_env) FINAL_DIR=$(abspath $(@D)))
+	$(call run_stage,$*,8_final,final,$(call corner_env,$*) FINAL_DIR=$(abspath $(@D)))
 	@cat $(OUT)/$*/place/reports/8_final_figures.tcl
 
 $(OUT)/%/final.v $(OUT)/%/final.spef: $(OUT)/%/final.def ;
@@ -231,8 +240,52 @@ $(OUT)/%/final.gds: $(OUT)/%/final.def flow/stream_gds.py
 	  > $(OUT)/$*/place/stream_gds.log 2>&1 || { tail -n 30 $(OUT)/$*/place/stream_gds.log; rm -f $@; false; }
 	@tail -n 1 $(OUT)/$*/place/stream_gds.log
 
+# The picture of the routed level leaves out the same layers as the placed one.
+doc/img/%_routed.png: $(OUT)/%/final.def flow/picture.tcl
+	@test -n "$(LAYOUT_VIEWER)" || { echo "LAYOUT_VIEWER is not defined by the tool layer"; false; }
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(OUT)/$*/final.def \
+	PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	BLOCK_LEFS="$(abspath $(call block_views,$*,lef))" \
+	$(LAYOUT_VIEWER) flow/picture.tcl > $(OUT)/$*/place/picture_routed.log 2>&1 \
+	  || { tail -n 30 $(OUT)/$*/place/picture_routed.log; false; }
+
 cts: $(PLACE_DIR)/6_cts.odb
 route: $(PLACE_DIR)/7_route.odb
 final: $(LEVEL_DIR)/final.gds
+routed-picture: doc/img/$(LEVEL)_routed.png
 
-.PHONY: cts route final
+.PHONY: cts route final routed-picture
+
+# ------------------------------------------------------------------------------
+# Routed views of a partition
+# ------------------------------------------------------------------------------
+
+# Each corner's timing view is written in a session of its own, from the
+# routed database and its extracted parasitics. The slow session also writes
+# the abstract.
+VIEW_CORNERS := SS TT FF
+view_libs_SS  = $(SLOW_LIBS)
+view_libs_TT  = $(TYPICAL_LIBS)
+view_libs_FF  = $(CORNER_FAST_LIBS)
+view_env      = LIBERTY="$(abspath $(view_libs_$(2)))" VIEW_CORNER=$(2) \
+                VIEW_DIR=$(abspath $(OUT)/$(1)/views) FINAL_DIR=$(abspath $(OUT)/$(1))
+
+$(OUT)/%/views/views.sha: FORCE $(OUT)/%/final.def flow/views.tcl $$(call flow_setup,$$*) \
+    constraints/%.func.sdc $(TYPICAL_LIBS) $(CORNER_FAST_LIBS)
+	$(call hash_inputs,$*,$(filter-out FORCE $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS),$^) \
+	  $(OUT)/$*/final.spef $(OUT)/$*/place/8_final.odb)
+
+$(OUT)/%/views/written: $(OUT)/%/views/views.sha
+	$(call run_stage,$*,views_SS,views,$(call view_env,$*,SS))
+	$(call run_stage,$*,views_TT,views,$(call view_env,$*,TT))
+	$(call run_stage,$*,views_FF,views,$(call view_env,$*,FF))
+	@touch $@
+
+$(foreach level,$(LEVELS),$(eval \
+  $(foreach view,lef $(addsuffix .lib,$(VIEW_CORNERS)),$(call routed_view,$(level),$(view))): \
+    $(OUT)/$(level)/views/written ;))
+
+views: $(LEVEL_DIR)/views/written
+
+.PHONY: views
