@@ -34,3 +34,8 @@ top_three_strips,aqm_top,c5e590b,5_place,-131.5,-15356.3,-131.5,-7.0,140163,not 
 top_shared_strip,aqm_top,c5e590b,5_place,-251.8,-44277.7,-251.8,-8.0,156038,not run,57460.5,42817,top_timing.rst
 slice_macro_track,aqm_slice,ed7de04,5_place,-25.6,-103.9,-25.6,-7.1,1873,not run,4115.5,14049,placement.rst
 admit_macro_abut,aqm_admit,ed7de04,5_place,0.0,0.0,16.9,-8.0,0,not run,5473.3,21683,placement.rst
+top_branch_start,aqm_top,64dd2c4,5_place,-225.0,-8213.4,-225.0,-6.6,128712,not run,56955.1,37778,top_timing.rst
+top_response_e3,aqm_top,321be24,5_place,-35.9,-454.6,-35.9,-6.6,112459,not run,57196.2,40251,top_timing.rst
+top_loop_decode_all,aqm_top,working tree,5_place,-166.8,-6859.8,-166.8,-6.9,114121,not run,57078.8,38765,top_timing.rst
+top_response_decode,aqm_top,working tree,5_place,-111.2,-5165.5,-111.2,-6.6,124974,not run,57223.0,40472,top_timing.rst
+top_occupancy_select,aqm_top,working tree,5_place,-119.3,-5199.6,-119.3,-7.9,149974,not run,57232.3,40384,top_timing.rst

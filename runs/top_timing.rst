@@ -118,7 +118,7 @@ from their pins on the notch (-63.7 ps from ``dq_rsp_ptr[3]`` to its pin).
 The target of -47 ps is not reached.
 
 6 Pins and bank strips
-=====================
+======================
 
 The pins of the dequeue port, ``clk`` and ``rst_n`` were snapped to the
 die's bounding box, which put them 196 um north of the notch and outside the
@@ -160,3 +160,106 @@ pin outside the outline, because it names a pin's side by the nearest edge.
 No clock tree, routing or hold repair was run. The partitions' timing views
 come from their placed databases. The equivalence check and the sign-off
 checks other than the testbench were not run on these netlists.
+
+8 Response in E3
+================
+
+The dequeue response now leaves six cycles after acceptance, so the decoded
+descriptor is held for one cycle before the response registers. The run
+``top_branch_start`` (RTL of 64dd2c4, still with the five-cycle response,
+which the testbench no longer accepts) misses setup by 225.0 ps. Its worst
+paths ran from the SRAM through the decoder and the uncorrectable lookup to
+the admission partition, and from the queue compare, whose match ended about
+340 ps of repeaters away from the select it drives::
+
+    Startpoint: u_bank1.u_ram.u_macro
+    Endpoint: u_admit (rising edge-triggered flip-flop clocked by clk)
+     251.9 v u_bank1.u_ram.u_macro/rd_out[29] (fakeram7_2048x39)
+    1089.9 ^ u_admit/nx_uncorr (aqm_admit)
+    -225.0   slack (VIOLATED)
+
+    Startpoint: u_bank2.entry_index[7][3]$_DFFE_PP_
+     247.1 ^ remap31022/Y (NAND2x1_ASAP7_75t_L)
+     589.2 ^ rebuffer12736/Y (BUFx6f_ASAP7_75t_L)
+    1063.2 v u_admit/nx_ptr[7] (aqm_admit)
+    -194.9   slack (VIOLATED)
+
+The write queue limit also failed at -172.9 ps, because the release register
+of the dequeue port reached all four queues, passed an adder there and came
+back to ``dq_rel_ready`` and ``dq_req_ready``.
+
+The following changes were made in the top's RTL.
+
+* Each bank's response fields and its corrected and uncorrectable flags are
+  registered in E2, and the bank is chosen after the register, so the
+  ``dq_rsp_`` registers are loaded in E3. The counter events leave with the
+  response, as they did before, one cycle later than in the five-cycle design.
+* The queue compare runs in the read cycle and its match is registered. The
+  dequeue index and the refill index each have their own compare, so the late
+  head pointer only passes its compare and the read select. The result equals
+  that of the compare in E1, because entries live in the read cycle keep
+  their contents into the next one.
+* The next pointer and linked bit sent to the admission partition flip a
+  data bit when the three syndrome bits of its column are set. This decode is
+  one level shallower and differs from the full decode only for an
+  uncorrectable word, whose fields the partition ignores. An assertion checks
+  that both agree on every correctable word.
+* The bank is selected for ``nx_`` by an AND-OR with a registered one-hot
+  select.
+* Each bank gives its write queue limit for the cases with and without a
+  release in the cycle, from its occupancy and lane A, and the dequeue port
+  picks one with its own release register. Initialisation writes are left out
+  because ``core_ready`` and the release enable are 0 while they run, which
+  two new assertions check.
+
+The table lists the runs on the partitions' placed abstracts of ed7de04. Only
+``top_response_e3`` is kept. The testbench passed all 16 items on its RTL and
+on the RTL of ``top_loop_decode_all``.
+
+======================== ========= ========== ========= ======= ======================================================
+Run                      WNS (ps)  TNS (ps)   Hold (ps) Cells   Change
+======================== ========= ========== ========= ======= ======================================================
+``top_branch_start``     -225.0    -8,213     -6.6      37,778  none
+``top_response_e3``      -35.9     -455       -6.6      40,251  response in E3, compare in E0, column decode, limit
+``top_loop_decode_all``  -166.8    -6,860     -6.9      38,765  flags from the codeword parity, column decode for the
+                                                                response, occupancy select (withdrawn)
+``top_response_decode``  -111.2    -5,166     -6.6      40,472  as above without the parity flags (withdrawn)
+``top_occupancy_select`` -119.3    -5,200     -7.9      40,384  occupancy select only (withdrawn)
+======================== ========= ========== ========= ======= ======================================================
+
+The withdrawn changes took logic off their paths or left it as it was, yet
+each made the worst path 75 to 130 ps longer. In their placements the
+decoders of the inner banks spread out of their channel, and the repeater
+trees of the head pointer, which now loads 40 compares per bit, grew.
+``top_response_e3`` gave -35.9 ps again on a second run of its committed
+state. The parity form of the flags did not survive synthesis, and the worst
+flag path still started at the syndrome.
+
+In ``top_response_e3`` 36 endpoints fail. The worst is the uncorrectable flag
+of bank 0, where the lookup from the syndrome takes 220 ps::
+
+    Startpoint: u_bank0.u_ram.u_macro
+     259.0 v u_bank0.u_ram.u_macro/rd_out[16] (fakeram7_2048x39)
+     532.9 v remap37300/Y (XOR2x1_ASAP7_75t_L)
+     789.5 v _26070_/Y (AO332x2_ASAP7_75t_L)
+     900.9 ^ u_admit/nx_uncorr (aqm_admit)
+     -35.9   slack (VIOLATED)
+
+The same flag reaches the response register at -35.4 ps and the free lists
+at -32.0 ps, and six ``nx_ptr`` bits fail by up to 22.7 ps. The E0 paths from
+the head pointer to bank 3's address pins and to bank 2's occupancy miss by
+up to 23.4 ps. The write queue limit now passes with 68.0 ps to spare, and the
+response registers with 101.7 ps.
+
+Two scan outputs fail in the functional mode, ``scan_out[5]`` by 28.8 ps
+and ``scan_out[0]`` by 6.2 ps. The admission partition's ``scan_out[1]``
+leaves its abstract at 295 ps, and ``u_slice0`` lies about 300 um from the
+north edge, so neither path fits in the 625 ps that the output delay of
+283 ps leaves. The scan pins already stand at the end of the north edge
+nearest both, so pins cannot close this. It needs a change of the functional
+constraint on ``scan_out``, which carries data only in the shift mode, and
+that change was not made.
+
+The target of -47 ps is met at placement. No clock tree, routing or hold
+repair was run, the equivalence check and the sign-off checks other than the
+testbench were not run, and the four-state simulation was not run.
