@@ -330,9 +330,10 @@ Step   Cycle   Work
        c       request accepted by the top and registered
 E-1    c + 2   admission input register, head SRAM read, too-soon check
 E0     c + 3   head from the SRAM, forwarded from E3, sent unregistered to the
-               bank as ``hd_ptr``, read address and live entries registered
-E1     c + 4   bank read, compared with the queued writes, SEC-DED decode
-               beside the bank's read-data pins
+               bank as ``hd_ptr``, compared with the queued writes, read
+               address and match registered
+E1     c + 4   bank read, matched queued word selected, SEC-DED decode beside
+               the bank's read-data pins
 E2     c + 5   next pointer registered at the admission input, decoded
                descriptor registered for the response
 E3     c + 6   new head and dequeue count written and forwarded, response at
@@ -356,14 +357,23 @@ Each bank controller owns one bank with a SEC-DED encoder and decoder and a
 ten-entry write queue. Two write lanes feed the queues. Lane A carries link
 writes and the return of unused pointers, lane B releases and initialisation,
 and each gives at most one write a cycle. Only the newest queued write of an
-index is live, so a read matches at most one entry. The read address and the
-live flags are registered in the cycle of the read, and the compare runs in
-the next cycle beside the bank's read data, which a match replaces, so a read
-never overtakes a write. A write that arrives in the cycle of the read is not
-yet queued and is not seen by it. Queued words are kept without their
+index is live, so a read matches at most one entry. The read index is
+compared with the live entries in the cycle in which the read is issued, and
+the match is registered with the address. In the next cycle a match replaces
+the bank's read data with the queued word, which a live entry still holds, so
+a read never overtakes a write. A write that arrives in the cycle in which the
+read is issued is not yet queued and is not seen by it. Queued words are kept without their
 injected bit flips, which are stored beside them, so a forwarded word needs no
 decode. The dequeue read has priority, refill reads
 come next and writes drain otherwise.
+
+Each bank registers its decoded response fields and its corrected and
+uncorrectable flags in E2, and the dequeue port picks the bank after that
+register. The next pointer and the linked bit for the loop are corrected in
+E1 from the three syndrome bits of each data bit's column alone. That equals
+the full correction for every correctable word, and an uncorrectable word is
+answered with the error flag, whose next pointer the admission partition
+ignores.
 
 ``dq_req_ready`` and ``dq_rel_ready`` are registered and fall in the cycle
 after any queue, counting the writes that arrive in that cycle, reaches five.
