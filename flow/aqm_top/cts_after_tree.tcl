@@ -18,11 +18,12 @@ set register_mean [top_clock_report $reports/6_cts_tree_clocks.rpt]
 #  Feed points on the register tree
 # -----------------------------------------------------------------------------
 
-# Every net of the free-running tree can feed a partition, from the port
-# net down to the leaves. Nets behind a clock gate are left out.
+# Every net of the free-running tree below the root buffer can feed a
+# partition, down to the leaves. Nets behind a clock gate are left out, and
+# so is the port's own net, where five long chains made every register
+# 43 ps later.
 set root_net [[$block findBTerm clk] getNet]
-set root_box [[$block findBTerm clk] getBBox]
-set feeds [list [list $root_net 0.0 [$root_box xMin] [$root_box yMin]]]
+set feeds {}
 set pending [list $root_net]
 while {[llength $pending]} {
   set net [lindex $pending 0]
@@ -69,7 +70,7 @@ proc feed_partition {iterm target} {
   foreach feed $feeds {
     lassign $feed net arrival x y
     set length [expr {abs($x - $end_x) + abs($y - $pin_y)}]
-    set stages [expr {max(1, int(ceil(double($length) / $stage_length)))}]
+    set stages [expr {1 + int(ceil(double($length) / $stage_length))}]
     set error [expr {abs($arrival + $stages * $stage_delay - $target)}]
     if {$best eq "" || $error < $best_error} {
       set best [list $net $x $y $length $stages]
@@ -78,12 +79,14 @@ proc feed_partition {iterm target} {
   }
   lassign $best feed_net feed_x feed_y length stages
 
-  # Buffers go along the path, first across to the column, then along it.
+  # The first buffer stands at the feed's driver, so that the tree net
+  # carries no long wire, and the rest go along the path, first across to
+  # the column, then along it, the last beside the pin.
   set across [expr {abs($end_x - $feed_x)}]
   set input $feed_net
   set chain {}
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    set travel [expr {$length * $stage / $stages}]
+    set travel [expr {$stages == 1 ? 0 : $length * ($stage - 1) / ($stages - 1)}]
     if {$travel <= $across} {
       set x [expr {$feed_x + ($end_x > $feed_x ? $travel : -$travel)}]
       set y $feed_y

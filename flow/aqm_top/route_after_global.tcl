@@ -28,9 +28,9 @@ if {[file exists $report]} {
 # -----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-set setup_worst [sta::worst_slack_cmd max]
-set hold_worst [sta::worst_slack_cmd min]
-set setup_total [sta::total_negative_slack_cmd max]
+set setup_worst [worst_slack -max]
+set hold_worst [worst_slack -min]
+set setup_total [total_negative_slack -max]
 
 # -----------------------------------------------------------------------------
 #  Cell buses by region and layer

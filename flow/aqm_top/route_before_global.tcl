@@ -1,26 +1,19 @@
 # =============================================================================
-#  route_before_global.tcl  --  cell buses kept out of the channels on M6
+#  route_before_global.tcl  --  cell buses kept from turning under u_admit
 # =============================================================================
 
-# The 4 um channels between partitions hold 62 M6 tracks, far too few for a
-# bus to turn east in. Closing most of M6 there makes cw2 and cw3 turn over
-# u_slice1 and u_slice0, where the top has M6 to itself.
+# The 4 um channel under u_admit holds 62 M6 tracks, far too few for cw2 and
+# cw3 to turn east in, so most of M6 is closed in its east half, where the
+# buses come down. Closing it over the whole width, and in every channel,
+# crowded the packet inputs of the slices and their hold buffers at the
+# west ends.
 set block [ord::get_db_block]
-set partitions {}
-foreach inst [$block getInsts] {
-  if {[string match aqm_* [[$inst getMaster] getName]]} {
-    set box [$inst getBBox]
-    lappend partitions [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set partitions [lsort -integer -index 2 $partitions]
 set units_per_um [$block getDbUnitsPerMicron]
-foreach lower [lrange $partitions 0 end-1] upper [lrange $partitions 1 end] {
-  set x1 [expr {max([lindex $lower 1], [lindex $upper 1]) / double($units_per_um)}]
-  set x2 [expr {min([lindex $lower 3], [lindex $upper 3]) / double($units_per_um)}]
-  set y1 [expr {[lindex $lower 4] / double($units_per_um)}]
-  set y2 [expr {[lindex $upper 2] / double($units_per_um)}]
-  set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer M6 -adjustment 0.9
-  puts [format "aqm_top: M6 closed to 10%% between %s and %s, y %.2f to %.2f" \
-    [lindex $lower 0] [lindex $upper 0] $y1 $y2]
-}
+set admit [[$block findInst u_admit] getBBox]
+set below [[$block findInst u_slice1] getBBox]
+set x1 [expr {([$below xMin] + [$below xMax]) / 2.0 / $units_per_um}]
+set x2 [expr {[$below xMax] / double($units_per_um)}]
+set y1 [expr {[$below yMax] / double($units_per_um)}]
+set y2 [expr {[$admit yMin] / double($units_per_um)}]
+set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer M6 -adjustment 0.9
+puts [format "aqm_top: M6 closed to 10%% under u_admit, x %.2f to %.2f, y %.2f to %.2f" $x1 $x2 $y1 $y2]
