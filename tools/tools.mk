@@ -19,6 +19,9 @@ SIM          := poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS
 SIM_VERILATE := poppy verilate -j $(SIM_THREADS)
 EQUIV        := eqcheck
 
+# The router draws no pictures, so the open layout viewer saves them.
+LAYOUT_VIEWER := openroad -no_splash -exit
+
 # The layout stages source this file after each read of the constraints.
 PNR_CONSTRAINTS_HOOK := tools/hooks/pnr_constraints.tcl
 
