@@ -54,8 +54,9 @@ module scan_chain_check #(
     end
     scan_in <= (cycle < TOTAL) ? pattern[cycle] : 1'b0;
     if (cycle == TOTAL) begin
-      $display("chain %s: length %0d, parity %0d, %0d bits compared, %0d mismatches, %0d unknown, first at cycle %0d",
-               NAME, LENGTH, PARITY, COMPARED, mismatches, unknown, first_bad);
+      $display("chain %s: length %0d, parity %0d, %0d bits compared, %0d mismatches, %0d unknown%s",
+               NAME, LENGTH, PARITY, COMPARED, mismatches, unknown,
+               (first_bad < 0) ? "" : $sformatf(", first at cycle %0d", first_bad));
       done <= 1'b1;
     end
     cycle++;
