@@ -18,7 +18,8 @@ estimate_parasitics -placement
 # Every switching port must meet a buffer. Placement leaves ports whose budget
 # the constraints give without one, so each port net that reaches any other
 # cell gets a buffer here. The clock and the scan enable are left to the tree
-# and the fanout repair.
+# and the fanout repair. The buffers are kept from repair, whose setup passes
+# removed four of them on the admission partition's late inputs.
 set block [ord::get_db_block]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -35,8 +36,9 @@ foreach bterm [$block getBTerms] {
   if {!$bare || [llength [$net getITerms]] == 0} {
     continue
   }
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [get_ports [$bterm getName]]] \
-    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers]
+  set_dont_touch $buffer
   incr port_buffers
 }
 puts "cts: $port_buffers ports buffered"
