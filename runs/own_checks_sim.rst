@@ -110,9 +110,9 @@ expected failure, four-state    unreset slice RTL     PASS   ``pkt_tready`` and 
 =============================== ===================== ====== =============================================== ==========
 
 The chains of the top pass through the partitions as the chain table of the
-Aeolian-AQM Specification (section 4) gives them. Chain 4 runs from ``scan_in[4]`` through the
-admission partition's chain 0 (3,807 flops, parity 1), and chain 5 through
-its chain 1 (3,806 flops, parity 0).
+Aeolian-AQM Specification (section 4) gives them. Chain 4 runs from
+``scan_in[4]`` through the admission partition's chain 0 (3,807 flops,
+parity 1), and chain 5 through its chain 1 (3,806 flops, parity 0).
 
 4 Unknown Outputs at the Top after Power-up
 ===========================================
