@@ -134,6 +134,44 @@ include flow/flow.mk
 
 include $(wildcard checks/*.mk)
 
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Every level is rebuilt to GDS and signed off whole, one level at a time and
+# the partitions first, because the top's levels check reads their runs. The
+# own checks follow. Each step runs even after an earlier one failed, and the
+# target fails at the end if any did. The sign-off configurations read the
+# layouts from build/, so OUT keeps its default here.
+SIGNOFF_CORES  ?= 4
+SIGNOFF_FAILED  = $(BUILD)/signoff/failed.txt
+OWN_CHECKS     := scan-shift-all fourstate-all sim-expected-failures flat-timing targets checks-cases
+
+signoff-layouts:
+	$(MAKE) --no-print-directory final views LEVEL=aqm_slice || echo "layout of aqm_slice" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory final views LEVEL=aqm_admit || echo "layout of aqm_admit" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory final LEVEL=aqm_top || echo "layout of aqm_top" >> $(SIGNOFF_FAILED)
+
+signoff-runs:
+	$(SIGNOFF) run signoff/aqm_slice.toml -j $(SIGNOFF_CORES) --record || echo "sign-off of aqm_slice" >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/aqm_admit.toml -j $(SIGNOFF_CORES) --record || echo "sign-off of aqm_admit" >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/aqm_top.toml -j $(SIGNOFF_CORES) --record || echo "sign-off of aqm_top" >> $(SIGNOFF_FAILED)
+
+signoff-checks:
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || echo "$$check" >> $(SIGNOFF_FAILED); done
+
+signoff:
+	@test "$(OUT)" = "$(BUILD)" || { echo "signoff: OUT must be $(BUILD)"; false; }
+	@mkdir -p $(dir $(SIGNOFF_FAILED))
+	@rm -f $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory signoff-layouts
+	@$(MAKE) --no-print-directory signoff-runs
+	@$(MAKE) --no-print-directory signoff-checks
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:"; cat $(SIGNOFF_FAILED); false; fi
+	@echo "make signoff: every level signed off and every own check passed"
+
+.PHONY: signoff signoff-layouts signoff-runs signoff-checks
+
 clean-level:
 	rm -rf $(LEVEL_DIR)
 
