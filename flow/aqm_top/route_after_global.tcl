@@ -27,18 +27,25 @@ if {[file exists $report]} {
 #  Timing on global routes
 # -----------------------------------------------------------------------------
 
+# The layout stages leave scan_en free, which makes its paths to the clock
+# gates the worst of the top, while sign-off holds it constant. The gate
+# judges the design with scan_en at 0, as the functional mode has it.
 estimate_parasitics -global_routing
+set setup_layout [worst_slack -max]
+set_case_analysis 0 [get_ports scan_en]
 set setup_worst [worst_slack -max]
 set hold_worst [worst_slack -min]
 set setup_total [total_negative_slack -max]
+unset_case_analysis [get_ports scan_en]
 
 # -----------------------------------------------------------------------------
 #  Cell buses by region and layer
 # -----------------------------------------------------------------------------
 
-# A bus is every net from a slice's cw_ pins through the buffers after them.
-# Each net counts once in a region for each layer on which its guides enter
-# it. The plan turns cw2 east on M6 over u_slice1 and cw3 over u_slice0.
+# A bus bit is the net from a slice's cw_ pin and every net behind the
+# buffers after it. A bit counts once in a region for each layer on which
+# its guides enter it. The plan turns cw2 east on M6 over u_slice1 and cw3
+# over u_slice0.
 set regions {}
 foreach inst [$block getInsts] {
   if {[string match aqm_* [[$inst getMaster] getName]]} {
@@ -48,46 +55,44 @@ foreach inst [$block getInsts] {
 set regions [lsort -index 0 $regions]
 set layers {M5 M6 M7}
 set stream [open $reports/7_route_buses.rpt w]
-puts -nonewline $stream [format "%-6s %6s" Bus nets]
+puts -nonewline $stream [format "%-6s %5s" Bus bits]
 foreach region $regions {
   foreach layer $layers {
-    puts -nonewline $stream [format " %14s" "[lindex $region 0]/$layer"]
+    puts -nonewline $stream [format " %12s" "[string range [lindex $region 0] 2 end]/$layer"]
   }
 }
 puts $stream ""
 for {set bus 0} {$bus < 4} {incr bus} {
-  set nets {}
-  set pending {}
-  foreach iterm [[$block findInst u_slice$bus] getITerms] {
-    if {[string match cw_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend pending [$iterm getNet]
-    }
-  }
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        lappend pending [[$inst findITerm Y] getNet]
-      }
-    }
-  }
   set counts [dict create]
-  foreach net $nets {
+  set bits 0
+  foreach iterm [[$block findInst u_slice$bus] getITerms] {
+    if {![string match cw_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    incr bits
     set seen [dict create]
-    foreach guide [$net getGuides] {
-      set layer [[$guide getLayer] getName]
-      if {$layer ni $layers} {
-        continue
+    set pending [list [$iterm getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          lappend pending [[$inst findITerm Y] getNet]
+        }
       }
-      set box [$guide getBox]
-      foreach region $regions {
-        set area [lindex $region 1]
-        if {[$box xMax] > [$area xMin] && [$box xMin] < [$area xMax] &&
-            [$box yMax] > [$area yMin] && [$box yMin] < [$area yMax]} {
-          dict set seen [lindex $region 0]/$layer 1
+      foreach guide [$net getGuides] {
+        set layer [[$guide getLayer] getName]
+        if {$layer ni $layers} {
+          continue
+        }
+        set box [$guide getBox]
+        foreach region $regions {
+          set area [lindex $region 1]
+          if {[$box xMax] > [$area xMin] && [$box xMin] < [$area xMax] &&
+              [$box yMax] > [$area yMin] && [$box yMin] < [$area yMax]} {
+            dict set seen [lindex $region 0]/$layer 1
+          }
         }
       }
     }
@@ -95,11 +100,11 @@ for {set bus 0} {$bus < 4} {incr bus} {
       dict incr counts $key
     }
   }
-  puts -nonewline $stream [format "%-6s %6d" cw$bus [llength $nets]]
+  puts -nonewline $stream [format "%-6s %5d" cw$bus $bits]
   foreach region $regions {
     foreach layer $layers {
       set key [lindex $region 0]/$layer
-      puts -nonewline $stream [format " %14d" [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}]]
+      puts -nonewline $stream [format " %12d" [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}]]
     }
   }
   puts $stream ""
@@ -112,7 +117,7 @@ close $stream
 
 set figures [dict create stage 7_global_route overflow_tracks $overflow congested_edges $edges \
   setup_worst_ps [format %.1f $setup_worst] setup_tns_ps [format %.1f $setup_total] \
-  hold_worst_ps [format %.1f $hold_worst]]
+  hold_worst_ps [format %.1f $hold_worst] setup_with_scan_enable_ps [format %.1f $setup_layout]]
 set stream [open $reports/7_global_figures.tcl w]
 puts $stream $figures
 close $stream
