@@ -39,3 +39,9 @@ top_response_e3,aqm_top,321be24,5_place,-35.9,-454.6,-35.9,-6.6,112459,not run,5
 top_loop_decode_all,aqm_top,working tree,5_place,-166.8,-6859.8,-166.8,-6.9,114121,not run,57078.8,38765,top_timing.rst
 top_response_decode,aqm_top,working tree,5_place,-111.2,-5165.5,-111.2,-6.6,124974,not run,57223.0,40472,top_timing.rst
 top_occupancy_select,aqm_top,working tree,5_place,-119.3,-5199.6,-119.3,-7.9,149974,not run,57232.3,40384,top_timing.rst
+top_dev_port_feeds,aqm_top,321be24,7_global_route (stopped),-1441.5,-4239438.0,-1441.5,-297.1,132294,not run,,,top_route.rst
+top_dev_root_feeds,aqm_top,321be24,7_global_route (stopped),-1055.2,-3367235.5,-1055.2,-301.9,117732,not run,,,top_route.rst
+top_routed_views,aqm_top,321be24,7_global_route (stopped),-839.0,-2398372.6,-839.0,-125.9,102097,not run,,,top_route.rst
+top_trunk_overshoot,aqm_top,321be24,7_global_route (stopped),-988.3,-3121811.0,-988.3,-71.1,111557,not run,,,top_route.rst
+top_trunk_delay,aqm_top,321be24,7_global_route (stopped),-971.2,-1382885.2,-971.2,-104.7,110779,not run,,,top_route.rst
+top_column_closed,aqm_top,321be24,7_global_route (stopped),-1008.6,-1523593.4,-1008.6,-124.5,134995,not run,,,top_route.rst
