@@ -9,9 +9,13 @@ include = ["signoff/aqm_top.limits.toml", "signoff/aqm_top.bumps.toml"]
 design  = "designs/aqm_top.json"
 patience = 4
 
+# A single group may be run on a development layout with -D layout=DEF.
+[vars]
+layout = "build/aqm_top/final.def"
+
 [files]
 synth = "build/aqm_top/synth.v"
-def   = "build/aqm_top/final.def"
+def   = "$layout"
 gds   = "build/aqm_top/final.gds"
 
 [[mode]]
