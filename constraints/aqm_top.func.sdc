@@ -60,11 +60,13 @@ set_input_delay  {*}$core -min 0   [get_ports {dq_req_valid dq_req_voq[*] dq_rel
 set_output_delay {*}$core -max 425 [get_ports {dq_req_ready dq_rsp_* dq_rel_ready dq_enq_*}]
 set_output_delay {*}$core -min 0   [get_ports {dq_req_ready dq_rsp_* dq_rel_ready dq_enq_*}]
 
-# Scan, 30% of the period
-set_input_delay  {*}$core -max 283 [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$core -min 0   [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core -max 283 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]
+# Scan, 30% of the period. Chain 7 is timed on the APB clock below.
+set core_scan_in  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay  {*}$core -max 283 $core_scan_in
+set_input_delay  {*}$core -min 0   $core_scan_in
+set_output_delay {*}$core -max 283 $core_scan_out
+set_output_delay {*}$core -min 0   $core_scan_out
 
 # ------------------------------------------------------------------------------
 # APB clock interface
@@ -76,6 +78,12 @@ set_input_delay  {*}$apb -max 5000 [get_ports {apb_psel apb_penable apb_pwrite a
 set_input_delay  {*}$apb -min 0    [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set_output_delay {*}$apb -max 5000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb -min 0    [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+# Scan chain 7, 30% of the period
+set_input_delay  {*}$apb -max 3000 [get_ports {scan_in[7]}]
+set_input_delay  {*}$apb -min 0    [get_ports {scan_in[7]}]
+set_output_delay {*}$apb -max 3000 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb -min 0    [get_ports {scan_out[7]}]
 
 # ------------------------------------------------------------------------------
 # Asynchronous resets

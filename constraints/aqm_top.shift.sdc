@@ -45,10 +45,13 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb  [at_mean_arrival apb_clk]
 
-set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set core_inputs [get_ports {pkt* dq_req_valid dq_req_voq[*] dq_rel_valid dq_rel_ptr[*] scan_en scan_in[*]} -filter "direction == input"]
-set core_outputs [get_ports {pkt* cw* dq_* scan_out[*]} -filter "direction == output"]
+# Scan chain 7 runs on the APB clock, the other chains on the core clock.
+set apb_inputs   [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[7]}]
+set apb_outputs  [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[7]}]
+set core_inputs  [get_ports -filter "direction == input" {pkt* dq_req_valid dq_req_voq[*] dq_rel_valid \
+                    dq_rel_ptr[*] scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_outputs [get_ports -filter "direction == output" {pkt* cw* dq_* scan_out[0] scan_out[1] scan_out[2] \
+                    scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 set_input_delay  {*}$core -max 3000 $core_inputs
 set_input_delay  {*}$core -min 0    $core_inputs
