@@ -45,3 +45,4 @@ top_routed_views,aqm_top,321be24,7_global_route (stopped),-839.0,-2398372.6,-839
 top_trunk_overshoot,aqm_top,321be24,7_global_route (stopped),-988.3,-3121811.0,-988.3,-71.1,111557,not run,,,top_route.rst
 top_trunk_delay,aqm_top,321be24,7_global_route (stopped),-971.2,-1382885.2,-971.2,-104.7,110779,not run,,,top_route.rst
 top_column_closed,aqm_top,321be24,7_global_route (stopped),-1008.6,-1523593.4,-1008.6,-124.5,134995,not run,,,top_route.rst
+top_partition_capacity,aqm_top,321be24,7_global_route (stopped),-1078.1,-1283225.8,-1078.1,-44.1,120178,not run,,,top_route.rst

@@ -77,8 +77,8 @@ being taken at its pin arrival plus its latency. Setup is at SS and hold at
 FF. The router lists at most 20,000 congested gcell edges, so the overflow
 summed from its list is a lower bound. The tracks over 115% are the router's
 own count of demand beyond 115% of capacity, which has no such limit. In
-the table of runs, setup of ``top_trunk_delay`` and ``top_column_closed`` is
-given with ``scan_en`` at 0.
+the table of runs, setup of ``top_trunk_delay``, ``top_column_closed`` and
+``top_partition_capacity`` is given with ``scan_en`` at 0.
 
 =========================== ==================== ==================== ==================== ====================
 Figure                      top_dev_port_feeds   top_dev_root_feeds   top_routed_views     top_trunk_delay
@@ -137,7 +137,11 @@ wiring and the repeaters. No detailed route was started, because overflow
 of this size does not clear in detailed routing. Closing M5 and M7 to 20% in
 the 5.5 um of the west arm beside ``u_admit`` and ``u_slice2`` moved no bus
 onto M7 over ``u_admit`` and left 107,572 tracks over 115% (run
-``top_column_closed``, withdrawn). The
+``top_column_closed``, withdrawn). Raising M6 and M7 over every partition
+to 95% of their tracks left 110,319 tracks over 115% and the same share of
+each bus over ``u_admit`` (run ``top_partition_capacity``, withdrawn), so
+the crowding of the column does not come from the capacity over the
+partitions. The
 markers above the notch's horizontal edge lie outside the L, in gcells that
 the notch cuts, as in the placed runs. The buses need a placement that keeps
 the top's cells and the slices' hold buffers out of the column, or guides
@@ -170,7 +174,9 @@ the wires detour round the congestion.
 Detailed routing, fill, the final stage and the top's GDS were not run,
 because every run stopped at the route gate. The merge of the partitions'
 GDS was tried on the placed top's DEF with the partitions' final GDS (243
-cells), not on a routed top. No sign-off group was run on these layouts, so
-the grid and IR checks with the bump points are unchecked. The fast corner
+cells), not on a routed top. The sign-off grid group passed 7 of 7 items on
+the tree-stage layout of ``top_trunk_delay`` with the bump points as its
+sources. The IR check was not run, because it needs the workload's power on
+a final netlist. The fast corner
 in the first two runs used the placed abstracts, which have one slow view
 only.
