@@ -22,6 +22,9 @@ EQUIV        := eqcheck
 # The router draws no pictures, so the open layout viewer saves them.
 LAYOUT_VIEWER := openroad -no_splash -exit
 
+# Markers are drawn only in the viewer's window mode, offscreen.
+LAYOUT_VIEWER_GUI := openroad -gui -no_splash
+
 # The layout stages source this file after each read of the constraints.
 PNR_CONSTRAINTS_HOOK := tools/hooks/pnr_constraints.tcl
 
