@@ -7,7 +7,7 @@ PLACE_DIR     = $(LEVEL_DIR)/place
 PICTURE_WIDTH := 1200
 
 place_dir  = $(OUT)/$(1)/place
-flow_setup = flow/setup.tcl $(call place_dir,$(1))/plan.tcl $(PNR_CONSTRAINTS_HOOK) $(wildcard flow/$(1)/*.tcl)
+flow_setup = flow/setup.tcl $(call place_dir,$(1))/plan.tcl $(PNR_CONSTRAINTS_HOOK)
 
 # Settings that every stage of one level sees
 define stage_env
@@ -205,7 +205,9 @@ define hash_corner_inputs
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-corner_setup = $(call flow_setup,$(1)) flow/corners.tcl $(call block_views,$(1),FF.lib)
+# A level's own steps run only in the stages behind the tree, so only those
+# stages hash them.
+corner_setup = $(call flow_setup,$(1)) flow/corners.tcl $(call block_views,$(1),FF.lib) $(wildcard flow/$(1)/*.tcl)
 
 $(OUT)/%/place/6_cts.sha: FORCE $(OUT)/%/place/5_place.odb flow/cts.tcl \
     $$(call corner_setup,$$*) constraints/%.func.sdc $(CORNER_FAST_LIBS)
@@ -234,7 +236,7 @@ $(OUT)/%/final.v $(OUT)/%/final.spef: $(OUT)/%/final.def ;
 
 # Standard cells take their layout from the kit. The register files have none
 # and stay empty cells, which sign-off treats as black boxes.
-$(OUT)/%/final.gds: $(OUT)/%/final.def flow/stream_gds.py
+$(OUT)/%/final.gds: $(OUT)/%/final.def flow/stream_gds.py $$(foreach block,$$(BLOCKS_$$*),$(OUT)/$$(block)/final.gds)
 	@echo "$*: GDS"
 	@PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/stream_gds.py $* $< $@ \
 	  > $(OUT)/$*/place/stream_gds.log 2>&1 || { tail -n 30 $(OUT)/$*/place/stream_gds.log; rm -f $@; false; }
@@ -254,8 +256,23 @@ cts: $(PLACE_DIR)/6_cts.odb
 route: $(PLACE_DIR)/7_route.odb
 final: $(LEVEL_DIR)/final.gds
 routed-picture: doc/img/$(LEVEL)_routed.png
+congestion-picture: doc/img/$(LEVEL)_congestion.png
 
-.PHONY: cts route final routed-picture
+# The congestion map of the top's global route, over the clocked placement.
+# The route stage writes the report before it judges the overflow, so the
+# map exists for a stage that stopped there too.
+doc/img/%_congestion.png: $(OUT)/%/place/6_cts.def flow/$$*/congestion_picture.tcl
+	@test -n "$(LAYOUT_VIEWER_GUI)" || { echo "LAYOUT_VIEWER_GUI is not defined by the tool layer"; false; }
+	@test -f $(OUT)/$*/place/reports/7_route_congestion.rpt || { echo "no congestion report of $*"; false; }
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(OUT)/$*/place/6_cts.def \
+	CONGESTION_REPORT=$(OUT)/$*/place/reports/7_route_congestion.rpt \
+	PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=600 \
+	BLOCK_LEFS="$(abspath $(call block_views,$*,lef))" \
+	$(LAYOUT_VIEWER_GUI) flow/$*/congestion_picture.tcl > $(OUT)/$*/place/picture_congestion.log 2>&1 \
+	  || { tail -n 30 $(OUT)/$*/place/picture_congestion.log; false; }
+
+.PHONY: cts route final routed-picture congestion-picture
 
 # ------------------------------------------------------------------------------
 # Routed views of a partition
