@@ -85,7 +85,9 @@ global_route -end_incremental
 #  Detailed route
 # -----------------------------------------------------------------------------
 
-detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
+# A level's own steps may bound the router's iterations (detailed_route_args).
+detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1 \
+  {*}[expr {[info exists ::detailed_route_args] ? $::detailed_route_args : ""}]
 
 # -----------------------------------------------------------------------------
 #  Fill
