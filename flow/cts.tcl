@@ -15,33 +15,7 @@ estimate_parasitics -placement
 #  Port buffers
 # -----------------------------------------------------------------------------
 
-# Every switching port must meet a buffer. Placement leaves ports whose budget
-# the constraints give without one, so each port net that reaches any other
-# cell gets a buffer here. The clock and the scan enable are left to the tree
-# and the fanout repair. The buffers are kept from repair, whose setup passes
-# removed four of them on the admission partition's late inputs.
-set block [ord::get_db_block]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk scan_en}} {
-    continue
-  }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
-    }
-  }
-  if {!$bare || [llength [$net getITerms]] == 0} {
-    continue
-  }
-  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [get_ports [$bterm getName]]] \
-    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers]
-  set_dont_touch $buffer
-  incr port_buffers
-}
-puts "cts: $port_buffers ports buffered"
+buffer_bare_ports cts
 detailed_placement
 estimate_parasitics -placement
 
@@ -52,6 +26,7 @@ estimate_parasitics -placement
 # The tree builder would give the register files a macro tree of their own,
 # clocked well ahead of the flops. Their clock pins are taken off the net
 # here and hung on the register tree afterwards.
+set block [ord::get_db_block]
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -197,6 +172,7 @@ set hold_margin 5
 repair_design
 repair_timing -setup -setup_margin $plan_setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+buffer_bare_ports cts_repair none
 
 detailed_placement
 check_placement -verbose

@@ -19,16 +19,16 @@ set_global_routing_layer_adjustment $plan_routing_layers 0.25
 #  Register file pin columns
 # -----------------------------------------------------------------------------
 
-# The 128x64 register file has its M4 rails 24 nm from its pins. A via
-# dropped onto such a pin carries an M4 patch into the rail, which the router
-# left as 59 shorts. V4 is blocked over the pin column and the gap, so these
-# pins are reached along M4 from outside the macro.
+# The 128x64 register file has its M4 rails 24 nm from its pins (the 64x64
+# keeps 72 nm). A via dropped onto such a pin carries an M4 patch into the
+# rail, which the router left as 59 shorts. V4 is blocked over the pin column
+# and the gap, so these pins are reached along M4 from outside the macro.
 set block [ord::get_db_block]
 set cut [[ord::get_db_tech] findLayer V4]
 set gap [expr {round(0.024 * [$block getDbUnitsPerMicron])}]
 set blocked 0
 foreach inst [$block getInsts] {
-  if {![string match fakeregfile_* [[$inst getMaster] getName]]} {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
     continue
   }
   set box [$inst getBBox]
@@ -76,6 +76,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $plan_setup_margin
 repair_timing -hold -hold_margin 0 -max_buffer_percent 5
+buffer_bare_ports route none
 
 global_route -start_incremental
 detailed_placement

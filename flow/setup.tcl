@@ -71,6 +71,40 @@ proc level_step {step} {
   }
 }
 
+# Every switching port must meet a buffer. Placement leaves ports whose budget
+# the constraints give without one, so ahead of the tree each port net that
+# reaches any cell but a buffer gets one. Setup repair later takes some of
+# them out again, and then only a port net that reaches no buffer at all gets
+# a new one, so that the rebuilt fanout of the others stays. The clock and
+# the scan enable are left to the tree and the fanout repair.
+proc buffer_bare_ports {stage {rule any}} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk scan_en}} {
+      continue
+    }
+    set logic 0
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        incr buffers
+      } else {
+        incr logic
+      }
+    }
+    set bare [expr {$rule eq "any" ? $logic > 0 : $buffers == 0}]
+    if {!$bare || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+      -buffer_name ${stage}_port_buffer_$count -net_name ${stage}_port_net_$count
+    incr count
+  }
+  puts "$stage: $count ports buffered"
+}
+
 proc save_stage {name} {
   global out
   write_db $out/$name.odb
