@@ -128,3 +128,83 @@ The second layout was not given a whole sign-off run. The register file
 views are typical-only, so every slack figure is an estimate. The kit has
 no antenna rules, so the antenna check after global routing found nothing
 to repair.
+
+7 Rebuild with routed views
+===========================
+
+The slice was built again from the synthesis at 45654db through placement,
+the tree, routing and the final stage, and the new views stage wrote its
+abstract and its SS, TT and FF timing views from the routed database. The
+layout equals the earlier one but for the port buffer names. The sign-off
+slack and electrical checks of it gave::
+
+    fail setup/func/SS: -0.056971 ns, pkt_tkeep[47] to u_input.main_entry[517]$_DFFE_PP_/D;
+         58 of 5553 endpoints miss, by 1.461 ns in all
+
+Setup at TT and hold at every corner passed, and so did the electrical
+check with the port buffers of the tree stage.
+
+8 Reply and reset inputs
+========================
+
+On this tree the reply registers sit 8.7 ps ahead of the mean clock arrival
+at SS and 5.5 ps ahead of it at FF, not the 29 ps and 21 ps of the first
+layout, yet the reply inputs still miss by 49.8 ps at SS. The path (times in
+ps) shows where the 141 ps inside the partition go::
+
+    Startpoint: rsp_addr[6] (input port clocked by clk)
+    Endpoint: u_cell_write.reply_addr[6]$_DFF_P_
+      244.6  244.6   clock network delay (propagated)
+      800.0 1044.6 v input external delay
+       23.3 1069.0 v port_buffer_11325843/Y (BUFx2_ASAP7_75t_L)
+       39.3 1108.3 v hold16474/Y (BUFx4_ASAP7_75t_R)
+       41.1 1149.4 v hold16475/Y (BUFx4_ASAP7_75t_R)
+      203.1 1144.1   clock network delay (propagated)
+      -14.4 1099.7   library setup time
+      -49.8   slack (VIOLATED)
+
+The reference register is clocked with the late derate and the reply
+register with the early one, so 41.5 ps go to the spread of the clock, of
+which 33 ps remain with both registers at the mean. That leaves about 64 ps
+at SS for the port buffer and the hold buffers. Hold at FF needs about 29 ps
+of path (8 ps of uncertainty, 7.9 ps of hold time and 13 ps of spread),
+which the kit's buffers give only with about 67 ps at SS. The two hold
+buffers that repair placed give 43.8 ps at FF, so hold is met with 14.8 ps
+to spare and setup pays for it. A tree that puts the reply registers at the
+mean gains 8.7 ps at SS and gives 3.8 ps of hold back at FF, which the same
+buffers then pay again, so the window stays short by a few picoseconds. The
+reply inputs and ``rst_n`` need a smaller input budget (about 760 ps) when
+the budgets are revised. The packet inputs miss for a different reason: the
+worst of them cross the slice to ``u_input.main_entry[517]`` through five
+repair buffers, 348 ps of path against 291 ps left.
+
+9 Trials on the tree and the port buffers
+=========================================
+
+Three trials were made on this placement. None is kept.
+
+A skew bound of 10 ps took the tree's latency from 223.8 to 231.8 ps up to
+284.5 to 290.3 ps, which adds about 6 ps of derated spread to every port
+path. That run also carried fixed port buffers, and its route left 3,666
+shorts, so it was not judged further.
+
+Port buffers kept from repair, which the admission partition needed, left
+the slice's packet port buffers at BUFx2. The router then read -371.0 ps of
+setup at SS (from -133.1 ps), and the route took 17 minutes. The stages now
+buffer again, after each repair, only a port that reaches no buffer, which
+leaves the slice as it was.
+
+Blocking V4 over the pin columns of the 64x64 register files as well as the
+128x64 cost 0.8 ps and two endpoints at SS, so the blockage is kept to the
+128x64, whose rails lie 24 nm from its pins.
+
+The table compares the sign-off slack check of the three slice layouts that
+were routed to the end.
+
+=========================== ============ =========== ========== ============
+Layout                      Setup at SS  Ends missed TNS at SS  Hold at FF
+=========================== ============ =========== ========== ============
+Rebuild, signed             -57.0 ps     58          -1,461 ps  +8.6 ps
+V4 blocked at the 64x64     -57.8 ps     60          -1,546 ps  +9.1 ps
+Fixed port buffers (router) -371.0 ps    not run     -99,106 ps -8.8 ps
+=========================== ============ =========== ========== ============

@@ -1,0 +1,130 @@
+================================================
+Clock tree and route of the admission partition
+================================================
+
+1 Design
+========
+
+The admission partition was taken from its placed database through the
+clock tree, routing and final stages, its routed views were written, and the
+result was given one whole sign-off run. The netlist is the synthesis of the
+admission RTL at c5e590b. The tree and routing stages time SS and FF
+together, as for the slice, with the same skew bound of 30 ps and slew aim
+of 60 ps.
+
+2 Register file pins
+====================
+
+The first detailed route stopped before it began::
+
+    [ERROR DRT-0073] No access point for u_tail_odd.u_macro/rdata_out[0]
+    (fakeregfile_128x64). 940 pins have none
+
+The floorplan puts the register file row on the south core edge at
+y = 1.080 um. The pin centres then lie at 1.140 um, half an M4 pitch off the
+tracks (pitch 48 nm from an offset of 12 nm). For every run below, the
+generated macro placement was moved to y = 1.104 um, 23 track pitches, and
+every pin had access. The floorplan script still writes 1.080 um.
+
+With the pins on tracks, the route ended with 639 markers and extraction
+refused the layout::
+
+    violation type: Short
+        srcs: net:_07870_ net:VSS
+        bbox = (44.1660, 1.1520) - (44.1850, 1.1760) on Layer M4
+    [ERROR RCX-0577] 59 faults of the layout; no parasitics are kept.
+
+Every marker lay on the pin column of one of the two head macros, whose
+read data runs east across the partition. The router reached those pins by
+a V4 via on the pin, and the via's M4 patch ran into the supply rail, which
+in the 128x64 register file starts 24 nm inside the pin (72 nm in the
+64x64). The route stage now blocks V4 over the pin column and that gap of
+each 128x64 register file, so these pins are reached along M4 from outside
+the macro. The route then ended with no marker.
+
+3 Port buffers
+==============
+
+The first sign-off check of the routed layout failed the port buffer check::
+
+    fail port_buffers: 4 ports meet logic with no buffer or pad between:
+         dq_valid, nx_valid, req_valid[2], req_valid[3]
+
+The tree stage had buffered all 342 switching ports, and its setup repair
+then removed these four buffers from late inputs. Port buffers kept from
+repair passed, but they also stopped the sizing of the slice's packet port
+buffers, which cost the slice 238 ps in the router. The tree and route
+stages now buffer again after their repair every port that reaches no
+buffer at all (3 ports after the tree, 2 after global routing), and the
+electrical check passes.
+
+4 Timing
+========
+
+The partition misses setup at SS on two groups of input paths, and hold by
+a few picoseconds on the next-pointer inputs. The figures below are those of
+the signed layout.
+
+The request inputs (``req_*``, 706 ps) reach the slot queues through the
+enable logic. Their registers sit 8 to 10 ps ahead of the mean clock arrival
+at SS once the tree is routed, although they were at the mean on the
+estimated tree. The worst path (times in ns)::
+
+    Startpoint: req_valid[2] (input port clocked by clk)
+    Endpoint: u_slot.entry[2][23]$_DFFE_PP_
+      0.0378    0.2057 ^ clkbuf_leaf_0__08096_/Y (BUFx6f_ASAP7_75t_L)
+      0.7060    0.9160 v input external delay
+      0.0389    0.9561 v route_port_buffer_011427/Y (BUFx2_ASAP7_75t_L)
+      0.0538    1.0099 v _20796_/Y (AND2x6_ASAP7_75t_L)
+      0.0299    1.1080 v hold10588/Y (BUFx2_ASAP7_75t_R)
+      0.0354    1.1103 ^ clkbuf_leaf_52_clk/Y (BUFx6f_ASAP7_75t_L)
+               -0.0387   slack (VIOLATED)
+
+The reference register, on a gated branch, is clocked at 205.7 ps with the
+late derate and the slot register at 169.3 ps with the early one, so 36 ps
+of the period go to the spread of the clock. The port buffer that the route
+stage added back drives 9.6 fF and takes 38.9 ps.
+One trial delayed, after global routing, each leaf
+whose input registers came more than 4 ps early by one BUFx4 stage. The
+table compares it with the same route without that step. The trial was not
+kept, because the delayed dequeue registers lost hold.
+
+======================== ================= =================
+Figure                   Without the step  With the step
+======================== ================= =================
+Setup at SS, worst       -31.3 ps          -29.0 ps
+Failing setup endpoints  186               136
+Setup TNS at SS          -1,524 ps         -1,464 ps
+Hold at FF, worst        -2.1 ps           -5.9 ps
+======================== ================= =================
+
+The dequeue, next-pointer and reset inputs (``dq_*``, ``nx_*``, ``rst_n``,
+800 ps) enter registers directly. At SS the path has 941 - 800 - 30 - 14 ps
+of setup time, less about 33 ps of clock spread between the reference
+register (late) and the capture register (early), which leaves about 64 ps
+for the port buffer and any hold buffer. Hold at FF asks for about 8 ps of
+uncertainty, 8 ps of hold time and 13 ps of spread, so 29 ps of path, which
+takes about 67 ps at SS in the kit's buffers. These inputs therefore miss
+setup, hold, or both, by a few picoseconds even with their registers at the
+mean clock arrival, and need a smaller input budget when the budgets are
+revised.
+
+5 Runs
+======
+
+The table gives the router's own figures of each routed layout (setup at
+SS, hold at FF, on its extracted parasitics) and the sign-off slack check of
+the same layout.
+
+============================ ========== ========== =========== ============ =========== =============
+Layout                       Router WNS Router TNS Router hold Sign-off WNS Ends missed Sign-off hold
+============================ ========== ========== =========== ============ =========== =============
+Pins on tracks, V4 blocked   -14.2 ps   -268 ps    -20.8 ps    -8.4 ps      11          -21.4 ps (SS)
+Port buffers kept            -40.5 ps   -4,158 ps  -12.9 ps    -30.0 ps     186         -1.9 ps (FF)
+Port buffers added again     -65.7 ps   -5,041 ps  -13.9 ps    -38.7 ps     130         -6.1 ps (FF)
+============================ ========== ========== =========== ============ =========== =============
+
+The first layout failed the port buffer check, and its hold misses on
+``dq_valid`` came from the missing buffer. The signed
+layout is the last one. It has 26,968 cells, 5,924.6 um2 of cell area and
+160,586 um of wire, and the router left no marker.
