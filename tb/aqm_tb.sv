@@ -229,6 +229,7 @@ module aqm_tb;
   int          feed_voq_count = 1;
   int          feed_voq_stride = 1;
   int          feed_gap_max = 0;
+  int          feed_dp = -1;
 
   // Expected cells and packet records
   expected_t   expected_queue [SLICES][$];
@@ -1066,7 +1067,7 @@ module aqm_tb;
         packet.number       = packet_number++;
         packet.voq          = 8'(feed_voq_base[s]
                                  + feed_voq_stride * random_range(0, feed_voq_count - 1));
-        packet.dp           = 2'(random_range(0, 3));
+        packet.dp           = feed_dp >= 0 ? 2'(feed_dp) : 2'(random_range(0, 3));
         packet.length       = random_range(feed_min_length, feed_max_length);
         packet.seed         = random32();
         packet.gap          = feed_gap_max > 0 ? random_range(0, feed_gap_max) : 0;
@@ -1916,6 +1917,23 @@ module aqm_tb;
           end
         end
 
+        // Admitted total of a group whose decisions the LFSR takes
+        OP_RANGE: begin
+          int total;
+          total = 0;
+          foreach (records[number]) begin
+            if (records[number].group == int'(op_word[39:32])) begin
+              total += records[number].admitted;
+            end
+          end
+          note($sformatf("%s step %0d: group %0d admitted %0d cells, %0d to %0d allowed", name,
+                         index, op_word[39:32], total, op_word[15:0], op_word[31:16]));
+          if (total < int'(op_word[15:0]) || total > int'(op_word[31:16])) begin
+            fail($sformatf("%s step %0d: group %0d admitted %0d cells, %0d to %0d expected",
+                           name, index, op_word[39:32], total, op_word[15:0], op_word[31:16]));
+          end
+        end
+
         OP_DRAIN: begin
           if (op_word[47:40] != 8'd0) begin
             burst(op_word[111:104], int'(op_word[15:0]), int'(op_word[47:40]));
@@ -2101,6 +2119,73 @@ module aqm_tb;
     final_checks(check_corrections);
   endtask
 
+  function automatic bit word_in_flight(int word);
+    for (int s = 0; s < SLICES; s++) begin
+      if (driver_active[s] && int'(driver_packet[s].voq) / 8 == word) begin
+        return 1'b1;
+      end
+      foreach (send_queue[s][i]) begin
+        if (int'(send_queue[s][i].voq) / 8 == word) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Each commit moves one map word between profiles 1 and 2 and swaps their
+  // tail limits of 0 and 65,535, while all four slices send to that word. A
+  // cell decided with the new map and the old profiles, or the reverse, is
+  // refused, and one decided wholly with either set is admitted.
+  task automatic commit_swaps();
+    int     refused;
+    int     from;
+    int     to;
+    longint start;
+    set_profile(1, 0, 16'hFFFF, 16'hFFFF, 8'd0, 16'hFFFF);
+    set_profile(2, 0, 16'hFFFF, 16'hFFFF, 8'd0, 16'd0);
+    for (int word = 0; word < 32; word++) begin
+      reg_write(REG_MAP + 12'(4 * word), word % 2 == 0 ? 32'h1111_1111 : 32'h2222_2222);
+    end
+    reg_write(REG_COMMIT, 32'd1);
+
+    refused          = cells_refused;
+    refusals_allowed = 1'b0;
+    feed_dp          = 0;
+    feed_voq_count   = 2;
+    feed_min_length  = 500;
+    feed_max_length  = 2500;
+    sched_mode       = SCHED_AUTO;
+    release_min      = 16;
+    release_max      = 64;
+    for (int word = 0; word < 32; word++) begin
+      from = word % 2 == 0 ? 1 : 2;
+      to   = 3 - from;
+      for (int s = 0; s < SLICES; s++) begin
+        feed_voq_base[s] = 8 * word + 2 * s;
+        feed_on[s]       = 1'b1;
+      end
+      start = cycle;
+      while (word > 0 && word_in_flight(word - 1) && cycle - start < 2000) begin
+        @(negedge clk);
+      end
+      wait_cycles(40);
+      reg_write(REG_MAP + 12'(4 * word), to == 1 ? 32'h1111_1111 : 32'h2222_2222);
+      reg_write(REG_PROFILE + 12'(64 * from + 8), 32'd0);
+      reg_write(REG_PROFILE + 12'(64 * to + 8), 32'h0000_FFFF);
+      reg_write(REG_COMMIT, 32'd1);
+    end
+    stop_traffic();
+    settle();
+    if (cells_refused != refused) begin
+      fail($sformatf("%0d cells refused across commits that swap a map word and its profiles",
+                     cells_refused - refused));
+    end
+    refusals_allowed = 1'b1;
+    feed_dp          = -1;
+    feed_voq_count   = 1;
+  endtask
+
   task automatic test_apb();
     logic [31:0] data;
     test_program("apb");
@@ -2139,6 +2224,7 @@ module aqm_tb;
     primers();
     send(0, 8'd9, 2'd1, 1000, 0, 5);
     settle();
+    commit_swaps();
     final_checks();
   endtask
 

@@ -31,6 +31,7 @@ OP_CORRUPT = 0x08
 OP_WAIT = 0x09
 OP_SYNC = 0x0A
 OP_SWEEP = 0x0B
+OP_RANGE = 0x0C
 
 ANY = 0xFFFF
 KIND_CODE = {"data": 0, "marker": 1, "empty": 2, "error": 3}
@@ -79,6 +80,7 @@ class Program:
         self.cycle = 10000
         self.seed = 1
         self.packets = 0
+        self.random_allowed = False
 
     # ------------------------------------------------------------------
     # Register access
@@ -172,9 +174,10 @@ class Program:
                     trial = copy.deepcopy(model)
                     variants.append(self._run_phase(trial, order, spaced))
                     finals.append(trial)
-                    if trial.random_decisions:
+                    if trial.random_decisions and not self.random_allowed:
                         raise ProgramError("%s: a WRED decision fell between the thresholds"
                                            % self.name)
+                    trial.random_decisions = 0
         for position, model in enumerate(self.models):
             self.models[position] = finals[position * 48]
         for entry in self.phase:
@@ -192,6 +195,11 @@ class Program:
                                    seed=seed, gap=gap, group=group, cells=cells,
                                    marker=markers))
         self.group_totals = {}
+        if self.random_allowed:
+            self.phase = []
+            self.cycle += 1000
+            self.random_allowed = False
+            return
         for group in {entry[7] for entry in self.phase if entry[7]}:
             totals = {sum(variant[entry[0]][0] for entry in self.phase if entry[7] == group)
                       for variant in variants}
@@ -255,6 +263,23 @@ class Program:
             for pointer in sorted(model.fabric):
                 model.release(pointer)
         self.words.append(word(OP_DRAIN, voq=voq, gap=4, count=count))
+
+    def band(self, probes, group, low, high):
+        """Packets decided between the WRED thresholds.
+
+        The LFSR value of each decision is not seen at the pins, so only the
+        group's admitted total is bounded. The models' state afterwards
+        depends on the LFSR, so the packets' VOQs must not be judged again.
+        """
+        self._flush()
+        if getattr(self, "pending_groups", {}):
+            raise ProgramError("%s: a band follows a phase that was not settled" % self.name)
+        for slice_index, voq, dp, length in probes:
+            self.packet(slice_index, voq, dp, length, group=group, expect="any")
+        self.random_allowed = True
+        self._flush()
+        self.words.append(word(OP_SETTLE))
+        self.words.append(word(OP_RANGE, group=group, count=low, cells=high))
 
     def sweep(self, base, stride, count):
         """Requests in every cycle to empty VOQs, which change nothing."""
@@ -432,6 +457,8 @@ def incast_program():
     average_probes(program)
     dequeue_count_probes(program)
     threshold_probes(program)
+    slope_probes(program)
+    band_probes(program)
     return program
 
 
@@ -516,6 +543,70 @@ def threshold_probes(program):
         if number % 6 == 5 or number == len(rounds) - 1:
             for voq in voqs:
                 program.drain(voq)
+
+
+HIGH_VOQ = 120
+HIGH_FILL = 256
+
+
+def slope_probes(program):
+    # VOQ 120 is filled until its average passes 4,096, with a shift of 0 so
+    # that the average follows the occupancy. Every profile entry then has
+    # min_th 0, a max_th above the average and a slope of 0 from the
+    # threshold probes, so each probe passes. A slope bit read as 1 would give
+    # a refusal limit of at least 65,535 from bit 4 up.
+    program.write(REG_WRED_SHIFT, 0)
+    program.map_voqs({HIGH_VOQ: 0})
+    program.commit()
+    program.sync()
+    for number in range(16):
+        program.packet(number % 4, HIGH_VOQ, 0, HIGH_FILL * 240, expect=HIGH_FILL)
+    program.settle()
+    program.packet(0, HIGH_VOQ, 0, 60, expect=1)
+    program.settle()
+
+    for model in program.models:
+        if model.average[HIGH_VOQ] < 4096:
+            raise ProgramError("slope probes: average %d below 4096" % model.average[HIGH_VOQ])
+        for profile in range(PROFILES):
+            for precedence in range(4):
+                entry = model.active.profiles[profile][precedence]
+                if entry.min_th != 0 or entry.slope != 0 or entry.max_th <= 8192:
+                    raise ProgramError("slope probes: profile %d, %d is not open between "
+                                       "the thresholds" % (profile, precedence))
+
+    for profile in range(PROFILES):
+        program.map_voqs({HIGH_VOQ: profile})
+        program.commit()
+        program.sync()
+        for precedence in range(4):
+            program.packet(precedence, HIGH_VOQ, precedence, 60, expect=1)
+        program.settle()
+
+
+def band_probes(program):
+    # First cells with a refusal limit of 32,768 between the thresholds are
+    # refused about half the time. A shift of 7 holds the average still while
+    # the probes add fewer than 128 cells. These probes come last, because
+    # the model cannot follow the queue after them.
+    averages = {model.average[HIGH_VOQ] for model in program.models}
+    if len(averages) != 1:
+        raise ProgramError("band probes: the models differ on the average")
+    average = averages.pop()
+    profile = program.models[0].active.voq_map[HIGH_VOQ]
+    program.write(REG_WRED_SHIFT, 7)
+    program.profile(profile, 0, min_th=average - 256, max_th=0xFFFF, slope=128)
+    program.commit()
+
+    count = 64
+    limit = 256 * 128
+    refuse = (limit - 1) / 65535
+    mean = count * (1 - refuse)
+    sigma = (count * refuse * (1 - refuse)) ** 0.5
+    low = max(0, int(mean - 6 * sigma))
+    high = min(count, int(mean + 6 * sigma + 0.999))
+    probes = [(number % 4, HIGH_VOQ, 0, 60) for number in range(count)]
+    program.band(probes, group=2, low=low, high=high)
 
 
 def ecc_program():

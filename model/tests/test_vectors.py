@@ -51,3 +51,37 @@ def test_trim_expectations():
     # Each profile entry's packet is trimmed at its tail limit
     assert [cells for cells, _ in outcomes[25:]] == [1 + entry % 3 for entry in range(36)]
     assert all(markers == 1 for _, markers in outcomes[25:])
+
+
+def _open_program():
+    program = vectors.Program("probe", "generator test")
+    vectors.start(program)
+    program.write(vectors.REG_WRED_SHIFT, 0)
+    program.profile(1, 0, min_th=0, max_th=0xFFFF, slope=255)
+    program.map_voqs({10: 1})
+    program.commit()
+    program.packet(0, 10, 0, 4 * 240, expect=4)
+    program.settle()
+    program.packet(0, 10, 0, 60, expect=1)
+    program.settle()
+    return program
+
+
+def test_random_decision_stops_a_phase():
+    program = _open_program()
+    program.packet(0, 10, 0, 60)
+    with pytest.raises(vectors.ProgramError):
+        program.settle()
+
+
+def test_band_bounds_the_group_only():
+    program = _open_program()
+    program.band([(s, 10, 0, 60) for s in range(4)], group=3, low=1, high=4)
+    settle, bound = program.words[-2:]
+    assert settle >> 120 == vectors.OP_SETTLE
+    assert bound >> 120 == vectors.OP_RANGE
+    assert (bound >> 32 & 0xFF, bound & 0xFFFF, bound >> 16 & 0xFFFF) == (3, 1, 4)
+    packets = [value for value in program.words[-6:-2] if value >> 120 == vectors.OP_PACKET]
+    assert len(packets) == 4
+    assert all(value >> 16 & 0xFFFF == vectors.ANY for value in packets)
+    assert not program.random_allowed
