@@ -1934,6 +1934,24 @@ module aqm_tb;
           end
         end
 
+        // Requests for one VOQ closer than the four-cycle limit
+        OP_RAPID: begin
+          logic [7:0] voq;
+          int         queued;
+          voq    = op_word[111:104];
+          queued = voq_queue[voq].size();
+          for (int i = 0; i < int'(op_word[31:16]); i++) begin
+            direct_voq.push_back(voq);
+            direct_delay.push_back(i == 0 ? 2 * DEQUEUE_SPACING : int'(op_word[47:40]));
+          end
+          wait_responses();
+          if (queued - voq_queue[voq].size() != int'(op_word[15:0])) begin
+            fail($sformatf("%s step %0d: %0d requests %0d cycles apart for voq %0d dequeued %0d, %0d expected",
+                           name, index, op_word[31:16], op_word[47:40], voq,
+                           queued - voq_queue[voq].size(), op_word[15:0]));
+          end
+        end
+
         OP_DRAIN: begin
           if (op_word[47:40] != 8'd0) begin
             burst(op_word[111:104], int'(op_word[15:0]), int'(op_word[47:40]));
@@ -2228,6 +2246,33 @@ module aqm_tb;
     final_checks();
   endtask
 
+  // Every VOQ takes one cell from the free lists and is read once more
+  // when empty, so its new placeholder's descriptor is decoded. The fabric
+  // holds its pointers meanwhile, so each round reaches deeper into the
+  // lists. No run but ecc may count a corrected error.
+  task automatic read_placeholders(input int rounds);
+    int         mode;
+    bit [255:0] mask;
+    mode = sched_mode;
+    mask = sched_mask;
+    for (int round = 0; round < rounds; round++) begin
+      for (int voq = 0; voq < VOQS; voq++) begin
+        send(voq % SLICES, 8'(voq), 2'(round), 64, 0, 1);
+      end
+      settle();
+      drain_all();
+      sched_mode   = SCHED_SWEEP;
+      sweep_base   = 0;
+      sweep_stride = 1;
+      sweep_count  = VOQS;
+      wait_cycles(VOQS);
+      sched_mode = SCHED_OFF;
+      wait_responses();
+    end
+    sched_mode = mode;
+    sched_mask = mask;
+  endtask
+
   task automatic test_bank_stress();
     power_up();
     base_config();
@@ -2283,13 +2328,22 @@ module aqm_tb;
 
     // Open again, so the pointers released last become placeholders that
     // the scheduler's probes read while their VOQs are empty
+    stop_traffic();
+    release_hold = 1'b1;
+    settle();
     for (int dp = 0; dp < 4; dp++) begin
       set_profile(0, dp, 16'hFFFF, 16'hFFFF, 8'd0, 16'hFFFF);
       set_profile(1, dp, 16'hFFFF, 16'hFFFF, 8'd0, 16'd2);
     end
     reg_write(REG_COMMIT, 32'd1);
-    release_min = 8;
-    release_max = 40;
+    read_placeholders(4);
+    release_hold = 1'b0;
+    release_min  = 8;
+    release_max  = 40;
+    start_traffic(64, 480, 16);
+    for (int s = 0; s < SLICES; s++) begin
+      feed_voq_base[s] = 0;
+    end
     wait_cycles(1500);
     stop_traffic();
     feed_voq_stride = 1;

@@ -68,6 +68,7 @@ package aqm_tb_pkg;
   localparam logic [7:0] OP_SYNC      = 8'h0A;
   localparam logic [7:0] OP_SWEEP     = 8'h0B;
   localparam logic [7:0] OP_RANGE     = 8'h0C;
+  localparam logic [7:0] OP_RAPID     = 8'h0D;
 
   // ===========================================================================
   // Scoreboard types

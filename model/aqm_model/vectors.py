@@ -32,6 +32,7 @@ OP_WAIT = 0x09
 OP_SYNC = 0x0A
 OP_SWEEP = 0x0B
 OP_RANGE = 0x0C
+OP_RAPID = 0x0D
 
 ANY = 0xFFFF
 KIND_CODE = {"data": 0, "marker": 1, "empty": 2, "error": 3}
@@ -263,6 +264,22 @@ class Program:
             for pointer in sorted(model.fabric):
                 model.release(pointer)
         self.words.append(word(OP_DRAIN, voq=voq, gap=4, count=count))
+
+    def rapid(self, voq, count, gap):
+        """Requests for one VOQ `gap` cycles apart, below the four-cycle limit."""
+        self._flush()
+        dequeued = set()
+        for model in self.models:
+            before = model.counts["deq"]
+            for index in range(count):
+                model.dequeue(voq, cycle=self.cycle + gap * index)
+            for pointer in sorted(model.fabric):
+                model.release(pointer)
+            dequeued.add(model.counts["deq"] - before)
+        self.cycle += 1000
+        if len(dequeued) != 1:
+            raise ProgramError("%s: rapid requests on voq %d differ" % (self.name, voq))
+        self.words.append(word(OP_RAPID, voq=voq, gap=gap, cells=count, count=dequeued.pop()))
 
     def band(self, probes, group, low, high):
         """Packets decided between the WRED thresholds.
@@ -657,6 +674,17 @@ def ecc_program():
         program.dequeue(voq)
         program.read(REG_CORR_COUNT)
         program.read(REG_STATUS)
+
+    # A corrected head met again by requests that come too soon, which
+    # change nothing and count nothing
+    for gap in (1, 2, 3):
+        program.write(REG_ECC_INJECT, 1)
+        program.packet(gap, 58, 0, 100, expect=1)
+        program.settle()
+        program.read(REG_ECC_INJECT)
+        program.rapid(58, 4, gap)
+        program.read(REG_CORR_COUNT)
+    program.dequeue(58)
     return program
 
 

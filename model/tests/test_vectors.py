@@ -85,3 +85,14 @@ def test_band_bounds_the_group_only():
     assert len(packets) == 4
     assert all(value >> 16 & 0xFFFF == vectors.ANY for value in packets)
     assert not program.random_allowed
+
+
+def test_rapid_requests_dequeue_once():
+    program = _open_program()
+    program.rapid(10, 4, 1)
+    value = program.words[-1]
+    assert value >> 120 == vectors.OP_RAPID
+    assert (value >> 104 & 0xFF, value >> 40 & 0xFF, value >> 16 & 0xFFFF, value & 0xFFFF) \
+        == (10, 1, 4, 1)
+    program.rapid(10, 2, 4)
+    assert program.words[-1] & 0xFFFF == 2
