@@ -2751,6 +2751,17 @@ module aqm_tb;
     final_checks(1'b1, 1'b0);
   endtask
 
+  // A packet has no length limit, so its cell index wraps past 255.
+  task automatic test_long_packet();
+    power_up();
+    base_config();
+    primers();
+    send(0, 8'd40, 2'd0, 300 * PAYLOAD_BYTES, 0, 300);
+    send(1, 8'd41, 2'd1, 257 * PAYLOAD_BYTES + 1, 0, 258);
+    settle();
+    final_checks();
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -2791,6 +2802,7 @@ module aqm_tb;
       "reset_apb":   test_reset_apb();
       "reset_min":   test_reset_min();
       "ptr_low":     test_ptr_low();
+      "long_packet": test_long_packet();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
