@@ -19,6 +19,9 @@ SIM          := poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS
 SIM_VERILATE := poppy verilate -j $(SIM_THREADS)
 EQUIV        := eqcheck
 
+# The router draws no pictures, so the open layout viewer saves them.
+LAYOUT_VIEWER := openroad -no_splash -exit
+
 # The layout stages source this file after each read of the constraints.
 PNR_CONSTRAINTS_HOOK := tools/hooks/pnr_constraints.tcl
 
@@ -104,3 +107,22 @@ eqcheck: equivalence
 eqcheck-all: equivalence-all
 
 .PHONY: eqcheck eqcheck-all
+
+# ------------------------------------------------------------------------------
+# Own sign-off simulations: $(call simulate,FILES,TOP,LOG,KIND)
+# ------------------------------------------------------------------------------
+
+# KIND is rtl or netlist. The netlists run with the kit's cell models at zero
+# delay, so their timing paths and checks are left out. A simulator that
+# fails leaves its exit code in the log, where the judging step finds no
+# result and fails the check.
+CHECK_SIM_THREADS  := 2
+CHECK_SIM          := poppy sim --threads $(CHECK_SIM_THREADS) --build-threads $(CHECK_SIM_THREADS)
+CHECK_SIM_SEED     ?= 1
+CHECK_SIM_rtl      :=
+CHECK_SIM_netlist  := -nospecify
+
+define simulate
+$(CHECK_SIM) $(CHECK_SIM_$(4)) -f $(1) --top $(2) --seed $(CHECK_SIM_SEED) > $(3) 2>&1 \
+  || echo "simulator exit $$?" >> $(3)
+endef
