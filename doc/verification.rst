@@ -55,8 +55,14 @@ all of these agree, and a count over a group of packets only where it is the
 same in every order. The bench cannot know the LFSR value at a decision, so a
 phase stops the generator if a WRED decision falls between the thresholds with
 a refusal limit above 1. A limit of 0 or 1 always passes, because the LFSR is
-never 0. A pytest case keeps the committed files equal to the generator's
-output.
+never 0. The one exception is a band step, whose first cells are decided
+between the thresholds on purpose. Only the admitted total of its group is
+then bounded, to six standard deviations either side of the binomial mean
+that the refusal probability of section 8.3 gives, and the program judges
+that VOQ no further. A rapid step sends requests for one VOQ closer than four
+cycles apart, and the model gives the number that dequeue. A pytest case keeps
+the committed files equal to the generator's output, which takes about a
+minute to produce.
 
 3 Checks in Every Run
 =====================
@@ -181,15 +187,20 @@ Review, section 2, and the second review's cases as in its section 4.
        then probe packets whose WRED outcome shows the stored average that the model
        computes (a lost update is seen), one of them with the average exactly at min_th.
        Single cells of four slices against a tail limit of 2 admit exactly two, and four
-       interleaved packets link in full
-     - finding 6, forwarding
+       interleaved packets link in full. Every bit of min_th and max_th of every profile
+       entry decides a probe. VOQ 120 is then filled to an average of 4,096, and one
+       first cell through each of the 36 entries, with min_th 0 and a slope of 0, must pass.
+       Last, 64 first cells at a refusal limit of 32,768 must admit 8 to 56 cells
+     - finding 6, forwarding, slope and LFSR
    * - bank_stress
      - sixteen VOQs whose placeholders lie in bank 0, fed by every slice, half of them
        trimmed at two cells, their heads dequeued as soon as announced, and the fabric's bank
        0 pointers returned in bursts of 48 or more. Then every cell is refused while the
        fabric returns its backlog at full rate, so unused slot pointers and releases reach the
-       free lists together, and traffic opens again. No lost write and no stale read show as a
-       wrong or empty answer
+       free lists together. With the fabric holding its pointers, every VOQ then takes one
+       cell in each of four rounds and is read once more when empty, so each new placeholder
+       from the free lists is decoded and CORR_COUNT must stay 0. Traffic then opens again. No
+       lost write and no stale read show as a wrong or empty answer
      - findings 2 and 4, case 1
    * - empty
      - never-used VOQs after reset answer empty with their placeholder, twice. A drained
@@ -208,14 +219,20 @@ Review, section 2, and the second review's cases as in its section 4.
        shadows active only after COMMIT, profile 8 in use and map entries of 9 and 15
        refusing, then every map word and profile register written with a pattern and its
        complement and read back. Core-domain accesses during a core reset end with
-       ``pslverr`` while ID and SCRATCH answer, and every shadow reads 0 after it
-     - minor point on shadows
+       ``pslverr`` while ID and SCRATCH answer, and every shadow reads 0 after it. Then,
+       while four slices send to one map word, one commit moves that word from profile 1 to
+       profile 2 (or back) and swaps their tail limits of 0 and 65,535, for each of the 32
+       words. A cell decided with the new map and the old profiles, or the reverse, would
+       be refused, so no cell may be refused
+     - minor point on shadows, section 9.8
    * - ecc
      - model program: ECC_INJECT bit 0 corrected and counted, bit 1 answered with the error
        flag, the VOQ frozen and named in STATUS, a second frozen VOQ leaving STATUS
        unchanged, other VOQs served. Both injections again while requests to four bank 3
-       VOQs in every cycle hold the injected write in that bank's write queue
-     - minor point on uncorrectable heads
+       VOQs in every cycle hold the injected write in that bank's write queue. Last, three
+       cells with a corrected error each take four requests one, two or three cycles apart,
+       and only the first request of each group dequeues and counts in CORR_COUNT
+     - minor point on uncorrectable heads, section 9.4
    * - reset_core
      - core reset alone in mid-traffic with pointers held, an APB access, a request and
        releases in the first cycle after it. Held pointers are offered until TRAFFIC_EN and
@@ -242,6 +259,12 @@ Review, section 2, and the second review's cases as in its section 4.
        slices keep sending
      - case 3, minor point on the reserve, finding 5
 
+A thirteenth run, long_packet, sends packets of 258 and 300 cells, whose cell
+index wraps past 255, and expects every cell admitted. It is not among the
+sign-off's runs because it fails on the RTL as of commit 321be24, where cell
+256 of a packet is taken as a first cell and admission's packet-order
+assertion fires. It joins the runs once the slices are fixed.
+
 5 Running
 =========
 
@@ -258,10 +281,11 @@ overrides no parameter and reaches no signal inside ``dut``.
 6.1 Runs
 --------
 
-The results table gives every run of the bench as of commit 7a555cc on the RTL
-as of commit c5e590b, with seed 1 in Verilator. Times are wall-clock seconds of
-one run on one core of a loaded machine. The four-state simulator gave the
-same verdicts, and seeds 2 to 4 passed in Verilator as well.
+The results table gives every run of the bench as of commit e527ef6, which
+holds the RTL as of commit 321be24, with seed 1 in Verilator, as the sign-off's
+bench check ran it. Times are wall-clock seconds of one run on one core of a
+loaded machine. The four-state simulator and seeds 2 to 4 have not been run on
+this bench.
 
 .. list-table::
    :header-rows: 1
@@ -273,74 +297,75 @@ same verdicts, and seeds 2 to 4 passed in Verilator as well.
      - Result
      - Figures
    * - workload
-     - 8,012
-     - 0.38
+     - 8,150
+     - 0.40
      - pass
-     - 1.000 cells admitted and 0.929 dequeued a cycle, 0.968 for one slice's VOQs
+     - 1.000 cells admitted and 0.915 dequeued a cycle, 0.963 for one slice's VOQs
    * - trim
-     - 16,376
-     - 0.63
+     - 16,588
+     - 0.56
      - pass
      -
    * - incast
-     - 6,089
-     - 0.24
+     - 147,226
+     - 4.95
      - pass
-     -
+     - 32 of the 64 band probes admitted
    * - bank_stress
-     - 13,942
-     - 0.74
+     - 23,219
+     - 0.90
      - pass
      -
    * - empty
-     - 4,176
-     - 0.18
+     - 4,218
+     - 0.12
      - pass
      -
    * - dq_limit
-     - 4,070
-     - 0.14
+     - 4,080
+     - 0.13
      - pass
      -
    * - apb
-     - 73,761
-     - 2.38
+     - 90,967
+     - 2.82
      - pass
      -
    * - ecc
-     - 5,387
-     - 0.20
+     - 6,397
+     - 0.22
      - pass
      -
    * - reset_core
-     - 14,272
-     - 0.55
+     - 14,250
+     - 0.78
      - pass
      -
    * - reset_apb
-     - 8,820
-     - 0.44
+     - 8,756
+     - 0.41
      - pass
      -
    * - reset_min
-     - 28,108
+     - 27,247
      - 1.05
      - pass
      -
    * - ptr_low
-     - 13,900
-     - 0.62
+     - 13,931
+     - 0.73
      - pass
      - 1.000 cells admitted a cycle from the free lists
 
-All twelve runs take 7.6 s of simulation together, against the 40 s allowed.
+All twelve runs take 13.1 s of simulation together, against the 40 s allowed.
 The longest wait from a cell's last input beat to its beat 0 was 18 cycles,
 and 14 for every request that the request spacing did not hold back.
 
 6.2 Coverage
 ------------
 
-Sign-off's coverage check over all twelve runs gave the figures below.
+Sign-off's coverage check over all twelve runs of the bench as of commit
+7a555cc gave the figures below. Coverage has not been measured again since.
 
 ========== ========= ======
 Measure    Reached   Bar
@@ -362,29 +387,28 @@ request queue in ``aqm_slice_requester``, the idle arm of the response bus in
 -----------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, from
-the text of each expression. On the RTL as of commit ee2d2a9 the bench caught
-26 of 30 and 15 of 20, which meets both bars. The RTL of the free lists, the
-descriptor writer and the bank controllers changed after that, the draw moved
-with it, and the mutant table gives the outcome on the RTL as of commit
-c5e590b.
+the text of each expression, so the draw moves where the RTL changes. The
+mutant table gives the outcome at the top on the RTL as of commit 321be24 with
+the bench as of commit e527ef6.
 
 ============= ====== ==== ========== ======== ====== ======
 Draw          Caught Hung Equivalent Survived Result Bar
 ============= ====== ==== ========== ======== ====== ======
-all modules   21     3    2          6        24/30  26/30
+all modules   25     0    3          5        25/30  26/30
 control logic 13     1    2          6        14/20  14/20
 ============= ====== ==== ========== ======== ====== ======
 
-The draw on ee2d2a9 first left seven and eight survivors. Six were caught
-after the trim, incast and apb runs were extended (section 4): the active copy
-of profile 3, precedence 2 stuck, a WRED product bit inverted, a stuck map
-shadow bit, the threshold shadow of profile 8 written by the wrong field, and
-two slope shadows that a core reset did not clear. On c5e590b a flip of an
-injected link write lost in bank 3's write queue was caught after the ecc run
-was extended.
+On the RTL as of commit c5e590b the top's draw over all modules gave 24 of 30.
+The dequeue port of commit 321be24 moved the draw there, so its survivor (a
+bank read result raised for an error answer) is no longer drawn. The ecc run's
+rapid requests now show that case, because an error answer that counted a
+corrected head would raise CORR_COUNT. The probes added for the survivors of
+both levels are the slope and band probes of the incast run, the commit swaps
+of the apb run, the rapid requests of the ecc run and the placeholder reads of
+the bank_stress run (section 4).
 
-The survivors table lists the twelve survivors on c5e590b and why no run
-shows them.
+The survivors table lists the five survivors over all modules at the top and
+why no run shows them.
 
 .. list-table::
    :header-rows: 1
@@ -398,56 +422,50 @@ shows them.
        it refills at the next unused pointer or idle slot. A run would need a
        first cell in that window with more than eight pointers free, which no
        pin sequence sets up with a known outcome
-   * - ``aqm_dequeue_port``: ``nx_valid`` raised for an error answer
-     - ``aqm_admit`` drops the result of an error request in E2 itself, so no
-       output changes
-   * - ``aqm_slice_input``: skid gate always open, skid load never taken,
-       skid valid set without a push (three mutants)
+   * - ``aqm_slice_input``: skid gate open in every cycle
      - the skid register is used only with the holding buffer full, which no
        input reaches (section 6.2)
-   * - ``aqm_free_lists``: reset value of the list head's check bits stuck at
-       0 (drawn twice)
+   * - ``aqm_free_lists``: reset value of the list head's check bits stuck at 0
      - every bank pops its list head after initialisation, which replaces the
        reset value before a release or return can be linked to it
-   * - ``aqm_cw_stage``: gate of ``cw1`` not forced open in reset
-     - only the address and data on the pins during and after a core reset
-       change, and the specification does not say what they hold then
-   * - ``aqm_desc_writer``: one check bit of a returned pointer's list word
-       stuck at 0 in bank 0
-     - the word is written only when a release and a return reach bank 0's
-       list in one cycle. The single check-bit error is corrected silently on
-       the free list and is seen only if that pointer becomes a placeholder
-       and is read by an empty answer before its VOQ's next cell. bank_stress
-       brings releases and returns together on the lists but does not reach
-       that last step
-   * - ``aqm_desc_writer``: reset of the delayed injection flag lost
-     - a stray flag after reset clears ECC_INJECT, which the reset has already
-       cleared
-   * - ``aqm_admit_packet``: the slot pointer of an admitted cell also offered
-       as unused
-     - that pointer would leave on lane A in the cycle of the cell's own link
-       write, which takes the lane, so no output changes
-   * - ``aqm_slice_cutter``: the header's drop precedence register loaded in
-       every cycle but the last beat
-     - the precedence cannot change between the third and fourth beat of one
-       cell, so the header holds the same value
+   * - ``aqm_cw_stage``: gate of ``cw1`` open in every cycle
+     - the stage then loads the slice's outputs in every cycle, and these hold
+       their values between beats, so no pin changes
+   * - ``aqm_desc_writer``: check bit 5 of a release's list word stuck at 0 in
+       bank 0, where the release links to a return listed in the same cycle
+     - bank_stress reads every placeholder that four rounds of 256 cells take
+       from the free lists, and CORR_COUNT stayed 0 under this mutant. Such a
+       word needs a release and a return to be listed in bank 0 in one cycle,
+       with the pointer queue full and bank 0's pointers held ahead at their
+       limit, and it is not known whether the run writes one
 
 6.3.1 Admission Level
 ~~~~~~~~~~~~~~~~~~~~~
 
-At the admission partition's own level, sign-off drew 30 mutants over its
-modules and 20 in its control logic. The first CI run caught 20 and 14. The
-incast program was then extended so that every bit of min_th and max_th of all
-36 profile entries decides a WRED probe whose outcome the LFSR cannot change,
-first cells of a VOQ with a high average precede middle cells of other VOQs,
-and VOQs that share one word of the dequeue-count copy are dequeued singly and
-at the four-cycle limit before their occupancy is read through a tail limit of
-4. On 6a06470 the draws then gave 25 of 30 (bar 26) and 16 of 20. The
-survivors are a slope lookup bit and an LFSR bit, which act only between the
-thresholds where the pins do not show the LFSR value, the reserve fill after an
-end-marker without a slot pointer, TRIM_COUNT bit 13 (8,192 end-markers), two
-resets held at 1 during initialisation, and two inverted register-file clocks,
-which only move a write by half a cycle. The incast run now takes about 2.3 s.
+At the admission partition's own level, sign-off draws 30 mutants over its
+modules and 20 in its control logic. On the bench as of commit 6a06470 the
+draws gave 25 of 30 (bar 26) and 16 of 20. Three survivors were then caught:
+
+- a slope lookup bit read as 1, by the slope probes of the incast run. With an
+  average of 4,096 and min_th 0, a slope bit of 16 or more gives a refusal
+  limit of 65,535, so the probe that must pass is refused.
+- LFSR bit 11 held at 1, by the band probes. The register then settles at
+  0x0FFF, so every first cell at a limit of 32,768 is refused and the band
+  admits none of its 64.
+- the inverted clock of map word 17's active copy, by the commit swaps of the
+  apb run. The word is copied half a cycle early, so the cell in A1 at the
+  commit takes the new map with the old profiles and is refused.
+
+On the bench as of commit e527ef6 with the RTL as of commit 321be24, the draws
+gave 28 of 30 (bar 26) and 16 of 20 (bar 14). The two survivors over all
+modules are the reset of the initialisation counter held at 1 and the
+inverted write clock of the dequeue-count copy. The counter then runs on
+through a reset with its writes enabled, so every word of the VOQ state is
+written again after any reset, and only ``init_done`` can rise earlier, which
+the top's 2,048-cycle initialisation hides. The inverted write clock moves a
+dequeue-count write half a cycle early, so a cell that reads the counts in the
+cycle of the head write sees the dequeue one cycle before section 8.2 says.
+The pins fix neither of these two cycles, so no run can tell.
 
 6.4 Not Checked
 ---------------
@@ -455,11 +473,13 @@ which only move a write by half a cycle. The incast run now takes about 2.3 s.
 The following rules are not checked by the bench. The announcement of an
 end-marker is not timed, because the cycle of the refused cell's decision is
 not seen at the pins. A WRED decision between the thresholds with a refusal
-limit above 1 is not judged, because the pins do not show the LFSR value.
+limit above 1 is not judged on its own, because the pins do not show the LFSR
+value, and only the admitted total of the band probes is bounded.
 The wait states of an unmapped address are not judged. ``tready`` idling for
 at most four cycles after ``tlast`` is judged only in the workload window,
 where the holding buffer never fills. The cell-write address and data are not
 judged during a core reset or before the first beat after it. Counter wrap,
 the write-queue threshold behind ``dq_req_ready`` and an uncorrectable
 descriptor on a free list are not reached from the pins in a run of this
-length.
+length. Packets of more than 256 cells are only in the long_packet run,
+which is not among the twelve (section 4).
