@@ -260,10 +260,11 @@ Review, section 2, and the second review's cases as in its section 4.
      - case 3, minor point on the reserve, finding 5
 
 A thirteenth run, long_packet, sends packets of 258 and 300 cells, whose cell
-index wraps past 255, and expects every cell admitted. It is not among the
-sign-off's runs because it fails on the RTL as of commit 321be24, where cell
-256 of a packet is taken as a first cell and admission's packet-order
-assertion fires. It joins the runs once the slices are fixed.
+index wraps past 255, and expects every cell admitted. On the RTL as of commit
+321be24 it failed, because cell 256 of a packet was taken as a first cell and
+admission's packet-order assertion fired. The slice's cutter now keeps a flag
+for the first cell, and the run passes. It stays outside the sign-off's twelve
+runs, which are the limit, and is run by hand with ``+test=long_packet``.
 
 5 Running
 =========

@@ -44,6 +44,7 @@ module aqm_slice_cutter
   // Cell state
   // ---------------------------------------------------------------------------
   logic [7:0]           cell_index;
+  logic                 first_cell;
   logic [1:0]           cell_beat;
   logic                 ended;
   logic                 carry_live;
@@ -70,7 +71,7 @@ module aqm_slice_cutter
   assign slot_free   = !slots_used[4];
   assign emit        = ((cell_beat != 2'd0) || slot_free) && (!needs_input || head_valid);
   assign consume     = emit && needs_input;
-  assign starting    = (cell_index == 8'd0) && (cell_beat == 2'd0);
+  assign starting    = first_cell && (cell_beat == 2'd0);
   assign head_pop    = consume;
 
   // Byte count of the packet from the start of this cell, with this beat
@@ -87,6 +88,7 @@ module aqm_slice_cutter
   assign cell_bytes = cell_full ? 8'(PAYLOAD_BYTES) : bytes_seen[7:0];
 
   logic [7:0] cell_index_next;
+  logic       first_cell_next;
   logic [1:0] cell_beat_next;
   logic       ended_next;
   logic       carry_live_next;
@@ -95,6 +97,7 @@ module aqm_slice_cutter
 
   always_comb begin
     cell_index_next   = cell_index;
+    first_cell_next   = first_cell;
     cell_beat_next    = cell_beat;
     ended_next        = ended;
     carry_live_next   = carry_live;
@@ -113,11 +116,13 @@ module aqm_slice_cutter
         reported_next     = reported || cell_full || ended_seen;
       end else if (cell_last) begin
         cell_index_next   = '0;
+        first_cell_next   = 1'b1;
         ended_next        = 1'b0;
         packet_bytes_next = '0;
         reported_next     = 1'b0;
       end else begin
         cell_index_next   = cell_index + 8'd1;
+        first_cell_next   = 1'b0;
         ended_next        = ended_seen;
         packet_bytes_next = bytes_seen - 9'(PAYLOAD_BYTES);
         reported_next     = 1'b0;
@@ -128,6 +133,7 @@ module aqm_slice_cutter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cell_index   <= '0;
+      first_cell   <= 1'b1;
       cell_beat    <= '0;
       ended        <= 1'b0;
       carry_live   <= 1'b0;
@@ -135,6 +141,7 @@ module aqm_slice_cutter
       packet_bytes <= '0;
     end else begin
       cell_index   <= cell_index_next;
+      first_cell   <= first_cell_next;
       cell_beat    <= cell_beat_next;
       ended        <= ended_next;
       carry_live   <= carry_live_next;
@@ -256,7 +263,8 @@ module aqm_slice_cutter
   assign done_valid = emit && !reported && (cell_full || ended_seen);
   assign done_voq   = cell_voq;
   assign done_dp    = cell_dp;
-  assign done_first = (cell_index == 8'd0);
+  // The cell index wraps after 256 cells, so the first cell has a flag of its own.
+  assign done_first = first_cell;
   assign done_last  = cell_last;
   assign done_bytes = cell_bytes;
 
@@ -265,7 +273,7 @@ module aqm_slice_cutter
       header_slot  <= cell_slot;
       header_voq   <= cell_voq;
       header_dp    <= cell_dp;
-      header_first <= (cell_index == 8'd0);
+      header_first <= first_cell;
       header_last  <= cell_last;
       header_bytes <= cell_bytes;
       header_index <= cell_index;
