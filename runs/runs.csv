@@ -46,3 +46,13 @@ top_trunk_overshoot,aqm_top,321be24,7_global_route (stopped),-988.3,-3121811.0,-
 top_trunk_delay,aqm_top,321be24,7_global_route (stopped),-971.2,-1382885.2,-971.2,-104.7,110779,not run,,,top_route.rst
 top_column_closed,aqm_top,321be24,7_global_route (stopped),-1008.6,-1523593.4,-1008.6,-124.5,134995,not run,,,top_route.rst
 top_partition_capacity,aqm_top,321be24,7_global_route (stopped),-1078.1,-1283225.8,-1078.1,-44.1,120178,not run,,,top_route.rst
+slice_rebuild,aqm_slice,45654db,8_final,-133.1,-32598.3,-133.1,-1.5,,0,4637.9,20522,slice_route.rst
+slice_v4_all_regfiles,aqm_slice,45654db,8_final,-134.4,-33418.2,-134.4,-2.7,,0,4637.9,20522,slice_route.rst
+slice_skew_10,aqm_slice,45654db,7_route (shorts),,,,,,3666,,,slice_route.rst
+slice_fixed_port_buffers,aqm_slice,45654db,8_final,-371.0,-99105.9,-371.0,-8.8,,0,4681.9,21175,slice_route.rst
+admit_first_route,aqm_admit,c5e590b,7_route (stopped),,,,,,not run,,,admit_route.rst
+admit_pins_on_track,aqm_admit,c5e590b,7_route,,,,,,639,,,admit_route.rst
+admit_v4_blocked,aqm_admit,c5e590b,8_final,-14.2,-268.3,-14.2,-20.8,,0,5921.4,26944,admit_route.rst
+admit_port_buffers_kept,aqm_admit,c5e590b,8_final,-40.5,-4158.4,-40.5,-12.9,,0,5927.9,26889,admit_route.rst
+admit_input_leaves_delayed,aqm_admit,c5e590b,8_final,-41.3,-4936.4,-41.3,-13.8,,0,5958.2,27162,admit_route.rst
+admit_routed,aqm_admit,c5e590b,8_final,-65.7,-5040.6,-65.7,-13.9,,0,5924.6,26968,admit_route.rst
