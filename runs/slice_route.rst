@@ -208,3 +208,48 @@ Rebuild, signed             -57.0 ps     58          -1,461 ps  +8.6 ps
 V4 blocked at the 64x64     -57.8 ps     60          -1,546 ps  +9.1 ps
 Fixed port buffers (router) -371.0 ps    not run     -99,106 ps -8.8 ps
 =========================== ============ =========== ========== ============
+
+10 Whole sign-off run
+=====================
+
+The rebuilt layout was given one whole sign-off run with ``--record``. It
+took 26.5 minutes and ended with ``SIGNOFF FAIL``: 22 checks passed,
+``gatesim`` is open, and bench, coverage, slack, electrical and record
+failed. Electrical and record failed only on pending rows that no longer
+had a miss under them, and those rows are removed. The failures are below::
+
+    fail setup/func/SS: -0.056971 ns, pkt_tkeep[47] to u_input.main_entry[517]$_DFFE_PP_/D;
+         58 of 5553 endpoints miss, by 1.461 ns in all
+    fail run/test=ecc: BENCH FAIL 7 errors in test ecc, first at cycle 5260:
+         ecc step 73: unknown operation 0d
+    fail final/test=workload: fails from seed3: aqm_admit.sv:461: Assertion failed in
+         aqm_tb.dut.u_admit.quiet_during_init: request during initialisation
+
+The bench failure, which also stops the coverage run, comes from a test
+program that uses an operation the bench does not know, and the incast
+program fails the same way at gate level (operation 0c). The assertion fires
+with the routed netlist from one random start (seed3) in eight tests and
+not with the synthesized netlist, and it has not been traced yet. The table
+gives the run's figures.
+
+====================== =================================
+Figure                 Value
+====================== =================================
+Setup slack, SS/TT/FF  -57.0 ps / +1.1 ps / +25.5 ps
+Hold slack, SS/TT/FF   +22.2 ps / +17.4 ps / +8.6 ps
+Placed cells           20,514
+Utilization            69.3% (register files included)
+Router and DRC markers 0
+Static IR drop         0.93% (6.5 mV), limit 1%
+Power                  69.5 mW (56.6 mW register files)
+Clock skew, port skew  47.3 ps, 35.3 ps
+Clock slew             53.3 ps
+====================== =================================
+
+11 Not checked
+==============
+
+The register file views are typical-only, so the slack, power and IR figures
+are estimates. The routed timing views were checked only by reading their
+clock-to-output arcs (325 ps at SS, 229 ps at TT, 174 ps at FF on
+``req_valid``); no top has been timed with them yet.
