@@ -67,7 +67,8 @@ def read_def(path):
         place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         if match:
             ports[match.group(1)] = (match.group(2), match.group(3),
-                                     int(place.group(2)) / units if place else None)
+                                     int(place.group(2)) / units if place else None,
+                                     int(place.group(1)) / units if place else None)
     nets = {}
     pin_net = {}
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
@@ -96,7 +97,7 @@ def clock_root(flop, components, ports, nets, pin_net, outputs):
         driver = None
         for inst, pin in nets[net]:
             if inst == "PIN":
-                if ports.get(pin, (None, "", None))[1] == "INPUT":
+                if ports.get(pin, (None, "", None, None))[1] == "INPUT":
                     return pin
             elif pin in outputs.get(components[inst][0], ()):
                 driver = (inst, pin)
@@ -134,22 +135,28 @@ def second_stage(flop, scan_flops, components, nets, pin_net, outputs):
 # =============================================================================
 
 
-def serpentine(units, components, start_y):
-    # Bands run from the edge nearer the scan input, so that the chain does
-    # not begin with a wire across the die.
-    def centre(unit):
-        _, x, y = components[unit[0]]
-        return x, y
+def centre(unit, components):
+    _, x, y = components[unit[0]]
+    return x, y
 
+
+def serpentine(units, components, start):
+    # Bands run from the edge nearer the scan input, and the first band from
+    # its end nearer the input, so that the chain does not begin with a wire
+    # across the die.
+    start_x, start_y = start
     bands = {}
     for unit in units:
-        x, y = centre(unit)
+        x, y = centre(unit, components)
         bands.setdefault(int(y // BAND_HEIGHT), []).append(unit)
-    heights = sorted(centre(unit)[1] for unit in units)
+    heights = sorted(centre(unit, components)[1] for unit in units)
+    widths = sorted(centre(unit, components)[0] for unit in units)
     downwards = start_y is not None and heights and start_y > heights[len(heights) // 2]
+    westwards = start_x is not None and widths and start_x > widths[len(widths) // 2]
     order = []
     for index, band in enumerate(sorted(bands, reverse=downwards)):
-        members = sorted(bands[band], key=lambda unit: centre(unit)[0], reverse=index % 2 == 1)
+        members = sorted(bands[band], key=lambda unit: centre(unit, components)[0],
+                         reverse=(index % 2 == 1) != westwards)
         order += members
     return order
 
@@ -160,9 +167,28 @@ def split(units, count):
     taken = 0
     for unit in units:
         index = min(count - 1, taken * count // total)
-        chains[index] += unit
+        chains[index].append(unit)
         taken += len(unit)
     return chains
+
+
+def nearest(units, components, point):
+    x, y = point
+    if x is None or y is None:
+        return None
+    return min(units, key=lambda unit: abs(centre(unit, components)[0] - x) + abs(centre(unit, components)[1] - y))
+
+
+def end_at_ports(units, components, first, last):
+    # The functional paths from the scan input to the chain's first flop and
+    # from its last flop to the scan output are timed against the port
+    # budgets, so the units nearest each port take the two ends. The shift
+    # path to and from them is timed only at the shift clock.
+    head = nearest(units, components, first)
+    rest = [unit for unit in units if unit is not head] if head is not None else list(units)
+    tail = nearest(rest, components, last) if rest else None
+    rest = [unit for unit in rest if unit is not tail] if tail is not None else rest
+    return ([head] if head is not None else []) + rest + ([tail] if tail is not None else [])
 
 
 def main():
@@ -202,10 +228,13 @@ def main():
                 partners.add(partner)
         units += [[flop] for flop in sorted(flops - partners - {u[0] for u in units})]
         ports_of = [(scan_in, scan_out) for c, scan_in, scan_out in CHAINS[args.level] if c == clock]
-        start_y = ports.get(ports_of[0][0], (None, None, None))[2]
-        order = serpentine(units, components, start_y)
+        place = {name: (ports.get(name, (None,) * 4)[3], ports.get(name, (None,) * 4)[2])
+                 for pair in ports_of for name in pair}
+        order = serpentine(units, components, place[ports_of[0][0]])
         for (scan_in, scan_out), members in zip(ports_of, split(order, len(ports_of))):
-            chains.append({"clock": clock, "scan_in": scan_in, "scan_out": scan_out, "flops": members})
+            members = end_at_ports(members, components, place[scan_in], place[scan_out])
+            flops = [flop for unit in members for flop in unit]
+            chains.append({"clock": clock, "scan_in": scan_in, "scan_out": scan_out, "flops": flops})
 
     with open(args.out, "w") as out:
         out.write("set scan_chains {\n")
