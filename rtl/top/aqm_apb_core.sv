@@ -8,6 +8,8 @@ module aqm_apb_core
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        apb_rst_n,
+  input  logic        bus_rst_n,
   input  logic        core_ready,
 
   input  logic        request,
@@ -34,6 +36,42 @@ module aqm_apb_core
   input  logic [31:0] cfg_rdata,
   input  logic        cfg_hit
 );
+
+  // Checks start at the first reset, since the state before it is arbitrary.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // APB reset in the core domain
+  // ---------------------------------------------------------------------------
+  // Only the handshake is held idle while the APB side is in reset, and the
+  // core's own registers keep their values. The pin starts the hold two cycles
+  // after it falls, before the APB side has caught its reset. The APB side's
+  // synchronised reset ends it, because its request is cleared by then.
+  logic apb_rst_core_n;
+  logic bus_rst_core_n;
+  logic bus_side_rst_n;
+  logic handshake_rst_n;
+
+  aqm_reset_sync u_apb_reset_sync (
+    .clk         (clk),
+    .async_rst_n (apb_rst_n),
+    .sync_rst_n  (apb_rst_core_n)
+  );
+
+  aqm_reset_sync u_bus_reset_sync (
+    .clk         (clk),
+    .async_rst_n (bus_rst_n),
+    .sync_rst_n  (bus_rst_core_n)
+  );
+
+  assign bus_side_rst_n  = apb_rst_core_n && bus_rst_core_n;
+  assign handshake_rst_n = rst_n && bus_side_rst_n;
 
   // ---------------------------------------------------------------------------
   // Request capture
@@ -171,7 +209,7 @@ module aqm_apb_core
   logic merge_status;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!handshake_rst_n) begin
       state     <= CORE_IDLE;
       armed     <= 1'b0;
       cfg_valid <= 1'b0;
@@ -226,5 +264,12 @@ module aqm_apb_core
       response_rdata <= merge_status ? cfg_rdata | {30'd0, uncorrectable_seen, core_ready} : cfg_rdata;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  // The APB side clears its request before its own reset ends
+  request_low_after_bus_reset : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    $rose(bus_side_rst_n) |-> request_core === 1'b0);
 
 endmodule

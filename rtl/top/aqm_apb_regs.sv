@@ -161,6 +161,8 @@ module aqm_apb_regs
   aqm_apb_core u_core (
     .clk             (clk),
     .rst_n           (rst_n),
+    .apb_rst_n       (apb_rst_n),
+    .bus_rst_n       (bus_rst_n),
     .core_ready      (core_ready),
     .request         (request),
     .request_write   (request_write),
