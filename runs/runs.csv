@@ -39,3 +39,4 @@ top_response_e3,aqm_top,321be24,5_place,-35.9,-454.6,-35.9,-6.6,112459,not run,5
 top_loop_decode_all,aqm_top,working tree,5_place,-166.8,-6859.8,-166.8,-6.9,114121,not run,57078.8,38765,top_timing.rst
 top_response_decode,aqm_top,working tree,5_place,-111.2,-5165.5,-111.2,-6.6,124974,not run,57223.0,40472,top_timing.rst
 top_occupancy_select,aqm_top,working tree,5_place,-119.3,-5199.6,-119.3,-7.9,149974,not run,57232.3,40384,top_timing.rst
+top_apb_reset_hold,aqm_top,ec8e9b9,5_place,-156.3,-3560.3,-156.3,-6.9,113213,not run,57089.4,39217,top_timing.rst
