@@ -38,6 +38,18 @@ foreach block $::env(SYNTH_BLOCKS) {
 read_rtl {*}$options {*}$::env(SYNTH_RTL)
 
 # ------------------------------------------------------------------------------
+# Hierarchy
+# ------------------------------------------------------------------------------
+
+# The bank controllers and their decoders keep their borders at the top, so
+# that a change elsewhere does not remap the decode cone, and their cells keep
+# the instance path that the floorplan's placement guidance matches.
+set kept_modules [dict create aqm_top {aqm_bank_ctrl aqm_secded_dec}]
+if {[dict exists $kept_modules $top]} {
+    set_keep_hierarchy -in_place [dict get $kept_modules $top]
+}
+
+# ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
 
@@ -58,7 +70,7 @@ synthesize -stages $out/stages
 # Results
 # ------------------------------------------------------------------------------
 
-write_netlist $out/synth.v
+write_netlist -flat -paths $out/synth.v
 write_register_record $out/synth_registers.tsv
 
 report_results                     > $out/synth_results.txt
