@@ -78,6 +78,7 @@ LEVELS = {
         "partition_gap": 4.0,
         "bank_column": 8.5,
         "bank_y": 16.0,
+        "bank_read_span": 68.0,
     },
 }
 
@@ -302,13 +303,50 @@ def top_regions(settings, die, core, placed, sizes):
     banks_top = max(m["y"] + sizes[m["master"]][1] for m in placed if m["master"] == "fakeram7_2048x39")
     west_strip = (left, bottom, half_x - settings["core_margin"], settings["south_strip"] - halo)
     south_strip = (half_x, bottom, right, settings["bank_y"] - halo)
-    return [
+    return bank_read_regions(settings, half_x, right, placed, sizes) + [
         ("west_strip", "u_cw0 u_cw1", west_strip),
         ("south_strip", "u_cw2 u_cw3", south_strip),
         ("elbow", "u_dequeue_port", (half_x + settings["bank_column"], banks_top + halo, right,
                                      half_y - settings["core_margin"])),
         ("north_strip", "u_apb", (left, partitions_top + halo, half_x - settings["core_margin"], core[4][1])),
     ]
+
+
+def bank_read_regions(settings, half_x, right, placed, sizes):
+    # Each bank's decoder is held beside the bank's read-data pins. Left free,
+    # the decoders of the inner banks were drawn to their write queues and to
+    # the outer columns, and the syndrome tree of one bank crossed the next
+    # bank twice. A column shared by two facing pin edges is split at its
+    # middle, and the box spans the read pins, which the mirrored banks have at
+    # their north end.
+    halo = settings["macro_halo"][0]
+    banks = sorted((m for m in placed if m["master"] == "fakeram7_2048x39"), key=lambda m: m["x"])
+    regions = []
+    for index, bank in enumerate(banks):
+        width, height = sizes[bank["master"]]
+        if bank["orient"] not in ("MX", "R180"):
+            sys.exit("floorplan: bank %s in %s has its read pins at the south end" % (bank["name"], bank["orient"]))
+        top = bank["y"] + height
+        bottom = top - settings["bank_read_span"]
+        if bank["pins"] == "west":
+            edge = bank["x"]
+            neighbour = banks[index - 1] if index > 0 else None
+            if neighbour is not None and neighbour["pins"] == "east":
+                far = (edge + neighbour["x"] + width) / 2
+            else:
+                far = neighbour["x"] + width + halo if neighbour is not None else half_x
+            box = (far, bottom, edge - halo, top)
+        else:
+            edge = bank["x"] + width
+            neighbour = banks[index + 1] if index + 1 < len(banks) else None
+            if neighbour is not None and neighbour["pins"] == "west":
+                far = (edge + neighbour["x"]) / 2
+            else:
+                far = neighbour["x"] - halo if neighbour is not None else right
+            box = (edge + halo, bottom, far, top)
+        unit = bank["name"].split(".")[0]
+        regions.append(("%s_read" % unit, "%s.u_decoder" % unit, tuple(round(v, 3) for v in box)))
+    return regions
 
 
 # =============================================================================
