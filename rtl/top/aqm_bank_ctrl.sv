@@ -35,6 +35,7 @@ module aqm_bank_ctrl
   output logic        read_uncorrectable,
   output logic [12:0] loop_next,
   output logic        loop_linked,
+  output logic        loop_uncorrectable,
 
   output logic        below_without_release,
   output logic        below_with_release,
@@ -196,9 +197,22 @@ module aqm_bank_ctrl
 
   // Dequeue loop fields
   // The admission partition ignores the next pointer and the linked bit of an
-  // uncorrectable word, so these take the shallower decode.
-  assign loop_next   = forward_held ? forward_bits[12:0] : ram_loop_bits[12:0];
-  assign loop_linked = forward_held ? forward_bits[31] : ram_loop_bits[31];
+  // uncorrectable word, so these take the shallower decode. Each bank gates
+  // its own fields with its registered dequeue read, so that the gate stays
+  // beside the decoder and the top only ORs the four banks.
+  logic loop_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loop_read <= 1'b0;
+    end else begin
+      loop_read <= dq_read;
+    end
+  end
+
+  assign loop_next          = {13{loop_read}} & (forward_held ? forward_bits[12:0] : ram_loop_bits[12:0]);
+  assign loop_linked        = loop_read & (forward_held ? forward_bits[31] : ram_loop_bits[31]);
+  assign loop_uncorrectable = loop_read & read_uncorrectable;
 
   // ---------------------------------------------------------------------------
   // Queue update

@@ -48,6 +48,7 @@ module aqm_dequeue_port
   input  logic [3:0]  bank_uncorrectable,
   input  logic [3:0][12:0] bank_loop_next,
   input  logic [3:0]  bank_loop_linked,
+  input  logic [3:0]  bank_loop_uncorrectable,
 
   // Released pointers
   output logic        release_valid,
@@ -147,7 +148,6 @@ module aqm_dequeue_port
   logic        e1_valid;
   logic        e1_error;
   logic [12:0] e1_ptr;
-  logic [3:0]  e1_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -160,9 +160,6 @@ module aqm_dequeue_port
   always_ff @(posedge clk) begin
     e1_error <= hd_error;
     e1_ptr   <= hd_ptr;
-    for (int bank = 0; bank < 4; bank++) begin
-      e1_bank[bank] <= hd_ptr[12:11] == 2'(bank);
-    end
   end
 
   always_comb begin
@@ -170,9 +167,9 @@ module aqm_dequeue_port
     nx_linked = 1'b0;
     nx_uncorr = 1'b0;
     for (int bank = 0; bank < 4; bank++) begin
-      nx_ptr    = nx_ptr | (bank_loop_next[bank] & {13{e1_bank[bank]}});
-      nx_linked = nx_linked | (bank_loop_linked[bank] & e1_bank[bank]);
-      nx_uncorr = nx_uncorr | (bank_uncorrectable[bank] & e1_bank[bank]);
+      nx_ptr    = nx_ptr | bank_loop_next[bank];
+      nx_linked = nx_linked | bank_loop_linked[bank];
+      nx_uncorr = nx_uncorr | bank_loop_uncorrectable[bank];
     end
   end
 

@@ -571,6 +571,7 @@ module aqm_top
   logic [3:0]        bank_uncorrectable;
   logic [3:0][12:0]  bank_loop_next;
   logic [3:0]        bank_loop_linked;
+  logic [3:0]        bank_loop_uncorrectable;
   logic [3:0]        bank_below_without_release;
   logic [3:0]        bank_below_with_release;
   logic [3:0]        bank_refill_ok;
@@ -597,6 +598,7 @@ module aqm_top
     .read_uncorrectable    (bank_uncorrectable[0]),
     .loop_next             (bank_loop_next[0]),
     .loop_linked           (bank_loop_linked[0]),
+    .loop_uncorrectable    (bank_loop_uncorrectable[0]),
     .below_without_release (bank_below_without_release[0]),
     .below_with_release    (bank_below_with_release[0]),
     .refill_ok             (bank_refill_ok[0])
@@ -626,6 +628,7 @@ module aqm_top
     .read_uncorrectable    (bank_uncorrectable[1]),
     .loop_next             (bank_loop_next[1]),
     .loop_linked           (bank_loop_linked[1]),
+    .loop_uncorrectable    (bank_loop_uncorrectable[1]),
     .below_without_release (bank_below_without_release[1]),
     .below_with_release    (bank_below_with_release[1]),
     .refill_ok             (bank_refill_ok[1])
@@ -655,6 +658,7 @@ module aqm_top
     .read_uncorrectable    (bank_uncorrectable[2]),
     .loop_next             (bank_loop_next[2]),
     .loop_linked           (bank_loop_linked[2]),
+    .loop_uncorrectable    (bank_loop_uncorrectable[2]),
     .below_without_release (bank_below_without_release[2]),
     .below_with_release    (bank_below_with_release[2]),
     .refill_ok             (bank_refill_ok[2])
@@ -684,6 +688,7 @@ module aqm_top
     .read_uncorrectable    (bank_uncorrectable[3]),
     .loop_next             (bank_loop_next[3]),
     .loop_linked           (bank_loop_linked[3]),
+    .loop_uncorrectable    (bank_loop_uncorrectable[3]),
     .below_without_release (bank_below_without_release[3]),
     .below_with_release    (bank_below_with_release[3]),
     .refill_ok             (bank_refill_ok[3])
@@ -786,6 +791,7 @@ module aqm_top
     .bank_uncorrectable         (bank_uncorrectable),
     .bank_loop_next             (bank_loop_next),
     .bank_loop_linked           (bank_loop_linked),
+    .bank_loop_uncorrectable    (bank_loop_uncorrectable),
     .release_valid              (release_valid),
     .release_ptr                (release_ptr),
     .deq_event                  (deq_event),
