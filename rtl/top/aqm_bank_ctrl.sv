@@ -149,10 +149,8 @@ module aqm_bank_ctrl
   logic [1:0]             forward_flip;
   logic [38:0]            forward_word;
   logic [31:0]            forward_bits;
-  logic [31:0]            ram_bits;
-  logic [31:0]            ram_loop_bits;
-  logic                   ram_corrected;
-  logic                   ram_uncorrectable;
+  logic [31:0]            read_bits;
+  logic [31:0]            loop_bits;
 
   always_comb begin
     for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
@@ -184,16 +182,18 @@ module aqm_bank_ctrl
   assign forward_bits = forward_word[31:0] ^ {30'd0, {2{&forward_flip}}};
 
   aqm_secded_dec u_decoder (
-    .codeword            (ram_rdata),
-    .data                (ram_bits),
-    .data_if_correctable (ram_loop_bits),
-    .corrected           (ram_corrected),
-    .uncorrectable       (ram_uncorrectable)
+    .codeword              (ram_rdata),
+    .forward_valid         (forward_held),
+    .forward_data          (forward_bits),
+    .forward_corrected     (^forward_flip),
+    .forward_uncorrectable (&forward_flip),
+    .data                  (read_bits),
+    .data_if_correctable   (loop_bits),
+    .corrected             (read_corrected),
+    .uncorrectable         (read_uncorrectable)
   );
 
-  assign read_data          = descriptor_t'(forward_held ? forward_bits : ram_bits);
-  assign read_corrected     = forward_held ? (^forward_flip) : ram_corrected;
-  assign read_uncorrectable = forward_held ? (&forward_flip) : ram_uncorrectable;
+  assign read_data = descriptor_t'(read_bits);
 
   // Dequeue loop fields
   // The admission partition ignores the next pointer and the linked bit of an
@@ -210,8 +210,8 @@ module aqm_bank_ctrl
     end
   end
 
-  assign loop_next          = {13{loop_read}} & (forward_held ? forward_bits[12:0] : ram_loop_bits[12:0]);
-  assign loop_linked        = loop_read & (forward_held ? forward_bits[31] : ram_loop_bits[31]);
+  assign loop_next          = {13{loop_read}} & loop_bits[12:0];
+  assign loop_linked        = loop_read & loop_bits[31];
   assign loop_uncorrectable = loop_read & read_uncorrectable;
 
   // ---------------------------------------------------------------------------
@@ -298,7 +298,7 @@ module aqm_bank_ctrl
     $onehot0(pick) && (entry_live & ~entry_valid) == '0);
 
   loop_decode_exact : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-    !$isunknown(ram_rdata) && !ram_uncorrectable |-> ram_loop_bits == ram_bits);
+    !$isunknown(ram_rdata) && !read_uncorrectable |-> loop_bits == read_bits);
 
   dequeue_read_first : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     dq_read |-> ram_en && !ram_we && ram_addr == dq_index);

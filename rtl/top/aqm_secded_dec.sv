@@ -1,12 +1,19 @@
 // =============================================================================
 // aqm_secded_dec.sv
-// SEC-DED (39,32) decoder and corrector
+// SEC-DED (39,32) decoder with a forwarded-word select
 // =============================================================================
 
 module aqm_secded_dec
   import aqm_desc_pkg::*;
 (
   input  logic [38:0] codeword,
+
+  // Word taken instead of the codeword
+  input  logic        forward_valid,
+  input  logic [31:0] forward_data,
+  input  logic        forward_corrected,
+  input  logic        forward_uncorrectable,
+
   output logic [31:0] data,
   output logic [31:0] data_if_correctable,
   output logic        corrected,
@@ -46,8 +53,6 @@ module aqm_secded_dec
   end
 
   // Uncorrectable syndromes
-  // The flag is looked up from the syndrome alone, so it does not wait for
-  // the 32 column compares.
   function automatic logic [127:0] uncorrectable_table();
     logic known;
     for (int value = 0; value < 128; value++) begin
@@ -64,9 +69,42 @@ module aqm_secded_dec
 
   localparam logic [127:0] UNCORRECTABLE = uncorrectable_table();
 
-  assign data                = codeword[31:0] ^ flip;
-  assign data_if_correctable = codeword[31:0] ^ column_flip;
-  assign corrected           = (|flip) | check_error;
-  assign uncorrectable       = UNCORRECTABLE[syndrome];
+  // Uncorrectable decision
+  // Every column has odd weight, so the syndrome's parity equals the parity
+  // of the whole codeword, which is taken beside the syndrome. An even
+  // syndrome is uncorrectable unless it is zero. An odd one is uncorrectable
+  // when it has five or more bits set, or is one of the three weight-3
+  // patterns that no column uses. This is the table below, in fewer levels
+  // than a lookup of all seven bits.
+  logic codeword_parity;
+  logic syndrome_nonzero;
+  logic syndrome_heavy;
+  logic syndrome_unused;
+
+  assign codeword_parity  = ^codeword;
+  assign syndrome_nonzero = |syndrome;
+  assign syndrome_heavy   = $countones(syndrome) > 3;
+  assign syndrome_unused  = (&syndrome[1:0] & syndrome[5])
+                          | (&syndrome[3:2] & syndrome[6])
+                          | (&syndrome[6:4]);
+
+  logic decoded_uncorrectable;
+
+  assign decoded_uncorrectable = codeword_parity ? (syndrome_heavy | syndrome_unused) : syndrome_nonzero;
+
+  // Results
+  // The forwarded word is selected here, after the decode, so that the select
+  // is placed with the decoder beside the read-data pins.
+  assign data                = forward_valid ? forward_data : codeword[31:0] ^ flip;
+  assign data_if_correctable = forward_valid ? forward_data : codeword[31:0] ^ column_flip;
+  assign corrected           = forward_valid ? forward_corrected : (|flip) | check_error;
+  assign uncorrectable       = forward_valid ? forward_uncorrectable : decoded_uncorrectable;
+
+  // Checks
+  always_comb begin
+    if (!$isunknown(codeword)) begin
+      uncorrectable_exact : assert (decoded_uncorrectable == UNCORRECTABLE[syndrome]);
+    end
+  end
 
 endmodule
