@@ -40,3 +40,8 @@ top_loop_decode_all,aqm_top,working tree,5_place,-166.8,-6859.8,-166.8,-6.9,1141
 top_response_decode,aqm_top,working tree,5_place,-111.2,-5165.5,-111.2,-6.6,124974,not run,57223.0,40472,top_timing.rst
 top_occupancy_select,aqm_top,working tree,5_place,-119.3,-5199.6,-119.3,-7.9,149974,not run,57232.3,40384,top_timing.rst
 top_apb_reset_hold,aqm_top,ec8e9b9,5_place,-156.3,-3560.3,-156.3,-6.9,113213,not run,57089.4,39217,top_timing.rst
+top_decoder_regions,aqm_top,working tree,5_place,-258.2,-37504.6,-258.2,-8.3,not recorded,not run,57519.0,41986,top_timing.rst
+top_bank_gated_loop,aqm_top,d5d8bb0,5_place,-65.1,-975.0,-65.1,-7.2,116532,not run,57210.0,39930,top_timing.rst
+top_parity_flag,aqm_top,working tree,5_place,-67.5,-1197.8,-67.5,-6.7,115527,not run,57221.2,40251,top_timing.rst
+top_decoder_select,aqm_top,6b95589,5_place,-52.8,-667.1,-52.8,-7.0,123751,not run,57330.6,40973,top_timing.rst
+top_ordered_or,aqm_top,working tree,5_place,-105.6,-11867.1,-105.6,-7.9,167809,not run,57528.9,43249,top_timing.rst

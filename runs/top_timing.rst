@@ -263,3 +263,102 @@ that change was not made.
 The target of -47 ps is met at placement. No clock tree, routing or hold
 repair was run, the equivalence check and the sign-off checks other than the
 testbench were not run, and the four-state simulation was not run.
+
+9 Decoders beside the read pins
+===============================
+
+The fix of the register handshake during an APB reset (ec8e9b9) changed four
+flops and two gates in the register block, yet the run ``top_apb_reset_hold``
+missed setup by 156.3 ps against 35.9 ps before. Synthesis had remapped the
+whole flat top. The worst paths again ran from a bank's SRAM through the
+syndrome and the uncorrectable lookup to the admission partition, now from
+bank 2. Its syndrome tree ran from the channel west of bank 2 (x 185 um) to
+the column east of bank 3 (x 229 um) and back::
+
+    Startpoint: u_bank2.u_ram.u_macro
+     254.4 v u_bank2.u_ram.u_macro/rd_out[20] (fakeram7_2048x39)
+     341.5 v remap34183/Y (XNOR2x1_ASAP7_75t_L)
+     522.6 v remap33240/Y (XNOR2x1_ASAP7_75t_L)
+    1018.4 ^ u_admit/nx_uncorr (aqm_admit)
+    -156.3   slack (VIOLATED)
+
+The cells driven from each bank's read pins were traced in the placed DEF.
+Bank 0's decode cone lay wholly in the middle channel, 40 um from its own
+pins, about a fifth of bank 2's lay in bank 3's column, and 270 of bank 2's
+queue flops stood in the column west of bank 0. Nothing in the netlist or
+the floorplan tied a bank's decoder to its pins.
+
+The following changes were made.
+
+* Synthesis keeps ``aqm_bank_ctrl`` and ``aqm_secded_dec`` of the top as
+  units and writes the netlist flat with their instance paths. A change
+  elsewhere no longer remaps a decoder, and its cells can be found by name.
+* Global placement holds each bank's decoder (``u_bank<n>.u_decoder``) in a
+  box on the bank's pin side that spans the read-data pins (the top 68 um of
+  the bank). A column shared by two facing pin edges is split at its middle.
+* Each bank gates its next pointer, linked bit and uncorrectable flag with
+  its own registered dequeue read, and the dequeue port only ORs the four
+  banks. The one-hot bank select in the dequeue port is removed.
+* The uncorrectable flag is taken from the codeword parity, which equals the
+  syndrome's parity because every column has odd weight. An even syndrome is
+  uncorrectable unless it is zero, and an odd one when it has five or more
+  bits set or is one of the three unused weight-3 patterns. This is exactly
+  the table of the decoder for all 128 syndromes. The new assertion
+  ``uncorrectable_exact`` compares the two on every known codeword.
+* The forwarded queue word is selected inside the decoder, after the decode.
+  In ``top_parity_flag`` that select had been placed by the write queue,
+  56 um south of the decoder.
+
+The table lists the runs on the partitions' placed abstracts of ed7de04.
+Each adds to the one before unless it says otherwise. The testbench passed
+all 16 items after each RTL change.
+
+======================== ========= ========== ========= ======= =======================================================
+Run                      WNS (ps)  TNS (ps)   Hold (ps) Cells   Change
+======================== ========= ========== ========= ======= =======================================================
+``top_apb_reset_hold``   -156.3    -3,560     -6.9      39,217  none (ec8e9b9)
+``top_decoder_regions``  -258.2    -37,505    -8.3      41,986  kept bank controllers and decoders, decoders held
+``top_bank_gated_loop``  -65.1     -975       -7.2      39,930  each bank gates its loop fields
+``top_parity_flag``      -67.5     -1,198     -6.7      40,251  uncorrectable flag from the codeword parity
+``top_decoder_select``   -52.8     -667       -7.0      40,973  forwarded word selected in the decoder
+``top_ordered_or``       -105.6    -11,867    -7.9      43,249  banks ORed from the east (withdrawn)
+======================== ========= ========== ========= ======= =======================================================
+
+In ``top_decoder_regions`` every decoder was ready about 540 ps after the
+clock, but the bank select in the dequeue port was placed 140 um north of
+the banks, and bank 3's next pointer took 580 ps to reach the partition. The
+gated loop fields removed that select. In ``top_bank_gated_loop`` the
+uncorrectable lookup after the syndrome still took ten levels (446 ps to
+767 ps), and in ``top_parity_flag`` it no longer set the worst path.
+
+The run ``top_ordered_or`` wrote the OR of the banks as a chain ending in
+bank 0. It remapped the flat rest of the top, and the worst paths moved to
+the link delay, the free lists and the pointer queue, so it was withdrawn.
+The flat logic outside the kept units still moves the result by tens of
+picoseconds for small changes.
+
+A second run of the committed state of ``top_decoder_select`` (6b95589) gave
+-52.8 ps again. In it 20 endpoints fail. The worst is bank 0's
+uncorrectable flag, whose decoder stands 9 um from the partition's pins. The
+OR of the four banks was built with bank 0 entering a gate in the middle
+channel, 45 um east, and coming back. The AO22 below stands at x 129 um and
+the AO21 at x 173 um::
+
+    Startpoint: u_bank0.u_ram.u_macro
+     258.3 ^ u_bank0.u_ram.u_macro/rd_out[31] (fakeram7_2048x39)
+     688.6 ^ remap28689/Y (AO22x1_ASAP7_75t_L)
+     821.7 ^ remap29989/Y (AO21x1_ASAP7_75t_L)
+     922.7 v u_admit/nx_uncorr (aqm_admit)
+     -52.8   slack (VIOLATED)
+
+The scan input ``scan_in[0]`` reaches ``u_slice0`` at -48.2 ps in the
+functional mode, through 300 um of repeaters from the north edge. Like the
+scan outputs of section 8, it carries data only in the shift mode, and it
+needs a change of the functional constraint. The E0 paths from the head
+pointer to the queue compares of banks 2 and 3 follow at -30.6 ps. The target
+of -47 ps is not reached.
+
+No clock tree, routing or hold repair was run. The equivalence check, the
+four-state simulation and the sign-off checks other than the testbench were
+not run on these netlists, and the effect of the kept units on the
+equivalence job is unchecked.
