@@ -45,3 +45,4 @@ top_bank_gated_loop,aqm_top,d5d8bb0,5_place,-65.1,-975.0,-65.1,-7.2,116532,not r
 top_parity_flag,aqm_top,working tree,5_place,-67.5,-1197.8,-67.5,-6.7,115527,not run,57221.2,40251,top_timing.rst
 top_decoder_select,aqm_top,6b95589,5_place,-52.8,-667.1,-52.8,-7.0,123751,not run,57330.6,40973,top_timing.rst
 top_ordered_or,aqm_top,working tree,5_place,-105.6,-11867.1,-105.6,-7.9,167809,not run,57528.9,43249,top_timing.rst
+top_loop_chain,aqm_top,working tree,5_place,-124.0,-2061.0,-124.0,-6.6,115964,not run,57197.3,40282,top_timing.rst

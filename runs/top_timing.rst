@@ -322,6 +322,7 @@ Run                      WNS (ps)  TNS (ps)   Hold (ps) Cells   Change
 ``top_parity_flag``      -67.5     -1,198     -6.7      40,251  uncorrectable flag from the codeword parity
 ``top_decoder_select``   -52.8     -667       -7.0      40,973  forwarded word selected in the decoder
 ``top_ordered_or``       -105.6    -11,867    -7.9      43,249  banks ORed from the east (withdrawn)
+``top_loop_chain``       -124.0    -2,061     -6.6      40,282  loop fields ORed bank by bank, east to west (withdrawn)
 ======================== ========= ========== ========= ======= =======================================================
 
 In ``top_decoder_regions`` every decoder was ready about 540 ps after the
@@ -335,7 +336,10 @@ The run ``top_ordered_or`` wrote the OR of the banks as a chain ending in
 bank 0. It remapped the flat rest of the top, and the worst paths moved to
 the link delay, the free lists and the pointer queue, so it was withdrawn.
 The flat logic outside the kept units still moves the result by tens of
-picoseconds for small changes.
+picoseconds for small changes. The run ``top_loop_chain`` passed the loop
+fields through the banks, each ORing in its own, so that the OR follows the
+way west. Bank 3's flag then passed three ORs placed along the north ends of
+the banks and reached the partition at 988.0 ps, so this was withdrawn too.
 
 A second run of the committed state of ``top_decoder_select`` (6b95589) gave
 -52.8 ps again. In it 20 endpoints fail. The worst is bank 0's
