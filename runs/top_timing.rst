@@ -310,7 +310,7 @@ The following changes were made.
   56 um south of the decoder.
 
 The table lists the runs on the partitions' placed abstracts of ed7de04.
-Each adds to the one before unless it says otherwise. The testbench passed
+Each adds to the last run that was kept. The testbench passed
 all 16 items after each RTL change.
 
 ======================== ========= ========== ========= ======= =======================================================
