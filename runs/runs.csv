@@ -56,3 +56,10 @@ admit_v4_blocked,aqm_admit,c5e590b,8_final,-14.2,-268.3,-14.2,-20.8,,0,5921.4,26
 admit_port_buffers_kept,aqm_admit,c5e590b,8_final,-40.5,-4158.4,-40.5,-12.9,,0,5927.9,26889,admit_route.rst
 admit_input_leaves_delayed,aqm_admit,c5e590b,8_final,-41.3,-4936.4,-41.3,-13.8,,0,5958.2,27162,admit_route.rst
 admit_routed,aqm_admit,c5e590b,8_final,-65.7,-5040.6,-65.7,-13.9,,0,5924.6,26968,admit_route.rst
+top_apb_reset_hold,aqm_top,ec8e9b9,5_place,-156.3,-3560.3,-156.3,-6.9,113213,not run,57089.4,39217,top_timing.rst
+top_decoder_regions,aqm_top,working tree,5_place,-258.2,-37504.6,-258.2,-8.3,not recorded,not run,57519.0,41986,top_timing.rst
+top_bank_gated_loop,aqm_top,d5d8bb0,5_place,-65.1,-975.0,-65.1,-7.2,116532,not run,57210.0,39930,top_timing.rst
+top_parity_flag,aqm_top,working tree,5_place,-67.5,-1197.8,-67.5,-6.7,115527,not run,57221.2,40251,top_timing.rst
+top_decoder_select,aqm_top,6b95589,5_place,-52.8,-667.1,-52.8,-7.0,123751,not run,57330.6,40973,top_timing.rst
+top_ordered_or,aqm_top,working tree,5_place,-105.6,-11867.1,-105.6,-7.9,167809,not run,57528.9,43249,top_timing.rst
+top_loop_chain,aqm_top,working tree,5_place,-124.0,-2061.0,-124.0,-6.6,115964,not run,57197.3,40282,top_timing.rst
