@@ -96,7 +96,8 @@ Reset         Domain     Minimum low time     Clears
 ``rst_n``     core       8 ``clk`` cycles     slices, admission, top core logic,
                                               profiles, map, TRAFFIC_EN, counters
 ``apb_rst_n`` APB        4 ``apb_clk`` cycles APB side of the register block,
-                                              SCRATCH
+                                              SCRATCH, core side of the
+                                              handshake
 ============= ========== ==================== ==================================
 
 Every reset is synchronous and every clock gate is forced open in the cycle in
@@ -105,7 +106,13 @@ the pin must span two rising edges to be caught, because the first may be lost
 to metastability in the first synchroniser stage. The synchronisers themselves
 have no reset, and a stale value in them does no harm. The core side of the
 register handshake takes a request only after it has seen the request low, and
-the APB side raises a request only after it has seen the response low. The
+the APB side raises a request only after it has seen the response low. The APB
+reset also reaches the core domain through two synchronisers, one from the pin
+and one from the APB side's synchronised reset. Together they hold the core
+side of the handshake idle from the second ``clk`` edge after ``apb_rst_n``
+falls until the APB side has left reset, so the core side never samples a
+request that the APB reset has not yet cleared. The core's registers and
+counters are not affected. The
 initialisation after a core reset lasts over 2,000 cycles, about 190
 ``apb_clk`` periods, so the APB side always sees the core leave the ready state
 and ends a waiting access with ``pslverr``, however short the core reset was.
