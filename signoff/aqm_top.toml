@@ -60,3 +60,23 @@ reason = "scan chains are stitched after the first global placement"
 scheme = "reset"
 from   = ["rst_n", "apb_rst_n"]
 reason = "asynchronous reset pins, each into a two-stage synchroniser of its own domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_apb.u_apb_reset_sync.u_sync.sync_out"]
+reason = "the APB side's synchronised reset, into a two-stage synchroniser of the core domain that holds the core side of the register handshake idle"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_ready", "u_apb.request", "u_apb.u_core.response"]
+reason = "the register handshake's request and response levels and the core's ready flag, each into a two-stage synchroniser of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.request_write", "u_apb.request_addr", "u_apb.request_wdata"]
+reason = "request fields, held by the APB side from before the request rises until the response is seen; the core side captures them when it takes the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.u_core.response_error", "u_apb.u_core.response_rdata"]
+reason = "response fields, held by the core side from before the response rises until the request falls; the APB side captures them after the synchronised response"
