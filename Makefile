@@ -190,7 +190,7 @@ SIGNOFF     ?= signoff
 CI_LEVEL    := aqm_slice
 CI_PLACE     = $(OUT)/$(CI_LEVEL)/place
 CI_DIR       = $(OUT)/ci
-CI_FUNCTION ?= lock,design,bench,mutants
+CI_FUNCTION ?= lock,design,bench,coverage,mutants
 CI_CORES    ?= 8
 
 $(OUT)/%/place/gate.txt: $(OUT)/%/place/5_place.odb flow/gate.tcl flow/setup.tcl

@@ -752,9 +752,23 @@ control output is unknown after reset, flat timing across the hierarchy, and
 the floorplan and scan targets (utilization, keep-outs, pin sides, macro
 orientation, chains and routing layers).
 
-Every landing runs the design and bench checks, the flow through global
-placement of the main partition, the equivalence check of that netlist against
-the RTL, and the early constraint check on every level. ``make signoff``
+Every landing runs the design, bench, coverage and mutant checks, the flow
+through global placement of the main partition, the equivalence check of that
+netlist against the RTL, and the early constraint check on every level. ``make signoff``
 rebuilds every level from a clean checkout to GDS and runs the whole sign-off.
 The design is signed off when one such run passes at every level with the
 single slice constraint set.
+
+11.1 RTL Freeze
+---------------
+
+The RTL is frozen at commit 7315c04. From then on an RTL change needs a reason
+from a report, a review or a failing test, and the commit that makes it gives
+that reason. Coverage runs in CI from the freeze on. The changes after the
+freeze are listed in the freeze table.
+
+========= ==================================================================
+Commit    Change and reason
+========= ==================================================================
+none      no change since the freeze
+========= ==================================================================
