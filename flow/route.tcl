@@ -87,8 +87,26 @@ global_route -end_incremental
 # -----------------------------------------------------------------------------
 
 # A level's own steps may bound the router's iterations (detailed_route_args).
-detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1 \
-  {*}[expr {[info exists ::detailed_route_args] ? $::detailed_route_args : ""}]
+set route_args [expr {[info exists ::detailed_route_args] ? $::detailed_route_args : ""}]
+detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1 {*}$route_args
+
+# The router ends a call once its count of violations stops falling, and a
+# further call goes on from the wires it left. On the slice one call left 55
+# violations in the packet-input corner.
+proc route_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  return $count
+}
+
+for {set call 2} {$call <= 3 && [route_violations $reports/7_route_drc.rpt] > 0} {incr call} {
+  puts "route: [route_violations $reports/7_route_drc.rpt] violations left, call $call"
+  detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1 {*}$route_args
+}
 
 # -----------------------------------------------------------------------------
 #  Fill
