@@ -1,5 +1,5 @@
 # =============================================================================
-#  cts_before_tree.tcl  --  top clock sinks and scan enable tree
+#  cts_before_tree.tcl  --  top clock sinks, cell-bus repeaters, scan enable
 # =============================================================================
 
 # -----------------------------------------------------------------------------
@@ -29,6 +29,136 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 puts "aqm_top: [llength $partition_clock_pins] partition clock pins taken off the tree"
+
+# -----------------------------------------------------------------------------
+#  Cell-bus repeaters
+# -----------------------------------------------------------------------------
+
+# Placement repair cuts every bit of cw2 and cw3 five to eight times against
+# crosstalk, and its buffers on the notch side of the L were legalised into
+# the column beside the partitions (3,607 of them), where each bit dropped to
+# M1 and back. The chains are rebuilt here along the planned spans, one
+# repeater in each channel that the bus crosses and one in the column at the
+# bit's M6 turn. Their nets are kept from repair, which may still size the
+# repeaters.
+proc block_box {name} {
+  global block units_per_um
+  set box [[$block findInst $name] getBBox]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($units_per_um)}}
+}
+
+proc channel_middle {below above} {
+  expr {([lindex [block_box $below] 3] + [lindex [block_box $above] 1]) / 2.0}
+}
+
+proc bus_tree {net} {
+  set buffers {}
+  set loads {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend loads $iterm
+      }
+    }
+  }
+  list $buffers $loads
+}
+
+set units_per_um [$block getDbUnitsPerMicron]
+set repeater_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set column_left [expr {[lindex [block_box u_slice0] 2] + [lindex $plan_macro_halo 0] + 0.5}]
+set column_right [expr {[lindex [block_box u_bank0.u_ram.u_macro] 0] - [lindex $plan_macro_halo 0] - 0.5}]
+
+# Channels crossed by each bus, north to south, and the slice over which it
+# turns east on M6
+set bus_channels [dict create \
+  3 [list [channel_middle u_slice2 u_slice3] [channel_middle u_admit u_slice2] [channel_middle u_slice1 u_admit] \
+         [channel_middle u_slice0 u_slice1]] \
+  2 [list [channel_middle u_admit u_slice2] [channel_middle u_slice1 u_admit]]]
+set bus_turns [dict create 3 u_slice0 2 u_slice1]
+
+set removed 0
+set repeaters 0
+set bus_roots {}
+foreach bus {2 3} {
+  set bits {}
+  foreach iterm [[$block findInst u_slice$bus] getITerms] {
+    if {[string match cw_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      set box [$iterm getBBox]
+      lappend bits [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+  }
+  set bits [lsort -integer -index 1 $bits]
+  lassign [block_box [dict get $bus_turns $bus]] - turn_low - turn_high
+  set turn_low [expr {$turn_low + 1.5}]
+  set turn_high [expr {$turn_high - 1.5}]
+  set count [llength $bits]
+  set index 0
+  foreach bit $bits {
+    lassign $bit iterm pin_x
+    set root [$iterm getNet]
+    lappend bus_roots [$root getName]
+    lassign [bus_tree $root] buffers loads
+    foreach load $loads {
+      $load disconnect
+    }
+    foreach inst $buffers {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+
+    # The bit furthest west turns highest, which keeps both spans beside
+    # the turn under 125 um.
+    set turn_y [expr {$turn_high - ($index + 0.5) * ($turn_high - $turn_low) / $count}]
+    set column_x [expr {$column_left + ($index % 4) * ($column_right - $column_left) / 4.0}]
+    set places {}
+    foreach channel_y [dict get $bus_channels $bus] {
+      lappend places [list [expr {$pin_x / double($units_per_um)}] $channel_y]
+    }
+    lappend places [list $column_x $turn_y]
+
+    set net $root
+    set stage 0
+    foreach place $places {
+      lassign $place x y
+      set buffer [odb::dbInst_create $block $repeater_master cw${bus}_repeater_${stage}_$index]
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block cw${bus}_span_${stage}_$index]
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation [expr {round($x * $units_per_um)}] [expr {round($y * $units_per_um)}]
+      $buffer setPlacementStatus PLACED
+      incr stage
+      incr repeaters
+    }
+    foreach load $loads {
+      $load connect $net
+    }
+    incr index
+  }
+}
+global_connect
+detailed_placement
+foreach net [$block getNets] {
+  if {[string match cw?_span_* [$net getName]]} {
+    lappend bus_roots [$net getName]
+  }
+}
+foreach name $bus_roots {
+  set_dont_touch [get_nets [string map {[ \\[ ] \\]} $name]]
+}
+puts "aqm_top: cw2 and cw3 rebuilt with $repeaters repeaters, $removed buffers removed"
 
 # -----------------------------------------------------------------------------
 #  Scan enable tree

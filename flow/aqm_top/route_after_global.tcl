@@ -36,6 +36,7 @@ set_case_analysis 0 [get_ports scan_en]
 set setup_worst [worst_slack -max]
 set hold_worst [worst_slack -min]
 set setup_total [total_negative_slack -max]
+report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/7_global_setup.rpt
 unset_case_analysis [get_ports scan_en]
 
 # -----------------------------------------------------------------------------
@@ -112,6 +113,92 @@ for {set bus 0} {$bus < 4} {incr bus} {
 close $stream
 
 # -----------------------------------------------------------------------------
+#  Load by region and layer
+# -----------------------------------------------------------------------------
+
+# The router's report names no layer. The guides give each layer's demand
+# as wire length along its direction, one track a guide, over the tracks
+# that the region holds.
+proc box_of {name} {
+  global block units_per_um
+  set box [[$block findInst $name] getBBox]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($units_per_um)}}
+}
+lassign [box_of u_slice0] west south_partitions east
+lassign [box_of u_slice3] - - - north_partitions
+lassign [box_of u_bank0.u_ram.u_macro] banks_west banks_south
+lassign [box_of u_bank3.u_ram.u_macro] - - banks_east banks_north
+set die [$block getDieArea]
+set die_east [expr {[$die xMax] / double($units_per_um)}]
+set notch_x [expr {$die_east / 2.0}]
+set notch_y [expr {[$die yMax] / double($units_per_um) / 2.0}]
+set load_regions [list \
+  [list "west edge" 0 $south_partitions $west $north_partitions] \
+  [list "column south" $east $south_partitions $banks_west $banks_north] \
+  [list "column north" $east $banks_north $notch_x $north_partitions] \
+  [list "banks" $banks_west $banks_south $banks_east $banks_north] \
+  [list "elbow" $banks_west $banks_north $die_east $notch_y] \
+  [list "south strip" 0 0 $die_east $south_partitions]]
+foreach name {u_slice0 u_slice1 u_admit u_slice2 u_slice3} {
+  lappend load_regions [list "over $name" {*}[box_of $name]]
+}
+set order {u_slice0 u_slice1 u_admit u_slice2 u_slice3}
+foreach lower [lrange $order 0 end-1] upper [lrange $order 1 end] {
+  lassign [box_of $lower] x1 - x2 y1
+  lassign [box_of $upper] - y2
+  lappend load_regions [list "channel [string range $lower 2 end]/[string range $upper 2 end]" $x1 $y1 $x2 $y2]
+}
+set load_layers {M2 M3 M4 M5 M6 M7}
+set demand [dict create]
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    set layer [[$guide getLayer] getName]
+    if {$layer ni $load_layers} {
+      continue
+    }
+    set horizontal [expr {[[$guide getLayer] getDirection] eq "HORIZONTAL"}]
+    set box [$guide getBox]
+    set gx1 [expr {[$box xMin] / double($units_per_um)}]
+    set gy1 [expr {[$box yMin] / double($units_per_um)}]
+    set gx2 [expr {[$box xMax] / double($units_per_um)}]
+    set gy2 [expr {[$box yMax] / double($units_per_um)}]
+    foreach region $load_regions {
+      lassign $region name x1 y1 x2 y2
+      set dx [expr {min($gx2, $x2) - max($gx1, $x1)}]
+      set dy [expr {min($gy2, $y2) - max($gy1, $y1)}]
+      if {$dx > 0 && $dy > 0} {
+        set key $name,$layer
+        set previous [expr {[dict exists $demand $key] ? [dict get $demand $key] : 0.0}]
+        dict set demand $key [expr {$previous + ($horizontal ? $dx : $dy)}]
+      }
+    }
+  }
+}
+set stream [open $reports/7_route_layers.rpt w]
+puts -nonewline $stream [format "%-22s" Region]
+foreach layer $load_layers {
+  puts -nonewline $stream [format " %6s" $layer]
+}
+puts $stream ""
+foreach region $load_regions {
+  lassign $region name x1 y1 x2 y2
+  puts -nonewline $stream [format "%-22s" $name]
+  foreach layer $load_layers {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set pitch [expr {[$tech_layer getPitch] / double($units_per_um)}]
+    if {[$tech_layer getDirection] eq "HORIZONTAL"} {
+      set capacity [expr {($y2 - $y1) / $pitch * ($x2 - $x1)}]
+    } else {
+      set capacity [expr {($x2 - $x1) / $pitch * ($y2 - $y1)}]
+    }
+    set used [expr {[dict exists $demand $name,$layer] ? [dict get $demand $name,$layer] : 0.0}]
+    puts -nonewline $stream [format " %5.0f%%" [expr {100.0 * $used / max($capacity, 1e-9)}]]
+  }
+  puts $stream ""
+}
+close $stream
+
+# -----------------------------------------------------------------------------
 #  Figures and gate
 # -----------------------------------------------------------------------------
 
@@ -122,17 +209,38 @@ set stream [open $reports/7_global_figures.tcl w]
 puts $stream $figures
 close $stream
 puts "aqm_top: $figures"
-set stream [open $reports/7_route_buses.rpt]
-puts [read $stream]
-close $stream
+foreach report {7_route_buses.rpt 7_route_layers.rpt} {
+  set stream [open $reports/$report]
+  puts [read $stream]
+  close $stream
+}
+
+# The global route is kept for diagnosis, also when the gate stops here.
+write_db $out/7_global_route.odb
 
 # Detailed routing of the top takes most of the run and cannot clear
 # overflow, so the stage stops here unless the global route is clean and
 # setup is within the floor. A development run may lower the floor.
+# ROUTE_GATE=open lets a first full pass go on past a failed gate, with the
+# router's iterations (ROUTE_END_ITER, 8 unless given) and wall time
+# (ROUTE_TIME_LIMIT_S) bounded, so that the stage still ends.
 set setup_floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR_PS)] ? $::env(ROUTE_SETUP_FLOOR_PS) : -50}]
+set gate_open [expr {[info exists ::env(ROUTE_GATE)] && $::env(ROUTE_GATE) eq "open"}]
+set failures {}
 if {$overflow > 0} {
-  error "aqm_top: $overflow tracks of overflow at global route, detailed routing not started"
+  lappend failures "$overflow tracks of overflow at global route"
 }
 if {$setup_worst < $setup_floor} {
-  error "aqm_top: setup $setup_worst ps at global route, below the floor of $setup_floor ps"
+  lappend failures "setup $setup_worst ps at global route, below the floor of $setup_floor ps"
+}
+if {[llength $failures] && !$gate_open} {
+  error "aqm_top: [join $failures {, }], detailed routing not started"
+}
+if {[llength $failures]} {
+  set iterations [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 8}]
+  set ::detailed_route_args [list -droute_end_iter $iterations]
+  if {[info exists ::env(ROUTE_TIME_LIMIT_S)]} {
+    lappend ::detailed_route_args -droute_time_limit $::env(ROUTE_TIME_LIMIT_S)
+  }
+  puts "aqm_top: gate open for this run ([join $failures {, }]), detailed routing with $::detailed_route_args"
 }

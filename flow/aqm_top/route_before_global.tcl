@@ -1,19 +1,73 @@
 # =============================================================================
-#  route_before_global.tcl  --  cell buses kept from turning under u_admit
+#  route_before_global.tcl  --  capacity over the partitions, cell-bus layers
 # =============================================================================
 
-# The 4 um channel under u_admit holds 62 M6 tracks, far too few for cw2 and
-# cw3 to turn east in, so most of M6 is closed in its east half, where the
-# buses come down. Closing it over the whole width, and in every channel,
-# crowded the packet inputs of the slices and their hold buffers at the
-# west ends.
+# -----------------------------------------------------------------------------
+#  Capacity over the partitions
+# -----------------------------------------------------------------------------
+
+# Over a partition M6 and M7 carry only the top's buses and the supply via
+# stacks, which the router already sees as obstructions, so these two layers
+# keep 95% of their tracks there. Everywhere else they keep the 75% that the
+# stage gives every layer for pin access and cells. A region adjustment
+# cuts the capacity that the layer adjustment leaves, so the 0.21 below gives
+# 0.95 x 0.79 = 0.75.
 set block [ord::get_db_block]
 set units_per_um [$block getDbUnitsPerMicron]
-set admit [[$block findInst u_admit] getBBox]
-set below [[$block findInst u_slice1] getBBox]
-set x1 [expr {([$below xMin] + [$below xMax]) / 2.0 / $units_per_um}]
-set x2 [expr {[$below xMax] / double($units_per_um)}]
-set y1 [expr {[$below yMax] / double($units_per_um)}]
-set y2 [expr {[$admit yMin] / double($units_per_um)}]
-set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer M6 -adjustment 0.9
-puts [format "aqm_top: M6 closed to 10%% under u_admit, x %.2f to %.2f, y %.2f to %.2f" $x1 $x2 $y1 $y2]
+proc micron_box {box} {
+  global units_per_um
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($units_per_um)}}
+}
+set partitions {}
+foreach name {u_slice0 u_slice1 u_admit u_slice2 u_slice3} {
+  lappend partitions [micron_box [[$block findInst $name] getBBox]]
+}
+lassign [micron_box [$block getDieArea]] - - die_x die_y
+set notch_x [expr {$die_x / 2.0}]
+set notch_y [expr {$die_y / 2.0}]
+lassign [lindex $partitions 0] west south east
+lassign [lindex $partitions end] - - - north
+set outside [list \
+  [list 0 0 $die_x $south] \
+  [list 0 $south $west $die_y] \
+  [list $west $north $notch_x $die_y] \
+  [list $east $south $die_x $notch_y] \
+  [list $east $notch_y $notch_x $die_y]]
+foreach lower [lrange $partitions 0 end-1] upper [lrange $partitions 1 end] {
+  lappend outside [list $west [lindex $lower 3] $east [lindex $upper 1]]
+}
+foreach layer {M6 M7} {
+  set_global_routing_layer_adjustment $layer 0.05
+  foreach area $outside {
+    set_global_routing_region_adjustment $area -layer $layer -adjustment 0.21
+  }
+}
+
+# -----------------------------------------------------------------------------
+#  Cell-bus layers
+# -----------------------------------------------------------------------------
+
+# The rebuilt chains of cw2 and cw3 keep to M6 and M7, where they cross the
+# partitions. The last span of cw2 descends past the banks on M5, beside
+# cw3 on M7, as its pins lie.
+set upper {}
+set lower {}
+foreach bus {2 3} {
+  foreach iterm [[$block findInst u_slice$bus] getITerms] {
+    if {[string match cw_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend upper [[$iterm getNet] getName]
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[string match cw2_span_2_* $name]} {
+    lappend lower $name
+  } elseif {[string match cw?_span_* $name]} {
+    lappend upper $name
+  }
+}
+set escape {[ \\[ ] \\]}
+set_net_routing -layers M6-M7 [get_nets [lmap name $upper {string map $escape $name}]]
+set_net_routing -layers M5-M6 [get_nets [lmap name $lower {string map $escape $name}]]
+puts "aqm_top: [llength $upper] cell-bus nets on M6 and M7, [llength $lower] on M5 and M6"
