@@ -72,10 +72,11 @@ LEVELS = {
         "place_density": 0.62,
         "max_fanout": 24,
         "setup_margin": 0.0,
-        "west_margin": 2.0,
-        "column": 5.5,
+        "west_margin": 2.5,
+        "west_core_margin": 0.216,
+        "column": 5.0,
         "south_strip": 14.0,
-        "partition_gap": 4.0,
+        "partition_gap": 8.0,
         "bank_column": 8.5,
         "bank_y": 16.0,
         "bank_read_span": 68.0,
@@ -161,8 +162,13 @@ def size_top_die(settings, design_area, partition_width):
     height = math.ceil(settings["aspect"] * width / (2 * ROW_HEIGHT)) * 2 * ROW_HEIGHT
     half_x, half_y = round(width / 2, 3), round(height / 2, 3)
     die = [(0.0, 0.0), (width, 0.0), (width, half_y), (half_x, half_y), (half_x, height), (0.0, height)]
-    core = [(margin, margin), (width - margin, margin), (width - margin, half_y - margin),
-            (half_x - margin, half_y - margin), (half_x - margin, height - margin), (margin, height - margin)]
+    # The core reaches almost to the west edge, so that the port and hold
+    # buffers of the packet inputs have rows between their pins and the
+    # slices. With the full margin and the halo no row was left there, and
+    # the buffers went to the channels, up to 30 um from their pins.
+    west = settings.get("west_core_margin", margin)
+    core = [(west, margin), (width - margin, margin), (width - margin, half_y - margin),
+            (half_x - margin, half_y - margin), (half_x - margin, height - margin), (west, height - margin)]
     die = [(round(x, 3), round(y, 3)) for x, y in die]
     core = [(round(x, 3), round(y, 3)) for x, y in core]
     return die, core
