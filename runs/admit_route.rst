@@ -128,3 +128,45 @@ The first layout failed the port buffer check, and its hold misses on
 ``dq_valid`` came from the missing buffer. The signed
 layout is the last one. It has 26,968 cells, 5,924.6 um2 of cell area and
 160,586 um of wire, and the router left no marker.
+
+6 Whole sign-off run
+====================
+
+The signed layout was given one whole sign-off run with ``--record``. It
+took 27 minutes and ended with ``SIGNOFF FAIL``: 25 checks passed, and slack
+and ir failed. Bench, coverage, gate-level simulation and mutants passed on
+the partition as the top's bench tests it. The failures are below::
+
+    fail setup/func/SS: -0.038681 ns, req_valid[2] to u_slot.entry[2][23]$_DFFE_PP_/D;
+         130 of 15788 endpoints miss, by 1.903 ns in all
+    fail hold/func/FF: -0.006094 ns, nx_ptr[2] to u_dequeue.next_ptr[2]$_DFF_P_/D;
+         4 of 15788 endpoints miss, by 0.01396 ns in all
+    fail drop/VDD: 1.0574 % (at most 1), 7.4 mV at u_dequeue_copy.u_macro (30.954, 15.024)
+    fail drop/VSS: 1.0269 % (at most 1), 7.19 mV at u_dequeue_copy.u_macro (30.954, 15.024)
+
+Hold fails by the same figures in the shift mode. The drop peaks at the
+dequeue-count copy, in the middle of the register file row on the south
+edge, which the grid feeds only from its M6 pin shapes. The table gives the
+run's figures.
+
+====================== =================================
+Figure                 Value
+====================== =================================
+Setup slack, SS/TT/FF  -38.7 ps / +18.9 ps / +39.9 ps
+Hold slack, SS/TT/FF   -3.7 ps / -5.0 ps / -6.1 ps
+Placed cells           26,963
+Utilization            66.9% (register files included)
+Router and DRC markers 0
+Static IR drop         1.06% (7.4 mV), limit 1%
+Power                  41.8 mW (37.7 mW register files)
+Clock skew, port skew  22.1 ps, 10.4 ps
+Clock slew             39.2 ps
+====================== =================================
+
+7 Not checked
+=============
+
+The register file views are typical-only, so the slack, power and IR figures
+are estimates. The layout rests on the register file row moved onto its M4
+track by hand, so it is rebuilt as signed only once the floorplan script
+places the row there. The routed timing views were not yet used by a top.
