@@ -63,3 +63,13 @@ top_parity_flag,aqm_top,working tree,5_place,-67.5,-1197.8,-67.5,-6.7,115527,not
 top_decoder_select,aqm_top,6b95589,5_place,-52.8,-667.1,-52.8,-7.0,123751,not run,57330.6,40973,top_timing.rst
 top_ordered_or,aqm_top,working tree,5_place,-105.6,-11867.1,-105.6,-7.9,167809,not run,57528.9,43249,top_timing.rst
 top_loop_chain,aqm_top,working tree,5_place,-124.0,-2061.0,-124.0,-6.6,115964,not run,57197.3,40282,top_timing.rst
+top_route_baseline,aqm_top,321be24,7_global_route (stopped),-1599.1,-2932369.4,-1599.1,-58.9,274802,not run,,56888,top_route.rst
+top_bus_chains,aqm_top,321be24,7_global_route (stopped),-1796.6,-2584969.2,-1796.6,-52.2,161111,not run,,51369,top_route.rst
+top_pin_repeaters,aqm_top,321be24,7_global_route (stopped),-1592.2,-1900998.7,-1592.2,-56.2,181276,not run,,54254,top_route.rst
+top_wide_channels,aqm_top,321be24,7_global_route (stopped),-342.6,-225277.1,-342.6,-32.8,39223,not run,,40318,top_route.rst
+top_region_cut,aqm_top,321be24,7_global_route (stopped),-392.8,-222218.1,-392.8,-23.2,58015,not run,,40318,top_route.rst
+top_wide_die,aqm_top,321be24,7_global_route (stopped),-293.3,-35893.9,-293.3,-31.6,11189,not run,,40458,top_route.rst
+top_wide_die_capacity,aqm_top,321be24,7_global_route (stopped),-255.9,-24664.7,-255.9,-38.2,4745,not run,,40458,top_route.rst
+top_capacity,aqm_top,321be24,7_global_route (stopped),-294.5,-223788.9,-294.5,-24.3,24117,not run,,40442,top_route.rst
+top_west_rows_29,aqm_top,321be24,7_global_route (stopped),-905.0,-643825.1,-905.0,-118.8,9931,not run,,41749,top_route.rst
+top_west_rows_25,aqm_top,321be24,7_global_route (stopped),-512.5,-323465.9,-512.5,-39.3,9607,not run,,42496,top_route.rst

@@ -44,15 +44,23 @@ with at most six inputs each, and the root at the pin.
 2.2 Global route and the route gate
 -----------------------------------
 
-M6 is closed to 10% in the east half of the channel under ``u_admit``, so
-that ``cw2`` and ``cw3`` do not turn east there. Closing all four channels
-over their whole width crowded the slices' packet inputs and their hold
-buffers at the west ends (run ``top_dev_port_feeds``). After global routing
-the step counts the overflow, times the design on the global routes, counts
-each bus's bits by partition and layer, and stops the stage while overflow
-remains or setup is below a floor of -50 ps. The floor was lowered for these
-runs, whose setup is known to miss. The congestion map is drawn from the
-router's markers over the placed design.
+The tree stage rebuilds the bits of ``cw2`` and ``cw3`` before the tree is
+built. Every buffer that placement repair put on a bit is removed, and each
+bit gets one BUFx8 in every channel that it crosses at its pin's x and one
+in the column at the row where it turns east on M6, over ``u_slice1`` for
+``cw2`` and over ``u_slice0`` for ``cw3``. The westmost bit turns highest,
+so that neither span beside the turn exceeds 125 um. The bus nets are kept
+from repair, which may still size their repeaters, and the route stage
+keeps them on M6 and M7, with the last span of ``cw2`` on M5 and M6 beside
+``cw3`` on M7, as their pins lie. M6 and M7 keep 95% of their tracks over
+the partitions and 75% elsewhere, as every other layer does. After global
+routing the step counts the overflow, times the design on the global
+routes with ``scan_en`` at 0, counts each bus's bits by partition and
+layer, writes the load of each region by layer from the route guides, and
+stops the stage while overflow remains or setup is below a floor of
+-50 ps. The floor was lowered for the development runs, whose setup is
+known to miss. The congestion map is drawn from the router's markers over
+the placed design.
 
 .. image:: ../doc/img/aqm_top_congestion.png
    :width: 300
@@ -168,7 +176,183 @@ sign-off paths. The route gate therefore times the design with ``scan_en``
 at 0. On global routes setup stays near -1 ns with or without it, because
 the wires detour round the congestion.
 
-5 Not run
+5 Overflow on the routed views
+==============================
+
+5.1 Cause
+---------
+
+The runs of this section place the top afresh on the routed views of both
+partitions, from the netlist of 321be24, in a development build of their
+own. Placed so and routed with the steps of the section before, the top
+overflowed by 274,802 tracks with 497,051 tracks over 115% (run
+``top_route_baseline``), against 110,779 on the older placement. Two
+causes stand out in the router's report and the bus table.
+
+The first is the repair of the south-arm buses. Placement repair buffers
+long nets against crosstalk, and it cut every bit of ``cw2`` and ``cw3``
+five to eight times. Its buffers follow the bit's shortest path from the
+slice to its pin under the south arm, which crosses the notch, and the
+legaliser moved those buffers into the 5.5 um column beside the
+partitions (3,553 of 7,486 in the baseline placement). Each bit then
+dropped from M7 to M1 and back several times in the column, and the router
+sent the rest of the bus down the column too. The column held 85,396 tracks
+of the overflow and the notch corner 13,818.
+
+The second is the room left by the floorplan's numbers. With the 1 um
+halo round every partition, a 4 um channel keeps 2 um of rows (7 rows of
+113 um), not the 14 rows that the channel table of the specification
+counts, and the 2 um strip west of the slices keeps none, since the core
+starts 1.08 um from the edge. The port buffers and hold buffers of the
+2,356 packet inputs (2,356 and about 1,080 cells) were therefore legalised
+into the channels, up to 30 um from their pins, and their wires crossed
+the west part of the slices on M6 and M7.
+
+5.2 Fixes
+---------
+
+Each fix below rests on a figure of the runs. The first two are in the
+top's own flow steps, the last two in the floorplan.
+
+* The tree stage rebuilds ``cw2`` and ``cw3`` as section 2.2 describes,
+  with a BUFx8 in each channel that a bit crosses and one at its M6 turn,
+  and the route stage keeps the bus nets on M6 and M7. The spans are 66 um
+  over a slice and 85 um over ``u_admit``. BUFx4 repeaters (run
+  ``top_bus_chains``) left ``cw3`` 345 ps short on placement wires, and
+  the slices' own drivers took up to 920 ps into the first span, so the
+  first repeater stands in the channel at the slice's pins.
+* M6 and M7 keep 95% of their tracks over the partitions. The stage's
+  25% reserve, meant for pin access, left M7 over ``u_admit`` with about
+  1,270 usable tracks for the 1,056 bus wires, and the bits crossing it
+  took the column beside the notch instead. A region adjustment cuts what
+  the layer adjustment leaves, so the two layers are set to 0.05 and every
+  region outside the partitions is cut by a further 0.21. Cutting only
+  the partitions by 0.05 lowered their capacity (run
+  ``top_region_cut``, withdrawn).
+* The channels between partitions are 8 um. A channel under
+  ``u_admit`` holds 1,056 BUFx8 (684 um of row), 86% of 7 rows and 28% of
+  the 22 rows of an 8 um channel. The stack then reaches
+  14 + 4 x 62.1 + 81.27 + 4 x 8 = 375.67 um, below the core's top at
+  390.96 um, and 8 um is within the 12 um that the requirements allow.
+* The core starts 0.216 um from the west edge and the partitions 2.5 um
+  from it, so rows of 1.284 um (four BUFx2) stand between the pins and the
+  halo: 920 places a slice for its 589 port buffers and about 270 hold
+  buffers. The column narrows from 5.5 to 5.0 um, and the outline stays
+  244.94 x 392.04 um. Partitions 2.9 um from the edge, with a 4.6 um
+  column, gave as little overflow, but two buffers of the register tree
+  drove 275 ps of detoured clock wire there and setup read -905.0 ps (run
+  ``top_west_rows_29``). A 4.1 um margin
+  with the full column gave the least overflow, 4,745 tracks, but widens
+  the die to 249.16 x 399.06 um, which the frozen outline does not allow
+  (run ``top_wide_die``, withdrawn).
+
+5.3 Runs
+--------
+
+The table lists the runs on the routed views in order. All stop at the
+route gate. Overflow is the router's list, which holds at most 20,000
+edges, so a figure with 20,000 edges is a lower bound. Cells are the top's
+standard cells without taps after the tree stage. Setup is at SS and hold
+at FF on global routes, both with ``scan_en`` at 0.
+
+========================== =========== ========= ======== ========== ========= ======== ====================================================
+Run                        Overflow    Edges     Setup    Hold       Over 115% Cells    Change before the run
+========================== =========== ========= ======== ========== ========= ======== ====================================================
+``top_route_baseline``     274,802     20,000    -1,599.1 -58.9      497,051   56,888   steps of section 4, new placement on the routed views
+``top_bus_chains``         161,111     20,000    -1,796.6 -52.2      262,022   51,369   bus chains with BUFx4, no repeater at the pins
+``top_pin_repeaters``      181,276     20,000    -1,592.2 -56.2      296,329   54,254   a repeater at the pins as well, BUFx6f
+``top_wide_channels``      39,223      17,631    -342.6   -32.8      15,645    40,318   8 um channels, BUFx8, new placement
+``top_region_cut``         58,015      20,000    -392.8   -23.2      18,832    40,318   partitions cut by 0.05, M6 closure gone (withdrawn)
+``top_wide_die``           11,189      4,869     -293.3   -31.6      not given 40,458   partitions 4.1 um from the edge, wider die (withdrawn)
+``top_wide_die_capacity``  4,745       2,360     -255.9   -38.2      5,659     40,458   the capacity fix on the wider die (withdrawn)
+``top_capacity``           24,117      8,066     -294.5   -24.3      19,112    40,442   the capacity fix on ``top_wide_channels``
+``top_west_rows_29``       9,931       4,196     -905.0   -118.8     5,840     41,749   west rows, partitions at 2.9 um, 4.6 um column
+``top_west_rows_25``       9,607       2,883     -512.5   -39.3      4,895     42,496   west rows, partitions at 2.5 um, 5.0 um column (kept)
+========================== =========== ========= ======== ========== ========= ======== ====================================================
+
+The router's overflow falls by region as the next table shows, from the
+baseline to the kept run.
+
+======================== ==================== ==================
+Region                   top_route_baseline   top_west_rows_25
+======================== ==================== ==================
+column beside the banks  85,396               720
+banks and bank channels  75,614               461
+column north of them     34,127               3,580
+south strip              29,079               391
+partitions and channels  21,770               2,970
+notch corner             13,818               655
+elbow                    13,188               0
+west edge                1,810                830
+total                    274,802              9,607
+======================== ==================== ==================
+
+The load of each layer, as demand over the tracks of a region, comes from
+the route guides. The table gives the fullest regions of the kept run
+beside the baseline.
+
+======================== ==================== ====== ====== ====== ====== ====== ======
+Region                   Run                  M2     M3     M4     M5     M6     M7
+======================== ==================== ====== ====== ====== ====== ====== ======
+column beside the banks  top_route_baseline   105%   177%   126%   152%   117%   141%
+                         top_west_rows_25     54%    109%   63%    78%    77%    73%
+column north of them     top_route_baseline   65%    158%   79%    135%   76%    133%
+                         top_west_rows_25     24%    80%    26%    65%    34%    66%
+banks                    top_route_baseline   20%    27%    28%    86%    138%   91%
+                         top_west_rows_25     8%     17%    8%     28%    46%    26%
+channel under u_admit    top_route_baseline   91%    61%    112%   47%    108%   65%
+                         top_west_rows_25     41%    37%    55%    25%    99%    88%
+over u_slice0            top_route_baseline   1%     1%     2%     2%     87%    93%
+                         top_west_rows_25     0%     0%     0%     1%     42%    51%
+over u_admit             top_route_baseline   4%     2%     5%     3%     9%     29%
+                         top_west_rows_25     0%     0%     0%     0%     0%     47%
+west edge                top_route_baseline   5%     59%    51%    82%    65%    71%
+                         top_west_rows_25     27%    59%    51%    37%    28%    44%
+======================== ==================== ====== ====== ====== ====== ====== ======
+
+The bus table of the kept run shows the plan's turns: 502 bits of ``cw2``
+enter ``u_slice1`` on M6 and 491 bits of ``cw3`` enter ``u_slice0`` on M6,
+against 267 and 186 before, and 462 and 435 bits cross ``u_admit`` on M7::
+
+    Bus     bits  slice0/M6  slice0/M7  slice1/M6  slice1/M7  admit/M7
+    cw2      528          0          0        502        502       462
+    cw3      528        491        491        389        525       435
+
+On global routes of the kept run ``cw3`` meets setup with 125.8 ps to
+spare and ``cw2`` with 30.0 ps, where BUFx8 spans of 85 um over
+``u_admit`` take about 214 ps under the crosstalk that the stages time.
+The worst paths are those of the dequeue loop and the pointer queue::
+
+    u_pointer_queue.entry[0][3]$_DFFE_PP_/D   1285.0  1797.6  -512.5 (VIOLATED)
+    u_admit/nx_ptr[1] (aqm_admit)             1132.0  1642.4  -510.4 (VIOLATED)
+
+The admission partition stands 8 um higher than before, which lengthens
+the loop between its head-pointer pins and the banks. The drop of the
+banks' overflow came with a new placement, in which placement repair added
+4,383 buffers against 17,493 in the baseline, and the share of each fix in
+it was not separated.
+
+5.4 Floorplan numbers
+---------------------
+
+The fixes change these numbers of the specification's floorplan. The
+outline, the banks and the pins are unchanged.
+
+========================= ============================ ============================
+Item                      Before                       Now
+========================= ============================ ============================
+channels                  4 um                         8 um
+partitions' west edge     x 2.0 um                     x 2.5 um
+core's west edge          x 1.08 um                    x 0.216 um
+column                    5.5 um                       5.0 um
+``u_slice0``              y 14 to 76.1                 y 14 to 76.1
+``u_slice1``              y 80.1 to 142.2              y 84.1 to 146.2
+``u_admit``               y 146.2 to 227.47            y 154.2 to 235.47
+``u_slice2``              y 231.47 to 293.57           y 243.47 to 305.57
+``u_slice3``              y 297.57 to 359.67           y 313.57 to 375.67
+========================= ============================ ============================
+
+6 Not run
 =========
 
 Detailed routing, fill, the final stage and the top's GDS were not run,
