@@ -234,11 +234,16 @@ def place_admit_macros(settings, core, macros, sizes):
     placed = []
     x = core[0]
     abut = False
+    # The macros' pins are on M4, so the row's origin sits on an M4 track.
+    # The core's edge at 1.080 um is not one, and the router then reached
+    # none of the 940 register file pins.
+    pitch = TRACKS["M4"][1]
+    y = round(math.ceil(core[1] / pitch - 1e-6) * pitch, 3)
     for index, ((master, name), orient) in enumerate(order):
         width = sizes[master][0]
         # Macros with no channel between them abut exactly, as in the slice.
         x_placed = round(placed[-1]["x"] + sizes[placed[-1]["master"]][0], 3) if abut else snap(x, SITE_WIDTH)
-        placed.append({"name": name, "master": master, "x": x_placed, "y": core[1],
+        placed.append({"name": name, "master": master, "x": x_placed, "y": y,
                        "orient": orient, "pins": "east" if orient == "MY" else "west"})
         abut = not (orient == "MY" and index < len(order) - 1)
         x = x_placed + width + (0 if abut else channel)
