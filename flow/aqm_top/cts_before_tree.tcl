@@ -36,8 +36,7 @@ puts "aqm_top: [llength $partition_clock_pins] partition clock pins taken off th
 
 # Placement repair cuts every bit of cw2 and cw3 five to eight times against
 # crosstalk, and its buffers on the notch side of the L were legalised into
-# the column beside the partitions (3,607 of them), where each bit dropped to
-# M1 and back. The chains are rebuilt here along the planned spans, one
+# the column beside the partitions, where each bit dropped to M1 and back. The chains are rebuilt here along the planned spans, one
 # repeater in each channel that the bus crosses and one in the column at the
 # bit's M6 turn. Their nets are kept from repair, which may still size the
 # repeaters.
