@@ -33,7 +33,7 @@ LEVELS = {
             {"layer": "M5", "width": 0.12, "spacing": 0.072, "pitch": 5.4, "offset": 1.2},
         ],
         "macro_halo": (1.0, 1.0),
-        "west_band": 10.0,
+        "west_band": 12.0,
         "north_strip": 4.05,
         "place_density": 0.62,
         "max_fanout": 24,
