@@ -650,9 +650,13 @@ def main():
             out.write("  {%(layer)s %(width)s %(spacing)s %(pitch)s %(offset)s}\n" % strap)
         out.write("}\n")
     with open(os.path.join(args.out, "macros.tcl"), "w") as out:
+        # The top lets the placer move each block onto the tracks, because its
+        # blocks' pins stood between tracks at the planned places and the
+        # router found no way into 4,297 of them.
+        exact = "" if args.level == "aqm_top" else " -exact"
         for macro in placed:
-            out.write("place_macro -macro_name %s -location {%.3f %.3f} -orientation %s -exact\n"
-                      % (tcl_name(macro["name"]), macro["x"], macro["y"], macro["orient"]))
+            out.write("place_macro -macro_name %s -location {%.3f %.3f} -orientation %s%s\n"
+                      % (tcl_name(macro["name"]), macro["x"], macro["y"], macro["orient"], exact))
     with open(os.path.join(args.out, "pins.tcl"), "w") as out:
         # Snapping moves a pin to the bounding box, which misses the notch, so
         # notch pins are placed by their centres just inside its edges.

@@ -242,6 +242,9 @@ if {[llength $failures]} {
   if {[info exists ::env(ROUTE_TIME_LIMIT_S)]} {
     lappend ::detailed_route_args -droute_time_limit $::env(ROUTE_TIME_LIMIT_S)
   }
+  if {[info exists ::env(ROUTE_DETAILED_OPTIONS)]} {
+    lappend ::detailed_route_args {*}$::env(ROUTE_DETAILED_OPTIONS)
+  }
   puts "aqm_top: gate open for this run ([join $failures {, }]), detailed routing with $::detailed_route_args"
 
   # The stage's hold repair stops the run with an error once it reaches its
