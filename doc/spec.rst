@@ -532,6 +532,26 @@ at 50.4%. Its height comes down to meet 52% when the floorplan is redrawn from
 the first synthesis. Outside the partitions the top has 31,320 um2, of which
 its own cells and the four banks fill 49%.
 
+The outline table fixes each outline from the areas of the frozen RTL
+(commit 7315c04) at 941 ps: the cell area at synthesis plus the SRAM area,
+over the core, which lies 1.08 um inside the die on every side. Each
+partition's height is the whole number of row pairs nearest its target at the
+fixed width of 114.97 um, and the L is set by the height of the stack and the
+banks, so the top stays below its 52%.
+
+================ ========== =========== ============== ============ ========
+Level            Real area  Core at     Outline (um)   Die area     Util.
+                 (um2)      target                     (um2)
+================ ========== =========== ============== ============ ========
+``aqm_slice``    3,606      6,678 at    114.97 x 62.10 7,139.4      53.3%
+                            54%
+``aqm_admit``    4,611      8,868 at    114.97 x 81.27 9,343.3      51.7%
+                            52%
+``aqm_top``, all 35,641     68,541 at   L 244.94 x     72,020.9     50.2%
+cells and SRAMs             52%         392.04, notch
+                                        122.47 x 196.02
+================ ========== =========== ============== ============ ========
+
 8.2 Regions
 -----------
 
@@ -770,5 +790,11 @@ freeze are listed in the freeze table.
 ========= ==================================================================
 Commit    Change and reason
 ========= ==================================================================
-none      no change since the freeze
+661698e   The admission partition's checks arm only after a reset of the
+          minimum length. Reason: the gate-level bench of the routed slice
+          fired quiet_during_init from one random start state.
+bc15501   Every other module's checks arm the same way. Reason: the
+          gate-level bench of the routed admission partition fired
+          credit_bound from the same start state. Both changes touch
+          assertion code only, which synthesis drops.
 ========= ==================================================================
