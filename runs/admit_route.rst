@@ -163,10 +163,51 @@ Clock skew, port skew  22.1 ps, 10.4 ps
 Clock slew             39.2 ps
 ====================== =================================
 
-7 Not checked
+7 Rebuild on the frozen RTL
+===========================
+
+The partition was built again from its floorplan for three reasons: the
+register file row is now placed on its M4 track by the floorplan script, each
+scan chain starts at the flop nearest its input and ends at the one nearest
+its output (the old order left chain 1's last flop 139 um from
+``scan_out[1]``), and the detailed router is called again while violations
+are left. The build from synthesis to views took 2 minutes 43 seconds. The
+router left no marker.
+
+The rebuilt layout was given one whole sign-off run with ``--record`` (27
+minutes, ``SIGNOFF FAIL``, 23 checks passed). Hold now passes at every corner,
+and setup at SS misses on the 800 ps dequeue inputs as before::
+
+    fail setup/func/SS: -0.055812 ns, dq_valid to u_dequeue.request_valid$_SDFF_PP0_/D;
+         174 of 15788 endpoints miss, by 2.42 ns in all
+    fail port_buffers: 4 ports meet logic with no buffer or pad between: req_bytes[11],
+         req_bytes[31], req_valid[1], req_voq[21]
+    fail final/test=workload: fails from seed3: aqm_pointer_queue.sv:124: Assertion failed
+         in aqm_tb.dut.u_pointer_queue.credit_bound
+
+The gate-level failure is an assertion of the top armed by a short low cycle
+of the reset registers' random start state, which the checks of every module
+now ignore (a reset must be low for 8 cycles to arm them); the run was not
+repeated after that change. The four unbuffered ports lost their buffers in
+the route stage's repair after the tree's buffering. The table compares the
+two whole runs.
+
+====================== ============================ ============================
+Figure                 First layout (c5e590b)       Rebuilt layout (01ea15e)
+====================== ============================ ============================
+Setup slack, SS/TT/FF  -38.7 / +18.9 / +39.9 ps     -55.8 / -6.0 / +21.6 ps
+Hold slack, SS/TT/FF   -3.7 / -5.0 / -6.1 ps        +18.8 / +8.1 / +3.0 ps
+Placed cells           26,963                       25,482
+Utilization            66.9%                        65.7%
+Router and DRC markers 0                            0
+Static IR drop         1.06% (7.4 mV)               1.06% (7.4 mV)
+Power                  41.8 mW                      41.9 mW
+Clock skew, port skew  22.1 ps, 10.4 ps             20.3 ps, 8.5 ps
+====================== ============================ ============================
+
+8 Not checked
 =============
 
 The register file views are typical-only, so the slack, power and IR figures
-are estimates. The layout rests on the register file row moved onto its M4
-track by hand, so it is rebuilt as signed only once the floorplan script
-places the row there. The routed timing views were not yet used by a top.
+are estimates. The gate-level bench was not run again after the assertions'
+arming changed.
