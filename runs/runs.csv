@@ -73,3 +73,4 @@ top_wide_die_capacity,aqm_top,321be24,7_global_route (stopped),-255.9,-24664.7,-
 top_capacity,aqm_top,321be24,7_global_route (stopped),-294.5,-223788.9,-294.5,-24.3,24117,not run,,40442,top_route.rst
 top_west_rows_29,aqm_top,321be24,7_global_route (stopped),-905.0,-643825.1,-905.0,-118.8,9931,not run,,41749,top_route.rst
 top_west_rows_25,aqm_top,321be24,7_global_route (stopped),-512.5,-323465.9,-512.5,-39.3,9607,not run,,42496,top_route.rst
+top_first_pass,aqm_top,bc15501,8_final,-2869.8,-2386475.3,-2869.8,-13.1,10229,439693,60123.4,67682,top_route.rst

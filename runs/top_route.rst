@@ -352,15 +352,94 @@ column                    5.5 um                       5.0 um
 ``u_slice3``              y 297.57 to 359.67           y 313.57 to 375.67
 ========================= ============================ ============================
 
-6 Not run
+6 First full run
+================
+
+6.1 Run
+-------
+
+The top was taken from synthesis to its merged GDS in the build folder, on
+the RTL of bc15501 with the flow of 2c775f6, reading the routed views and
+GDS of both partitions as they stood (the slice's of its rebuild, the
+admission partition's of its last passing route). The partitions' own
+stages were held with make's ``-o`` so that the top's run did not rebuild
+them. Overflow and setup still failed the route gate, so the run was made
+with ``ROUTE_GATE=open``, eight detailed-route iterations and 360 s a call.
+Earlier attempts stopped on three causes that the run itself showed:
+
+* The hold repair on global routes reached its cap of 5% of the cells
+  after 2,747 buffers on 155 endpoints and stopped the stage (RSZ-0060).
+  With the gate open the top's step now has that repair warn at the cap.
+* Detailed routing found no way into 4,297 block pins (DRT-0073). Every
+  bank, three slices and the admission partition had been placed with
+  ``-exact`` at places where their M4 and M5 pins lay between tracks, and
+  the placements of the development pass had the same fault. The router's
+  option to move tracks to the pins did not cure it. Placed without
+  ``-exact``, the blocks moved by under 0.05 um and all 5,344 connected
+  block pins came onto tracks.
+* Extraction refused the routed top for 39,148 faults (RCX-0577), so no
+  parasitics or views were written. With the gate open the final stage
+  now extracts with connection faults allowed.
+
+6.2 Results
+-----------
+
+The table gives the figures of the last attempt. Setup is at SS and hold at
+FF. At global route both are taken with ``scan_en`` at 0, after the final
+stage on the extracted layout, whose shorts and opens make them rough.
+
+================================== ======================================
+Figure                             Value
+================================== ======================================
+Overflow at global route           10,229 tracks on 3,718 edges
+Tracks over 115%                   17,299
+Setup, hold at global route        -415.5 ps, -40.1 ps
+Violations after detailed routing  439,693 (883,013 after its first pass)
+Setup after the final stage        -2,869.8 ps, TNS -2,386,475 ps
+Hold after the final stage         -13.1 ps
+Cells without taps and fill        67,682
+Register skew after the tree       34.1 ps at SS, 23.1 ps at FF
+================================== ======================================
+
+The violations are mostly shorts on M6 (102,034) and M7 (70,863) and cut
+spacing on V6 (26,408), and the router names the places with more nets
+than tracks::
+
+    2843 at ( 125.11 123.00 ) - ( 127.59 126.70 ): more nets than tracks
+    1985 at ( 115.70 152.12 ) - ( 118.12 157.93 ): more nets than tracks
+    1228 at ( 1.49 153.14 ) - ( 3.18 157.29 ): more nets than tracks
+
+These are the column at the turns of ``cw2``, the east end of the channel
+under ``u_admit`` and its west end, where the two buses' repeaters and the
+top's logic share the rows. The router ended its first call after one
+optimization pass, in 113 s, and the two further calls of the stage gained
+nothing. The worst setup paths run from the link delay line and the free
+lists through chains of slew buffers into bank 1's write queue and
+address pins::
+
+    -2869.8  u_desc_writer.lane_a_index[26]$_DFF_P_ -> u_bank1.entry_live[9]$_SDFFE_PP0P_
+    -2576.4  u_bank1.read_slot[0]$_SDFFE_PP0P_ -> u_bank1.u_ram.u_macro
+
+The run times on four threads were 5 s for synthesis, 1 min 44 s from the
+floorplan to the placed top, 1 min 2 s for the tree stage, 11 min 33 s for
+the route stage (repair on global routes 8 min 5 s, detailed routing
+2 min 12 s), about 40 s for the final stage and 38 s for the GDS. The run
+wrote ``final.def``, ``final.v``, ``final.spef`` and ``final.gds``, the
+routed picture and the congestion map above.
+
+.. image:: ../doc/img/aqm_top_routed.png
+   :width: 300
+
+7 Not run
 =========
 
-Detailed routing, fill, the final stage and the top's GDS were not run,
-because every run stopped at the route gate. The merge of the partitions'
-GDS was tried on the placed top's DEF with the partitions' final GDS (243
-cells), not on a routed top. The sign-off grid group passed 7 of 7 items on
+The first full run is not clean: its layout has 439,693 routing violations,
+so its timing and parasitics are rough and it was not taken to sign-off.
+No sign-off group was run on it. The share of each fix of section 5 in the
+fall of the banks' overflow was not separated from the new placement that
+came with it. The IR check was not run, because it needs the workload's
+power on a final netlist. The sign-off grid group passed 7 of 7 items on
 the tree-stage layout of ``top_trunk_delay`` with the bump points as its
-sources. The IR check was not run, because it needs the workload's power on
-a final netlist. The fast corner
-in the first two runs used the placed abstracts, which have one slow view
-only.
+sources, before the bump points were written again for the moved straps.
+The fast corner in the first two runs of section 3 used the placed
+abstracts, which have one slow view only.
