@@ -336,7 +336,10 @@ it was not separated.
 ---------------------
 
 The fixes change these numbers of the specification's floorplan. The
-outline, the banks and the pins are unchanged.
+outline, the banks and the pins are unchanged. The placer then moves each
+block onto the tracks by under 0.05 um (section 6.1), which put the slices
+and ``u_admit`` at x 2.544 um and the banks at y 16.016 um in the first
+full run.
 
 ========================= ============================ ============================
 Item                      Before                       Now
