@@ -224,6 +224,7 @@ write_db $out/7_global_route.odb
 # ROUTE_GATE=open lets a first full pass go on past a failed gate, with the
 # router's iterations (ROUTE_END_ITER, 8 unless given) and wall time
 # (ROUTE_TIME_LIMIT_S) bounded, so that the stage still ends.
+# ROUTE_DETAILED_OPTIONS adds options of the router's own for such a pass.
 set setup_floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR_PS)] ? $::env(ROUTE_SETUP_FLOOR_PS) : -50}]
 set gate_open [expr {[info exists ::env(ROUTE_GATE)] && $::env(ROUTE_GATE) eq "open"}]
 set failures {}
