@@ -564,35 +564,43 @@ Region           Place                        Contents
 south strip      y 0 to 12, full width        cell-write stage, ``cw0`` and ``cw1`` under
                                               the west arm, ``cw2`` and ``cw3`` under the
                                               south arm
-``u_slice0``     x 2 to 117, y 14 to 86       R0
-``u_slice1``     x 2 to 117, y 90 to 162      R0
-``u_admit``      x 2 to 117, y 166 to 232     at the elbow, beside the banks and the
-                                              dequeue pins
-``u_slice2``     x 2 to 117, y 236 to 308     R0
-``u_slice3``     x 2 to 117, y 312 to 384     R0
-north strip      x 0 to 122.5, y 384 to 392   APB block, APB and scan pins
-column           x 117 to 131, y 12 to 196    repeaters, slice to admission wiring
-descriptor banks x 131 to 221, y 16 to 182.6  two back-to-back pairs, section 8.5
-east strip       x 221 to 245, y 12 to 183    bank controllers, cell-bus descent
+``u_slice0``     x 2.5 to 117.5, y 14 to 76.1 R0
+``u_slice1``     x 2.5 to 117.5, y 84.1 to    R0
+                 146.2
+``u_admit``      x 2.5 to 117.5, y 154.2 to   at the elbow, beside the banks and the
+                 235.5                        dequeue pins
+``u_slice2``     x 2.5 to 117.5, y 243.5 to   R0
+                 305.6
+``u_slice3``     x 2.5 to 117.5, y 313.6 to   R0
+                 375.7
+north strip      x 0 to 122.5, y 376 to 392   APB block, APB and scan pins
+column           x 117.5 to 131, y 12 to 196  repeaters, slice to admission wiring
+descriptor banks x 131 to 228.1, y 16 to      two back-to-back pairs, section 8.5
+                 182.6
+east strip       x 228.1 to 245, y 12 to 183  bank controllers, cell-bus descent
 dequeue logic    x 122.5 to 245, y 183 to 196 dequeue port, pointer queue
 ================ ============================ ==========================================
 
 Every slice uses R0, so its packet pins face west, its cell-write pins face
-south and its admission pins face east. The partitions stand 2 um inside the
-west die edge, which leaves a row of the top's port buffers between the pins
-and the slice. The stack in y is 12 + 2 + 4 x 72 + 66 + 4 x 4 + 8 = 392 um.
+south and its admission pins face east. The partitions stand 2.5 um inside
+the west die edge, whose rows of 1.3 um hold four BUFx2 each, 920 places per
+slice for its 589 port buffers and about 270 hold buffers. The stack in y is
+14 + 4 x 62.1 + 81.27 + 4 x 8 = 375.67 um, below the core's top at 390.96 um.
+Each block is placed on the routing tracks of its pin layers, which moves it
+by less than 0.05 um from its planned place.
 
 8.3 Channels
 ------------
 
-The channels between partitions are 4 um wide, within the 12 um allowed. They
+The channels between partitions are 8 um wide, within the 12 um allowed. They
 carry no signal routing of their own, because the top's buses cross the
 partitions on M6 and M7. A channel holds the repeaters of the buses that cross
-it. The channel under ``u_admit`` is the fullest, with one repeater for each of
-the 1,056 wires of ``cw2`` and ``cw3``. Its 14 rows of 115 um hold 4,256
-BUFx4 sites, so those repeaters fill 25% of it (108 um2 of 460 um2). The
-channels at y 86 to 90, 162 to 166, 232 to 236 and 308 to 312 break every
-bus on M7 into spans of at most 76 um.
+it. The channel under ``u_admit`` is the fullest, with one BUFx8 for each of
+the 1,056 wires of ``cw2`` and ``cw3``. Inside the 1 um halo of the blocks it
+keeps 22 rows, which those repeaters fill to 28%. A 4 um channel keeps only 7
+rows, which they would fill to 86%, and the first layouts then put the
+packet-input port buffers and hold buffers there as well. The channels break
+every bus on M7 into spans of at most 82 um.
 
 8.4 Cell-Bus Routing
 --------------------
@@ -612,7 +620,7 @@ The track table gives the load on each span.
 Span                                Layer   Tracks   Wires     Load
 =================================== ======= ======== ========= ============
 M6 over one slice (72 um)           M6      1,125    528       47%
-M6 in a 4 um channel                M6      62       1,056     does not fit
+M6 in an 8 um channel               M6      125      1,056     does not fit
 M7 over ``u_slice0``, ``u_slice1``  M7      1,797    1,056     59%
 or ``u_admit`` (115 um)
 M7 over ``u_slice2``                M7      1,797    528       29%
@@ -627,11 +635,11 @@ partitions' supply pins and the top's own routing.
 8.5 Descriptor Banks
 --------------------
 
-The four banks stand in x 131 to 221 and y 16 to 182.6, as two back-to-back
-pairs. Each pair is one bank in MX with its pins on the west and one in R180
-with its pins on the east. The west pair spans x 131 to 171.66 and the east
-pair x 180.34 to 221, so the 8.68 um between them is the pin channel of the two
-inner banks. The outer banks face the column and the east strip. Both
+The four banks stand in x 131 to 228.1 and y 16 to 182.6, as two
+back-to-back pairs. Each pair is one bank in MX with its pins on the west and
+one in R180 with its pins on the east. The west pair spans x 131 to 171.6 and
+the east pair x 187.4 to 228.1, so the 15.8 um between them is the pin
+channel of the two inner banks. The outer banks face the column and the east strip. Both
 orientations put the read data (pins at y 0 to 67.5 in the macro) at the north
 end of each bank, at y 115 to 182.6 beside ``u_admit``, where the SEC-DED
 decoders stand. The address, control and clock pins come to the south end
