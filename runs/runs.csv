@@ -74,3 +74,7 @@ top_capacity,aqm_top,321be24,7_global_route (stopped),-294.5,-223788.9,-294.5,-2
 top_west_rows_29,aqm_top,321be24,7_global_route (stopped),-905.0,-643825.1,-905.0,-118.8,9931,not run,,41749,top_route.rst
 top_west_rows_25,aqm_top,321be24,7_global_route (stopped),-512.5,-323465.9,-512.5,-39.3,9607,not run,,42496,top_route.rst
 top_first_pass,aqm_top,bc15501,8_final,-2869.8,-2386475.3,-2869.8,-13.1,10229,439693,60123.4,67682,top_route.rst
+slice_scan_ends,aqm_slice,7315c04,7_route (violations),,,,,,55,,,slice_route.rst
+slice_west_band,aqm_slice,7315c04,8_final,-186.0,-42713.3,-186.0,-1.1,,0,4667.9,20895,slice_route.rst
+admit_rebuilt,aqm_admit,7315c04,8_final,-77.6,-6652.7,-77.6,-2.7,,0,5818.5,25487,admit_route.rst
+top_final_abstracts,aqm_top,bc15501,5_place,-48.2,-638.1,-48.2,-9.0,,not run,57657.3,43439,top_timing.rst

@@ -366,3 +366,30 @@ No clock tree, routing or hold repair was run. The equivalence check, the
 four-state simulation and the sign-off checks other than the testbench were
 not run on these netlists, and the effect of the kept units on the
 equivalence job is unchecked.
+
+10 Placement on the rebuilt partitions
+======================================
+
+The top was placed once more on the frozen RTL (bc15501), with the 8 um
+channels, the west rows and the bus repeater chains of the top's routing
+work, and with the placed abstracts of the rebuilt partitions, whose scan
+chains now start and end beside their ports. The run ``top_final_abstracts``
+gives -48.2 ps at SS (TNS -638.1 ps) and hold -9.0 ps, with 43,439 cells.
+The scan input and output paths no longer appear among the failures. The
+worst path runs from the head pointer, which leaves the partition at
+344 ps, through the bank select and a write queue's occupancy adder in
+bank 2::
+
+    Startpoint: u_admit (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_bank2.occupancy[3]$_SDFF_PP0_
+     344.2 v u_admit/hd_ptr[11] (aqm_admit)
+     721.4 ^ u_bank2._2869_/A (INVx2_ASAP7_75t_L)
+     935.2 v u_bank2.occupancy[3]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+     -48.2   slack (VIOLATED)
+
+The placement misses the target of -47 ps by 1.2 ps. The adder could take
+its two results ahead of the bank select, as the write queue limit does since
+``top_response_e3``, but that is an RTL change after the freeze and was not
+made in this pass. With the partitions' routed views instead of their placed
+abstracts, the same placement reads -150.3 ps, because the views carry the
+slice's own failing packet-input paths to its pins.
