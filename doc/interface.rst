@@ -314,8 +314,9 @@ Pin             Dir. Width Description
 7.2 Timing
 ----------
 
-An access to an APB-domain register (ID, SCRATCH) completes with no wait
-state. An access to a core-domain register crosses to the core and back
+A transfer starts in the cycle in which ``apb_psel`` rises, and
+``apb_penable``, which APB3 raises in the next cycle, is not read. An access
+to an APB-domain register (ID, SCRATCH) completes with no wait state. An access to a core-domain register crosses to the core and back
 through the handshake and completes after four or five wait states, as the
 phase of the two clocks falls. A core-domain access that fails because the
 core is not ready completes after one wait state. Addresses are byte

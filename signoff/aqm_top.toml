@@ -80,3 +80,8 @@ reason = "request fields, held by the APB side from before the request rises unt
 scheme = "qualified"
 from   = ["u_apb.u_core.response_error", "u_apb.u_core.response_rdata"]
 reason = "response fields, held by the core side from before the response rises until the request falls; the APB side captures them after the synchronised response"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "the register block starts a transfer on apb_psel alone, which APB3 follows with apb_penable in the next cycle, so that a transfer whose setup phase falls in the last cycles of an APB reset is still answered"
