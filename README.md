@@ -16,41 +16,62 @@ end-marker. The specification is in `doc/spec.rst` and `doc/interface.rst`.
 <img src="doc/img/aqm_top_placed.png" alt="aqm_top floorplan" width="280">
 
 The picture shows the top's placed floorplan: the four slices and the
-admission partition on the west arm of the L, the descriptor banks in the
-south arm, and the notch for the fabric-side PCS to the northeast.
+admission partition on the west arm of the L with 8 um channels between
+them, the descriptor banks in the south arm, and the notch for the
+fabric-side PCS to the northeast.
 
 ## Status
 
-Figures come from the runs that the table names, at commit 7a555cc unless a
-row names another. The last `.ci/run` on a clean clone (commit 6cc62a4) passed
-in 18 minutes, with the two mutant draws open as listed.
+The figures come from the runs that the tables name, on the RTL frozen at
+commit 7315c04 (with the two assertion-only changes listed in the
+specification, section 11.1) and the flow as committed up to b2ef171. The
+last `.ci/run` on a clean clone passed on commit 1d35d0f in 20 minutes 42
+seconds.
 
-The design is **not signed off**. No level has a `SIGNOFF PASS` yet, and the
-open items stand in `signoff/pending`.
+The design is **not signed off**. No level has a `SIGNOFF PASS`, and every
+open item stands in `signoff/pending` with its figure and cause.
 
-- Done: the specification (`doc/spec.rst`), the interface specification
-  (`doc/interface.rst`), the review table with both reviews
-  (`doc/design_review.rst`), the integration notes and the test plan; the
-  Python reference model; the whole RTL at full size; a self-checking
-  testbench of twelve runs that all pass, with 99.8% line and 98.7% branch
-  coverage and the mutant bars met; constraints of every level and mode with
-  the version 1 port budgets; synthesis, floorplan, grid, scan insertion and
-  stitching, and placement at every level; clock tree, routing and GDS of the
-  slice; CI.
-- Open: the top level's placed timing (WNS -137.0 ps against the placement
-  target of -47 ps, from the bank decoder and the dequeue response paths); the
-  full pass through routing and sign-off at the admission partition and the
-  top; the slice's first whole sign-off run failed on setup at SS
-  (-60.1 ps), hold at FF (-1.0 ps), port buffering, gate-level simulation and
-  the missing record row (causes and fixes in `runs/slice_route.rst`); the
-  flat timing run and budget version 2; the project's own scan shift
-  simulation, four-state reset simulation and target checks; `make signoff`,
-  which is to rebuild every level to GDS and run the sign-off; the hand-off
-  views; RTL freeze.
+Closed:
+
+- Specification, interface specification, review table with both reviews,
+  integration notes and test plan; the Python reference model; the whole RTL
+  at full size, frozen at 7315c04; a self-checking testbench of twelve runs,
+  all passing, with 99.8% line and 98.8% branch coverage at the top and the
+  mutant bar met at the slice and the admission partition.
+- Constraints of every level and mode with the version 1 port budgets;
+  synthesis, floorplan, grid, scan insertion and stitching, placement, clock
+  tree, routing, GDS and the per-corner hand-off views (LEF, Liberty at SS,
+  TT and FF) of both partitions; the top through routing and a GDS that
+  merges the partitions'.
+- A whole sign-off run at every level, both modes, SS and FF, with IR at the
+  top fed from 16 um bump pads on the M9 straps.
+- The project's own checks: scan shift simulation through every chain,
+  four-state reset simulation, flat timing across the levels and the targets
+  that sign-off does not measure, each seen to fail on a bad input; and
+  `make signoff`, which rebuilds every level to GDS and runs sign-off and
+  these checks.
+- Coverage in CI from the RTL freeze on.
+
+Open:
+
+- Setup at SS at both partitions: the 800 ps reply and dequeue input budgets
+  leave about 64 ps inside a partition, against about 67 ps of buffers that
+  hold at FF needs, and the slice's packet inputs miss the 375 ps budget. The
+  budgets are to be revised once (version 2) from the flat run.
+- The top's first routed layout is far from clean: global routing still
+  overflows by 10,229 tracks, detailed routing was bounded and left 439,693
+  violations, and setup at SS reads -2,870 ps after routing. Its sign-off
+  run could not time it, because the extracted parasitics hold nets whose
+  wires reach none of their pins.
+- The top's placement on the partitions' placed abstracts reads -48.2 ps at
+  SS, 1.2 ps short of the -47 ps placement target.
+- IR drop in both partitions just over their 1% share (1.02% slice, 1.06%
+  admission); four unbuffered ports at the admission partition; the top's
+  mutant bar (25 of 30 against 26).
 - The locked limits give `cells` as the plan's cell limits (40,000, 38,000
-  and 28,000), which sign-off reads as the planned size; the requirements
-  plan 20,000, 19,000 and 14,000. The row `limits_cells` of
-  `signoff/pending` keeps this open.
+  and 28,000), which sign-off reads as the planned size; the requirements plan
+  20,000, 19,000 and 14,000. The row `limits_cells` of `signoff/pending`
+  keeps this open.
 
 ## Targets and results
 
@@ -58,19 +79,29 @@ The table compares each target of the specification with what was measured.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice -60.1 ps routed; admission +16.9 ps and top -137.0 ps placed, ideal clocks | slice: whole sign-off, `runs/slice_route.rst` (2db7b0d); partitions: `runs/placement.rst` (ed7de04); top: `runs/top_timing.rst` (95292d8) |
-| Hold at FF, 8 ps | slack >= 0 | slice -1.0 ps routed; other levels have no tree yet | slice whole sign-off |
-| Throughput | >= 0.80 cells a cycle admitted and dequeued | 1.000 admitted, 0.929 dequeued; 0.968 dequeued with one slice's VOQs drained alone | bench run `workload`, sign-off bench check at 7a555cc |
-| Decision to its slice | within 14 cycles of the last beat | at most 14 cycles at the slice's pins, checked on every cell as beat 0 at the `cw` pins within 18 | every bench run |
-| Cells at synthesis | slice 20,000, admission 19,000, top 14,000 own | 11,498, 18,604 (`DROP_PROFILES` 9), 18,456 | synthesis at 941 ps, `doc/spec.rst` section 2 |
-| SLVT share | at most 25% of cells | 0% at every level (synthesis and placement use LVT and RVT only) | synthesis reports |
-| Starting utilization | slices 54%, admission and top 52% | 53.9%, 52.0%, 50.3% over the L without the notch (the west arm sets the outline) | `runs/placement.rst` |
-| Channels between partitions | at most 12 um | 4 um | `flow/floorplan.py`, placed DEF |
-| Routing layers | slices M1 to M5, admission M1 to M6, top M1 to M7, M8 and M9 power | held by the floorplan check on each placed level; slice routed within M5 | `flow/check_floorplan.py`, slice sign-off routing check |
-| Static IR drop | 3% per rail, 1% in a partition | slice 0.79% (5.5 mV); admission and top not run | slice whole sign-off |
-| Coverage | 90% of lines and branches | 99.8% and 98.7% at the top; 99.2% and 96.6% at the slice | sign-off coverage check |
-| Mutants | 26 of 30, 14 of 20 in control | top 24 of 30 and 14 of 20 (6a06470); admission 25 of 30 and 16 of 20 (6a06470); slice 28 of 30 and 15 of 20 | sign-off mutant check; the two all-modules misses stand in `signoff/pending` |
-| DRC and LVS | no class of error beyond a stock block's | slice passes both | slice whole sign-off |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice -95.3 ps, admission -55.8 ps routed; top -2,870 ps routed (router's figure) | whole sign-off runs of the slice (f577d73) and admission (01ea15e); top: `runs/top_route.rst`, run `top_first_pass` |
+| Placed setup at SS, ideal clocks | about 5% of the period (-47 ps) | slice +22.7 ps, admission +18.8 ps, top -48.2 ps | `make place` at 7315c04; top run `top_final_abstracts`, `runs/top_timing.rst` |
+| Hold at FF, 8 ps | slack >= 0 | slice +2.9 ps, admission +3.0 ps; top -13.1 ps (router's figure) | whole sign-off runs; `top_first_pass` |
+| Throughput | >= 0.80 cells a cycle admitted and dequeued | 1.000 admitted, 0.915 dequeued; 0.963 with one slice's VOQs drained alone | bench run `workload`, sign-off bench check |
+| Decision to its slice | within 14 cycles of the last beat | at most 14 cycles at the slice's pins | every bench run |
+| Cells at synthesis | slice 20,000, admission 19,000, top 14,000 own | 11,466, 18,599 (`DROP_PROFILES` 9), 21,448 | synthesis at 941 ps |
+| Utilization at the start | slices 54%, admission and top 52% | 53.3%, 51.7%, 50.2% over the L without the notch | `doc/spec.rst` section 8.1, `make targets` |
+| Channels between partitions | at most 12 um | 8 um | top floorplan, `make targets` |
+| SLVT share | at most 25% of cells | 0% at every level | `make targets` |
+| Routing layers | slices M1 to M5, admission M1 to M6, top M1 to M7, M8 and M9 power | held at every level | sign-off routing check, floorplan check |
+| Static IR drop | 3% per rail; 1% in a partition | slice 1.02%, admission 1.06%; top not measured | whole sign-off runs |
+| Coverage | 90% of lines and branches | 99.8% and 98.8% at the top; 99.2% and 96.6% at the slice | sign-off coverage check |
+| Mutants | 26 of 30, 14 of 20 in control | slice 28 and 15; admission 28 and 16; top 25 and 14 | sign-off mutant checks (`doc/verification.rst`, section 6.3) |
+| DRC and LVS | no class of error beyond a stock block's | slice and admission pass both | whole sign-off runs |
+
+## Outline
+
+The outlines are fixed from the areas of the frozen RTL (specification,
+section 8.1). The die areas are 7,139.4 um2 for `aqm_slice`
+(114.97 x 62.10 um, 53.3%), 9,343.3 um2 for `aqm_admit`
+(114.97 x 81.27 um, 51.7%) and 72,020.9 um2 for `aqm_top`, an L of
+244.94 x 392.04 um less a notch of 122.47 x 196.02 um (50.2% of all cells and
+SRAMs).
 
 ## Building and testing
 
@@ -90,12 +121,15 @@ It runs the reference model's tests, synthesizes and places the slice
 through detailed placement, holds that layout to its supplies, macros,
 constraints and floorplan and scan targets, proves its netlist equal to the
 RTL, and runs `signoff run --early` at every level and
-`signoff run --only lock,design,bench,mutants` at every level.
+`signoff run --only lock,design,bench,coverage,mutants` at every level.
 
-Other targets: `make synth LEVEL=...`, `make place LEVEL=...`,
-`make equivalence LEVEL=...`, `make place-all`, and for the partitions
-`make cts`, `make route` and `make final LEVEL=...`. Results go to `build/`, which
-may be a link to a cache folder.
+`make signoff` rebuilds every level from a clean checkout to GDS with its
+views, runs a whole sign-off of each level in turn and then the own checks
+(`scan-shift-all`, `fourstate-all`, `flat-timing`, `targets` and the cases
+that each must fail on). Other targets: `make synth`, `make place`,
+`make final` and `make views` with `LEVEL=...`, `make routed-picture` and
+`make congestion-picture`. Results go to `build/`, which may be a link to a
+cache folder.
 
 ## Repository
 
@@ -104,11 +138,12 @@ may be a link to a cache folder.
 | `rtl/` | SystemVerilog, one module per file: `common/`, `slice/`, `admit/`, `top/` |
 | `models/` | behavioural models of the three SRAM macros and the clock gate cell |
 | `model/` | Python reference model `aqm_model` and its tests |
-| `tb/` | self-checking top-level testbench `aqm_tb`, twelve runs |
+| `tb/` | self-checking top-level testbench `aqm_tb`, twelve runs and a long-packet run |
 | `tests/cases/` | inputs that the project writes, each naming its generator |
 | `constraints/` | SDC of each level and mode, and the version 1 port budgets |
-| `flow/` | floorplan, grid, scan, placement and check scripts, and their make rules |
+| `flow/` | floorplan, grid, scan, placement, tree, routing, views and GDS scripts, the top's own steps, and their make rules |
+| `checks/` | the project's own sign-off checks: scan shift, four-state reset, flat timing, targets |
 | `tools/` | the tool layer: invocations, synthesis script, equivalence job, hooks |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations with the locked limits |
 | `doc/` | specification, interface specification, review table, integration notes, test plan |
-| `runs/` | table of runs and a record of each run that decided something |
+| `runs/` | table of runs, the sign-off record and a record of each run that decided something |
