@@ -731,9 +731,25 @@ holds still.
 9.2 Version 2
 -------------
 
-The budgets are revised once, after the first flat run with extracted
-parasitics across both levels. Version 2 and the flat WNS and TNS of both runs
-are recorded here when that run has been made.
+The budgets are revised once, after a flat run with extracted parasitics
+across both levels. The first flat run, on version 1 and the top's first
+routed layout, is given in the flat timing table. It is set by the top's
+routing violations and detours, so version 2 waits for a flat run on a top
+that routes clean.
+
+========= ====== ============ ============== ==========
+Mode      Corner Setup WNS    Setup TNS      Hold WNS
+========= ====== ============ ============== ==========
+func      SS     -1,765.6 ps  -940,998 ps    +19.6 ps
+func      FF     -504.8 ps    -9,665 ps      +2.7 ps
+shift     SS     +254.7 ps    0              +19.6 ps
+shift     FF     +605.2 ps    0              +2.7 ps
+========= ====== ============ ============== ==========
+
+The partitions' own runs show one revision already: the 800 ps budgets of
+the reply, dequeue and next-pointer inputs leave about 64 ps inside a
+partition at SS, against about 67 ps of buffers that hold at FF needs, so
+these inputs are to get about 760 ps in version 2.
 
 10 Power
 ========
