@@ -246,7 +246,53 @@ Clock skew, port skew  47.3 ps, 35.3 ps
 Clock slew             53.3 ps
 ====================== =================================
 
-11 Not checked
+11 Rebuild on the frozen RTL
+============================
+
+The slice was built again for the cutter's first-cell flag (9f8afb8) and
+with each scan chain starting at the flop nearest ``scan_in`` and ending at
+the one nearest ``scan_out`` (they had been 151 um and 24 um away). The first
+rebuild stopped in the final stage, whose extraction refused 26 nets that
+touch metal of another net. The router had ended its call with 55
+violations, 15 of them shorts, all within x 9 to 14 um and y 24 to 28 um::
+
+    [WARNING DRT-9910] 55 violations are left after 6 rounds; this call does not close the route.
+    [INFO DRT-9984] Why: the count no longer falls.
+
+Two further calls from the same wires left 39 to 91. The place is the
+southwest corner of the register file row, at the east edge of the 10 um
+west band. The row blocks M1 to M4, so the packet inputs whose pins face the
+row, about 275 of them, turn in the band and enter the logic below the row at
+that corner, and the band's vertical tracks (M3 and M5, about 300 after the
+cells' own use) leave almost no room. The band was widened to 12 um, which
+adds about 70 tracks. The next route was clean after one call, in 144 s
+against 7 minutes.
+
+The table compares the whole sign-off runs of the first and the rebuilt
+layout.
+
+====================== ============================ ============================
+Figure                 First layout (45654db)       Rebuilt layout (f577d73)
+====================== ============================ ============================
+Setup slack, SS/TT/FF  -57.0 / +1.1 / +25.5 ps      -95.3 / -17.1 / +17.8 ps
+Hold slack, SS/TT/FF   +22.2 / +17.4 / +8.6 ps      +23.4 / +10.5 / +2.9 ps
+Placed cells           20,514                       20,887
+Utilization            69.3%                        69.7%
+Router and DRC markers 0                            0
+Static IR drop         0.93% (6.5 mV)               1.02% (7.16 mV) on VSS
+Power                  69.5 mW                      69.7 mW
+Clock skew             47.3 ps                      45.6 ps
+====================== ============================ ============================
+
+The run ended with ``SIGNOFF FAIL``. Setup at SS misses on the packet inputs
+into ``u_input.main_entry`` (worst ``pkt_tkeep[41]``) and on the reply inputs,
+setup at TT on the reply inputs alone, and IR on VSS at the register files'
+clock buffer north of the row. Bench, coverage, gate-level simulation from
+every start state, mutants, equivalence, DRC and LVS pass. The wider band
+moved the input registers 2 um further from the row's logic, and the packet
+inputs lost 38 ps at SS.
+
+12 Not checked
 ==============
 
 The register file views are typical-only, so the slack, power and IR figures
