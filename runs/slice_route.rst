@@ -288,9 +288,9 @@ The run ended with ``SIGNOFF FAIL``. Setup at SS misses on the packet inputs
 into ``u_input.main_entry`` (worst ``pkt_tkeep[41]``) and on the reply inputs,
 setup at TT on the reply inputs alone, and IR on VSS at the register files'
 clock buffer north of the row. Bench, coverage, gate-level simulation from
-every start state, mutants, equivalence, DRC and LVS pass. The wider band
-moved the input registers 2 um further from the row's logic, and the packet
-inputs lost 38 ps at SS.
+every start state, mutants, equivalence, DRC and LVS pass. Setup at SS is
+38 ps worse than on the first layout; the paths of the two layouts were not
+compared, so the share of the wider band in that is not known.
 
 12 Not checked
 ==============
