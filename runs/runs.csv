@@ -78,3 +78,4 @@ slice_scan_ends,aqm_slice,7315c04,7_route (violations),,,,,,55,,,slice_route.rst
 slice_west_band,aqm_slice,7315c04,8_final,-186.0,-42713.3,-186.0,-1.1,,0,4667.9,20895,slice_route.rst
 admit_rebuilt,aqm_admit,7315c04,8_final,-77.6,-6652.7,-77.6,-2.7,,0,5818.5,25487,admit_route.rst
 top_final_abstracts,aqm_top,bc15501,5_place,-48.2,-638.1,-48.2,-9.0,,not run,57657.3,43439,top_timing.rst
+top_occupancy_sums,aqm_top,working tree,5_place,-139.7,-3561.7,-139.7,-8.1,,not run,57518.7,42642,top_timing.rst

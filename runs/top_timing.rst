@@ -393,3 +393,10 @@ its two results ahead of the bank select, as the write queue limit does since
 made in this pass. With the partitions' routed views instead of their placed
 abstracts, the same placement reads -150.3 ps, because the views carry the
 slice's own failing packet-input paths to its pins.
+
+A trial that formed both occupancy counts of each bank ahead of the dequeue
+read, with the drain selecting between them, passed the bench but placed at
+-139.7 ps (run ``top_occupancy_sums``, working tree). The worst path moved to
+bank 1's pick register into the partition's next-pointer inputs, so the
+change was withdrawn and the RTL stays as frozen. The placement still moves
+by about 100 ps for a change inside one kept unit.
