@@ -42,12 +42,22 @@ module aqm_bank_ctrl
   output logic        refill_ok
 );
 
-  // Checks start at the first reset, since the state before it is arbitrary.
-  bit checks_armed = 1'b0;
+  // Checks start at the first reset of the minimum length (8 cycles). A
+  // shorter low can come from the arbitrary start state of the reset
+  // registers between the pin and this point.
+  bit [3:0] reset_low_cycles = 4'd0;
+  bit       checks_armed     = 1'b0;
 
   always @(posedge clk) begin
     if (rst_n == 1'b0) begin
-      checks_armed <= 1'b1;
+      if (reset_low_cycles != 4'd15) begin
+        reset_low_cycles <= reset_low_cycles + 4'd1;
+      end
+      if (reset_low_cycles >= 4'd7) begin
+        checks_armed <= 1'b1;
+      end
+    end else begin
+      reset_low_cycles <= 4'd0;
     end
   end
 
