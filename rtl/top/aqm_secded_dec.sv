@@ -101,8 +101,11 @@ module aqm_secded_dec
   assign uncorrectable       = forward_valid ? forward_uncorrectable : decoded_uncorrectable;
 
   // Checks
+  // A word with unknown bits is skipped. The guard is written as a reduction
+  // compare, because the synthesis front end of the mutation run rejects
+  // $isunknown outside a concurrent assertion.
   always_comb begin
-    if (!$isunknown(codeword)) begin
+    if ((^codeword) !== 1'bx) begin
       uncorrectable_exact : assert (decoded_uncorrectable == UNCORRECTABLE[syndrome]);
     end
   end
