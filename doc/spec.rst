@@ -821,4 +821,8 @@ bc15501   Every other module's checks arm the same way. Reason: the
           gate-level bench of the routed admission partition fired
           credit_bound from the same start state. Both changes touch
           assertion code only, which synthesis drops.
+0918997   The decoder's check skips unknown words through a reduction
+          compare instead of ``$isunknown``. Reason: the sign-off's design
+          check found a system task outside an assertion, and its mutant
+          run could not read the RTL.
 ========= ==================================================================
