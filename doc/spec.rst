@@ -534,20 +534,21 @@ its own cells and the four banks fill 49%.
 
 The outline table fixes each outline from the areas of the frozen RTL
 (commit 7315c04) at 941 ps: the cell area at synthesis plus the SRAM area,
-over the core, which lies 1.08 um inside the die on every side. Each
-partition's height is the whole number of row pairs nearest its target at the
-fixed width of 114.97 um, and the L is set by the height of the stack and the
-banks, so the top stays below its 52%.
+over the core, which lies 1.08 um inside the die on its sides. The figures
+are those of ``make targets`` on the final layouts. Each partition's height is
+the whole number of row pairs nearest its target at the fixed width of
+114.97 um, and the L is set by the height of the stack and the banks, so the
+top stays below its 52%.
 
 ================ ========== =========== ============== ============ ========
 Level            Real area  Core at     Outline (um)   Die area     Util.
                  (um2)      target                     (um2)
 ================ ========== =========== ============== ============ ========
-``aqm_slice``    3,606      6,678 at    114.97 x 62.10 7,139.4      53.3%
+``aqm_slice``    3,645      6,750 at    114.97 x 62.10 7,139.4      53.9%
                             54%
-``aqm_admit``    4,611      8,868 at    114.97 x 81.27 9,343.3      51.7%
+``aqm_admit``    4,640      8,923 at    114.97 x 81.27 9,343.3      52.0%
                             52%
-``aqm_top``, all 35,641     68,541 at   L 244.94 x     72,020.9     50.2%
+``aqm_top``, all 35,947     69,129 at   L 244.94 x     72,020.9     50.4%
 cells and SRAMs             52%         392.04, notch
                                         122.47 x 196.02
 ================ ========== =========== ============== ============ ========

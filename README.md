@@ -85,8 +85,8 @@ The table compares each target of the specification with what was measured.
 | Throughput | >= 0.80 cells a cycle admitted and dequeued | 1.000 admitted, 0.915 dequeued; 0.963 with one slice's VOQs drained alone | bench run `workload`, sign-off bench check |
 | Decision to its slice | within 14 cycles of the last beat | at most 14 cycles at the slice's pins | every bench run |
 | Cells at synthesis | slice 20,000, admission 19,000, top 14,000 own | 11,466, 18,599 (`DROP_PROFILES` 9), 21,448 | synthesis at 941 ps |
-| Utilization at the start | slices 54%, admission and top 52% | 53.3%, 51.7%, 50.2% over the L without the notch | `doc/spec.rst` section 8.1, `make targets` |
-| Channels between partitions | at most 12 um | 8 um | top floorplan, `make targets` |
+| Utilization at the start | slices 54%, admission and top 52% | 53.9%, 52.0%, 50.4% over the L without the notch (66.2% to 69.7% after routing) | `make targets` on the final layouts |
+| Channels between partitions | at most 12 um | 8.03 um at the widest | `make targets` on the tops final layout |
 | SLVT share | at most 25% of cells | 0% at every level | `make targets` |
 | Routing layers | slices M1 to M5, admission M1 to M6, top M1 to M7, M8 and M9 power | held at every level | sign-off routing check, floorplan check |
 | Static IR drop | 3% per rail; 1% in a partition | slice 1.02%, admission 1.06%; top not measured | whole sign-off runs |
@@ -98,9 +98,9 @@ The table compares each target of the specification with what was measured.
 
 The outlines are fixed from the areas of the frozen RTL (specification,
 section 8.1). The die areas are 7,139.4 um2 for `aqm_slice`
-(114.97 x 62.10 um, 53.3%), 9,343.3 um2 for `aqm_admit`
-(114.97 x 81.27 um, 51.7%) and 72,020.9 um2 for `aqm_top`, an L of
-244.94 x 392.04 um less a notch of 122.47 x 196.02 um (50.2% of all cells and
+(114.97 x 62.10 um, 53.9%), 9,343.3 um2 for `aqm_admit`
+(114.97 x 81.27 um, 52.0%) and 72,020.9 um2 for `aqm_top`, an L of
+244.94 x 392.04 um less a notch of 122.47 x 196.02 um (50.4% of all cells and
 SRAMs).
 
 ## Building and testing
