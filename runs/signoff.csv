@@ -33,3 +33,13 @@ aqm_slice,setup_slack_ns,-0.095272
 aqm_slice,synth_cells,11466
 aqm_slice,timed_endpoints,12212
 aqm_slice,wire_length_um,206602
+aqm_top,bench_cells_admitted_per_cycle,1
+aqm_top,bench_cells_admitted_per_cycle_from_free_lists,1
+aqm_top,bench_cells_dequeued_per_cycle,0.915
+aqm_top,bench_cycles,8150
+aqm_top,bench_one_slice_dequeued_per_cycle,0.963
+aqm_top,cell_area_um2,8674.63
+aqm_top,core_area_um2,94993.5
+aqm_top,die_area_um2,96027.8
+aqm_top,synth_cells,21439
+aqm_top,wire_length_um,1.43717e+06
