@@ -433,12 +433,38 @@ routed picture and the congestion map above.
 .. image:: ../doc/img/aqm_top_routed.png
    :width: 300
 
-7 Not run
+7 Whole sign-off run
+====================
+
+The layout of ``top_first_pass`` was given one whole sign-off run with
+``--record``, with the partitions' second whole runs beside it. It took
+62 minutes in at most 7 GB and ended with ``SIGNOFF FAIL``: 11 checks
+passed (lock, size, placement, grid, crossings, equivalence, bench,
+coverage, macros and gate-level simulation from every start state among
+them). The layout's unfinished routing set most failures::
+
+    fail opens: 1034 of 72737 signal nets open: net67620 (load_slew69590/Y on M1 at
+         106.659 238.104 um does not reach _09526_/A), ...
+    fail shorts: 672 shorts: VDD to VSS to _00089_ to _00104_, ...
+    fail rule/M2.S.6: 102 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+    error run: [ERROR STA-1670] parasitics/SS.spef line 5110751, syntax error
+
+The extraction wrote two of the open nets with an empty connection section,
+which its timer then refused, so no timing, electrical, power or IR item ran.
+The design, structure, mutant and RTL checks failed on two points of the
+project's own, since mended: a ``$isunknown`` outside an assertion in the
+decoder's check, which the mutant run's front end could not read (0918997),
+and ``apb_penable``, which the register block does not read and which is now
+listed with its reason (b2ef171). A run of those four checks alone on the
+mended state passed design and structure. The levels check failed because
+neither partition passes.
+
+8 Not run
 =========
 
 The first full run is not clean: its layout has 439,693 routing violations,
-so its timing and parasitics are rough and it was not taken to sign-off.
-No sign-off group was run on it. The share of each fix of section 5 in the
+so its timing and parasitics are rough. Its timing was not judged by
+sign-off (section 7). The share of each fix of section 5 in the
 fall of the banks' overflow was not separated from the new placement that
 came with it. The IR check was not run, because it needs the workload's
 power on a final netlist. The sign-off grid group passed 7 of 7 items on
