@@ -23,10 +23,13 @@ fabric-side PCS to the northeast.
 ## Status
 
 The figures come from the runs that the tables name, on the RTL frozen at
-commit 7315c04 (with the two assertion-only changes listed in the
-specification, section 11.1) and the flow as committed up to b2ef171. The
-last `.ci/run` on a clean clone passed on commit 1d35d0f in 20 minutes 42
-seconds.
+commit 7315c04 (with the three assertion-only changes listed in the
+specification, section 11.1) and the flow as committed up to 770bdb0. The
+whole sign-off runs were made on f577d73 (slice), 01ea15e (admission) and
+bc15501 (top), whose layouts the later commits leave unchanged. The last
+`.ci/run` on a clean clone passed on commit f682d6b in 25 minutes 10
+seconds; the commits after it change documents, records and the sign-off
+target only.
 
 The design is **not signed off**. No level has a `SIGNOFF PASS`, and every
 open item stands in `signoff/pending` with its figure and cause.
@@ -60,9 +63,12 @@ Open:
   budgets are to be revised once (version 2) from the flat run.
 - The top's first routed layout is far from clean: global routing still
   overflows by 10,229 tracks, detailed routing was bounded and left 439,693
-  violations, and setup at SS reads -2,870 ps after routing. Its sign-off
-  run could not time it, because the extracted parasitics hold nets whose
-  wires reach none of their pins.
+  violations, and setup at SS reads -2,870 ps after routing. Its whole
+  sign-off run failed on routing (1,034 open nets), LVS (672 shorts) and DRC,
+  and could not time it, because the extracted parasitics hold nets whose
+  wires reach none of their pins (`runs/top_route.rst`, section 7). The flat
+  run across the levels misses functional setup by 1,766 ps at SS for the
+  same reason (`runs/flat_timing.rst`).
 - The top's placement on the partitions' placed abstracts reads -48.2 ps at
   SS, 1.2 ps short of the -47 ps placement target.
 - IR drop in both partitions just over their 1% share (1.02% slice, 1.06%
