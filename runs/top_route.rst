@@ -456,7 +456,8 @@ project's own, since mended: a ``$isunknown`` outside an assertion in the
 decoder's check, which the mutant run's front end could not read (0918997),
 and ``apb_penable``, which the register block does not read and which is now
 listed with its reason (b2ef171). A run of those four checks alone on the
-mended state passed design and structure. The levels check failed because
+mended state (``--only design,structure,mutants,rtl``) passed design,
+structure and RTL, and left the mutant bar open at 25 of 30, as listed. The levels check failed because
 neither partition passes.
 
 8 Not run
