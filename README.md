@@ -27,9 +27,8 @@ commit 7315c04 (with the three assertion-only changes listed in the
 specification, section 11.1) and the flow as committed up to 770bdb0. The
 whole sign-off runs were made on f577d73 (slice), 01ea15e (admission) and
 bc15501 (top), whose layouts the later commits leave unchanged. The last
-`.ci/run` on a clean clone passed on commit f682d6b in 25 minutes 10
-seconds; the commits after it change documents, records and the sign-off
-target only.
+`.ci/run` on a clean clone passed on commit c26998b in 24 minutes 46
+seconds; the commits after it change documents and records only.
 
 The design is **not signed off**. No level has a `SIGNOFF PASS`, and every
 open item stands in `signoff/pending` with its figure and cause.
