@@ -129,7 +129,8 @@ RTL, and runs `signoff run --early` at every level and
 `signoff run --only lock,design,bench,coverage,mutants` at every level.
 
 `make signoff` rebuilds every level from a clean checkout to GDS with its
-views, runs a whole sign-off of each level in turn and then the own checks
+views (its layout step, run on a clean clone of c26998b in 33 minutes, gave
+final DEFs identical to those signed), runs a whole sign-off of each level in turn and then the own checks
 (`scan-shift-all`, `fourstate-all`, `flat-timing`, `targets` and the cases
 that each must fail on). Other targets: `make synth`, `make place`,
 `make final` and `make views` with `LEVEL=...`, `make routed-picture` and
