@@ -42,4 +42,6 @@ define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE 
   -halo [concat $plan_macro_halo $plan_macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 
+level_step pdn_before_grid
+
 pdngen
