@@ -732,11 +732,27 @@ holds still.
 9.2 Version 2
 -------------
 
-The budgets are revised once, after a flat run with extracted parasitics
-across both levels. The first flat run, on version 1 and the top's first
+Version 2 changes only the ports that a partition registers at its input.
+The whole sign-off runs of both partitions missed setup at SS on these
+inputs alone, because their 800 ps left about 64 ps inside a partition at SS
+while hold at FF needed about 29 ps of buffers there, which cost up to 175 ps
+at SS. The table gives the changed rows. Every other budget stays as in
+version 1.
+
+========= ====================================================== ======= ====== ==============
+Partition Ports                                                  Dir.    Inside External delay
+========= ====================================================== ======= ====== ==============
+slice     ``rsp_*``, ``rst_n``                                   in      181 ps 760 ps
+admission ``dq_valid``, ``dq_voq``, ``nx_*``, ``rst_n``          in      181 ps 760 ps
+========= ====================================================== ======= ====== ==============
+
+The top gives up 40 ps on each of these paths. The replies keep 384 ps for
+200 um of wire and the next pointer 760 ps against the estimate of 610 ps.
+A further revision waits for a flat run with extracted parasitics on a top
+that routes clean. The first flat run, on version 1 and the top's first
 routed layout, is given in the flat timing table. It is set by the top's
-routing violations and detours, so version 2 waits for a flat run on a top
-that routes clean.
+routing violations and detours, so it says little about the budgets
+themselves.
 
 ========= ====== ============ ============== ==========
 Mode      Corner Setup WNS    Setup TNS      Hold WNS
@@ -746,11 +762,6 @@ func      FF     -504.8 ps    -9,665 ps      +2.7 ps
 shift     SS     +254.7 ps    0              +19.6 ps
 shift     FF     +605.2 ps    0              +2.7 ps
 ========= ====== ============ ============== ==========
-
-The partitions' own runs show one revision already: the 800 ps budgets of
-the reply, dequeue and next-pointer inputs leave about 64 ps inside a
-partition at SS, against about 67 ps of buffers that hold at FF needs, so
-these inputs are to get about 760 ps in version 2.
 
 10 Power
 ========
