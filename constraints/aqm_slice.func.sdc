@@ -40,7 +40,7 @@ if {![info exists ::view_model]} {
 set_load 5 [all_outputs]
 
 # ------------------------------------------------------------------------------
-# Port budgets, version 1
+# Port budgets, version 2
 # ------------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
@@ -55,7 +55,7 @@ set_output_delay {*}$outside -min 0   [get_ports pkt_tready]
 # Admission requests and replies
 set_output_delay {*}$outside -max 565 [get_ports {req_valid req_voq[*] req_dp[*] req_first req_last req_bytes[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {req_valid req_voq[*] req_dp[*] req_first req_last req_bytes[*]}]
-set_input_delay  {*}$outside -max 800 [get_ports {rsp_valid rsp_admit rsp_addr[*]}]
+set_input_delay  {*}$outside -max 760 [get_ports {rsp_valid rsp_admit rsp_addr[*]}]
 set_input_delay  {*}$outside -min 0   [get_ports {rsp_valid rsp_admit rsp_addr[*]}]
 
 # Cell writes towards the south register stage
@@ -63,7 +63,7 @@ set_output_delay {*}$outside -max 565 [get_ports {cw_valid cw_addr[*] cw_beat[*]
 set_output_delay {*}$outside -min 0   [get_ports {cw_valid cw_addr[*] cw_beat[*] cw_data[*]}]
 
 # Reset and traffic enable from top registers
-set_input_delay  {*}$outside -max 800 [get_ports rst_n]
+set_input_delay  {*}$outside -max 760 [get_ports rst_n]
 set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 set_input_delay  {*}$outside -max 565 [get_ports enable]
 set_input_delay  {*}$outside -min 0   [get_ports enable]

@@ -12,13 +12,13 @@ def   = "build/aqm_slice/final.def"
 gds   = "build/aqm_slice/final.gds"
 
 # ------------------------------------------------------------------------------
-# Port budgets, version 1
+# Port budgets, version 2
 # ------------------------------------------------------------------------------
 
 [[timing.port]]
 name      = ["rsp_*", "rst_n"]
 modes     = ["func"]
-input_ns  = [0.0, 0.800]
+input_ns  = [0.0, 0.760]
 
 [[timing.port]]
 name      = ["*"]
