@@ -205,7 +205,35 @@ Power                  41.8 mW                      41.9 mW
 Clock skew, port skew  22.1 ps, 10.4 ps             20.3 ps, 8.5 ps
 ====================== ============================ ============================
 
-8 Not checked
+8 Budget version 2
+==================
+
+The dequeue, next-pointer and reset inputs got 760 ps in place of 800 ps
+(port budgets, version 2). The layout of 01ea15e, built with version 1, was
+checked again with the new constraints by sign-off's slack group alone (run
+``so_v2_admit``). The dequeue and next-pointer inputs now pass at SS, and
+setup at TT passes (``dq_valid`` at +34.0 ps). Setup at SS misses on the
+slice requests instead::
+
+    fail setup/func/SS: -0.047587 ns (at least 0), req_valid[1] to
+         u_slot.entry[1][35]$_DFFE_PP_/D; 152 of 15788 endpoints miss
+
+The path runs from the 706 ps input through three hold buffers and a
+repair buffer with a fanout of 20, and the slot queue's register is clocked
+35 ps ahead of the mean arrival. This is the same cause as on the inputs of
+section 6: hold buffers on a port path whose capture register stands off the
+mean. The partition has not been laid out again with version 2.
+
+========================= ===================== =====================
+Figure                    Version 1             Version 2
+========================= ===================== =====================
+Setup WNS at SS           -55.8 ps (174 ends)   -47.6 ps (152 ends)
+Worst dequeue input, SS   -55.8 ps              passes
+Setup WNS at TT           -6.0 ps               +29.7 ps
+Hold WNS at FF            +3.0 ps               +3.0 ps
+========================= ===================== =====================
+
+9 Not checked
 =============
 
 The register file views are typical-only, so the slack, power and IR figures

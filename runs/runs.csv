@@ -79,3 +79,5 @@ slice_west_band,aqm_slice,7315c04,8_final,-186.0,-42713.3,-186.0,-1.1,,0,4667.9,
 admit_rebuilt,aqm_admit,7315c04,8_final,-77.6,-6652.7,-77.6,-2.7,,0,5818.5,25487,admit_route.rst
 top_final_abstracts,aqm_top,bc15501,5_place,-48.2,-638.1,-48.2,-9.0,,not run,57657.3,43439,top_timing.rst
 top_occupancy_sums,aqm_top,working tree,5_place,-139.7,-3561.7,-139.7,-8.1,,not run,57518.7,42642,top_timing.rst
+top_late_select,aqm_top,working tree,5_place,-175.9,-8933.6,-175.9,-8.0,,not run,57575.2,42478,top_timing.rst
+top_loop_region,aqm_top,working tree,5_place,-65.5,-2590.1,-65.5,-8.2,,not run,,42184,top_timing.rst

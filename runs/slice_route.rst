@@ -292,7 +292,58 @@ every start state, mutants, equivalence, DRC and LVS pass. Setup at SS is
 38 ps worse than on the first layout; the paths of the two layouts were not
 compared, so the share of the wider band in that is not known.
 
-12 Not checked
+12 Budget version 2
+===================
+
+The reply and reset inputs got 760 ps in place of 800 ps (port budgets,
+version 2). The layout of f577d73, built with version 1, was checked again
+with the new constraints by sign-off's slack group alone (run
+``so_v2_slice``). The reply inputs now pass at SS and TT, and setup at TT
+passes as a whole. Setup at SS still misses on the packet inputs::
+
+    fail setup/func/SS: -0.095272 ns (at least 0), pkt_tkeep[41] to
+         u_input.main_entry[515]$_DFFE_PP_/D; 42 of 5555 endpoints miss
+
+The table compares the two checks of the same layout.
+
+========================= ===================== =====================
+Figure                    Version 1             Version 2
+========================= ===================== =====================
+Setup WNS at SS           -95.3 ps (49 ends)    -95.3 ps (42 ends)
+Worst reply input at SS   -89.0 ps              passes
+Worst reply input at TT   -17.1 ps              +22.9 ps
+Hold WNS at FF            +2.9 ps               +3.0 ps
+========================= ===================== =====================
+
+A new placement and tree with version 2 (in a development build, not
+routed) gave -14.4 ps at placement and -80.2 ps after the tree, where the
+tree stage added 4,741 hold buffers. The causes of the remaining misses were
+read from that build and from the sign-off reports of f577d73:
+
+* The reply registers were clocked 27 ps behind the mean arrival at SS and
+  22 ps behind it at FF in f577d73. In the new tree they stood 12 ps ahead
+  at SS but 4.5 ps behind at FF, because their branch has other buffer
+  sizes. Hold at FF then needs about 33 ps of path (the spread, 8 ps of
+  uncertainty, 7.9 ps of hold time and the 5 ps margin), which costs about
+  three times as much at SS. A leaf of their own, fed higher in the tree so
+  that they stand 15 to 30 ps ahead of the mean at every corner, is the
+  fix. The clocks check allows 47 ps (5% of the period).
+* ``main_entry[512]`` to ``[517]`` hold ``last_byte``, which feeds the
+  byte-count adders at x 106 um, so the placer put ``main_entry[515]`` at
+  (102.5, 2.4) um while the keep pins stand at x 0 and the encoder at x 5 to
+  37 um. Holding these registers near the pins costs their outgoing paths
+  15.6 ps to 152 ps of slack, bit by bit, so the path needs both the register
+  placement and a shorter encoder or a later encode.
+* The drop on VSS is set by the via stacks under the M5 straps, not by the
+  rails' length: the hot spot is 0.5 to 1.2 um from a strap at x 29.28 um,
+  and the register files' own nodes read 6.4 to 6.5 mV. A second set of M5
+  straps over the register file row (a pitch of 5.4 um, east of the west
+  band) doubles the feeds there.
+
+None of these fixes has been built, and the slice has not been routed with
+version 2.
+
+13 Not checked
 ==============
 
 The register file views are typical-only, so the slack, power and IR figures

@@ -400,3 +400,46 @@ read, with the drain selecting between them, passed the bench but placed at
 bank 1's pick register into the partition's next-pointer inputs, so the
 change was withdrawn and the RTL stays as frozen. The placement still moves
 by about 100 ps for a change inside one kept unit.
+
+11 Late select of the occupancy
+===============================
+
+The state of section 10 was placed again (5503bee), and the run repeated
+``top_final_abstracts`` exactly: -48.2 ps, TNS -638.1 ps, hold -9.0 ps. Two
+changes were then tried in a working tree, in this order.
+
+* Each bank formed its occupancy count with and without a dequeue read
+  ahead of ``dq_read`` and let ``dq_read`` pick the count last, with an
+  assertion that the picked count equals the original sum (run
+  ``top_late_select``).
+* The cells between the partition's ``hd_*`` and ``nx_*`` pins and the
+  banks (the OR of the four banks and the head pointer's decode into each
+  bank's dequeue read, 55 cells up to six levels deep) were held during
+  global placement in a box of the column between ``u_admit`` and bank 0,
+  around the partition's pins (run ``top_loop_region``).
+
+The table gives the results on the placed abstracts.
+
+========================= ========= ========== ========= ======= =============================================
+Run                       WNS (ps)  TNS (ps)   Hold (ps) Cells   Worst path
+========================= ========= ========== ========= ======= =============================================
+``top_final_abstracts``   -48.2     -638.1     -9.0      43,439  ``u_admit/hd_ptr[11]`` to bank 2's occupancy
+``top_late_select``       -175.9    -8,933.6   -8.0      42,478  bank 2's SRAM to ``u_admit/nx_ptr[2]``
+``top_loop_region``       -65.5     -2,590.1   -8.2      42,184  bank 2's SRAM to ``u_admit``
+========================= ========= ========== ========= ======= =============================================
+
+In ``top_late_select`` the occupancy path was gone, but the rest of the top
+was placed anew. Bank 2's next pointer was decoded beside its read pins at
+554 ps, and the OR of the banks then took it east to x 235 um, back west to
+x 121 um and north to (123.6, 191.2) um, so it reached ``nx_ptr[2]`` at
+1,027.5 ps. The box of ``top_loop_region`` recovered 110 ps of that. Its
+remaining paths are bank 2's and bank 3's reads into ``u_admit`` (-65.5 ps
+and -52.1 ps), the link delay's stage entries into the descriptor writer's
+bank code (-54.4 ps), ``u_admit`` into ``u_bank1.pick`` (-53.7 ps) and a
+slice's scan output to ``scan_out[0]`` (-52.1 ps). Keeping the dequeue port
+as a unit of its own in synthesis, so that its cells can be held by name,
+was not tried.
+
+Neither change was kept, because neither reached the -47 ps of section 10,
+and the RTL stays as frozen. The bench was not run on the late select.
+The target is still missed by 1.2 ps, on ``top_final_abstracts``.
