@@ -40,8 +40,12 @@ if {![info exists ::view_model]} {
 set_load 5 [all_outputs]
 
 # ------------------------------------------------------------------------------
-# Port budgets, version 1
+# Port budgets, version 2
 # ------------------------------------------------------------------------------
+
+# The inputs registered at the pin keep 181 ps inside, which covers their port
+# buffer and the hold delay that the fast corner asks for. The others keep
+# their version 1 budgets.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -63,7 +67,7 @@ set_output_delay {*}$outside -max 565 [get_ports {lnk_valid lnk_addr[*] lnk_next
 set_output_delay {*}$outside -min 0   [get_ports {lnk_valid lnk_addr[*] lnk_next[*] lnk_eop lnk_trim lnk_bytes[*] lnk_slice[*] lnk_voq[*]}]
 
 # Dequeue requests, registered at the input
-set_input_delay  {*}$outside -max 800 [get_ports {dq_valid dq_voq[*]}]
+set_input_delay  {*}$outside -max 760 [get_ports {dq_valid dq_voq[*]}]
 set_input_delay  {*}$outside -min 0   [get_ports {dq_valid dq_voq[*]}]
 
 # Head pointer, sent unregistered from the head register file in E0
@@ -73,7 +77,7 @@ set_output_delay {*}$outside -max 518 [get_ports {hd_ptr[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {hd_ptr[*]}]
 
 # Next pointer from the bank decoder in E2, registered at the input
-set_input_delay  {*}$outside -max 800 [get_ports {nx_valid nx_ptr[*] nx_linked nx_uncorr}]
+set_input_delay  {*}$outside -max 760 [get_ports {nx_valid nx_ptr[*] nx_linked nx_uncorr}]
 set_input_delay  {*}$outside -min 0   [get_ports {nx_valid nx_ptr[*] nx_linked nx_uncorr}]
 
 # Configuration bus from the core-side register block
@@ -83,7 +87,7 @@ set_output_delay {*}$outside -max 565 [get_ports {cfg_ack cfg_rdata[*] cfg_hit i
 set_output_delay {*}$outside -min 0   [get_ports {cfg_ack cfg_rdata[*] cfg_hit init_done}]
 
 # Reset from the top's distribution register
-set_input_delay  {*}$outside -max 800 [get_ports rst_n]
+set_input_delay  {*}$outside -max 760 [get_ports rst_n]
 set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 
 # Scan

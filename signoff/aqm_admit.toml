@@ -12,7 +12,7 @@ def   = "build/aqm_admit/final.def"
 gds   = "build/aqm_admit/final.gds"
 
 # ------------------------------------------------------------------------------
-# Port budgets, version 1
+# Port budgets, version 2
 # ------------------------------------------------------------------------------
 
 [[timing.port]]
@@ -23,7 +23,7 @@ input_ns  = [0.0, 0.706]
 [[timing.port]]
 name      = ["dq_*", "nx_*", "rst_n"]
 modes     = ["func"]
-input_ns  = [0.0, 0.800]
+input_ns  = [0.0, 0.760]
 
 [[timing.port]]
 name      = ["hd_ptr*"]
