@@ -71,7 +71,7 @@ $(OUT)/%/place/plan.json: $(OUT)/%/place/plan.tcl ;
 
 $(OUT)/%/place/1_floorplan.sha: FORCE $(OUT)/%/synth.v $(OUT)/%/place/plan.tcl flow/floorplan.tcl flow/pdn.tcl \
     flow/pdn_top.tcl flow/setup.tcl $(PNR_CONSTRAINTS_HOOK) $(SLOW_LIBS) constraints/%.func.sdc \
-    $$(call block_inputs,$$*)
+    $$(call block_inputs,$$*) $$(wildcard flow/$$*/pdn_before_grid.tcl)
 	$(call hash_inputs,$*,$(filter-out FORCE $(SLOW_LIBS) %/written,$^) $(@D)/macros.tcl $(@D)/pins.tcl)
 
 $(OUT)/%/place/1_floorplan.odb: $(OUT)/%/place/1_floorplan.sha
