@@ -95,10 +95,30 @@ proc buffer_bare_ports {stage {rule any}} {
       }
     }
     set bare [expr {$rule eq "any" ? $logic > 0 : $buffers == 0}]
+    set port_net [get_nets -of_objects [get_ports [$bterm getName]]]
+    if {$rule ne "any" && $buffers > 0 && $logic > 0 && [$bterm getIoType] eq "INPUT"} {
+      # Setup repair can hang logic on an input's net beside its own
+      # buffer, as it did with req_valid[2] and req_valid[3] of the
+      # admission partition. Only those loads get the new buffer.
+      set loads {}
+      foreach pin [get_pins -of_objects $port_net] {
+        if {[get_property $pin direction] eq "input"
+            && ![string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+          lappend loads $pin
+        }
+      }
+      set box [$bterm getBBox]
+      set units [[ord::get_db_block] getDbUnitsPerMicron]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads -location $location \
+        -buffer_name ${stage}_port_buffer_$count -net_name ${stage}_port_net_$count
+      incr count
+      continue
+    }
     if {!$bare || [llength [$net getITerms]] == 0} {
       continue
     }
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $port_net \
       -buffer_name ${stage}_port_buffer_$count -net_name ${stage}_port_net_$count
     incr count
   }
