@@ -205,9 +205,81 @@ Power                  41.8 mW                      41.9 mW
 Clock skew, port skew  22.1 ps, 10.4 ps             20.3 ps, 8.5 ps
 ====================== ============================ ============================
 
-8 Not checked
+8 Budget version 2 and the pin registers
+========================================
+
+The inputs registered at the pin (``dq_*``, ``nx_*`` and ``rst_n``) now have
+760 ps outside and 181 ps inside. The partition was built again from
+synthesis with only that change (``admit_budget_v2``) and given the
+slack, clocks, electrical and ir checks. Setup passes at every corner, and
+hold at the fast corner misses on one next-pointer input::
+
+    fail hold/func/FF: -0.000808 ns (at least 0), nx_ptr[11] to u_dequeue.next_ptr[11]$_DFF_P_/D;
+         2 of 15788 endpoints miss, by 0.00107 ns in all
+    fail port_buffers: 2 ports meet logic with no buffer or pad between: req_valid[2], req_valid[3]
+    fail drop/VDD: 1.0574 % (at most 1), 7.4 mV at u_dequeue_copy.u_macro (30.954, 15.024)
+
+Every setup path at the slow corner ended within 2 ps of zero, from
+``nx_ptr[5]`` (+0.1 ps) to ``req_valid[1]`` (+1.9 ps). The next-pointer
+path still carries three buffers (about 110 ps at SS), two of them RVT hold
+buffers, because its register sat only 2 to 6 ps ahead of the mean at the
+fast corner, where hold asks for about 30 ps of path.
+
+The following changes were then made:
+
+- The pin registers are moved to a leaf of their own, fed from the parent
+  of their old leaf or one level above, and the buffer that lands nearest
+  15 ps ahead of the mean at the fast corner is kept, within 40 ps at the
+  slow corner (the window is 47 ps). On the final layout the 25 dequeue and
+  next-pointer registers hang on a BUFx4 one level up, estimated 20.0 ps
+  ahead at FF and 35.8 ps at SS, and the reset register on a BUFx6f.
+- Setup repair after the tree moved logic of ``req_valid[2]`` and
+  ``req_valid[3]`` from behind their port buffer onto the port net, and
+  the later buffering skipped any port that still reached a buffer. Such
+  loads now get a BUFx6f at the pin after each repair.
+- The macro grid adds M5 straps at 1.8 um over the register files, three
+  to four per supply over the 64x64 copy where the core straps gave two.
+
+Two other trials were withdrawn. Holding every input net against change
+from before the tree (``admit_held_inputs``) kept the port buffers but cost
+the request paths a second buffer. A setup margin of 10 ps
+(``admit_setup_margin``) made repair strip the buffers of ten ports, and
+each came back unsized after repair.
+
+The port buffer put back on ``req_valid[2]`` costs the request paths about
+40 ps, because the pin still carries the wire to the repair's own buffer::
+
+    706.0  918.7 v input external delay
+     11.5  930.3 v req_valid[2] (in)
+     40.0  970.3 v route_port_buffer_410220/Y (BUFx6f_ASAP7_75t_L)
+     42.8 1013.1 v remap5064/Y (AND2x4_ASAP7_75t_L)
+    -58.2   slack (VIOLATED)
+
+The table gives the flow's own figures on its extraction, which read about
+15 ps worse than sign-off at the slow corner.
+
+===================== =============== ================= =================
+Figure                Budget 2 alone  Held input nets   Pin leaves (final)
+===================== =============== ================= =================
+Setup at SS, worst    -15.1 ps        -37.4 ps          -58.2 ps
+Setup TNS at SS       -230 ps         -3,805 ps         -4,194 ps
+Hold at FF, worst     -9.9 ps         -4.5 ps           -1.3 ps
+Cells                 25,544          25,968            25,821
+Cell area             5,836.5 um2     5,836.0 um2       5,856.8 um2
+Router markers        0               0                 0
+Ports left bare       2               0                 0
+===================== =============== ================= =================
+
+9 Not checked
 =============
 
-The register file views are typical-only, so the slack, power and IR figures
-are estimates. The gate-level bench was not run again after the assertions'
-arming changed.
+The time set for this work ran out before the final layout
+(``admit_pin_leaves``) had a sign-off check, so its slack, clocks,
+electrical, ir, power, drc, lvs, routing, placement, grid and gatesim
+figures are not known. Its IR drop with the new straps was not measured.
+The register file views are typical-only, so every slack, power and IR
+figure above is an estimate.
+The gate-level bench was not run again after the assertions' arming
+changed. The request inputs will need their own work: the port buffer at
+the pin and the register clocks of ``u_slot`` (about 10 ps ahead of the
+reference at SS) cost their setup.

@@ -79,3 +79,7 @@ slice_west_band,aqm_slice,7315c04,8_final,-186.0,-42713.3,-186.0,-1.1,,0,4667.9,
 admit_rebuilt,aqm_admit,7315c04,8_final,-77.6,-6652.7,-77.6,-2.7,,0,5818.5,25487,admit_route.rst
 top_final_abstracts,aqm_top,bc15501,5_place,-48.2,-638.1,-48.2,-9.0,,not run,57657.3,43439,top_timing.rst
 top_occupancy_sums,aqm_top,working tree,5_place,-139.7,-3561.7,-139.7,-8.1,,not run,57518.7,42642,top_timing.rst
+admit_budget_v2,aqm_admit,7315c04,8_final,-15.1,-230.3,-15.1,-9.9,,0,5836.5,25544,admit_route.rst
+admit_held_inputs,aqm_admit,7315c04,8_final,-37.4,-3804.7,-37.4,-4.5,,0,5836.0,25968,admit_route.rst
+admit_setup_margin,aqm_admit,7315c04,8_final,-62.4,-6850.3,-62.4,-0.3,,0,5836.7,26018,admit_route.rst
+admit_pin_leaves,aqm_admit,7315c04,8_final,-58.2,-4194.0,-58.2,-1.3,,0,5856.8,25821,admit_route.rst
