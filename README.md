@@ -24,11 +24,17 @@ fabric-side PCS to the northeast.
 
 The figures come from the runs that the tables name, on the RTL frozen at
 commit 7315c04 (with the three assertion-only changes listed in the
-specification, section 11.1) and the flow as committed up to 770bdb0. The
-whole sign-off runs were made on f577d73 (slice), 01ea15e (admission) and
-bc15501 (top), whose layouts the later commits leave unchanged. The last
-`.ci/run` on a clean clone passed on commit c26998b in 24 minutes 46
-seconds; the commits after it change documents and records only.
+specification, section 11.1). The whole sign-off runs were made on f577d73
+(slice), 01ea15e (admission) and bc15501 (top). The port budgets are now at
+version 2 (`constraints/budgets_v2.rst`), which gives the inputs that a
+partition registers at the pin 760 ps in place of 800 ps. The partitions'
+layouts were built with version 1 and have been checked with version 2 by
+sign-off's slack group alone (runs `so_v2_slice` and `so_v2_admit`, on
+981b840's constraints). From 7f1e65f the admission partition's flow
+builds a new layout that sign-off has not checked, and the slice's flow
+gains a port buffer step that it has not been rebuilt with.
+The last `.ci/run` on a clean clone passed on commit 7f1e65f in 22 minutes
+37 seconds; the commits after it change documents only.
 
 The design is **not signed off**. No level has a `SIGNOFF PASS`, and every
 open item stands in `signoff/pending` with its figure and cause.
@@ -40,7 +46,7 @@ Closed:
   at full size, frozen at 7315c04; a self-checking testbench of twelve runs,
   all passing, with 99.8% line and 98.8% branch coverage at the top and the
   mutant bar met at the slice and the admission partition.
-- Constraints of every level and mode with the version 1 port budgets;
+- Constraints of every level and mode with the version 2 port budgets;
   synthesis, floorplan, grid, scan insertion and stitching, placement, clock
   tree, routing, GDS and the per-corner hand-off views (LEF, Liberty at SS,
   TT and FF) of both partitions; the top through routing and a GDS that
@@ -56,10 +62,20 @@ Closed:
 
 Open:
 
-- Setup at SS at both partitions: the 800 ps reply and dequeue input budgets
-  leave about 64 ps inside a partition, against about 67 ps of buffers that
-  hold at FF needs, and the slice's packet inputs miss the 375 ps budget. The
-  budgets are to be revised once (version 2) from the flat run.
+- Setup at SS at both partitions. With version 2 the reply, dequeue and
+  next-pointer inputs pass on the old layouts, and setup at TT passes at
+  both. The slice's old layout still misses by 95.3 ps on its packet inputs
+  (the `last_byte` registers are placed by the byte-count adders, 100 um
+  from the keep pins); the slice has not been laid out again
+  (`runs/slice_route.rst`, section 12). The admission partition laid out
+  with version 2 alone met setup at every corner (run `so_base`, +0.1 ps at
+  SS) but missed hold at FF by 0.8 ps, left two inputs without a port
+  buffer and stayed at 1.06% of IR drop. The flow now clocks its pin
+  registers from a leaf of their own, restores port buffers after repair
+  and adds straps over the register files; that layout
+  (`admit_pin_leaves`) reads -58.2 ps on the request inputs in the flow
+  and has not been checked by sign-off (`runs/admit_route.rst`,
+  section 8).
 - The top's first routed layout is far from clean: global routing still
   overflows by 10,229 tracks, detailed routing was bounded and left 439,693
   violations, and setup at SS reads -2,870 ps after routing. Its whole
@@ -69,10 +85,13 @@ Open:
   run across the levels misses functional setup by 1,766 ps at SS for the
   same reason (`runs/flat_timing.rst`).
 - The top's placement on the partitions' placed abstracts reads -48.2 ps at
-  SS, 1.2 ps short of the -47 ps placement target.
+  SS, 1.2 ps short of the -47 ps placement target. A late select of the
+  banks' occupancy and a placement box for the dequeue loop were tried and
+  placed worse (-175.9 and -65.5 ps, `runs/top_timing.rst`, section 11), so
+  the RTL stays as frozen.
 - IR drop in both partitions just over their 1% share (1.02% slice, 1.06%
-  admission); four unbuffered ports at the admission partition; the top's
-  mutant bar (25 of 30 against 26).
+  admission, before the new straps); the top's mutant bar (25 of 30
+  against 26).
 - The locked limits give `cells` as the plan's cell limits (40,000, 38,000
   and 28,000), which sign-off reads as the planned size; the requirements plan
   20,000, 19,000 and 14,000. The row `limits_cells` of `signoff/pending`
@@ -84,7 +103,7 @@ The table compares each target of the specification with what was measured.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice -95.3 ps, admission -55.8 ps routed; top -2,870 ps routed (router's figure) | whole sign-off runs of the slice (f577d73) and admission (01ea15e); top: `runs/top_route.rst`, run `top_first_pass` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice -95.3 ps, admission -47.6 ps routed (budget version 2); top -2,870 ps routed (router's figure) | slack checks `so_v2_slice` (layout of f577d73) and `so_v2_admit` (layout of 01ea15e); top: `runs/top_route.rst`, run `top_first_pass` |
 | Placed setup at SS, ideal clocks | about 5% of the period (-47 ps) | slice +22.7 ps, admission +18.8 ps, top -48.2 ps | `make place` at 7315c04; top run `top_final_abstracts`, `runs/top_timing.rst` |
 | Hold at FF, 8 ps | slack >= 0 | slice +2.9 ps, admission +3.0 ps; top -13.1 ps (router's figure) | whole sign-off runs; `top_first_pass` |
 | Throughput | >= 0.80 cells a cycle admitted and dequeued | 1.000 admitted, 0.915 dequeued; 0.963 with one slice's VOQs drained alone | bench run `workload`, sign-off bench check |
@@ -146,7 +165,7 @@ cache folder.
 | `model/` | Python reference model `aqm_model` and its tests |
 | `tb/` | self-checking top-level testbench `aqm_tb`, twelve runs and a long-packet run |
 | `tests/cases/` | inputs that the project writes, each naming its generator |
-| `constraints/` | SDC of each level and mode, and the version 1 port budgets |
+| `constraints/` | SDC of each level and mode, and the port budgets of versions 1 and 2 |
 | `flow/` | floorplan, grid, scan, placement, tree, routing, views and GDS scripts, the top's own steps, and their make rules |
 | `checks/` | the project's own sign-off checks: scan shift, four-state reset, flat timing, targets |
 | `tools/` | the tool layer: invocations, synthesis script, equivalence job, hooks |
