@@ -18,9 +18,9 @@ top's netlist and parasitics came from the final stage of the flow
 (``build/aqm_top/final.v`` and ``final.spef``, run ``top_first_pass``), read
 for both corners. The command was::
 
-    make flat-timing FLAT_RUN_aqm_top=build/lead/flat_top CHECKS_OUT=build/lead/checks_out
+    make flat-timing FLAT_RUN_aqm_top=build/RUN/flat_top CHECKS_OUT=build/RUN/checks_out
 
-where ``build/lead/flat_top`` holds links to those two files in the layout of
+where ``build/RUN`` is a scratch folder of the build and ``build/RUN/flat_top`` holds links to those two files in the layout of
 a sign-off run folder.
 
 2 Results

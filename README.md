@@ -27,7 +27,7 @@ commit 7315c04 (with the three assertion-only changes listed in the
 specification, section 11.1). The whole sign-off runs were made on f577d73
 (slice), 01ea15e (admission) and bc15501 (top). The port budgets are now at
 version 2 (`constraints/budgets_v2.rst`), which gives the inputs that a
-partition registers at the pin 760 ps in place of 800 ps. The partitions'
+partition registers at the pin 760 ps in place of 800 ps. Those two
 layouts were built with version 1 and have been checked with version 2 by
 sign-off's slack group alone (runs `so_v2_slice` and `so_v2_admit`, on
 981b840's constraints). From 7f1e65f the admission partition's flow
