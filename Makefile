@@ -48,6 +48,7 @@ CLOCKS_aqm_top   := clk apb_clk
 
 # LVT is listed first and preferred; SLVT is left out of synthesis.
 CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
+SYNTH_VT    := LVT RVT
 SLOW_VT     := LVT RVT
 TYPICAL_VT  := LVT RVT
 FAST_VT     := LVT RVT SLVT
@@ -60,6 +61,7 @@ MACROS     := fakeregfile_64x64 fakeregfile_128x64 fakeram7_2048x39
 MACRO_LIBS := $(foreach macro,$(MACROS),$(NLDM_DIR)/$(macro).lib)
 
 # Macros come last, because the first library sets the units.
+SYNTH_LIBS   := $(call unpacked,$(call kit_libs,SS,$(SYNTH_VT))) $(MACRO_LIBS)
 SLOW_LIBS    := $(call unpacked,$(call kit_libs,SS,$(SLOW_VT))) $(MACRO_LIBS)
 TYPICAL_LIBS := $(call unpacked,$(call kit_libs,TT,$(TYPICAL_VT))) $(MACRO_LIBS)
 FAST_LIBS    := $(call unpacked,$(call kit_libs,FF,$(FAST_VT))) $(MACRO_LIBS)
@@ -89,7 +91,7 @@ include tools/tools.mk
 # Synthesis
 # ------------------------------------------------------------------------------
 
-$(OUT)/%/synth.v: $$(RTL_$$*) constraints/%.func.sdc $(SLOW_LIBS) $(SYNTH_SCRIPT)
+$(OUT)/%/synth.v: $$(RTL_$$*) constraints/%.func.sdc $(SYNTH_LIBS) $(SYNTH_SCRIPT)
 	$(call synthesize,$*,$(@D))
 
 synth: $(LEVEL_DIR)/synth.v
