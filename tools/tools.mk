@@ -44,7 +44,7 @@ define synthesize
 @echo "synthesis of $(1) into $(2)"
 @SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=constraints/$(1).func.sdc \
 SYNTH_RTL="$(RTL_$(1))" SYNTH_BLOCKS="$(BLOCKS_$(1))" \
-SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" \
+SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" \
 SYNTH_THREADS=$(SYNTH_THREADS) \
 $(SYNTH) --run-record $(2)/synth.run.json $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1 \
   || { tail -n 30 $(2)/synth.log; false; }
