@@ -46,11 +46,13 @@ CLOCKS_aqm_top   := clk apb_clk
 # Libraries
 # ------------------------------------------------------------------------------
 
-# LVT is listed first and preferred; SLVT is left out of synthesis.
+# LVT is listed first and preferred. Synthesis maps to LVT and RVT only; the
+# layout's timing repair may also change a cell to SLVT (specification,
+# section 10.2), so every corner of the layout reads all three.
 CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
 SYNTH_VT    := LVT RVT
-SLOW_VT     := LVT RVT
-TYPICAL_VT  := LVT RVT
+SLOW_VT     := LVT RVT SLVT
+TYPICAL_VT  := LVT RVT SLVT
 FAST_VT     := LVT RVT SLVT
 
 kit_libs = $(foreach vt,$(2),$(foreach group,$(CELL_GROUPS), \

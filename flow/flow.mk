@@ -193,7 +193,7 @@ place-picture: doc/img/$(LEVEL)_placed.png
 # own libraries and setup.tcl reads none. The fast corner takes the same
 # threshold voltages as the slow one, so that repair picks from one set. A
 # partition's slow view serves the slow corner and its fast view the fast one.
-CORNER_FAST_LIBS = $(foreach lib,$(FAST_LIBS),$(if $(findstring _SLVT_,$(lib)),,$(lib)))
+CORNER_FAST_LIBS = $(FAST_LIBS)
 corner_env = LIBERTY= BLOCK_LIBS= \
   SLOW_LIBERTY="$(abspath $(SLOW_LIBS))" FAST_LIBERTY="$(abspath $(CORNER_FAST_LIBS))" \
   SLOW_BLOCK_LIBS="$(abspath $(call block_views,$(1),SS.lib))" \

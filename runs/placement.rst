@@ -90,3 +90,60 @@ Level         Setup WNS    Setup TNS   Worst hold Overflow Cells
 
 The slice lost 31 ps against the run with the second setup repair (+5.7 ps)
 and stays within the placement target of -47 ps.
+
+6 SLVT in Timing Repair
+=======================
+
+The specification (section 10.2) lets SLVT cells enter through timing repair,
+up to a quarter of a level's cells, while synthesis maps to LVT and RVT. Until
+now the layout read only the LVT and RVT libraries, so repair could not use
+SLVT at all. The layout's corners now read all three threshold voltages, and
+synthesis keeps its own list of LVT and RVT, so the netlists are unchanged.
+
+Each run below built all three levels from synthesis through placement
+(``make place-all``, 4 threads), on the frozen RTL and budget version 2. The
+first row is main at 1d600b4. The top is placed on the placed abstracts of the
+partitions built in the same run, so the rebuilt partitions of 7f1e65f move it
+as well: ``top_final_abstracts`` (-48.2 ps) rested on older abstracts.
+
+======================== ============= ============ ========= ======= ======== ===========
+Run                      Level         Setup (ps)   Hold (ps) Cells   Overflow SLVT share
+======================== ============= ============ ========= ======= ======== ===========
+``place_base_v2``        ``aqm_slice`` -14.4        -10.8     14,250  1,235    0%
+``place_base_v2``        ``aqm_admit`` +7.7         -10.4     21,365  0        0%
+``place_base_v2``        ``aqm_top``   -114.5       -8.2      42,463  150,651  0%
+``place_slvt_keep_vt``   ``aqm_slice`` -63.6        -10.5     14,701  1,124    0%
+``place_slvt_keep_vt``   ``aqm_admit`` -12.8        -10.5     21,209  0        0%
+``place_slvt_keep_vt``   ``aqm_top``   -443.9       -8.2      45,215  174,422  0%
+``place_slvt``           ``aqm_slice`` +10.4        -10.8     13,912  1,651    18.8%
+``place_slvt``           ``aqm_admit`` +36.3        -10.5     21,601  0        11.4%
+``place_slvt``           ``aqm_top``   +5.0         -11.2     45,661  158,993  22.2%
+======================== ============= ============ ========= ======= ======== ===========
+
+Setup is the worst slack at SS with ideal clocks; a positive figure means
+that no endpoint fails. The SLVT share counts the level's own standard cells
+in the placed DEF (2,607 of 13,904, 2,456 of 21,596 and 10,131 of 45,652),
+taps and fill left out.
+
+In ``place_base_v2`` the top's worst path is an adder chain inside the
+pointer queue (``queue_count[1]`` to ``ptr_low``, nine repair buffers among
+six full adders), followed by bank 1's read into ``u_admit``
+(-107.4 ps), the link delay into the descriptor writer (-106.3 ps) and
+``u_admit`` into bank 2's pick register (-104.5 ps). The slice still misses
+on the keep inputs into the ``last_byte`` bits of ``u_input.main_entry``.
+
+The run ``place_slvt_keep_vt`` also set ``set_opt_config -keep_sizing_vt 1``,
+meant to let SLVT enter only through threshold swaps. It used no SLVT at all
+and was worse at every level, because the repair of ``place_base_v2`` already
+sizes many cells between LVT and RVT (7,538 of 12,867 resized cells in the
+slice's first setup repair), which that setting stops. It was withdrawn.
+
+In ``place_slvt`` every level meets setup at placement. The top's worst
+paths are now bank 3's pick register into ``u_admit`` (+5.0 ps) and bank 2's
+read into the dequeue port's corrected flag (+12.8 ps). The top's share of
+22.2% lies close to the limit of 25%; the clock tree, hold repair and the
+repairs after routing add cells, and the share has to be counted again on
+the routed layouts. The global-route estimate at the top rose by 8,342
+tracks over ``place_base_v2``, with 3,198 more cells.
+
+The pictures ``doc/img/aqm_*_placed.png`` are drawn from ``place_slvt``.

@@ -85,3 +85,12 @@ admit_budget_v2,aqm_admit,7315c04,8_final,-15.1,-230.3,-15.1,-9.9,,0,5836.5,2554
 admit_held_inputs,aqm_admit,7315c04,8_final,-37.4,-3804.7,-37.4,-4.5,,0,5836.0,25968,admit_route.rst
 admit_setup_margin,aqm_admit,7315c04,8_final,-62.4,-6850.3,-62.4,-0.3,,0,5836.7,26018,admit_route.rst
 admit_pin_leaves,aqm_admit,7315c04,8_final,-58.2,-4194.0,-58.2,-1.3,,0,5856.8,25821,admit_route.rst
+place_base_v2,aqm_slice,7315c04,5_place,-14.4,-28.8,-14.4,-10.8,1235,not run,4143.1,14250,placement.rst
+place_base_v2,aqm_admit,7315c04,5_place,0.0,0.0,7.7,-10.4,0,not run,5460.0,21365,placement.rst
+place_base_v2,aqm_top,7315c04,5_place,-114.5,-8308.9,-114.5,-8.2,150651,not run,57521.0,42463,placement.rst
+place_slvt_keep_vt,aqm_slice,7315c04,5_place,-63.6,-2680.4,-63.6,-10.5,1124,not run,4236.7,14701,placement.rst
+place_slvt_keep_vt,aqm_admit,7315c04,5_place,-12.8,-47.6,-12.8,-10.5,0,not run,5491.4,21209,placement.rst
+place_slvt_keep_vt,aqm_top,7315c04,5_place,-443.9,-184260.6,-443.9,-8.2,174422,not run,58038.4,45215,placement.rst
+place_slvt,aqm_slice,7315c04,5_place,0.0,0.0,10.4,-10.8,1651,not run,4086.0,13912,placement.rst
+place_slvt,aqm_admit,7315c04,5_place,0.0,0.0,36.3,-10.5,0,not run,5471.9,21601,placement.rst
+place_slvt,aqm_top,7315c04,5_place,0.0,0.0,5.0,-11.2,158993,not run,57710.3,45661,placement.rst

@@ -32,9 +32,11 @@ layouts were built with version 1 and have been checked with version 2 by
 sign-off's slack group alone (runs `so_v2_slice` and `so_v2_admit`, on
 981b840's constraints). From 7f1e65f the admission partition's flow
 builds a new layout that sign-off has not checked, and the slice's flow
-gains a port buffer step that it has not been rebuilt with.
+gains a port buffer step that it has not been rebuilt with. The placed
+figures of run `place_slvt` come from the flow of this commit, in which
+timing repair may use SLVT; no level has been routed with it.
 The last `.ci/run` on a clean clone passed on commit 7f1e65f in 22 minutes
-37 seconds; the commits after it change documents only.
+37 seconds.
 
 The design is **not signed off**. No level has a `SIGNOFF PASS`, and every
 open item stands in `signoff/pending` with its figure and cause.
@@ -84,11 +86,10 @@ Open:
   wires reach none of their pins (`runs/top_route.rst`, section 7). The flat
   run across the levels misses functional setup by 1,766 ps at SS for the
   same reason (`runs/flat_timing.rst`).
-- The top's placement on the partitions' placed abstracts reads -48.2 ps at
-  SS, 1.2 ps short of the -47 ps placement target. A late select of the
-  banks' occupancy and a placement box for the dequeue loop were tried and
-  placed worse (-175.9 and -65.5 ps, `runs/top_timing.rst`, section 11), so
-  the RTL stays as frozen.
+- SLVT now enters through timing repair (specification, section 10.2). At
+  placement the top's share is 22.2%, close to the limit of 25%, and the
+  stages after placement have not been run with SLVT at any level
+  (`runs/placement.rst`, section 6).
 - IR drop in both partitions just over their 1% share (1.02% slice, 1.06%
   admission, before the new straps); the top's mutant bar (25 of 30
   against 26).
@@ -104,14 +105,14 @@ The table compares each target of the specification with what was measured.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice -95.3 ps, admission -47.6 ps routed (budget version 2); top -2,870 ps routed (router's figure) | slack checks `so_v2_slice` (layout of f577d73) and `so_v2_admit` (layout of 01ea15e); top: `runs/top_route.rst`, run `top_first_pass` |
-| Placed setup at SS, ideal clocks | about 5% of the period (-47 ps) | slice +22.7 ps, admission +18.8 ps, top -48.2 ps | `make place` at 7315c04; top run `top_final_abstracts`, `runs/top_timing.rst` |
+| Placed setup at SS, ideal clocks | about 5% of the period (-47 ps) | slice +10.4 ps, admission +36.3 ps, top +5.0 ps (no endpoint fails) | run `place_slvt` (`make place-all`), `runs/placement.rst`, section 6 |
 | Hold at FF, 8 ps | slack >= 0 | slice +2.9 ps, admission +3.0 ps; top -13.1 ps (router's figure) | whole sign-off runs; `top_first_pass` |
 | Throughput | >= 0.80 cells a cycle admitted and dequeued | 1.000 admitted, 0.915 dequeued; 0.963 with one slice's VOQs drained alone | bench run `workload`, sign-off bench check |
 | Decision to its slice | within 14 cycles of the last beat | at most 14 cycles at the slice's pins | every bench run |
 | Cells at synthesis | slice 20,000, admission 19,000, top 14,000 own | 11,466, 18,599 (`DROP_PROFILES` 9), 21,448 | synthesis at 941 ps |
 | Utilization at the start | slices 54%, admission and top 52% | 53.9%, 52.0%, 50.4% over the L without the notch (66.2% to 69.7% after routing) | `make targets` on the final layouts |
 | Channels between partitions | at most 12 um | 8.03 um at the widest | `make targets` on the top's final layout |
-| SLVT share | at most 25% of cells | 0% at every level | `make targets` |
+| SLVT share | at most 25% of cells | placed: slice 18.8%, admission 11.4%, top 22.2%; 0% on the routed layouts, built before repair could use SLVT | run `place_slvt`; `make targets` on the routed layouts |
 | Routing layers | slices M1 to M5, admission M1 to M6, top M1 to M7, M8 and M9 power | held at every level | sign-off routing check, floorplan check |
 | Static IR drop | 3% per rail; 1% in a partition | slice 1.02%, admission 1.06%; top not measured | whole sign-off runs |
 | Coverage | 90% of lines and branches | 99.8% and 98.8% at the top; 99.2% and 96.6% at the slice | sign-off coverage check |
