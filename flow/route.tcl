@@ -112,7 +112,10 @@ for {set call 2} {$call <= 3 && [route_violations $reports/7_route_drc.rpt] > 0}
 #  Fill
 # -----------------------------------------------------------------------------
 
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# The filler placer wants a filler of each threshold voltage that stands in
+# the rows, because the implant layers differ.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
