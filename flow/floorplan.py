@@ -403,13 +403,16 @@ def slice_pins(settings, die, core, ports, macros):
 
     # packet input, west edge, south to north
     # Bits at one offset within the four 16-byte lanes stand together, because
-    # the cutter rotates whole lanes and so only mixes those four bits.
+    # the cutter rotates whole lanes and so only mixes those four bits. Each
+    # byte's keep bits stand with its data pins, because a keep bit masks its
+    # eight data bits before both input registers. Kept at the south end,
+    # the keep nets ran up to 50 um along the west band, which they crowded.
     west = ["pkt_tvalid", "pkt_tlast", "pkt_tready"]
     west += ["pkt_tuser[%d]" % b for b in sorted(by_name["pkt_tuser"])]
     for byte in range(16):
         west += ["pkt_tkeep[%d]" % (16 * lane + byte) for lane in range(4)]
-    for offset in range(128):
-        west += ["pkt_tdata[%d]" % (128 * lane + offset) for lane in range(4)]
+        for offset in range(8 * byte, 8 * byte + 8):
+            west += ["pkt_tdata[%d]" % (128 * lane + offset) for lane in range(4)]
     for name, y in zip(west, track_positions("M4", core[1], core[3], len(west))):
         pins.append((name, "west", "M4", die[0], y))
 
