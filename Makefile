@@ -85,6 +85,10 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQNx1_* \
                   DHLx* DLLx* ICGx*DC*
 SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) SDF*
 
+# The layout frees the delay cells, which the pattern *xp* bars, for hold
+# repair: one gives as much delay at the fast corner as two or three BUFx2.
+HOLD_CELLS := HB*xp67_ASAP7*
+
 CHECK_SCRIPT := constraints/check_sdc.tcl
 
 include tools/tools.mk

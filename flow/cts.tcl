@@ -101,9 +101,11 @@ foreach inst [$block getInsts] {
 }
 
 # Each register file gets a buffer of its own beside its clock pins, fed from
-# two levels above the nearest leaf. On a leaf, its two 25 fF pins slowed that
+# three levels above the nearest leaf. On a leaf, its two 25 fF pins slowed that
 # leaf's flops by 80 ps. The earlier clock gives its inputs part of their
-# 50 ps hold time, which otherwise took about three buffers a pin.
+# 50 ps hold time, which otherwise took about three buffers a pin; fed from
+# two levels above, the slice's write data still missed hold by 20 ps on
+# average over 392 pins before repair.
 set units_per_um [$block getDbUnitsPerMicron]
 set macros [dict create]
 foreach pair $macro_clock_pins {
@@ -135,9 +137,11 @@ dict for {name pairs} $macros {
   set net [odb::dbNet_create $block clknet_regfile_$count]
   $net setSigType CLOCK
   set feed [[$best findITerm A] getNet]
-  set above [net_driver $feed]
-  if {$above ne "" && [string match BUF* [[[$above getInst] getMaster] getName]]} {
-    set feed [[[$above getInst] findITerm A] getNet]
+  for {set up 0} {$up < 2} {incr up} {
+    set above [net_driver $feed]
+    if {$above ne "" && [string match BUF* [[[$above getInst] getMaster] getName]]} {
+      set feed [[[$above getInst] findITerm A] getNet]
+    }
   }
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
@@ -171,7 +175,7 @@ set hold_margin 5
 
 repair_design
 repair_timing -setup -setup_margin $plan_setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+repair_hold -hold_margin $hold_margin -max_buffer_percent 40
 buffer_bare_ports cts_repair none
 
 detailed_placement

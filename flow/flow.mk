@@ -13,7 +13,7 @@ flow_setup = flow/setup.tcl $(call place_dir,$(1))/plan.tcl $(PNR_CONSTRAINTS_HO
 define stage_env
 LEVEL=$(1) STAGE_DIR=$(abspath $(call place_dir,$(1))) PLATFORM_DIR=$(PLATFORM_DIR) \
 NETLIST=$(abspath $(OUT)/$(1)/synth.v) SDC=$(abspath constraints/$(1).func.sdc) \
-LIBERTY="$(abspath $(SLOW_LIBS))" DONT_USE="$(DONT_USE_CELLS)" THREADS=$(PNR_THREADS) \
+LIBERTY="$(abspath $(SLOW_LIBS))" DONT_USE="$(DONT_USE_CELLS)" HOLD_CELLS="$(HOLD_CELLS)" THREADS=$(PNR_THREADS) \
 CONSTRAINTS_HOOK=$(abspath $(PNR_CONSTRAINTS_HOOK)) \
 BLOCK_LEFS="$(abspath $(call block_views,$(1),lef))" BLOCK_LIBS="$(abspath $(call block_views,$(1),SS.lib))"
 endef
@@ -207,7 +207,7 @@ endef
 
 # A level's own steps run only in the stages behind the tree, so only those
 # stages hash them.
-corner_setup = $(call flow_setup,$(1)) flow/corners.tcl $(call block_views,$(1),FF.lib) $(wildcard flow/$(1)/*.tcl)
+corner_setup = $(call flow_setup,$(1)) flow/corners.tcl flow/pin_leaves.tcl $(call block_views,$(1),FF.lib) $(wildcard flow/$(1)/*.tcl)
 
 $(OUT)/%/place/6_cts.sha: FORCE $(OUT)/%/place/5_place.odb flow/cts.tcl \
     $$(call corner_setup,$$*) constraints/%.func.sdc $(CORNER_FAST_LIBS)

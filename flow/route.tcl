@@ -75,7 +75,7 @@ level_step route_after_global
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $plan_setup_margin
-repair_timing -hold -hold_margin 0 -max_buffer_percent 5
+repair_hold -hold_margin 0 -max_buffer_percent 5
 buffer_bare_ports route none
 
 global_route -start_incremental

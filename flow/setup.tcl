@@ -54,9 +54,20 @@ proc read_constraints {{mode layout}} {
   }
 }
 
+# Hold repair alone may take the delay cells. Freed for every repair, they
+# served as slew buffers too, one of them 342 ps on a register file's input.
+proc repair_hold {args} {
+  unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  repair_timing -hold {*}$args
+  set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+}
+
 proc load_stage {name {mode layout}} {
   global out plan_routing_layers
   read_db $out/$name.odb
+  # Repair keeps every port's buffer, at its pin. Taken out by setup repair
+  # and put back after it as a BUFx2, an input's buffer cost about 40 ps.
+  set_opt_config -keep_port_buffers 1
   read_constraints $mode
   set_routing_layers -signal $plan_routing_layers -clock $plan_routing_layers
 }
@@ -77,6 +88,39 @@ proc level_step {step} {
 # them out again, and then only a port net that reaches no buffer at all gets
 # a new one, so that the rebuilt fanout of the others stays. The clock and
 # the scan enable are left to the tree and the fanout repair.
+proc swap_port_hold_cell {port_net} {
+  set delay [lindex [$port_net getITerms] 0]
+  set cell [$delay getInst]
+  if {![string match HB* [[$cell getMaster] getName]]} {
+    return 0
+  }
+  set middle [[$cell findITerm Y] getNet]
+  set loads [$middle getITerms]
+  if {[llength $loads] != 2} {
+    return 0
+  }
+  foreach iterm $loads {
+    if {[$iterm getInst] ne $cell} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {![string match BUF* [[$buffer getMaster] getName]] || [[$buffer findITerm A] getNet] ne $middle} {
+    return 0
+  }
+  set far [[$buffer findITerm Y] getNet]
+  foreach iterm [list [$cell findITerm A] [$cell findITerm Y] [$buffer findITerm A] [$buffer findITerm Y]] {
+    $iterm disconnect
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $middle
+  [$cell findITerm A] connect $middle
+  [$cell findITerm Y] connect $far
+  set buffer_place [$buffer getLocation]
+  $buffer setLocation {*}[$cell getLocation]
+  $cell setLocation {*}$buffer_place
+  return 1
+}
+
 proc buffer_bare_ports {stage {rule any}} {
   set block [ord::get_db_block]
   set count 0
@@ -93,6 +137,13 @@ proc buffer_bare_ports {stage {rule any}} {
       } else {
         incr logic
       }
+    }
+    # Hold repair can put its delay cell between an input and the input's
+    # buffer. The two cells change places, so that the buffer meets the pin
+    # again without a second buffer in the path.
+    if {$rule ne "any" && $buffers == 0 && $logic == 1 && [$bterm getIoType] eq "INPUT"
+        && [swap_port_hold_cell $net]} {
+      continue
     }
     set bare [expr {$rule eq "any" ? $logic > 0 : $buffers == 0}]
     set port_net [get_nets -of_objects [get_ports [$bterm getName]]]

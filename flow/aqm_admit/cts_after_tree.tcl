@@ -7,116 +7,13 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+source [file join $flow_dir pin_leaves.tcl]
 
-# -----------------------------------------------------------------------------
-#  Registers at the pins
-# -----------------------------------------------------------------------------
-
-# These inputs enter a register next to the pin, with only the port buffer
-# between. Hold at the fast corner asks for about 30 ps of path against the
-# mean clock, which took three hold buffers and most of the 181 ps inside at
-# the slow corner. Their registers are clocked a little ahead of the mean
-# instead, from a leaf of their own under the parent of their old leaf.
-set capture_ports [get_ports {dq_valid dq_voq[*] nx_valid nx_ptr[*] nx_linked nx_uncorr rst_n}]
-set capture_groups [dict create]
-set seen [dict create]
-foreach port $capture_ports {
-  foreach path [find_timing_paths -from $port -path_delay max -group_path_count 50 -endpoint_path_count 1] {
-    set inst [sta::sta_to_db_inst [[get_property $path endpoint] instance]]
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [dict exists $seen [$inst getName]]} {
-      continue
-    }
-    dict set seen [$inst getName] 1
-    set leaf [[net_driver [$clock_pin getNet]] getInst]
-    dict lappend capture_groups [[[$leaf findITerm A] getNet] getName] $clock_pin
-  }
-}
-
-# -----------------------------------------------------------------------------
-#  Arrivals
-# -----------------------------------------------------------------------------
-
-proc pin_arrival {iterm scene} {
-  set name [get_full_name [sta::db_to_sta_pin $iterm]]
-  with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins $name]]
-  regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
-  expr {($early + $late) / 2}
-}
-
-proc group_arrival {pins scene} {
-  set sum 0.0
-  foreach iterm $pins {
-    set sum [expr {$sum + [pin_arrival $iterm $scene]}]
-  }
-  expr {$sum / [llength $pins]}
-}
-
-set register_mean [dict create]
-dict for {scene pins} [::clock_arrival::sinks clk] {
-  dict set register_mean $scene [::clock_arrival::mean $pins]
-}
-puts "aqm_admit: register mean [dict get $register_mean slow] ps slow, [dict get $register_mean fast] ps fast"
-
-# -----------------------------------------------------------------------------
-#  Leaves
-# -----------------------------------------------------------------------------
-
-# The aim is 15 ps ahead of the mean at the fast corner. The slow corner
-# moves by about 1.8 times as much and must stay within 40 ps, inside the
-# 47 ps (5% of the period) that sign-off allows at every corner.
-set fast_aim 15.0
-set slow_limit 40.0
-set leaf_masters {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set count 0
-# Each group is tried on the parent of its old leaf and one level above.
-dict for {parent_name pins} $capture_groups {
-  set parent [$block findNet $parent_name]
-  set feeds [list $parent]
-  set above [net_driver $parent]
-  if {$above ne "" && [string match BUF* [[[$above getInst] getMaster] getName]]} {
-    lappend feeds [[[$above getInst] findITerm A] getNet]
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $leaf_masters 0]] clkbuf_pin_registers_$count]
-  set net [odb::dbNet_create $block clknet_pin_registers_$count]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  set x 0
-  set y 0
-  foreach iterm $pins {
-    $iterm disconnect
-    $iterm connect $net
-    lassign [pin_centre $iterm] pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
-  }
-  $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
-  $buffer setPlacementStatus PLACED
-
-  set best ""
-  foreach feed $feeds {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $feed
-    foreach master $leaf_masters {
-      $buffer swapMaster [[ord::get_db] findMaster $master]
-      estimate_parasitics -placement
-      set fast_ahead [expr {[dict get $register_mean fast] - [group_arrival $pins fast]}]
-      set slow_ahead [expr {[dict get $register_mean slow] - [group_arrival $pins slow]}]
-      puts [format "aqm_admit: %s on %s, %.1f ps ahead fast, %.1f ps slow" $master [$feed getName] $fast_ahead $slow_ahead]
-      if {$slow_ahead <= $slow_limit && ($best eq "" || abs($fast_ahead - $fast_aim) < $best_error)} {
-        set best [list $feed $master]
-        set best_error [expr {abs($fast_ahead - $fast_aim)}]
-      }
-    }
-  }
-  if {$best eq ""} {
-    set best [list $parent [lindex $leaf_masters 0]]
-  }
-  lassign $best feed master
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $feed
-  $buffer swapMaster [[ord::get_db] findMaster $master]
-  puts "aqm_admit: [llength $pins] pin registers under [$buffer getName] ($master) from [$feed getName]"
-  incr count
-}
+# The dequeue, next-pointer and reset inputs get 181 ps inside and enter a
+# register next to the pin. The requests, with 235 ps, stay on the tree: on
+# leaves of their own their 160 registers took 75 ps of clock slew. The slow
+# corner moves about 1.7 times as far as the fast one and stays within
+# 32 ps, inside the 47 ps (5% of the period) that sign-off allows, because
+# every picosecond ahead comes off these inputs' setup slack at SS.
+clock_pin_registers [get_ports {dq_valid dq_voq[*] nx_valid nx_ptr[*] nx_linked nx_uncorr rst_n}] 15.0 32.0
 estimate_parasitics -placement
