@@ -311,3 +311,64 @@ The gate-level bench was not run again after the assertions' arming
 changed. The request inputs will need their own work: the port buffer at
 the pin and the register clocks of ``u_slot`` (about 10 ps ahead of the
 reference at SS) cost their setup.
+
+11 Delay cells, kept port buffers and pin leaves
+================================================
+
+The partition was laid out again on the frozen RTL with the flow changes
+below, made for both partitions, and each layout was checked by sign-off's
+slack, electrical and clocks groups alone (``--only``). Timing repair may use
+SLVT (``runs/placement.rst``, section 6).
+
+* Hold repair alone may take the delay cells HB1xp67 to HB4xp67, which the
+  kit's pattern ``*xp*`` bars. Freed for every repair, they also served as
+  slew buffers, one of them 342 ps on a register file input of the slice.
+* Each register file's clock buffer is fed three levels above the nearest
+  leaf in place of two. Before repair, the slice's write-data pins then
+  missed hold by 10,902 ps in all against 21,848 ps.
+* Repair keeps every port's buffer at its pin
+  (``set_opt_config -keep_port_buffers 1``), so no port buffer is put back
+  unsized after repair. Where hold repair puts its delay cell between an input
+  and its buffer, the two cells change places, because the route stage
+  otherwise added a second port buffer behind the delay cell.
+* The pin-register leaves of section 8 are a shared procedure
+  (``flow/pin_leaves.tcl``), with BUFx8 and BUFx12 leaves only and the slow
+  corner held within 32 ps of the mean. A loop variable named ``level`` in
+  the tree stage had overwritten the level's name, so in ``admit_kept_ports``
+  the step was skipped without a message.
+
+The table gives sign-off's figures for each layout.
+
+======================== ========== ========= ======== ======= ===========================================
+Run                      Setup SS   Ends      Hold FF  Clocks  Change
+======================== ========== ========= ======== ======= ===========================================
+``so_v2_admit``          -47.6 ps   152       +3.0 ps  pass    layout of 01ea15e (section 9)
+``admit_kept_ports``     -13.3 ps   19        +4.9 ps  n/a     delay cells, register file clocks, kept port
+                                                                buffers, pin leaves skipped
+``admit_request_leaves`` -31.5 ps   108       +9.7 ps  fail    pin leaves for the requests as well, BUFx4
+                                                                leaves allowed (withdrawn)
+``admit_pin_leaves_2``   -8.6 ps    46        +5.5 ps  pass    requests back on the tree, BUFx8 and BUFx12
+                                                                leaves, hold cells swapped behind port buffers
+======================== ========== ========= ======== ======= ===========================================
+
+In ``admit_kept_ports`` the worst paths ran from ``rst_n`` and the dequeue
+inputs through a port buffer, a delay cell and a second port buffer, into
+registers on ordinary leaves 43 ps ahead of the mean at SS. In
+``admit_request_leaves`` a BUFx4 leaf left 171 clock pins at 75 ps of slew at
+TT (limit 60). In ``admit_pin_leaves_2`` the remaining misses are the
+request inputs into the slot queue, by at most 8.6 ps::
+
+    fail setup/func/SS: -0.008604 ns (at least 0), req_valid[1] to
+         u_slot.entry[1][16]$_DFFE_PP_/D; 46 of 15788 endpoints miss
+
+Electrical passes, so no port is left without a buffer. The IR drop with the
+straps of section 8 is 0.954% (6.68 mV) against the 1% share, and power
+41.9 mW (``--only ir,power`` on the same layout). The flow's own final report
+reads -28.4 ps at SS and +0.6 ps of hold at FF, with 25,090 cells.
+
+12 Not checked
+==============
+
+No whole sign-off run was made on ``admit_pin_leaves_2``, so DRC, LVS,
+routing, gate-level simulation and the other groups are not known for it.
+The last 8.6 ps were not closed by an ECO.

@@ -94,3 +94,13 @@ place_slvt_keep_vt,aqm_top,7315c04,5_place,-443.9,-184260.6,-443.9,-8.2,174422,n
 place_slvt,aqm_slice,7315c04,5_place,0.0,0.0,10.4,-10.8,1651,not run,4086.0,13912,placement.rst
 place_slvt,aqm_admit,7315c04,5_place,0.0,0.0,36.3,-10.5,0,not run,5471.9,21601,placement.rst
 place_slvt,aqm_top,7315c04,5_place,0.0,0.0,5.0,-11.2,158993,not run,57710.3,45661,placement.rst
+slice_slvt,aqm_slice,7315c04,8_final,-392.7,-86839.9,-392.7,-11.9,,0,4618.1,20459,slice_route.rst
+slice_hold_cells,aqm_slice,7315c04,8_final,-233.5,-58391.8,-233.5,-15.5,,0,4481.6,19991,slice_route.rst
+slice_input_band,aqm_slice,7315c04,7_route (stopped),-1340.6,,-1340.6,,,not run,,,slice_route.rst
+slice_kept_ports,aqm_slice,7315c04,8_final,-113.6,-16520.1,-113.6,1.1,,0,4444.1,18778,slice_route.rst
+slice_reply_leaves,aqm_slice,7315c04,8_final,-246.7,-39467.2,-246.7,-1.9,,0,4464.5,19005,slice_route.rst
+slice_reply_leaves_2,aqm_slice,7315c04,8_final,-87.5,-13936.8,-87.5,-1.3,,0,4449.3,18875,slice_route.rst
+admit_hold_cells,aqm_admit,7315c04,8_final,-92.4,-7209.6,-92.4,-1.3,,0,5721.6,25398,admit_route.rst
+admit_kept_ports,aqm_admit,7315c04,8_final,-30.4,-1536.1,-30.4,-2.7,,0,5709.4,25224,admit_route.rst
+admit_request_leaves,aqm_admit,7315c04,8_final,-52.7,-3483.0,-52.7,0.2,,0,5687.1,24946,admit_route.rst
+admit_pin_leaves_2,aqm_admit,7315c04,8_final,-28.4,-2210.9,-28.4,0.6,,0,5702.4,25090,admit_route.rst

@@ -343,7 +343,79 @@ read from that build and from the sign-off reports of f577d73:
 None of these fixes has been built, and the slice has not been routed with
 version 2.
 
-13 Not checked
+13 Delay cells, keep pins and reply leaves
+==========================================
+
+The slice was laid out again on the frozen RTL with budget version 2 and
+with timing repair allowed to use SLVT (``runs/placement.rst``, section 6).
+The first such layout fell apart at global routing. After the tree its
+setup read -56.7 ps, the tree stage had added 4,175 hold buffers (+8.1% of
+area) beside the packet inputs and the register files, and on global routes
+setup read -418.9 ps on 2,436 endpoints, with 17% of the die over the
+router's capacity around the northwest corner. The flow's final figure was
+-392.7 ps (``slice_slvt``). The same flow without SLVT read -652.7 ps on
+global routes and was stopped.
+
+A probe after the tree, before repair, counted the hold misses at FF by
+start and end. Two groups took most of them: the packet data into the
+input registers (810 ends, about -12 ps each) and the cutter's carry
+registers into the register files' write pins (392 ends, -20 ps on
+average, down to -49.5 ps). The following changes were made, each on a
+figure of a run.
+
+* Hold repair alone may take the delay cells, and each register file's clock
+  buffer is fed three levels above the nearest leaf in place of two. The
+  probe's total hold miss fell from 21,848 ps to 10,902 ps and the tree
+  stage added 2,030 hold cells (``slice_hold_cells``, flow -233.5 ps).
+* The delay cells had also served as slew buffers on global routes, one of
+  them 342 ps on a register file's write data. They are now freed for hold
+  repair only.
+* Each byte's keep pins stand among its 32 data pins. A keep bit masks its
+  eight data bits before both input registers, and from the south end of
+  the edge the keep nets ran up to 50 um north along the west band.
+* Repair keeps every port's buffer at its pin, and a delay cell that hold
+  repair puts between an input and its buffer changes places with it.
+* The reply and reset registers are clocked from a leaf of their own
+  (``flow/aqm_slice/cts_after_tree.tcl``), aiming 15 ps ahead of the mean at
+  FF and at most 32 ps at SS.
+
+A fence for the input stage in a 24 um band next to the pins
+(``slice_input_band``) met setup after the tree (+0.5 ps) but crowded the
+input stage's outputs into the row's southwest corner, where global routing
+asked for 2,046% of the tracks and setup read -1,340 ps. It was withdrawn.
+
+The table gives sign-off's slack, electrical and clocks groups (``--only``)
+on the layouts that were checked.
+
+====================== ========= ===== ======== ====== ======================================================
+Run                    Setup SS  Ends  Hold FF  Clocks Change
+====================== ========= ===== ======== ====== ======================================================
+``so_v2_slice``        -95.3 ps  42    +3.0 ps  pass   layout of f577d73 (section 12)
+``slice_kept_ports``   -37.7 ps  25    +9.0 ps  pass   delay cells, register file clocks, keep pins, kept port
+                                                       buffers
+``slice_reply_leaves`` -146.1 ps 63    +3.4 ps  pass   reply leaf, BUFx4 leaves allowed
+``slice_reply_leaves_2`` -22.6 ps 21   +4.9 ps  pass   BUFx8 and BUFx12 leaves, delay cells swapped behind port
+                                                       buffers
+====================== ========= ===== ======== ====== ======================================================
+
+In ``slice_kept_ports`` only the reply inputs missed, through three hold
+buffers into registers 37 ps ahead of the mean at SS. In
+``slice_reply_leaves`` the route stage's repair came out differently and the
+``last_byte`` bits missed again, by 146.1 ps, behind a port buffer, a delay
+cell, a second port buffer and eight repeaters. In ``slice_reply_leaves_2``
+the packet inputs pass, and the reply inputs miss by at most 22.6 ps::
+
+    fail setup/func/SS: -0.02256 ns (at least 0), rsp_valid to
+         u_cell_write.reply_valid$_SDFF_PP0_/D; 21 of 5555 endpoints miss
+
+The reply registers stand 39 ps ahead of the mean at SS on their leaf, and
+still take two hold buffers (58 ps at SS), with 4.9 ps of hold slack left at
+FF, so neither the clock nor the buffers can give the 22.6 ps alone. The
+flow's own final figure for this layout is -87.5 ps at SS, with 18,875
+cells; the route stage's estimates read 60 to 200 ps worse than sign-off on
+these layouts.
+
+14 Not checked
 ==============
 
 The register file views are typical-only, so the slack, power and IR figures
