@@ -2326,6 +2326,39 @@ module aqm_tb;
     end
     wait_cycles(600);
 
+    // A second backlog, of which bank 0's pointers come back first and back
+    // to back while the refused traffic pauses. The pointer queue fills in
+    // each pause, so a release and the return of a cell refused just before
+    // it are listed on bank 0 in one cycle, and the release links to the
+    // return.
+    for (int dp = 0; dp < 4; dp++) begin
+      set_profile(0, dp, 16'hFFFF, 16'hFFFF, 8'd0, 16'hFFFF);
+      set_profile(1, dp, 16'hFFFF, 16'hFFFF, 8'd0, 16'd2);
+    end
+    reg_write(REG_COMMIT, 32'd1);
+    release_hold = 1'b1;
+    wait_cycles(1200);
+    for (int dp = 0; dp < 4; dp++) begin
+      set_profile(0, dp, 16'd0, 16'd0, 8'd0, 16'hFFFF);
+      set_profile(1, dp, 16'd0, 16'd0, 8'd0, 16'hFFFF);
+    end
+    reg_write(REG_COMMIT, 32'd1);
+    release_bank0_burst = 1'b1;
+    bank0_bursting      = 1'b1;
+    release_hold        = 1'b0;
+    foreach (held_queue[i]) begin
+      held_queue[i].due = cycle;
+    end
+    for (int pause = 0; pause < 8; pause++) begin
+      stop_traffic();
+      wait_cycles(40);
+      start_traffic(64, 480, 16);
+      for (int s = 0; s < SLICES; s++) begin
+        feed_voq_base[s] = 0;
+      end
+      wait_cycles(24);
+    end
+
     // Open again, so the pointers released last become placeholders that
     // the scheduler's probes read while their VOQs are empty
     stop_traffic();
