@@ -197,7 +197,11 @@ Review, section 2, and the second review's cases as in its section 4.
        trimmed at two cells, their heads dequeued as soon as announced, and the fabric's bank
        0 pointers returned in bursts of 48 or more. Then every cell is refused while the
        fabric returns its backlog at full rate, so unused slot pointers and releases reach the
-       free lists together. With the fabric holding its pointers, every VOQ then takes one
+       free lists together. The traffic is then admitted for 1,200 cycles with the fabric
+       holding every pointer, and refused again while bank 0's held pointers are released back
+       to back. It is paused and restarted eight times, and in each pause the pointer queue
+       fills, so a release and the return of a cell refused just before meet on bank 0's list
+       in one cycle. With the fabric holding its pointers, every VOQ then takes one
        cell in each of four rounds and is read once more when empty, so each new placeholder
        from the free lists is decoded and CORR_COUNT must stay 0. Traffic then opens again. No
        lost write and no stale read show as a wrong or empty answer
@@ -389,27 +393,28 @@ request queue in ``aqm_slice_requester``, the idle arm of the response bus in
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, from
 the text of each expression, so the draw moves where the RTL changes. The
-mutant table gives the outcome at the top on the RTL as of commit 321be24 with
-the bench as of commit e527ef6.
+mutant table gives the outcome at the top on the frozen RTL with the bench as
+of commit 9cd6a51 (run ``so_mut1``, ``--only bench,mutants``).
 
 ============= ====== ==== ========== ======== ====== ======
 Draw          Caught Hung Equivalent Survived Result Bar
 ============= ====== ==== ========== ======== ====== ======
-all modules   25     0    3          5        25/30  26/30
+all modules   26     0    3          4        26/30  26/30
 control logic 13     1    2          6        14/20  14/20
 ============= ====== ==== ========== ======== ====== ======
 
-On the RTL as of commit c5e590b the top's draw over all modules gave 24 of 30.
-The dequeue port of commit 321be24 moved the draw there, so its survivor (a
-bank read result raised for an error answer) is no longer drawn. The ecc run's
-rapid requests now show that case, because an error answer that counted a
-corrected head would raise CORR_COUNT. The probes added for the survivors of
-both levels are the slope and band probes of the incast run, the commit swaps
-of the apb run, the rapid requests of the ecc run and the placeholder reads of
-the bank_stress run (section 4).
+On the RTL as of commit c5e590b the top's draw over all modules gave 24 of 30,
+and on the bench as of commit e527ef6 it gave 25. The release phase of the
+bank_stress run (section 4) catches the 26th, check bit 5 of a release's list
+word stuck at 0 in bank 0: under that mutant the placeholder reads decode a
+corrected word and CORR_COUNT reads 0x14 instead of 0. The probes added
+earlier for the survivors of both levels are the slope and band probes of the
+incast run, the commit swaps of the apb run, the rapid requests of the ecc run
+and the placeholder reads of the bank_stress run.
 
-The survivors table lists the five survivors over all modules at the top and
-why no run shows them.
+The survivors table lists the four survivors over all modules at the top and
+why no run shows them. Three of them cannot change any pin, as the probes
+named there showed over all twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -419,26 +424,35 @@ why no run shows them.
      - Reason
    * - ``aqm_admit_packet``: a first cell no longer refused while its slice's
        end-marker reserve is empty
-     - the reserve is empty only after an end-marker found no slot pointer, and
-       it refills at the next unused pointer or idle slot. A run would need a
-       first cell in that window with more than eight pointers free, which no
-       pin sequence sets up with a known outcome
+     - the case occurs (six times in a short-packet shortage phase of the
+       ptr_low run that was tried), but the bench allows refusals during a
+       shortage and the stale reserve is seldom spent afterwards. A test that
+       judges it needs the pointer supply exact to the cycle, which the
+       scoreboard does not model. The phase caught nothing and was not kept
    * - ``aqm_slice_input``: skid gate open in every cycle
-     - the skid register is used only with the holding buffer full, which no
-       input reaches (section 6.2)
+     - the skid register is loaded only when the cutter cannot take a beat,
+       which needs all 16 buffer slots in use. A probe over all twelve runs
+       saw at most four slots in use and the skid never loaded
    * - ``aqm_free_lists``: reset value of the list head's check bits stuck at 0
-     - every bank pops its list head after initialisation, which replaces the
-       reset value before a release or return can be linked to it
+     - after every core reset each bank's first refill read commits two cycles
+       after initialisation ends and replaces those bits. No release or return
+       reaches a list before TRAFFIC_EN is set over APB, which a probe saw at
+       least 880 cycles later
    * - ``aqm_cw_stage``: gate of ``cw1`` open in every cycle
-     - the stage then loads the slice's outputs in every cycle, and these hold
-       their values between beats, so no pin changes
-   * - ``aqm_desc_writer``: check bit 5 of a release's list word stuck at 0 in
-       bank 0, where the release links to a return listed in the same cycle
-     - bank_stress reads every placeholder that four rounds of 256 cells take
-       from the free lists, and CORR_COUNT stayed 0 under this mutant. Such a
-       word needs a release and a return to be listed in bank 0 in one cycle,
-       with the pointer queue full and bank 0's pointers held ahead at their
-       limit, and it is not known whether the run writes one
+     - the slice's cell-write outputs are registers behind a gate of their own
+       and change only when a beat leaves, so the stage captures the same value
+       with its gate open. In reset both gates are open, and both resets fall
+       and rise in the same cycles
+
+The control draw's survivors are the same skid gate (twice more), the same
+free-list check bits, the reset of ``inject_late`` in the descriptor writer,
+the slot-unused term of ``aqm_admit_packet`` and an inverted header condition
+of the cutter. The reset of ``inject_late`` matters for one cycle inside the
+reset, while ``ecc_inject_done`` and the register block are held, and the
+ECC_INJECT request itself is cleared by the reset. The slot-unused mutant
+returns an admitted cell's pointer in the cycle of that cell's link, and the
+delay line keeps the link and drops the return. The cutter's header condition
+has not been examined.
 
 6.3.1 Admission Level
 ~~~~~~~~~~~~~~~~~~~~~

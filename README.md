@@ -35,8 +35,8 @@ builds a new layout that sign-off has not checked, and the slice's flow
 gains a port buffer step that it has not been rebuilt with. The placed
 figures of run `place_slvt` come from the flow of this commit, in which
 timing repair may use SLVT; no level has been routed with it.
-The last `.ci/run` on a clean clone passed on commit 7f1e65f in 22 minutes
-37 seconds.
+The last `.ci/run` on a clean clone passed on commit 52204a2 in 23 minutes
+22 seconds.
 
 The design is **not signed off**. No level has a `SIGNOFF PASS`, and every
 open item stands in `signoff/pending` with its figure and cause.
@@ -47,7 +47,7 @@ Closed:
   integration notes and test plan; the Python reference model; the whole RTL
   at full size, frozen at 7315c04; a self-checking testbench of twelve runs,
   all passing, with 99.8% line and 98.8% branch coverage at the top and the
-  mutant bar met at the slice and the admission partition.
+  mutant bar met at every level.
 - Constraints of every level and mode with the version 2 port budgets;
   synthesis, floorplan, grid, scan insertion and stitching, placement, clock
   tree, routing, GDS and the per-corner hand-off views (LEF, Liberty at SS,
@@ -91,8 +91,7 @@ Open:
   stages after placement have not been run with SLVT at any level
   (`runs/placement.rst`, section 6).
 - IR drop in both partitions just over their 1% share (1.02% slice, 1.06%
-  admission, before the new straps); the top's mutant bar (25 of 30
-  against 26).
+  admission, before the new straps).
 - The locked limits give `cells` as the plan's cell limits (40,000, 38,000
   and 28,000), which sign-off reads as the planned size; the requirements plan
   20,000, 19,000 and 14,000. The row `limits_cells` of `signoff/pending`
@@ -116,7 +115,7 @@ The table compares each target of the specification with what was measured.
 | Routing layers | slices M1 to M5, admission M1 to M6, top M1 to M7, M8 and M9 power | held at every level | sign-off routing check, floorplan check |
 | Static IR drop | 3% per rail; 1% in a partition | slice 1.02%, admission 1.06%; top not measured | whole sign-off runs |
 | Coverage | 90% of lines and branches | 99.8% and 98.8% at the top; 99.2% and 96.6% at the slice | sign-off coverage check |
-| Mutants | 26 of 30, 14 of 20 in control | slice 28 and 15; admission 28 and 16; top 25 and 14 | sign-off mutant checks (`doc/verification.rst`, section 6.3) |
+| Mutants | 26 of 30, 14 of 20 in control | slice 28 and 15; admission 28 and 16; top 26 and 14 | sign-off mutant checks; top: run `so_mut1` on 9cd6a51 (`doc/verification.rst`, section 6.3) |
 | DRC and LVS | no class of error beyond a stock block's | slice and admission pass both | whole sign-off runs |
 
 ## Outline
