@@ -27,14 +27,11 @@ commit 7315c04 (with the three assertion-only changes listed in the
 specification, section 11.1). The whole sign-off runs were made on f577d73
 (slice), 01ea15e (admission) and bc15501 (top). The port budgets are now at
 version 2 (`constraints/budgets_v2.rst`), which gives the inputs that a
-partition registers at the pin 760 ps in place of 800 ps. Those two
-layouts were built with version 1 and have been checked with version 2 by
-sign-off's slack group alone (runs `so_v2_slice` and `so_v2_admit`, on
-981b840's constraints). From 7f1e65f the admission partition's flow
-builds a new layout that sign-off has not checked, and the slice's flow
-gains a port buffer step that it has not been rebuilt with. The placed
-figures of run `place_slvt` come from the flow of this commit, in which
-timing repair may use SLVT; no level has been routed with it.
+partition registers at the pin 760 ps in place of 800 ps. The partitions'
+newest layouts (runs `slice_reply_leaves_2` and `admit_pin_leaves_2`) come
+from the flow of af0c7cd, in which timing repair may use SLVT, and were
+checked by sign-off's slack, electrical, clocks, IR and power groups alone;
+the placed figures of run `place_slvt` come from the flow of 52204a2.
 The last `.ci/run` on a clean clone passed on commit 52204a2 in 23 minutes
 22 seconds.
 
@@ -64,20 +61,14 @@ Closed:
 
 Open:
 
-- Setup at SS at both partitions. With version 2 the reply, dequeue and
-  next-pointer inputs pass on the old layouts, and setup at TT passes at
-  both. The slice's old layout still misses by 95.3 ps on its packet inputs
-  (the `last_byte` registers are placed by the byte-count adders, 100 um
-  from the keep pins); the slice has not been laid out again
-  (`runs/slice_route.rst`, section 12). The admission partition laid out
-  with version 2 alone met setup at every corner (run `so_base`, +0.1 ps at
-  SS) but missed hold at FF by 0.8 ps, left two inputs without a port
-  buffer and stayed at 1.06% of IR drop. The flow now clocks its pin
-  registers from a leaf of their own, restores port buffers after repair
-  and adds straps over the register files; that layout
-  (`admit_pin_leaves`) reads -58.2 ps on the request inputs in the flow
-  and has not been checked by sign-off (`runs/admit_route.rst`,
-  section 8).
+- Setup at SS at both partitions, on their inputs alone. The slice misses
+  by 22.6 ps on 21 reply inputs, which need two hold buffers at FF although
+  their own leaf clocks them 39 ps ahead of the mean at SS; its packet
+  inputs now pass (`runs/slice_route.rst`, section 13). The admission
+  partition misses by 8.6 ps on 46 request inputs into the slot queue
+  (`runs/admit_route.rst`, section 11). Hold, clocks, electrical and IR
+  (0.93% and 0.95%) pass on both layouts; neither has had a whole sign-off
+  run, and the last picoseconds have not been closed by an ECO.
 - The top's first routed layout is far from clean: global routing still
   overflows by 10,229 tracks, detailed routing was bounded and left 439,693
   violations, and setup at SS reads -2,870 ps after routing. Its whole
@@ -88,10 +79,8 @@ Open:
   same reason (`runs/flat_timing.rst`).
 - SLVT now enters through timing repair (specification, section 10.2). At
   placement the top's share is 22.2%, close to the limit of 25%, and the
-  stages after placement have not been run with SLVT at any level
+  share has not been counted on a routed layout
   (`runs/placement.rst`, section 6).
-- IR drop in both partitions just over their 1% share (1.02% slice, 1.06%
-  admission, before the new straps).
 - The locked limits give `cells` as the plan's cell limits (40,000, 38,000
   and 28,000), which sign-off reads as the planned size; the requirements plan
   20,000, 19,000 and 14,000. The row `limits_cells` of `signoff/pending`
@@ -103,9 +92,9 @@ The table compares each target of the specification with what was measured.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice -95.3 ps, admission -47.6 ps routed (budget version 2); top -2,870 ps routed (router's figure) | slack checks `so_v2_slice` (layout of f577d73) and `so_v2_admit` (layout of 01ea15e); top: `runs/top_route.rst`, run `top_first_pass` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice -22.6 ps, admission -8.6 ps routed; top -2,870 ps routed (router's figure) | slack checks of runs `slice_reply_leaves_2` and `admit_pin_leaves_2` (flow of af0c7cd); top: `runs/top_route.rst`, run `top_first_pass` |
 | Placed setup at SS, ideal clocks | about 5% of the period (-47 ps) | slice +10.4 ps, admission +36.3 ps, top +5.0 ps (no endpoint fails) | run `place_slvt` (`make place-all`), `runs/placement.rst`, section 6 |
-| Hold at FF, 8 ps | slack >= 0 | slice +2.9 ps, admission +3.0 ps; top -13.1 ps (router's figure) | whole sign-off runs; `top_first_pass` |
+| Hold at FF, 8 ps | slack >= 0 | slice +4.9 ps, admission +5.5 ps; top -13.1 ps (router's figure) | slack checks of `slice_reply_leaves_2` and `admit_pin_leaves_2`; `top_first_pass` |
 | Throughput | >= 0.80 cells a cycle admitted and dequeued | 1.000 admitted, 0.915 dequeued; 0.963 with one slice's VOQs drained alone | bench run `workload`, sign-off bench check |
 | Decision to its slice | within 14 cycles of the last beat | at most 14 cycles at the slice's pins | every bench run |
 | Cells at synthesis | slice 20,000, admission 19,000, top 14,000 own | 11,466, 18,599 (`DROP_PROFILES` 9), 21,448 | synthesis at 941 ps |
@@ -113,7 +102,7 @@ The table compares each target of the specification with what was measured.
 | Channels between partitions | at most 12 um | 8.03 um at the widest | `make targets` on the top's final layout |
 | SLVT share | at most 25% of cells | placed: slice 18.8%, admission 11.4%, top 22.2%; 0% on the routed layouts, built before repair could use SLVT | run `place_slvt`; `make targets` on the routed layouts |
 | Routing layers | slices M1 to M5, admission M1 to M6, top M1 to M7, M8 and M9 power | held at every level | sign-off routing check, floorplan check |
-| Static IR drop | 3% per rail; 1% in a partition | slice 1.02%, admission 1.06%; top not measured | whole sign-off runs |
+| Static IR drop | 3% per rail; 1% in a partition | slice 0.93%, admission 0.95%; top not measured | IR checks on `slice_reply_leaves_2` and `admit_pin_leaves_2` |
 | Coverage | 90% of lines and branches | 99.8% and 98.8% at the top; 99.2% and 96.6% at the slice | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 in control | slice 28 and 15; admission 28 and 16; top 26 and 14 | sign-off mutant checks; top: run `so_mut1` on 9cd6a51 (`doc/verification.rst`, section 6.3) |
 | DRC and LVS | no class of error beyond a stock block's | slice and admission pass both | whole sign-off runs |
