@@ -80,6 +80,7 @@ LEVELS = {
         "bank_column": 8.5,
         "bank_y": 16.0,
         "bank_read_span": 68.0,
+        "routability_driven": True,
     },
 }
 
@@ -637,6 +638,8 @@ def main():
         out.write("set plan_place_density %s\n" % settings["place_density"])
         out.write("set plan_max_fanout %s\n" % settings["max_fanout"])
         out.write("set plan_setup_margin %s\n" % settings["setup_margin"])
+        if "routability_driven" in settings:
+            out.write("set plan_routability_driven %d\n" % settings["routability_driven"])
         out.write("set plan_channels {\n")
         for region in channels:
             out.write("  {%.3f %.3f %.3f %.3f}\n" % region)

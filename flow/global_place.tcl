@@ -5,7 +5,13 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 2_scan_swap
 
-global_placement -timing_driven -density $plan_place_density
+# A level may ask for placement that also spreads cells where the global
+# route of a trial is crowded.
+set options {}
+if {[info exists plan_routability_driven] && $plan_routability_driven} {
+  lappend options -routability_driven
+}
+global_placement -timing_driven {*}$options -density $plan_place_density
 
 # The fences only guide global placement. The legaliser keeps every cell that
 # is not a member out of a fence, and the buffers that repair adds join no
