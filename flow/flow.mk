@@ -89,7 +89,7 @@ $(OUT)/%/place/2_scan_swap.odb: $(OUT)/%/place/2_scan_swap.sha
 	$(call run_stage,$*,2_scan_swap,scan_swap)
 
 $(OUT)/%/place/3_global_place.sha: FORCE $(OUT)/%/place/2_scan_swap.odb flow/global_place.tcl \
-    $$(call flow_setup,$$*) constraints/%.func.sdc
+    $$(call flow_setup,$$*) constraints/%.func.sdc $$(wildcard flow/$$*/place_before_global.tcl)
 	$(call hash_inputs,$*,$(filter-out FORCE,$^))
 
 $(OUT)/%/place/3_global_place.odb: $(OUT)/%/place/3_global_place.sha

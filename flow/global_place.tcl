@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 2_scan_swap
+level_step place_before_global
 
 # A level may ask for placement that also spreads cells where the global
 # route of a trial is crowded.

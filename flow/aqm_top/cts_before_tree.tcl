@@ -106,6 +106,7 @@ foreach bus {2 3} {
   foreach bit $bits {
     lassign $bit iterm pin_x
     set root [$iterm getNet]
+    $root setDoNotTouch 0
     lappend bus_roots [$root getName]
     lassign [bus_tree $root] buffers loads
     foreach load $loads {
