@@ -334,6 +334,7 @@ def bank_read_regions(settings, half_x, right, placed, sizes):
     halo = settings["macro_halo"][0]
     banks = sorted((m for m in placed if m["master"] == "fakeram7_2048x39"), key=lambda m: m["x"])
     regions = []
+    logic = []
     for index, bank in enumerate(banks):
         width, height = sizes[bank["master"]]
         if bank["orient"] not in ("MX", "R180"):
@@ -358,7 +359,18 @@ def bank_read_regions(settings, half_x, right, placed, sizes):
             box = (edge + halo, bottom, far, top)
         unit = bank["name"].split(".")[0]
         regions.append(("%s_read" % unit, "%s.u_decoder" % unit, tuple(round(v, 3) for v in box)))
-    return regions
+
+        # The rest of the controller is held on the same pin edge below its
+        # decoder, and bank 0 also takes the column up to the partitions.
+        # Left free, the logic of banks 0 and 1 spread along the channels
+        # between the slices to the west edge, over 100 um from its bank.
+        if bank["pins"] == "west":
+            west = far if neighbour is not None else half_x - settings["column"] + halo
+            low_box = (west, bank["y"], edge - halo, bottom)
+        else:
+            low_box = (edge + halo, bank["y"], far, bottom)
+        logic.append(("%s_logic" % unit, unit, tuple(round(v, 3) for v in low_box)))
+    return regions + logic
 
 
 # =============================================================================

@@ -36,7 +36,9 @@ foreach channel $plan_channels {
   [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
 }
 
-# Units held in the strips next to their pins
+# Units held in the strips next to their pins. A cell that an earlier
+# region already holds stays in it, so a unit's own part can have a box of
+# its own.
 foreach region $plan_regions {
   lassign $region name units x1 y1 x2 y2
   set fence [odb::dbRegion_create $block $name]
@@ -44,6 +46,9 @@ foreach region $plan_regions {
   set group [odb::dbGroup_create $fence $name]
   set members 0
   foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
     foreach unit $units {
       if {[string match "$unit.*" [$inst getName]]} {
         $group addInst $inst
