@@ -94,3 +94,15 @@ place_slvt_keep_vt,aqm_top,7315c04,5_place,-443.9,-184260.6,-443.9,-8.2,174422,n
 place_slvt,aqm_slice,7315c04,5_place,0.0,0.0,10.4,-10.8,1651,not run,4086.0,13912,placement.rst
 place_slvt,aqm_admit,7315c04,5_place,0.0,0.0,36.3,-10.5,0,not run,5471.9,21601,placement.rst
 place_slvt,aqm_top,7315c04,5_place,0.0,0.0,5.0,-11.2,158993,not run,57710.3,45661,placement.rst
+troute_base,aqm_top,7315c04,7_global_route (stopped),-392.6,-237413.9,-392.6,-63.5,13215,not run,,44470,top_route.rst
+troute_coupling,aqm_top,7315c04,7_global_route (stopped),-422.6,-218621.4,-422.6,-58.2,215882,not run,,,top_route.rst
+troute_coupling_routability,aqm_top,7315c04,7_global_route (stopped),-417.5,-238142.2,-417.5,-53.9,172873,not run,,,top_route.rst
+troute_bus_hold,aqm_top,7315c04,7_global_route (stopped),-663.3,-236518.6,-663.3,-78.6,23943,not run,,,top_route.rst
+troute_channel_blockages,aqm_top,7315c04,7_global_route (stopped),-2416.9,-1723696.5,-2416.9,-127.4,203725,not run,,,top_route.rst
+troute_bank_fences_plain,aqm_top,7315c04,7_global_route (stopped),-517.3,-123906.0,-517.3,-30.3,12070,not run,,,top_route.rst
+troute_bank_fences,aqm_top,7315c04,7_global_route (stopped),-336.3,-118787.1,-336.3,-56.2,10376,not run,,43750,top_route.rst
+troute_central_elbow,aqm_top,7315c04,7_global_route (stopped),-906.7,-786901.3,-906.7,-89.5,76257,not run,,,top_route.rst
+troute_north_channels,aqm_top,7315c04,7_global_route (stopped),-474.6,-137785.2,-474.6,-21.8,21631,not run,,,top_route.rst
+troute_all_channels,aqm_top,7315c04,7_global_route (stopped),-406.1,-135939.0,-406.1,-41.1,29437,not run,,,top_route.rst
+troute_column_blockage,aqm_top,7315c04,7_global_route (stopped),-528.2,-109898.4,-528.2,-22.2,20057,not run,,,top_route.rst
+troute_column_mouths,aqm_top,7315c04,7_global_route (stopped),-376.0,-159009.1,-376.0,-14.5,24496,not run,,,top_route.rst

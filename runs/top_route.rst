@@ -473,3 +473,166 @@ the tree-stage layout of ``top_trunk_delay`` with the bump points as its
 sources, before the bump points were written again for the moved straps.
 The fast corner in the first two runs of section 3 used the placed
 abstracts, which have one slow view only.
+
+9 Overflow at Global Route on the Frozen RTL
+============================================
+
+9.1 Runs
+--------
+
+The runs of this section build the top from synthesis to the route gate on
+the frozen RTL with the flow of b6cc610, in which timing repair may use
+SLVT. Both partitions are read through the routed views of their older
+layouts (section 6.1), copied into each build folder and held with make's
+``-o``, and the logs show that no partition stage ran. Each run stops at the
+route gate, and every figure is taken from the route stage's first global
+route. Setup is at SS and hold at FF, both on global routes with ``scan_en``
+at 0. The router lists at most 20,000 congested gcell edges, so a run with
+20,000 edges has more overflow than its figure. Every SRAM view is
+typical-only, so all figures are estimates. The kept state was built once
+more from synthesis in a clean folder on the committed flow and gave the
+same figures to the last digit.
+
+The run table lists every run of this section in order. A withdrawn run's
+change was taken out before the next one.
+
+================================== ========= ====== ========= ======= =============================================================
+Run                                Overflow  Edges  Setup     Hold    Change before the run
+                                   (tracks)         (ps)      (ps)
+================================== ========= ====== ========= ======= =============================================================
+``troute_base``                    13,215    4,888  -392.6    -63.5   none (b6cc610)
+``troute_coupling``                215,882   20,000 -422.6    -58.2   repair without crosstalk (withdrawn)
+``troute_coupling_routability``    172,873   20,000 -417.5    -53.9   the same with routability-driven global placement (withdrawn)
+``troute_bus_hold``                23,943    10,511 -663.3    -78.6   routability-driven placement, cw2 and cw3 held unbuffered
+``troute_channel_blockages``       203,725   20,000 -2,416.9  -127.4  soft blockages in all four channels (withdrawn)
+``troute_bank_fences_plain``       12,070    3,518  -517.3    -30.3   bank controller fences, without routability-driven placement
+``troute_bank_fences``             10,376    3,540  -336.3    -56.2   bank controller fences (kept)
+``troute_central_elbow``           76,257    20,000 -906.7    -89.5   link delay, descriptor writer, free lists and pointer queue
+                                                                      fenced into the elbow (withdrawn)
+``troute_north_channels``          21,631    6,290  -474.6    -21.8   the two channels north of ``u_admit`` closed to global
+                                                                      placement alone (withdrawn)
+``troute_all_channels``            29,437    11,014 -406.1    -41.1   all four channels closed to global placement alone (withdrawn)
+``troute_column_blockage``         20,057    6,616  -528.2    -22.2   the column beside ``u_admit`` closed to global placement
+                                                                      alone (withdrawn)
+``troute_column_mouths``           24,496    7,903  -376.0    -14.5   that column and the east 12 um of each channel (withdrawn)
+================================== ========= ====== ========= ======= =============================================================
+
+The region table splits the router's overflow by the centre of each
+congested gcell edge. A gcell is counted in the first region of the list
+that holds it.
+
+======================== ============================== =============== ===================
+Region                   Bounds (um)                    ``troute_base`` ``troute_bank_fences``
+======================== ============================== =============== ===================
+notch corner             x 115 to 131, y 180 to 200     158             397
+west edge                x 0 to 2.5, y 14 to 392        1,574           1,203
+south strip              y 0 to 14                      458             306
+partitions and channels  x 2.5 to 117.5, y 14 to 375.7  5,517           3,802
+column beside the banks  x 117.5 to 131, y 14 to 182.6  1,059           213
+column north of them     x 117.5 to 122.5, y 182.6 up   3,626           4,299
+banks                    x 131 to 228.1, y 14 to 182.6  823             156
+total                                                   13,215          10,376
+======================== ============================== =============== ===================
+
+9.2 Causes
+----------
+
+Timing-driven global placement buffers the design twice before it spreads
+it. In ``troute_base`` this added 71% to the top's own cell area, and the
+tree stage then took 8,301 of those buffers off ``cw2`` and ``cw3`` again::
+
+    [INFO GPL-1013] Total timing-driven delta area: 1690.70 (+71.02%)
+    [INFO GPL-0047] Routing estimate: top 1% at 4.073 of the target, ...
+    aqm_top: cw2 and cw3 rebuilt with 4224 repeaters, 8301 buffers removed
+
+While they stood, these buffers filled the column beside the banks along
+the short way from the slices to the south pins. The logic of the bank
+controllers, which needs about 430 um2 a bank, found no room there and was
+spread along the channels between the partitions. The tree stage's DEF
+held 1,922 cells of banks 0 and 1 in the channel under ``u_admit`` and 335
+cells of bank 1 in the rows at the west edge, over 100 um from their banks,
+and their wires ran along the channels to the column. The worst path on
+global routes of ``troute_bus_hold`` ran from a read slot of bank 0 to its
+own SRAM (-663.3 ps).
+
+The router's crosstalk repair is not the source of the buffers at this
+top. With it turned off (``troute_coupling``) global placement added as much
+area, now as pairs of inverters (22,651 inverters against 4,987), which the
+tree stage does not take for a bus's repeaters. The old chains stayed on
+``cw2`` and ``cw3`` beside the new ones, and overflow rose sixteenfold.
+
+9.3 Fixes
+---------
+
+Three changes were kept. Each rests on the runs of the table.
+
+* The bits of ``cw2`` and ``cw3`` are kept from placement and its repair
+  (``set_dont_touch`` before global placement, released by the tree stage,
+  which rebuilds them). Placement now adds 685.7 um2 in place of
+  1,690.7 um2, and the tree stage removes no buffer from the buses. The
+  placer's own estimate of its worst 1% of routes rose from 4.1 to 8.7
+  times the target, but the router found less overflow. Alone,
+  this cleared the banks and the column beside them (1,882 to 302 tracks)
+  but sent more logic into the channels.
+* Each bank controller is held during global placement on its bank's pin
+  edge below the decoder's box, from y 16 to 114.6 um. Bank 0 also takes
+  the column up to the partitions (x 118.47 to 129.95 um). A cell that an
+  earlier region holds now stays in it, so the decoders keep their boxes.
+  Every cell of the banks now stands beside its own bank.
+* Global placement of the top is routability-driven. With the two changes
+  above it lowered overflow from 12,070 to 10,376 tracks and raised setup
+  from -517.3 to -336.3 ps (``troute_bank_fences_plain`` against
+  ``troute_bank_fences``). Hold fell from -30.3 to -56.2 ps.
+
+The shared stages changed as little as the fixes needed. Global placement
+runs a level's own step before it, if the level has one, and reads
+``plan_routability_driven`` only where the plan sets it. The floorplan
+stage skips cells that a region already holds. The partitions have no such
+step, setting or overlapping region, so their stages give the same result,
+but the changed scripts make them run once more.
+
+The withdrawn runs show what does not work at this top. The legaliser keeps
+cells out of soft blockages too, so blockages in the channels scattered the
+bus repeaters and the port buffers over the die (``troute_channel_blockages``).
+Blockages removed again right after global placement pushed the logic that
+they kept out into the west rows or along the other channels
+(``troute_north_channels``, ``troute_all_channels``, ``troute_column_blockage``
+and ``troute_column_mouths``). The elbow held the link delay, the
+descriptor writer, the free lists and the pointer queue, but their wires to
+the partition's pins then crowded the notch corner and the gcells that the
+notch cuts (``troute_central_elbow``).
+
+9.4 Remaining overflow
+----------------------
+
+The overflow of ``troute_bank_fences`` is 10,376 tracks, against 13,215 on
+the same flow before, so detailed routing was not started. Two regions
+hold four fifths of it. In the column beside ``u_admit`` the overflow is
+vertical, between y 190 and 240 um, next to the partition's pins for the
+configuration bus (y 199 to 232 um) and the link and pointer ports
+(y 170 to 194 um). The nets through it come from the register block in the
+north strip, whose 80 configuration wires descend the 5 um column, and from
+the logic that serves all four banks (link delay, descriptor writer, free
+lists, pointer queue and about 2,100 cells of glue). That logic has no room
+near the partition's pins and still spreads into all four channels, up to
+the west end of the channel under ``u_admit``. The worst path on global
+routes runs through it::
+
+    u_free_lists.ahead_valid[2][1]$_DFF_P_ -> u_pointer_queue.entry[3][0]$_DFFE_PP_   -336.3
+
+The congestion map of section 2.2 is now drawn from this run. The
+east-end bits of ``cw2`` and ``cw3`` (18 and 10 nets) have their channel
+repeaters pushed into the column and run down it beside ``u_admit``. The
+west edge keeps 1,203 tracks, at the rows of port and hold buffers for the
+packet inputs.
+
+9.5 Not checked
+---------------
+
+No detailed route was run, so no routing violations were counted, and the
+figures of this section rest on global routes alone. Hold repair on global
+routes and the final stage were not run. The region bounds differ from
+those of section 5, so the two tables are not comparable region by region.
+The partitions' stages were not rerun with the changed shared scripts.
+The separate shares of the three kept changes were measured only in the
+combinations of the run table, and each run was made once, with one seed.
