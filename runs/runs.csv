@@ -106,3 +106,5 @@ troute_north_channels,aqm_top,7315c04,7_global_route (stopped),-474.6,-137785.2,
 troute_all_channels,aqm_top,7315c04,7_global_route (stopped),-406.1,-135939.0,-406.1,-41.1,29437,not run,,,top_route.rst
 troute_column_blockage,aqm_top,7315c04,7_global_route (stopped),-528.2,-109898.4,-528.2,-22.2,20057,not run,,,top_route.rst
 troute_column_mouths,aqm_top,7315c04,7_global_route (stopped),-376.0,-159009.1,-376.0,-14.5,24496,not run,,,top_route.rst
+troute_bank0_narrow,aqm_top,7315c04,7_global_route (stopped),-439.8,-226691.0,-439.8,-45.4,9426,not run,,,top_route.rst
+troute_central_column,aqm_top,7315c04,7_global_route (stopped),-877.9,-865523.5,-877.9,-81.2,52071,not run,,,top_route.rst

@@ -515,6 +515,10 @@ Run                                Overflow  Edges  Setup     Hold    Change bef
 ``troute_column_blockage``         20,057    6,616  -528.2    -22.2   the column beside ``u_admit`` closed to global placement
                                                                       alone (withdrawn)
 ``troute_column_mouths``           24,496    7,903  -376.0    -14.5   that column and the east 12 um of each channel (withdrawn)
+``troute_bank0_narrow``            9,426     3,159  -439.8    -45.4   bank 0's box narrowed to x 122.47 um, which frees the west
+                                                                      4 um of the column (withdrawn)
+``troute_central_column``          52,071    20,000 -877.9    -81.2   that strip as a box for the link delay, descriptor writer,
+                                                                      free lists and pointer queue (withdrawn)
 ================================== ========= ====== ========= ======= =============================================================
 
 The region table splits the router's overflow by the centre of each
@@ -600,7 +604,12 @@ they kept out into the west rows or along the other channels
 and ``troute_column_mouths``). The elbow held the link delay, the
 descriptor writer, the free lists and the pointer queue, but their wires to
 the partition's pins then crowded the notch corner and the gcells that the
-notch cuts (``troute_central_elbow``).
+notch cuts (``troute_central_elbow``). Held in the west 4 um of the column
+beside the banks, the same units overflowed the column
+(``troute_central_column``). Narrowing bank 0's box alone lowered
+overflow to 9,426 tracks, mostly at the west edge, but the descriptor
+writer moved away from the dequeue pins and setup fell by 103.5 ps to
+-439.8 ps, on ``dq_enq_voq`` (``troute_bank0_narrow``), so it was not kept.
 
 9.4 Remaining overflow
 ----------------------
