@@ -588,7 +588,7 @@ Three changes were kept. Each rests on the runs of the table.
   from -517.3 to -336.3 ps (``troute_bank_fences_plain`` against
   ``troute_bank_fences``). Hold fell from -30.3 to -56.2 ps.
 
-The shared stages changed as little as the fixes needed. Global placement
+The stages that every level runs changed as little as the fixes needed. Global placement
 runs a level's own step before it, if the level has one, and reads
 ``plan_routability_driven`` only where the plan sets it. The floorplan
 stage skips cells that a region already holds. The partitions have no such
@@ -642,6 +642,6 @@ No detailed route was run, so no routing violations were counted, and the
 figures of this section rest on global routes alone. Hold repair on global
 routes and the final stage were not run. The region bounds differ from
 those of section 5, so the two tables are not comparable region by region.
-The partitions' stages were not rerun with the changed shared scripts.
+The partitions' stages were not rerun with the changed common scripts.
 The separate shares of the three kept changes were measured only in the
 combinations of the run table, and each run was made once, with one seed.
