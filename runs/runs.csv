@@ -104,3 +104,17 @@ admit_hold_cells,aqm_admit,7315c04,8_final,-92.4,-7209.6,-92.4,-1.3,,0,5721.6,25
 admit_kept_ports,aqm_admit,7315c04,8_final,-30.4,-1536.1,-30.4,-2.7,,0,5709.4,25224,admit_route.rst
 admit_request_leaves,aqm_admit,7315c04,8_final,-52.7,-3483.0,-52.7,0.2,,0,5687.1,24946,admit_route.rst
 admit_pin_leaves_2,aqm_admit,7315c04,8_final,-28.4,-2210.9,-28.4,0.6,,0,5702.4,25090,admit_route.rst
+troute_base,aqm_top,7315c04,7_global_route (stopped),-392.6,-237413.9,-392.6,-63.5,13215,not run,,44470,top_route.rst
+troute_coupling,aqm_top,7315c04,7_global_route (stopped),-422.6,-218621.4,-422.6,-58.2,215882,not run,,,top_route.rst
+troute_coupling_routability,aqm_top,7315c04,7_global_route (stopped),-417.5,-238142.2,-417.5,-53.9,172873,not run,,,top_route.rst
+troute_bus_hold,aqm_top,7315c04,7_global_route (stopped),-663.3,-236518.6,-663.3,-78.6,23943,not run,,,top_route.rst
+troute_channel_blockages,aqm_top,7315c04,7_global_route (stopped),-2416.9,-1723696.5,-2416.9,-127.4,203725,not run,,,top_route.rst
+troute_bank_fences_plain,aqm_top,7315c04,7_global_route (stopped),-517.3,-123906.0,-517.3,-30.3,12070,not run,,,top_route.rst
+troute_bank_fences,aqm_top,7315c04,7_global_route (stopped),-336.3,-118787.1,-336.3,-56.2,10376,not run,,43750,top_route.rst
+troute_central_elbow,aqm_top,7315c04,7_global_route (stopped),-906.7,-786901.3,-906.7,-89.5,76257,not run,,,top_route.rst
+troute_north_channels,aqm_top,7315c04,7_global_route (stopped),-474.6,-137785.2,-474.6,-21.8,21631,not run,,,top_route.rst
+troute_all_channels,aqm_top,7315c04,7_global_route (stopped),-406.1,-135939.0,-406.1,-41.1,29437,not run,,,top_route.rst
+troute_column_blockage,aqm_top,7315c04,7_global_route (stopped),-528.2,-109898.4,-528.2,-22.2,20057,not run,,,top_route.rst
+troute_column_mouths,aqm_top,7315c04,7_global_route (stopped),-376.0,-159009.1,-376.0,-14.5,24496,not run,,,top_route.rst
+troute_bank0_narrow,aqm_top,7315c04,7_global_route (stopped),-439.8,-226691.0,-439.8,-45.4,9426,not run,,,top_route.rst
+troute_central_column,aqm_top,7315c04,7_global_route (stopped),-877.9,-865523.5,-877.9,-81.2,52071,not run,,,top_route.rst
