@@ -223,8 +223,23 @@ $(OUT)/%/place/7_route.sha: FORCE $(OUT)/%/place/6_cts.odb flow/route.tcl \
 $(OUT)/%/place/7_route.odb: $(OUT)/%/place/7_route.sha
 	$(call run_stage,$*,7_route,route,$(call corner_env,$*))
 
+# The partitions close their last setup misses by a threshold-voltage ECO on
+# the routed layout. The top's stage passes its layout on unchanged.
+ECO_LEVELS := aqm_slice aqm_admit
+eco_env = ECO_VT_SWAP=$(if $(filter $(1),$(ECO_LEVELS)),1,0)
+
+$(OUT)/%/place/7_eco.sha: FORCE $(OUT)/%/place/7_route.odb flow/eco.tcl \
+    $$(call corner_setup,$$*) constraints/%.func.sdc
+	@mkdir -p $(@D)
+	@{ echo '$(call stage_env,$*) $(call corner_env,$*) $(call eco_env,$*)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(OUT)/%/place/7_eco.odb: $(OUT)/%/place/7_eco.sha
+	$(call run_stage,$*,7_eco_find,eco,$(call corner_env,$*) $(call eco_env,$*) ECO_STEP=find)
+	$(call run_stage,$*,7_eco,eco,$(call corner_env,$*) $(call eco_env,$*) ECO_STEP=apply)
+
 # The final stage writes the sign-off views next to the netlist.
-$(OUT)/%/place/8_final.sha: FORCE $(OUT)/%/place/7_route.odb flow/final.tcl \
+$(OUT)/%/place/8_final.sha: FORCE $(OUT)/%/place/7_eco.odb flow/final.tcl \
     $$(call corner_setup,$$*) constraints/%.func.sdc
 	$(call hash_corner_inputs,$*,$(filter-out FORCE,$^))
 
