@@ -366,9 +366,30 @@ straps of section 8 is 0.954% (6.68 mV) against the 1% share, and power
 41.9 mW (``--only ir,power`` on the same layout). The flow's own final report
 reads -28.4 ps at SS and +0.6 ps of hold at FF, with 25,090 cells.
 
-12 Not checked
+12 Threshold-voltage ECO
+=======================
+
+The flow gained an ECO stage between routing and the final views
+(``flow/eco.tcl``). A first session extracts the routed layout, lets setup
+repair change only threshold voltages (``-sequence vt_swap``) on the paths
+that still miss at SS, and writes the list of changed cells. A second
+session applies the list to the routed database, because extraction drops
+the router's patches. A changed threshold voltage keeps the footprint and
+moves no wire. The top's stage passes its layout on unchanged.
+
+On ``admit_pin_leaves_2`` the stage changed 38 cells, 24 of them in its
+first round, and the flow's own figure went from -28.4 to -14.8 ps
+(TNS -2,209 to -286 ps) with hold unchanged at +0.6 ps. Sign-off's slack
+group on the result (run ``admit_eco``) passes at every corner::
+
+    figures: period_ns=0.941 setup_slack_ns=0.00361 hold_slack_ns=0.005455
+
+On the slice the stage changed 15 cells and sign-off still reads -22.6 ps on
+the reply inputs, whose paths the flow's extraction does not rank among its
+worst (``runs/slice_route.rst``, section 13).
+
+13 Not checked
 ==============
 
-No whole sign-off run was made on ``admit_pin_leaves_2``, so DRC, LVS,
-routing, gate-level simulation and the other groups are not known for it.
-The last 8.6 ps were not closed by an ECO.
+No whole sign-off run was made on ``admit_pin_leaves_2`` itself; the whole
+run on ``admit_eco`` is recorded in ``runs/signoff.csv``.

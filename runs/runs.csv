@@ -118,3 +118,6 @@ troute_column_blockage,aqm_top,7315c04,7_global_route (stopped),-528.2,-109898.4
 troute_column_mouths,aqm_top,7315c04,7_global_route (stopped),-376.0,-159009.1,-376.0,-14.5,24496,not run,,,top_route.rst
 troute_bank0_narrow,aqm_top,7315c04,7_global_route (stopped),-439.8,-226691.0,-439.8,-45.4,9426,not run,,,top_route.rst
 troute_central_column,aqm_top,7315c04,7_global_route (stopped),-877.9,-865523.5,-877.9,-81.2,52071,not run,,,top_route.rst
+admit_eco,aqm_admit,7315c04,8_final,-14.8,-286.0,-14.8,0.6,,0,5702.4,25090,admit_route.rst
+slice_eco,aqm_slice,7315c04,8_final,-80.7,-13657.8,-80.7,-1.3,,0,4449.3,18875,slice_route.rst
+top_new_views,aqm_top,7315c04,7_route (gate),-292.8,-59739.3,-292.8,-26.6,9152,not run,,,top_route.rst

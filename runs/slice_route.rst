@@ -413,7 +413,10 @@ still take two hold buffers (58 ps at SS), with 4.9 ps of hold slack left at
 FF, so neither the clock nor the buffers can give the 22.6 ps alone. The
 flow's own final figure for this layout is -87.5 ps at SS, with 18,875
 cells; the route stage's estimates read 60 to 200 ps worse than sign-off on
-these layouts.
+these layouts. The threshold-voltage ECO of the admission partition's record
+(section 12) changed 15 cells here, on the paths that the flow's extraction
+ranks worst, and sign-off still reads -22.6 ps on 20 reply inputs (run
+``slice_eco``).
 
 14 Not checked
 ==============

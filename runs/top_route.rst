@@ -645,3 +645,31 @@ those of section 5, so the two tables are not comparable region by region.
 The partitions' stages were not rerun with the changed common scripts.
 The separate shares of the three kept changes were measured only in the
 combinations of the run table, and each run was made once, with one seed.
+
+10 On the partitions' new layouts
+=================================
+
+The top was placed and routed globally once more on the routed views of the
+partitions' newest layouts (``slice_reply_leaves_2`` and
+``admit_pin_leaves_2``), with the placement changes of section 9 and the
+flow of 1f93bd9 (run ``top_new_views``). The partitions' stages were rerun
+with the common scripts of section 9 and gave the same layouts as before,
+since each stage's output was unchanged and the later stages were not
+redone. The route gate stopped the stage after global routing::
+
+    aqm_top: stage 7_global_route overflow_tracks 9152 congested_edges 2736
+             setup_worst_ps -292.8 setup_tns_ps -59739.3 hold_worst_ps -26.6
+
+The table compares it with the kept run of section 9.
+
+===================== ====================== =================
+Figure                ``troute_bank_fences`` ``top_new_views``
+===================== ====================== =================
+Overflow              10,376 tracks          9,152 tracks
+Setup at SS on routes -336.3 ps              -292.8 ps
+Hold at FF on routes  -56.2 ps               -26.6 ps
+===================== ====================== =================
+
+The channel under ``u_admit`` and the one below it still hold most of the
+demand on M2, M4 and M6 (up to 97% on M6), and the west edge and the column
+beside the partitions come next. The top was not routed in detail.
