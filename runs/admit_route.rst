@@ -388,8 +388,55 @@ On the slice the stage changed 15 cells and sign-off still reads -22.6 ps on
 the reply inputs, whose paths the flow's extraction does not rank among its
 worst (``runs/slice_route.rst``, section 13).
 
-13 Not checked
+13 Whole sign-off run
+=====================
+
+The layout of ``admit_eco`` (flow of e77c4ab) was given a whole sign-off
+run with ``--record`` (run ``so_admit_eco``). A first run passed every check
+but gate-level simulation, whose 24 items all passed and which failed only
+because its pending row had nothing left to hold. With the row removed
+(89fee83) the second run ended with ``SIGNOFF PASS``, in about 19 minutes on
+8 cores. Its figures stand in ``runs/signoff.csv``. The summary lines were::
+
+    PASS  lock         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  crossings    2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  power        3 of 3 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF PASS aqm_admit: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup at SS is +3.6 ps and hold at FF +5.5 ps over 31,924 timed endpoints,
+the IR drop is 0.95% against the 1% share, and power 41.9 mW. Frozen,
+antenna, rebuilt, levels, goals, faults and record do not apply to this
+level.
+
+14 Not checked
 ==============
 
 No whole sign-off run was made on ``admit_pin_leaves_2`` itself; the whole
-run on ``admit_eco`` is recorded in ``runs/signoff.csv``.
+runs on ``admit_eco`` are given in section 13.
+The register file views are typical-only, so the slack, power and IR
+figures are estimates, as sign-off notes. The partition's timing views were
+not read by a routed top, since the top is not yet routed in detail.

@@ -25,18 +25,21 @@ fabric-side PCS to the northeast.
 The figures come from the runs that the tables name, on the RTL frozen at
 commit 7315c04 (with the three assertion-only changes listed in the
 specification, section 11.1). The whole sign-off runs were made on f577d73
-(slice), 01ea15e (admission) and bc15501 (top). The port budgets are now at
+(slice), 89fee83 (admission) and bc15501 (top). The port budgets are now at
 version 2 (`constraints/budgets_v2.rst`), which gives the inputs that a
 partition registers at the pin 760 ps in place of 800 ps. The partitions'
-newest layouts (runs `slice_reply_leaves_2` and `admit_pin_leaves_2`) come
-from the flow of af0c7cd, in which timing repair may use SLVT, and were
-checked by sign-off's slack, electrical, clocks, IR and power groups alone;
-the placed figures of run `place_slvt` come from the flow of 52204a2.
-The last `.ci/run` on a clean clone passed on commit 52204a2 in 23 minutes
-22 seconds.
+newest layouts (runs `slice_eco` and `admit_eco`) come from the flow of
+e77c4ab, in which timing repair may use SLVT and a threshold-voltage ECO
+follows routing. The slice's was checked by sign-off's slack, electrical,
+clocks, IR and power groups alone, the admission partition's by a whole
+run. The placed figures of run `place_slvt` come from the flow of 52204a2.
+The last `.ci/run` on a clean clone passed on commit 1f93bd9 in 26 minutes
+10 seconds; the later commits add the ECO stage and records.
 
-The design is **not signed off**. No level has a `SIGNOFF PASS`, and every
-open item stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. The admission partition has a
+`SIGNOFF PASS` (whole run `so_admit_eco` on the flow of 89fee83,
+`runs/admit_route.rst`, section 13); the slice and the top have none, and
+every open item stands in `signoff/pending` with its figure and cause.
 
 Closed:
 
@@ -61,22 +64,23 @@ Closed:
 
 Open:
 
-- Setup at SS at both partitions, on their inputs alone. The slice misses
-  by 22.6 ps on 21 reply inputs, which need two hold buffers at FF although
-  their own leaf clocks them 39 ps ahead of the mean at SS; its packet
-  inputs now pass (`runs/slice_route.rst`, section 13). The admission
-  partition misses by 8.6 ps on 46 request inputs into the slot queue
-  (`runs/admit_route.rst`, section 11). Hold, clocks, electrical and IR
-  (0.93% and 0.95%) pass on both layouts; neither has had a whole sign-off
-  run, and the last picoseconds have not been closed by an ECO.
-- The top's first routed layout is far from clean: global routing still
-  overflows by 10,229 tracks, detailed routing was bounded and left 439,693
+- Setup at SS at the slice, on its reply inputs alone: -22.6 ps on 20
+  endpoints, which need two hold buffers at FF although their own leaf
+  clocks them 39 ps ahead of the mean at SS. Its packet inputs now pass, and
+  hold, clocks, electrical and IR (0.93%) pass; the layout has had no whole
+  sign-off run (`runs/slice_route.rst`, section 13).
+- The top's first routed layout is far from clean: global routing
+  overflowed by 10,229 tracks, detailed routing was bounded and left 439,693
   violations, and setup at SS reads -2,870 ps after routing. Its whole
   sign-off run failed on routing (1,034 open nets), LVS (672 shorts) and DRC,
   and could not time it, because the extracted parasitics hold nets whose
   wires reach none of their pins (`runs/top_route.rst`, section 7). The flat
   run across the levels misses functional setup by 1,766 ps at SS for the
-  same reason (`runs/flat_timing.rst`).
+  same reason (`runs/flat_timing.rst`). On the partitions' newest layouts,
+  with the bus bits left unbuffered through placement, the bank controllers
+  held at their pin edges and routability-driven placement, global routing
+  overflows by 9,152 tracks and reads -292.8 ps at SS, so the top has not
+  been routed in detail again (`runs/top_route.rst`, sections 9 and 10).
 - SLVT now enters through timing repair (specification, section 10.2). At
   placement the top's share is 22.2%, close to the limit of 25%, and the
   share has not been counted on a routed layout
@@ -92,9 +96,9 @@ The table compares each target of the specification with what was measured.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice -22.6 ps, admission -8.6 ps routed; top -2,870 ps routed (router's figure) | slack checks of runs `slice_reply_leaves_2` and `admit_pin_leaves_2` (flow of af0c7cd); top: `runs/top_route.rst`, run `top_first_pass` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice -22.6 ps, admission +3.6 ps routed; top -2,870 ps routed (router's figure) | slice: slack check of `slice_eco`; admission: whole run `so_admit_eco` (flow of 89fee83); top: `runs/top_route.rst`, run `top_first_pass` |
 | Placed setup at SS, ideal clocks | about 5% of the period (-47 ps) | slice +10.4 ps, admission +36.3 ps, top +5.0 ps (no endpoint fails) | run `place_slvt` (`make place-all`), `runs/placement.rst`, section 6 |
-| Hold at FF, 8 ps | slack >= 0 | slice +4.9 ps, admission +5.5 ps; top -13.1 ps (router's figure) | slack checks of `slice_reply_leaves_2` and `admit_pin_leaves_2`; `top_first_pass` |
+| Hold at FF, 8 ps | slack >= 0 | slice +4.9 ps, admission +5.5 ps; top -13.1 ps (router's figure) | slice: slack check of `slice_eco`; admission: `so_admit_eco`; `top_first_pass` |
 | Throughput | >= 0.80 cells a cycle admitted and dequeued | 1.000 admitted, 0.915 dequeued; 0.963 with one slice's VOQs drained alone | bench run `workload`, sign-off bench check |
 | Decision to its slice | within 14 cycles of the last beat | at most 14 cycles at the slice's pins | every bench run |
 | Cells at synthesis | slice 20,000, admission 19,000, top 14,000 own | 11,466, 18,599 (`DROP_PROFILES` 9), 21,448 | synthesis at 941 ps |
@@ -102,10 +106,10 @@ The table compares each target of the specification with what was measured.
 | Channels between partitions | at most 12 um | 8.03 um at the widest | `make targets` on the top's final layout |
 | SLVT share | at most 25% of cells | placed: slice 18.8%, admission 11.4%, top 22.2%; 0% on the routed layouts, built before repair could use SLVT | run `place_slvt`; `make targets` on the routed layouts |
 | Routing layers | slices M1 to M5, admission M1 to M6, top M1 to M7, M8 and M9 power | held at every level | sign-off routing check, floorplan check |
-| Static IR drop | 3% per rail; 1% in a partition | slice 0.93%, admission 0.95%; top not measured | IR checks on `slice_reply_leaves_2` and `admit_pin_leaves_2` |
+| Static IR drop | 3% per rail; 1% in a partition | slice 0.93%, admission 0.95%; top not measured | IR check on `slice_reply_leaves_2`; `so_admit_eco` |
 | Coverage | 90% of lines and branches | 99.8% and 98.8% at the top; 99.2% and 96.6% at the slice | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 in control | slice 28 and 15; admission 28 and 16; top 26 and 14 | sign-off mutant checks; top: run `so_mut1` on 9cd6a51 (`doc/verification.rst`, section 6.3) |
-| DRC and LVS | no class of error beyond a stock block's | slice and admission pass both | whole sign-off runs |
+| DRC and LVS | no class of error beyond a stock block's | slice (f577d73) and admission (`so_admit_eco`) pass both | whole sign-off runs |
 
 ## Outline
 
