@@ -29,6 +29,7 @@ if {$::env(ECO_STEP) eq "find"} {
       dict set masters [$inst getName] [[$inst getMaster] getName]
     }
     repair_timing -setup -sequence vt_swap -skip_last_gasp
+    level_step eco_find
     foreach inst [$block getInsts] {
       set name [$inst getName]
       set master [[$inst getMaster] getName]
