@@ -121,3 +121,4 @@ troute_central_column,aqm_top,7315c04,7_global_route (stopped),-877.9,-865523.5,
 admit_eco,aqm_admit,7315c04,8_final,-14.8,-286.0,-14.8,0.6,,0,5702.4,25090,admit_route.rst
 slice_eco,aqm_slice,7315c04,8_final,-80.7,-13657.8,-80.7,-1.3,,0,4449.3,18875,slice_route.rst
 top_new_views,aqm_top,7315c04,7_route (gate),-292.8,-59739.3,-292.8,-26.6,9152,not run,,,top_route.rst
+slice_eco_inputs,aqm_slice,7315c04,8_final,-80.7,-11627.0,-80.7,-1.3,,0,4449.3,18875,slice_route.rst

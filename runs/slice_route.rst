@@ -418,6 +418,27 @@ these layouts. The threshold-voltage ECO of the admission partition's record
 ranks worst, and sign-off still reads -22.6 ps on 20 reply inputs (run
 ``slice_eco``).
 
+The ECO stage then gained a step of the slice's own
+(``flow/aqm_slice/eco_find.tcl``): after the threshold swaps of setup repair,
+every RVT cell on the worst paths from the reply, reset, valid and keep
+inputs goes to LVT. SLVT on the reply paths took the flow's hold slack there
+from +4.4 to -0.3 ps, LVT left +2.7 ps. The table gives sign-off's slack
+group on each step.
+
+========================= ========= ===== ======== ====================================================
+Run                       Setup SS  Ends  Hold FF  Change
+========================= ========= ===== ======== ====================================================
+``slice_eco``             -22.6 ps  20    +4.9 ps  threshold swaps of setup repair (15 cells)
+``slice_eco_reply``       -17.0 ps  6     +3.0 ps  reply paths to LVT (45 cells in all)
+``slice_eco_inputs``      -12.2 ps  4     +3.0 ps  reset, valid and keep paths to LVT as well (242 cells)
+========================= ========= ===== ======== ====================================================
+
+The four endpoints that still miss are ``last_byte`` bits of the input
+registers behind ``pkt_tkeep[23]``::
+
+    fail setup/func/SS: -0.012216 ns (at least 0), pkt_tkeep[23] to
+         u_input.main_entry[516]$_DFFE_PP_/D; 4 of 5555 endpoints miss
+
 14 Not checked
 ==============
 

@@ -28,9 +28,9 @@ specification, section 11.1). The whole sign-off runs were made on f577d73
 (slice), 89fee83 (admission) and bc15501 (top). The port budgets are now at
 version 2 (`constraints/budgets_v2.rst`), which gives the inputs that a
 partition registers at the pin 760 ps in place of 800 ps. The partitions'
-newest layouts (runs `slice_eco` and `admit_eco`) come from the flow of
-e77c4ab, in which timing repair may use SLVT and a threshold-voltage ECO
-follows routing. The slice's was checked by sign-off's slack, electrical,
+newest layouts (runs `slice_eco_inputs` and `admit_eco`) come from the flow
+of the commit that records `slice_eco_inputs`, in which timing repair may use
+SLVT and a threshold-voltage ECO follows routing. The slice's was checked by sign-off's slack, electrical,
 clocks, IR and power groups alone, the admission partition's by a whole
 run. The placed figures of run `place_slvt` come from the flow of 52204a2.
 The last `.ci/run` on a clean clone passed on commit 1f93bd9 in 26 minutes
@@ -64,11 +64,10 @@ Closed:
 
 Open:
 
-- Setup at SS at the slice, on its reply inputs alone: -22.6 ps on 20
-  endpoints, which need two hold buffers at FF although their own leaf
-  clocks them 39 ps ahead of the mean at SS. Its packet inputs now pass, and
-  hold, clocks, electrical and IR (0.93%) pass; the layout has had no whole
-  sign-off run (`runs/slice_route.rst`, section 13).
+- Setup at SS at the slice: -12.2 ps on 4 endpoints, the `last_byte` bits
+  behind `pkt_tkeep[23]`, after the ECO stage moved the input paths' RVT
+  cells to LVT. Hold, clocks, electrical and IR (0.93%) pass; the layout
+  has had no whole sign-off run (`runs/slice_route.rst`, section 13).
 - The top's first routed layout is far from clean: global routing
   overflowed by 10,229 tracks, detailed routing was bounded and left 439,693
   violations, and setup at SS reads -2,870 ps after routing. Its whole
@@ -96,9 +95,9 @@ The table compares each target of the specification with what was measured.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice -22.6 ps, admission +3.6 ps routed; top -2,870 ps routed (router's figure) | slice: slack check of `slice_eco`; admission: whole run `so_admit_eco` (flow of 89fee83); top: `runs/top_route.rst`, run `top_first_pass` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice -12.2 ps, admission +3.6 ps routed; top -2,870 ps routed (router's figure) | slice: slack check of `slice_eco_inputs`; admission: whole run `so_admit_eco` (flow of 89fee83); top: `runs/top_route.rst`, run `top_first_pass` |
 | Placed setup at SS, ideal clocks | about 5% of the period (-47 ps) | slice +10.4 ps, admission +36.3 ps, top +5.0 ps (no endpoint fails) | run `place_slvt` (`make place-all`), `runs/placement.rst`, section 6 |
-| Hold at FF, 8 ps | slack >= 0 | slice +4.9 ps, admission +5.5 ps; top -13.1 ps (router's figure) | slice: slack check of `slice_eco`; admission: `so_admit_eco`; `top_first_pass` |
+| Hold at FF, 8 ps | slack >= 0 | slice +3.0 ps, admission +5.5 ps; top -13.1 ps (router's figure) | slice: slack check of `slice_eco_inputs`; admission: `so_admit_eco`; `top_first_pass` |
 | Throughput | >= 0.80 cells a cycle admitted and dequeued | 1.000 admitted, 0.915 dequeued; 0.963 with one slice's VOQs drained alone | bench run `workload`, sign-off bench check |
 | Decision to its slice | within 14 cycles of the last beat | at most 14 cycles at the slice's pins | every bench run |
 | Cells at synthesis | slice 20,000, admission 19,000, top 14,000 own | 11,466, 18,599 (`DROP_PROFILES` 9), 21,448 | synthesis at 941 ps |
