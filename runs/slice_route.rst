@@ -439,6 +439,16 @@ registers behind ``pkt_tkeep[23]``::
     fail setup/func/SS: -0.012216 ns (at least 0), pkt_tkeep[23] to
          u_input.main_entry[516]$_DFFE_PP_/D; 4 of 5555 endpoints miss
 
+The layout of ``slice_eco_inputs`` (flow of b603a97) was given a whole
+sign-off run with ``--record`` (run ``so_slice_eco``, about 20 minutes on 6
+cores). It ended with ``SIGNOFF OPEN``: 26 checks passed, bench, coverage,
+mutants, gate-level simulation, equivalence, DRC, LVS, routing, IR, clocks
+and electrical among them, and setup at SS stays open on the four
+endpoints above under its pending row::
+
+    SIGNOFF OPEN aqm_slice (not signed off): 26 passed; open: slack; not
+      applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
 14 Not checked
 ==============
 

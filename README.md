@@ -24,7 +24,7 @@ fabric-side PCS to the northeast.
 
 The figures come from the runs that the tables name, on the RTL frozen at
 commit 7315c04 (with the three assertion-only changes listed in the
-specification, section 11.1). The whole sign-off runs were made on f577d73
+specification, section 11.1). The whole sign-off runs were made on b603a97
 (slice), 89fee83 (admission) and bc15501 (top). The port budgets are now at
 version 2 (`constraints/budgets_v2.rst`), which gives the inputs that a
 partition registers at the pin 760 ps in place of 800 ps. The partitions'
@@ -66,8 +66,9 @@ Open:
 
 - Setup at SS at the slice: -12.2 ps on 4 endpoints, the `last_byte` bits
   behind `pkt_tkeep[23]`, after the ECO stage moved the input paths' RVT
-  cells to LVT. Hold, clocks, electrical and IR (0.93%) pass; the layout
-  has had no whole sign-off run (`runs/slice_route.rst`, section 13).
+  cells to LVT. Its whole run (`so_slice_eco`) passed the other 26 checks
+  and ends `SIGNOFF OPEN` on this item (`runs/slice_route.rst`,
+  section 13).
 - The top's first routed layout is far from clean: global routing
   overflowed by 10,229 tracks, detailed routing was bounded and left 439,693
   violations, and setup at SS reads -2,870 ps after routing. Its whole
@@ -108,7 +109,7 @@ The table compares each target of the specification with what was measured.
 | Static IR drop | 3% per rail; 1% in a partition | slice 0.93%, admission 0.95%; top not measured | IR check on `slice_reply_leaves_2`; `so_admit_eco` |
 | Coverage | 90% of lines and branches | 99.8% and 98.8% at the top; 99.2% and 96.6% at the slice | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 in control | slice 28 and 15; admission 28 and 16; top 26 and 14 | sign-off mutant checks; top: run `so_mut1` on 9cd6a51 (`doc/verification.rst`, section 6.3) |
-| DRC and LVS | no class of error beyond a stock block's | slice (f577d73) and admission (`so_admit_eco`) pass both | whole sign-off runs |
+| DRC and LVS | no class of error beyond a stock block's | slice (`so_slice_eco`) and admission (`so_admit_eco`) pass both | whole sign-off runs |
 
 ## Outline
 
