@@ -33,8 +33,8 @@ of the commit that records `slice_eco_inputs`, in which timing repair may use
 SLVT and a threshold-voltage ECO follows routing. The slice's was checked by sign-off's slack, electrical,
 clocks, IR and power groups alone, the admission partition's by a whole
 run. The placed figures of run `place_slvt` come from the flow of 52204a2.
-The last `.ci/run` on a clean clone passed on commit 1f93bd9 in 26 minutes
-10 seconds; the later commits add the ECO stage and records.
+The last `.ci/run` on a clean clone passed on commit da94b5e in 25 minutes
+54 seconds; the commits after it change records only.
 
 The design is **not signed off**. The admission partition has a
 `SIGNOFF PASS` (whole run `so_admit_eco` on the flow of 89fee83,
