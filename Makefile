@@ -150,9 +150,9 @@ include $(wildcard checks/*.mk)
 # the partitions first, because the top's levels check reads their runs. The
 # own checks follow. Each step runs even after an earlier one failed, and the
 # target fails at the end if any did. The sign-off configurations read the
-# layouts from build/, so OUT keeps its default here. The top's route gate,
-# which stops a congested route while the floorplan is worked on, is opened,
-# because sign-off judges whatever layout the route gives.
+# layouts from build/, so OUT keeps its default here. The top's route gate
+# stays closed, so a top whose global route overflows or misses setup by far
+# stops before detailed routing and fails its layout step.
 SIGNOFF_CORES  ?= 4
 SIGNOFF_FAILED  = $(BUILD)/signoff/failed.txt
 OWN_CHECKS     := scan-shift-all fourstate-all sim-expected-failures flat-timing targets checks-cases
@@ -160,7 +160,7 @@ OWN_CHECKS     := scan-shift-all fourstate-all sim-expected-failures flat-timing
 signoff-layouts:
 	$(MAKE) --no-print-directory final views LEVEL=aqm_slice || echo "layout of aqm_slice" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory final views LEVEL=aqm_admit || echo "layout of aqm_admit" >> $(SIGNOFF_FAILED)
-	ROUTE_GATE=open $(MAKE) --no-print-directory final LEVEL=aqm_top || echo "layout of aqm_top" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory final LEVEL=aqm_top || echo "layout of aqm_top" >> $(SIGNOFF_FAILED)
 
 signoff-runs:
 	$(SIGNOFF) run signoff/aqm_slice.toml -j $(SIGNOFF_CORES) --record || echo "sign-off of aqm_slice" >> $(SIGNOFF_FAILED)

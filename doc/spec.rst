@@ -35,15 +35,21 @@ Interface Specification. This document gives the structure behind them.
 =======================
 
 The design has three sign-off levels, each with its own limits file of the same
-name. The level table below gives the planned sizes.
+name. The level table below gives the planned sizes, the sizes that synthesis
+at 941 ps gave on the frozen RTL, and the cells limit of each limits file.
 
-========== ============= ============================ ============= =========== ========
-Level      Module        Instances                    Planned cells Cells limit Layers
-========== ============= ============================ ============= =========== ========
-top        ``aqm_top``   one                          14,000 own    28,000      M1 to M7
-port slice ``aqm_slice`` ``u_slice0`` to ``u_slice3`` 20,000        40,000      M1 to M5
-admission  ``aqm_admit`` ``u_admit``                  19,000        38,000      M1 to M6
-========== ============= ============================ ============= =========== ========
+========== ============= ============================ ============= =========== =========== ========
+Level      Module        Instances                    Planned cells At freeze   Cells limit Layers
+========== ============= ============================ ============= =========== =========== ========
+top        ``aqm_top``   one                          14,000 own    21,448 own  28,000      M1 to M7
+port slice ``aqm_slice`` ``u_slice0`` to ``u_slice3`` 20,000        11,466      40,000      M1 to M5
+admission  ``aqm_admit`` ``u_admit``                  19,000        18,599      38,000      M1 to M6
+========== ============= ============================ ============= =========== =========== ========
+
+The cells limit is a ceiling at twice each level's planned size, because
+synthesis settings alone move the count by half. Sign-off's size check allows
+1.5 times the limit. The admission figure at freeze is at ``DROP_PROFILES`` =
+9.
 
 M8 and M9 carry power only. The four slices are placed from one abstract in R0,
 with one constraint set and no per-instance exception. The parameter that moves

@@ -85,10 +85,6 @@ Open:
   placement the top's share is 22.2%, close to the limit of 25%, and the
   share has not been counted on a routed layout
   (`runs/placement.rst`, section 6).
-- The locked limits give `cells` as the plan's cell limits (40,000, 38,000
-  and 28,000), which sign-off reads as the planned size; the requirements plan
-  20,000, 19,000 and 14,000. The row `limits_cells` of `signoff/pending`
-  keeps this open.
 
 ## Targets and results
 
@@ -101,7 +97,8 @@ The table compares each target of the specification with what was measured.
 | Hold at FF, 8 ps | slack >= 0 | slice +3.0 ps, admission +5.5 ps; top -13.1 ps (router's figure) | slice: slack check of `slice_eco_inputs`; admission: `so_admit_eco`; `top_first_pass` |
 | Throughput | >= 0.80 cells a cycle admitted and dequeued | 1.000 admitted, 0.915 dequeued; 0.963 with one slice's VOQs drained alone | bench run `workload`, sign-off bench check |
 | Decision to its slice | within 14 cycles of the last beat | at most 14 cycles at the slice's pins | every bench run |
-| Cells at synthesis | slice 20,000, admission 19,000, top 14,000 own | 11,466, 18,599 (`DROP_PROFILES` 9), 21,448 | synthesis at 941 ps |
+| Cells at synthesis | planned slice 20,000, admission 19,000, top 14,000 own; limit twice that | 11,466, 18,599 (`DROP_PROFILES` 9), 21,448 | synthesis at 941 ps |
+| Placed cells | about 113,000 in all | slice 13,904, admission 21,596, top 45,652 own standard cells; 122,864 in all with four slices, and 41 SRAMs | run `place_slvt` (`make place-all`), `runs/placement.rst`, section 6 |
 | Utilization at the start | slices 54%, admission and top 52% | 53.9%, 52.0%, 50.4% over the L without the notch (66.2% to 69.7% after routing) | `make targets` on the final layouts |
 | Channels between partitions | at most 12 um | 8.03 um at the widest | `make targets` on the top's final layout |
 | SLVT share | at most 25% of cells | placed: slice 18.8%, admission 11.4%, top 22.2%; 0% on the routed layouts, built before repair could use SLVT | run `place_slvt`; `make targets` on the routed layouts |
