@@ -224,21 +224,44 @@ $(OUT)/%/place/equivalence/passed: $(OUT)/%/place/gate.txt $(OUT)/%/synth.v $(EQ
 ci-model:
 	$(PYTHON) -m pytest -q model/tests
 
-ci-function:
-	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only $(CI_FUNCTION) --out $(CI_DIR)/$$level.function \
-	    -j $(CI_CORES) || exit 1; \
-	done
+# The functional runs need no layout, so they run beside the layout lane.
+# The top's run, whose mutants take longest, gets the most cores.
+CI_CORES_aqm_slice ?= 4
+CI_CORES_aqm_admit ?= 4
+CI_CORES_aqm_top   ?= 7
+
+ci-function-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(CI_FUNCTION) --out $(CI_DIR)/$*.function -j $(CI_CORES_$*)
+
+ci-function: $(foreach level,$(LEVELS),ci-function-$(level))
 
 ci-layout: $(CI_PLACE)/gate_sdc.txt $(CI_PLACE)/check.txt
 
 ci-equivalence: $(CI_PLACE)/equivalence/passed
 
-ci-early: $(CI_PLACE)/gate.txt $(OUT)/aqm_admit/synth.v $(OUT)/aqm_top/synth.v
+ci-early-$(CI_LEVEL): $(CI_PLACE)/gate.txt
 	$(SIGNOFF) run signoff/$(CI_LEVEL).toml --early $(CI_PLACE)/5_place.def --out $(CI_DIR)/$(CI_LEVEL).early
-	$(SIGNOFF) run signoff/aqm_admit.toml --early $(OUT)/aqm_admit/synth.v --out $(CI_DIR)/aqm_admit.early
-	$(SIGNOFF) run signoff/aqm_top.toml --early $(OUT)/aqm_top/synth.v --out $(CI_DIR)/aqm_top.early
 
-ci: ci-model ci-layout ci-equivalence ci-early ci-function
+ci-early-aqm_admit ci-early-aqm_top: ci-early-%: $(OUT)/%/synth.v
+	$(SIGNOFF) run signoff/$*.toml --early $(OUT)/$*/synth.v --out $(CI_DIR)/$*.early
 
-.PHONY: ci ci-model ci-function ci-layout ci-equivalence ci-early
+ci-early: $(foreach level,$(LEVELS),ci-early-$(level))
+
+# Three lanes side by side: the top's functional run, the partitions'
+# functional runs one after the other, and the model, layout, equivalence
+# and early runs. Each lane's output is printed whole when it ends.
+ci-lane-top: ci-function-aqm_top
+
+ci-lane-partitions:
+	$(MAKE) --no-print-directory ci-function-aqm_slice
+	$(MAKE) --no-print-directory ci-function-aqm_admit
+
+ci-lane-build:
+	$(MAKE) --no-print-directory ci-model
+	$(MAKE) --no-print-directory ci-layout ci-equivalence
+	$(MAKE) --no-print-directory -j 3 ci-early
+
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-lane-top ci-lane-partitions ci-lane-build
+
+.PHONY: ci ci-model ci-function ci-layout ci-equivalence ci-early ci-lane-top ci-lane-partitions ci-lane-build
