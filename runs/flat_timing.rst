@@ -67,6 +67,11 @@ flat run on a top without routing violations, with the 800 ps reply,
 dequeue and next-pointer inputs of the partitions brought to about 760 ps
 (the partitions' records, sections on setup at SS).
 
+Version 2 was set otherwise. It came from the partitions' own whole
+sign-off runs, which missed setup at SS on exactly those inputs, while the
+top still overflowed at global routing (Port budgets, version 2, sections 1
+and 4). No flat run on a clean top preceded it.
+
 4 Not checked
 =============
 
