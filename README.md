@@ -33,8 +33,8 @@ of the commit that records `slice_eco_inputs`, in which timing repair may use
 SLVT and a threshold-voltage ECO follows routing. The slice's was checked by sign-off's slack, electrical,
 clocks, IR and power groups alone, the admission partition's by a whole
 run. The placed figures of run `place_slvt` come from the flow of 52204a2.
-The last `.ci/run` on a clean clone passed on commit da94b5e in 25 minutes
-54 seconds; the commits after it change records only.
+The last `.ci/run` on a clean clone passed on commit 853cdae in 16 minutes,
+with other runs on the machine beside it.
 
 The design is **not signed off**. The admission partition has a
 `SIGNOFF PASS` (whole run `so_admit_eco` on the flow of 89fee83,
@@ -135,7 +135,9 @@ It runs the reference model's tests, synthesizes and places the slice
 through detailed placement, holds that layout to its supplies, macros,
 constraints and floorplan and scan targets, proves its netlist equal to the
 RTL, and runs `signoff run --early` at every level and
-`signoff run --only lock,design,bench,coverage,mutants` at every level.
+`signoff run --only lock,design,bench,coverage,mutants` at every level. The
+functional runs need no layout, so they run in two lanes beside the layout
+lane, and each lane's output is printed when it ends.
 
 `make signoff` rebuilds every level from a clean checkout to GDS with its
 views (its layout step, run on a clean clone of c26998b in 33 minutes, gave
