@@ -321,3 +321,31 @@ $(foreach level,$(LEVELS),$(eval \
 views: $(LEVEL_DIR)/views/written
 
 .PHONY: views
+
+# ------------------------------------------------------------------------------
+# Routing budget of the top
+# ------------------------------------------------------------------------------
+
+# Demand against free tracks by region and layer, from a netlist and the
+# floorplan's DEF. PLACED_DEF puts the cells where a layout placed them, and
+# NETLIST may then be that DEF too, so that its buffers and trees count.
+# Without it the cells are estimated. The top also gets the dequeue loop's
+# wire table, timed with the slow LVT buffer library.
+BUDGET_NETLIST ?= $(LEVEL_DIR)/synth.v
+FLOORPLAN_DEF  ?= $(PLACE_DIR)/1_floorplan.def
+PLACED_DEF     ?=
+BUDGET_OPTIONS ?=
+BUDGET_REPORT  ?= $(PLACE_DIR)/route_budget.txt
+BUDGET_LIBERTY  = $(firstword $(wildcard $(NLDM_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_2*.lib*))
+
+route-budget:
+	@mkdir -p $(dir $(BUDGET_REPORT))
+	@PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(abspath $(call block_views,$(LEVEL),lef))" \
+	python3 flow/route_budget.py --top $(LEVEL) --netlist $(BUDGET_NETLIST) --floorplan $(FLOORPLAN_DEF) \
+	  $(if $(PLACED_DEF),--placed $(PLACED_DEF)) \
+	  $(if $(filter aqm_top,$(LEVEL)),--loop --liberty $(BUDGET_LIBERTY)) $(BUDGET_OPTIONS) \
+	  > $(BUDGET_REPORT).new || { cat $(BUDGET_REPORT).new; rm -f $(BUDGET_REPORT).new; false; }
+	@mv $(BUDGET_REPORT).new $(BUDGET_REPORT)
+	@cat $(BUDGET_REPORT)
+
+.PHONY: route-budget
