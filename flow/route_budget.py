@@ -31,6 +31,12 @@ BUS_LAYERS = [
 ]
 SLICE_BUS_LAYERS = {2: ("M6", "M7"), 3: ("M6", "M7")}
 
+# Without a placement, cw2 and cw3 turn east over these slices, the
+# westmost bit highest, and get a repeater in every channel that they cross
+# and one in the column at the turn, as the clock tree stage builds them.
+BUS_TURNS = {"cw2": "u_slice1", "cw3": "u_slice0"}
+TURN_MARGIN = 2.0
+
 CLASSES = [
     "cw0", "cw1", "cw2", "cw3", "repeater stacks", "configuration", "slice to admission",
     "admission to top", "central logic", "bank controllers", "dequeue port", "register block",
@@ -256,7 +262,7 @@ def read_def(path, design=None, placement_only=False):
             elif head != "-":
                 fail("%s: unparsed statement in %s: %s" % (where, section, " ".join(words[:6])))
             elif section == "COMPONENTS":
-                read_component(design, words, where, placement_only)
+                read_component(design, words, where)
             elif placement_only and section != "COMPONENTS":
                 if section == "NETS":
                     read_net(design, words, where)
@@ -325,7 +331,7 @@ def options(words, where, start):
     return result
 
 
-def read_component(design, words, where, placement_only):
+def read_component(design, words, where):
     name, master = plain_name(words[1]), words[2]
     design.components[name] = master
     for key, values in options(words, where, 3):
@@ -658,8 +664,7 @@ def read_verilog(path, top, library):
             position = comma.end() if comma else end
     if not seen_top:
         fail("%s: module %s not found" % (path, top))
-    ports = [name for name, span in widths.items() if name in widths]
-    return instances, connections, aliases, ports
+    return instances, connections, aliases
 
 
 def block_pin_bits(library, master, pin, count, where):
@@ -672,7 +677,7 @@ def block_pin_bits(library, master, pin, count, where):
 
 
 def netlist_from_verilog(path, top, library, design):
-    instances, connections, aliases, _ = read_verilog(path, top, library)
+    instances, connections, aliases = read_verilog(path, top, library)
     missing = sorted(name for name in instances if name not in design.components)
     if missing:
         fail("netlist and floorplan differ: %d instances missing from the DEF, first %s" % (len(missing), missing[0]))
@@ -1030,7 +1035,7 @@ def pin_positions(nets, masters, design, library, placed):
     return positions, unknown
 
 
-def estimate_cells(unknown, nets, masters, design, positions, hard_boxes, notch, core):
+def estimate_cells(unknown, nets, design, positions, hard_boxes, notch, core):
     # Cells without a place go to the mean of the pins that they meet on
     # nets of at most ESTIMATE_FANOUT pins, held in their unit's region box
     # and kept out of blocks, macros and the notch.
@@ -1042,9 +1047,21 @@ def estimate_cells(unknown, nets, masters, design, positions, hard_boxes, notch,
         for instance, pin in pins:
             if instance in unknown:
                 neighbours.setdefault(instance, []).extend(p for p in pins if p[0] != instance)
+    # A cell that meets a port stands at that port
+    fixed = set()
+    for net, pins in nets.items():
+        if len(pins) > ESTIMATE_FANOUT:
+            continue
+        ports = [positions[p] for p in pins if p[0] is None]
+        if ports:
+            for instance, pin in pins:
+                if instance in unknown and instance not in fixed:
+                    boxes = design.regions.get(design.groups.get(instance))
+                    estimate[instance] = settle(ports[0][0], ports[0][1], boxes, hard_boxes, notch)
+                    fixed.add(instance)
     for _ in range(ESTIMATE_PASSES):
         updated = {}
-        for instance in unknown:
+        for instance in unknown - fixed:
             points = []
             for other in neighbours.get(instance, []):
                 if other in positions:
@@ -1182,6 +1199,11 @@ class Router:
             grid.demand[(CLASS_INDEX[klass], i) + where] += amount
             grid.use[(i,) + where] += amount
 
+    def follow(self, route, allowed, klass, tracks):
+        horizontal, vertical = self.layer_sets(allowed)
+        for piece in route:
+            self.deposit(piece, horizontal if piece[3] else vertical, klass, tracks)
+
     def candidates(self, a, b):
         (xa, ya), (xb, yb) = a, b
         if abs(ya - yb) < SMALL or abs(xa - xb) < SMALL:
@@ -1212,6 +1234,31 @@ class Router:
         for piece in best[2]:
             self.deposit(piece, horizontal if piece[3] else vertical, klass, tracks)
         return best[2]
+
+
+def bus_turns(design, library, regions, corridors_x):
+    turns = {}
+    channels = [area for name, area in regions if name.startswith("channel")]
+    for klass, name in BUS_TURNS.items():
+        if name not in design.placed:
+            continue
+        master = design.components[name]
+        place = design.placed[name]
+        xs = [pin_point(library, master, place, pin)[0] for pin in library.pins[master] if pin.startswith("cw_")]
+        turns[klass] = {"box": placed_box(library, master, place), "west": min(xs), "east": max(xs),
+                        "column": corridors_x[0], "channels": channels}
+    return turns
+
+
+def turn_route(turn, upper, lower):
+    box = turn["box"]
+    share = (turn["east"] - upper[0]) / max(turn["east"] - turn["west"], SMALL)
+    y = box[1] + TURN_MARGIN + min(max(share, 0.0), 1.0) * (box[3] - box[1] - 2 * TURN_MARGIN)
+    route = [(upper[1], y, upper[0], False), (upper[0], lower[0], y, True), (y, lower[1], lower[0], False)]
+    stacks = [(upper[0], (area[1] + area[3]) / 2) for area in turn["channels"]
+              if area[0] <= upper[0] <= area[2] and y < (area[1] + area[3]) / 2 < upper[1]]
+    stacks.append((turn["column"], y))
+    return route, stacks
 
 
 # =============================================================================
@@ -1608,6 +1655,11 @@ def main():
                 masters[name] = master
     nets = {name: pins for name, pins in nets.items() if name not in ("VDD", "VSS") and len(pins) > 1}
 
+    congestion = read_congestion(args.congestion) if args.congestion else None
+    compare = read_layer_report(args.compare) if args.compare else None
+    if args.loop and not args.liberty:
+        fail("--loop needs --liberty")
+
     box, notch = die_parts(design.die)
     regions, corridors_x, corridors_y, hard_boxes = plan_regions(design, library, box, notch, args.regions)
     hard = [name for name, master in design.components.items()
@@ -1618,7 +1670,7 @@ def main():
 
     positions, unknown = pin_positions(nets, masters, design, library, placed)
     core = (box[0] + 1.08, box[1] + 1.08, box[2] - 1.08, box[3] - 1.08)
-    estimated = estimate_cells(unknown, nets, masters, design, positions, hard_boxes, notch, core) if unknown else 0
+    estimated = estimate_cells(unknown, nets, design, positions, hard_boxes, notch, core) if unknown else 0
 
     classes = classify(nets, masters, design)
     routing = [layer["name"] for layer in layers]
@@ -1629,6 +1681,8 @@ def main():
     priority = {"cw0": 0, "cw1": 0, "cw2": 0, "cw3": 0, "clock": 1}
     order = sorted(nets, key=lambda net: priority.get(classes[net], 2))
     repeaters = set()
+    estimated_repeaters = []
+    turns = bus_turns(design, library, regions, corridors_x) if not args.placed else {}
     connections = 0
     for net in order:
         pins = nets[net]
@@ -1637,7 +1691,14 @@ def main():
         allowed = allowed_layers(net, klass, pins, masters, routing)
         tracks = NDR_TRACKS if net in design.ndr_nets else 1.0
         for a, b in spanning_tree(points):
-            router.route(a, b, allowed, klass, tracks)
+            turn = turns.get(klass)
+            upper, lower = (a, b) if a[1] >= b[1] else (b, a)
+            if turn and upper[1] >= turn["box"][3] and lower[1] <= turn["box"][1]:
+                route, stacks = turn_route(turn, upper, lower)
+                router.follow(route, allowed, klass, tracks)
+                estimated_repeaters += stacks
+            else:
+                router.route(a, b, allowed, klass, tracks)
             connections += 1
         # Buffers that drive a port are the cell-write stage's own, not
         # repeaters of the bus.
@@ -1648,9 +1709,8 @@ def main():
 
     # Each repeater pin climbs from M1 to the bus on a V1 to V6 stack,
     # which takes one track of every layer that it passes.
-    for instance in repeaters:
-        x, y = cell_centre(library, masters[instance], placed[instance]) if instance in placed else \
-            positions.get((instance, "A"), (0.0, 0.0))
+    sites = [cell_centre(library, masters[i], placed[i]) for i in repeaters if i in placed]
+    for x, y in sites + estimated_repeaters:
         for layer in layers:
             if layer["name"] == routing[-1]:
                 continue
@@ -1678,13 +1738,9 @@ def main():
             numpy.add.at(grid.demand[klass, index], (rows, columns), PIN_STUB)
             numpy.add.at(grid.use[index], (rows, columns), PIN_STUB)
 
-    congestion = read_congestion(args.congestion) if args.congestion else None
-    compare = read_layer_report(args.compare) if args.compare else None
     report(args, grid, regions, layers, congestion, compare, classes, len(nets), connections, estimated,
-           len(repeaters), power_stacks, router.unroutable)
+           len(sites) + len(estimated_repeaters), power_stacks, router.unroutable)
     if args.loop:
-        if not args.liberty:
-            fail("--loop needs --liberty")
         rows, figures = loop_table(design, library, box, platform, args.liberty, args.driver)
         print_loop(rows, figures, args.driver)
 
