@@ -615,23 +615,23 @@ down over ``u_slice0``. ``cw2`` turns east on M6 over ``u_slice1`` and ``cw3``
 over ``u_slice0``, and both descend past the banks on M5 and M7 to the south
 strip under the south arm.
 
-The track table gives the load on each span.
+Neither bus turns in a channel, because the two buses would need 1,056 x
+64 nm = 67.6 um of M6 in the 8 um of a channel.
 
-=================================== ======= ======== ========= ============
-Span                                Layer   Tracks   Wires     Load
-=================================== ======= ======== ========= ============
-M6 over one slice (72 um)           M6      1,125    528       47%
-M6 in an 8 um channel               M6      125      1,056     does not fit
-M7 over ``u_slice0``, ``u_slice1``  M7      1,797    1,056     59%
-or ``u_admit`` (115 um)
-M7 over ``u_slice2``                M7      1,797    528       29%
-M7 in the south arm (122.5 um)      M7      1,914    1,056     55%
-=================================== ======= ======== ========= ============
-
-The second row is the reason that neither bus turns in the channel under
-``u_admit``. Two buses there would need 1,056 x 64 nm = 67.6 um of M6. The
-margins left on M6 and M7 carry the via stacks of the power grid down to the
-partitions' supply pins and the top's own routing.
+The load of every region is set by the top's routing budget
+(``make route-budget``). It takes the netlist, the floorplan's DEF and,
+where there is one, a placement, routes each net's spanning tree as Ls on
+the layers that its class may use, with the buses on the layers that the
+layout holds them to, the via stacks of their repeaters and of the power
+grid, and sets the demand of each class against the tracks of every layer
+less the grid's straps and the blocks' obstructions. Its region table for
+the present floorplan, its calibration against the router and its model
+are given in the run record of the top's clock tree and route, section 11.
+On the placement of run ``top_new_views`` (run ``budget_top_new_views``,
+flow of 717f662) the fullest lines reach 175% on M3 at the west edge, 117%
+on M3 in the column north of the elbow and 112% on M2 in the channel
+between ``u_slice0`` and ``u_slice1``, while M6 and M7 over the partitions
+stay below 75%.
 
 8.5 Descriptor Banks
 --------------------
