@@ -546,18 +546,18 @@ the whole number of row pairs nearest its target at the fixed width of
 114.97 um, and the L is set by the height of the stack and the banks, so the
 top stays below its 52%.
 
-================ ========== =========== ============== ============ ========
-Level            Real area  Core at     Outline (um)   Die area     Util.
-                 (um2)      target                     (um2)
-================ ========== =========== ============== ============ ========
-``aqm_slice``    3,645      6,750 at    114.97 x 62.10 7,139.4      53.9%
+================ ========== =========== =============== ============ ========
+Level            Real area  Core at     Outline (um)    Die area     Util.
+                 (um2)      target                      (um2)
+================ ========== =========== =============== ============ ========
+``aqm_slice``    3,645      6,750 at    114.97 x 62.10  7,139.4      53.9%
                             54%
-``aqm_admit``    4,640      8,923 at    114.97 x 81.27 9,343.3      52.0%
+``aqm_admit``    4,640      8,923 at    114.97 x 81.27  9,343.3      52.0%
                             52%
-``aqm_top``, all 35,947     69,129 at   L 244.94 x     72,020.9     50.4%
+``aqm_top``, all 35,947     69,129 at   L 244.94 x      72,020.9     50.4%
 cells and SRAMs             52%         392.04, notch
                                         122.47 x 196.02
-================ ========== =========== ============== ============ ========
+================ ========== =========== =============== ============ ========
 
 8.2 Regions
 -----------
