@@ -294,17 +294,19 @@ doc/img/%_congestion.png: $(OUT)/%/place/6_cts.def flow/$$*/congestion_picture.t
 # ------------------------------------------------------------------------------
 
 # Each corner's timing view is written in a session of its own, from the
-# routed database and its extracted parasitics. The slow session also writes
-# the abstract.
+# routed database and its extracted parasitics, with the same corner's views
+# of the level's hardened blocks. The slow session also writes the abstract.
 VIEW_CORNERS := SS TT FF
 view_libs_SS  = $(SLOW_LIBS)
 view_libs_TT  = $(TYPICAL_LIBS)
 view_libs_FF  = $(CORNER_FAST_LIBS)
 view_env      = LIBERTY="$(abspath $(view_libs_$(2)))" VIEW_CORNER=$(2) \
+                BLOCK_LIBS="$(abspath $(call block_views,$(1),$(2).lib))" \
                 VIEW_DIR=$(abspath $(OUT)/$(1)/views) FINAL_DIR=$(abspath $(OUT)/$(1))
+view_blocks   = $(call block_views,$(1),lef) $(foreach corner,$(VIEW_CORNERS),$(call block_views,$(1),$(corner).lib))
 
 $(OUT)/%/views/views.sha: FORCE $(OUT)/%/final.def flow/views.tcl $$(call flow_setup,$$*) \
-    constraints/%.func.sdc $(TYPICAL_LIBS) $(CORNER_FAST_LIBS)
+    constraints/%.func.sdc $(TYPICAL_LIBS) $(CORNER_FAST_LIBS) $$(call view_blocks,$$*)
 	$(call hash_inputs,$*,$(filter-out FORCE $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS),$^) \
 	  $(OUT)/$*/final.spef $(OUT)/$*/place/8_final.odb)
 
