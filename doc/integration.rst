@@ -11,65 +11,246 @@ Aeolian-AQM Integration Notes
 1 Block
 =======
 
-Aeolian-AQM is delivered as one hard macro, ``aqm_top``, that contains its four
-port slices and its admission partition. The chip places two copies, each
-serving four 400G ports. The outline is an L in a 245 x 392 um bounding box
-with its northeast quarter (x over 122.5 um, y over 196 um) left free for the
-fabric-side PCS. The macro routes signals on M1 to M7 and uses M8 and M9 for
-power only. The ports and registers are specified in the Aeolian-AQM Interface
-Specification and the structure in the Aeolian-AQM Specification.
+Aeolian-AQM is delivered as one hard macro, ``aqm_top``, that contains its
+four port slices and its admission partition. The chip places two copies,
+each serving four 400G ports. The ports and registers are specified in the
+Aeolian-AQM Interface Specification and the structure in the Aeolian-AQM
+Specification.
 
-2 Pins
+The design is not signed off. The figures of these notes that rest on the
+top's layout come from the top's first routed layout, which is still being
+closed, and each names its run. The ones marked as from the trial hand-off
+change with the top's final layout and are rebuilt by ``make handoff``.
+
+2 Hand-off Views
+================
+
+2.1 Building
+------------
+
+``make handoff`` rebuilds every level to its final database and views, the
+partitions first, times both flat runs and collects the views into
+``build/handoff/<level>/``, with both budget versions in
+``build/handoff/budgets/`` and the flat reports in ``build/handoff/flat/``.
+``build/handoff/manifest.txt`` lists each file with its size, its SHA-256,
+the file it was taken from and the commit of the checkout. Nothing of the
+hand-off is committed. A missing input, a level whose layout fails or a flat
+report that could not be timed on all its inputs is listed at the end, and
+the target then fails. The views of levels already built can be collected
+again with ``make handoff-flat handoff-views``.
+
+The first flat run timed layouts of older commits, so its inputs are named
+from outside the checkout, in the layout of a sign-off run folder (the
+variables ``FLAT_FIRST_RUN_aqm_top``, ``FLAT_FIRST_RUN_aqm_slice`` and
+``FLAT_FIRST_RUN_aqm_admit``). From a clean checkout that run is reported
+missing, and ``make handoff`` fails for it.
+
+2.2 View List
+-------------
+
+The view table names each view of a level. The trial hand-off
+``handoff_trial`` was run on the flow of d793f38 with the views of every
+level written again there, from the layouts of the runs
+``slice_eco_inputs`` (flow of da94b5e), ``admit_eco`` (flow of 89fee83) and
+``top_first_pass`` (flow of bc15501).
+
+========== ================================= ============ ================================================
+View       File                              Corner, mode Source and notes
+========== ================================= ============ ================================================
+GDS        ``<level>.gds``                   none         final DEF with the kit's cell layouts; the top's
+                                                          merges both partitions' GDS; register files are
+                                                          empty cells
+LEF        ``<level>.lef``                   none         abstract of the routed level, blockages cut back
+                                                          to the die outline and the supply pin layer
+Liberty    ``<level>.<corner>.lib``          SS, TT, FF   routed level with its extracted parasitics, one
+                                                          corner's libraries in a session, no input
+                                                          drivers; estimates (section 2.3)
+netlist    ``<level>.v``                     none         final Verilog without taps and fillers
+SPEF       ``<level>.<corner>.spef``         SS, TT, FF   the flow's extraction; the kit gives one set of
+                                                          extraction rules, so all three files are the
+                                                          same extraction
+SDC        ``<level>.<mode>.sdc``            func, shift  the level's constraints as committed
+clocks     ``<level>.<corner>.clocks.rpt``   SS, TT, FF   clock arrivals at registers and port registers,
+                                                          written with the Liberty view
+pins       ``<level>.pins.txt``              none         pins by bus with side and layer, supply straps
+                                                          and blockages, read from the LEF and the DEF
+chains     ``<level>.chains.txt``            none         scan chains with ports, clock and flop count
+budgets    ``budgets_v1.rst``,               func, shift  port budgets of versions 1 and 2
+           ``budgets_v2.rst``
+flat       ``flat/first/``,                  func, shift  flat timing reports of both flat runs, each
+           ``flat/second/``                  at SS, FF    with its paths across the boundaries
+========== ================================= ============ ================================================
+
+2.3 Estimates
+-------------
+
+Every SRAM view of the ASAP7 platform is typical-only. The constraints derate
+the register files and descriptor banks by 10% each way, and every Liberty
+view, flat report and timing figure of these notes that passes through an
+SRAM is an estimate. The SPEF, LEF, GDS and netlists do not depend on the
+SRAM views.
+
+2.4 Flat Runs
+-------------
+
+The flat table gives both flat runs of the trial hand-off. The first run is
+the one of the record "First flat timing run", on budget version 1, the
+top's first routed layout and the partitions' second whole sign-off runs.
+Rebuilt by ``make handoff-flat`` from the same inputs, its four reports equal
+those of that run line for line.
+The second run times the handed-off netlists and SPEFs. In the trial these
+are the partitions' newest layouts on budget version 2 inside the same older
+top, so its figures are still set by that top's routing violations. The
+second flat run of the requirements is the one of a hand-off whose top is
+routed on budget version 2.
+
+====== ====== ====== ============ ============ ========== =======
+Run    Mode   Corner Setup WNS    Setup TNS    Hold WNS   Verdict
+====== ====== ====== ============ ============ ========== =======
+first  func   SS     -1,765.6 ps  -940,998 ps  +19.6 ps   FAIL
+first  func   FF     -504.8 ps    -9,665 ps    +2.7 ps    FAIL
+first  shift  SS     +254.7 ps    0            +19.6 ps   PASS
+first  shift  FF     +605.2 ps    0            +2.7 ps    PASS
+second func   SS     -1,765.6 ps  -945,830 ps  +19.6 ps   FAIL
+second func   FF     -504.8 ps    -9,078 ps    +2.7 ps    FAIL
+second shift  SS     +254.7 ps    0            +19.6 ps   PASS
+second shift  FF     +605.2 ps    0            +2.7 ps    PASS
+====== ====== ====== ============ ============ ========== =======
+
+3 Outline and Keep-outs
+=======================
+
+The macro is an L. Its bounding box is 244.944 x 392.04 um with the origin
+at the southwest corner, and the notch for the fabric-side PCS takes the
+northeast quarter, x over 122.472 um and y over 196.02 um (122.472 x
+196.02 um). The die area is 72,020.9 um2. The outline is fixed (Aeolian-AQM
+Specification, section 8.1).
+
+The abstract blocks M1 to M9 and the implant, well, gate and active layers
+over the L, and nothing in the notch, which the PCS may use on every layer.
+The pad layer above M9 is left free over the whole macro for the chip's
+bumps. No chip signal may cross the L on any metal layer. The two copies are
+placed apart and each needs its own notch for its PCS.
+
+4 Pins
 ======
 
 The pins are grouped by interface, and each group lies on one edge. The pin
-table gives the budgets that the chip must meet at the macro's pins.
+table gives the edges and layers of the trial hand-off's abstract (older
+top layout, run ``top_first_pass``) and the budgets that the chip must meet
+at the macro's pins.
 
-======================== ========================== ======= ====================== ============= =============
-Interface                Prefix                     Pins    Edge                   Input delay   Output delay
-======================== ========================== ======= ====================== ============= =============
-packet input, n = 0 to 3 ``pkt<n>_``                4 x 589 west                   375 ps        375 ps
-cell write, n = 0 to 3   ``cw<n>_``                 4 x 528 south                                470 ps
-dequeue                  ``dq_``                    62      notch, horizontal edge 425 ps        425 ps
-register access          ``apb_``                   81      north                  5 ns          5 ns
-test                     ``scan_``                  17      north                  30% of period 30% of period
-clocks and resets        ``clk``, ``rst_n``         2       notch, vertical edge
-clocks and resets        ``apb_clk``, ``apb_rst_n`` 2       north
-======================== ========================== ======= ====================== ============= =============
+======================== ========================== ======= ======================= ====== ============= =============
+Interface                Prefix                     Pins    Edge                    Layer  Input delay   Output delay
+======================== ========================== ======= ======================= ====== ============= =============
+packet input, n = 0 to 3 ``pkt<n>_``                4 x 589 west                    M4     375 ps        375 ps
+cell write, n = 0 and 2  ``cw<n>_``                 2 x 528 south                   M5                   470 ps
+cell write, n = 1 and 3  ``cw<n>_``                 2 x 528 south                   M7                   470 ps
+dequeue                  ``dq_``                    62      notch, y = 196.02 um    M5     425 ps        425 ps
+register access          ``apb_``                   81      north                   M5     5 ns          5 ns
+test                     ``scan_``                  17      north                   M5     283 ps        283 ps
+core clock and reset     ``clk``, ``rst_n``         2       notch, x = 122.472 um   M4
+APB clock and reset      ``apb_clk``, ``apb_rst_n`` 2       north                   M5
+======================== ========================== ======= ======================= ====== ============= =============
 
-The delays are those of the outside, against ``clk`` (``apb_clk`` for the
-``apb_`` group). The macro's views assume a BUFx4_ASAP7_75t_L driving every
-input and 5 fF on every output. Each slice's packet pins lie within that
-slice's 72 um of the west edge, so the chip's packet buses enter where the
-slices are. The cell-write pins of ports 0 and 1 lie under the west arm and
-those of ports 2 and 3 under the south arm. The cell-write port has no
-ready, so the packet buffer must take a beat in every cycle in which
-``cw<n>_valid`` is 1.
+The packet pins of each slice lie within that slice's 72 um of the west edge,
+so the chip's packet buses enter where the slices are. The cell-write pins of
+ports 0 and 1 lie under the west arm and those of ports 2 and 3 under the
+south arm. The cell-write port has no ready, so the packet buffer must take a
+beat in every cycle in which ``cw<n>_valid`` is 1. ``<level>.pins.txt`` of a
+hand-off gives every bus.
 
-3 Clocks
+5 Timing Budgets
+================
+
+The delays of the pin table are the outside's share of the period in the
+functional mode, against ``clk``, except the ``apb_`` group and
+``scan_in[7]`` and ``scan_out[7]``, which are against ``apb_clk`` (3 ns for
+chain 7). Each delay counts from the mean clock arrival at the macro's own
+registers (section 6), and the 30 ps setup uncertainty comes on top. Minimum
+delays are 0 ps. In the shift mode every port has 3 ns of the 10 ns period,
+30%. ``rst_n`` and ``apb_rst_n`` are asynchronous and bounded to 941 ps
+without clock latency. The views assume nothing about the chip's drivers,
+and the constraints take a BUFx4_ASAP7_75t_L driving each input and 5 fF on
+each output.
+
+The SDCs take each port's reference register from the sign-off command's
+helper, which picks the register nearest the mean arrival of the routed
+tree. Outside the project, that line is replaced by the reference pin or by
+the mean arrival of section 6.
+
+6 Clocks
 ========
 
 The two clocks are asynchronous to each other and need no phase relation.
+Both must run while their own reset is held.
 
-=========== ====== =======================================================
-Clock       Period Notes
-=========== ====== =======================================================
-``clk``     941 ps 53.125 GBd lane rate / 50, must run during a core reset
-``apb_clk`` 10 ns  must run during an APB reset
-=========== ====== =======================================================
+=========== ====== =================================== =================================
+Clock       Period Entry                               Notes
+=========== ====== =================================== =================================
+``clk``     941 ps notch, x = 122.472 um, next to      53.125 GBd lane rate / 50
+                   ``rst_n``
+``apb_clk`` 10 ns  north edge                          register block only, chain 7
+=========== ====== =================================== =================================
 
-In the shift mode ``scan_en`` is 1 and both clocks run at 10 ns from their own
-pins. The macro's Liberty view gives the clock insertion delay of each clock
-pin, which the chip's tree must balance against the registers that meet the
-macro's ports.
+The clock table gives the insertion delay and the mean arrivals in each
+corner, from the trial hand-off (older top layout ``top_first_pass`` with the
+partitions' newest views). The insertion is the range of the Liberty view's
+clock tree paths at a 20 ps slew at the pin. The register mean is the mean
+arrival at the top's own flip-flops, which sets the budgets of section 5.
+The port register mean also counts the registers inside the partitions that
+meet a port, at their clock pin's arrival plus the midpoint of their own
+view's tree. All are in ps.
 
-4 Resets
-========
+====== ================= ============= ================== ================= =================
+Corner ``clk`` insertion Register mean Port register mean ``apb_clk``       APB register mean
+                                                          insertion
+====== ================= ============= ================== ================= =================
+SS     334.0 to 526.2    449.1         450.2              123.1 to 138.4    124.5
+TT     252.5 to 402.1    337.6         337.9              92.4 to 103.3     92.0
+FF     205.7 to 331.7    273.6         273.6              74.1 to 82.3      73.0
+====== ================= ============= ================== ================= =================
+
+The chip's tree must deliver ``clk`` to the pin early by the register mean,
+so that the macro's registers switch with the chip's. The clock reports of
+a hand-off give the same figures for its own layouts, with the spread of
+each group and each partition's clock pin.
+
+7 Power
+=======
+
+The macro is fed on M9 only. Its abstract has ten VDD and ten VSS straps on
+M9, each 1.6 um wide, in pairs every 25 um (VDD centres at x = 6.216 + 25k um,
+VSS at x = 4.216 + 25k um). Those over the south arm end at y = 195.02 um and
+those over the west arm at y = 390.969 um. M8 carries the macro's own straps
+and is blocked to the chip.
+
+The static IR drop limit of 3% per rail is shared between the levels, 2% in
+the top and 1% in a partition, whose drops add (Aeolian-AQM Specification,
+section 10.1). The top's analysis takes the supply as ideal at 16 um pads on
+its M9 straps, at a 50 um pitch on each rail, so none of the 3% is left to
+the chip's bumps, package and grid above M9. The pads stand at the places of
+the bump table, and each copy must be placed so that the chip's bumps fall
+there, or the analysis must be repeated with the chip's bump map.
+
+====== ====================== ====================== =====
+Rail   Pad centres in x (um)  Pad centres in y (um)  Pads
+====== ====================== ====================== =====
+VDD    6.216 + 50k            25 + 50k               32
+VSS    29.216 + 50k           50 + 50k               23
+====== ====================== ====================== =====
+
+The partitions measured 0.93% (slice, run ``slice_reply_leaves_2``) and
+0.95% (admission partition, run ``so_admit_eco``). The top's own drop has not
+been measured, because its sign-off run could not read its parasitics.
+
+8 Resets and Initialisation
+===========================
 
 Both resets are active low and asynchronous at the pins. Inside, each is
 synchronised and acts as a synchronous reset, so it acts only while its clock
-runs. The reset
-table gives the minimum low time with the clock running.
+runs. The reset table gives the minimum low time with the clock running
+(Aeolian-AQM Interface Specification, section 2.2).
 
 ============= ======================= ===================================================
 Reset         Minimum low time        Clears
@@ -80,16 +261,23 @@ Reset         Minimum low time        Clears
 
 Either reset may be asserted at any time and released in either order, and
 neither needs the other. At power-up both are held low until both clocks run
-and for at least the lengths above. An APB reset alone leaves traffic running.
-A core reset alone stops traffic and clears the configuration, so software
-must bring the core up again as section 5 describes. The core initialises its
-queues in a little over 2,000 cycles after ``rst_n`` rises, as the Interface
-Specification states in section 2.3.
+and for at least the lengths above. After ``rst_n`` rises the core writes
+all 2,048 descriptors of each bank, and ``core_ready`` rises at the 2,053rd
+rising edge of ``clk`` with ``rst_n`` high (Aeolian-AQM Interface
+Specification, section 2.3). Until then no port accepts a transfer and a
+core-domain register access ends with ``apb_pslverr``. ``dq_req_ready``
+rises one cycle after ``core_ready``. The packet ports and ``dq_rel_ready``
+stay closed until software sets TRAFFIC_EN, bit 0 of CTRL at 0x008. An APB
+reset alone leaves traffic running. A core reset alone stops traffic and
+clears the configuration, so software must bring the core up again as
+section 9 describes.
 
-5 Software Bring-Up
+9 Software Bring-Up
 ===================
 
-The same sequence serves after power-up and after every core reset.
+The same sequence serves after power-up and after every core reset. The
+registers are those of the register map (Aeolian-AQM Interface
+Specification, section 7.3), and their behaviour is given in section 7.4.
 
 1. Release ``apb_rst_n`` and ``rst_n``.
 2. Read ID at 0x000 and check 0x41514D01.
@@ -119,10 +307,11 @@ STATUS bit 1 reports an uncorrectable descriptor. The VOQ named in STATUS bits
 software schedules one when the fabric has drained the other VOQs. ECC_INJECT
 exercises this path, and its errors appear on the next descriptor linked.
 
-6 Fabric Scheduler
-==================
+10 Fabric Scheduler
+===================
 
-The fabric side of the dequeue port must keep the following rules.
+The fabric side of the dequeue port must keep the following rules (Aeolian-AQM
+Interface Specification, section 6).
 
 - Request any one VOQ at most every fourth cycle. A sooner request is answered
   with the error flag.
@@ -131,33 +320,50 @@ The fabric side of the dequeue port must keep the following rules.
 - Never release the pointer of an empty or error answer.
 - Discard a packet that ends in an end-marker with trim set.
 - After a core reset, return or discard every pointer from before it, as in
-  step 6 of section 5.
+  step 6 of section 9.
 
-7 Physical Integration
-======================
+11 Scan
+=======
 
-The macro is fed from M9 straps, and its IR-drop analysis takes a pad of
-16 um over them at a 50 um pitch on each rail, standing for the chip's bump
-grid. The macro's own static drop is held to 3% per rail with that supply, so
-the chip must place its bumps at that pitch or closer. The fabric-side PCS in
-the notch may use every layer there.
+Scan is full scan with one clock domain per chain and no lock-up latches. In
+the shift mode ``scan_en`` is 1 and both clocks run at 10 ns from their own
+pins. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, all on the north
+edge. The chain table gives the lengths of the chain plans of the trial
+hand-off (partitions' newest layouts, older top layout).
 
-8 Hand-off Views
-================
+===== =========================== =========== =======
+Chain Through                     Clock       Flops
+===== =========================== =========== =======
+0     ``u_slice0``                ``clk``     2,464
+1     ``u_slice1``                ``clk``     2,464
+2     ``u_slice2``                ``clk``     2,464
+3     ``u_slice3``                ``clk``     2,464
+4     ``u_admit``                 ``clk``     3,807
+5     ``u_admit``                 ``clk``     3,806
+6     top logic                   ``clk``     5,399
+7     register block, APB side    ``apb_clk`` 120
+===== =========================== =========== =======
 
-Each level is handed over as the views below.
+The ASAP7 scan flip-flop has only an inverted output, so a chain inverts its
+data at each such stage. No chain ends on the first stage of a synchroniser.
 
-======= ======================================================================
-View    Content
-======= ======================================================================
-GDS     the assembled top with its partitions merged, and each partition alone
-LEF     abstract of the top and of each partition
-Liberty timing views at the slow and fast corners
-netlist final Verilog netlist of each level
-SPEF    extracted parasitics of each level and corner
-SDC     the constraints of each mode
-======= ======================================================================
+12 Not Checked
+==============
 
-Every SRAM view of the ASAP7 platform is typical-only, so timing and power
-figures that rest on the SRAMs are estimates, and sign-off derates the macros
-by 10%.
+The following was not run or not checked.
+
+- ``make handoff`` was not run whole from a clean checkout, since that
+  rebuilds every level. Its steps were run on copies of the layouts named in
+  section 2.2: the views of every level, the top's GDS merge, both flat runs
+  and the collection.
+- The trial's top is the older first routed layout, built before the slices'
+  keep pins moved, so its merged GDS joins that top's wires to the newer
+  slices and is a test of the merge only. No DRC or LVS was run on any
+  hand-off GDS.
+- The top's Liberty view leaves out the path exceptions with ``-to`` (the
+  bounds between the two clocks), so it may be tighter than the layout on
+  those paths.
+- The SPEF of every corner is the flow's extraction with the kit's one set of
+  rules. Sign-off extracts again with its own via resistances.
+- The top has no whole sign-off pass, and its IR drop, clock slew and port
+  skew have not been judged (section 7).

@@ -149,6 +149,12 @@ that each must fail on). Other targets: `make synth`, `make place`,
 `make congestion-picture`. Results go to `build/`, which may be a link to a
 cache folder.
 
+`make handoff` rebuilds every level to its final views and collects the GDS,
+LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, both budget versions and
+both flat timing reports into `build/handoff/`, with a manifest. It fails on
+anything missing, and from a clean checkout on the first flat run, whose
+layouts are of older commits (integration notes, section 2).
+
 ## Repository
 
 | Folder | Contents |
