@@ -48,27 +48,37 @@ missing, and ``make handoff`` fails for it.
 2.2 View List
 -------------
 
-The view table names each view of a level. The trial hand-off
-``handoff_trial`` was run on the flow of d793f38 with the views of every
-level written again there, from the layouts of the runs
-``slice_eco_inputs`` (flow of da94b5e), ``admit_eco`` (flow of 89fee83) and
-``top_first_pass`` (flow of bc15501).
+The trial hand-off ``handoff_trial`` wrote the views of every level again
+on the flow of d793f38 and collected them there, from the layouts that the
+level table names. Its record is "Trial hand-off". A hand-off built by
+``make handoff`` takes every level from the one checkout that its manifest
+names.
+
+========= ==================== ======================= =====================
+Level     Layout run           Flow of the layout      Views and collection
+========= ==================== ======================= =====================
+aqm_slice ``slice_eco_inputs`` da94b5e                 d793f38
+aqm_admit ``admit_eco``        89fee83                 d793f38
+aqm_top   ``top_first_pass``   bc15501, older layout   d793f38
+========= ==================== ======================= =====================
+
+The view table names each view of a level.
 
 ========== ================================= ============ ================================================
 View       File                              Corner, mode Source and notes
 ========== ================================= ============ ================================================
-GDS        ``<level>.gds``                   none         final DEF with the kit's cell layouts; the top's
-                                                          merges both partitions' GDS; register files are
+GDS        ``<level>.gds``                   none         final DEF with the kit's cell layouts, the top's
+                                                          with both partitions merged, register files as
                                                           empty cells
 LEF        ``<level>.lef``                   none         abstract of the routed level, blockages cut back
                                                           to the die outline and the supply pin layer
 Liberty    ``<level>.<corner>.lib``          SS, TT, FF   routed level with its extracted parasitics, one
                                                           corner's libraries in a session, no input
-                                                          drivers; estimates (section 2.3)
+                                                          drivers, estimates (section 2.3)
 netlist    ``<level>.v``                     none         final Verilog without taps and fillers
-SPEF       ``<level>.<corner>.spef``         SS, TT, FF   the flow's extraction; the kit gives one set of
-                                                          extraction rules, so all three files are the
-                                                          same extraction
+SPEF       ``<level>.<corner>.spef``         SS, TT, FF   the flow's extraction, the same in all three
+                                                          files, because the kit gives one set of
+                                                          extraction rules
 SDC        ``<level>.<mode>.sdc``            func, shift  the level's constraints as committed
 clocks     ``<level>.<corner>.clocks.rpt``   SS, TT, FF   clock arrivals at registers and port registers,
                                                           written with the Liberty view
@@ -153,12 +163,27 @@ core clock and reset     ``clk``, ``rst_n``         2       notch, x = 122.472 u
 APB clock and reset      ``apb_clk``, ``apb_rst_n`` 2       north                   M5
 ======================== ========================== ======= ======================= ====== ============= =============
 
-The packet pins of each slice lie within that slice's 72 um of the west edge,
-so the chip's packet buses enter where the slices are. The cell-write pins of
-ports 0 and 1 lie under the west arm and those of ports 2 and 3 under the
-south arm. The cell-write port has no ready, so the packet buffer must take a
-beat in every cycle in which ``cw<n>_valid`` is 1. ``<level>.pins.txt`` of a
-hand-off gives every bus.
+The packet pins of each port lie on the west edge beside its slice, so the
+chip's packet buses enter where the slices are. The span table gives the pin
+centres of the trial hand-off along their edge. The cell-write pins of ports
+0 and 1 share one span under the west arm, on M5 and M7, and those of ports
+2 and 3 share one under the south arm. ``<level>.pins.txt`` of a hand-off
+gives the span of every bus.
+
+=========== ================= =========== =================
+Pins        West edge, y (um) Pins        South edge, x (um)
+=========== ================= =========== =================
+``pkt0_``   15.2 to 75.0      ``cw0_``    9.7 to 116.3
+``pkt1_``   85.3 to 145.1     ``cw1_``    9.7 to 116.3
+``pkt2_``   244.6 to 304.4    ``cw2_``    132.2 to 238.8
+``pkt3_``   314.7 to 374.6    ``cw3_``    132.1 to 238.8
+=========== ================= =========== =================
+
+The dequeue pins lie at x = 126.7 to 151.1 um on the notch's horizontal edge,
+and the APB and scan pins at x = 10.7 to 111.9 um on the north edge.
+
+The cell-write port has no ready, so the packet buffer must take a beat in
+every cycle in which ``cw<n>_valid`` is 1.
 
 5 Timing Budgets
 ================
@@ -185,15 +210,18 @@ the mean arrival of section 6.
 The two clocks are asynchronous to each other and need no phase relation.
 Both must run while their own reset is held.
 
-=========== ====== =================================== =================================
-Clock       Period Entry                               Notes
-=========== ====== =================================== =================================
-``clk``     941 ps notch, x = 122.472 um, next to      53.125 GBd lane rate / 50
-                   ``rst_n``
-``apb_clk`` 10 ns  north edge                          register block only, chain 7
-=========== ====== =================================== =================================
+The clock table gives each clock's pin in the trial hand-off.
 
-The clock table gives the insertion delay and the mean arrivals in each
+=========== ====== ========================================== =================================
+Clock       Period Pin                                        Notes
+=========== ====== ========================================== =================================
+``clk``     941 ps notch edge, x = 122.472 um, y = 201.0 um,  53.125 GBd lane rate / 50
+                   M4, ``rst_n`` at y = 203.1 um
+``apb_clk`` 10 ns  north edge, x = 10.7 um, M5, ``apb_rst_n`` register block only, chain 7
+                   at x = 11.7 um
+=========== ====== ========================================== =================================
+
+The arrival table gives the insertion delay and the mean arrivals in each
 corner, from the trial hand-off (older top layout ``top_first_pass`` with the
 partitions' newest views). The insertion is the range of the Liberty view's
 clock tree paths at a 20 ps slew at the pin. The register mean is the mean
@@ -213,8 +241,8 @@ FF     205.7 to 331.7    273.6         273.6              74.1 to 82.3      73.0
 
 The chip's tree must deliver ``clk`` to the pin early by the register mean,
 so that the macro's registers switch with the chip's. The clock reports of
-a hand-off give the same figures for its own layouts, with the spread of
-each group and each partition's clock pin.
+a hand-off give the arrivals of its own layouts, with the spread of each
+group and each partition's clock pin, and its Liberty views the insertion.
 
 7 Power
 =======

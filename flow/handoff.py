@@ -164,19 +164,24 @@ def pin_summary(level, lef_file, def_file):
             supplies.append(pin)
             continue
         base = re.sub(r"\[\d+\]$", "", pin["name"])
-        group = groups.setdefault(base, {"direction": pin["direction"], "count": 0, "sides": set(), "layers": set()})
+        group = groups.setdefault(base, {"direction": pin["direction"], "count": 0, "sides": set(), "layers": set(),
+                                         "xs": [], "ys": []})
         group["count"] += 1
         for layer, rectangle in pin["shapes"]:
             group["layers"].add(layer)
             group["sides"].add(edge_of(rectangle, edges))
+            group["xs"].append((rectangle[0] + rectangle[2]) / 2)
+            group["ys"].append((rectangle[1] + rectangle[3]) / 2)
     lines = [f"Pins of {level} from its abstract", ""]
     lines.append("Die corners (um): " + " ".join(f"({x:g}, {y:g})" for x, y in points))
     lines.append("")
-    lines.append(f"{'Pin or bus':<28} {'Dir':<7} {'Pins':>5}  {'Side':<24} Layers")
+    lines.append(f"{'Pin or bus':<28} {'Dir':<7} {'Pins':>5}  {'Side':<24} {'Layers':<10} Pin centres (um)")
     for base in sorted(groups):
         group = groups[base]
+        span = (f"x {min(group['xs']):.1f} to {max(group['xs']):.1f}, "
+                f"y {min(group['ys']):.1f} to {max(group['ys']):.1f}") if group["xs"] else ""
         lines.append(f"{base:<28} {group['direction']:<7} {group['count']:>5}  "
-                     f"{', '.join(sorted(group['sides'])):<24} {', '.join(sorted(group['layers']))}")
+                     f"{', '.join(sorted(group['sides'])):<24} {', '.join(sorted(group['layers'])):<10} {span}")
     lines.append("")
     lines.append(f"{'Supply':<8} {'Layer':<6} {'Straps':>6} {'Width':>7}  Centres (um)")
     for pin in supplies:
