@@ -248,8 +248,8 @@ group and each partition's clock pin, and its Liberty views the insertion.
 =======
 
 The macro is fed on M9 only. Its abstract has ten VDD and ten VSS straps on
-M9, each 1.6 um wide, in pairs every 25 um (VDD centres at x = 6.216 + 25k um,
-VSS at x = 4.216 + 25k um). Those over the south arm end at y = 195.02 um and
+M9, each 1.6 um wide, in pairs every 25 um (VDD centres at x = 6.216 + 25k um
+and VSS at x = 4.216 + 25k um, k = 0 to 9). Those over the south arm end at y = 195.02 um and
 those over the west arm at y = 390.969 um. M8 carries the macro's own straps
 and is blocked to the chip.
 
@@ -258,8 +258,9 @@ the top and 1% in a partition, whose drops add (Aeolian-AQM Specification,
 section 10.1). The top's analysis takes the supply as ideal at 16 um pads on
 its M9 straps, at a 50 um pitch on each rail, so none of the 3% is left to
 the chip's bumps, package and grid above M9. The pads stand at the places of
-the bump table, and each copy must be placed so that the chip's bumps fall
-there, or the analysis must be repeated with the chip's bump map.
+the bump table (k a whole number, inside the L), and each copy must be
+placed so that the chip's bumps fall there, or the analysis must be repeated
+with the chip's bump map.
 
 ====== ====================== ====================== =====
 Rail   Pad centres in x (um)  Pad centres in y (um)  Pads
