@@ -49,18 +49,18 @@ missing, and ``make handoff`` fails for it.
 -------------
 
 The trial hand-off ``handoff_trial`` wrote the views of every level again
-on the flow of d793f38 and collected them there, from the layouts that the
-level table names. Its record is "Trial hand-off". A hand-off built by
+on the flow of d793f38, from the layouts that the level table names, and
+collected them on 7e115ad, whose flow is the same. Its record is "Trial hand-off". A hand-off built by
 ``make handoff`` takes every level from the one checkout that its manifest
 names.
 
-========= ==================== ======================= =====================
-Level     Layout run           Flow of the layout      Views and collection
-========= ==================== ======================= =====================
-aqm_slice ``slice_eco_inputs`` da94b5e                 d793f38
-aqm_admit ``admit_eco``        89fee83                 d793f38
-aqm_top   ``top_first_pass``   bc15501, older layout   d793f38
-========= ==================== ======================= =====================
+========= ==================== ======================= ======= ==========
+Level     Layout run           Flow of the layout      Views   Collection
+========= ==================== ======================= ======= ==========
+aqm_slice ``slice_eco_inputs`` da94b5e                 d793f38 7e115ad
+aqm_admit ``admit_eco``        89fee83                 d793f38 7e115ad
+aqm_top   ``top_first_pass``   bc15501, older layout   d793f38 7e115ad
+========= ==================== ======================= ======= ==========
 
 The view table names each view of a level.
 

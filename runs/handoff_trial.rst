@@ -28,7 +28,8 @@ both partitions merged), both flat runs timed and the views collected::
 The first flat run's inputs were the folders that its record names. The views
 took 27 s (slice), 47 s (admission partition) and 86 s (top) on 2 threads for
 three corners each, the flat runs 2 minutes 46 seconds, and the collection
-10 s for 66 files.
+10 s for 66 files. The collection was repeated on 7e115ad, whose pin
+summaries give each bus's span.
 
 2 Findings
 ==========
