@@ -199,9 +199,9 @@ without clock latency. The views assume nothing about the chip's drivers,
 and the constraints take a BUFx4_ASAP7_75t_L driving each input and 5 fF on
 each output.
 
-The SDCs take each port's reference register from the sign-off command's
-helper, which picks the register nearest the mean arrival of the routed
-tree. Outside the project, that line is replaced by the reference pin or by
+The SDCs take each port's reference register from the SDC procedures of
+the sign-off command, which pick the register nearest the mean arrival of
+the routed tree. Outside the project, that line is replaced by the reference pin or by
 the mean arrival of section 6.
 
 6 Clocks
