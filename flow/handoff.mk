@@ -14,14 +14,14 @@ HANDOFF_RUN    ?= handoff
 
 # Every level is built to its final database and views, the partitions
 # first, because the top reads their views. As in make signoff, the top's
-# route gate is opened, so that the hand-off comes from whatever layout the
-# route gives. A level that fails is written down, and the views step then
-# finds its files missing.
+# route gate stays closed, so the hand-off comes from the layouts that
+# make signoff signs. A level that fails is written down, and the views
+# step then finds its files missing.
 handoff-layouts:
 	@mkdir -p $(HANDOFF_WORK)
 	$(MAKE) --no-print-directory final views LEVEL=aqm_slice || echo "layout of aqm_slice failed" >> $(HANDOFF_FAILED)
 	$(MAKE) --no-print-directory final views LEVEL=aqm_admit || echo "layout of aqm_admit failed" >> $(HANDOFF_FAILED)
-	ROUTE_GATE=open $(MAKE) --no-print-directory final views LEVEL=aqm_top || echo "layout of aqm_top failed" >> $(HANDOFF_FAILED)
+	$(MAKE) --no-print-directory final views LEVEL=aqm_top || echo "layout of aqm_top failed" >> $(HANDOFF_FAILED)
 
 # ------------------------------------------------------------------------------
 # Flat timing runs
