@@ -26,7 +26,7 @@ module aqm_slice_input
   input  logic                  head_pop
 );
 
-  localparam int ENTRY_WIDTH = DATA_WIDTH + 6 + 1 + USER_WIDTH;
+  localparam int ENTRY_WIDTH = DATA_WIDTH + 17 + 1 + USER_WIDTH;
 
   // ---------------------------------------------------------------------------
   // Port side
@@ -37,7 +37,11 @@ module aqm_slice_input
   logic                   in_packet;
   logic                   in_packet_next;
   logic [DATA_WIDTH-1:0]  masked_data;
-  logic [5:0]             last_byte;
+  logic [KEEP_WIDTH:0]    keep_ends;
+  logic [7:0]             last_byte_bit0;
+  logic [3:0]             last_byte_bit1;
+  logic [1:0]             last_byte_bit2;
+  logic [5:3]             last_byte_upper;
   logic [ENTRY_WIDTH-1:0] port_entry;
 
   assign accept = pkt_tvalid && pkt_tready;
@@ -50,19 +54,45 @@ module aqm_slice_input
     end
   end
 
-  // Highest kept byte, from the contiguous keep
+  // Highest kept byte, from the edges of the contiguous keep
+  // Bit j is set where the keep holds a byte b that is an odd multiple of 2^j
+  // and not byte b + 2^j. Each bit is registered as ORs of at most four such
+  // edges (bit 0 for every 8 bytes, bit 1 for every 16, bit 2 for every 32),
+  // which are joined behind the registers, because the input cycle also
+  // carries the wire to the cutter's byte count.
+  assign keep_ends = {1'b0, pkt_tkeep};
+
   always_comb begin
-    last_byte = '0;
-    for (int byte_index = 0; byte_index < KEEP_WIDTH; byte_index++) begin
-      if (byte_index == KEEP_WIDTH - 1) begin
-        last_byte |= {6{pkt_tkeep[byte_index]}} & 6'(byte_index);
-      end else begin
-        last_byte |= {6{pkt_tkeep[byte_index] && !pkt_tkeep[byte_index+1]}} & 6'(byte_index);
+    last_byte_bit0 = '0;
+    for (int byte_index = 1; byte_index < KEEP_WIDTH; byte_index += 2) begin
+      last_byte_bit0[byte_index / 8] |= keep_ends[byte_index] && !keep_ends[byte_index+1];
+    end
+  end
+
+  always_comb begin
+    last_byte_bit1 = '0;
+    for (int byte_index = 2; byte_index < KEEP_WIDTH; byte_index += 4) begin
+      last_byte_bit1[byte_index / 16] |= keep_ends[byte_index] && !keep_ends[byte_index+2];
+    end
+  end
+
+  always_comb begin
+    last_byte_bit2 = '0;
+    for (int byte_index = 4; byte_index < KEEP_WIDTH; byte_index += 8) begin
+      last_byte_bit2[byte_index / 32] |= keep_ends[byte_index] && !keep_ends[byte_index+4];
+    end
+  end
+
+  always_comb begin
+    last_byte_upper = '0;
+    for (int bit_index = 3; bit_index < 6; bit_index++) begin
+      for (int byte_index = 1 << bit_index; byte_index < KEEP_WIDTH; byte_index += 2 << bit_index) begin
+        last_byte_upper[bit_index] |= keep_ends[byte_index] && !keep_ends[byte_index + (1 << bit_index)];
       end
     end
   end
 
-  assign port_entry = {pkt_tuser, pkt_tlast, last_byte, masked_data};
+  assign port_entry = {pkt_tuser, pkt_tlast, last_byte_upper, last_byte_bit2, last_byte_bit1, last_byte_bit0, masked_data};
 
   // Packet boundary and start-up discard
   assign in_packet_next = accept ? !pkt_tlast : in_packet;
@@ -90,6 +120,10 @@ module aqm_slice_input
   logic [ENTRY_WIDTH-1:0] main_entry;
   logic [ENTRY_WIDTH-1:0] skid_entry;
   logic                   skid_clk;
+  logic [7:0]             head_last_bit0;
+  logic [3:0]             head_last_bit1;
+  logic [1:0]             head_last_bit2;
+  logic [5:3]             head_last_upper;
 
   assign load_main       = !main_valid || head_pop;
   assign load_skid       = push && !load_main;
@@ -124,8 +158,10 @@ module aqm_slice_input
     skid_entry <= port_entry;
   end
 
-  assign head_valid = main_valid;
-  assign {head_user, head_last, head_last_byte, head_data} = main_entry;
+  assign {head_user, head_last, head_last_upper, head_last_bit2, head_last_bit1, head_last_bit0, head_data} = main_entry;
+
+  assign head_valid     = main_valid;
+  assign head_last_byte = {head_last_upper, |head_last_bit2, |head_last_bit1, |head_last_bit0};
 
   // ---------------------------------------------------------------------------
   // Hold-off
