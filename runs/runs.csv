@@ -122,3 +122,6 @@ admit_eco,aqm_admit,7315c04,8_final,-14.8,-286.0,-14.8,0.6,,0,5702.4,25090,admit
 slice_eco,aqm_slice,7315c04,8_final,-80.7,-13657.8,-80.7,-1.3,,0,4449.3,18875,slice_route.rst
 top_new_views,aqm_top,7315c04,7_route (gate),-292.8,-59739.3,-292.8,-26.6,9152,not run,,,top_route.rst
 slice_eco_inputs,aqm_slice,7315c04,8_final,-80.7,-11627.0,-80.7,-1.3,,0,4449.3,18875,slice_route.rst
+slice_edges,aqm_slice,1a4d7ed,8_final,-60.8,-2388.6,-60.8,-2.9,,0,4441.2,18674,slice_route.rst
+slice_edges_regs,aqm_slice,1a4d7ed,8_final (withdrawn),-60.5,-2242.1,-60.5,-6.3,,0,4441.2,18674,slice_route.rst
+slice_edges_hold,aqm_slice,1a4d7ed,8_final,-60.5,-2242.9,-60.5,-3.5,,0,4441.2,18674,slice_route.rst

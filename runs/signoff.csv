@@ -21,18 +21,18 @@ aqm_slice,bench_cells_admitted_per_cycle_from_free_lists,1
 aqm_slice,bench_cells_dequeued_per_cycle,0.915
 aqm_slice,bench_cycles,8150
 aqm_slice,bench_one_slice_dequeued_per_cycle,0.963
-aqm_slice,cell_area_um2,2576.69
+aqm_slice,cell_area_um2,2568.6
 aqm_slice,core_area_um2,6761.59
 aqm_slice,die_area_um2,7139.39
 aqm_slice,excepted_endpoints,0
 aqm_slice,exceptions,2
-aqm_slice,hold_slack_ns,0.003027
+aqm_slice,hold_slack_ns,0.000729
 aqm_slice,period_ns,0.941
-aqm_slice,power_mw,68.8081
-aqm_slice,setup_slack_ns,-0.012216
-aqm_slice,synth_cells,11407
-aqm_slice,timed_endpoints,12212
-aqm_slice,wire_length_um,194732
+aqm_slice,power_mw,68.6165
+aqm_slice,setup_slack_ns,0.0073
+aqm_slice,synth_cells,11399
+aqm_slice,timed_endpoints,12300
+aqm_slice,wire_length_um,181685
 aqm_top,bench_cells_admitted_per_cycle,1
 aqm_top,bench_cells_admitted_per_cycle_from_free_lists,1
 aqm_top,bench_cells_dequeued_per_cycle,0.915

@@ -449,10 +449,125 @@ endpoints above under its pending row::
     SIGNOFF OPEN aqm_slice (not signed off): 26 passed; open: slack; not
       applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-14 Not checked
+14 Last-byte registers
+======================
+
+The four endpoints of ``so_slice_eco`` are ``main_entry[513]`` to ``[516]``,
+and ``main_entry[512]`` missed by 2.6 ps on the same input. Its report gives
+the path of ``[516]`` as follows (times in ns)::
+
+    0.8244 v pkt_tkeep[23] (in)
+    0.8888 v rebuffer10457/Y (BUFx6f_ASAP7_75t_SL)     four port buffers
+    0.9975 ^ remap3354/Y (AND5x1_ASAP7_75t_SL)        INV, AO22, AND5, AND5
+    1.0980 ^ rebuffer10286/Y (BUFx6f_ASAP7_75t_SL)    five repeaters
+    1.1354 v u_input.main_entry[516]$_DFFE_PP_/D      OA331, INV
+    -0.0122   slack (VIOLATED)
+
+The ``last_byte`` registers stood at x 100 um, beside the cutter's byte
+count at about x 107 um, 100 um from the keep pins. The input cycle therefore
+carried the port buffers (64 ps), the encoder (109 ps) and the wire across
+the slice (100 ps). OpenSTA, run by hand on the same layout and
+parasitics, gave these registers 138 ps (bit 0) to 247 ps (bit 5) of setup
+slack towards the cutter, so the encoder's last stage can move behind them.
+
+The encoder now reads bit j of the last byte from the keep's edges: it is set
+where the keep holds a byte b that is an odd multiple of 2^j and not byte
+b + 2^j. Bits 0, 1 and 2 are registered as ORs of at most four edges (8, 4
+and 2 parts), and an OR behind the input registers joins them
+(``rtl/slice/aqm_slice_input.sv``, commit 1a4d7ed). For the contiguous keep
+of the interface specification the result is the same: the formula was
+checked for all 64 keep lengths, and the bench passes. The table compares
+the candidates, synthesized at 941 ps. The last column is the latest
+arrival of a keep input at the input registers, timed with OpenSTA on the
+synthesized netlist with ideal wires.
+
+====================================== ========= ====== ========= =========
+Encoder                                Registers Cells  Area      Latest
+====================================== ========= ====== ========= =========
+Edge detect per byte (frozen RTL)      2,464     11,415 3,602 um2 788.1 ps
+Edges at odd multiples, six bits       2,464     11,367 3,594 um2 796.8 ps
+Parts of at most eight edges           2,472     11,352 3,595 um2 773.7 ps
+Parts of at most four edges (kept)     2,486     11,407 3,603 um2 756.9 ps
+====================================== ========= ====== ========= =========
+
+Equivalence of the synthesized netlist with the new RTL passed
+(``make equivalence LEVEL=aqm_slice``), and sign-off's bench, coverage and
+mutant checks passed at the slice and at the top (lines 99.2% and branches
+96.6% at the slice, mutants 28 of 30 and 15 of 20 at the slice and 26 of 30
+and 14 of 20 at the top). The long-packet run passed in the four-state
+simulator with seed 1 (562 cells), and ``make scan-shift-aqm_slice`` and
+``make fourstate-aqm_slice`` passed on the final netlist.
+
+On the new layout (``slice_edges``) the keep inputs pass by 37.3 ps, and one
+reply input misses::
+
+    fail setup/func/SS: -0.004146 ns (at least 0), rsp_valid to
+         u_cell_write.reply_valid$_SDFF_PP0_/D; 1 of 5599 endpoints miss
+
+Its register is an RVT SDFHx1 with 34.9 ps of setup time, where
+``so_slice_eco`` had an LVT one with 17.7 ps. The slice's ECO step moved
+only the cells between the pins and the registers. Taking every RVT register
+at the end of those paths to LVT as well (``slice_edges_regs``) passed setup
+but failed hold at FF on the reply address registers, which have no hold
+buffer::
+
+    fail hold/func/FF: -0.001894 ns (at least 0), rsp_addr[1] to
+         u_cell_write.reply_addr[1]$_DFF_P_/D; 5 of 5599 endpoints miss
+
+The step now keeps a register RVT where LVT leaves it less than 5 ps of hold
+slack in the flow's own timing (``flow/aqm_slice/eco_find.tcl``, commit
+3900969). That moves 61 registers, ``reply_valid`` and ``reply_admit``
+among them. The table gives sign-off's slack group on each layout.
+
+======================== ========= ==== ========= ===========================================
+Run                      Setup SS  Ends Hold FF   Change
+======================== ========= ==== ========= ===========================================
+``slice_eco_inputs``     -12.2 ps  4    +3.0 ps   layout of b603a97
+``slice_edges``          -4.1 ps   1    +1.3 ps   last byte in parts of four edges (1a4d7ed)
+``slice_edges_regs``     +7.5 ps   0    -1.9 ps   every end register to LVT, withdrawn
+``slice_edges_hold``     +7.3 ps   0    +1.3 ps   end registers to LVT with 5 ps of hold left
+======================== ========= ==== ========= ===========================================
+
+The layout of ``slice_edges_hold`` (flow of 3900969) was given a whole
+sign-off run with ``--record`` (run ``so_slice_edges``, 26 minutes on 4
+cores), which passed::
+
+    SIGNOFF PASS aqm_slice: 28 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults, record
+
+The table compares the two whole runs.
+
+============================ ================== ==================
+Figure                       ``so_slice_eco``   ``so_slice_edges``
+============================ ================== ==================
+Verdict                      OPEN               PASS
+Setup at SS                  -12.2 ps (4 ends)  +7.3 ps
+Setup at FF                  +69.4 ps           +72.7 ps
+Hold at FF                   +3.0 ps            +1.3 ps
+Hold at TT                   +4.5 ps            +0.7 ps
+Cells at synthesis (check)   11,407             11,399
+Registers                    2,464              2,486
+Placed cells                 18,867             18,666
+Cell area                    2,576.7 um2        2,568.6 um2
+Wire length                  194,732 um         181,685 um
+Power                        68.8 mW            68.6 mW
+Static IR drop               0.93%              0.93%
+Clock skew                   29.3 ps            43.8 ps
+Port register skew           15.0 ps            28.3 ps
+============================ ================== ==================
+
+The flow's own final figures for this layout are -60.5 ps at SS on the
+data inputs and -3.5 ps of hold at FF, against +7.3 ps and +1.3 ps at
+sign-off. The clocks check allows 47.1 ps of port register skew and 60 ps
+of clock slew at TT, against 28.3 ps and 54.6 ps here, and the reply
+address registers keep 1.3 ps of hold slack at FF.
+
+15 Not checked
 ==============
 
 The register file views are typical-only, so the slack, power and IR figures
 are estimates. The routed timing views were checked only by reading their
 clock-to-output arcs (325 ps at SS, 229 ps at TT, 174 ps at FF on
-``req_valid``); no top has been timed with them yet.
+``req_valid``); no top has been timed with them yet. The layout of
+``so_slice_edges`` has not been read by the top's flow, flat timing or
+``make targets``, so its SLVT share is not counted.
