@@ -837,4 +837,11 @@ bc15501   Every other module's checks arm the same way. Reason: the
           compare instead of ``$isunknown``. Reason: the sign-off's design
           check found a system task outside an assertion, and its mutant
           run could not read the RTL.
+1a4d7ed   The slice's input registers hold the last byte as ORs of at most
+          four keep edges (bits 0 to 2 in 8, 4 and 2 parts), which are
+          joined behind them. Reason: the whole sign-off run of the slice
+          missed setup at SS by 12.2 ps from ``pkt_tkeep[23]`` into the
+          ``last_byte`` bits, whose registers stand beside the cutter's byte
+          count, 100 um from the keep pins. The result is unchanged for
+          every keep that the interface specification allows.
 ========= ==================================================================
