@@ -33,9 +33,8 @@ newest layouts (runs `slice_edges_hold` and `admit_eco`) come from flows in
 which timing repair may use SLVT and a threshold-voltage ECO follows
 routing, and each was checked by a whole run. The placed figures of run
 `place_slvt` come from the flow of 52204a2. The last `.ci/run` on a clean
-clone passed on commit 853cdae in 16 minutes, with other runs on the machine
-beside it; it has not been run since the slice's changes of 1a4d7ed (RTL)
-and 3900969 (ECO step).
+clone passed on commit ea099c3, which holds the slice's changes, in 14
+minutes 17 seconds, with other runs on the machine beside it.
 
 The design is **not signed off**. The admission partition and the slice
 have a `SIGNOFF PASS` (whole runs `so_admit_eco` on the flow of 89fee83,
