@@ -36,7 +36,7 @@ TARGETS = {
         "supply_pin_layer": "M6",
         "macros": {"fakeregfile_128x64": 4, "fakeregfile_64x64": 1},
         "orientations": {"fakeregfile_128x64": {"N", "FN"}, "fakeregfile_64x64": {"N", "FN"}},
-        "pin_sides": [(r"^(req|rsp)_", "slice"), (r"^(hd|nx|dq|lnk|ptr|cfg)_", "east")],
+        "pin_sides": [(r"^(req|rsp)_", "slice"), (r"^(hd|nx|dq|lnk|ptr)_", "east"), (r"^cfg_", "north")],
         "chains": 2,
     },
     # The top's outline is set by its west arm, a slice and the repeater

@@ -177,6 +177,7 @@ repair_design
 repair_timing -setup -setup_margin $plan_setup_margin
 repair_hold -hold_margin $hold_margin -max_buffer_percent 40
 buffer_bare_ports cts_repair none
+level_step cts_after_repair
 
 detailed_placement
 check_placement -verbose

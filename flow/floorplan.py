@@ -52,6 +52,8 @@ LEVELS = {
         ],
         "macro_halo": (1.0, 1.0),
         "channel": 9.0,
+        "east_band": 33.0,
+        "config_span": 36.0,
         "place_density": 0.62,
         "max_fanout": 24,
         "setup_margin": 0.0,
@@ -488,24 +490,34 @@ def admit_pins(settings, die, core, ports, macros):
     for name, x in zip(north, track_positions("M5", low, core[2] - 2.0, len(north), spans)):
         pins.append((name, "north", "M5", x, die[3]))
 
-    # bank side, lower east edge, and configuration, upper east edge
+    # bank side and control, east edge, below the top's notch
+    # The top's logic and banks lie east of the partition only below the
+    # notch, so every pin that serves them stays in the band that faces
+    # them. Pins above it fed a dead-end column beside the notch, which the
+    # configuration wires and the spilled logic of the top overflowed.
     def bus(name):
         return [bit_name(name, bit) for bit in sorted(by_name[name], key=lambda b: -1 if b is None else b)]
 
-    bank = []
+    east = []
     for name in ("hd_valid", "hd_error", "hd_ptr", "nx_valid", "nx_linked", "nx_uncorr", "nx_ptr",
                  "dq_valid", "dq_voq", "lnk_valid", "lnk_addr", "lnk_next", "lnk_eop", "lnk_trim",
                  "lnk_bytes", "lnk_slice", "lnk_voq", "ptr_valid", "ptr_value", "ptr_credit",
                  "ptr_low", "ptr_return_valid", "ptr_return"):
-        bank += bus(name)
-    middle = (core[1] + core[3]) / 2
-    for name, y in zip(bank, track_positions("M4", core[1] + 2.0, middle - 1.0, len(bank))):
+        east += bus(name)
+    east += ["clk", "rst_n", "init_done", "scan_en"] + bus("scan_in") + bus("scan_out")
+    band_top = core[1] + settings["east_band"]
+    for name, y in zip(east, track_positions("M4", core[1] + 2.0, band_top, len(east))):
         pins.append((name, "east", "M4", die[2], y))
-    control = ["clk", "rst_n", "init_done", "scan_en"] + bus("scan_in") + bus("scan_out")
+
+    # configuration, north edge west of the slice ports
+    # The register block sits in the top's north strip, and these wires
+    # come straight down to them on M7 over the two northern slices.
+    config = []
     for name in ("cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata", "cfg_ack", "cfg_hit", "cfg_rdata"):
-        control += bus(name)
-    for name, y in zip(control, track_positions("M4", middle + 1.0, core[3] - 2.0, len(control))):
-        pins.append((name, "east", "M4", die[2], y))
+        config += bus(name)
+    for name, x in zip(config, track_positions("M5", low - settings["config_span"] - 4.0, low - 4.0,
+                                               len(config), spans)):
+        pins.append((name, "north", "M5", x, die[3]))
     return pins
 
 
