@@ -78,11 +78,16 @@ LEVELS = {
         "west_core_margin": 0.216,
         "column": 5.0,
         "south_strip": 14.0,
-        "partition_gap": 8.0,
-        "bank_column": 8.5,
+        "partition_gaps": [8.0, 11.9, 11.9, 8.0],
+        "bank_column": 2.0,
+        "bank_channel": 13.0,
+        "central_units": "u_link_delay u_desc_writer u_free_lists u_pointer_queue",
+        "central_growth": 2.4,
+        "central_density": 0.6,
         "bank_y": 16.0,
         "bank_read_span": 68.0,
         "routability_driven": True,
+        "keep_place_buffers": False,
     },
 }
 
@@ -270,45 +275,60 @@ def facing_channels(placed, sizes):
 def place_top_blocks(settings, die, instances, sizes):
     # Partitions stack along the west edge from the south strip, slices 0
     # and 1 below the admission partition and 2 and 3 above it, all R0, so
-    # every slice is one abstract. The banks stand in the south arm as two
-    # back-to-back pairs in MX and R180, with their read data at the top next
-    # to the admission partition and their pins in the channels.
+    # every slice is one abstract. The channels beside the admission
+    # partition are wider, because the cell-bus repeaters of both southern
+    # buses stand there. The banks stand in the south arm as two face-to-face
+    # pairs in R180 and MX, with their read data at the top next to the
+    # admission partition and each pair's pins in one shared channel. The
+    # strip between the pairs' backs holds the logic that serves all four
+    # banks.
     blocks = dict((name, master) for master, name in instances if master in ("aqm_slice", "aqm_admit"))
     order = ["u_slice0", "u_slice1", "u_admit", "u_slice2", "u_slice3"]
     if sorted(blocks) != sorted(order):
         sys.exit("floorplan: expected %s, found %s" % (order, sorted(blocks)))
     placed = []
     y = settings["south_strip"]
-    for name in order:
+    gaps = settings["partition_gaps"] + [0.0]
+    for name, gap in zip(order, gaps):
         width, height = sizes[blocks[name]]
         placed.append({"name": name, "master": blocks[name], "x": settings["west_margin"], "y": round(y, 3),
                        "orient": "R0", "pins": "west"})
-        y += height + settings["partition_gap"]
+        y += height + gap
     top = die[4][1] - settings["core_margin"]
-    if y - settings["partition_gap"] > top:
+    if y > top:
         sys.exit("floorplan: the partitions reach %.2f um, above the core at %.2f um" % (y, top))
 
     banks = sorted((name for master, name in instances if master == "fakeram7_2048x39"), key=natural_key)
+    if len(banks) != 4:
+        sys.exit("floorplan: expected four banks, found %d" % len(banks))
     width, height = sizes["fakeram7_2048x39"]
     half_x = die[3][0]
     right = die[1][0] - settings["core_margin"]
     left = half_x + settings["bank_column"]
-    channel = (right - left - len(banks) * width) / 2
-    x = snap(left, SITE_WIDTH)
-    for index, name in enumerate(banks):
-        orient = "MX" if index % 2 == 0 else "R180"
+    channel = settings["bank_channel"]
+    middle = right - left - len(banks) * width - 2 * channel
+    if middle < channel / 2:
+        sys.exit("floorplan: %.2f um left between the bank pairs" % middle)
+    # The west pair is placed from the column and the east pair from the
+    # core's east edge, each on the site grid.
+    site = lambda value, rounding: round(rounding(value / SITE_WIDTH) * SITE_WIDTH, 3)
+    east_x = site(right - width, math.floor)
+    places = [site(left, math.ceil), site(left + width + channel, math.ceil),
+              site(east_x - channel - width, math.floor), east_x]
+    for index, (name, x) in enumerate(zip(banks, places)):
+        orient = "R180" if index % 2 == 0 else "MX"
         placed.append({"name": name, "master": "fakeram7_2048x39", "x": x,
-                       "y": settings["bank_y"], "orient": orient, "pins": "west" if orient == "MX" else "east"})
-        x = round(math.ceil((x + width + (channel if index % 2 == 1 else 0)) / SITE_WIDTH) * SITE_WIDTH, 3)
+                       "y": settings["bank_y"], "orient": orient, "pins": "east" if orient == "R180" else "west"})
     return placed, channel
 
 
-def top_regions(settings, die, core, placed, sizes):
+def top_regions(settings, die, core, placed, sizes, unit_areas):
     # Units that belong next to their pins are fenced into their strips for
     # global placement:
     # each cell-write stage in the south strip under its arm, the dequeue
     # port above the banks beside the elbow, and the register block in the
-    # north strip.
+    # north strip. The logic that serves all four banks takes the strip
+    # between the bank pairs.
     halo = settings["macro_halo"][1]
     half_x, half_y = die[3]
     left, bottom = core[0]
@@ -318,12 +338,35 @@ def top_regions(settings, die, core, placed, sizes):
     west_strip = (left, bottom, half_x - settings["core_margin"], settings["south_strip"] - halo)
     south_strip = (half_x, bottom, right, settings["bank_y"] - halo)
     return bank_read_regions(settings, half_x, right, placed, sizes) + [
+        central_region(settings, placed, sizes, unit_areas),
         ("west_strip", "u_cw0 u_cw1", west_strip),
         ("south_strip", "u_cw2 u_cw3", south_strip),
         ("elbow", "u_dequeue_port", (half_x + settings["bank_column"], banks_top + halo, right,
                                      half_y - settings["core_margin"])),
         ("north_strip", "u_apb", (left, partitions_top + halo, half_x - settings["core_margin"], core[4][1])),
     ]
+
+
+def central_region(settings, placed, sizes, unit_areas):
+    # The link delay, descriptor writer, free lists and pointer queue talk to
+    # every bank's controller and, through a few dozen wires, to the
+    # admission partition. Left free, they and their loose logic spread into
+    # all four channels of the west arm. Their box is the strip between the
+    # bank pairs, from the read end of the banks down as far as their area
+    # asks. The area is their synthesized area grown by the loose logic and
+    # repair buffers that placement added to them in the runs, at a density
+    # that leaves room for their wires.
+    halo = settings["macro_halo"][0]
+    banks = sorted((m for m in placed if m["master"] == "fakeram7_2048x39"), key=lambda m: m["x"])
+    width, height = sizes[banks[0]["master"]]
+    x1 = banks[1]["x"] + width + halo
+    x2 = banks[2]["x"] - halo
+    units = settings["central_units"]
+    area = sum(unit_areas.get(unit, 0.0) for unit in units.split())
+    needed = area * settings["central_growth"] / settings["central_density"]
+    top = banks[1]["y"] + height
+    bottom = max(banks[1]["y"], top - needed / (x2 - x1))
+    return ("central", units, (round(x1, 3), round(bottom, 3), round(x2, 3), round(top, 3)))
 
 
 def bank_read_regions(settings, half_x, right, placed, sizes):
@@ -373,6 +416,31 @@ def bank_read_regions(settings, half_x, right, placed, sizes):
             low_box = (edge + halo, bank["y"], far, bottom)
         logic.append(("%s_logic" % unit, unit, tuple(round(v, 3) for v in low_box)))
     return regions + logic
+
+
+def top_blockages(settings, die, core, placed, sizes):
+    # The column between the partitions and the notch above the elbow
+    # leads nowhere: nothing east of it but the notch, and no pin of the
+    # admission partition or a slice that the top's logic serves. Cells
+    # placed there drew their wires up and down it, and it overflowed in
+    # every run, so it takes no cells at all.
+    halo = settings["macro_halo"][0]
+    notch_x, notch_y = die[3]
+    partitions = [m for m in placed if m["master"].startswith("aqm_")]
+    east = max(m["x"] + sizes[m["master"]][0] for m in partitions)
+    top = max(m["y"] + sizes[m["master"]][1] for m in partitions)
+    return [(round(east + halo, 3), round(notch_y, 3), round(core[3][0], 3), round(top + halo, 3))]
+
+
+def check_admit_band(settings, die, placed, admit_plan):
+    # The admission partition's east pins serve the top's logic and banks,
+    # which lie east of it only below the notch.
+    notch_y = die[3][1]
+    admit = next(m for m in placed if m["name"] == "u_admit")
+    high = max(y for side, _, _, y in admit_plan["pin_places"].values() if side == "east")
+    if admit["y"] + high > notch_y - settings["core_margin"]:
+        sys.exit("floorplan: u_admit's east pins reach %.2f um, above the notch at %.2f um"
+                 % (admit["y"] + high, notch_y))
 
 
 # =============================================================================
@@ -621,6 +689,7 @@ def main():
     cell_area = sum(sizes[m][0] * sizes[m][1] for m, _ in instances) - macro_area
     channels = []
     regions = []
+    blockages = []
 
     if args.level == "aqm_top":
         # The top counts the synthesised area of its partitions, not their
@@ -634,7 +703,14 @@ def main():
         macro_area += block_area
         die, core = size_top_die(settings, cell_area + macro_area, sizes["aqm_slice"][0])
         placed, channel = place_top_blocks(settings, die, instances, sizes)
-        regions = top_regions(settings, die, core, placed, sizes)
+        unit_areas = {}
+        for master, name in instances:
+            if "." in name and master in sizes:
+                unit = name.split(".")[0]
+                unit_areas[unit] = unit_areas.get(unit, 0.0) + sizes[master][0] * sizes[master][1]
+        regions = top_regions(settings, die, core, placed, sizes, unit_areas)
+        blockages = top_blockages(settings, die, core, placed, sizes)
+        check_admit_band(settings, die, placed, plans["aqm_admit"])
         pins = top_pins(settings, die, core, ports, placed, plans["aqm_slice"])
         core_area = polygon_area(core)
     else:
@@ -667,9 +743,15 @@ def main():
         out.write("set plan_setup_margin %s\n" % settings["setup_margin"])
         if "routability_driven" in settings:
             out.write("set plan_routability_driven %d\n" % settings["routability_driven"])
+        if "keep_place_buffers" in settings:
+            out.write("set plan_keep_place_buffers %d\n" % settings["keep_place_buffers"])
         out.write("set plan_channels {\n")
         for region in channels:
             out.write("  {%.3f %.3f %.3f %.3f}\n" % region)
+        out.write("}\n")
+        out.write("set plan_blockages {\n")
+        for box in blockages:
+            out.write("  {%.3f %.3f %.3f %.3f}\n" % box)
         out.write("}\n")
         out.write("set plan_regions {\n")
         for name, units, box in regions:

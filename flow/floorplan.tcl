@@ -36,6 +36,16 @@ foreach channel $plan_channels {
   [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
 }
 
+# Blockages keep every cell out of places that the plan leaves to wires. The
+# placer and the legaliser keep cells out of soft blockages as well, and the
+# taps and end caps of the rows may stay under them.
+if {[info exists plan_blockages]} {
+  foreach box $plan_blockages {
+    lassign [lmap value $box {expr {round($value * $units_per_um)}}] x1 y1 x2 y2
+    [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
+  }
+}
+
 # Units held in the strips next to their pins. A cell that an earlier
 # region already holds stays in it, so a unit's own part can have a box of
 # its own.

@@ -12,6 +12,13 @@ set options {}
 if {[info exists plan_routability_driven] && $plan_routability_driven} {
   lappend options -routability_driven
 }
+
+# A level with fences may leave the netlist to placement repair. The buffers
+# that timing-driven placement adds join no group, so the fences keep them
+# out, and with most free rows fenced they gathered where rows were free.
+if {[info exists plan_keep_place_buffers] && !$plan_keep_place_buffers} {
+  lappend options -keep_resize_below_overflow 0
+}
 global_placement -timing_driven {*}$options -density $plan_place_density
 
 # The fences only guide global placement. The legaliser keeps every cell that

@@ -36,9 +36,9 @@ puts "aqm_top: [llength $partition_clock_pins] partition clock pins taken off th
 
 # Placement repair cuts every bit of cw2 and cw3 five to eight times against
 # crosstalk, and its buffers on the notch side of the L were legalised into
-# the column beside the partitions, where each bit dropped to M1 and back. The chains are rebuilt here along the planned spans, one
-# repeater in each channel that the bus crosses and one in the column at the
-# bit's M6 turn. Their nets are kept from repair, which may still size the
+# the column beside the partitions, where each bit dropped to M1 and back.
+# The chains are rebuilt here along the planned spans, one repeater in each
+# planned channel. Their nets are kept from repair, which may still size the
 # repeaters.
 proc block_box {name} {
   global block units_per_um
@@ -74,17 +74,23 @@ proc bus_tree {net} {
 }
 
 set units_per_um [$block getDbUnitsPerMicron]
-set repeater_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set column_left [expr {[lindex [block_box u_slice0] 2] + [lindex $plan_macro_halo 0] + 0.5}]
-set column_right [expr {[lindex [block_box u_bank0.u_ram.u_macro] 0] - [lindex $plan_macro_halo 0] - 0.5}]
 
-# Channels crossed by each bus, north to south, and the slice over which it
-# turns east on M6
+# Channels in which each bus is repeated, north to south. Each bus is
+# repeated first in the channel at its slice's pins, because the slice's own
+# drivers are weak. cw3 then crosses u_admit, the channel below it and
+# u_slice1 in one span of about 165 um, so that channel holds the repeaters
+# of cw2 alone: it had 97% of its M6 tracks in use with both buses there.
+# The last repeater of each bus drives the whole way to its cell-write stage,
+# about 200 um for cw3 and 270 um for cw2, turning east on M6 over u_slice0
+# and u_slice1. The repeaters that stood in the column at the turn filled a
+# third of its rows, and their via stacks its vertical layers. The buses had
+# 276 and 285 ps to spare on global routes, and these spans take BUFx16f.
 set bus_channels [dict create \
-  3 [list [channel_middle u_slice2 u_slice3] [channel_middle u_admit u_slice2] [channel_middle u_slice1 u_admit] \
-         [channel_middle u_slice0 u_slice1]] \
+  3 [list [channel_middle u_slice2 u_slice3] [channel_middle u_admit u_slice2] [channel_middle u_slice0 u_slice1]] \
   2 [list [channel_middle u_admit u_slice2] [channel_middle u_slice1 u_admit]]]
-set bus_turns [dict create 3 u_slice0 2 u_slice1]
+set bus_repeaters [dict create \
+  3 {BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  2 {BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L}]
 
 set removed 0
 set repeaters 0
@@ -98,10 +104,6 @@ foreach bus {2 3} {
     }
   }
   set bits [lsort -integer -index 1 $bits]
-  lassign [block_box [dict get $bus_turns $bus]] - turn_low - turn_high
-  set turn_low [expr {$turn_low + 1.5}]
-  set turn_high [expr {$turn_high - 1.5}]
-  set count [llength $bits]
   set index 0
   foreach bit $bits {
     lassign $bit iterm pin_x
@@ -119,21 +121,17 @@ foreach bus {2 3} {
       incr removed
     }
 
-    # The bit furthest west turns highest, which keeps both spans beside
-    # the turn under 125 um.
-    set turn_y [expr {$turn_high - ($index + 0.5) * ($turn_high - $turn_low) / $count}]
-    set column_x [expr {$column_left + ($index % 4) * ($column_right - $column_left) / 4.0}]
     set places {}
     foreach channel_y [dict get $bus_channels $bus] {
       lappend places [list [expr {$pin_x / double($units_per_um)}] $channel_y]
     }
-    lappend places [list $column_x $turn_y]
 
     set net $root
     set stage 0
     foreach place $places {
       lassign $place x y
-      set buffer [odb::dbInst_create $block $repeater_master cw${bus}_repeater_${stage}_$index]
+      set master [[ord::get_db] findMaster [lindex [dict get $bus_repeaters $bus] $stage]]
+      set buffer [odb::dbInst_create $block $master cw${bus}_repeater_${stage}_$index]
       [$buffer findITerm A] connect $net
       set net [odb::dbNet_create $block cw${bus}_span_${stage}_$index]
       [$buffer findITerm Y] connect $net

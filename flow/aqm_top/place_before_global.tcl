@@ -19,3 +19,46 @@ foreach bus {2 3} {
 set_dont_touch [get_nets [lmap name $held {string map {[ \\[ ] \\]} $name}]]
 puts "aqm_top: [llength $held] bits of cw2 and cw3 kept unbuffered until the tree stage"
 
+
+# Loose logic, which synthesis names after no unit, joins the group that
+# holds most of its neighbours, and the central logic's group where two
+# groups hold as many. The floorplan stage takes in a loose cell only where
+# all its neighbours lie in one group. The rest, such as the selects over
+# the four banks' words and the register block's handshake, were kept out
+# of every fence: with most rows of the south arm fenced they gathered in
+# the column beside it, and the register block's stretched to the west
+# edge.
+set joined 0
+foreach pass {1 2} {
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set votes [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set group [[$other getInst] getGroup]
+        if {[$other getInst] ne $inst && $group ne "NULL"} {
+          dict incr votes [$group getName]
+        }
+      }
+    }
+    set best ""
+    set most 0
+    dict for {name count} $votes {
+      if {$count > $most || ($count == $most && $name eq "central")} {
+        set best $name
+        set most $count
+      }
+    }
+    if {$best ne ""} {
+      [$block findGroup $best] addInst $inst
+      incr joined
+    }
+  }
+}
+puts "aqm_top: $joined loose cells joined the group of most of their neighbours"

@@ -48,8 +48,9 @@ foreach layer {M6 M7} {
 # -----------------------------------------------------------------------------
 
 # The rebuilt chains of cw2 and cw3 keep to M6 and M7, where they cross the
-# partitions. The last span of cw2 descends past the banks on M5, beside
-# cw3 on M7, as its pins lie.
+# partitions. The last span of cw2 turns east on M6 over u_slice1 and
+# descends past the banks on M5, beside cw3 on M7, as their pins lie, so it
+# may take M5 to M7.
 set upper {}
 set lower {}
 foreach bus {2 3} {
@@ -61,7 +62,7 @@ foreach bus {2 3} {
 }
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[string match cw2_span_2_* $name]} {
+  if {[string match cw2_span_1_* $name]} {
     lappend lower $name
   } elseif {[string match cw?_span_* $name]} {
     lappend upper $name
@@ -69,5 +70,5 @@ foreach net [$block getNets] {
 }
 set escape {[ \\[ ] \\]}
 set_net_routing -layers M6-M7 [get_nets [lmap name $upper {string map $escape $name}]]
-set_net_routing -layers M5-M6 [get_nets [lmap name $lower {string map $escape $name}]]
-puts "aqm_top: [llength $upper] cell-bus nets on M6 and M7, [llength $lower] on M5 and M6"
+set_net_routing -layers M5-M7 [get_nets [lmap name $lower {string map $escape $name}]]
+puts "aqm_top: [llength $upper] cell-bus nets on M6 and M7, [llength $lower] on M5 to M7"
