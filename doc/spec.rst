@@ -559,49 +559,79 @@ cells and SRAMs             52%         392.04, notch
 The region table places every block. Coordinates are in um from the die's
 southwest corner.
 
-================ ============================ ==========================================
-Region           Place                        Contents
-================ ============================ ==========================================
-south strip      y 0 to 12, full width        cell-write stage, ``cw0`` and ``cw1`` under
-                                              the west arm, ``cw2`` and ``cw3`` under the
-                                              south arm
-``u_slice0``     x 2.5 to 117.5, y 14 to 76.1 R0
-``u_slice1``     x 2.5 to 117.5, y 84.1 to    R0
+================ ============================== ==========================================
+Region           Place                          Contents
+================ ============================== ==========================================
+south strip      y 0 to 14, full width          cell-write stage, ``cw0`` and ``cw1`` under
+                                                the west arm, ``cw2`` and ``cw3`` under the
+                                                south arm
+``u_slice0``     x 2.5 to 117.5, y 14 to 76.1   R0
+``u_slice1``     x 2.5 to 117.5, y 84.1 to      R0
                  146.2
-``u_admit``      x 2.5 to 117.5, y 154.2 to   at the elbow, beside the banks and the
-                 235.5                        dequeue pins
-``u_slice2``     x 2.5 to 117.5, y 243.5 to   R0
-                 305.6
-``u_slice3``     x 2.5 to 117.5, y 313.6 to   R0
-                 375.7
-north strip      x 0 to 122.5, y 376 to 392   APB block, APB and scan pins
-column           x 117.5 to 131, y 12 to 196  repeaters, slice to admission wiring
-descriptor banks x 131 to 228.1, y 16 to      two back-to-back pairs, section 8.5
+``u_admit``      x 2.5 to 117.5, y 158.1 to     beside the elbow, its top-facing pins
+                 239.4                          below the notch
+``u_slice2``     x 2.5 to 117.5, y 251.3 to     R0
+                 313.4
+``u_slice3``     x 2.5 to 117.5, y 321.4 to     R0
+                 383.5
+north strip      x 0 to 122.5, y 384.5 to 392   APB block, APB and scan pins
+column           x 117.5 to 124.5, y 14 to 196  slice to admission wiring, clock chains
+column above     x 117.5 to 122.5, y 196 to     wires only, no cells
+the elbow        384.5
+descriptor banks x 124.5 to 243.9, y 16 to      two face-to-face pairs, section 8.5
                  182.6
-east strip       x 228.1 to 245, y 12 to 183  bank controllers, cell-bus descent
-dequeue logic    x 122.5 to 245, y 183 to 196 dequeue port, pointer queue
-================ ============================ ==========================================
+bank pin         x 144.9 to 157.8 and 210.5 to  controllers of banks 0 and 1 and of banks
+channels         223.5, y 16 to 182.6           2 and 3, each beside its own bank
+central logic    x 179.2 to 189.1, y 67.7 to    link delay, descriptor writer, free lists,
+                 182.6                          pointer queue and their loose logic
+dequeue logic    x 124.5 to 245, y 183.6 to 196 dequeue port
+================ ============================== ==========================================
 
 Every slice uses R0, so its packet pins face west, its cell-write pins face
 south and its admission pins face east. The partitions stand 2.5 um inside
 the west die edge, whose rows of 1.3 um hold four BUFx2 each, 920 places per
-slice for its 589 port buffers and about 270 hold buffers. The stack in y is
-14 + 4 x 62.1 + 81.27 + 4 x 8 = 375.67 um, below the core's top at 390.96 um.
-Each block is placed on the routing tracks of its pin layers, which moves it
-by less than 0.05 um from its planned place.
+slice for its 589 port buffers and about 270 hold buffers. The channels beside
+``u_admit`` are 11.9 um and the others 8 um, so the stack in y is
+14 + 4 x 62.1 + 81.27 + 8 + 11.9 + 11.9 + 8 = 383.47 um, below the core's top
+at 390.96 um. Each block is placed on the routing tracks of its pin layers,
+which moves it by less than 0.05 um from its planned place.
+
+The column between the partitions and the notch above the elbow leads nowhere.
+East of it lies the notch, and no pin that the top's logic serves faces it, so
+it carries only the wires of the register block and the clock chains of
+``u_slice2`` and ``u_slice3``, and a placement blockage keeps every cell out
+of it. Cells placed there drew their wires up and down the column, which
+overflowed in every global route of the earlier floorplan.
+
+The logic that serves all four banks (link delay, descriptor writer, free
+lists, pointer queue and the loose logic between them) is held during global
+placement in the strip between the backs of the two bank pairs. Its wires to
+the banks, about 560 of them, are then one bank wide, and its wires to
+``u_admit``, about 80, cross one pair on M6. Placed beside ``u_admit``
+instead, the logic would have had its wires to banks 2 and 3 cross three banks.
+The box spans the banks' read end downwards for 2.4 times the units'
+synthesized area at a density of 0.6, where 2.4 is the placed area of the
+units with their loose logic and repair buffers over their synthesized area
+in the runs. Loose logic joins the group that holds most of its neighbours,
+and the central group where it ties with others. Timing-driven global
+placement keeps none of its buffers, since a buffer that joins no group is
+kept out of every fence. Without these two rules, loose logic filled the
+column beside the banks.
 
 8.3 Channels
 ------------
 
-The channels between partitions are 8 um wide, within the 12 um allowed. They
-carry no signal routing of their own, because the top's buses cross the
-partitions on M6 and M7. A channel holds the repeaters of the buses that cross
-it. The channel under ``u_admit`` is the fullest, with one BUFx8 for each of
-the 1,056 wires of ``cw2`` and ``cw3``. Inside the 1 um halo of the blocks it
-keeps 22 rows, which those repeaters fill to 28%. A 4 um channel keeps only 7
-rows, which they would fill to 86%, and the first layouts then put the
-packet-input port buffers and hold buffers there as well. The channels break
-every bus on M7 into spans of at most 82 um.
+The channels between partitions are 8 um wide, and 11.9 um beside
+``u_admit``, all within the 12 um allowed with room for the placer's move onto
+the tracks. They carry no signal routing of their own, because the top's buses
+cross the partitions on M6 and M7. A channel holds the repeaters of the buses
+that cross it, one bus in each channel. ``cw3`` is repeated in the channels
+under ``u_slice3`` and under ``u_slice1``, and ``cw2`` in the two channels
+beside ``u_admit``. With both buses in the channel under ``u_admit``, 1,056
+repeaters and their via stacks there took 97% of its M6 tracks. The
+repeaters stand at the channel's middle, spread evenly across the slice's
+width in the order of the bits' pins, which keeps the two buses over
+``u_admit`` at about 10 wires a micron of M7.
 
 8.4 Cell-Bus Routing
 --------------------
@@ -615,36 +645,79 @@ down over ``u_slice0``. ``cw2`` turns east on M6 over ``u_slice1`` and ``cw3``
 over ``u_slice0``, and both descend past the banks on M5 and M7 to the south
 strip under the south arm.
 
+The span table gives each bus's repeaters. The first repeater of each bus
+stands in the channel at its slice's pins, because the slice's own drivers are
+weak. The last one drives the whole way to the cell-write stage, turning over
+a slice, with no repeater in the column, whose rows and vertical layers the
+1,056 turn repeaters of the earlier floorplan filled. The long spans take
+BUFx16f. On global routes of the earlier floorplan ``cw3`` had 125.8 ps to
+spare and ``cw2`` 30.0 ps, and with these spans both keep over 240 ps.
+
+========= ============================== ========== ======================================
+Bus       Repeater                       Cell       Span it drives
+========= ============================== ========== ======================================
+``cw3``   channel under ``u_slice3``     BUFx8      over ``u_slice2``, ``u_admit`` and
+                                                    ``u_slice1``, about 237 um
+``cw3``   channel under ``u_slice1``     BUFx16f    turn over ``u_slice0``, descent past
+                                                    the banks, about 200 um
+``cw2``   channel over ``u_admit``       BUFx8      over ``u_admit``, about 93 um
+``cw2``   channel under ``u_admit``      BUFx16f    turn over ``u_slice1``, descent past
+                                                    the banks, about 270 um
+========= ============================== ========== ======================================
+
 The track table gives the load on each span.
 
 =================================== ======= ======== ========= ============
 Span                                Layer   Tracks   Wires     Load
 =================================== ======= ======== ========= ============
-M6 over one slice (72 um)           M6      1,125    528       47%
+M6 over one slice (62.1 um)         M6      970      528       54%
 M6 in an 8 um channel               M6      125      1,056     does not fit
-M7 over ``u_slice0``, ``u_slice1``  M7      1,797    1,056     59%
-or ``u_admit`` (115 um)
+M7 over ``u_slice1`` or ``u_admit`` M7      1,797    1,056     59%
+(115 um)
 M7 over ``u_slice2``                M7      1,797    528       29%
 M7 in the south arm (122.5 um)      M7      1,914    1,056     55%
 =================================== ======= ======== ========= ============
 
-The second row is the reason that neither bus turns in the channel under
-``u_admit``. Two buses there would need 1,056 x 64 nm = 67.6 um of M6. The
-margins left on M6 and M7 carry the via stacks of the power grid down to the
-partitions' supply pins and the top's own routing.
+The second row is the reason that neither bus turns in a channel. Two buses
+there would need 1,056 x 64 nm = 67.6 um of M6. The margins left on M6 and M7
+carry the via stacks of the power grid down to the partitions' supply pins
+and the top's own routing. The router's capacity cut outside the partitions
+stops two routing cells short of each partition's edge, so the edge keeps the
+tracks of the partition that the buses cross.
 
 8.5 Descriptor Banks
 --------------------
 
-The four banks stand in x 131 to 228.1 and y 16 to 182.6, as two
-back-to-back pairs. Each pair is one bank in MX with its pins on the west and
-one in R180 with its pins on the east. The west pair spans x 131 to 171.6 and
-the east pair x 187.4 to 228.1, so the 15.8 um between them is the pin
-channel of the two inner banks. The outer banks face the column and the east strip. Both
-orientations put the read data (pins at y 0 to 67.5 in the macro) at the north
-end of each bank, at y 115 to 182.6 beside ``u_admit``, where the SEC-DED
-decoders stand. The address, control and clock pins come to the south end
-(y 16 to 42), which the unregistered head pointer reaches in E0.
+The four banks stand in x 124.5 to 243.9 and y 16 to 182.6, as two
+face-to-face pairs. Each pair is one bank in R180 with its pins on the east
+and one in MX with its pins on the west, so the 13 um between them is the
+pin channel of both. Banks 0 and 1 face the channel at x 144.9 to 157.8 and
+banks 2 and 3 the one at x 210.5 to 223.5. The backs of banks 1 and 2 face
+the central logic's box, and bank 0's back faces the column. Each channel is
+split at its middle between its two controllers, and each controller's
+decoder stands beside its bank's read-data pins.
+
+Both orientations put the read data (pins at y 0 to 67.5 in the macro) at the
+north end of each bank, at y 115 to 182.6 beside ``u_admit``, where the
+SEC-DED decoders stand, and the address, control and clock pins at the south
+end (y 16 to 42), which the unregistered head pointer reaches in E0. The
+choice rests on the dequeue loop of section 6.3. E1 (bank read, SEC-DED
+decode beside the read pins, next pointer to ``u_admit``) has 760 ps at the
+top, of which the read and the decode take about 530 ps, while E0 (head
+pointer to the address pins) has 518 ps for its wire, a select and 55 ps of
+setup. The loop table gives the longest wires of face-to-face pairs and their
+repeated delays at the slow corner for both choices, as the top's routing
+budget script lays them out. With the address near ``u_admit`` the worst E1
+wire would take 129 ps of the about 230 ps that the estimate of section 9.1
+leaves it, against 72 ps with the read data near it, while E0 keeps over
+280 ps either way.
+
+============================ ============ ============ ========== ==========
+Bank end near ``u_admit``    E0 wire (um) E1 wire (um) E0 (ps)    E1 (ps)
+============================ ============ ============ ========== ==========
+read data (chosen)           232.8        122.2        136.5      72.1
+address                      111.6        221.2        65.1       129.0
+============================ ============ ============ ========== ==========
 
 8.6 Pins
 --------
@@ -666,6 +739,27 @@ Each slice's 589 packet pins lie within its own 72 um of the west edge, at a
 mean pitch of 122 nm, which is every 2.5 M4 tracks. The south edge places 1,056
 pins in each half at a mean pitch of 116 nm. The dequeue pins lie beside the
 elbow, and ``clk`` and ``rst_n`` enter next to it.
+
+The admission partition's pins are placed for the top as the partition pin
+table gives. Positions are from the partition's southwest corner. The
+configuration bus and every pin that serves the top's logic moved from the
+upper east edge, which faces the column above the elbow, to edges that face
+where their wires go. The configuration wires now come straight down from
+the register block in the north strip on M7 over ``u_slice3`` and
+``u_slice2``, which M6 and M7 leave free over the slices, and the pins to the
+banks, the central logic and the dequeue port face the south arm, below the
+notch at 37.9 um from the partition's south edge. The floorplan stops with an
+error where an east pin of ``u_admit`` lies above the notch.
+
+============= ======================== =============================================== ======
+Edge          Place (um)               Interfaces                                      Pins
+============= ======================== =============================================== ======
+south         x 74.2 to 111.6          ``req_``, ``rsp_`` of slices 0 and 1            72
+north         x 74.2 to 111.6          ``req_``, ``rsp_`` of slices 2 and 3            72
+north         x 34.1 to 69.7           ``cfg_``                                        80
+east          y 3.2 to 34.0            ``hd_``, ``nx_``, ``dq_``, ``lnk_``, ``ptr_``,  125
+                                       ``clk``, ``rst_n``, ``init_done``, ``scan_``
+============= ======================== =============================================== ======
 
 9 Timing Budgets
 ================

@@ -46,8 +46,8 @@ proc block_box {name} {
   lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($units_per_um)}}
 }
 
-proc channel_middle {below above} {
-  expr {([lindex [block_box $below] 3] + [lindex [block_box $above] 1]) / 2.0}
+proc channel_span {below above} {
+  list [lindex [block_box $below] 3] [lindex [block_box $above] 1]
 }
 
 proc bus_tree {net} {
@@ -77,21 +77,28 @@ set units_per_um [$block getDbUnitsPerMicron]
 
 # Channels in which each bus is repeated, north to south. Each bus is
 # repeated first in the channel at its slice's pins, because the slice's own
-# drivers are weak. cw3 then crosses u_admit, the channel below it and
-# u_slice1 in one span of about 165 um, so that channel holds the repeaters
-# of cw2 alone: it had 97% of its M6 tracks in use with both buses there.
-# The last repeater of each bus drives the whole way to its cell-write stage,
-# about 200 um for cw3 and 270 um for cw2, turning east on M6 over u_slice0
-# and u_slice1. The repeaters that stood in the column at the turn filled a
-# third of its rows, and their via stacks its vertical layers. The buses had
-# 276 and 285 ps to spare on global routes, and these spans take BUFx16f.
+# drivers are weak. cw3 then crosses u_slice2, u_admit and u_slice1 in one
+# span of about 237 um, so the two channels beside u_admit each hold the
+# repeaters of cw2 alone: the one under it had 97% of its M6 tracks in use
+# with both buses there. The last repeater of each bus drives the whole way
+# to its cell-write stage, about 200 um for cw3 and 270 um for cw2, turning
+# east on M6 over u_slice0 and u_slice1. The repeaters that stood in the
+# column at the turn filled a third of its rows, and their via stacks its
+# vertical layers. The buses had 276 and 285 ps to spare on global routes,
+# and the long spans take BUFx16f.
 set bus_channels [dict create \
-  3 [list [channel_middle u_slice2 u_slice3] [channel_middle u_admit u_slice2] [channel_middle u_slice0 u_slice1]] \
-  2 [list [channel_middle u_admit u_slice2] [channel_middle u_slice1 u_admit]]]
+  3 [list [channel_span u_slice2 u_slice3] [channel_span u_slice0 u_slice1]] \
+  2 [list [channel_span u_admit u_slice2] [channel_span u_slice1 u_admit]]]
 set bus_repeaters [dict create \
-  3 {BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  3 {BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   2 {BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L}]
 
+# The repeaters stand at the channel's middle, spread evenly across the
+# slice's width in the order of the bits' pins. At the pins' own places the
+# two buses crossed u_admit on M7 at up to 12 wires a micron at the east
+# end, where the slice's control bits lie, and 136 bits of cw2 went round
+# through the column beside it. In four bands across the channel's height
+# their via stacks met the partitions' edges and overflowed there.
 set removed 0
 set repeaters 0
 set bus_roots {}
@@ -104,6 +111,9 @@ foreach bus {2 3} {
     }
   }
   set bits [lsort -integer -index 1 $bits]
+  lassign [block_box u_slice$bus] spread_low - spread_high
+  set spread_low [expr {$spread_low + 2.0}]
+  set spread_high [expr {$spread_high - 2.0}]
   set index 0
   foreach bit $bits {
     lassign $bit iterm pin_x
@@ -122,8 +132,10 @@ foreach bus {2 3} {
     }
 
     set places {}
-    foreach channel_y [dict get $bus_channels $bus] {
-      lappend places [list [expr {$pin_x / double($units_per_um)}] $channel_y]
+    set spread_x [expr {$spread_low + ($index + 0.5) * ($spread_high - $spread_low) / [llength $bits]}]
+    foreach channel [dict get $bus_channels $bus] {
+      lassign $channel low high
+      lappend places [list $spread_x [expr {($low + $high) / 2.0}]]
     }
 
     set net $root

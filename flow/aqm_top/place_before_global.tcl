@@ -21,8 +21,10 @@ puts "aqm_top: [llength $held] bits of cw2 and cw3 kept unbuffered until the tre
 
 
 # Loose logic, which synthesis names after no unit, joins the group that
-# holds most of its neighbours, and the central logic's group where two
-# groups hold as many. The floorplan stage takes in a loose cell only where
+# holds most of its neighbours, and the central logic's group where it ties
+# with others. A cell split evenly between other groups stays loose: the
+# select of the four banks' next pointers, held in one bank's box, sent the
+# dequeue loop 100 um out of its way. The floorplan stage takes in a loose cell only where
 # all its neighbours lie in one group. The rest, such as the selects over
 # the four banks' words and the register block's handshake, were kept out
 # of every fence: with most rows of the south arm fenced they gathered in
@@ -49,13 +51,18 @@ foreach pass {1 2} {
     }
     set best ""
     set most 0
+    set tied 0
     dict for {name count} $votes {
-      if {$count > $most || ($count == $most && $name eq "central")} {
-        set best $name
-        set most $count
+      if {$count > $most} {
+        lassign [list $name $count 0] best most tied
+      } elseif {$count == $most} {
+        set tied 1
+        if {$name eq "central"} {
+          set best central
+        }
       }
     }
-    if {$best ne ""} {
+    if {$best ne "" && (!$tied || $best eq "central")} {
       [$block findGroup $best] addInst $inst
       incr joined
     }

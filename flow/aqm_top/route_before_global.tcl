@@ -25,16 +25,22 @@ foreach name {u_slice0 u_slice1 u_admit u_slice2 u_slice3} {
 lassign [micron_box [$block getDieArea]] - - die_x die_y
 set notch_x [expr {$die_x / 2.0}]
 set notch_y [expr {$die_y / 2.0}]
+# The regions stop short of the partitions by two routing cells. A cell that
+# a region only touches takes the whole cut, and the row of cells along each
+# partition's edge then kept about four vertical tracks in 0.57 um where the
+# buses cross that edge, which overflowed along every edge that a bus
+# crosses.
+set clear 1.2
 lassign [lindex $partitions 0] west south east
 lassign [lindex $partitions end] - - - north
 set outside [list \
-  [list 0 0 $die_x $south] \
-  [list 0 $south $west $die_y] \
-  [list $west $north $notch_x $die_y] \
-  [list $east $south $die_x $notch_y] \
-  [list $east $notch_y $notch_x $die_y]]
+  [list 0 0 $die_x [expr {$south - $clear}]] \
+  [list 0 $south [expr {$west - $clear}] $die_y] \
+  [list $west [expr {$north + $clear}] $notch_x $die_y] \
+  [list [expr {$east + $clear}] $south $die_x $notch_y] \
+  [list [expr {$east + $clear}] $notch_y $notch_x $die_y]]
 foreach lower [lrange $partitions 0 end-1] upper [lrange $partitions 1 end] {
-  lappend outside [list $west [lindex $lower 3] $east [lindex $upper 1]]
+  lappend outside [list $west [expr {[lindex $lower 3] + $clear}] $east [expr {[lindex $upper 1] - $clear}]]
 }
 foreach layer {M6 M7} {
   set_global_routing_layer_adjustment $layer 0.05
