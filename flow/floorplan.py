@@ -85,7 +85,6 @@ LEVELS = {
         "central_growth": 2.4,
         "central_density": 0.6,
         "bank_y": 16.0,
-        "bank_read_span": 68.0,
         "routability_driven": True,
         "keep_place_buffers": False,
     },
@@ -370,52 +369,37 @@ def central_region(settings, placed, sizes, unit_areas):
 
 
 def bank_read_regions(settings, half_x, right, placed, sizes):
-    # Each bank's decoder is held beside the bank's read-data pins. Left free,
-    # the decoders of the inner banks were drawn to their write queues and to
-    # the outer columns, and the syndrome tree of one bank crossed the next
-    # bank twice. A column shared by two facing pin edges is split at its
-    # middle, and the box spans the read pins, which the mirrored banks have at
-    # their north end.
+    # Each bank's controller, its decoder included, is held on its own
+    # bank's pin edge, in its half of the pin channel that the pair shares.
+    # Left free, the decoders of the inner banks were drawn to their write
+    # queues and to the outer columns, and the logic of banks 0 and 1 spread
+    # along the channels between the slices. A box for the decoder beside the
+    # read pins and one for the rest below it sent the match select, which
+    # sits between the two, to the bottom of the bank and back, 140 um on the
+    # dequeue loop's next pointer.
     halo = settings["macro_halo"][0]
     banks = sorted((m for m in placed if m["master"] == "fakeram7_2048x39"), key=lambda m: m["x"])
     regions = []
-    logic = []
     for index, bank in enumerate(banks):
         width, height = sizes[bank["master"]]
         if bank["orient"] not in ("MX", "R180"):
             sys.exit("floorplan: bank %s in %s has its read pins at the south end" % (bank["name"], bank["orient"]))
         top = bank["y"] + height
-        bottom = top - settings["bank_read_span"]
         if bank["pins"] == "west":
             edge = bank["x"]
             neighbour = banks[index - 1] if index > 0 else None
-            if neighbour is not None and neighbour["pins"] == "east":
-                far = (edge + neighbour["x"] + width) / 2
-            else:
-                far = neighbour["x"] + width + halo if neighbour is not None else half_x
-            box = (far, bottom, edge - halo, top)
+            if neighbour is None or neighbour["pins"] != "east":
+                sys.exit("floorplan: bank %s faces no bank across its pin channel" % bank["name"])
+            box = ((edge + neighbour["x"] + width) / 2, bank["y"], edge - halo, top)
         else:
             edge = bank["x"] + width
             neighbour = banks[index + 1] if index + 1 < len(banks) else None
-            if neighbour is not None and neighbour["pins"] == "west":
-                far = (edge + neighbour["x"]) / 2
-            else:
-                far = neighbour["x"] - halo if neighbour is not None else right
-            box = (edge + halo, bottom, far, top)
+            if neighbour is None or neighbour["pins"] != "west":
+                sys.exit("floorplan: bank %s faces no bank across its pin channel" % bank["name"])
+            box = (edge + halo, bank["y"], (edge + neighbour["x"]) / 2, top)
         unit = bank["name"].split(".")[0]
-        regions.append(("%s_read" % unit, "%s.u_decoder" % unit, tuple(round(v, 3) for v in box)))
-
-        # The rest of the controller is held on the same pin edge below its
-        # decoder, and bank 0 also takes the column up to the partitions.
-        # Left free, the logic of banks 0 and 1 spread along the channels
-        # between the slices to the west edge, over 100 um from its bank.
-        if bank["pins"] == "west":
-            west = far if neighbour is not None else half_x - settings["column"] + halo
-            low_box = (west, bank["y"], edge - halo, bottom)
-        else:
-            low_box = (edge + halo, bank["y"], far, bottom)
-        logic.append(("%s_logic" % unit, unit, tuple(round(v, 3) for v in low_box)))
-    return regions + logic
+        regions.append(("%s_controller" % unit, unit, tuple(round(v, 3) for v in box)))
+    return regions
 
 
 def top_blockages(settings, die, core, placed, sizes):

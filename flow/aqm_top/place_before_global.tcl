@@ -22,9 +22,10 @@ puts "aqm_top: [llength $held] bits of cw2 and cw3 kept unbuffered until the tre
 
 # Loose logic, which synthesis names after no unit, joins the group that
 # holds most of its neighbours, and the central logic's group where it ties
-# with others. A cell split evenly between other groups stays loose: the
-# select of the four banks' next pointers, held in one bank's box, sent the
-# dequeue loop 100 um out of its way. The floorplan stage takes in a loose cell only where
+# with others. A cell split evenly between other groups stays loose, and so
+# does a cell at a partition's pin, which placement then puts beside the
+# pin: the select of the four banks' next pointers, held in the central box
+# or one bank's box, sent the dequeue loop 100 um out of its way. The floorplan stage takes in a loose cell only where
 # all its neighbours lie in one group. The rest, such as the selects over
 # the four banks' words and the register block's handshake, were kept out
 # of every fence: with most rows of the south arm fenced they gathered in
@@ -37,6 +38,7 @@ foreach pass {1 2} {
       continue
     }
     set votes [dict create]
+    set partition_pin 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
@@ -44,10 +46,15 @@ foreach pass {1 2} {
       }
       foreach other [$net getITerms] {
         set group [[$other getInst] getGroup]
-        if {[$other getInst] ne $inst && $group ne "NULL"} {
+        if {[[[$other getInst] getMaster] isBlock] && ![string match fake* [[[$other getInst] getMaster] getName]]} {
+          set partition_pin 1
+        } elseif {[$other getInst] ne $inst && $group ne "NULL"} {
           dict incr votes [$group getName]
         }
       }
+    }
+    if {$partition_pin} {
+      continue
     }
     set best ""
     set most 0
