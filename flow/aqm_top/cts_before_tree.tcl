@@ -93,12 +93,14 @@ set bus_repeaters [dict create \
   3 {BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   2 {BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L}]
 
-# The repeaters stand at the channel's middle, spread evenly across the
-# slice's width in the order of the bits' pins. At the pins' own places the
-# two buses crossed u_admit on M7 at up to 12 wires a micron at the east
-# end, where the slice's control bits lie, and 136 bits of cw2 went round
-# through the column beside it. In four bands across the channel's height
-# their via stacks met the partitions' edges and overflowed there.
+# The repeaters stand in two lines at a third and two thirds of the
+# channel's height, spread evenly across the slice's width in the order of
+# the bits' pins. At the pins' own places the two buses crossed u_admit on M7
+# at up to 12 wires a micron at the east end, where the slice's control bits
+# lie. In one line the repeaters' via stacks and the other bus passing
+# through filled the vertical layers of the routing cells along it, and
+# about 120 bits went round through the column beside u_admit. In four bands
+# across the channel's height the outer ones met the partitions' edges.
 set removed 0
 set repeaters 0
 set bus_roots {}
@@ -135,7 +137,8 @@ foreach bus {2 3} {
     set spread_x [expr {$spread_low + ($index + 0.5) * ($spread_high - $spread_low) / [llength $bits]}]
     foreach channel [dict get $bus_channels $bus] {
       lassign $channel low high
-      lappend places [list $spread_x [expr {($low + $high) / 2.0}]]
+      set band [expr {$index % 2 + 1}]
+      lappend places [list $spread_x [expr {$low + $band * ($high - $low) / 3.0}]]
     }
 
     set net $root
