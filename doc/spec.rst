@@ -565,18 +565,18 @@ Region           Place                          Contents
 south strip      y 0 to 14, full width          cell-write stage, ``cw0`` and ``cw1`` under
                                                 the west arm, ``cw2`` and ``cw3`` under the
                                                 south arm
-``u_slice0``     x 2.5 to 117.5, y 14 to 76.1   R0
-``u_slice1``     x 2.5 to 117.5, y 84.1 to      R0
+``u_slice0``     x 3.5 to 118.5, y 14 to 76.1   R0
+``u_slice1``     x 3.5 to 118.5, y 84.1 to      R0
                  146.2
-``u_admit``      x 2.5 to 117.5, y 158.1 to     beside the elbow, its top-facing pins
+``u_admit``      x 3.5 to 118.5, y 158.1 to     beside the elbow, its top-facing pins
                  239.4                          below the notch
-``u_slice2``     x 2.5 to 117.5, y 251.3 to     R0
+``u_slice2``     x 3.5 to 118.5, y 251.3 to     R0
                  313.4
-``u_slice3``     x 2.5 to 117.5, y 321.4 to     R0
+``u_slice3``     x 3.5 to 118.5, y 321.4 to     R0
                  383.5
 north strip      x 0 to 122.5, y 384.5 to 392   APB block, APB and scan pins
-column           x 117.5 to 124.5, y 14 to 196  slice to admission wiring, clock chains
-column above     x 117.5 to 122.5, y 196 to     wires only, no cells
+column           x 118.5 to 124.5, y 14 to 196  slice to admission wiring, clock chains
+column above     x 118.5 to 122.5, y 196 to     wires only, no cells
 the elbow        384.5
 descriptor banks x 124.5 to 243.9, y 16 to      two face-to-face pairs, section 8.5
                  182.6
@@ -588,9 +588,13 @@ dequeue logic    x 124.5 to 245, y 183.6 to 196 dequeue port
 ================ ============================== ==========================================
 
 Every slice uses R0, so its packet pins face west, its cell-write pins face
-south and its admission pins face east. The partitions stand 2.5 um inside
-the west die edge, whose rows of 1.3 um hold four BUFx2 each, 920 places per
-slice for its 589 port buffers and about 270 hold buffers. The channels beside
+south and its admission pins face east. The partitions stand 3.5 um inside
+the west die edge, whose rows of 2.3 um hold eight BUFx2 each, 1,840 places
+per slice for its 589 port buffers and about 500 hold delay cells. At 2.5 um
+the rows held half as many, and the delay cells that did not fit were placed
+up to 50 um from their pins, which cost the packet inputs up to 364 ps of
+setup on global routes. The column beside the partitions is 4 um wide, since
+the bus repeaters no longer stand in it. The channels beside
 ``u_admit`` are 11.9 um and the others 8 um, so the stack in y is
 14 + 4 x 62.1 + 81.27 + 8 + 11.9 + 11.9 + 8 = 383.47 um, below the core's top
 at 390.96 um. Each block is placed on the routing tracks of its pin layers,
@@ -629,9 +633,12 @@ that cross it, one bus in each channel. ``cw3`` is repeated in the channels
 under ``u_slice3`` and under ``u_slice1``, and ``cw2`` in the two channels
 beside ``u_admit``. With both buses in the channel under ``u_admit``, 1,056
 repeaters and their via stacks there took 97% of its M6 tracks. The
-repeaters stand at the channel's middle, spread evenly across the slice's
-width in the order of the bits' pins, which keeps the two buses over
-``u_admit`` at about 10 wires a micron of M7.
+repeaters stand in two lines at a third and two thirds of the channel's
+height, spread evenly across the slice's width in the order of the bits'
+pins, which keeps the two buses over ``u_admit`` at about 10 wires a micron of
+M7. In one line their via stacks and the other bus passing through filled the
+vertical layers along it, and in four lines the outer ones met the
+partitions' edges.
 
 8.4 Cell-Bus Routing
 --------------------
@@ -707,16 +714,17 @@ top, of which the read and the decode take about 530 ps, while E0 (head
 pointer to the address pins) has 518 ps for its wire, a select and 55 ps of
 setup. The loop table gives the longest wires of face-to-face pairs and their
 repeated delays at the slow corner for both choices, as the top's routing
-budget script lays them out. With the address near ``u_admit`` the worst E1
-wire would take 129 ps of the about 230 ps that the estimate of section 9.1
-leaves it, against 72 ps with the read data near it, while E0 keeps over
-280 ps either way.
+budget script lays them out on the placed floorplan of run
+``top_repeater_lines`` (``runs/top_route.rst``, section 11). With the address
+near ``u_admit`` the worst E1 wire would take 119 ps of the about 230 ps that
+the estimate of section 9.1 leaves it, against 62 ps with the read data near
+it, while E0 keeps about 300 ps either way.
 
 ============================ ============ ============ ========== ==========
 Bank end near ``u_admit``    E0 wire (um) E1 wire (um) E0 (ps)    E1 (ps)
 ============================ ============ ============ ========== ==========
-read data (chosen)           232.8        122.2        136.5      72.1
-address                      111.6        221.2        65.1       129.0
+read data (chosen)           209.2        106.5        121.7      62.0
+address                      81.3         205.5        47.9       119.4
 ============================ ============ ============ ========== ==========
 
 8.6 Pins

@@ -440,3 +440,97 @@ runs on ``admit_eco`` are given in section 13.
 The register file views are typical-only, so the slack, power and IR
 figures are estimates, as sign-off notes. The partition's timing views were
 not read by a routed top, since the top is not yet routed in detail.
+
+15 Pins for the Top's Floorplan
+===============================
+
+15.1 Change
+-----------
+
+The top's column beside the notch above the elbow carried the 80
+configuration wires from the register block down to this partition's upper
+east edge, and every other pin that the top's logic serves stood on the east
+edge too, half of them above the notch. The top's new floorplan
+(``runs/top_route.rst``, section 11, and the specification, section 8.6)
+moves the configuration pins to the north edge, west of the pins of slices 2
+and 3, and puts the pins to the banks, the central logic and the dequeue
+port, with the clock, reset, ``init_done`` and scan pins, in the east band
+from 3.2 to 34.0 um, below the top's notch at 37.9 um. Every other pin is
+where it was. The partition then took its whole flow again, from the
+floorplan to its views, on the netlist of 7315c04.
+
+15.2 Runs
+---------
+
+The run table lists the layouts in order. The figures are the final stage's
+own, setup at SS and hold at FF, on the extracted layout after the ECO.
+
+========================= ======== ========== ======= ======== ==========================================================
+Run                       Setup    TNS        Hold    Cells    Change before the run
+                          (ps)     (ps)       (ps)
+========================= ======== ========== ======= ======== ==========================================================
+``admit_eco``             -14.8    -286.0     +0.6    25,090   the signed-off layout, old pins (section 12)
+``admit_top_pins``        -186.4   -10,409.2  -5.4    25,383   the new pins
+``admit_hold_moves``      -202.1   -9,983.4   -7.2    24,949   delay cells whose wire is over 20 um moved to their loads
+                                                               behind the tree
+``admit_request_boxes``   -90.7    -3,444.2   -3.4    25,604   each slice's request queue held beside its pins in global
+                                                               placement
+``admit_hold_vt``         -58.0    -2,069.5   -3.4    25,604   the ECO moves delay cells on failing paths one threshold
+                                                               voltage faster, where hold holds (132 cells)
+``admit_hold_vt_margin``  -58.0    -2,271.6   -3.4    25,604   the fastest threshold voltage that keeps 5 ps of hold (60
+                                                               cells)
+``admit_hold_vt_reach``   -58.0    -2,271.6   -3.4    25,604   also on paths that meet setup by under 30 ps (73 cells)
+========================= ======== ========== ======= ======== ==========================================================
+
+On the new pins every failing path was a request input of slice 2 or 3 or a
+dequeue input. The request queues of all four slices stood beside the
+register files at the south edge, 62 um from the north pins of slices 2 and
+3, and hold repair put its delay cell at the pin, where it drove that wire::
+
+    req_bytes[22] (in)                                   930.7
+    cts_port_buffer_2124431/Y (BUFx3_ASAP7_75t_SL)  16.2  946.9
+    hold7983/Y (HB3xp67_ASAP7_75t_R)               249.6 1196.5
+    u_slot.entry[2][18]$_DFFE_PP_/D                        1252.4  -186.4
+
+Moving such cells to their loads behind the tree did not hold: in the final
+layout a delay cell stood at the pin again, behind the port buffer, after the
+route stage had given the port's buffer back its place at the pin. Holding each slice's request queue (two entries, the count and
+the indexes, 44 cells) in a box 10 um deep beside its pins took the requests
+to within 30 ps, and the ECO's threshold swaps on the delay cells took the
+worst path, a dequeue input with an HB3 behind its port buffer, from -90.7 to
+-58.0 ps. Both the queue boxes (``flow/aqm_admit/place_before_global.tcl``)
+and the ECO step (``flow/aqm_admit/eco_find.tcl``) are this partition's own
+steps. The moving of delay cells behind the tree is kept, since it does no
+harm on the layouts after it, but it gains nothing there.
+
+15.3 Sign-off's slack, electrical and clocks groups
+---------------------------------------------------
+
+Each layout from ``admit_hold_vt`` on was read by
+``signoff run signoff/aqm_admit.toml --only slack,electrical,clocks -j 4``.
+Electrical (13 items) and clocks (10 items) pass on all three, and slack
+fails on setup in the functional mode at SS::
+
+    fail setup/func/SS: -0.02048 ns (at least 0), dq_voq[5] to u_dequeue.request_voq[5]$_DFF_P_/D;
+        35 of 15788 endpoints miss, by 0.1734 ns in all                      (admit_hold_vt)
+        38 of 15788 endpoints miss, by 0.1945 ns in all                      (admit_hold_vt_margin,
+                                                                              admit_hold_vt_reach)
+    figures: period_ns=0.941 setup_slack_ns=-0.02048 hold_slack_ns=0.007042
+
+The worst path is a dequeue input behind its port buffer and an HB2 delay
+cell, into a register on a pin leaf whose clock arrives 39 ps ahead of the
+mean arrival that the budget counts from, against the 15 to 32 ps that the
+leaves aim at. The flow's own timing had this path at a positive slack, so
+the ECO left its delay cell alone, and at the fastest threshold voltage that
+cell breaks the 5 ps hold margin. The partition therefore does not pass its
+slack group on the new pins, and the row ``aqm_admit:slack`` stays open. The
+layout of ``admit_hold_vt_reach`` is the one that the committed flow builds
+and whose views the top reads from run ``top_bank_boxes`` on.
+
+15.4 Not checked
+----------------
+
+No whole sign-off run was made on the new pins. The register file views are
+typical-only, so the figures are estimates. The top's runs before
+``top_bank_boxes`` read the views of ``admit_hold_vt``, whose pins and
+abstract are the same.

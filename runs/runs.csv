@@ -122,3 +122,22 @@ admit_eco,aqm_admit,7315c04,8_final,-14.8,-286.0,-14.8,0.6,,0,5702.4,25090,admit
 slice_eco,aqm_slice,7315c04,8_final,-80.7,-13657.8,-80.7,-1.3,,0,4449.3,18875,slice_route.rst
 top_new_views,aqm_top,7315c04,7_route (gate),-292.8,-59739.3,-292.8,-26.6,9152,not run,,,top_route.rst
 slice_eco_inputs,aqm_slice,7315c04,8_final,-80.7,-11627.0,-80.7,-1.3,,0,4449.3,18875,slice_route.rst
+admit_top_pins,aqm_admit,7315c04,8_final,-186.4,-10409.2,-186.4,-5.4,,0,5729.4,25383,admit_route.rst
+admit_hold_moves,aqm_admit,7315c04,8_final,-202.1,-9983.4,-202.1,-7.2,,0,5703.5,24949,admit_route.rst
+admit_request_boxes,aqm_admit,7315c04,8_final,-90.7,-3444.2,-90.7,-3.4,,0,5718.8,25604,admit_route.rst
+admit_hold_vt,aqm_admit,7315c04,8_final,-58.0,-2069.5,-58.0,-3.4,,0,5718.8,25604,admit_route.rst
+admit_hold_vt_margin,aqm_admit,7315c04,8_final,-58.0,-2271.6,-58.0,-3.4,,0,5718.8,25604,admit_route.rst
+admit_hold_vt_reach,aqm_admit,7315c04,8_final,-58.0,-2271.6,-58.0,-3.4,,0,5718.8,25604,admit_route.rst
+top_slice_eco_views,aqm_top,7315c04,7_route (gate),-890.1,-657188.5,-890.1,-67.3,18334,not run,,,top_route.rst
+top_face_pairs,aqm_top,7315c04,7_route (gate),-1799.2,-807108.7,-1799.2,-38.6,32075,not run,,,top_route.rst
+top_column_blockage,aqm_top,7315c04,5_place (failed),,,,,,not run,,,top_route.rst
+top_joined_logic,aqm_top,7315c04,7_route (gate),-214.9,-41494.3,-214.9,-2.6,1928,not run,,,top_route.rst
+top_west_rows_35,aqm_top,7315c04,7_route (gate),-161.6,-8582.1,-161.6,-23.2,6363,not run,,,top_route.rst
+top_spread_repeaters_35,aqm_top,7315c04,7_route (gate),-174.3,-11485.8,-174.3,-1.5,4785,not run,,,top_route.rst
+top_spread_repeaters,aqm_top,7315c04,7_route (gate),-364.2,-31915.5,-364.2,-3.6,1487,not run,,,top_route.rst
+top_edge_capacity,aqm_top,7315c04,7_route (gate),-234.2,-25902.8,-234.2,-2.8,24,not run,,,top_route.rst
+top_close_reachable,aqm_top,7315c04,7_route (gate),-234.2,-25902.8,-234.2,-2.8,24,not run,,,top_route.rst
+top_bank_boxes,aqm_top,7315c04,7_route (gate),-262.0,-17088.9,-262.0,-1.1,109,not run,,,top_route.rst
+top_west_rows,aqm_top,7315c04,7_route (gate),-145.5,-16285.0,-145.5,-7.9,88,not run,,,top_route.rst
+top_column_cut,aqm_top,7315c04,7_route (gate),-163.7,-16048.2,-163.7,-12.9,288,not run,,,top_route.rst
+top_repeater_lines,aqm_top,7315c04,7_route (gate),-139.0,-13495.2,-139.0,0.6,9,not run,,,top_route.rst

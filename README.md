@@ -15,10 +15,12 @@ end-marker. The specification is in `doc/spec.rst` and `doc/interface.rst`.
 
 <img src="doc/img/aqm_top_placed.png" alt="aqm_top floorplan" width="280">
 
-The picture shows the top's placed floorplan: the four slices and the
-admission partition on the west arm of the L with 8 um channels between
-them, the descriptor banks in the south arm, and the notch for the
-fabric-side PCS to the northeast.
+The picture shows the top's placed floorplan (run `top_repeater_lines`):
+the four slices and the admission partition on the west arm of the L, with
+11.9 um channels beside the admission partition and 8 um ones elsewhere, the
+descriptor banks in the south arm as two face-to-face pairs around their
+shared pin channels, the logic that serves all four banks between the pairs,
+and the notch for the fabric-side PCS to the northeast.
 
 ## Status
 
@@ -76,11 +78,18 @@ Open:
   and could not time it, because the extracted parasitics hold nets whose
   wires reach none of their pins (`runs/top_route.rst`, section 7). The flat
   run across the levels misses functional setup by 1,766 ps at SS for the
-  same reason (`runs/flat_timing.rst`). On the partitions' newest layouts,
-  with the bus bits left unbuffered through placement, the bank controllers
-  held at their pin edges and routability-driven placement, global routing
-  overflows by 9,152 tracks and reads -292.8 ps at SS, so the top has not
-  been routed in detail again (`runs/top_route.rst`, sections 9 and 10).
+  same reason (`runs/flat_timing.rst`). On the floorplan that the
+  specification's section 8 now gives (face-to-face banks, a box for the
+  central logic, no cells in the column above the elbow, the admission
+  partition's configuration pins on its north edge), global routing
+  overflows by 9 tracks on 6 edges and reads -139.0 ps at SS on 278
+  endpoints (run `top_repeater_lines`), below the route gate's floor of
+  -50 ps, so the top has not been routed in detail again
+  (`runs/top_route.rst`, section 11).
+- The admission partition's layout on its new pins misses setup at SS by
+  20.5 ps on 38 endpoints, the dequeue inputs, in sign-off's slack group
+  (run `admit_hold_vt_reach`, `runs/admit_route.rst`, section 15); its
+  whole run `so_admit_eco` passed on the old pins.
 - SLVT now enters through timing repair (specification, section 10.2). At
   placement the top's share is 22.2%, close to the limit of 25%, and the
   share has not been counted on a routed layout
