@@ -206,8 +206,10 @@ define hash_corner_inputs
 endef
 
 # A level's own steps run only in the stages behind the tree, so only those
-# stages hash them.
-corner_setup = $(call flow_setup,$(1)) flow/corners.tcl flow/pin_leaves.tcl $(call block_views,$(1),FF.lib) $(wildcard flow/$(1)/*.tcl)
+# stages hash them, with the level's own files beside the constraints hook.
+level_hooks  = $(wildcard $(dir $(PNR_CONSTRAINTS_HOOK))$(1)/*.tcl)
+corner_setup = $(call flow_setup,$(1)) flow/corners.tcl flow/pin_leaves.tcl $(call block_views,$(1),FF.lib) \
+               $(wildcard flow/$(1)/*.tcl) $(call level_hooks,$(1))
 
 $(OUT)/%/place/6_cts.sha: FORCE $(OUT)/%/place/5_place.odb flow/cts.tcl \
     $$(call corner_setup,$$*) constraints/%.func.sdc $(CORNER_FAST_LIBS)
