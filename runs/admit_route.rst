@@ -367,7 +367,7 @@ straps of section 8 is 0.954% (6.68 mV) against the 1% share, and power
 reads -28.4 ps at SS and +0.6 ps of hold at FF, with 25,090 cells.
 
 12 Threshold-voltage ECO
-=======================
+========================
 
 The flow gained an ECO stage between routing and the final views
 (``flow/eco.tcl``). A first session extracts the routed layout, lets setup
@@ -534,3 +534,165 @@ No whole sign-off run was made on the new pins. The register file views are
 typical-only, so the figures are estimates. The top's runs before
 ``top_bank_boxes`` read the views of ``admit_hold_vt``, whose pins and
 abstract are the same.
+
+16 ECO Read as Sign-off Reads
+=============================
+
+16.1 Cause
+----------
+
+The layout of ``admit_hold_vt_reach`` was built again from the committed
+flow, and its DEF came out byte for byte the same. Its failing path, as
+sign-off's slack group read it (times in ns)::
+
+    0.0400    0.2252 ^ clkbuf_leaf_2__08073_/Y (BUFx4_ASAP7_75t_L)
+    0.0008    0.2260 ^ u_map.g_word[31].shadow_word[28]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+    0.7600    0.9860 ^ input external delay
+    0.0151    1.0029 ^ hold7775/Y (BUFx3_ASAP7_75t_SL)
+    0.0672    1.0701 ^ cts_port_buffer_864333/Y (HB2xp67_ASAP7_75t_R)
+    ...
+    0.0359    1.1275 ^ clkbuf_pin_registers_0/Y (BUFx12_ASAP7_75t_L)
+    0.0003    1.1279 ^ u_dequeue.request_voq[5]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_R)
+   -0.0473    1.0505   library setup time
+              -0.0205   slack (VIOLATED)
+
+The three suspects were measured on the routed layout with the flow's
+extraction:
+
+- Clock. The mean arrival at SS is 209.3 ps midway between early and late.
+  The pin leaf's registers arrive at 186.9 ps early and 217.7 ps late, so
+  they stand 7.0 ps ahead of the mean, which is where the leaf aimed. The
+  reference register arrives at 193.2 and 226.8 ps. Setup counts the input
+  from the reference's late arrival and captures at the register's early
+  one. Of the 39.9 ps between them, 32.2 ps is the 5% derate on the two
+  clock paths, which the port budget leaves to the partition, 7.0 ps the
+  leaf's place and 0.7 ps the reference's own offset from the mean.
+- Wire. The dequeue registers stand 17 to 26 um west of their pins on the
+  east edge. The port buffer sits at the pin and the delay cell next to it,
+  driving 2.9 to 4.1 fF.
+- Delay cells. Hold repair behind the tree chose them by the router's own
+  reading, which aims at a sign-off that counts crosstalk and a share of
+  1.04 on late data. Sign-off's timer counts neither.
+
+The table gives setup at SS and hold at FF (ps) of four endpoints under each
+reading of the router, and under sign-off. Crosstalk alone makes the
+difference: the router's reading puts the HB2xp67 of ``dq_voq[5]`` at
+92.2 ps at SS where sign-off reads 67.2 ps, and takes 6.1 ps off its
+arrival at the register at FF.
+
+=============================== ============== ============== ============= ==============
+Reading                         request_voq[5] request_voq[3] next_ptr[0]   entry[2][0]
+=============================== ============== ============== ============= ==============
+Router, as the flow reads       -54.4 / +3.6   -58.0 / +6.5   +7.1 / +2.5   -28.9 / +12.7
+Router, share 1.00              -49.9 / +3.9   -52.8 / +6.8   +9.2 / +2.7   -22.9 / +12.8
+Router, no crosstalk            -25.1 / +18.2  -23.4 / +25.2  +12.3 / +7.4  -18.5 / +24.4
+Router, aim off                 -21.7 / +18.2  -19.6 / +25.2  +14.3 / +7.4  -12.9 / +24.4
+Sign-off (slack group)          -20.5 / +18.2  -17.1 / +24.6  +16.0 / +7.0  -11.9 / +24.5
+=============================== ============== ============== ============= ==============
+
+By the flow's reading the dequeue paths had both no setup and almost no
+hold to give, so the ECO's threshold swap of their delay cells broke its
+5 ps hold margin and was left out, and the ECO's setup repair undid its
+own swaps because they cost hold. By sign-off's reading the same cells left
+18 to 25 ps of hold at FF, more than a faster threshold voltage takes.
+
+16.2 Fix
+--------
+
+The admission partition's ECO step (``flow/aqm_admit/eco_find.tcl``) now
+reads timing with the router's aim off, which came within 1.2 ps of sign-off
+on the paths above, through a command of the tool layer. In that reading:
+
+1. Each delay cell on a path within 10 ps of missing setup at SS takes the
+   fastest threshold voltage that keeps 5 ps of hold at FF (91 swaps).
+2. Setup repair swaps threshold voltages on what still misses, with a 3 ps
+   margin and the delay cells held (10 swaps). Any change of size that its
+   own hold repair makes is taken back, since the ECO applies only threshold
+   swaps, and so is any swap on a path whose hold then falls under 5 ps
+   (none).
+3. A register at the end of a path still under the margin takes the first
+   faster threshold voltage that meets it, or else the fastest, while hold
+   into and out of it keeps 5 ps (1 register, ``request_voq[3]`` to SLVT).
+
+The rest of the flow keeps the aim. The stages behind the tree now hash a
+level's own files beside the constraints hook, so the tool layer's new file
+is hashed with the admission partition's steps; the slice and the top have
+no such files, and their hashed inputs are unchanged.
+
+Two trials came before the committed step. In the first
+(``admit_plain_eco_1``) setup repair ran after the delay-cell swaps without
+holding them; its own hold repair turned the HB3xp67 of ``dq_voq[3]`` into a
+BUFx3 and changed its port buffer, neither of which the list of threshold
+swaps could carry, so that delay cell stayed at RVT. In the second
+(``admit_plain_eco_2``) the delay cells were held and changes of size taken
+back, and ``dq_voq[3]`` was left at -5.2 ps with an HB3xp67 at SLVT, the
+fastest it can be, and 20.3 ps of hold at FF; its register at SLVT took it to
++2.3 ps by the flow's reading with the aim off.
+
+16.3 Runs
+---------
+
+The table compares the layouts before and after the fix. Sign-off's figures
+come from its slack group; the flow's own figures are the final stage's, by
+the aimed reading.
+
+=============================== ============================= =============================
+Figure                          ``admit_hold_vt_reach``       ``admit_signoff_reading``
+=============================== ============================= =============================
+Sign-off setup, SS / TT / FF    -20.5 / +33.0 / +62.6 ps      +1.2 / +47.0 / +69.0 ps
+Endpoints missing setup at SS   38                            0
+Sign-off hold, SS / TT / FF     +21.5 / +11.0 / +7.0 ps       +15.0 / +8.4 / +5.7 ps
+Flow's setup at SS (aimed)      -58.0 ps (TNS -2,271.6 ps)    -30.1 ps (TNS -710.6 ps)
+Flow's hold at FF (aimed)       -3.4 ps                       -6.9 ps
+Cells swapped by the ECO        73                            100
+SLVT cells                      2,584 (10.1%)                 2,625 (10.3%)
+Cells, cell area                25,604, 5,718.8 um2           25,604, 5,718.8 um2
+Router markers                  0                             0
+=============================== ============================= =============================
+
+The worst setup path at SS is now ``nx_ptr[6]`` into
+``u_dequeue.next_ptr[6]`` (+1.2 ps), and the worst hold at FF is the scan
+path from ``request_voq[3]`` into ``u_pipe.rsp_addr[9]`` (+5.7 ps), above
+the 5 ps margin kept for flat timing at the top. The slack, electrical and
+clocks groups were run first (``so_admit_probe_1``): electrical and clocks
+passed, and slack failed only on the pending row, which nothing failed
+under any more and which was then removed.
+
+16.4 Whole Sign-off Run
+-----------------------
+
+The layout of ``admit_signoff_reading`` (flow of 7d9436c, pending row
+removed in 6ef77c1) was given a whole sign-off run with ``--record`` on 4
+cores (run ``so_admit_signoff_reading``, about 29 minutes). It ended with
+``SIGNOFF PASS aqm_admit: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record``, and its figures stand in
+``runs/signoff.csv``. The table gives its main figures.
+
+====================== ======================================================
+Figure                 Value
+====================== ======================================================
+Setup slack at SS      +1.2 ps (``nx_ptr[6]`` into ``u_dequeue.next_ptr[6]``)
+Hold slack at FF       +5.7 ps (scan path into ``u_pipe.rsp_addr[9]``)
+Timed endpoints        31,924
+Port skew at SS        21.6 ps (limit 47.1 ps)
+Clock slew at TT       39.0 ps (limit 60 ps)
+Static IR drop         0.95% (6.65 mV on VSS), against the 1% share
+Power                  41.9 mW
+Cell area, wire        4,361.1 um2, 155,909 um
+====================== ======================================================
+
+16.5 Not Checked
+----------------
+
+The setup margin at SS is 1.2 ps, on an input path that the ECO left at
++0.4 ps by its own reading: at LVT its register would give +6.5 ps, but the
+scan path from it into ``u_pipe.lnk_addr[0]`` would keep only 4.6 ps of hold
+at FF. The final stage's own figures still come from the aimed
+reading (-30.1 ps and -6.9 ps), so they no longer say whether the partition
+passes; only sign-off's figures do. The slice and the top were not built
+again: their hashed stage inputs are unchanged, which was checked by
+expanding each level's list of inputs before and after the change. The
+abstract (LEF) is unchanged, but the timing views changed with the
+threshold swaps, and no top or flat run has read the new views. The register
+file views are typical-only, so the slack, power and IR figures are
+estimates, as sign-off notes.

@@ -141,3 +141,6 @@ top_bank_boxes,aqm_top,7315c04,7_route (gate),-262.0,-17088.9,-262.0,-1.1,109,no
 top_west_rows,aqm_top,7315c04,7_route (gate),-145.5,-16285.0,-145.5,-7.9,88,not run,,,top_route.rst
 top_column_cut,aqm_top,7315c04,7_route (gate),-163.7,-16048.2,-163.7,-12.9,288,not run,,,top_route.rst
 top_repeater_lines,aqm_top,7315c04,7_route (gate),-139.0,-13495.2,-139.0,0.6,9,not run,,,top_route.rst
+admit_plain_eco_1,aqm_admit,7315c04,8_final,-90.7,-764.0,-90.7,-6.9,,0,5718.8,25604,admit_route.rst
+admit_plain_eco_2,aqm_admit,7315c04,8_final,-38.7,-719.5,-38.7,-6.9,,0,5718.8,25604,admit_route.rst
+admit_signoff_reading,aqm_admit,7315c04,8_final,-30.1,-710.6,-30.1,-6.9,,0,5718.8,25604,admit_route.rst

@@ -4,18 +4,18 @@ aqm_admit,bench_cells_admitted_per_cycle_from_free_lists,1
 aqm_admit,bench_cells_dequeued_per_cycle,0.915
 aqm_admit,bench_cycles,8150
 aqm_admit,bench_one_slice_dequeued_per_cycle,0.963
-aqm_admit,cell_area_um2,4344.72
+aqm_admit,cell_area_um2,4361.14
 aqm_admit,core_area_um2,8924.08
 aqm_admit,die_area_um2,9343.29
 aqm_admit,excepted_endpoints,0
 aqm_admit,exceptions,2
-aqm_admit,hold_slack_ns,0.005455
+aqm_admit,hold_slack_ns,0.0057
 aqm_admit,period_ns,0.941
-aqm_admit,power_mw,41.8933
-aqm_admit,setup_slack_ns,0.00361
+aqm_admit,power_mw,41.9056
+aqm_admit,setup_slack_ns,0.001202
 aqm_admit,synth_cells,18601
 aqm_admit,timed_endpoints,31924
-aqm_admit,wire_length_um,156630
+aqm_admit,wire_length_um,155909
 aqm_slice,bench_cells_admitted_per_cycle,1
 aqm_slice,bench_cells_admitted_per_cycle_from_free_lists,1
 aqm_slice,bench_cells_dequeued_per_cycle,0.915

@@ -27,20 +27,21 @@ and the notch for the fabric-side PCS to the northeast.
 The figures come from the runs that the tables name, on the RTL frozen at
 commit 7315c04 (with the three assertion-only changes listed in the
 specification, section 11.1). The whole sign-off runs were made on b603a97
-(slice), 89fee83 (admission) and bc15501 (top). The port budgets are now at
+(slice), 6ef77c1 (admission) and bc15501 (top). The port budgets are now at
 version 2 (`constraints/budgets_v2.rst`), which gives the inputs that a
-partition registers at the pin 760 ps in place of 800 ps. The partitions'
-newest layouts (runs `slice_eco_inputs` and `admit_eco`) come from the flow
-of the commit that records `slice_eco_inputs`, in which timing repair may use
-SLVT and a threshold-voltage ECO follows routing. The slice's was checked by sign-off's slack, electrical,
-clocks, IR and power groups alone, the admission partition's by a whole
-run. The placed figures of run `place_slvt` come from the flow of 52204a2.
-The last `.ci/run` on a clean clone passed on commit da94b5e in 25 minutes
-54 seconds; the commits after it change records only.
+partition registers at the pin 760 ps in place of 800 ps. The slice's newest
+layout (run `slice_eco_inputs`) comes from the flow of the commit that records
+it, in which timing repair may use SLVT and a threshold-voltage ECO follows
+routing, and was checked by sign-off's slack, electrical, clocks, IR and power
+groups alone. The admission partition's (run `admit_signoff_reading`, on its
+new pins) comes from the flow of 7d9436c, whose ECO reads timing as sign-off
+does, and was checked by a whole run. The placed figures of run `place_slvt`
+come from the flow of 52204a2. The last `.ci/run` on a clean clone that is
+recorded here passed on commit da94b5e in 25 minutes 54 seconds.
 
-The design is **not signed off**. The admission partition has a
-`SIGNOFF PASS` (whole run `so_admit_eco` on the flow of 89fee83,
-`runs/admit_route.rst`, section 13); the slice and the top have none, and
+The design is **not signed off**. The admission partition has a `SIGNOFF PASS`
+on its new pins (whole run `so_admit_signoff_reading` on the flow of 7d9436c,
+`runs/admit_route.rst`, section 16); the slice and the top have none, and
 every open item stands in `signoff/pending` with its figure and cause.
 
 Closed:
@@ -86,10 +87,6 @@ Open:
   endpoints (run `top_repeater_lines`), below the route gate's floor of
   -50 ps, so the top has not been routed in detail again
   (`runs/top_route.rst`, section 11).
-- The admission partition's layout on its new pins misses setup at SS by
-  20.5 ps on 38 endpoints, the dequeue inputs, in sign-off's slack group
-  (run `admit_hold_vt_reach`, `runs/admit_route.rst`, section 15); its
-  whole run `so_admit_eco` passed on the old pins.
 - SLVT now enters through timing repair (specification, section 10.2). At
   placement the top's share is 22.2%, close to the limit of 25%, and the
   share has not been counted on a routed layout
@@ -105,9 +102,9 @@ The table compares each target of the specification with what was measured.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice -12.2 ps, admission +3.6 ps routed; top -2,870 ps routed (router's figure) | slice: slack check of `slice_eco_inputs`; admission: whole run `so_admit_eco` (flow of 89fee83); top: `runs/top_route.rst`, run `top_first_pass` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice -12.2 ps, admission +1.2 ps routed; top -2,870 ps routed (router's figure) | slice: slack check of `slice_eco_inputs`; admission: whole run `so_admit_signoff_reading` (flow of 7d9436c); top: `runs/top_route.rst`, run `top_first_pass` |
 | Placed setup at SS, ideal clocks | about 5% of the period (-47 ps) | slice +10.4 ps, admission +36.3 ps, top +5.0 ps (no endpoint fails) | run `place_slvt` (`make place-all`), `runs/placement.rst`, section 6 |
-| Hold at FF, 8 ps | slack >= 0 | slice +3.0 ps, admission +5.5 ps; top -13.1 ps (router's figure) | slice: slack check of `slice_eco_inputs`; admission: `so_admit_eco`; `top_first_pass` |
+| Hold at FF, 8 ps | slack >= 0 | slice +3.0 ps, admission +5.7 ps; top -13.1 ps (router's figure) | slice: slack check of `slice_eco_inputs`; admission: `so_admit_signoff_reading`; `top_first_pass` |
 | Throughput | >= 0.80 cells a cycle admitted and dequeued | 1.000 admitted, 0.915 dequeued; 0.963 with one slice's VOQs drained alone | bench run `workload`, sign-off bench check |
 | Decision to its slice | within 14 cycles of the last beat | at most 14 cycles at the slice's pins | every bench run |
 | Cells at synthesis | slice 20,000, admission 19,000, top 14,000 own | 11,466, 18,599 (`DROP_PROFILES` 9), 21,448 | synthesis at 941 ps |
@@ -115,10 +112,10 @@ The table compares each target of the specification with what was measured.
 | Channels between partitions | at most 12 um | 8.03 um at the widest | `make targets` on the top's final layout |
 | SLVT share | at most 25% of cells | placed: slice 18.8%, admission 11.4%, top 22.2%; 0% on the routed layouts, built before repair could use SLVT | run `place_slvt`; `make targets` on the routed layouts |
 | Routing layers | slices M1 to M5, admission M1 to M6, top M1 to M7, M8 and M9 power | held at every level | sign-off routing check, floorplan check |
-| Static IR drop | 3% per rail; 1% in a partition | slice 0.93%, admission 0.95%; top not measured | IR check on `slice_reply_leaves_2`; `so_admit_eco` |
+| Static IR drop | 3% per rail; 1% in a partition | slice 0.93%, admission 0.95%; top not measured | IR check on `slice_reply_leaves_2`; `so_admit_signoff_reading` |
 | Coverage | 90% of lines and branches | 99.8% and 98.8% at the top; 99.2% and 96.6% at the slice | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 in control | slice 28 and 15; admission 28 and 16; top 26 and 14 | sign-off mutant checks; top: run `so_mut1` on 9cd6a51 (`doc/verification.rst`, section 6.3) |
-| DRC and LVS | no class of error beyond a stock block's | slice (`so_slice_eco`) and admission (`so_admit_eco`) pass both | whole sign-off runs |
+| DRC and LVS | no class of error beyond a stock block's | slice (`so_slice_eco`) and admission (`so_admit_signoff_reading`) pass both | whole sign-off runs |
 
 ## Outline
 
