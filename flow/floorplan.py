@@ -52,6 +52,8 @@ LEVELS = {
         ],
         "macro_halo": (1.0, 1.0),
         "channel": 9.0,
+        "east_band": 33.0,
+        "config_span": 36.0,
         "place_density": 0.62,
         "max_fanout": 24,
         "setup_margin": 0.0,
@@ -72,15 +74,19 @@ LEVELS = {
         "place_density": 0.62,
         "max_fanout": 24,
         "setup_margin": 0.0,
-        "west_margin": 2.5,
+        "west_margin": 3.5,
         "west_core_margin": 0.216,
-        "column": 5.0,
+        "column": 4.0,
         "south_strip": 14.0,
-        "partition_gap": 8.0,
-        "bank_column": 8.5,
+        "partition_gaps": [8.0, 11.9, 11.9, 8.0],
+        "bank_column": 2.0,
+        "bank_channel": 13.0,
+        "central_units": "u_link_delay u_desc_writer u_free_lists u_pointer_queue",
+        "central_growth": 2.4,
+        "central_density": 0.6,
         "bank_y": 16.0,
-        "bank_read_span": 68.0,
         "routability_driven": True,
+        "keep_place_buffers": False,
     },
 }
 
@@ -268,45 +274,60 @@ def facing_channels(placed, sizes):
 def place_top_blocks(settings, die, instances, sizes):
     # Partitions stack along the west edge from the south strip, slices 0
     # and 1 below the admission partition and 2 and 3 above it, all R0, so
-    # every slice is one abstract. The banks stand in the south arm as two
-    # back-to-back pairs in MX and R180, with their read data at the top next
-    # to the admission partition and their pins in the channels.
+    # every slice is one abstract. The channels beside the admission
+    # partition are wider, because the cell-bus repeaters of both southern
+    # buses stand there. The banks stand in the south arm as two face-to-face
+    # pairs in R180 and MX, with their read data at the top next to the
+    # admission partition and each pair's pins in one shared channel. The
+    # strip between the pairs' backs holds the logic that serves all four
+    # banks.
     blocks = dict((name, master) for master, name in instances if master in ("aqm_slice", "aqm_admit"))
     order = ["u_slice0", "u_slice1", "u_admit", "u_slice2", "u_slice3"]
     if sorted(blocks) != sorted(order):
         sys.exit("floorplan: expected %s, found %s" % (order, sorted(blocks)))
     placed = []
     y = settings["south_strip"]
-    for name in order:
+    gaps = settings["partition_gaps"] + [0.0]
+    for name, gap in zip(order, gaps):
         width, height = sizes[blocks[name]]
         placed.append({"name": name, "master": blocks[name], "x": settings["west_margin"], "y": round(y, 3),
                        "orient": "R0", "pins": "west"})
-        y += height + settings["partition_gap"]
+        y += height + gap
     top = die[4][1] - settings["core_margin"]
-    if y - settings["partition_gap"] > top:
+    if y > top:
         sys.exit("floorplan: the partitions reach %.2f um, above the core at %.2f um" % (y, top))
 
     banks = sorted((name for master, name in instances if master == "fakeram7_2048x39"), key=natural_key)
+    if len(banks) != 4:
+        sys.exit("floorplan: expected four banks, found %d" % len(banks))
     width, height = sizes["fakeram7_2048x39"]
     half_x = die[3][0]
     right = die[1][0] - settings["core_margin"]
     left = half_x + settings["bank_column"]
-    channel = (right - left - len(banks) * width) / 2
-    x = snap(left, SITE_WIDTH)
-    for index, name in enumerate(banks):
-        orient = "MX" if index % 2 == 0 else "R180"
+    channel = settings["bank_channel"]
+    middle = right - left - len(banks) * width - 2 * channel
+    if middle < channel / 2:
+        sys.exit("floorplan: %.2f um left between the bank pairs" % middle)
+    # The west pair is placed from the column and the east pair from the
+    # core's east edge, each on the site grid.
+    site = lambda value, rounding: round(rounding(value / SITE_WIDTH) * SITE_WIDTH, 3)
+    east_x = site(right - width, math.floor)
+    places = [site(left, math.ceil), site(left + width + channel, math.ceil),
+              site(east_x - channel - width, math.floor), east_x]
+    for index, (name, x) in enumerate(zip(banks, places)):
+        orient = "R180" if index % 2 == 0 else "MX"
         placed.append({"name": name, "master": "fakeram7_2048x39", "x": x,
-                       "y": settings["bank_y"], "orient": orient, "pins": "west" if orient == "MX" else "east"})
-        x = round(math.ceil((x + width + (channel if index % 2 == 1 else 0)) / SITE_WIDTH) * SITE_WIDTH, 3)
+                       "y": settings["bank_y"], "orient": orient, "pins": "east" if orient == "R180" else "west"})
     return placed, channel
 
 
-def top_regions(settings, die, core, placed, sizes):
+def top_regions(settings, die, core, placed, sizes, unit_areas):
     # Units that belong next to their pins are fenced into their strips for
     # global placement:
     # each cell-write stage in the south strip under its arm, the dequeue
     # port above the banks beside the elbow, and the register block in the
-    # north strip.
+    # north strip. The logic that serves all four banks takes the strip
+    # between the bank pairs.
     halo = settings["macro_halo"][1]
     half_x, half_y = die[3]
     left, bottom = core[0]
@@ -316,6 +337,7 @@ def top_regions(settings, die, core, placed, sizes):
     west_strip = (left, bottom, half_x - settings["core_margin"], settings["south_strip"] - halo)
     south_strip = (half_x, bottom, right, settings["bank_y"] - halo)
     return bank_read_regions(settings, half_x, right, placed, sizes) + [
+        central_region(settings, placed, sizes, unit_areas),
         ("west_strip", "u_cw0 u_cw1", west_strip),
         ("south_strip", "u_cw2 u_cw3", south_strip),
         ("elbow", "u_dequeue_port", (half_x + settings["bank_column"], banks_top + halo, right,
@@ -324,53 +346,85 @@ def top_regions(settings, die, core, placed, sizes):
     ]
 
 
+def central_region(settings, placed, sizes, unit_areas):
+    # The link delay, descriptor writer, free lists and pointer queue talk to
+    # every bank's controller and, through a few dozen wires, to the
+    # admission partition. Left free, they and their loose logic spread into
+    # all four channels of the west arm. Their box is the strip between the
+    # bank pairs, from the read end of the banks down as far as their area
+    # asks. The area is their synthesized area grown by the loose logic and
+    # repair buffers that placement added to them in the runs, at a density
+    # that leaves room for their wires.
+    halo = settings["macro_halo"][0]
+    banks = sorted((m for m in placed if m["master"] == "fakeram7_2048x39"), key=lambda m: m["x"])
+    width, height = sizes[banks[0]["master"]]
+    x1 = banks[1]["x"] + width + halo
+    x2 = banks[2]["x"] - halo
+    units = settings["central_units"]
+    area = sum(unit_areas.get(unit, 0.0) for unit in units.split())
+    needed = area * settings["central_growth"] / settings["central_density"]
+    top = banks[1]["y"] + height
+    bottom = max(banks[1]["y"], top - needed / (x2 - x1))
+    return ("central", units, (round(x1, 3), round(bottom, 3), round(x2, 3), round(top, 3)))
+
+
 def bank_read_regions(settings, half_x, right, placed, sizes):
-    # Each bank's decoder is held beside the bank's read-data pins. Left free,
-    # the decoders of the inner banks were drawn to their write queues and to
-    # the outer columns, and the syndrome tree of one bank crossed the next
-    # bank twice. A column shared by two facing pin edges is split at its
-    # middle, and the box spans the read pins, which the mirrored banks have at
-    # their north end.
+    # Each bank's controller, its decoder included, is held on its own
+    # bank's pin edge, in its half of the pin channel that the pair shares.
+    # Left free, the decoders of the inner banks were drawn to their write
+    # queues and to the outer columns, and the logic of banks 0 and 1 spread
+    # along the channels between the slices. A box for the decoder beside the
+    # read pins and one for the rest below it sent the match select, which
+    # sits between the two, to the bottom of the bank and back, 140 um on the
+    # dequeue loop's next pointer.
     halo = settings["macro_halo"][0]
     banks = sorted((m for m in placed if m["master"] == "fakeram7_2048x39"), key=lambda m: m["x"])
     regions = []
-    logic = []
     for index, bank in enumerate(banks):
         width, height = sizes[bank["master"]]
         if bank["orient"] not in ("MX", "R180"):
             sys.exit("floorplan: bank %s in %s has its read pins at the south end" % (bank["name"], bank["orient"]))
         top = bank["y"] + height
-        bottom = top - settings["bank_read_span"]
         if bank["pins"] == "west":
             edge = bank["x"]
             neighbour = banks[index - 1] if index > 0 else None
-            if neighbour is not None and neighbour["pins"] == "east":
-                far = (edge + neighbour["x"] + width) / 2
-            else:
-                far = neighbour["x"] + width + halo if neighbour is not None else half_x
-            box = (far, bottom, edge - halo, top)
+            if neighbour is None or neighbour["pins"] != "east":
+                sys.exit("floorplan: bank %s faces no bank across its pin channel" % bank["name"])
+            box = ((edge + neighbour["x"] + width) / 2, bank["y"], edge - halo, top)
         else:
             edge = bank["x"] + width
             neighbour = banks[index + 1] if index + 1 < len(banks) else None
-            if neighbour is not None and neighbour["pins"] == "west":
-                far = (edge + neighbour["x"]) / 2
-            else:
-                far = neighbour["x"] - halo if neighbour is not None else right
-            box = (edge + halo, bottom, far, top)
+            if neighbour is None or neighbour["pins"] != "west":
+                sys.exit("floorplan: bank %s faces no bank across its pin channel" % bank["name"])
+            box = (edge + halo, bank["y"], (edge + neighbour["x"]) / 2, top)
         unit = bank["name"].split(".")[0]
-        regions.append(("%s_read" % unit, "%s.u_decoder" % unit, tuple(round(v, 3) for v in box)))
+        regions.append(("%s_controller" % unit, unit, tuple(round(v, 3) for v in box)))
+    return regions
 
-        # The rest of the controller is held on the same pin edge below its
-        # decoder, and bank 0 also takes the column up to the partitions.
-        # Left free, the logic of banks 0 and 1 spread along the channels
-        # between the slices to the west edge, over 100 um from its bank.
-        if bank["pins"] == "west":
-            west = far if neighbour is not None else half_x - settings["column"] + halo
-            low_box = (west, bank["y"], edge - halo, bottom)
-        else:
-            low_box = (edge + halo, bank["y"], far, bottom)
-        logic.append(("%s_logic" % unit, unit, tuple(round(v, 3) for v in low_box)))
-    return regions + logic
+
+def top_blockages(settings, die, core, placed, sizes):
+    # The column between the partitions and the notch above the elbow
+    # leads nowhere: nothing east of it but the notch, and no pin of the
+    # admission partition or a slice that the top's logic serves. Cells
+    # placed there drew their wires up and down it, and it overflowed in
+    # every run, so it takes no cells at all.
+    halo = settings["macro_halo"][0]
+    notch_x, notch_y = die[3]
+    partitions = [m for m in placed if m["master"].startswith("aqm_")]
+    east = max(m["x"] + sizes[m["master"]][0] for m in partitions)
+    top = max(m["y"] + sizes[m["master"]][1] for m in partitions)
+    return [(round(east + halo, 3), round(notch_y, 3), round(core[3][0], 3), round(top + halo, 3))]
+
+
+def check_admit_band(settings, die, placed, admit_plan):
+    # The admission partition's east pins serve the top's logic and banks,
+    # which lie east of it only below the notch.
+    notch_y = die[3][1]
+    admit = next(m for m in placed if m["name"] == "u_admit")
+    high = max(y for side, _, _, y in admit_plan["pin_places"].values() if side == "east")
+    if admit["y"] + high > notch_y - settings["core_margin"]:
+        sys.exit("floorplan: u_admit's east pins reach %.2f um, above the notch at %.2f um"
+                 % (admit["y"] + high, notch_y))
 
 
 # =============================================================================
@@ -488,24 +542,34 @@ def admit_pins(settings, die, core, ports, macros):
     for name, x in zip(north, track_positions("M5", low, core[2] - 2.0, len(north), spans)):
         pins.append((name, "north", "M5", x, die[3]))
 
-    # bank side, lower east edge, and configuration, upper east edge
+    # bank side and control, east edge, below the top's notch
+    # The top's logic and banks lie east of the partition only below the
+    # notch, so every pin that serves them stays in the band that faces
+    # them. Pins above it fed a dead-end column beside the notch, which the
+    # configuration wires and the spilled logic of the top overflowed.
     def bus(name):
         return [bit_name(name, bit) for bit in sorted(by_name[name], key=lambda b: -1 if b is None else b)]
 
-    bank = []
+    east = []
     for name in ("hd_valid", "hd_error", "hd_ptr", "nx_valid", "nx_linked", "nx_uncorr", "nx_ptr",
                  "dq_valid", "dq_voq", "lnk_valid", "lnk_addr", "lnk_next", "lnk_eop", "lnk_trim",
                  "lnk_bytes", "lnk_slice", "lnk_voq", "ptr_valid", "ptr_value", "ptr_credit",
                  "ptr_low", "ptr_return_valid", "ptr_return"):
-        bank += bus(name)
-    middle = (core[1] + core[3]) / 2
-    for name, y in zip(bank, track_positions("M4", core[1] + 2.0, middle - 1.0, len(bank))):
+        east += bus(name)
+    east += ["clk", "rst_n", "init_done", "scan_en"] + bus("scan_in") + bus("scan_out")
+    band_top = core[1] + settings["east_band"]
+    for name, y in zip(east, track_positions("M4", core[1] + 2.0, band_top, len(east))):
         pins.append((name, "east", "M4", die[2], y))
-    control = ["clk", "rst_n", "init_done", "scan_en"] + bus("scan_in") + bus("scan_out")
+
+    # configuration, north edge west of the slice ports
+    # The register block sits in the top's north strip, and these wires
+    # come straight down to them on M7 over the two northern slices.
+    config = []
     for name in ("cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata", "cfg_ack", "cfg_hit", "cfg_rdata"):
-        control += bus(name)
-    for name, y in zip(control, track_positions("M4", middle + 1.0, core[3] - 2.0, len(control))):
-        pins.append((name, "east", "M4", die[2], y))
+        config += bus(name)
+    for name, x in zip(config, track_positions("M5", low - settings["config_span"] - 4.0, low - 4.0,
+                                               len(config), spans)):
+        pins.append((name, "north", "M5", x, die[3]))
     return pins
 
 
@@ -609,6 +673,7 @@ def main():
     cell_area = sum(sizes[m][0] * sizes[m][1] for m, _ in instances) - macro_area
     channels = []
     regions = []
+    blockages = []
 
     if args.level == "aqm_top":
         # The top counts the synthesised area of its partitions, not their
@@ -622,7 +687,14 @@ def main():
         macro_area += block_area
         die, core = size_top_die(settings, cell_area + macro_area, sizes["aqm_slice"][0])
         placed, channel = place_top_blocks(settings, die, instances, sizes)
-        regions = top_regions(settings, die, core, placed, sizes)
+        unit_areas = {}
+        for master, name in instances:
+            if "." in name and master in sizes:
+                unit = name.split(".")[0]
+                unit_areas[unit] = unit_areas.get(unit, 0.0) + sizes[master][0] * sizes[master][1]
+        regions = top_regions(settings, die, core, placed, sizes, unit_areas)
+        blockages = top_blockages(settings, die, core, placed, sizes)
+        check_admit_band(settings, die, placed, plans["aqm_admit"])
         pins = top_pins(settings, die, core, ports, placed, plans["aqm_slice"])
         core_area = polygon_area(core)
     else:
@@ -655,9 +727,15 @@ def main():
         out.write("set plan_setup_margin %s\n" % settings["setup_margin"])
         if "routability_driven" in settings:
             out.write("set plan_routability_driven %d\n" % settings["routability_driven"])
+        if "keep_place_buffers" in settings:
+            out.write("set plan_keep_place_buffers %d\n" % settings["keep_place_buffers"])
         out.write("set plan_channels {\n")
         for region in channels:
             out.write("  {%.3f %.3f %.3f %.3f}\n" % region)
+        out.write("}\n")
+        out.write("set plan_blockages {\n")
+        for box in blockages:
+            out.write("  {%.3f %.3f %.3f %.3f}\n" % box)
         out.write("}\n")
         out.write("set plan_regions {\n")
         for name, units, box in regions:

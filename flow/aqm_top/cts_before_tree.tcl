@@ -36,9 +36,9 @@ puts "aqm_top: [llength $partition_clock_pins] partition clock pins taken off th
 
 # Placement repair cuts every bit of cw2 and cw3 five to eight times against
 # crosstalk, and its buffers on the notch side of the L were legalised into
-# the column beside the partitions, where each bit dropped to M1 and back. The chains are rebuilt here along the planned spans, one
-# repeater in each channel that the bus crosses and one in the column at the
-# bit's M6 turn. Their nets are kept from repair, which may still size the
+# the column beside the partitions, where each bit dropped to M1 and back.
+# The chains are rebuilt here along the planned spans, one repeater in each
+# planned channel. Their nets are kept from repair, which may still size the
 # repeaters.
 proc block_box {name} {
   global block units_per_um
@@ -46,8 +46,8 @@ proc block_box {name} {
   lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($units_per_um)}}
 }
 
-proc channel_middle {below above} {
-  expr {([lindex [block_box $below] 3] + [lindex [block_box $above] 1]) / 2.0}
+proc channel_span {below above} {
+  list [lindex [block_box $below] 3] [lindex [block_box $above] 1]
 }
 
 proc bus_tree {net} {
@@ -74,18 +74,33 @@ proc bus_tree {net} {
 }
 
 set units_per_um [$block getDbUnitsPerMicron]
-set repeater_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set column_left [expr {[lindex [block_box u_slice0] 2] + [lindex $plan_macro_halo 0] + 0.5}]
-set column_right [expr {[lindex [block_box u_bank0.u_ram.u_macro] 0] - [lindex $plan_macro_halo 0] - 0.5}]
 
-# Channels crossed by each bus, north to south, and the slice over which it
-# turns east on M6
+# Channels in which each bus is repeated, north to south. Each bus is
+# repeated first in the channel at its slice's pins, because the slice's own
+# drivers are weak. cw3 then crosses u_slice2, u_admit and u_slice1 in one
+# span of about 237 um, so the two channels beside u_admit each hold the
+# repeaters of cw2 alone: the one under it had 97% of its M6 tracks in use
+# with both buses there. The last repeater of each bus drives the whole way
+# to its cell-write stage, about 200 um for cw3 and 270 um for cw2, turning
+# east on M6 over u_slice0 and u_slice1. The repeaters that stood in the
+# column at the turn filled a third of its rows, and their via stacks its
+# vertical layers. The buses had 276 and 285 ps to spare on global routes,
+# and the long spans take BUFx16f.
 set bus_channels [dict create \
-  3 [list [channel_middle u_slice2 u_slice3] [channel_middle u_admit u_slice2] [channel_middle u_slice1 u_admit] \
-         [channel_middle u_slice0 u_slice1]] \
-  2 [list [channel_middle u_admit u_slice2] [channel_middle u_slice1 u_admit]]]
-set bus_turns [dict create 3 u_slice0 2 u_slice1]
+  3 [list [channel_span u_slice2 u_slice3] [channel_span u_slice0 u_slice1]] \
+  2 [list [channel_span u_admit u_slice2] [channel_span u_slice1 u_admit]]]
+set bus_repeaters [dict create \
+  3 {BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  2 {BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L}]
 
+# The repeaters stand in two lines at a third and two thirds of the
+# channel's height, spread evenly across the slice's width in the order of
+# the bits' pins. At the pins' own places the two buses crossed u_admit on M7
+# at up to 12 wires a micron at the east end, where the slice's control bits
+# lie. In one line the repeaters' via stacks and the other bus passing
+# through filled the vertical layers of the routing cells along it, and
+# about 120 bits went round through the column beside u_admit. In four bands
+# across the channel's height the outer ones met the partitions' edges.
 set removed 0
 set repeaters 0
 set bus_roots {}
@@ -98,10 +113,9 @@ foreach bus {2 3} {
     }
   }
   set bits [lsort -integer -index 1 $bits]
-  lassign [block_box [dict get $bus_turns $bus]] - turn_low - turn_high
-  set turn_low [expr {$turn_low + 1.5}]
-  set turn_high [expr {$turn_high - 1.5}]
-  set count [llength $bits]
+  lassign [block_box u_slice$bus] spread_low - spread_high
+  set spread_low [expr {$spread_low + 2.0}]
+  set spread_high [expr {$spread_high - 2.0}]
   set index 0
   foreach bit $bits {
     lassign $bit iterm pin_x
@@ -119,21 +133,20 @@ foreach bus {2 3} {
       incr removed
     }
 
-    # The bit furthest west turns highest, which keeps both spans beside
-    # the turn under 125 um.
-    set turn_y [expr {$turn_high - ($index + 0.5) * ($turn_high - $turn_low) / $count}]
-    set column_x [expr {$column_left + ($index % 4) * ($column_right - $column_left) / 4.0}]
     set places {}
-    foreach channel_y [dict get $bus_channels $bus] {
-      lappend places [list [expr {$pin_x / double($units_per_um)}] $channel_y]
+    set spread_x [expr {$spread_low + ($index + 0.5) * ($spread_high - $spread_low) / [llength $bits]}]
+    foreach channel [dict get $bus_channels $bus] {
+      lassign $channel low high
+      set band [expr {$index % 2 + 1}]
+      lappend places [list $spread_x [expr {$low + $band * ($high - $low) / 3.0}]]
     }
-    lappend places [list $column_x $turn_y]
 
     set net $root
     set stage 0
     foreach place $places {
       lassign $place x y
-      set buffer [odb::dbInst_create $block $repeater_master cw${bus}_repeater_${stage}_$index]
+      set master [[ord::get_db] findMaster [lindex [dict get $bus_repeaters $bus] $stage]]
+      set buffer [odb::dbInst_create $block $master cw${bus}_repeater_${stage}_$index]
       [$buffer findITerm A] connect $net
       set net [odb::dbNet_create $block cw${bus}_span_${stage}_$index]
       [$buffer findITerm Y] connect $net

@@ -15,32 +15,37 @@ end-marker. The specification is in `doc/spec.rst` and `doc/interface.rst`.
 
 <img src="doc/img/aqm_top_placed.png" alt="aqm_top floorplan" width="280">
 
-The picture shows the top's placed floorplan: the four slices and the
-admission partition on the west arm of the L with 8 um channels between
-them, the descriptor banks in the south arm, and the notch for the
-fabric-side PCS to the northeast.
+The picture shows the top's placed floorplan (run `top_repeater_lines`):
+the four slices and the admission partition on the west arm of the L, with
+11.9 um channels beside the admission partition and 8 um ones elsewhere, the
+descriptor banks in the south arm as two face-to-face pairs around their
+shared pin channels, the logic that serves all four banks between the pairs,
+and the notch for the fabric-side PCS to the northeast.
 
 ## Status
 
 The figures come from the runs that the tables name, on the RTL frozen at
 commit 7315c04 (with the changes listed in the specification, section
 11.1: three to assertions only and one to the slice's last-byte registers,
-1a4d7ed). The whole sign-off runs were made on 3900969 (slice), 89fee83
+1a4d7ed). The whole sign-off runs were made on 3900969 (slice), 6ef77c1
 (admission) and bc15501 (top). The port budgets are now at
 version 2 (`constraints/budgets_v2.rst`), which gives the inputs that a
-partition registers at the pin 760 ps in place of 800 ps. The partitions'
-newest layouts (runs `slice_edges_hold` and `admit_eco`) come from flows in
-which timing repair may use SLVT and a threshold-voltage ECO follows
-routing, and each was checked by a whole run. The placed figures of run
-`place_slvt` come from the flow of 52204a2. The last `.ci/run` on a clean
-clone passed on commit ea099c3, which holds the slice's changes, in 14
-minutes 17 seconds, with other runs on the machine beside it.
+partition registers at the pin 760 ps in place of 800 ps. The slice's newest
+layout (run `slice_edges_hold`) comes from a flow in which timing repair may
+use SLVT and a threshold-voltage ECO follows routing. The admission
+partition's (run `admit_signoff_reading`, on its new pins) comes from the
+flow of 7d9436c, whose ECO reads timing as sign-off does. Each was checked
+by a whole run. The placed figures of run `place_slvt` come from the flow of
+52204a2. The last `.ci/run` on a clean clone passed on commit ea099c3, which
+holds the slice's changes, in 14 minutes 17 seconds, with other runs on the
+machine beside it.
 
-The design is **not signed off**. The admission partition and the slice
-have a `SIGNOFF PASS` (whole runs `so_admit_eco` on the flow of 89fee83,
-`runs/admit_route.rst`, section 13, and `so_slice_edges` on the flow of
-3900969, `runs/slice_route.rst`, section 14); the top has none, and every
-open item stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. The slice and the admission partition
+have a `SIGNOFF PASS` (whole runs `so_slice_edges` on the flow of 3900969,
+`runs/slice_route.rst`, section 14, and `so_admit_signoff_reading` on the
+admission partition's new pins and the flow of 7d9436c,
+`runs/admit_route.rst`, section 16); the top has none, and every open item
+stands in `signoff/pending` with its figure and cause.
 
 Closed:
 
@@ -72,11 +77,14 @@ Open:
   and could not time it, because the extracted parasitics hold nets whose
   wires reach none of their pins (`runs/top_route.rst`, section 7). The flat
   run across the levels misses functional setup by 1,766 ps at SS for the
-  same reason (`runs/flat_timing.rst`). On the partitions' newest layouts,
-  with the bus bits left unbuffered through placement, the bank controllers
-  held at their pin edges and routability-driven placement, global routing
-  overflows by 9,152 tracks and reads -292.8 ps at SS, so the top has not
-  been routed in detail again (`runs/top_route.rst`, sections 9 and 10).
+  same reason (`runs/flat_timing.rst`). On the floorplan that the
+  specification's section 8 now gives (face-to-face banks, a box for the
+  central logic, no cells in the column above the elbow, the admission
+  partition's configuration pins on its north edge), global routing
+  overflows by 9 tracks on 6 edges and reads -139.0 ps at SS on 278
+  endpoints (run `top_repeater_lines`), below the route gate's floor of
+  -50 ps, so the top has not been routed in detail again
+  (`runs/top_route.rst`, section 11).
 - SLVT now enters through timing repair (specification, section 10.2). At
   placement the top's share is 22.2%, close to the limit of 25%, and the
   share has not been counted on a routed layout
@@ -88,9 +96,9 @@ The table compares each target of the specification with what was measured.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice +7.3 ps, admission +3.6 ps routed; top -2,870 ps routed (router's figure) | slice: whole run `so_slice_edges` (flow of 3900969); admission: whole run `so_admit_eco` (flow of 89fee83); top: `runs/top_route.rst`, run `top_first_pass` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice +7.3 ps, admission +1.2 ps routed; top -2,870 ps routed (router's figure) | slice: whole run `so_slice_edges` (flow of 3900969); admission: whole run `so_admit_signoff_reading` (flow of 7d9436c); top: `runs/top_route.rst`, run `top_first_pass` |
 | Placed setup at SS, ideal clocks | about 5% of the period (-47 ps) | slice +10.4 ps, admission +36.3 ps, top +5.0 ps (no endpoint fails) | run `place_slvt` (`make place-all`), `runs/placement.rst`, section 6 |
-| Hold at FF, 8 ps | slack >= 0 | slice +1.3 ps, admission +5.5 ps; top -13.1 ps (router's figure) | slice: `so_slice_edges`; admission: `so_admit_eco`; `top_first_pass` |
+| Hold at FF, 8 ps | slack >= 0 | slice +1.3 ps, admission +5.7 ps; top -13.1 ps (router's figure) | slice: `so_slice_edges`; admission: `so_admit_signoff_reading`; `top_first_pass` |
 | Throughput | >= 0.80 cells a cycle admitted and dequeued | 1.000 admitted, 0.915 dequeued; 0.963 with one slice's VOQs drained alone | bench run `workload`, sign-off bench check |
 | Decision to its slice | within 14 cycles of the last beat | at most 14 cycles at the slice's pins | every bench run |
 | Cells at synthesis | planned slice 20,000, admission 19,000, top 14,000 own; limit twice that | 11,399 (`so_slice_edges`), 18,599 (`DROP_PROFILES` 9), 21,448 | synthesis at 941 ps |
@@ -99,10 +107,10 @@ The table compares each target of the specification with what was measured.
 | Channels between partitions | at most 12 um | 8.03 um at the widest | `make targets` on the top's final layout |
 | SLVT share | at most 25% of cells | placed: slice 18.8%, admission 11.4%, top 22.2%; 0% on the routed layouts, built before repair could use SLVT | run `place_slvt`; `make targets` on the routed layouts |
 | Routing layers | slices M1 to M5, admission M1 to M6, top M1 to M7, M8 and M9 power | held at every level | sign-off routing check, floorplan check |
-| Static IR drop | 3% per rail; 1% in a partition | slice 0.93%, admission 0.95%; top not measured | `so_slice_edges`; `so_admit_eco` |
+| Static IR drop | 3% per rail; 1% in a partition | slice 0.93%, admission 0.95%; top not measured | `so_slice_edges`; `so_admit_signoff_reading` |
 | Coverage | 90% of lines and branches | 99.8% and 98.8% at the top; 99.2% and 96.6% at the slice | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 in control | slice 28 and 15; admission 28 and 16; top 26 and 14 | sign-off mutant checks; top: run `so_mut1` on 9cd6a51 (`doc/verification.rst`, section 6.3) |
-| DRC and LVS | no class of error beyond a stock block's | slice (`so_slice_edges`) and admission (`so_admit_eco`) pass both | whole sign-off runs |
+| DRC and LVS | no class of error beyond a stock block's | slice (`so_slice_edges`) and admission (`so_admit_signoff_reading`) pass both | whole sign-off runs |
 
 ## Outline
 
