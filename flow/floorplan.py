@@ -73,7 +73,10 @@ LEVELS = {
         "macro_halo": (1.0, 1.0),
         "place_density": 0.62,
         "max_fanout": 24,
-        "setup_margin": 0.0,
+        # Repair aims 100 ps past zero, because global routes read this top's
+        # paths about 200 ps worse than placement wires. 150 and 200 ps added
+        # so many buffers that overflow and setup both grew.
+        "setup_margin": 100.0,
         "west_margin": 3.5,
         "west_core_margin": 0.216,
         "column": 4.0,
