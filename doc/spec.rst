@@ -593,7 +593,9 @@ the west die edge, whose rows of 2.3 um hold eight BUFx2 each, 1,840 places
 per slice for its 589 port buffers and about 500 hold delay cells. At 2.5 um
 the rows held half as many, and the delay cells that did not fit were placed
 up to 50 um from their pins, which cost the packet inputs up to 364 ps of
-setup on global routes. The column beside the partitions is 4 um wide, since
+setup on global routes. Fifteen of the slice's packet inputs carry 8 to 16 fF
+inside the slice, and a delay cell that drives one of them has a BUFx4f
+between it and the pin. The column beside the partitions is 4 um wide, since
 the bus repeaters no longer stand in it. The channels beside
 ``u_admit`` are 11.9 um and the others 8 um, so the stack in y is
 14 + 4 x 62.1 + 81.27 + 8 + 11.9 + 11.9 + 8 = 383.47 um, below the core's top

@@ -141,3 +141,8 @@ top_bank_boxes,aqm_top,7315c04,7_route (gate),-262.0,-17088.9,-262.0,-1.1,109,no
 top_west_rows,aqm_top,7315c04,7_route (gate),-145.5,-16285.0,-145.5,-7.9,88,not run,,,top_route.rst
 top_column_cut,aqm_top,7315c04,7_route (gate),-163.7,-16048.2,-163.7,-12.9,288,not run,,,top_route.rst
 top_repeater_lines,aqm_top,7315c04,7_route (gate),-139.0,-13495.2,-139.0,0.6,9,not run,,,top_route.rst
+top_central_full,aqm_top,7315c04,7_route (gate),-161.3,-7026.3,-161.3,-18.0,176,not run,,,top_route.rst
+top_heavy_pins,aqm_top,7315c04,7_route (gate),-144.9,-12290.9,-144.9,-1.2,13,not run,,,top_route.rst
+top_setup_margin,aqm_top,7315c04,7_route (gate),-94.7,-368.9,-94.7,1.7,20,not run,,,top_route.rst
+top_setup_margin_150,aqm_top,7315c04,7_route (gate),-108.1,-4296.8,-108.1,-5.4,171,not run,,,top_route.rst
+top_setup_margin_200,aqm_top,7315c04,7_route (gate),-212.0,-16954.0,-212.0,-14.7,192,not run,,,top_route.rst

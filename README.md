@@ -15,7 +15,7 @@ end-marker. The specification is in `doc/spec.rst` and `doc/interface.rst`.
 
 <img src="doc/img/aqm_top_placed.png" alt="aqm_top floorplan" width="280">
 
-The picture shows the top's placed floorplan (run `top_repeater_lines`):
+The picture shows the top's placed floorplan (run `top_setup_margin`):
 the four slices and the admission partition on the west arm of the L, with
 11.9 um channels beside the admission partition and 8 um ones elsewhere, the
 descriptor banks in the south arm as two face-to-face pairs around their
@@ -82,10 +82,10 @@ Open:
   specification's section 8 now gives (face-to-face banks, a box for the
   central logic, no cells in the column above the elbow, the admission
   partition's configuration pins on its north edge), global routing
-  overflows by 9 tracks on 6 edges and reads -139.0 ps at SS on 278
-  endpoints (run `top_repeater_lines`), below the route gate's floor of
-  -50 ps, so the top has not been routed in detail again
-  (`runs/top_route.rst`, section 11).
+  overflows by 20 tracks on one row of routing cells at the notch's line,
+  each with free tracks, and reads -94.7 ps at SS on 30 endpoints (run
+  `top_setup_margin`), below the route gate's floor of -50 ps, so the top
+  has not been routed in detail again (`runs/top_route.rst`, section 11).
 - The admission partition's layout on its new pins misses setup at SS by
   20.5 ps on 38 endpoints, the dequeue inputs, in sign-off's slack group
   (run `admit_hold_vt_reach`, `runs/admit_route.rst`, section 15); its
