@@ -146,3 +146,5 @@ top_heavy_pins,aqm_top,7315c04,7_route (gate),-144.9,-12290.9,-144.9,-1.2,13,not
 top_setup_margin,aqm_top,7315c04,7_route (gate),-94.7,-368.9,-94.7,1.7,20,not run,,,top_route.rst
 top_setup_margin_150,aqm_top,7315c04,7_route (gate),-108.1,-4296.8,-108.1,-5.4,171,not run,,,top_route.rst
 top_setup_margin_200,aqm_top,7315c04,7_route (gate),-212.0,-16954.0,-212.0,-14.7,192,not run,,,top_route.rst
+top_tree_repair_routes,aqm_top,7315c04,7_route (gate),-151.7,-4571.2,-151.7,1.9,17,not run,,,top_route.rst
+top_tree_repair_zero,aqm_top,7315c04,7_route (gate),-186.9,-7569.1,-186.9,-5.8,76,not run,,,top_route.rst
