@@ -619,7 +619,10 @@ The box spans the banks' read end downwards for 2.4 times the units'
 synthesized area at a density of 0.6, where 2.4 is the placed area of the
 units with their loose logic and repair buffers over their synthesized area
 in the runs. Loose logic joins the group that holds most of its neighbours,
-and the central group where it ties with others. Timing-driven global
+and the central group where it ties with others, while a cell at a
+partition's pin or split evenly between other groups stays loose, so that
+the select of the four banks' next pointers stands beside ``u_admit``.
+Timing-driven global
 placement keeps none of its buffers, since a buffer that joins no group is
 kept out of every fence. Without these two rules, loose logic filled the
 column beside the banks.
@@ -703,8 +706,10 @@ and one in MX with its pins on the west, so the 13 um between them is the
 pin channel of both. Banks 0 and 1 face the channel at x 144.9 to 157.8 and
 banks 2 and 3 the one at x 210.5 to 223.5. The backs of banks 1 and 2 face
 the central logic's box, and bank 0's back faces the column. Each channel is
-split at its middle between its two controllers, and each controller's
-decoder stands beside its bank's read-data pins.
+split at its middle, and each controller, its decoder included, is held in
+its half along its bank's whole pin edge. Boxes of their own for the decoders
+beside the read pins sent the match select, which the decoder reads, to the
+bottom of the bank and back, 140 um on the dequeue loop's next pointer.
 
 Both orientations put the read data (pins at y 0 to 67.5 in the macro) at the
 north end of each bank, at y 115 to 182.6 beside ``u_admit``, where the
