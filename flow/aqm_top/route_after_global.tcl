@@ -24,6 +24,72 @@ if {[file exists $report]} {
 }
 
 # -----------------------------------------------------------------------------
+#  Hold buffers that the global routes do not need
+# -----------------------------------------------------------------------------
+
+# The tree stage repairs hold on placement wires, and some of its buffers sit
+# on paths that miss setup on the global routes while their hold has room to
+# spare: three of 120 ps at SS on the worst path, whose hold read +69 ps at
+# FF with them. On each path that misses setup, one such buffer at a time is
+# taken out where the path through it keeps a hold margin beyond its own
+# delay at the fast corner, and the routes are mended once at the end.
+set hold_keep 10.0
+set trimmed 0
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+foreach pass {1 2 3} {
+  set removed_this_pass 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0 -scenes slow] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {![regexp {^hold\d+$} $name] || ![regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+        continue
+      }
+      set hold [lindex [find_timing_paths -path_delay min -through $pin -scenes fast] 0]
+      if {$hold eq ""} {
+        continue
+      }
+      set input_arrival ""
+      set output_arrival ""
+      foreach hold_point [get_property $hold points] {
+        set hold_pin [get_property $hold_point pin]
+        if {[get_cells -of_objects $hold_pin] eq $cell} {
+          if {[get_property $hold_pin direction] eq "input"} {
+            set input_arrival [get_property $hold_point arrival]
+          } else {
+            set output_arrival [get_property $hold_point arrival]
+          }
+        }
+      }
+      if {$input_arrival eq "" || $output_arrival eq ""} {
+        continue
+      }
+      if {[get_property $hold slack] - ($output_arrival - $input_arrival) >= $hold_keep} {
+        remove_buffers $name
+        estimate_parasitics -global_routing
+        incr trimmed
+        incr removed_this_pass
+        break
+      }
+    }
+  }
+  if {$removed_this_pass == 0} {
+    break
+  }
+}
+unset_case_analysis [get_ports scan_en]
+if {$trimmed} {
+  global_route -start_incremental
+  global_route -end_incremental
+}
+puts "aqm_top: $trimmed hold buffers taken off paths that miss setup on global routes"
+
+# -----------------------------------------------------------------------------
 #  Timing on global routes
 # -----------------------------------------------------------------------------
 
