@@ -44,7 +44,8 @@ detailed_route -check_only -output_drc $reports/8_final_drc.rpt
 
 proc worst {delay scene} {
   with_output_to_variable text [list report_checks -path_delay $delay -scenes $scene -format slack_only -digits 1]
-  if {[regexp {clk\s+(-?[0-9.]+)} $text -> value]} {
+  # The clock named clk, not a clock whose name ends in clk (apb_clk).
+  if {[regexp -line {^\s*clk\s+(-?[0-9.]+)} $text -> value]} {
     return $value
   }
   return "none"
