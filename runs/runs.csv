@@ -148,3 +148,5 @@ top_setup_margin_150,aqm_top,7315c04,7_route (gate),-108.1,-4296.8,-108.1,-5.4,1
 top_setup_margin_200,aqm_top,7315c04,7_route (gate),-212.0,-16954.0,-212.0,-14.7,192,not run,,,top_route.rst
 top_tree_repair_routes,aqm_top,7315c04,7_route (gate),-151.7,-4571.2,-151.7,1.9,17,not run,,,top_route.rst
 top_tree_repair_zero,aqm_top,7315c04,7_route (gate),-186.9,-7569.1,-186.9,-5.8,76,not run,,,top_route.rst
+top_hold_trim,aqm_top,7315c04,7_route (gate),-42.2,-191.6,-42.2,1.7,20,not run,,,top_route.rst
+top_routed_floorplan,aqm_top,7315c04,8_final,-65.1,-726.2,-65.1,-8.2,20,160,57527.3,44945,top_route.rst

@@ -36,11 +36,16 @@ SLVT and a threshold-voltage ECO follows routing. The slice's was checked by sig
 clocks, IR and power groups alone, the admission partition's by a whole
 run. The placed figures of run `place_slvt` come from the flow of 52204a2.
 The last `.ci/run` on a clean clone passed on commit da94b5e in 25 minutes
-54 seconds; the commits after it change records only.
+54 seconds. The commits after it change the top's floorplan and the admission
+partition's pins (specification, section 8), and no clean-clone run of
+`.ci/run` has been made on them; the slice's layout, floorplan and scan
+checks of `make ci-layout` pass on them.
 
 The design is **not signed off**. The admission partition has a
-`SIGNOFF PASS` (whole run `so_admit_eco` on the flow of 89fee83,
-`runs/admit_route.rst`, section 13); the slice and the top have none, and
+`SIGNOFF PASS` on its old pins (whole run `so_admit_eco` on the flow of
+89fee83, `runs/admit_route.rst`, section 13), and its layout on the new pins
+misses setup at SS by 20.5 ps in sign-off's slack group; the slice and the
+top have none, and
 every open item stands in `signoff/pending` with its figure and cause.
 
 Closed:
@@ -71,21 +76,20 @@ Open:
   cells to LVT. Its whole run (`so_slice_eco`) passed the other 26 checks
   and ends `SIGNOFF OPEN` on this item (`runs/slice_route.rst`,
   section 13).
-- The top's first routed layout is far from clean: global routing
-  overflowed by 10,229 tracks, detailed routing was bounded and left 439,693
-  violations, and setup at SS reads -2,870 ps after routing. Its whole
-  sign-off run failed on routing (1,034 open nets), LVS (672 shorts) and DRC,
-  and could not time it, because the extracted parasitics hold nets whose
-  wires reach none of their pins (`runs/top_route.rst`, section 7). The flat
-  run across the levels misses functional setup by 1,766 ps at SS for the
-  same reason (`runs/flat_timing.rst`). On the floorplan that the
-  specification's section 8 now gives (face-to-face banks, a box for the
-  central logic, no cells in the column above the elbow, the admission
-  partition's configuration pins on its north edge), global routing
-  overflows by 20 tracks on one row of routing cells at the notch's line,
-  each with free tracks, and reads -94.7 ps at SS on 30 endpoints (run
-  `top_setup_margin`), below the route gate's floor of -50 ps, so the top
-  has not been routed in detail again (`runs/top_route.rst`, section 11).
+- The top is not signed off. On the floorplan that the specification's
+  section 8 now gives (face-to-face banks, a box for the central logic, no
+  cells in the column above the elbow, the admission partition's
+  configuration pins on its north edge), global routing overflows by 20
+  tracks on one row of routing cells at the notch's line, each with free
+  tracks, and reads -42.2 ps at SS (run `top_hold_trim`). Routed in detail
+  (run `top_routed_floorplan`), it leaves 160 violations, all where the
+  dequeue, clock and reset pins meet the notch's edges or the supply straps
+  meet the west edge, and reads -65.1 ps of setup at SS and -8.2 ps of hold
+  at FF on the flow's own extraction (`runs/top_route.rst`, sections 11 and
+  12). The top's whole sign-off run and the flat run across the levels
+  (`runs/flat_timing.rst`) were made on its first routed layout, which
+  overflowed by 10,229 tracks and left 439,693 violations, and have not been
+  repeated.
 - The admission partition's layout on its new pins misses setup at SS by
   20.5 ps on 38 endpoints, the dequeue inputs, in sign-off's slack group
   (run `admit_hold_vt_reach`, `runs/admit_route.rst`, section 15); its
@@ -105,9 +109,9 @@ The table compares each target of the specification with what was measured.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice -12.2 ps, admission +3.6 ps routed; top -2,870 ps routed (router's figure) | slice: slack check of `slice_eco_inputs`; admission: whole run `so_admit_eco` (flow of 89fee83); top: `runs/top_route.rst`, run `top_first_pass` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice -12.2 ps, admission +3.6 ps routed (-20.5 ps on its new pins); top -65.1 ps routed (flow's figure) | slice: slack check of `slice_eco_inputs`; admission: whole run `so_admit_eco` (flow of 89fee83), slack group on `admit_hold_vt_reach`; top: `runs/top_route.rst`, run `top_routed_floorplan` |
 | Placed setup at SS, ideal clocks | about 5% of the period (-47 ps) | slice +10.4 ps, admission +36.3 ps, top +5.0 ps (no endpoint fails) | run `place_slvt` (`make place-all`), `runs/placement.rst`, section 6 |
-| Hold at FF, 8 ps | slack >= 0 | slice +3.0 ps, admission +5.5 ps; top -13.1 ps (router's figure) | slice: slack check of `slice_eco_inputs`; admission: `so_admit_eco`; `top_first_pass` |
+| Hold at FF, 8 ps | slack >= 0 | slice +3.0 ps, admission +5.5 ps (+7.0 ps on its new pins); top -8.2 ps (flow's figure) | slice: slack check of `slice_eco_inputs`; admission: `so_admit_eco`, slack group on `admit_hold_vt_reach`; top: `top_routed_floorplan` |
 | Throughput | >= 0.80 cells a cycle admitted and dequeued | 1.000 admitted, 0.915 dequeued; 0.963 with one slice's VOQs drained alone | bench run `workload`, sign-off bench check |
 | Decision to its slice | within 14 cycles of the last beat | at most 14 cycles at the slice's pins | every bench run |
 | Cells at synthesis | slice 20,000, admission 19,000, top 14,000 own | 11,466, 18,599 (`DROP_PROFILES` 9), 21,448 | synthesis at 941 ps |
