@@ -599,7 +599,9 @@ the west die edge, whose rows of 2.3 um hold eight BUFx2 each, 1,840 places
 per slice for its 589 port buffers and about 500 hold delay cells. At 2.5 um
 the rows held half as many, and the delay cells that did not fit were placed
 up to 50 um from their pins, which cost the packet inputs up to 364 ps of
-setup on global routes. The column beside the partitions is 4 um wide, since
+setup on global routes. Fifteen of the slice's packet inputs carry 8 to 16 fF
+inside the slice, and a delay cell that drives one of them has a BUFx4f
+between it and the pin. The column beside the partitions is 4 um wide, since
 the bus repeaters no longer stand in it. The channels beside
 ``u_admit`` are 11.9 um and the others 8 um, so the stack in y is
 14 + 4 x 62.1 + 81.27 + 8 + 11.9 + 11.9 + 8 = 383.47 um, below the core's top
@@ -623,7 +625,10 @@ The box spans the banks' read end downwards for 2.4 times the units'
 synthesized area at a density of 0.6, where 2.4 is the placed area of the
 units with their loose logic and repair buffers over their synthesized area
 in the runs. Loose logic joins the group that holds most of its neighbours,
-and the central group where it ties with others. Timing-driven global
+and the central group where it ties with others, while a cell at a
+partition's pin or split evenly between other groups stays loose, so that
+the select of the four banks' next pointers stands beside ``u_admit``.
+Timing-driven global
 placement keeps none of its buffers, since a buffer that joins no group is
 kept out of every fence. Without these two rules, loose logic filled the
 column beside the banks.
@@ -706,7 +711,7 @@ layout holds them to, the via stacks of their repeaters and of the power
 grid, and sets the demand of each class against the tracks of every layer
 less the grid's straps and the blocks' obstructions. Its region table for
 the present floorplan, its calibration against the router and its model
-are given in the run record of the top's clock tree and route, section 12.
+are given in the run record of the top's clock tree and route, section 13.
 On the placement of run ``top_new_views`` (run ``budget_top_new_views``,
 flow of 717f662) the fullest lines reach 175% on M3 at the west edge, 117%
 on M3 in the column north of the elbow and 112% on M2 in the channel
@@ -722,8 +727,10 @@ and one in MX with its pins on the west, so the 13 um between them is the
 pin channel of both. Banks 0 and 1 face the channel at x 144.9 to 157.8 and
 banks 2 and 3 the one at x 210.5 to 223.5. The backs of banks 1 and 2 face
 the central logic's box, and bank 0's back faces the column. Each channel is
-split at its middle between its two controllers, and each controller's
-decoder stands beside its bank's read-data pins.
+split at its middle, and each controller, its decoder included, is held in
+its half along its bank's whole pin edge. Boxes of their own for the decoders
+beside the read pins sent the match select, which the decoder reads, to the
+bottom of the bank and back, 140 um on the dequeue loop's next pointer.
 
 Both orientations put the read data (pins at y 0 to 67.5 in the macro) at the
 north end of each bank, at y 115 to 182.6 beside ``u_admit``, where the

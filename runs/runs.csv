@@ -147,3 +147,12 @@ top_repeater_lines,aqm_top,7315c04,7_route (gate),-139.0,-13495.2,-139.0,0.6,9,n
 admit_plain_eco_1,aqm_admit,7315c04,8_final,-90.7,-764.0,-90.7,-6.9,,0,5718.8,25604,admit_route.rst
 admit_plain_eco_2,aqm_admit,7315c04,8_final,-38.7,-719.5,-38.7,-6.9,,0,5718.8,25604,admit_route.rst
 admit_signoff_reading,aqm_admit,7315c04,8_final,-30.1,-710.6,-30.1,-6.9,,0,5718.8,25604,admit_route.rst
+top_central_full,aqm_top,7315c04,7_route (gate),-161.3,-7026.3,-161.3,-18.0,176,not run,,,top_route.rst
+top_heavy_pins,aqm_top,7315c04,7_route (gate),-144.9,-12290.9,-144.9,-1.2,13,not run,,,top_route.rst
+top_setup_margin,aqm_top,7315c04,7_route (gate),-94.7,-368.9,-94.7,1.7,20,not run,,,top_route.rst
+top_setup_margin_150,aqm_top,7315c04,7_route (gate),-108.1,-4296.8,-108.1,-5.4,171,not run,,,top_route.rst
+top_setup_margin_200,aqm_top,7315c04,7_route (gate),-212.0,-16954.0,-212.0,-14.7,192,not run,,,top_route.rst
+top_tree_repair_routes,aqm_top,7315c04,7_route (gate),-151.7,-4571.2,-151.7,1.9,17,not run,,,top_route.rst
+top_tree_repair_zero,aqm_top,7315c04,7_route (gate),-186.9,-7569.1,-186.9,-5.8,76,not run,,,top_route.rst
+top_hold_trim,aqm_top,7315c04,7_route (gate),-42.2,-191.6,-42.2,1.7,20,not run,,,top_route.rst
+top_routed_floorplan,aqm_top,7315c04,8_final,-65.1,-726.2,-65.1,-8.2,20,160,57527.3,44945,top_route.rst

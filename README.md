@@ -15,7 +15,7 @@ end-marker. The specification is in `doc/spec.rst` and `doc/interface.rst`.
 
 <img src="doc/img/aqm_top_placed.png" alt="aqm_top floorplan" width="280">
 
-The picture shows the top's placed floorplan (run `top_repeater_lines`):
+The picture shows the top's placed floorplan (run `top_setup_margin`):
 the four slices and the admission partition on the west arm of the L, with
 11.9 um channels beside the admission partition and 8 um ones elsewhere, the
 descriptor banks in the south arm as two face-to-face pairs around their
@@ -70,21 +70,20 @@ Closed:
 
 Open:
 
-- The top's first routed layout is far from clean: global routing
-  overflowed by 10,229 tracks, detailed routing was bounded and left 439,693
-  violations, and setup at SS reads -2,870 ps after routing. Its whole
-  sign-off run failed on routing (1,034 open nets), LVS (672 shorts) and DRC,
-  and could not time it, because the extracted parasitics hold nets whose
-  wires reach none of their pins (`runs/top_route.rst`, section 7). The flat
-  run across the levels misses functional setup by 1,766 ps at SS for the
-  same reason (`runs/flat_timing.rst`). On the floorplan that the
-  specification's section 8 now gives (face-to-face banks, a box for the
-  central logic, no cells in the column above the elbow, the admission
-  partition's configuration pins on its north edge), global routing
-  overflows by 9 tracks on 6 edges and reads -139.0 ps at SS on 278
-  endpoints (run `top_repeater_lines`), below the route gate's floor of
-  -50 ps, so the top has not been routed in detail again
-  (`runs/top_route.rst`, section 11).
+- The top is not signed off. On the floorplan that the specification's
+  section 8 now gives (face-to-face banks, a box for the central logic, no
+  cells in the column above the elbow, the admission partition's
+  configuration pins on its north edge), global routing overflows by 20
+  tracks on one row of routing cells at the notch's line, each with free
+  tracks, and reads -42.2 ps at SS (run `top_hold_trim`). Routed in detail
+  (run `top_routed_floorplan`), it leaves 160 violations, all where the
+  dequeue, clock and reset pins meet the notch's edges or the supply straps
+  meet the west edge, and reads -65.1 ps of setup at SS and -8.2 ps of hold
+  at FF on the flow's own extraction (`runs/top_route.rst`, sections 11 and
+  12). The top's whole sign-off run and the flat run across the levels
+  (`runs/flat_timing.rst`) were made on its first routed layout, which
+  overflowed by 10,229 tracks and left 439,693 violations, and have not been
+  repeated.
 - SLVT now enters through timing repair (specification, section 10.2). At
   placement the top's share is 22.2%, close to the limit of 25%, and the
   share has not been counted on a routed layout
@@ -96,9 +95,9 @@ The table compares each target of the specification with what was measured.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice +7.3 ps, admission +1.2 ps routed; top -2,870 ps routed (router's figure) | slice: whole run `so_slice_edges` (flow of 3900969); admission: whole run `so_admit_signoff_reading` (flow of 7d9436c); top: `runs/top_route.rst`, run `top_first_pass` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice +7.3 ps, admission +1.2 ps routed; top -65.1 ps routed (flow's figure) | slice: whole run `so_slice_edges` (flow of 3900969); admission: whole run `so_admit_signoff_reading` (flow of 7d9436c); top: `runs/top_route.rst`, run `top_routed_floorplan` |
 | Placed setup at SS, ideal clocks | about 5% of the period (-47 ps) | slice +10.4 ps, admission +36.3 ps, top +5.0 ps (no endpoint fails) | run `place_slvt` (`make place-all`), `runs/placement.rst`, section 6 |
-| Hold at FF, 8 ps | slack >= 0 | slice +1.3 ps, admission +5.7 ps; top -13.1 ps (router's figure) | slice: `so_slice_edges`; admission: `so_admit_signoff_reading`; `top_first_pass` |
+| Hold at FF, 8 ps | slack >= 0 | slice +1.3 ps, admission +5.7 ps; top -8.2 ps (flow's figure) | slice: `so_slice_edges`; admission: `so_admit_signoff_reading`; top: `top_routed_floorplan` |
 | Throughput | >= 0.80 cells a cycle admitted and dequeued | 1.000 admitted, 0.915 dequeued; 0.963 with one slice's VOQs drained alone | bench run `workload`, sign-off bench check |
 | Decision to its slice | within 14 cycles of the last beat | at most 14 cycles at the slice's pins | every bench run |
 | Cells at synthesis | planned slice 20,000, admission 19,000, top 14,000 own; limit twice that | 11,399 (`so_slice_edges`), 18,599 (`DROP_PROFILES` 9), 21,448 | synthesis at 941 ps |
