@@ -285,17 +285,21 @@ foreach report {7_route_buses.rpt 7_route_layers.rpt} {
 write_db $out/7_global_route.odb
 
 # Detailed routing of the top takes most of the run and cannot clear
-# overflow, so the stage stops here unless the global route is clean and
-# setup is within the floor. A development run may lower the floor.
+# overflow, so the stage stops here unless the global route is nearly clean
+# and setup is within the floor. A development run may lower the floor.
 # ROUTE_GATE=open lets a first full pass go on past a failed gate, with the
 # router's iterations (ROUTE_END_ITER, 8 unless given) and wall time
 # (ROUTE_TIME_LIMIT_S) bounded, so that the stage still ends.
 # ROUTE_DETAILED_OPTIONS adds options of the router's own for such a pass.
 set setup_floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR_PS)] ? $::env(ROUTE_SETUP_FLOOR_PS) : -50}]
 set gate_open [expr {[info exists ::env(ROUTE_GATE)] && $::env(ROUTE_GATE) eq "open"}]
+# A few tens of tracks on edges that the congestion report places are
+# cleared by detailed routing: 20 tracks on six edges at the notch's line
+# left no violation there (run top_routed_floorplan).
+set overflow_limit 30
 set failures {}
-if {$overflow > 0} {
-  lappend failures "$overflow tracks of overflow at global route"
+if {$overflow > $overflow_limit} {
+  lappend failures "$overflow tracks of overflow at global route, above $overflow_limit"
 }
 if {$setup_worst < $setup_floor} {
   lappend failures "setup $setup_worst ps at global route, below the floor of $setup_floor ps"
