@@ -293,9 +293,10 @@ write_db $out/7_global_route.odb
 # ROUTE_DETAILED_OPTIONS adds options of the router's own for such a pass.
 set setup_floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR_PS)] ? $::env(ROUTE_SETUP_FLOOR_PS) : -50}]
 set gate_open [expr {[info exists ::env(ROUTE_GATE)] && $::env(ROUTE_GATE) eq "open"}]
-# A few tens of tracks on edges that the congestion report places are
-# cleared by detailed routing: 20 tracks on six edges at the notch's line
-# left no violation there (run top_routed_floorplan).
+# A few tens of tracks on edges that the congestion report places may go on
+# to detailed routing. With 20 tracks on six edges at the notch's line, every
+# violation that it left lay at pins or straps on the die's edges (run
+# top_routed_floorplan).
 set overflow_limit 30
 set failures {}
 if {$overflow > $overflow_limit} {
