@@ -252,3 +252,89 @@ cases below.
      - medium
      - The starting bank advances by one after every four pointers.
      - workload, in its phase that drains one slice's VOQs alone
+
+5 Third Review
+==============
+
+The top's floorplan was changed after it failed to route: the descriptor
+banks were paired face to face with a box for the logic that serves all
+four banks between the pairs, the channels beside ``u_admit`` were widened
+to 11.9 um, the column above the elbow was closed to cells, and the
+admission partition's configuration pins moved to its north edge and its
+top-facing pins below the notch (specification, section 8). One reviewer
+who had no part in the change worked it from the requirements, the first
+architecture and the changed specification, with the builds of the change
+at global route, and found the six cases below. Outline, die areas,
+channel widths, slice orientation, pin edges and layers, the configuration
+bus's crossing into the core clock, the power grid under the M7 wires and
+the tracks of the bank channels and the central box were worked through
+without a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 44 8 28 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The dequeue loop's next pointer misses setup at SS by 234 ps on
+       global routes: the pick register, the ten-entry select and the
+       decoder of each controller were spread over 80 um of a 5.5 um strip,
+       and the select of the four banks' next pointers was placed 70 to
+       100 um from ``u_admit``'s pins, about 430 um of wire against the
+       plan's 122 um.
+     - high
+     - Each controller, its decoder included, has one box along its bank's
+       whole pin edge, and a cell at a partition's pin or split evenly
+       between groups stays out of every group, so the select stands beside
+       ``u_admit``.
+     - top's route gate, runs ``top_bank_boxes`` and
+       ``top_routed_floorplan`` (E0 -35.6 ps, E1 -9.5 ps on the flow's
+       extraction)
+   * - 2
+     - The notch corner still overflows by 24 tracks, mostly with bits of
+       ``cw2`` and ``cw3`` that leave M7 over ``u_admit``, so the route gate
+       stops.
+     - medium
+     - Bus repeaters stand in two lines per channel, the router's capacity
+       cut stops short of the partitions' edges, and the route gate passes
+       up to 30 tracks that detailed routing takes. The remaining 20 tracks
+       lie on one row at the notch's line. Moving the admission partition's
+       scan and clock pins to its north edge was not done.
+     - top's route gate, run ``top_routed_floorplan`` (open: 20 tracks)
+   * - 3
+     - The admission partition on its new pins misses setup at SS by
+       20.5 ps on ``dq_voq[5]`` (38 endpoints), after passing its whole run
+       on the old pins.
+     - medium
+     - The partition's ECO step reads timing as sign-off does and gives the
+       input paths' delay cells and capture registers faster threshold
+       voltages within the hold margin. A minimum input delay, which the
+       review proposed, was not taken, because budget version 2 is the last.
+     - whole run ``so_admit_signoff_reading`` (setup +1.2 ps, hold +5.7 ps)
+   * - 4
+     - The ports of slices 2 and 3 move 7.8 um north with the wider channels,
+       and the integration notes still gave the old spans.
+     - medium
+     - The integration notes give the spans of the routed top.
+     - ``make handoff``, ``<level>.pins.txt`` against the span table
+       (not yet run on the new top)
+   * - 5
+     - The top's last scan chain ends with a 508 um hop from the south
+       strip's east end to the north strip, through the notch corner.
+     - low
+     - Open. Shift timing at 10 ns is not at risk.
+     - scan shift simulation (not yet run on the new top)
+   * - 6
+     - Statements of the changed sections that their own figures contradict:
+       M7 over ``u_slice2`` also carries ``cw3``, the M7 tracks over
+       ``u_admit`` leave out its straps (63% rather than 59% loaded), not
+       every bus bit turns over its slice, E0's margin leaves out the banks'
+       early clock, and two wire rates are used.
+     - low
+     - Open, to be corrected in the specification's section 8 with the
+       routed top's figures.
+     - review of the specification

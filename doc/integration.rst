@@ -165,22 +165,27 @@ APB clock and reset      ``apb_clk``, ``apb_rst_n`` 2       north               
 
 The packet pins of each port lie on the west edge beside its slice, so the
 chip's packet buses enter where the slices are. The span table gives the pin
-centres of the trial hand-off along their edge. The cell-write pins of ports
-0 and 1 share one span under the west arm, on M5 and M7, and those of ports
-2 and 3 share one under the south arm. ``<level>.pins.txt`` of a hand-off
-gives the span of every bus.
+centres of the routed top of run ``top_routed_floorplan``, on the floorplan
+of the specification's section 8, in which the channels beside
+``u_admit`` are 11.9 um wide and the partitions stand 3.5 um from the west
+edge. The ports of slices 2 and 3 lie 7.8 um higher than on the first routed
+layout, and the cell-write pins 1 um further east. The cell-write pins of
+ports 0 and 1 share one span under the west arm, on M5 and M7, and those of
+ports 2 and 3 share one under the south arm. ``<level>.pins.txt`` of a
+hand-off gives the span of every bus.
 
 =========== ================= =========== =================
 Pins        West edge, y (um) Pins        South edge, x (um)
 =========== ================= =========== =================
-``pkt0_``   15.2 to 75.0      ``cw0_``    9.7 to 116.3
-``pkt1_``   85.3 to 145.1     ``cw1_``    9.7 to 116.3
-``pkt2_``   244.6 to 304.4    ``cw2_``    132.2 to 238.8
-``pkt3_``   314.7 to 374.6    ``cw3_``    132.1 to 238.8
+``pkt0_``   15.2 to 75.0      ``cw0_``    10.7 to 117.3
+``pkt1_``   85.3 to 145.1     ``cw1_``    10.6 to 117.3
+``pkt2_``   252.4 to 312.3    ``cw2_``    133.1 to 239.8
+``pkt3_``   322.5 to 382.3    ``cw3_``    133.1 to 239.8
 =========== ================= =========== =================
 
 The dequeue pins lie at x = 126.7 to 151.1 um on the notch's horizontal edge,
-and the APB and scan pins at x = 10.7 to 111.9 um on the north edge.
+``clk`` and ``rst_n`` at y = 201.0 and 203.1 um on its vertical edge, and the
+APB and scan pins at x = 10.7 to 111.9 um on the north edge.
 
 The cell-write port has no ready, so the packet buffer must take a beat in
 every cycle in which ``cw<n>_valid`` is 1.
