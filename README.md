@@ -104,7 +104,7 @@ The table compares each target of the specification with what was measured.
 | Placed cells | about 113,000 in all | slice 13,904, admission 21,596, top 45,652 own standard cells; 122,864 in all with four slices, and 41 SRAMs | run `place_slvt` (`make place-all`), `runs/placement.rst`, section 6 |
 | Utilization at the start | slices 54%, admission and top 52% | 53.9%, 52.0%, 50.4% over the L without the notch (66.2% to 69.7% after routing) | `make targets` on the final layouts |
 | Channels between partitions | at most 12 um | 8.03 um at the widest | `make targets` on the top's final layout |
-| SLVT share | at most 25% of cells | placed: slice 18.8%, admission 11.4%, top 22.2%; 0% on the routed layouts, built before repair could use SLVT | run `place_slvt`; `make targets` on the routed layouts |
+| SLVT share | at most 25% of cells | routed: slice 19.8% (3,693 of 18,666), admission 10.3% (2,625 of 25,599); top 22.2% at placement, not yet counted routed | final DEFs of `so_slice_edges` and `so_admit_signoff_reading`, standard cells without taps and fillers; top: run `place_slvt` |
 | Routing layers | slices M1 to M5, admission M1 to M6, top M1 to M7, M8 and M9 power | held at every level | sign-off routing check, floorplan check |
 | Static IR drop | 3% per rail; 1% in a partition | slice 0.93%, admission 0.95%; top not measured | `so_slice_edges`; `so_admit_signoff_reading` |
 | Coverage | 90% of lines and branches | 99.8% and 98.8% at the top; 99.2% and 96.6% at the slice | sign-off coverage check |
