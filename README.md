@@ -49,7 +49,7 @@ stands in `signoff/pending` with its figure and cause.
 
 Closed:
 
-- Specification, interface specification, review table with both reviews,
+- Specification, interface specification, review table with all three reviews,
   integration notes and test plan; the Python reference model; the whole RTL
   at full size, frozen at 7315c04; a self-checking testbench of twelve runs,
   all passing, with 99.8% line and 98.8% branch coverage at the top and the
