@@ -156,3 +156,5 @@ top_tree_repair_routes,aqm_top,7315c04,7_route (gate),-151.7,-4571.2,-151.7,1.9,
 top_tree_repair_zero,aqm_top,7315c04,7_route (gate),-186.9,-7569.1,-186.9,-5.8,76,not run,,,top_route.rst
 top_hold_trim,aqm_top,7315c04,7_route (gate),-42.2,-191.6,-42.2,1.7,20,not run,,,top_route.rst
 top_routed_floorplan,aqm_top,7315c04,8_final,-65.1,-726.2,-65.1,-8.2,20,160,57527.3,44945,top_route.rst
+top_signed_partitions,aqm_top,1a4d7ed,7_route (gate),-37.2,-218.2,-37.2,-6.3,238,not run,,,top_route.rst
+top_signed_partitions,aqm_top,1a4d7ed,8_final,-21.3,-31.9,-21.3,-6.0,238,160,57638.7,45560,top_route.rst
