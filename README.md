@@ -83,8 +83,9 @@ Open:
   repeater inputs of `cw3` exceed the slew limit (0.370 against 0.32 ns).
   Its global route overflowed by 238 tracks beside `u_admit`, above the
   route gate's 30, so the gate was opened for this run, and the router left
-  160 markers at the notch pins and the M8 strap pairs
-  (`runs/top_route.rst`, section 14). The flat run across the levels
+  160 markers at the notch pins and the M8 strap pairs. Sign-off's DRC finds
+  404 markers of M6.W.2 and 81 of V7.M7.EN.1, rules that stock blocks do not
+  break (`runs/top_route.rst`, section 14). The flat run across the levels
   (`runs/flat_timing.rst`) was made on the first routed layout only.
 - SLVT now enters through timing repair (specification, section 10.2). At
   placement the top's share is 22.2%, close to the limit of 25%, and the
@@ -108,10 +109,10 @@ The table compares each target of the specification with what was measured.
 | Channels between partitions | at most 12 um | 8.03 um at the widest | `make targets` on the top's final layout |
 | SLVT share | at most 25% of cells | routed: slice 19.8% (3,693 of 18,666), admission 10.3% (2,625 of 25,599); top 22.2% at placement, not yet counted routed | final DEFs of `so_slice_edges` and `so_admit_signoff_reading`, standard cells without taps and fillers; top: run `place_slvt` |
 | Routing layers | slices M1 to M5, admission M1 to M6, top M1 to M7, M8 and M9 power | held at every level | sign-off routing check, floorplan check |
-| Static IR drop | 3% per rail; 1% in a partition | slice 0.93%, admission 0.95%; top not measured | `so_slice_edges`; `so_admit_signoff_reading` |
+| Static IR drop | 3% per rail; 1% in a partition | slice 0.93%, admission 0.95%; top 1.82% | `so_slice_edges`; `so_admit_signoff_reading`; `so_top_signed_partitions` |
 | Coverage | 90% of lines and branches | 99.8% and 98.8% at the top; 99.2% and 96.6% at the slice | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 in control | slice 28 and 15; admission 28 and 16; top 26 and 14 | sign-off mutant checks; top: run `so_mut1` on 9cd6a51 (`doc/verification.rst`, section 6.3) |
-| DRC and LVS | no class of error beyond a stock block's | slice (`so_slice_edges`) and admission (`so_admit_signoff_reading`) pass both; top passes LVS, and its router left 160 markers at the notch pins and the M8 strap pairs | whole sign-off runs; top: `so_top_signed_partitions` |
+| DRC and LVS | no class of error beyond a stock block's | slice (`so_slice_edges`) and admission (`so_admit_signoff_reading`) pass both; top passes LVS and breaks two rules that stock blocks do not (M6.W.2, 404 markers, and V7.M7.EN.1, 81) | whole sign-off runs; top: `so_top_signed_partitions` |
 
 ## Outline
 
