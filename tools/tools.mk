@@ -28,6 +28,9 @@ LAYOUT_VIEWER_GUI := openroad -gui -no_splash
 # The layout stages source this file after each read of the constraints.
 PNR_CONSTRAINTS_HOOK := tools/hooks/pnr_constraints.tcl
 
+# The views step reads timing through this file, as sign-off reads it.
+PNR_SIGNOFF_READING  := tools/hooks/signoff_reading.tcl
+
 SYNTH_SCRIPT    := tools/synth.tcl
 EQUIV_TEMPLATE  := tools/equivalence.yaml.in
 EQUIV_GENERATOR := tools/equivalence_job.py
