@@ -303,11 +303,12 @@ view_libs_SS  = $(SLOW_LIBS)
 view_libs_TT  = $(TYPICAL_LIBS)
 view_libs_FF  = $(CORNER_FAST_LIBS)
 view_env      = LIBERTY="$(abspath $(view_libs_$(2)))" VIEW_CORNER=$(2) \
+                SIGNOFF_READING=$(abspath $(PNR_SIGNOFF_READING)) \
                 BLOCK_LIBS="$(abspath $(call block_views,$(1),$(2).lib))" \
                 VIEW_DIR=$(abspath $(OUT)/$(1)/views) FINAL_DIR=$(abspath $(OUT)/$(1))
 view_blocks   = $(call block_views,$(1),lef) $(foreach corner,$(VIEW_CORNERS),$(call block_views,$(1),$(corner).lib))
 
-$(OUT)/%/views/views.sha: FORCE $(OUT)/%/final.def flow/views.tcl $$(call flow_setup,$$*) \
+$(OUT)/%/views/views.sha: FORCE $(OUT)/%/final.def flow/views.tcl $(PNR_SIGNOFF_READING) $$(call flow_setup,$$*) \
     constraints/%.func.sdc $(TYPICAL_LIBS) $(CORNER_FAST_LIBS) $$(call view_blocks,$$*)
 	$(call hash_inputs,$*,$(filter-out FORCE $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS),$^) \
 	  $(OUT)/$*/final.spef $(OUT)/$*/place/8_final.odb)

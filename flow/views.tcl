@@ -35,6 +35,12 @@ rename set_driving_cell {}
 rename set_driving_cell_held set_driving_cell
 set_propagated_clock [all_clocks]
 
+# The view is written as sign-off reads the partition. Written as the layout
+# stages read it, the slice's clock pin took a minimum period of 983.5 ps
+# from its own paths, which its sign-off met at 941 ps.
+source $::env(SIGNOFF_READING)
+read_timing_as_signoff
+
 puts "views: $corner mean clock arrival [format %.1f [mean_clock_arrival clk]] ps,\
   $::drivers_skipped driver commands skipped"
 
