@@ -16,6 +16,7 @@ SITE_WIDTH = 0.054
 TRACKS = {"M4": (0.012, 0.048), "M5": (0.012, 0.048), "M6": (0.016, 0.064)}
 PIN_WIDTH = 0.024
 PIN_DEPTH = 0.084
+NOTCH_INSET = 0.096
 
 # =============================================================================
 #  Level settings
@@ -67,8 +68,10 @@ LEVELS = {
         "supply_pin_layer": "M9",
         "straps": [
             {"layer": "M5", "width": 0.12, "spacing": 0.072, "pitch": 5.4, "offset": 1.2},
-            {"layer": "M8", "width": 1.6, "spacing": 0.4, "pitch": 20.0, "offset": 4.0},
-            {"layer": "M9", "width": 1.6, "spacing": 0.4, "pitch": 25.0, "offset": 4.0},
+            # Straps of 1.6 um need 1.0 um between them on M8 and M9, the
+            # wide-metal spacing of the technology LEF and the DRC deck.
+            {"layer": "M8", "width": 1.6, "spacing": 1.0, "pitch": 20.0, "offset": 4.0},
+            {"layer": "M9", "width": 1.6, "spacing": 1.0, "pitch": 25.0, "offset": 4.0},
         ],
         "macro_halo": (1.0, 1.0),
         "place_density": 0.62,
@@ -611,6 +614,9 @@ def top_pins(settings, die, core, ports, placed, slice_plan):
 
     # dequeue port on the notch's horizontal edge, clock and reset on its
     # vertical edge, both beside the elbow
+    # The router takes the notch for an obstruction, so a pin that touched
+    # its edge broke end-of-line spacing there. The pins stop two M5 pitches
+    # short of it.
     notch_y = die[3][1]
     dequeue = []
     for name in sorted(by_name):
@@ -618,9 +624,9 @@ def top_pins(settings, die, core, ports, placed, slice_plan):
             dequeue += bus(name)
     for name, x in zip(dequeue, track_positions("M5", half_x + 4.0, half_x + 4.0 + 0.4 * len(dequeue),
                                                 len(dequeue))):
-        pins.append((name, "notch", "M5", x, round(notch_y - PIN_DEPTH / 2, 4)))
+        pins.append((name, "notch", "M5", x, round(notch_y - NOTCH_INSET - PIN_DEPTH / 2, 4)))
     for name, y in zip(["clk", "rst_n"], track_positions("M4", notch_y + 4.0, notch_y + 8.0, 2)):
-        pins.append((name, "notch", "M4", round(half_x - PIN_DEPTH / 2, 4), y))
+        pins.append((name, "notch", "M4", round(half_x - NOTCH_INSET - PIN_DEPTH / 2, 4), y))
 
     # register access and test, north edge
     north = ["apb_clk", "apb_rst_n"]
@@ -758,7 +764,7 @@ def main():
                       % (tcl_name(macro["name"]), macro["x"], macro["y"], macro["orient"], exact))
     with open(os.path.join(args.out, "pins.tcl"), "w") as out:
         # Snapping moves a pin to the bounding box, which misses the notch, so
-        # notch pins are placed by their centres just inside its edges.
+        # notch pins are placed by their centres inside its edges.
         for name, side, layer, x, y in pins:
             if side == "notch":
                 size = (PIN_WIDTH, PIN_DEPTH) if layer == "M5" else (PIN_DEPTH, PIN_WIDTH)
