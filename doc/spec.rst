@@ -774,7 +774,9 @@ north, west arm                 ``apb_``, ``apb_clk``,             100
 Each slice's 589 packet pins lie within its own 72 um of the west edge, at a
 mean pitch of 122 nm, which is every 2.5 M4 tracks. The south edge places 1,056
 pins in each half at a mean pitch of 116 nm. The dequeue pins lie beside the
-elbow, and ``clk`` and ``rst_n`` enter next to it.
+elbow, and ``clk`` and ``rst_n`` enter next to it. Both groups stop 96 nm
+short of the notch's edges, because the router takes the notch for an
+obstruction and a pin that touched it broke end-of-line spacing.
 
 The admission partition's pins are placed for the top as the partition pin
 table gives. Positions are from the partition's southwest corner. The
