@@ -248,7 +248,7 @@ group and each partition's clock pin, and its Liberty views the insertion.
 =======
 
 The macro is fed on M9 only. Its abstract has ten VDD and ten VSS straps on
-M9, each 1.6 um wide, in pairs every 25 um (VDD centres at x = 6.216 + 25k um
+M9, each 1.6 um wide, in pairs every 25 um (VDD centres at x = 6.816 + 25k um
 and VSS at x = 4.216 + 25k um, k = 0 to 9). Those over the south arm end at y = 195.02 um and
 those over the west arm at y = 390.969 um. M8 carries the macro's own straps
 and is blocked to the chip.
@@ -265,7 +265,7 @@ with the chip's bump map.
 ====== ====================== ====================== =====
 Rail   Pad centres in x (um)  Pad centres in y (um)  Pads
 ====== ====================== ====================== =====
-VDD    6.216 + 50k            25 + 50k               32
+VDD    6.816 + 50k            25 + 50k               32
 VSS    29.216 + 50k           50 + 50k               23
 ====== ====================== ====================== =====
 
