@@ -330,3 +330,25 @@ if {[llength $failures]} {
     uplevel 1 [list ::repair_timing_capped {*}$args]
   }
 }
+
+# -----------------------------------------------------------------------------
+#  Hold margin at the slices
+# -----------------------------------------------------------------------------
+
+# Repair on global routes meets hold with no margin, and the slices' packet
+# inputs then lost over 10 ps to the detailed routes and sign-off's
+# extraction: those of u_slice3, whose clock pin is the slices' latest,
+# missed by up to 10.4 ps at FF. The repair below keeps 12 ps more hold at
+# the slices' clock pins, and warns rather than stops at its buffer cap,
+# because the margin adds buffers at up to 2,356 pins. Every later stage
+# reads the constraints afresh without the margin.
+set_clock_uncertainty -hold [expr {8 + 12}] [get_pins u_slice*/clk]
+if {[info commands ::repair_timing_capped] eq ""} {
+  rename ::repair_timing ::repair_timing_capped
+  proc ::repair_timing {args} {
+    if {"-hold" in $args && "-warn_on_max_buffer_count" ni $args} {
+      lappend args -warn_on_max_buffer_count
+    }
+    uplevel 1 [list ::repair_timing_capped {*}$args]
+  }
+}
