@@ -156,3 +156,5 @@ top_tree_repair_routes,aqm_top,7315c04,7_route (gate),-151.7,-4571.2,-151.7,1.9,
 top_tree_repair_zero,aqm_top,7315c04,7_route (gate),-186.9,-7569.1,-186.9,-5.8,76,not run,,,top_route.rst
 top_hold_trim,aqm_top,7315c04,7_route (gate),-42.2,-191.6,-42.2,1.7,20,not run,,,top_route.rst
 top_routed_floorplan,aqm_top,7315c04,8_final,-65.1,-726.2,-65.1,-8.2,20,160,57527.3,44945,top_route.rst
+top_burn_geometry,aqm_top,7315c04,8_final,-19.5,-19.5,-19.5,-5.4,18,0,57575.8,44133,top_route.rst
+top_burn_views,aqm_top,7315c04,8_final,-132.9,-132.9,-132.9,2.7,120,0,57887.3,48747,top_route.rst
