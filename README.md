@@ -71,23 +71,15 @@ Closed:
 Open:
 
 - The top is not signed off. On the floorplan that the specification's
-  section 8 now gives (face-to-face banks, a box for the central logic, no
-  cells in the column above the elbow, the admission partition's
-  configuration pins on its north edge), global routing overflows by 20
-  tracks on one row of routing cells at the notch's line, each with free
-  tracks, and reads -42.2 ps at SS (run `top_hold_trim`). Routed in detail
-  (run `top_routed_floorplan`), it leaves 160 violations, all where the
-  dequeue, clock and reset pins meet the notch's edges or the supply straps
-  meet the west edge, and reads -65.1 ps of setup at SS and -8.2 ps of hold
-  at FF on the flow's own extraction (`runs/top_route.rst`, sections 11 and
-  12). The top's whole sign-off run and the flat run across the levels
-  (`runs/flat_timing.rst`) were made on its first routed layout, which
-  overflowed by 10,229 tracks and left 439,693 violations, and have not been
-  repeated.
-- SLVT now enters through timing repair (specification, section 10.2). At
-  placement the top's share is 22.2%, close to the limit of 25%, and the
-  share has not been counted on a routed layout
-  (`runs/placement.rst`, section 6).
+  section 8 now gives, with the notch pins stopped short of the notch and the
+  M8 and M9 strap pairs 1.0 um apart, the router leaves no violation, and on
+  partition views written as sign-off reads the partitions, sign-off's
+  routing and slack groups pass (run `top_burn_views`: setup +28.8 ps at SS,
+  hold +8.2 ps at FF; `runs/top_route.rst`, section 14). That layout's SLVT
+  share is 25.4%, over the limit of 25%. The top's whole sign-off run and the
+  flat run across the levels (`runs/flat_timing.rst`) were made on its first
+  routed layout, which overflowed by 10,229 tracks and left 439,693
+  violations, and have not been repeated.
 
 ## Targets and results
 
@@ -95,16 +87,16 @@ The table compares each target of the specification with what was measured.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice +7.3 ps, admission +1.2 ps routed; top -65.1 ps routed (flow's figure) | slice: whole run `so_slice_edges` (flow of 3900969); admission: whole run `so_admit_signoff_reading` (flow of 7d9436c); top: `runs/top_route.rst`, run `top_routed_floorplan` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice +7.3 ps, admission +1.2 ps routed; top +28.8 ps routed (sign-off's slack group alone) | slice: whole run `so_slice_edges` (flow of 3900969); admission: whole run `so_admit_signoff_reading` (flow of 7d9436c); top: `so_burn_views` on run `top_burn_views` (flow of 3bc57b0), `runs/top_route.rst`, section 14 |
 | Placed setup at SS, ideal clocks | about 5% of the period (-47 ps) | slice +10.4 ps, admission +36.3 ps, top +5.0 ps (no endpoint fails) | run `place_slvt` (`make place-all`), `runs/placement.rst`, section 6 |
-| Hold at FF, 8 ps | slack >= 0 | slice +1.3 ps, admission +5.7 ps; top -8.2 ps (flow's figure) | slice: `so_slice_edges`; admission: `so_admit_signoff_reading`; top: `top_routed_floorplan` |
+| Hold at FF, 8 ps | slack >= 0 | slice +1.3 ps, admission +5.7 ps; top +8.2 ps (sign-off's slack group alone) | slice: `so_slice_edges`; admission: `so_admit_signoff_reading`; top: `so_burn_views` on `top_burn_views` |
 | Throughput | >= 0.80 cells a cycle admitted and dequeued | 1.000 admitted, 0.915 dequeued; 0.963 with one slice's VOQs drained alone | bench run `workload`, sign-off bench check |
 | Decision to its slice | within 14 cycles of the last beat | at most 14 cycles at the slice's pins | every bench run |
 | Cells at synthesis | planned slice 20,000, admission 19,000, top 14,000 own; limit twice that | 11,399 (`so_slice_edges`), 18,599 (`DROP_PROFILES` 9), 21,448 | synthesis at 941 ps |
 | Placed cells | about 113,000 in all | slice 13,904, admission 21,596, top 45,652 own standard cells; 122,864 in all with four slices, and 41 SRAMs | run `place_slvt` (`make place-all`), `runs/placement.rst`, section 6 |
 | Utilization at the start | slices 54%, admission and top 52% | 53.9%, 52.0%, 50.4% over the L without the notch (66.2% to 69.7% after routing) | `make targets` on the final layouts |
 | Channels between partitions | at most 12 um | 8.03 um at the widest | `make targets` on the top's final layout |
-| SLVT share | at most 25% of cells | placed: slice 18.8%, admission 11.4%, top 22.2%; 0% on the routed layouts, built before repair could use SLVT | run `place_slvt`; `make targets` on the routed layouts |
+| SLVT share | at most 25% of cells | placed: slice 18.8%, admission 11.4%, top 22.2%; routed: slice 19.8%, admission 10.3%, top 25.4% (over the limit) | run `place_slvt`; routed: the SLVT count of `make targets` on the partitions' signed-off layouts and on `top_burn_views` |
 | Routing layers | slices M1 to M5, admission M1 to M6, top M1 to M7, M8 and M9 power | held at every level | sign-off routing check, floorplan check |
 | Static IR drop | 3% per rail; 1% in a partition | slice 0.93%, admission 0.95%; top not measured | `so_slice_edges`; `so_admit_signoff_reading` |
 | Coverage | 90% of lines and branches | 99.8% and 98.8% at the top; 99.2% and 96.6% at the slice | sign-off coverage check |
