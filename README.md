@@ -101,7 +101,7 @@ The table compares each target of the specification with what was measured.
 | Static IR drop | 3% per rail; 1% in a partition | slice 0.93%, admission 0.95%; top not measured | `so_slice_edges`; `so_admit_signoff_reading` |
 | Coverage | 90% of lines and branches | 99.8% and 98.8% at the top; 99.2% and 96.6% at the slice | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 in control | slice 28 and 15; admission 28 and 16; top 26 and 14 | sign-off mutant checks; top: run `so_mut1` on 9cd6a51 (`doc/verification.rst`, section 6.3) |
-| DRC and LVS | no class of error beyond a stock block's | slice (`so_slice_edges`) and admission (`so_admit_signoff_reading`) pass both | whole sign-off runs |
+| DRC and LVS | no class of error beyond a stock block's | slice (`so_slice_edges`) and admission (`so_admit_signoff_reading`) pass both; top: LVS passes, DRC fails M6.W.2 (403) and V7.M7.EN.1 (80) | whole sign-off runs; top: `so_burn_drc` on `top_burn_views` |
 
 ## Outline
 
