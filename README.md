@@ -73,24 +73,23 @@ Open:
 - The top is not signed off. On the floorplan that the specification's
   section 8 now gives (face-to-face banks, a box for the central logic, no
   cells in the column above the elbow, the admission partition's
-  configuration pins on its north edge), its whole sign-off run
-  `so_top_signed_partitions` on the layout of run `top_signed_partitions`
-  (flow of 3f4cf22, both signed partitions) passes LVS, parasitics, corners,
-  power, IR, clocks, constraints, routing, equivalence, bench and gate-level
-  simulation, and setup at every corner. Hold misses by 13.8 ps at FF on 19
-  packet inputs of `u_slice3`, the slices' clock pins miss the minimum
-  period of 983.5 ps that the slice's view gives them by 42.5 ps, and 14
-  repeater inputs of `cw3` exceed the slew limit (0.370 against 0.32 ns).
-  Its global route overflowed by 238 tracks beside `u_admit`, above the
-  route gate's 30, so the gate was opened for this run, and the router left
-  160 markers at the notch pins and the M8 strap pairs. Sign-off's DRC finds
-  404 markers of M6.W.2 and 81 of V7.M7.EN.1, rules that stock blocks do not
-  break (`runs/top_route.rst`, section 14). The flat run across the levels
-  (`runs/flat_timing.rst`) was made on the first routed layout only.
-- SLVT now enters through timing repair (specification, section 10.2). At
-  placement the top's share is 22.2%, close to the limit of 25%, and the
-  share has not been counted on a routed layout
-  (`runs/placement.rst`, section 6).
+  configuration pins on its north edge), with the notch pins stopped short
+  of the notch, the M8 and M9 strap pairs 1.0 um apart and partition views
+  written as sign-off reads the partitions, the router leaves no violation
+  and sign-off's routing, slack and LVS groups pass (run `top_burn_views`,
+  flow of 3bc57b0: setup +28.8 ps at SS, hold +8.2 ps at FF;
+  `runs/top_route.rst`, section 14). That layout's SLVT share is 25.4%, over
+  the limit of 25%, and sign-off's DRC finds 403 markers of M6.W.2 and 80 of
+  V7.M7.EN.1 on the rows of the M8 straps outside the partitions, rules that
+  stock blocks do not break. The last whole sign-off run of the top
+  (`so_top_signed_partitions`, on the layout of `top_signed_partitions`,
+  flow of 3f4cf22, before these changes) passed LVS, parasitics, corners,
+  power, IR (1.82%), clocks, constraints, routing, equivalence, bench,
+  gate-level simulation, mutants and setup, and failed hold on `u_slice3`'s
+  packet inputs and the minimum period, both mended since, the slew at 14
+  repeater inputs of `cw3` (0.370 against 0.32 ns), DRC and the levels check
+  (section 15). The flat run across the levels (`runs/flat_timing.rst`) was
+  made on the first routed layout only.
 
 ## Targets and results
 
@@ -98,21 +97,21 @@ The table compares each target of the specification with what was measured.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice +7.3 ps, admission +1.2 ps, top met at every corner | slice: whole run `so_slice_edges` (flow of 3900969); admission: whole run `so_admit_signoff_reading` (flow of 7d9436c); top: whole run `so_top_signed_partitions` (flow of 3f4cf22) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice +7.3 ps, admission +1.2 ps routed; top +28.8 ps routed (sign-off's slack group alone) | slice: whole run `so_slice_edges` (flow of 3900969); admission: whole run `so_admit_signoff_reading` (flow of 7d9436c); top: `so_burn_views` on run `top_burn_views` (flow of 3bc57b0), `runs/top_route.rst`, section 14 |
 | Placed setup at SS, ideal clocks | about 5% of the period (-47 ps) | slice +10.4 ps, admission +36.3 ps, top +5.0 ps (no endpoint fails) | run `place_slvt` (`make place-all`), `runs/placement.rst`, section 6 |
-| Hold at FF, 8 ps | slack >= 0 | slice +1.3 ps, admission +5.7 ps; top -13.8 ps on 19 packet inputs of `u_slice3` | slice: `so_slice_edges`; admission: `so_admit_signoff_reading`; top: `so_top_signed_partitions` |
+| Hold at FF, 8 ps | slack >= 0 | slice +1.3 ps, admission +5.7 ps; top +8.2 ps (sign-off's slack group alone) | slice: `so_slice_edges`; admission: `so_admit_signoff_reading`; top: `so_burn_views` on `top_burn_views` |
 | Throughput | >= 0.80 cells a cycle admitted and dequeued | 1.000 admitted, 0.915 dequeued; 0.963 with one slice's VOQs drained alone | bench run `workload`, sign-off bench check |
 | Decision to its slice | within 14 cycles of the last beat | at most 14 cycles at the slice's pins | every bench run |
 | Cells at synthesis | planned slice 20,000, admission 19,000, top 14,000 own; limit twice that | 11,399 (`so_slice_edges`), 18,599 (`DROP_PROFILES` 9), 21,448 | synthesis at 941 ps |
 | Placed cells | about 113,000 in all | slice 13,904, admission 21,596, top 45,652 own standard cells; 122,864 in all with four slices, and 41 SRAMs | run `place_slvt` (`make place-all`), `runs/placement.rst`, section 6 |
 | Utilization at the start | slices 54%, admission and top 52% | 53.9%, 52.0%, 50.4% over the L without the notch (66.2% to 69.7% after routing) | `make targets` on the final layouts |
 | Channels between partitions | at most 12 um | 8.03 um at the widest | `make targets` on the top's final layout |
-| SLVT share | at most 25% of cells | routed: slice 19.8% (3,693 of 18,666), admission 10.3% (2,625 of 25,599); top 22.2% at placement, not yet counted routed | final DEFs of `so_slice_edges` and `so_admit_signoff_reading`, standard cells without taps and fillers; top: run `place_slvt` |
+| SLVT share | at most 25% of cells | placed: slice 18.8%, admission 11.4%, top 22.2%; routed: slice 19.8% (3,693 of 18,666), admission 10.3% (2,625 of 25,599), top 25.4% (over the limit) | run `place_slvt`; routed: the SLVT count of `make targets` on the partitions' signed-off layouts and on `top_burn_views` |
 | Routing layers | slices M1 to M5, admission M1 to M6, top M1 to M7, M8 and M9 power | held at every level | sign-off routing check, floorplan check |
 | Static IR drop | 3% per rail; 1% in a partition | slice 0.93%, admission 0.95%; top 1.82% | `so_slice_edges`; `so_admit_signoff_reading`; `so_top_signed_partitions` |
 | Coverage | 90% of lines and branches | 99.8% and 98.8% at the top; 99.2% and 96.6% at the slice | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 in control | slice 28 and 15; admission 28 and 16; top 26 and 14 | sign-off mutant checks; top: run `so_mut1` on 9cd6a51 (`doc/verification.rst`, section 6.3) |
-| DRC and LVS | no class of error beyond a stock block's | slice (`so_slice_edges`) and admission (`so_admit_signoff_reading`) pass both; top passes LVS and breaks two rules that stock blocks do not (M6.W.2, 404 markers, and V7.M7.EN.1, 81) | whole sign-off runs; top: `so_top_signed_partitions` |
+| DRC and LVS | no class of error beyond a stock block's | slice (`so_slice_edges`) and admission (`so_admit_signoff_reading`) pass both; top: LVS passes, DRC fails M6.W.2 (403) and V7.M7.EN.1 (80) | whole sign-off runs; top: `so_burn_drc` on `top_burn_views`, and `so_top_signed_partitions` |
 
 ## Outline
 
