@@ -87,8 +87,9 @@ Open:
   power, IR (1.82%), clocks, constraints, routing, equivalence, bench,
   gate-level simulation, mutants and setup, and failed hold on `u_slice3`'s
   packet inputs and the minimum period, both mended since, the slew at 14
-  repeater inputs of `cw3` (0.370 against 0.32 ns), DRC and the levels check
-  (section 15). The flat run across the levels (`runs/flat_timing.rst`) was
+  repeater inputs of `cw3` (0.370 against 0.32 ns) and DRC; its levels
+  check passed alone (run `so_top_levels`) once both partitions' whole runs
+  were repeated on the GDS that it merged (section 15). The flat run across the levels (`runs/flat_timing.rst`) was
   made on the first routed layout only.
 
 ## Targets and results
