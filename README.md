@@ -28,7 +28,8 @@ The figures come from the runs that the tables name, on the RTL frozen at
 commit 7315c04 (with the changes listed in the specification, section
 11.1: three to assertions only and one to the slice's last-byte registers,
 1a4d7ed). The whole sign-off runs were made on 3900969 (slice), 6ef77c1
-(admission) and bc15501 (top). The port budgets are now at
+(admission) and 3f4cf22 (top); both partitions' runs were repeated, with the
+same verdict, on the GDS that the top's run merged. The port budgets are now at
 version 2 (`constraints/budgets_v2.rst`), which gives the inputs that a
 partition registers at the pin 760 ps in place of 800 ps. The slice's newest
 layout (run `slice_edges_hold`) comes from a flow in which timing repair may
@@ -36,9 +37,9 @@ use SLVT and a threshold-voltage ECO follows routing. The admission
 partition's (run `admit_signoff_reading`, on its new pins) comes from the
 flow of 7d9436c, whose ECO reads timing as sign-off does. Each was checked
 by a whole run. The placed figures of run `place_slvt` come from the flow of
-52204a2. The last `.ci/run` on a clean clone passed on commit ea099c3, which
-holds the slice's changes, in 14 minutes 17 seconds, with other runs on the
-machine beside it.
+52204a2. The last `.ci/run` on a clean clone passed on commit 82ffdc5, which holds
+every flow change of this README, in 15 minutes 32 seconds, with sign-off
+runs on the machine beside it; the commits after it change records only.
 
 The design is **not signed off**. The slice and the admission partition
 have a `SIGNOFF PASS` (whole runs `so_slice_edges` on the flow of 3900969,
