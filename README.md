@@ -13,9 +13,10 @@ fabric scheduler, the APB3 register block on its own 100 MHz clock and the
 south-edge cell-write stage. A refused cell trims its packet with an
 end-marker. The specification is in `doc/spec.rst` and `doc/interface.rst`.
 
-<img src="doc/img/aqm_top_placed.png" alt="aqm_top floorplan" width="280">
+<img src="doc/img/aqm_top_routed.png" alt="aqm_top routed layout" width="280">
 
-The picture shows the top's placed floorplan (run `top_setup_margin`):
+The picture shows the routed top (run `top_burn_views`, drawn by
+`flow/picture.tcl` without signal wires):
 the four slices and the admission partition on the west arm of the L, with
 11.9 um channels beside the admission partition and 8 um ones elsewhere, the
 descriptor banks in the south arm as two face-to-face pairs around their
