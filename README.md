@@ -78,9 +78,13 @@ Open:
   configuration pins on its north edge), with the notch pins stopped short
   of the notch, the M8 and M9 strap pairs 1.0 um apart and partition views
   written as sign-off reads the partitions, the router leaves no violation
-  and sign-off's routing, slack and LVS groups pass (run `top_burn_views`,
-  flow of 3bc57b0: setup +28.8 ps at SS, hold +8.2 ps at FF;
-  `runs/top_route.rst`, section 14). That layout's SLVT share is 25.4%, over
+  and its whole sign-off run `so_top_burn_whole` (run `top_burn_views`,
+  flow of 3bc57b0) passes 26 groups, every timing group among them (setup
+  +28.8 ps at SS, hold +8.2 ps at FF), LVS, power (53.2 mW) and IR (1.86%)
+  (`runs/top_route.rst`, sections 14 and 16). It misses the slew limit at 26
+  repeater inputs of `cw3` (0.395 against 0.32 ns), and its levels check
+  failed because the partitions' GDS in that build were streamed apart from
+  the ones their runs judged. That layout's SLVT share is 25.4%, over
   the limit of 25%, and sign-off's DRC finds 403 markers of M6.W.2 and 80 of
   V7.M7.EN.1 on the rows of the M8 straps outside the partitions, rules that
   stock blocks do not break. The last whole sign-off run of the top
@@ -100,9 +104,9 @@ The table compares each target of the specification with what was measured.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice +7.3 ps, admission +1.2 ps routed; top +28.8 ps routed (sign-off's slack group alone) | slice: whole run `so_slice_edges` (flow of 3900969); admission: whole run `so_admit_signoff_reading` (flow of 7d9436c); top: `so_burn_views` on run `top_burn_views` (flow of 3bc57b0), `runs/top_route.rst`, section 14 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice +7.3 ps, admission +1.2 ps routed; top +28.8 ps routed | slice: whole run `so_slice_edges` (flow of 3900969); admission: whole run `so_admit_signoff_reading` (flow of 7d9436c); top: whole run `so_top_burn_whole` on run `top_burn_views` (flow of 3bc57b0), `runs/top_route.rst`, section 16 |
 | Placed setup at SS, ideal clocks | about 5% of the period (-47 ps) | slice +10.4 ps, admission +36.3 ps, top +5.0 ps (no endpoint fails) | run `place_slvt` (`make place-all`), `runs/placement.rst`, section 6 |
-| Hold at FF, 8 ps | slack >= 0 | slice +1.3 ps, admission +5.7 ps; top +8.2 ps (sign-off's slack group alone) | slice: `so_slice_edges`; admission: `so_admit_signoff_reading`; top: `so_burn_views` on `top_burn_views` |
+| Hold at FF, 8 ps | slack >= 0 | slice +1.3 ps, admission +5.7 ps; top +8.2 ps | slice: `so_slice_edges`; admission: `so_admit_signoff_reading`; top: `so_top_burn_whole` |
 | Throughput | >= 0.80 cells a cycle admitted and dequeued | 1.000 admitted, 0.915 dequeued; 0.963 with one slice's VOQs drained alone | bench run `workload`, sign-off bench check |
 | Decision to its slice | within 14 cycles of the last beat | at most 14 cycles at the slice's pins | every bench run |
 | Cells at synthesis | planned slice 20,000, admission 19,000, top 14,000 own; limit twice that | 11,399 (`so_slice_edges`), 18,599 (`DROP_PROFILES` 9), 21,448 | synthesis at 941 ps |
@@ -111,10 +115,10 @@ The table compares each target of the specification with what was measured.
 | Channels between partitions | at most 12 um | 8.03 um at the widest | `make targets` on the top's final layout |
 | SLVT share | at most 25% of cells | placed: slice 18.8%, admission 11.4%, top 22.2%; routed: slice 19.8% (3,693 of 18,666), admission 10.3% (2,625 of 25,599), top 25.4% (over the limit) | run `place_slvt`; routed: the SLVT count of `make targets` on the partitions' signed-off layouts and on `top_burn_views` |
 | Routing layers | slices M1 to M5, admission M1 to M6, top M1 to M7, M8 and M9 power | held at every level | sign-off routing check, floorplan check |
-| Static IR drop | 3% per rail; 1% in a partition | slice 0.93%, admission 0.95%; top 1.82% | `so_slice_edges`; `so_admit_signoff_reading`; `so_top_signed_partitions` |
+| Static IR drop | 3% per rail; 1% in a partition | slice 0.93%, admission 0.95%; top 1.86% | `so_slice_edges`; `so_admit_signoff_reading`; `so_top_burn_whole` |
 | Coverage | 90% of lines and branches | 99.8% and 98.8% at the top; 99.2% and 96.6% at the slice | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 in control | slice 28 and 15; admission 28 and 16; top 26 and 14 | sign-off mutant checks; top: run `so_mut1` on 9cd6a51 (`doc/verification.rst`, section 6.3) |
-| DRC and LVS | no class of error beyond a stock block's | slice (`so_slice_edges`) and admission (`so_admit_signoff_reading`) pass both; top: LVS passes, DRC fails M6.W.2 (403) and V7.M7.EN.1 (80) | whole sign-off runs; top: `so_burn_drc` on `top_burn_views`, and `so_top_signed_partitions` |
+| DRC and LVS | no class of error beyond a stock block's | slice (`so_slice_edges`) and admission (`so_admit_signoff_reading`) pass both; top: LVS passes, DRC fails M6.W.2 (403) and V7.M7.EN.1 (80) | whole sign-off runs; top: `so_top_burn_whole` on `top_burn_views` |
 
 ## Outline
 
