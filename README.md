@@ -29,7 +29,7 @@ The figures come from the runs that the tables name, on the RTL frozen at
 commit 7315c04 (with the changes listed in the specification, section
 11.1: three to assertions only and one to the slice's last-byte registers,
 1a4d7ed). The whole sign-off runs were made on 3900969 (slice), 6ef77c1
-(admission) and 3f4cf22 (top); both partitions' runs were repeated, with the
+(admission) and 3f4cf22 and 3bc57b0 (top); both partitions' runs were repeated, with the
 same verdict, on the GDS that the top's run merged. The port budgets are now at
 version 2 (`constraints/budgets_v2.rst`), which gives the inputs that a
 partition registers at the pin 760 ps in place of 800 ps. The slice's newest
