@@ -38,9 +38,8 @@ use SLVT and a threshold-voltage ECO follows routing. The admission
 partition's (run `admit_signoff_reading`, on its new pins) comes from the
 flow of 7d9436c, whose ECO reads timing as sign-off does. Each was checked
 by a whole run. The placed figures of run `place_slvt` come from the flow of
-52204a2. The last `.ci/run` on a clean clone passed on commit 82ffdc5, which holds
-every flow change of this README, in 15 minutes 32 seconds, with sign-off
-runs on the machine beside it; the commits after it change records only.
+52204a2. The last `.ci/run` on a clean clone passed on commit ac38326, which holds
+every flow change of this README, in 12 minutes 45 seconds.
 
 The design is **not signed off**. The slice and the admission partition
 have a `SIGNOFF PASS` (whole runs `so_slice_edges` on the flow of 3900969,
