@@ -33,13 +33,18 @@ if {[file exists $report]} {
 # FF with them. On each path that misses setup, one such buffer at a time is
 # taken out where the path through it keeps a hold margin beyond its own
 # delay at the fast corner, and the routes are mended once at the end.
+# The paths are found afresh after each removal, since a removed buffer's
+# pins are gone from the paths found before it (STA-0104).
 set hold_keep 10.0
 set trimmed 0
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
-foreach pass {1 2 3} {
+for {set pass 1} {$pass <= 60} {incr pass} {
   set removed_this_pass 0
   foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0 -scenes slow] {
+    if {$removed_this_pass} {
+      break
+    }
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} {
