@@ -60,32 +60,34 @@ def inside(x, y):
 nets = sorted(straps, key=lambda name: (name != "VDD", name))
 lines = []
 counts = []
+first_column = min(x for x, _, _ in straps[nets[0]])
+height = max(y for _, y in outline)
+width = max(x for x, _ in outline)
 for index, net in enumerate(nets):
-    columns = sorted({x for x, _, _ in straps[net]})
     rail_offset = index * PITCH / 2
-    first = min(range(len(columns)), key=lambda i: abs(columns[i] - columns[0] - rail_offset))
-    spacing = columns[1] - columns[0] if len(columns) > 1 else PITCH
-    stride = max(1, round(PITCH / spacing))
-    height = max(y for _, y in outline)
     bumps = 0
     points = []
-    for x in columns[first::stride]:
+    x = first_column + rail_offset
+    while x < width:
         y = PITCH / 2 + rail_offset
         while y < height:
             if inside(x, y):
+                # The pad joins every upright strap of its rail that lies
+                # under it, along the strap's centre line, 2 um apart.
                 pad_points = []
-                for x_strap, low, high in straps[net]:
-                    if x_strap != x:
+                for x_strap, low, high in sorted(straps[net]):
+                    if abs(x_strap - x) > PAD / 2:
                         continue
                     position = y - PAD / 2
                     while position <= y + PAD / 2 + 1e-6:
                         if low <= position <= high:
-                            pad_points.append((x, position))
+                            pad_points.append((x_strap, position))
                         position += STEP
                 if pad_points:
                     bumps += 1
                     points.extend(pad_points)
             y += PITCH
+        x += PITCH
     counts.append((net, bumps, len(points)))
     lines.append("sources.%s = [" % net)
     lines.extend('  ["%s", %.3f, %.3f],' % (args.layer, x, y) for x, y in points)
