@@ -326,14 +326,16 @@ without a failing case.
        and the integration notes still gave the old spans.
      - medium
      - The integration notes give the spans of the routed top.
-     - ``make handoff``, ``<level>.pins.txt`` against the span table
-       (not yet run on the new top)
+     - ``make handoff`` (hand-off ``handoff_s6`` on ``top_s6_repeat``),
+       whose ``<level>.pins.txt`` gave the span table
    * - 5
      - The top's last scan chain ends with a 508 um hop from the south
        strip's east end to the north strip, through the notch corner.
      - low
-     - Open. Shift timing at 10 ns is not at risk.
-     - scan shift simulation (not yet run on the new top)
+     - Open. Shift timing at 10 ns is not at risk, and the chain order was
+       not changed.
+     - scan shift simulation (``make scan-shift-all`` passes on
+       ``top_s6_repeat``)
    * - 6
      - Statements of the changed sections that their own figures contradict:
        M7 over ``u_slice2`` also carries ``cw3``, the M7 tracks over
