@@ -343,6 +343,13 @@ without a failing case.
        every bus bit turns over its slice, E0's margin leaves out the banks'
        early clock, and two wire rates are used.
      - low
-     - Open, to be corrected in the specification's section 8 with the
-       routed top's figures.
-     - review of the specification
+     - Corrected in the specification's section 8 from the routed top. The
+       track table names ``cw3`` over ``u_slice2``, takes the 146 tracks of
+       ``u_admit``'s 22 M7 straps off (64% planned, 55% routed) and gives
+       each span's routed load. A turn table counts where the bits turn.
+       E0's margin takes off the banks' clock, 53.9 to 59.5 ps early, and
+       the loop table gives both wire rates beside the routed E0 and E1
+       slacks.
+     - specification section 8, figures of run ``top_s6_repeat``: its
+       routed DEF, its final stage's clock report, and its DEF and SPEF
+       read by OpenROAD's timer at SS (E0 +54.5 ps, E1 +96.7 ps)

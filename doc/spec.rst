@@ -654,9 +654,10 @@ partitions' edges.
 The router's capacity follows the channels' load. Above ``u_admit`` M6 and M7
 keep 95% of their tracks, as over a partition, and in both channels beside
 ``u_admit`` M6 takes a region adjustment of 0.4 more, which leaves it to the
-pins there and sends ``cw2``'s turn over ``u_slice1``. With the 75% of the
-other channels, bits of ``cw2`` and ``cw3`` from the slices' east end went
-round through the column beside ``u_admit``, and the global route overflowed
+pins there and sends most of ``cw2``'s turn over ``u_slice1`` (section 8.4).
+With the 75% of the other channels, bits of ``cw2`` and ``cw3`` from the
+slices' east end went round through the column beside ``u_admit``, and the
+global route overflowed
 by 76 tracks at the notch's corner; with these settings it leaves 19 tracks
 on seven edges there (run ``top_s6_turn``, run record of the top's clock
 tree and route, section 17).
@@ -669,16 +670,18 @@ bits). The slices route on M1 to M5, so the top's buses cross them on M6 and
 M7, and the banks block only M1 to M4. M6 (horizontal) and M7 (vertical) both
 have a 64 nm pitch in the ASAP7 technology LEF. The buses run south on M7.
 ``cw0`` leaves ``u_slice0`` straight into the south strip, and ``cw1`` runs
-down over ``u_slice0``. ``cw2`` turns east on M6 over ``u_slice1`` and ``cw3``
-over ``u_slice0``, and both descend past the banks on M5 and M7 to the south
-strip under the south arm.
+down over ``u_slice0``. Most bits of ``cw2`` turn east on M6 over ``u_slice1``
+and most of ``cw3`` over ``u_slice0``, and both descend past the banks on M5
+and M7 to the south strip under the south arm. The router turns the other
+bits at their repeaters in a channel, over the next slice south or in the
+south strip, as the turn table below gives.
 
 The span table gives each bus's repeaters. The first repeater of each bus
 stands in the channel at its slice's pins, because the slice's own drivers are
-weak. The last one drives the whole way to the cell-write stage, turning over
-a slice, with no repeater in the column, whose rows and vertical layers the
-1,056 turn repeaters of the earlier floorplan filled. The long spans take
-BUFx16f, and repair may size every repeater up. On global routes of the
+weak. The last one drives the whole way to the cell-write stage, with no
+repeater in the column, whose rows and vertical layers the 1,056 turn
+repeaters of the earlier floorplan filled. The long spans take BUFx16f, and
+repair may size every repeater up. On global routes of the
 earlier floorplan ``cw3`` had 125.8 ps to spare and ``cw2`` 30.0 ps, and with
 these spans both keep over 240 ps.
 
@@ -702,25 +705,67 @@ Bus       Repeater                       Cell       Span it drives
                                                     the banks, about 270 um
 ========= ============================== ========== ======================================
 
-The track table gives the load on each span.
+The turn table counts the bits of each last span by the place where the
+route crosses the partitions' east edge (x 118.47 um) towards the banks, on
+the routed layout of run ``top_s6_repeat`` (flow of d59861b). Every bit
+crosses it on M6.
 
-=================================== ======= ======== ========= ============
-Span                                Layer   Tracks   Wires     Load
-=================================== ======= ======== ========= ============
-M6 over one slice (62.1 um)         M6      970      528       54%
-M6 in an 8 um channel               M6      125      1,056     does not fit
-M7 over ``u_slice1`` or ``u_admit`` M7      1,797    1,056     59%
-(115 um)
-M7 over ``u_slice2``                M7      1,797    528       29%
-M7 in the south arm (122.5 um)      M7      1,914    1,056     55%
-=================================== ======= ======== ========= ============
+=============================== ======== ========
+Turn                            ``cw2``  ``cw3``
+=============================== ======== ========
+channel under ``u_admit``       65       0
+over ``u_slice1``               381      0
+channel under ``u_slice1``      5        49
+over ``u_slice0``               58       386
+south strip                     19       93
+all bits                        528      528
+=============================== ======== ========
 
-The second row is the reason that neither bus turns in a channel. Two buses
-there would need 1,056 x 64 nm = 67.6 um of M6. The margins left on M6 and M7
-carry the via stacks of the power grid down to the partitions' supply pins
-and the top's own routing. The router's capacity cut outside the partitions
-stops two routing cells short of each partition's edge, so the edge keeps the
-tracks of the partition that the buses cross.
+The track table gives the load on each span as planned and as routed in run
+``top_s6_repeat``. Tracks are those of the layer's grid across the span,
+less the tracks that supply straps close. A routed figure counts the signal
+wires on the layer that cross the span's fullest line, taken at least 2 um
+inside the span's edges, over the same tracks.
+
+=============================== ===== ====== ======== ======== ======== ========
+Span                            Layer Tracks Planned  Planned  Routed   Routed
+                                             wires    load     wires    load
+=============================== ===== ====== ======== ======== ======== ========
+M6 over one slice (62.1 um)     M6    970    528      54%      463      48%
+M6 in an 8 um channel           M6    125    1,056    does not 71       57%
+                                                      fit
+M7 over ``u_slice1`` (115 um)   M7    1,796  1,056    59%      1,097    61%
+M7 over ``u_admit`` (115 um)    M7    1,650  1,056    64%      913      55%
+M7 over ``u_slice2`` (115 um)   M7    1,796  528      29%      684      38%
+M7 in the south arm (122.5 um)  M7    1,914  1,056    55%      744      39%
+=============================== ===== ====== ======== ======== ======== ========
+
+The 22 M7 supply straps of the admission partition, 11 pairs of 288 nm every
+10.8 um, close 146 of the 1,796 M7 tracks over ``u_admit``, with the 72 nm
+that the technology LEF asks beside a wire over 33 nm wide, so the planned
+1,056 wires load the rest 64% and not the 59% of a slice. These are the
+straps of run ``top_s6_repeat``. The committed grid moves them 1.29 um at
+the same pitch, and its routed layout was not measured. Every routed wire
+over ``u_admit`` is a bus bit (409 of ``cw2``, 504 of ``cw3``), and the
+other 143 bits pass it in the column beside it (82) or in the rows along the
+die's west edge (61). At mid height M7 over ``u_slice2`` carries the 528
+bits of ``cw3``'s first span and 123 other wires, 68 of them to pins of
+``u_admit``. Over ``u_slice1`` the fullest line lies near its north edge,
+with 1,049 wires of the buses and 48 others, and the load falls to 662 wires
+near its south edge as ``cw2`` turns. In the south arm the buses descend on M5
+as well, and 485 of the 744 wires belong to them. M6 over ``u_slice0`` is
+fullest at its east edge, with 384 wires of ``cw3``, and the 71 wires of the
+channel under ``u_slice1`` hold the 54 bits that turn there. The M7 pads of
+the slices' supply stacks are not counted.
+
+The second row is the reason that neither bus is planned to turn in a
+channel. Two buses there would need 1,056 x 64 nm = 67.6 um of M6. The
+routed layout turns 119 bits in channels, 114 of them in the channel of
+their own repeater. The margins left on M6 and M7 carry the via stacks of
+the power grid down to the partitions' supply pins and the top's own
+routing. The router's capacity cut outside the partitions stops two routing
+cells short of each partition's edge, so the edge keeps the tracks of the
+partition that the buses cross.
 
 The load of every region is set by the top's routing budget
 (``make route-budget``). It takes the netlist, the floorplan's DEF and,
@@ -757,22 +802,50 @@ SEC-DED decoders stand, and the address, control and clock pins at the south
 end (y 16 to 42), which the unregistered head pointer reaches in E0. The
 choice rests on the dequeue loop of section 6.3. E1 (bank read, SEC-DED
 decode beside the read pins, next pointer to ``u_admit``) has 760 ps at the
-top, of which the read and the decode take about 530 ps, while E0 (head
-pointer to the address pins) has 518 ps for its wire, a select and 55 ps of
-setup. The loop table gives the longest wires of face-to-face pairs and their
+top, of which the read and the decode take about 530 ps. E0 (head pointer to
+the address pins) has 518 ps for its wire, a select and 55 ps of setup.
+Both budgets count from the mean clock arrival at the registers, but the
+banks' clock pins are reached 53.9 to 59.5 ps before the mean of the top's
+registers at SS (run ``top_s6_repeat``, clock report of its final
+stage). E0 therefore ends that much sooner and has about 460 ps at the
+address pins, and E1 starts as much sooner and gains the same.
+
+The loop table gives the longest wires of face-to-face pairs and their
 repeated delays at the slow corner for both choices, as the top's routing
 budget script lays them out on the placed floorplan of run
-``top_repeater_lines`` (``runs/top_route.rst``, section 11). With the address
-near ``u_admit`` the worst E1 wire would take 119 ps of the about 230 ps that
-the estimate of section 9.1 leaves it, against 62 ps with the read data near
-it, while E0 keeps about 300 ps either way.
+``top_repeater_lines`` (run record of the top's clock tree and route,
+section 11). Its delays come to about 0.58 ps/um, the script's repeated
+BUFx4f on the platform's signal RC (same record, section 13.4), while the
+path table of section 9.1 takes 0.64 ps/um for a BUFx8 every 100 um of M5.
+The table gives both. With the address near ``u_admit`` the worst E1 wire
+would take 119 to 132 ps of the about 230 ps that the read and the decode
+leave it, against 62 to 68 ps with the read data near it. E0's wire takes
+122 to 134 ps with the read data near and 48 to 52 ps with the address near,
+which leaves about 280 ps and 355 ps for the select after the early clock
+and the setup.
 
-============================ ============ ============ ========== ==========
-Bank end near ``u_admit``    E0 wire (um) E1 wire (um) E0 (ps)    E1 (ps)
-============================ ============ ============ ========== ==========
-read data (chosen)           209.2        106.5        121.7      62.0
-address                      81.3         205.5        47.9       119.4
-============================ ============ ============ ========== ==========
+============================ ======= ======= ========= ========= ========= =========
+Bank end near ``u_admit``    E0 wire E1 wire E0 at     E1 at     E0 at     E1 at
+                             (um)    (um)    0.58      0.58      0.64      0.64
+                                             ps/um     ps/um     ps/um     ps/um
+============================ ======= ======= ========= ========= ========= =========
+read data (chosen)           209.2   106.5   121.7 ps  62.0 ps   133.9 ps  68.2 ps
+address                      81.3    205.5   47.9 ps   119.4 ps  52.0 ps   131.5 ps
+============================ ======= ======= ========= ========= ========= =========
+
+On the routed layout of run ``top_s6_repeat``, read by OpenROAD's timer from
+its final DEF and extracted SPEF at SS with the functional constraints and
+without the router's aim, every E0 and E1 path meets setup. The worst E0
+path to an address pin runs from ``hd_ptr[11]`` through the select beside
+``u_admit``, ten buffers and bank 2's address select to ``addr_in[10]``,
+over about 330 um between cell places against the table's 209.2 um. The
+top's part of it takes 403.1 ps and leaves 63.4 ps. The worst E0 path of all
+ends at an occupancy register of bank 3 with 54.5 ps, and the worst E1 path,
+from bank 0's read data through its decoder to ``nx_uncorr``, has 96.7 ps.
+The flow's final stage, which reads with the router's aim, gives E0 -40.7 ps
+at worst (a pick register of bank 3), and the whole sign-off run
+``so_top_s6`` on the same layout reads every setup path at SS at +47.7 ps or
+more.
 
 8.6 Pins
 --------
@@ -802,10 +875,11 @@ table gives. Positions are from the partition's southwest corner. The
 configuration bus and every pin that serves the top's logic moved from the
 upper east edge, which faces the column above the elbow, to edges that face
 where their wires go. The configuration wires now come straight down from
-the register block in the north strip on M7 over ``u_slice3`` and
-``u_slice2``, which M6 and M7 leave free over the slices, and the pins to the
-banks, the central logic and the dequeue port face the south arm, below the
-notch at 37.9 um from the partition's south edge. The floorplan stops with an
+the register block in the north strip on M7. No bus crosses ``u_slice3``,
+and over ``u_slice2`` they share M7 with the 528 bits of ``cw3``'s first
+span (section 8.4). The pins to the banks, the central logic and the
+dequeue port face the south arm, below the notch at 37.9 um from the
+partition's south edge. The floorplan stops with an
 error where an east pin of ``u_admit`` lies above the notch.
 
 ============= ======================== =============================================== ======
