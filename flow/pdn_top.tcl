@@ -76,6 +76,74 @@ add_pdn_connect -grid admission -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 pdngen
 
+# The core's M8 straps stop at the slices' grids, and pdngen lays a pair of
+# its own in each 8 um channel between two slices: straps of exactly 1.0 um,
+# 0.52 um apart. The technology LEF asks 1.0 um beside a strap of 1.0 um or
+# more and 0.5 um beside a narrower one, and the router's check marked both
+# channels (M8 spacing, run top_s7_grid). Each strap of such a pair loses
+# 20 nm on its facing edge, which leaves its via arrays 0.18 um inside it and
+# the signal layers untouched.
+proc trim_close_straps {layer} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set trim [expr {round(0.020 * $units)}]
+  set boxes {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq $layer && [$sbox getDX] > [$sbox getDY]} {
+          lappend boxes [list $name $swire $sbox]
+        }
+      }
+    }
+  }
+  set pairs {}
+  foreach first $boxes {
+    foreach second $boxes {
+      lassign $first name_a swire_a a
+      lassign $second name_b swire_b b
+      if {$name_a ne "VDD" || $name_b ne "VSS"} continue
+      set run [expr {(min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin])) / double($units)}]
+      if {$run < 1.8} continue
+      if {[$a yMax] <= [$b yMin]} {
+        set gap [expr {([$b yMin] - [$a yMax]) / double($units)}]
+        set lower $first
+        set upper $second
+      } elseif {[$b yMax] <= [$a yMin]} {
+        set gap [expr {([$a yMin] - [$b yMax]) / double($units)}]
+        set lower $second
+        set upper $first
+      } else {
+        continue
+      }
+      set wide [expr {max([$a getDY], [$b getDY]) / double($units)}]
+      if {$gap >= 1.0 || $wide < 0.99975} continue
+      if {$wide > 1.2 || $gap + 0.040 < 0.5} {
+        error "pdn_top: $layer straps [format %.3f $wide] um wide and [format %.3f $gap] um apart, which trimming does not mend"
+      }
+      lappend pairs [list $lower $upper]
+    }
+  }
+  set seen {}
+  foreach pair $pairs {
+    lassign $pair lower upper
+    foreach side [list $lower $upper] {
+      if {[lindex $side 2] in $seen} {
+        error "pdn_top: a $layer strap lies too close to straps on both sides"
+      }
+      lappend seen [lindex $side 2]
+    }
+    lassign $lower - swire box
+    odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - $trim}] STRIPE
+    odb::dbSBox_destroy $box
+    lassign $upper - swire box
+    odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $trim}] [$box xMax] [$box yMax] STRIPE
+    odb::dbSBox_destroy $box
+  }
+  puts "pdn_top: [llength $pairs] close pairs of $layer straps trimmed"
+}
+trim_close_straps M8
+
 # The middle pairs: the nearest strap of each net lies within 1.6 um of each
 # partition's middle row (slices, M8) or column (admission, M7).
 proc check_middle_pair {inst layer} {
