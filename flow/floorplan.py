@@ -68,17 +68,15 @@ LEVELS = {
         "supply_pin_layer": "M9",
         "straps": [
             {"layer": "M5", "width": 0.12, "spacing": 0.072, "pitch": 5.4, "offset": 1.2},
-            # Wide straps need 1.0 um between them on M8 and M9, the
-            # wide-metal spacing of the DRC deck, and may be at most 2.0 um
-            # wide (M8.W.5, M9.W.5). M8 and M9 carry no signal at the top,
-            # and sign-off gives them 0.401 ohm a square. With M9 at 1.6 um
-            # every 25 um the top read 17.91% of drop with the partitions'
-            # power, with M9 at 2.0 um every 6 um 15.08% (top_ir_mesh), and
-            # with the partitions' taps below as well 6.24% (top_s7_grid,
-            # runs/top_route.rst section 18). M8 keeps its pitch outside the
-            # partitions, since each M8 strap takes a via stack from every
-            # M5 strap below it.
-            {"layer": "M8", "width": 2.0, "spacing": 1.0, "pitch": 20.0, "offset": 4.0},
+            # Straps of 1.6 um need 1.0 um between them on M8 and M9, the
+            # wide-metal spacing of the technology LEF and the DRC deck. M9
+            # carries no signal and sits above every via stack to the cells,
+            # so its straps are as wide as the deck allows (M9.W.5) and as
+            # close as that spacing allows: at 1.6 um every 25 um the top
+            # read 17.91% of drop with the partitions' power (runs/top_route.rst,
+            # section 18). M8 keeps its straps, whose via stacks from the M5
+            # straps the signal routes of M6 and M7 go round.
+            {"layer": "M8", "width": 1.6, "spacing": 1.0, "pitch": 20.0, "offset": 4.0},
             {"layer": "M9", "width": 2.0, "spacing": 1.0, "pitch": 6.0, "offset": 4.0},
         ],
         "macro_halo": (1.0, 1.0),
