@@ -166,3 +166,9 @@ top_s6_turn,aqm_top,1a4d7ed,8_final,-76.8,-1363.7,-76.8,-2.7,19,0,57536.0,45752,
 top_s6_cw3_three,aqm_top,1a4d7ed,7_route (gate),-140.2,-4930.1,-140.2,0.7,202,not run,,,top_route.rst
 top_s6_repeat,aqm_top,1a4d7ed,8_final,-64.9,-1050.3,-64.9,-1.4,19,0,57548.8,45792,top_route.rst
 so_top_s6,aqm_top,1a4d7ed,sign-off,47.7,0,47.7,2.5,19,0,6100.0,45783,top_route.rst
+top_s7_admit54,aqm_top,1a4d7ed,7_route (gate),-146.2,-2961.0,-146.2,-8.2,265,not run,,,top_route.rst
+top_s7_grid,aqm_top,1a4d7ed,8_final,-378.5,-20570.4,-378.5,-0.2,24,2,57600.0,45744,top_route.rst
+top_s7_grid20,aqm_top,1a4d7ed,7_route (gate),-80.7,-4080.8,-80.7,1.3,46,not run,,,top_route.rst
+top_s7_nohalo,aqm_top,1a4d7ed,7_route (gate),-105.0,-892.9,-105.0,-8.4,142,not run,,,top_route.rst
+top_s7_pitch20,aqm_top,1a4d7ed,7_route (gate),-193.9,-3859.3,-193.9,-14.0,225,not run,,,top_route.rst
+top_s7_mesh,aqm_top,1a4d7ed,7_route (gate),-166.4,-1425.1,-166.4,-11.3,40,not run,,,top_route.rst
