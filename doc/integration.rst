@@ -251,17 +251,19 @@ group and each partition's clock pin, and its Liberty views the insertion.
 7 Power
 =======
 
-The macro is fed on M9 only. Its abstract has ten VDD and ten VSS straps on
-M9, each 1.6 um wide, in pairs every 25 um (VDD centres at x = 6.816 + 25k um
-and VSS at x = 4.216 + 25k um, k = 0 to 9). Those over the south arm end at y = 195.02 um and
-those over the west arm at y = 390.969 um. M8 carries the macro's own straps
-and is blocked to the chip.
+The macro is fed on M9 only. Its abstract has 40 VDD and 41 VSS straps on
+M9, each 2.0 um wide, in pairs every 6 um (VDD centres at x = 7.216 + 6k um
+and VSS at x = 4.216 + 6k um, k = 0 to 39), and one more VSS strap of 1.0 um
+at x = 0.836 um. Those over the south arm end at y = 195.02 um and those
+over the west arm at y = 390.969 um. M8 carries the macro's own straps and
+is blocked to the chip.
 
 The static IR drop limit of 3% per rail is shared between the levels, 2% in
 the top and 1% in a partition, whose drops add (Aeolian-AQM Specification,
 section 10.1). The top's analysis takes the supply as ideal at 16 um pads on
 its M9 straps, at a 50 um pitch on each rail, so none of the 3% is left to
-the chip's bumps, package and grid above M9. The pads stand at the places of
+the chip's bumps, package and grid above M9. Each pad joins every strap of
+its rail whose centre line lies under it. The pads stand at the places of
 the bump table (k a whole number, inside the L), and each copy must be
 placed so that the chip's bumps fall there, or the analysis must be repeated
 with the chip's bump map.
@@ -269,19 +271,19 @@ with the chip's bump map.
 ====== ====================== ====================== =====
 Rail   Pad centres in x (um)  Pad centres in y (um)  Pads
 ====== ====================== ====================== =====
-VDD    6.816 + 50k            25 + 50k               32
-VSS    29.216 + 50k           50 + 50k               23
+VDD    7.216 + 50k            25 + 50k               32
+VSS    32.216 + 50k           50 + 50k               23
 ====== ====================== ====================== =====
 
 The partitions measure 0.93% (slice, run ``so_slice_s6``) and 0.95%
-(admission partition, run ``so_admit_s6``). The top's run ``so_top_s6``,
-which counts every copy of the partitions at its own run's power (368.1 mW
-in all), reads 17.45% on VDD and 17.91% on VSS, over its 2%: the check feeds
-each partition's power in at the centre row of its supply pins, and most of
-the drop lies in the slices' own M5 pin stripes between that row and the
-top's via stacks (run record of the top's clock tree and route, section
-17.7). Without the partitions' power the top read 1.69% to 1.86% on earlier
-layouts. The top's grid is not closed for IR.
+(admission partition, run ``so_admit_s6``). The top, which counts every copy
+of the partitions at its own run's power (368.1 mW in all in ``so_top_s6``),
+reads 14.70% on VDD and 15.24% on VSS in its whole run ``so_top_s7``, over its 2%. The check feeds each partition's power in at
+the middle row of its supply pins, and most of the drop lies in the slices'
+0.12 um M5 pin stripes between that row and the top's M8 via stacks, up to
+10 um away (run record of the top's clock tree and route, section 18). The
+top's grid is not closed for IR, and the drop inside a slice that its own
+run measures (its pins fed whole) comes on top of these figures.
 
 8 Resets and Initialisation
 ===========================

@@ -1011,6 +1011,20 @@ under 16 um pads at a 50 um pitch, standing for the chip's bump grid. A single
 source point a bump would read about 2.1% at this density, over the top's
 share, while the pad model reads about 1.0%.
 
+The routed layouts draw far more. The top's whole run ``so_top_s6`` counted
+368.1 mW with every copy of the partitions, 3.8 W/mm2 over the L, and each
+slice draws 68.6 mW, 9.6 W/mm2 over its outline. Sign-off feeds a
+partition's power in at the middle row of its supply pins, which for a slice
+are 21 M5 stripes of 0.12 um a net, and reads the top's M8 and M9 at
+0.401 ohm a square. The top's M9 straps are therefore 2.0 um wide in pairs
+every 6 um, as wide and as close as the deck allows, and its M8 straps
+1.6 um wide every 20 um. With them the top reads 14.70% on VDD and 15.24% on VSS (whole run ``so_top_s7``), against its 2%.
+Eight grids were judged (run record of the top's clock tree and route,
+section 18). Straps of the slices' own every 10 um, with a pair at each
+middle row, took the drop to about 6%, but the via stacks that they add over
+the slices moved the buses and the placement, and the top then missed
+setup and hold. The top's share is not met.
+
 10.2 Threshold Voltages
 -----------------------
 

@@ -125,3 +125,45 @@ top's earlier tree, miss by up to 6.89 ps. The miss stands in
 ``signoff/pending`` (row ``flat_timing``). Whether the chip should read the
 top's port budgets from the top's own registers or from all levels' was
 not settled, and no layout change was made for it.
+
+6 Flat Run on the Clean Clone
+=============================
+
+The flat run was repeated as ``make signoff``'s own check in a clean clone
+of the repository, on the layouts of that clone: the partitions' whole runs
+``so_slice_s7`` and ``so_admit_s7`` (their DEFs equal those of
+``so_slice_s6`` and ``so_admit_s6``) and the top's whole run ``so_top_s7``
+(layout ``top_s7_m9``, whose placement and routes are those of
+``top_s6_repeat`` with two more slew repeaters, run record of the top's
+clock tree and route, section 18). Budget version 2 stands.
+
+======= ====== ============= =========== ========== ============ ============ =======
+Mode    Corner Setup WNS     Setup TNS   Hold WNS   Hold TNS     Hold ends    Verdict
+======= ====== ============= =========== ========== ============ ============ =======
+func    SS     +49.7 ps      0           +7.2 ps    0            0            PASS
+func    FF     +280.6 ps     0           -11.0 ps   -99.1 ps     24           FAIL
+shift   SS     +629.9 ps     0           +7.2 ps    0            0            PASS
+shift   FF     +751.6 ps     0           -11.0 ps   -99.1 ps     24           FAIL
+======= ====== ============= =========== ========== ============ ============ =======
+
+Every path that crosses a partition's boundary meets setup and hold; the
+worst crossing at FF is the dequeue port into ``u_admit`` (+8.3 ps hold).
+The 24 hold misses are outputs of the top again, read against a reference
+register of the flat run at 244.93 ps of required time: seven ``cw2_data``
+bits from -11.04 to -9.42 ps, and from -4.34 ps up ``dq_rsp_ptr`` bits,
+``dq_rel_ready``, four more ``cw2_data`` bits and ``cw3_data[9]``::
+
+    cw2_data[94] (output)                 244.93  233.88  -11.04 (VIOLATED)
+    cw2_data[102] (output)                244.93  233.98  -10.95 (VIOLATED)
+    dq_rsp_ptr[4] (output)                244.93  240.58   -4.34 (VIOLATED)
+    dq_rel_ready (output)                 244.93  243.07   -1.85 (VIOLATED)
+
+These lines come from the same session with one more report of the worst
+hold ends, which the check does not print. The top's own run reads these
+outputs at +1.0 ps at worst. The worst miss is 4.2 ps deeper than in
+section 5 and the list longer; the two layouts differ by two slew repeaters
+and the M9 straps, and the difference was not traced further. A hold margin of 15 ps on the top's
+outputs in the flow's repair was built only with the slices' own M8 straps
+(run record of the top's clock tree and route, section 18.4) and went back
+with them, so its effect on these outputs was not measured. The miss stands
+in ``signoff/pending`` (row ``flat_timing``).

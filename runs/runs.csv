@@ -172,3 +172,7 @@ top_s7_grid20,aqm_top,1a4d7ed,7_route (gate),-80.7,-4080.8,-80.7,1.3,46,not run,
 top_s7_nohalo,aqm_top,1a4d7ed,7_route (gate),-105.0,-892.9,-105.0,-8.4,142,not run,,,top_route.rst
 top_s7_pitch20,aqm_top,1a4d7ed,7_route (gate),-193.9,-3859.3,-193.9,-14.0,225,not run,,,top_route.rst
 top_s7_mesh,aqm_top,1a4d7ed,7_route (gate),-166.4,-1425.1,-166.4,-11.3,40,not run,,,top_route.rst
+top_s7_m9,aqm_top,1a4d7ed,8_final,-65.3,-1345.5,-65.3,-6.2,19,0,57549.4,45794,top_route.rst
+so_slice_s7,aqm_slice,1a4d7ed,sign-off,7.3,0,7.3,0.7,990,0,2568.6,18666,top_route.rst
+so_admit_s7,aqm_admit,1a4d7ed,sign-off,1.2,0,1.2,5.7,none,0,4361.1,25599,top_route.rst
+so_top_s7,aqm_top,1a4d7ed,sign-off,48.3,0,48.3,1.0,19,0,6100.7,45785,top_route.rst
