@@ -994,7 +994,10 @@ at FF (TNS -44.2 ps) are eight ``cw2_data`` outputs of the top, whose
 budget counts from the mean clock arrival, which the flat run takes over
 every level's registers and the top's own run over the top's; the top's own
 run reads them at +2.5 ps. Every path that crosses a partition's boundary
-meets both.
+meets both. Repeated on the final layouts of a clean clone (the flat timing
+record, section 6), the second run reads setup +49.7 ps at SS and +280.6 ps
+at FF and hold +7.2 ps at SS and -11.04 ps at FF (TNS -99.07 ps) on 24 of
+the top's outputs, against +1.0 ps in the top's own run.
 
 10 Power
 ========
