@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
-load_clocked_stage 7_eco func
+load_clocked_stage $::env(FINAL_INPUT) func
 
 set reports $out/reports
 file mkdir $reports

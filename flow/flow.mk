@@ -251,13 +251,29 @@ $(OUT)/aqm_top/place/7_eco.odb: $(OUT)/aqm_top/place/7_eco.sha
 	$(call run_stage,aqm_top,7_eco_find_2,eco_repeat,$(call corner_env,aqm_top) ECO_ROUND=2 ECO_STEP=find)
 	$(call run_stage,aqm_top,7_eco,eco_repeat,$(call corner_env,aqm_top) ECO_ROUND=2 ECO_STEP=apply)
 
+# The top's outputs then get delay cells for hold against the mean clock
+# arrival over every level's registers, which the partitions' fast clock
+# reports give for their own.
+block_clock_reports = $(foreach block,$(BLOCKS_$(1)),$(OUT)/$(block)/views/$(block).FF.clocks.rpt)
+
+$(OUT)/aqm_top/place/7_eco_hold.sha: FORCE $(OUT)/aqm_top/place/7_eco.odb flow/eco_hold.tcl \
+    $$(call corner_setup,aqm_top) constraints/aqm_top.func.sdc $$(call block_clock_reports,aqm_top)
+	$(call hash_corner_inputs,aqm_top,$(filter-out FORCE,$^))
+
+$(OUT)/aqm_top/place/7_eco_hold.odb: $(OUT)/aqm_top/place/7_eco_hold.sha
+	$(call run_stage,aqm_top,7_eco_hold,eco_hold,$(call corner_env,aqm_top))
+
+$(OUT)/aqm_top/place/8_final.sha: $(OUT)/aqm_top/place/7_eco_hold.odb
+
 # The final stage writes the sign-off views next to the netlist.
+final_input = $(if $(filter aqm_top,$(1)),7_eco_hold,7_eco)
+
 $(OUT)/%/place/8_final.sha: FORCE $(OUT)/%/place/7_eco.odb flow/final.tcl \
     $$(call corner_setup,$$*) constraints/%.func.sdc
 	$(call hash_corner_inputs,$*,$(filter-out FORCE,$^))
 
 $(OUT)/%/final.def: $(OUT)/%/place/8_final.sha
-	$(call run_stage,$*,8_final,final,$(call corner_env,$*) FINAL_DIR=$(abspath $(@D)))
+	$(call run_stage,$*,8_final,final,$(call corner_env,$*) FINAL_INPUT=$(call final_input,$*) FINAL_DIR=$(abspath $(@D)))
 	@cat $(OUT)/$*/place/reports/8_final_figures.tcl
 
 $(OUT)/%/final.v $(OUT)/%/final.spef: $(OUT)/%/final.def ;
@@ -333,6 +349,8 @@ $(OUT)/%/views/written: $(OUT)/%/views/views.sha
 $(foreach level,$(LEVELS),$(eval \
   $(foreach view,lef $(addsuffix .lib,$(VIEW_CORNERS)),$(call routed_view,$(level),$(view))): \
     $(OUT)/$(level)/views/written ;))
+
+$(foreach level,$(LEVELS),$(eval $(OUT)/$(level)/views/$(level).FF.clocks.rpt: $(OUT)/$(level)/views/written ;))
 
 views: $(LEVEL_DIR)/views/written
 
