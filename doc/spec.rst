@@ -1016,7 +1016,17 @@ share, while the pad model reads about 1.0%.
 
 The routed layouts draw far more. The top's whole run ``so_top_s6`` counted
 368.1 mW with every copy of the partitions, 3.8 W/mm2 over the L, and each
-slice draws 68.6 mW, 9.6 W/mm2 over its outline. Sign-off feeds a
+slice draws 68.6 mW, 9.6 W/mm2 over its outline. Most of it is the
+register files' and banks' own Liberty power, which sign-off counts from
+the workload and to which it adds the figures above: the kit's view of the
+64x64 register file charges 1.345 pJ on each edge of each of its two clock
+pins, 5.88 mW an instance at the workload, so each 64x64 counts 7.08 mW
+against the 1.2 mW above, and the eight of a slice 56.6 of its 68.6 mW. Of
+the 368.1 mW, 229.3 mW is such Liberty power of the 41 SRAMs (run
+``so_top_s7``, its power report by instance). With the SRAMs at the figures
+above alone the design would draw about 138.8 mW, and the top's drop,
+scaled by the slices' power, would be about 4.8%. That is an estimate by
+proportion, not a run, and still over the top's 2%. Sign-off feeds a
 partition's power in at the middle row of its supply pins, which for a slice
 are 21 M5 stripes of 0.12 um a net, and reads the top's M8 and M9 at
 0.401 ohm a square. The top's M9 straps are therefore 2.0 um wide in pairs

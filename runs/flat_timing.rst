@@ -167,3 +167,30 @@ outputs in the flow's repair was built only with the slices' own M8 straps
 (run record of the top's clock tree and route, section 18.4) and went back
 with them, so its effect on these outputs was not measured. The miss stands
 in ``signoff/pending`` (row ``flat_timing``).
+
+7 Flat Run After the Top's Output Hold Step
+===========================================
+
+The top's outputs now get delay cells against the mean clock arrival over
+every level's registers (run record of the top's clock tree and route,
+section 19). The flat run was repeated on that layout (``top_s8_hold``),
+with the netlist and parasitics of the top's sign-off run
+``so_top_s8_slack`` (slack and electrical groups) and the partitions' whole
+runs ``so_slice_s7`` and ``so_admit_s7``, as ``make flat-timing`` in the
+clean clone (run ``flat_s8_hold``, flow of commit 92457a1).
+
+======= ====== ============= =========== ========== ============ ============ =======
+Mode    Corner Setup WNS     Setup TNS   Hold WNS   Hold TNS     Hold ends    Verdict
+======= ====== ============= =========== ========== ============ ============ =======
+func    SS     +50.1 ps      0           +18.2 ps   0            0            PASS
+func    FF     +281.0 ps     0           +5.72 ps   0            0            PASS
+shift   SS     +630.5 ps     0           +18.2 ps   0            0            PASS
+shift   FF     +752.0 ps     0           +5.72 ps   0            0            PASS
+======= ====== ============= =========== ========== ============ ============ =======
+
+The worst hold at FF is the scan input of ``u_admit``'s
+``u_pipe.rsp_addr[9]`` (+5.72 ps), inside the partition. The top's outputs
+read +7.73 ps at worst (``cw2_data[130]``), and the crossing nearest to
+failing is the dequeue port into ``u_admit`` (+8.61 ps). Against section 6,
+hold at FF went from -11.04 ps (TNS -99.07 ps, 24 ends) to +5.72 ps and
+setup at SS from +49.7 ps to +50.1 ps.
