@@ -997,7 +997,12 @@ run reads them at +2.5 ps. Every path that crosses a partition's boundary
 meets both. Repeated on the final layouts of a clean clone (the flat timing
 record, section 6), the second run reads setup +49.7 ps at SS and +280.6 ps
 at FF and hold +7.2 ps at SS and -11.04 ps at FF (TNS -99.07 ps) on 24 of
-the top's outputs, against +1.0 ps in the top's own run.
+the top's outputs, against +1.0 ps in the top's own run. The top's last
+ECO step now gives those outputs delay cells against the mean clock arrival
+over every level's registers, and the second run of ``make signoff`` in one
+piece from a clean clone (commit 92457a1) reads setup +50.08 ps at SS and
+hold +5.72 ps at FF in both modes, TNS 0, and passes (flat timing record,
+sections 7 and 8).
 
 10 Power
 ========
@@ -1031,7 +1036,8 @@ partition's power in at the middle row of its supply pins, which for a slice
 are 21 M5 stripes of 0.12 um a net, and reads the top's M8 and M9 at
 0.401 ohm a square. The top's M9 straps are therefore 2.0 um wide in pairs
 every 6 um, as wide and as close as the deck allows, and its M8 straps
-1.6 um wide every 20 um. With them the top reads 14.70% on VDD and 15.24% on VSS (whole run ``so_top_s7``), against its 2%.
+1.6 um wide every 20 um. With them the top reads 14.70% on VDD and 15.24%
+on VSS (whole runs ``so_top_s7`` and ``so_top_s8``), against its 2%.
 Eight grids were judged (run record of the top's clock tree and route,
 section 18). Straps of the slices' own every 10 um, with a pair at each
 middle row, took the drop to about 6%, but the via stacks that they add over

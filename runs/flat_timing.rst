@@ -194,3 +194,16 @@ read +7.73 ps at worst (``cw2_data[130]``), and the crossing nearest to
 failing is the dequeue port into ``u_admit`` (+8.61 ps). Against section 6,
 hold at FF went from -11.04 ps (TNS -99.07 ps, 24 ends) to +5.72 ps and
 setup at SS from +49.7 ps to +50.1 ps.
+
+8 Flat Run of Make Signoff
+==========================
+
+The flat run of ``make signoff`` in one piece from a fresh clone of commit
+92457a1 (run record of the top's clock tree and route, section 20) read the
+netlists and parasitics of ``so_slice_s8``, ``so_admit_s8`` and
+``so_top_s8`` and gave the figures of section 7 to the hundredth of a
+picosecond: setup +50.08 ps at SS and +280.95 ps at FF, hold +18.21 ps at
+SS and +5.72 ps at FF in both modes, TNS 0 everywhere. The second flat run
+therefore passes on the closed layouts with budget version 2, against
+-11.04 ps of hold at FF before the top's output hold step (section 6) and
+-1,765.6 ps of setup at SS in the first run (section 2).

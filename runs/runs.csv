@@ -178,3 +178,6 @@ so_admit_s7,aqm_admit,1a4d7ed,sign-off,1.2,0,1.2,5.7,none,0,4361.1,25599,top_rou
 so_top_s7,aqm_top,1a4d7ed,sign-off,48.3,0,48.3,1.0,19,0,6100.7,45785,top_route.rst
 top_s8_hold,aqm_top,1a4d7ed,8_final,-64.9,-1321.6,-64.9,-5.8,19,0,57564.8,46055,top_route.rst
 so_top_s8_slack,aqm_top,1a4d7ed,sign-off (slack and electrical),48.7,0,48.7,1.1,19,not run,,,top_route.rst
+so_slice_s8,aqm_slice,1a4d7ed,sign-off,7.3,0,7.3,0.7,990,0,2568.6,18666,top_route.rst
+so_admit_s8,aqm_admit,1a4d7ed,sign-off,1.2,0,1.2,5.7,none,0,4361.1,25599,top_route.rst
+so_top_s8,aqm_top,1a4d7ed,sign-off,48.7,0,48.7,1.1,19,0,6116.0,46046,top_route.rst

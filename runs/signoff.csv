@@ -38,16 +38,16 @@ aqm_top,bench_cells_admitted_per_cycle_from_free_lists,1
 aqm_top,bench_cells_dequeued_per_cycle,0.915
 aqm_top,bench_cycles,8150
 aqm_top,bench_one_slice_dequeued_per_cycle,0.963
-aqm_top,cell_area_um2,6100.68
+aqm_top,cell_area_um2,6116.02
 aqm_top,core_area_um2,94993.5
 aqm_top,die_area_um2,96027.8
 aqm_top,excepted_endpoints,340
 aqm_top,exceptions,14
-aqm_top,hold_slack_ns,0.001033
+aqm_top,hold_slack_ns,0.001063
 aqm_top,max_delays_ns,0.941
 aqm_top,period_ns,0.941
-aqm_top,power_mw,368.124
-aqm_top,setup_slack_ns,0.048292
+aqm_top,power_mw,368.137
+aqm_top,setup_slack_ns,0.048672
 aqm_top,synth_cells,21439
 aqm_top,timed_endpoints,32008
-aqm_top,wire_length_um,818594
+aqm_top,wire_length_um,818387
