@@ -18,11 +18,11 @@ Aeolian-AQM Interface Specification and the structure in the Aeolian-AQM
 Specification.
 
 The design is not signed off: the partitions have ``SIGNOFF PASS``, and the
-top misses its static IR drop limit and the second flat run misses hold at
-FF on eight outputs (README, status). The figures of these notes that rest
-on the layouts come from the hand-off ``handoff_s6``, built by ``make
-handoff`` on commit 33568c8 from the layouts that the whole sign-off runs
-``so_slice_s6``, ``so_admit_s6`` and ``so_top_s6`` judged, and each is
+top misses its static IR drop limit (README, status). The figures of these
+notes that rest on the layouts come from the hand-off ``handoff_s8``, built
+by ``make handoff`` in a clean clone of commit 92457a1 from the layouts
+that the whole sign-off runs ``so_slice_s8``, ``so_admit_s8`` and
+``so_top_s8`` of ``make signoff`` judged in the same clone, and each is
 rebuilt by ``make handoff``.
 
 2 Hand-off Views
@@ -51,17 +51,17 @@ missing, and ``make handoff`` fails for it.
 2.2 View List
 -------------
 
-The hand-off ``handoff_s6`` took every level from the checkout of
-33568c8, which its manifest names. Its first flat run is reported missing,
+The hand-off ``handoff_s8`` took every level from the checkout of
+92457a1, which its manifest names, in 196 s after ``make signoff``. Its first flat run is reported missing,
 because its inputs are of older commits (section 2.1); everything else was
 built.
 
 ========= ============================= ================ ===============
 Level     Layout run                    Sign-off run     Flow
 ========= ============================= ================ ===============
-aqm_slice ``slice_edges_hold``          ``so_slice_s6``  33568c8
-aqm_admit ``admit_signoff_reading``     ``so_admit_s6``  33568c8
-aqm_top   ``top_s6_repeat``             ``so_top_s6``    33568c8
+aqm_slice ``slice_edges_hold``          ``so_slice_s8``  92457a1
+aqm_admit ``admit_signoff_reading``     ``so_admit_s8``  92457a1
+aqm_top   ``top_s8_hold``               ``so_top_s8``    92457a1
 ========= ============================= ================ ===============
 
 The view table names each view of a level.
@@ -105,7 +105,7 @@ SRAM views.
 2.4 Flat Runs
 -------------
 
-The flat table gives the second flat run of ``handoff_s6``, which times the
+The flat table gives the second flat run of ``handoff_s8``, which times the
 handed-off netlists and the flow's SPEFs of the closed layouts on budget
 version 2. The first run, of the record "First flat timing run", needs
 inputs of older commits and is reported missing from this checkout; its
@@ -116,15 +116,16 @@ reads sign-off's parasitics instead and gives nearly the same figures
 ====== ====== ====== ============ ============ ========== =======
 Run    Mode   Corner Setup WNS    Setup TNS    Hold WNS   Verdict
 ====== ====== ====== ============ ============ ========== =======
-second func   SS     +56.3 ps     0            +13.8 ps   PASS
-second func   FF     +284.2 ps    0            -6.9 ps    FAIL
-second shift  SS     +632.5 ps    0            +13.8 ps   PASS
-second shift  FF     +754.8 ps    0            -6.9 ps    FAIL
+second func   SS     +51.44 ps    0            +18.69 ps  PASS
+second func   FF     +279.42 ps   0            +6.04 ps   PASS
+second shift  SS     +632.18 ps   0            +18.69 ps  PASS
+second shift  FF     +754.52 ps   0            +6.04 ps   PASS
 ====== ====== ====== ============ ============ ========== =======
 
-The hold misses at FF are nine ``cw2_data`` outputs (TNS -45.4 ps), whose
-budget counts from the mean clock arrival, which the flat run takes over
-every level's registers.
+Every mode and corner passes. Before the top's output hold step, the same
+run of ``handoff_s6`` missed hold at FF on nine ``cw2_data`` outputs
+(-6.9 ps), whose budget counts from the mean clock arrival, which the flat
+run takes over every level's registers (section 5).
 
 3 Outline and Keep-outs
 =======================
@@ -144,7 +145,7 @@ placed apart and each needs its own notch for its PCS.
 4 Pins
 ======
 
-The pins are grouped by interface, and each group lies on one edge. The pin table gives the edges and layers of the abstract of ``handoff_s6``
+The pins are grouped by interface, and each group lies on one edge. The pin table gives the edges and layers of the abstract of ``handoff_s8``
 and the budgets that the chip must meet at the macro's pins.
 
 ======================== ========================== ======= ======================= ====== ============= =============
@@ -162,8 +163,8 @@ APB clock and reset      ``apb_clk``, ``apb_rst_n`` 2       north               
 
 The packet pins of each port lie on the west edge beside its slice, so the
 chip's packet buses enter where the slices are. The span table gives the pin
-centres of the routed top of run ``top_s6_repeat`` (``aqm_top.pins.txt`` of
-``handoff_s6``), on the floorplan of the specification's section 8, in
+centres of the routed top of run ``top_s8_hold`` (``aqm_top.pins.txt`` of
+``handoff_s8``), on the floorplan of the specification's section 8, in
 which the channels beside
 ``u_admit`` are 11.9 um wide and the partitions stand 3.5 um from the west
 edge. The ports of slices 2 and 3 lie 7.8 um higher than on the first routed
@@ -202,6 +203,12 @@ without clock latency. The views assume nothing about the chip's drivers,
 and the constraints take a BUFx4_ASAP7_75t_L driving each input and 5 fF on
 each output.
 
+The outputs on ``clk`` meet a minimum delay of 0 ps against a later
+reference as well: the mean arrival over every level's registers, the
+partitions' included, which lay 14.6 ps after the top's own mean at FF on
+the layout ``top_s8_hold``. The top's last ECO step gives each output that
+misses it a delay cell, and the flat run meets it (hold +5.72 ps at FF).
+
 The SDCs take each port's reference register from the SDC procedures of
 the sign-off command, which pick the register nearest the mean arrival of
 the routed tree. Outside the project, that line is replaced by the reference pin or by
@@ -213,7 +220,7 @@ the mean arrival of section 6.
 The two clocks are asynchronous to each other and need no phase relation.
 Both must run while their own reset is held.
 
-The clock table gives each clock's pin in ``handoff_s6``.
+The clock table gives each clock's pin in ``handoff_s8``.
 
 =========== ====== ========================================== =================================
 Clock       Period Pin                                        Notes
@@ -225,8 +232,8 @@ Clock       Period Pin                                        Notes
 =========== ====== ========================================== =================================
 
 The arrival table gives the clock arrivals at the macro's registers in each
-corner, from the clock reports of ``handoff_s6`` on the extracted
-parasitics of ``top_s6_repeat``: the range and mean over the top's own
+corner, from the clock reports of ``handoff_s8`` on the extracted
+parasitics of ``top_s8_hold``: the range and mean over the top's own
 flip-flops, whose mean sets the budgets of section 5, and the mean over the
 port registers, which also counts the registers inside the partitions that
 meet a port. All are in ps from the clock pin.
@@ -235,13 +242,13 @@ meet a port. All are in ps from the clock pin.
 Corner ``clk`` registers Register mean Port register mean ``apb_clk``       APB register mean
        (range)                                            registers (range)
 ====== ================= ============= ================== ================= =================
-SS     318.9 to 354.2    330.7         330.9              100.7 to 103.4    102.0
-TT     233.6 to 257.8    241.9         242.8              75.0 to 76.8      75.9
-FF     183.8 to 203.3    191.8         193.2              60.0 to 61.3      60.8
+SS     319.5 to 354.8    331.2         331.1              100.7 to 103.5    102.0
+TT     233.7 to 258.1    242.2         242.8              75.0 to 76.8      75.9
+FF     184.0 to 203.5    191.9         193.2              60.1 to 61.3      60.8
 ====== ================= ============= ================== ================= =================
 
-The partitions' clock pins are reached at SS at 123.1 to 136.9 ps (slices)
-and 191.2 ps (``u_admit``), and their own trees add 219 ps and 166.5 ps.
+The partitions' clock pins are reached at SS at 124.3 to 137.0 ps (slices)
+and 195.6 ps (``u_admit``), and their own trees add 219 ps and 166.5 ps.
 
 The chip's tree must deliver ``clk`` to the pin early by the register mean,
 so that the macro's registers switch with the chip's. The clock reports of
@@ -275,10 +282,12 @@ VDD    7.216 + 50k            25 + 50k               32
 VSS    32.216 + 50k           50 + 50k               23
 ====== ====================== ====================== =====
 
-The partitions measure 0.93% (slice, run ``so_slice_s6``) and 0.95%
-(admission partition, run ``so_admit_s6``). The top, which counts every copy
-of the partitions at its own run's power (368.1 mW in all in ``so_top_s6``),
-reads 14.70% on VDD and 15.24% on VSS in its whole run ``so_top_s7``, over its 2%. The check feeds each partition's power in at
+The partitions measure 0.93% (slice, run ``so_slice_s8``) and 0.95%
+(admission partition, run ``so_admit_s8``). The top, which counts every copy
+of the partitions at its own run's power (368.1 mW in all in ``so_top_s8``,
+229.3 mW of it the SRAMs' Liberty power, Aeolian-AQM Specification, section
+10.1), reads 14.70% on VDD and 15.24% on VSS in its whole run ``so_top_s8``,
+over its 2%. The check feeds each partition's power in at
 the middle row of its supply pins, and most of the drop lies in the slices'
 0.12 um M5 pin stripes between that row and the top's M8 via stacks, up to
 10 um away (run record of the top's clock tree and route, section 18). The
@@ -370,7 +379,8 @@ Scan is full scan with one clock domain per chain and no lock-up latches. In
 the shift mode ``scan_en`` is 1 and both clocks run at 10 ns from their own
 pins. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, all on the north
 edge. The chain table gives the lengths of the chains that the scan shift check
-traced and shifted on the layouts of ``handoff_s6`` (``make scan-shift-all``).
+traced and shifted on the layouts of ``handoff_s8`` (``make scan-shift-all``
+of the same ``make signoff``).
 
 ===== =========================== =========== =======
 Chain Through                     Clock       Flops
@@ -393,9 +403,9 @@ data at each such stage. No chain ends on the first stage of a synchroniser.
 
 The following was not run or not checked.
 
-- ``make handoff`` was run in the project's own build on 33568c8, where
-  every level's layout was already up to date; it was not run from a clean
-  checkout. No DRC or LVS was run on the hand-off GDS itself; sign-off's
+- ``make handoff`` ran in the clean clone of 92457a1 after ``make signoff``,
+  whose layouts it found up to date; its first flat run is reported
+  missing (section 2.1). No DRC or LVS was run on the hand-off GDS itself; sign-off's
   runs judged the same layouts' GDS.
 - The top's Liberty view leaves out the path exceptions with ``-to`` (the
   bounds between the two clocks), so it may be tighter than the layout on

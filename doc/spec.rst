@@ -976,33 +976,28 @@ The top gives up 40 ps on each of these paths. The replies keep 384 ps for
 Version 2 is the one revision. The flat timing table gives both flat runs:
 the first on version 1 and the top's first routed layout, set by its
 routing violations and detours, and the second on version 2 and the closed
-layouts of every level, with sign-off's parasitics for every copy (the flat
-timing record, section 5).
+layouts of every level, with sign-off's parasitics for every copy, as
+``make signoff`` ran it in one piece from a clean clone of commit 92457a1
+(the flat timing record, section 8).
 
 ========= ====== ============ ============== ========== ============ ============
 Mode      Corner Setup WNS,   Setup TNS,     Hold WNS,  Setup WNS,   Hold WNS,
                  first        first          first      second       second
 ========= ====== ============ ============== ========== ============ ============
-func      SS     -1,765.6 ps  -940,998 ps    +19.6 ps   +51.7 ps     +10.2 ps
-func      FF     -504.8 ps    -9,665 ps      +2.7 ps    +285.2 ps    -6.9 ps
-shift     SS     +254.7 ps    0              +19.6 ps   +629.8 ps    +10.2 ps
-shift     FF     +605.2 ps    0              +2.7 ps    +751.6 ps    -6.9 ps
+func      SS     -1,765.6 ps  -940,998 ps    +19.6 ps   +50.08 ps    +18.21 ps
+func      FF     -504.8 ps    -9,665 ps      +2.7 ps    +280.95 ps   +5.72 ps
+shift     SS     +254.7 ps    0              +19.6 ps   +630.51 ps   +18.21 ps
+shift     FF     +605.2 ps    0              +2.7 ps    +751.96 ps   +5.72 ps
 ========= ====== ============ ============== ========== ============ ============
 
-The second run's setup TNS is 0 in every mode and corner. Its hold misses
-at FF (TNS -44.2 ps) are eight ``cw2_data`` outputs of the top, whose
-budget counts from the mean clock arrival, which the flat run takes over
-every level's registers and the top's own run over the top's; the top's own
-run reads them at +2.5 ps. Every path that crosses a partition's boundary
-meets both. Repeated on the final layouts of a clean clone (the flat timing
-record, section 6), the second run reads setup +49.7 ps at SS and +280.6 ps
-at FF and hold +7.2 ps at SS and -11.04 ps at FF (TNS -99.07 ps) on 24 of
-the top's outputs, against +1.0 ps in the top's own run. The top's last
-ECO step now gives those outputs delay cells against the mean clock arrival
-over every level's registers, and the second run of ``make signoff`` in one
-piece from a clean clone (commit 92457a1) reads setup +50.08 ps at SS and
-hold +5.72 ps at FF in both modes, TNS 0, and passes (flat timing record,
-sections 7 and 8).
+The second run's TNS is 0 in every mode and corner, and every path that
+crosses a partition's boundary meets setup and hold. Before the top's last
+ECO step it missed hold at FF on the top's outputs, by up to 11.04 ps on
+24 of them (TNS -99.07 ps), whose budget counts from the mean clock
+arrival, which the flat run takes over every level's registers and the
+top's own run over the top's (+1.0 ps there). That step now gives each
+such output a delay cell against the mean over every level's registers
+(the flat timing record, sections 6 and 7).
 
 10 Power
 ========

@@ -181,3 +181,6 @@ so_top_s8_slack,aqm_top,1a4d7ed,sign-off (slack and electrical),48.7,0,48.7,1.1,
 so_slice_s8,aqm_slice,1a4d7ed,sign-off,7.3,0,7.3,0.7,990,0,2568.6,18666,top_route.rst
 so_admit_s8,aqm_admit,1a4d7ed,sign-off,1.2,0,1.2,5.7,none,0,4361.1,25599,top_route.rst
 so_top_s8,aqm_top,1a4d7ed,sign-off,48.7,0,48.7,1.1,19,0,6116.0,46046,top_route.rst
+release_slice_s8,aqm_slice,1a4d7ed,sign-off (release bars),7.3,0,7.3,0.7,990,0,2568.6,18666,release.rst
+release_admit_s8,aqm_admit,1a4d7ed,sign-off (release bars),1.2,0,1.2,5.7,none,0,4361.1,25599,release.rst
+release_top_s8,aqm_top,1a4d7ed,sign-off (release bars),48.7,0,48.7,1.1,19,0,6116.0,46046,release.rst

@@ -15,7 +15,7 @@ end-marker. The specification is in `doc/spec.rst` and `doc/interface.rst`.
 
 <img src="doc/img/aqm_top_routed.png" alt="aqm_top routed layout" width="280">
 
-The picture shows the routed top (layout `top_s7_m9`, drawn by
+The picture shows the routed top (layout `top_s8_hold`, drawn by
 `flow/picture.tcl` without signal wires):
 the four slices and the admission partition on the west arm of the L, with
 11.9 um channels beside the admission partition and 8 um ones elsewhere, the
@@ -25,33 +25,30 @@ and the notch for the fabric-side PCS to the northeast.
 
 ## Status
 
-**The design is not signed off.** Both partitions have `SIGNOFF PASS`;
-the top passes every sign-off group but static IR drop, and the project's
-own flat timing and IR-sum checks miss. Each open item stands in
-`signoff/pending` with its figure and cause:
+**The design is not signed off.** `make signoff`, run once in one piece
+from a clean clone of commit 92457a1, gave `SIGNOFF PASS` for both
+partitions and `SIGNOFF OPEN` for the top, whose every sign-off group
+passes but static IR drop; the project's own checks pass but the summed IR
+drop. Each open item stands in `signoff/pending` with its figure and cause:
 
 | Open item | Figure | Cause |
 |---|---|---|
-| Top static IR drop (`aqm_top:ir`) | 14.70% VDD, 15.24% VSS, at most 2% (17.45% and 17.91% before the M9 mesh) | the slices draw 68.6 mW each (9.6 W/mm2), which the check feeds in at the middle row of each slice's 0.12 um M5 supply stripes, and most of the drop lies in those stripes up to the top's M8 via stacks; eight grids were judged, and the slices' own M8 straps took it to 6.24% but moved the placement, so that the routed top missed setup and hold (`runs/top_route.rst`, section 18) |
+| Top static IR drop (`aqm_top:ir`) | 14.70% VDD, 15.24% VSS, at most 2% (17.45% and 17.91% before the M9 mesh) | the slices draw 68.6 mW each (9.6 W/mm2), which the check feeds in at the middle row of each slice's 0.12 um M5 supply stripes, and most of the drop lies in those stripes up to the top's M8 via stacks; three grids were built and eight judged, and the slices' own M8 straps took it to 6.24% but moved the placement, so that the routed top missed setup and hold (`runs/top_route.rst`, section 18); 229.3 of the 368.1 mW counted is the kit Liberty's power of the SRAMs, to which sign-off adds the specification's macro figures (specification, section 10.1) |
 | Top plus partition IR (`own_targets`) | 16.17% with a slice, 16.19% with the admission partition, at most 3% | takes the top's figure above |
-| Flat run (`flat_timing`) | hold -11.04 ps at FF (TNS -99.07 ps) on 24 of the top's outputs; setup +49.7 ps at SS | the flat run counts the outputs' budgets from the mean clock arrival over every level's registers, the top's own run from the top's (+1.0 ps there); the outputs' hold margin in repair was built only with the slices' straps and went back with them (`runs/flat_timing.rst`, section 6) |
 
-The figures come from a clean clone of the repository, in which `make
-signoff` built every level and ran the partitions' whole runs `so_slice_s7`
-and `so_admit_s7` (commit 1ec9c44, `SIGNOFF PASS`) and, after the top's
-grid changed, its steps for the top: the layout `top_s7_m9`, the whole run
-`so_top_s7` and the own checks (commit 61b1b25, whose flow and RTL are
-those of the current commit; `runs/top_route.rst`, section 18.5). The RTL is
-the one frozen at 7315c04 with the changes listed in the specification,
-section 11.1.
+The figures come from that run: the partitions' whole runs `so_slice_s8`
+and `so_admit_s8`, the top's layout `top_s8_hold` and whole run
+`so_top_s8`, and the own checks (`runs/top_route.rst`, section 20). It
+took 2 hours 6 minutes at 12 sign-off cores. The RTL is the one frozen at
+7315c04 with the changes listed in the specification, section 11.1.
 
-Release 1.0 was run from the same clean clone after `make signoff`, at
-commit 61b1b25. Its runs with the release bars gave `SIGNOFF PASS` for
-`aqm_slice` and `aqm_admit` and `SIGNOFF FAIL` for `aqm_top` on static IR drop alone, 29 groups passing
-(`runs/release.rst`). The port budgets are at version 2
-(`constraints/budgets_v2.rst`). The last `.ci/run` on a clean clone passed
-on commit 923822d, whose flow and RTL are those of the release, in
-15 minutes 47 seconds.
+Release 1.0 was run from the same clone after `make signoff`, at commit
+92457a1. Its runs with the release bars gave `SIGNOFF PASS` for
+`aqm_slice` and `aqm_admit` and `SIGNOFF FAIL` for `aqm_top` on static IR
+drop alone, 29 groups passing (`runs/release.rst`). The port budgets are at
+version 2 (`constraints/budgets_v2.rst`). The last `.ci/run` on a clean
+clone passed on commit 9cfc280, whose flow and RTL are those of the
+release, in 15 minutes 5 seconds.
 
 Closed:
 
@@ -67,30 +64,32 @@ Closed:
   release bars, from a clean clone.
 - `aqm_top`: the global route leaves 19 tracks on seven edges at the notch's
   corner and passes the closed route gate; the router leaves no violation;
-  sign-off passes setup (+48.3 ps at SS), hold (+1.0 ps at FF), slew,
+  sign-off passes setup (+48.7 ps at SS), hold (+1.1 ps at FF), slew,
   capacitance and fanout, DRC (no marker beyond a stock block's on 200 of
   1,000 windows), LVS, the levels check, power, clocks, constraints,
   crossings, equivalence, bench, gate-level simulation, coverage and
-  mutants. The SLVT share is 21.8%, and the last slew misses were repeated
-  by the top's ECO step. The M9 straps are 2.0 um wide every 6 um.
+  mutants. The SLVT share is 21.7%. The top's ECO steps repeat the last slew
+  misses and give 261 outputs delay cells for hold against the mean clock
+  arrival over every level's registers. The M9 straps are 2.0 um wide every
+  6 um.
+- The second flat run passes in both modes at SS and FF on the closed
+  layouts with budget version 2 (setup +50.08 ps, hold +5.72 ps;
+  `runs/flat_timing.rst`, sections 7 and 8).
 - The project's own checks pass scan shift at every level and chain,
-  four-state reset, the expected failures, utilization, channels and SLVT
-  share, and each is seen to fail on a bad input.
-- The review findings on the specification's section 8 statements are
-  answered with the routed top's figures.
+  four-state reset, the expected failures, flat timing, utilization,
+  channels and SLVT share, and each is seen to fail on a bad input.
 
 Open besides the table:
 
 - The review finding on the last scan chain's hop through the notch corner
   stays open (`doc/design_review.rst`, section 5).
-- `make handoff` builds every view but reports the first flat run missing,
-  whose layouts are of older commits; it was not run again on `top_s7_m9`,
-  so the integration notes' clock and pin figures are those of hand-off
-  `handoff_s6` on `top_s6_repeat`, which has the same placement and routes
-  but two fewer slew repeaters.
+- `make handoff` (hand-off `handoff_s8`, in the same clone after `make
+  signoff`) builds every view and the second flat run, which passes, and
+  fails only for the first flat run, whose layouts are of older commits and
+  cannot be rebuilt from this checkout (integration notes, section 2.1).
 - Whether the top's IR check should feed a partition's power in at one row
-  of its pins, and whether the chip should read the top's port budgets from
-  the top's registers or from all levels', were not settled.
+  of its pins, and whether the SRAMs' kit Liberty power should count beside
+  the specification's macro figures, were not settled.
 - Noticed and left alone: the slices' global route reports 990 tracks of
   overflow though they route clean; the top's repair sizes `cw3`'s first
   repeaters to SLVT BUFx16f.
@@ -98,27 +97,27 @@ Open besides the table:
 ## Targets and results
 
 The table compares each target of the specification with what was measured.
-Sign-off runs: `so_slice_s7`, `so_admit_s7` and `so_top_s7` in a clean clone
-(commits 1ec9c44 and 61b1b25, layout `top_s7_m9`); own checks: `make
-signoff`'s checks in the same clone.
+Sign-off runs: `so_slice_s8`, `so_admit_s8` and `so_top_s8` of `make
+signoff` in one piece from a clean clone of commit 92457a1 (layout
+`top_s8_hold`); own checks: the same run's checks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice +7.3 ps, admission +1.2 ps, top +48.3 ps | whole runs `so_slice_s7`, `so_admit_s7`, `so_top_s7` |
-| Hold at FF, 8 ps | slack >= 0 | slice +0.7 ps, admission +5.7 ps, top +1.0 ps | the same runs |
-| Flat timing across the levels, budget version 2 | setup and hold >= 0 in both modes at SS and FF | setup +49.7 ps at SS, +280.6 ps at FF; hold +7.2 ps at SS, -11.04 ps at FF on 24 of the top's outputs (open) | `make flat-timing` on those runs' layouts and parasitics, `runs/flat_timing.rst`, section 6 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice +7.3 ps, admission +1.2 ps, top +48.7 ps | whole runs `so_slice_s8`, `so_admit_s8`, `so_top_s8` |
+| Hold at FF and TT, 8 ps | slack >= 0 | slice +0.7 ps (TT; +1.3 ps at FF), admission +5.7 ps, top +1.1 ps (FF) | the same runs |
+| Flat timing across the levels, budget version 2 | setup and hold >= 0 in both modes at SS and FF | setup +50.08 ps at SS, +280.95 ps at FF; hold +18.21 ps at SS, +5.72 ps at FF, in both modes | `make flat-timing` on those runs' netlists and parasitics, `runs/flat_timing.rst`, section 8 |
 | Placed setup at SS, ideal clocks | about 5% of the period (-47 ps) | slice +10.4 ps, admission +36.3 ps, top +5.0 ps (no endpoint fails) | run `place_slvt` (`make place-all`), `runs/placement.rst`, section 6 |
 | Throughput | >= 0.80 cells a cycle admitted and dequeued | 1.000 admitted, 0.915 dequeued; 0.963 with one slice's VOQs drained alone | bench run `workload`, sign-off bench check |
 | Decision to its slice | within 14 cycles of the last beat | at most 14 cycles at the slice's pins | every bench run |
 | Cells at synthesis | planned slice 20,000, admission 19,000, top 14,000 own; limit twice that | 11,399, 18,601 (`DROP_PROFILES` 9), 21,439 | sign-off size check of the three runs |
-| Placed cells | about 113,000 in all | routed: slice 18,666, admission 25,599, top 45,785 own; 146,048 in all with four slices, and 41 SRAMs; at placement 122,864 (run `place_slvt`) | the three runs; `runs/placement.rst`, section 6 |
+| Placed cells | about 113,000 in all | routed: slice 18,666, admission 25,599, top 46,046 own; 146,309 in all with four slices, and 41 SRAMs; at placement 122,864 (run `place_slvt`) | the three runs; `runs/placement.rst`, section 6 |
 | Utilization at the start | slices 54%, admission and top 52% | 53.9%, 52.0%, 50.4% over the L without the notch (61.2% to 66.4% after routing) | `make targets` |
 | Channels between partitions | at most 12 um | 11.90 um at the widest | `make targets` |
-| SLVT share | at most 25% of cells | routed: slice 19.8%, admission 10.3%, top 21.8% | `make targets` |
+| SLVT share | at most 25% of cells | routed: slice 19.8%, admission 10.3%, top 21.7% | `make targets` |
 | Routing layers | slices M1 to M5, admission M1 to M6, top M1 to M7, M8 and M9 power | held at every level | sign-off routing check, floorplan check |
 | Slew, capacitance, fanout | library limits (slew 320 ps) | met at every level | sign-off electrical check |
 | Static IR drop | top at most 2% per rail, a partition 1%, top plus partition 3% | slice 0.93%, admission 0.95%; top 14.70% VDD and 15.24% VSS with the partitions' power (open); top plus partition 16.19% (open) | the three runs; `make targets` |
-| Power | none set | 368.1 mW at the top with every copy of the partitions (slice 68.6 mW, admission 41.9 mW, most of it the register files' Liberty power) | `so_top_s7`; SRAM views are typical-only, so power and IR are estimates |
+| Power | none set | 368.1 mW at the top with every copy of the partitions (slice 68.6 mW, admission 41.9 mW, most of it the register files' Liberty power) | `so_top_s8`; SRAM views are typical-only, so power and IR are estimates |
 | Coverage | 90% of lines and branches | 99.9% and 98.9% at the top; 99.2% and 96.6% at the slice; 100% and 100% at the admission partition | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 in control | slice 28 and 15; admission 28 and 16; top 26 and 14 | sign-off mutant checks |
 | DRC and LVS | no class of error beyond a stock block's | pass at every level; the top's DRC on 200 of 1,000 windows | the three runs |
@@ -156,9 +155,8 @@ functional runs need no layout, so they run in two lanes beside the layout
 lane, and each lane's output is printed when it ends.
 
 `make signoff` rebuilds every level from a clean checkout to GDS with its
-views (in a clean clone of 1ec9c44 the partitions' DEFs, netlists, LEFs and
-Liberty views came out equal to those of the project's own build, and the
-top took 61 minutes at 61b1b25), runs a whole sign-off of each level in turn and then the own checks
+views (2 hours 6 minutes in one piece at commit 92457a1 with
+`SIGNOFF_CORES=12`, most of it the top's layout and whole run), runs a whole sign-off of each level in turn and then the own checks
 (`scan-shift-all`, `fourstate-all`, `flat-timing`, `targets` and the cases
 that each must fail on). Other targets: `make synth`, `make place`,
 `make final` and `make views` with `LEVEL=...`, `make routed-picture` and
