@@ -45,7 +45,7 @@ EQUIV_WALL := 3600
 define synthesize
 @mkdir -p $(2)
 @echo "synthesis of $(1) into $(2)"
-@SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=constraints/$(1).func.sdc \
+@SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(SDC_DIR)/$(1).func.sdc \
 SYNTH_RTL="$(RTL_$(1))" SYNTH_BLOCKS="$(BLOCKS_$(1))" \
 SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" \
 SYNTH_THREADS=$(SYNTH_THREADS) \
@@ -63,7 +63,7 @@ check_env = CHECK_TOP=$(1) CHECK_NETLIST=$(2)/synth.v \
 
 define check_constraints
 @echo "constraint check of $(1), $(3) mode"
-@$(check_env) CHECK_SDC=constraints/$(1).$(3).sdc CHECK_REPORT=$(2)/check_$(3).txt \
+@$(check_env) CHECK_SDC=$(SDC_DIR)/$(1).$(3).sdc CHECK_REPORT=$(2)/check_$(3).txt \
 CHECK_LOG=$(2)/check_$(3).log \
 $(PNR) -log $(2)/check_$(3).log $(CHECK_SCRIPT) > /dev/null \
   || { cat $(2)/check_$(3).txt 2> /dev/null || tail -n 30 $(2)/check_$(3).log; false; }
@@ -72,7 +72,7 @@ endef
 
 define timing_view
 @echo "timing view of $(1)"
-@$(check_env) CHECK_SDC=constraints/$(1).func.sdc CHECK_VIEW=$(2)/view.lib \
+@$(check_env) CHECK_SDC=$(SDC_DIR)/$(1).func.sdc CHECK_VIEW=$(2)/view.lib \
 CHECK_REPORT=$(2)/view.txt \
 $(PNR) -log $(2)/view.log $(CHECK_SCRIPT) > /dev/null \
   || { tail -n 30 $(2)/view.log; false; }
