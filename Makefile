@@ -91,20 +91,25 @@ HOLD_CELLS := HB*xp67_ASAP7*
 
 CHECK_SCRIPT := constraints/check_sdc.tcl
 
+# The constraints that synthesis and layout read. The committed ones carry
+# port budget version 2; the hand-off rebuilds the layouts of version 1 from
+# generated copies (flow/budget_v1.py) in a build folder of their own.
+SDC_DIR ?= constraints
+
 include tools/tools.mk
 
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 
-$(OUT)/%/synth.v: $$(RTL_$$*) constraints/%.func.sdc $(SYNTH_LIBS) $(SYNTH_SCRIPT)
+$(OUT)/%/synth.v: $$(RTL_$$*) $(SDC_DIR)/%.func.sdc $(SYNTH_LIBS) $(SYNTH_SCRIPT)
 	$(call synthesize,$*,$(@D))
 
 synth: $(LEVEL_DIR)/synth.v
 synth-all: $(foreach level,$(LEVELS),$(OUT)/$(level)/synth.v)
 
 # The top's blocks are timed by views written from their own synthesis.
-$(OUT)/%/view.lib: $(OUT)/%/synth.v constraints/%.func.sdc $(CHECK_SCRIPT)
+$(OUT)/%/view.lib: $(OUT)/%/synth.v $(SDC_DIR)/%.func.sdc $(CHECK_SCRIPT)
 	$(call timing_view,$*,$(@D))
 
 # ------------------------------------------------------------------------------
@@ -112,7 +117,7 @@ $(OUT)/%/view.lib: $(OUT)/%/synth.v constraints/%.func.sdc $(CHECK_SCRIPT)
 # ------------------------------------------------------------------------------
 
 $(OUT)/%/check_func.txt $(OUT)/%/check_shift.txt: $(OUT)/%/synth.v \
-    constraints/%.func.sdc constraints/%.shift.sdc $(CHECK_SCRIPT) \
+    $(SDC_DIR)/%.func.sdc $(SDC_DIR)/%.shift.sdc $(CHECK_SCRIPT) \
     $$(foreach block,$$(BLOCKS_$$*),$(OUT)/$$(block)/view.lib)
 	$(call check_constraints,$*,$(@D),func)
 	$(call check_constraints,$*,$(@D),shift)
@@ -215,10 +220,10 @@ $(OUT)/%/place/gate.txt: $(OUT)/%/place/5_place.odb flow/gate.tcl flow/setup.tcl
 	  || { cat $@ 2> /dev/null || tail -n 30 $(@D)/gate.log; rm -f $@; false; }
 	@tail -n 1 $@
 
-$(OUT)/%/place/gate_sdc.txt: $(OUT)/%/place/gate.txt constraints/%.func.sdc $(CHECK_SCRIPT)
+$(OUT)/%/place/gate_sdc.txt: $(OUT)/%/place/gate.txt $(SDC_DIR)/%.func.sdc $(CHECK_SCRIPT)
 	@echo "$*: constraint check of the placed netlist"
 	@CHECK_TOP=$* CHECK_NETLIST=$(@D)/5_place.v CHECK_LIBS="$(SLOW_LIBS)" \
-	CHECK_SDC=constraints/$*.func.sdc CHECK_REPORT=$@.new CHECK_LOG=$(@D)/gate_sdc.log \
+	CHECK_SDC=$(SDC_DIR)/$*.func.sdc CHECK_REPORT=$@.new CHECK_LOG=$(@D)/gate_sdc.log \
 	$(PNR) -log $(@D)/gate_sdc.log $(CHECK_SCRIPT) > /dev/null \
 	  || { cat $@.new 2> /dev/null || tail -n 30 $(@D)/gate_sdc.log; false; }
 	@mv $@.new $@

@@ -12,7 +12,7 @@ flow_setup = flow/setup.tcl $(call place_dir,$(1))/plan.tcl $(PNR_CONSTRAINTS_HO
 # Settings that every stage of one level sees
 define stage_env
 LEVEL=$(1) STAGE_DIR=$(abspath $(call place_dir,$(1))) PLATFORM_DIR=$(PLATFORM_DIR) \
-NETLIST=$(abspath $(OUT)/$(1)/synth.v) SDC=$(abspath constraints/$(1).func.sdc) \
+NETLIST=$(abspath $(OUT)/$(1)/synth.v) SDC=$(abspath $(SDC_DIR)/$(1).func.sdc) \
 LIBERTY="$(abspath $(SLOW_LIBS))" DONT_USE="$(DONT_USE_CELLS)" HOLD_CELLS="$(HOLD_CELLS)" THREADS=$(PNR_THREADS) \
 CONSTRAINTS_HOOK=$(abspath $(PNR_CONSTRAINTS_HOOK)) \
 BLOCK_LEFS="$(abspath $(call block_views,$(1),lef))" BLOCK_LIBS="$(abspath $(call block_views,$(1),SS.lib))"
@@ -70,7 +70,7 @@ $(OUT)/%/place/plan.tcl: $(OUT)/%/place/plan.sha
 $(OUT)/%/place/plan.json: $(OUT)/%/place/plan.tcl ;
 
 $(OUT)/%/place/1_floorplan.sha: FORCE $(OUT)/%/synth.v $(OUT)/%/place/plan.tcl flow/floorplan.tcl flow/pdn.tcl \
-    flow/pdn_top.tcl flow/setup.tcl $(PNR_CONSTRAINTS_HOOK) $(SLOW_LIBS) constraints/%.func.sdc \
+    flow/pdn_top.tcl flow/setup.tcl $(PNR_CONSTRAINTS_HOOK) $(SLOW_LIBS) $(SDC_DIR)/%.func.sdc \
     $$(call block_inputs,$$*) $$(wildcard flow/$$*/pdn_before_grid.tcl)
 	$(call hash_inputs,$*,$(filter-out FORCE $(SLOW_LIBS) %/written,$^) $(@D)/macros.tcl $(@D)/pins.tcl)
 
@@ -82,14 +82,14 @@ $(OUT)/%/place/1_floorplan.odb: $(OUT)/%/place/1_floorplan.sha
 # ------------------------------------------------------------------------------
 
 $(OUT)/%/place/2_scan_swap.sha: FORCE $(OUT)/%/place/1_floorplan.odb flow/scan_swap.tcl \
-    $$(call flow_setup,$$*) constraints/%.func.sdc
+    $$(call flow_setup,$$*) $(SDC_DIR)/%.func.sdc
 	$(call hash_inputs,$*,$(filter-out FORCE,$^))
 
 $(OUT)/%/place/2_scan_swap.odb: $(OUT)/%/place/2_scan_swap.sha
 	$(call run_stage,$*,2_scan_swap,scan_swap)
 
 $(OUT)/%/place/3_global_place.sha: FORCE $(OUT)/%/place/2_scan_swap.odb flow/global_place.tcl \
-    $$(call flow_setup,$$*) constraints/%.func.sdc $$(wildcard flow/$$*/place_before_global.tcl)
+    $$(call flow_setup,$$*) $(SDC_DIR)/%.func.sdc $$(wildcard flow/$$*/place_before_global.tcl)
 	$(call hash_inputs,$*,$(filter-out FORCE,$^))
 
 $(OUT)/%/place/3_global_place.odb: $(OUT)/%/place/3_global_place.sha
@@ -104,7 +104,7 @@ $(OUT)/%/place/scan_chains.tcl: $(OUT)/%/place/scan_chains.sha
 	  || { rm -f $<; false; }
 
 $(OUT)/%/place/4_scan_stitch.sha: FORCE $(OUT)/%/place/3_global_place.odb \
-    $(OUT)/%/place/scan_chains.tcl flow/scan_stitch.tcl $$(call flow_setup,$$*) constraints/%.func.sdc
+    $(OUT)/%/place/scan_chains.tcl flow/scan_stitch.tcl $$(call flow_setup,$$*) $(SDC_DIR)/%.func.sdc
 	$(call hash_inputs,$*,$(filter-out FORCE,$^))
 
 $(OUT)/%/place/4_scan_stitch.odb: $(OUT)/%/place/4_scan_stitch.sha
@@ -115,14 +115,14 @@ $(OUT)/%/place/4_scan_stitch.odb: $(OUT)/%/place/4_scan_stitch.sha
 # ------------------------------------------------------------------------------
 
 $(OUT)/%/place/5_place.sha: FORCE $(OUT)/%/place/4_scan_stitch.odb flow/place_repair.tcl \
-    $$(call flow_setup,$$*) constraints/%.func.sdc
+    $$(call flow_setup,$$*) $(SDC_DIR)/%.func.sdc
 	$(call hash_inputs,$*,$(filter-out FORCE,$^))
 
 $(OUT)/%/place/5_place.odb: $(OUT)/%/place/5_place.sha
 	$(call run_stage,$*,5_place,place_repair)
 
 $(OUT)/%/place/timing.sha: FORCE $(OUT)/%/place/5_place.odb flow/timing.tcl \
-    $$(call flow_setup,$$*) constraints/%.func.sdc
+    $$(call flow_setup,$$*) $(SDC_DIR)/%.func.sdc
 	$(call hash_inputs,$*,$(filter-out FORCE,$^))
 
 $(OUT)/%/place/reports/5_place_figures.tcl: $(OUT)/%/place/timing.sha
@@ -131,7 +131,7 @@ $(OUT)/%/place/reports/5_place_figures.tcl: $(OUT)/%/place/timing.sha
 	@cat $@
 
 $(OUT)/%/place/congestion.sha: FORCE $(OUT)/%/place/5_place.odb flow/congestion.tcl \
-    $$(call flow_setup,$$*) constraints/%.func.sdc
+    $$(call flow_setup,$$*) $(SDC_DIR)/%.func.sdc
 	$(call hash_inputs,$*,$(filter-out FORCE,$^))
 
 $(OUT)/%/place/reports/5_place_congestion.tcl: $(OUT)/%/place/congestion.sha
@@ -164,7 +164,7 @@ doc/img/%_placed.png: $(OUT)/%/place/5_place.odb flow/picture.tcl
 # These come from the placed partition, so the top's figures that rest on them
 # are estimates until the routed views replace them.
 $(OUT)/%/abstract/abstract.sha: FORCE $(OUT)/%/place/5_place.odb flow/abstract.tcl \
-    $$(call flow_setup,$$*) constraints/%.func.sdc
+    $$(call flow_setup,$$*) $(SDC_DIR)/%.func.sdc
 	$(call hash_inputs,$*,$(filter-out FORCE,$^))
 
 $(OUT)/%/abstract/written: $(OUT)/%/abstract/abstract.sha
@@ -212,14 +212,14 @@ corner_setup = $(call flow_setup,$(1)) flow/corners.tcl flow/pin_leaves.tcl $(ca
                $(wildcard flow/$(1)/*.tcl) $(call level_hooks,$(1))
 
 $(OUT)/%/place/6_cts.sha: FORCE $(OUT)/%/place/5_place.odb flow/cts.tcl \
-    $$(call corner_setup,$$*) constraints/%.func.sdc $(CORNER_FAST_LIBS)
+    $$(call corner_setup,$$*) $(SDC_DIR)/%.func.sdc $(CORNER_FAST_LIBS)
 	$(call hash_corner_inputs,$*,$(filter-out FORCE $(CORNER_FAST_LIBS),$^))
 
 $(OUT)/%/place/6_cts.odb: $(OUT)/%/place/6_cts.sha
 	$(call run_stage,$*,6_cts,cts,$(call corner_env,$*))
 
 $(OUT)/%/place/7_route.sha: FORCE $(OUT)/%/place/6_cts.odb flow/route.tcl \
-    $$(call corner_setup,$$*) constraints/%.func.sdc
+    $$(call corner_setup,$$*) $(SDC_DIR)/%.func.sdc
 	$(call hash_corner_inputs,$*,$(filter-out FORCE,$^))
 
 $(OUT)/%/place/7_route.odb: $(OUT)/%/place/7_route.sha
@@ -231,7 +231,7 @@ ECO_LEVELS := aqm_slice aqm_admit
 eco_env = ECO_VT_SWAP=$(if $(filter $(1),$(ECO_LEVELS)),1,0)
 
 $(OUT)/%/place/7_eco.sha: FORCE $(OUT)/%/place/7_route.odb flow/eco.tcl \
-    $$(call corner_setup,$$*) constraints/%.func.sdc
+    $$(call corner_setup,$$*) $(SDC_DIR)/%.func.sdc
 	@mkdir -p $(@D)
 	@{ echo '$(call stage_env,$*) $(call corner_env,$*) $(call eco_env,$*)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -257,7 +257,7 @@ $(OUT)/aqm_top/place/7_eco.odb: $(OUT)/aqm_top/place/7_eco.sha
 block_clock_reports = $(foreach block,$(BLOCKS_$(1)),$(OUT)/$(block)/views/$(block).FF.clocks.rpt)
 
 $(OUT)/aqm_top/place/7_eco_hold.sha: FORCE $(OUT)/aqm_top/place/7_eco.odb flow/eco_hold.tcl \
-    $$(call corner_setup,aqm_top) constraints/aqm_top.func.sdc $$(call block_clock_reports,aqm_top)
+    $$(call corner_setup,aqm_top) $(SDC_DIR)/aqm_top.func.sdc $$(call block_clock_reports,aqm_top)
 	$(call hash_corner_inputs,aqm_top,$(filter-out FORCE,$^))
 
 $(OUT)/aqm_top/place/7_eco_hold.odb: $(OUT)/aqm_top/place/7_eco_hold.sha
@@ -269,7 +269,7 @@ $(OUT)/aqm_top/place/8_final.sha: $(OUT)/aqm_top/place/7_eco_hold.odb
 final_input = $(if $(filter aqm_top,$(1)),7_eco_hold,7_eco)
 
 $(OUT)/%/place/8_final.sha: FORCE $(OUT)/%/place/7_eco.odb flow/final.tcl \
-    $$(call corner_setup,$$*) constraints/%.func.sdc
+    $$(call corner_setup,$$*) $(SDC_DIR)/%.func.sdc
 	$(call hash_corner_inputs,$*,$(filter-out FORCE,$^))
 
 $(OUT)/%/final.def: $(OUT)/%/place/8_final.sha
@@ -336,7 +336,7 @@ view_env      = LIBERTY="$(abspath $(view_libs_$(2)))" VIEW_CORNER=$(2) \
 view_blocks   = $(call block_views,$(1),lef) $(foreach corner,$(VIEW_CORNERS),$(call block_views,$(1),$(corner).lib))
 
 $(OUT)/%/views/views.sha: FORCE $(OUT)/%/final.def flow/views.tcl $(PNR_SIGNOFF_READING) $$(call flow_setup,$$*) \
-    constraints/%.func.sdc $(TYPICAL_LIBS) $(CORNER_FAST_LIBS) $$(call view_blocks,$$*)
+    $(SDC_DIR)/%.func.sdc $(TYPICAL_LIBS) $(CORNER_FAST_LIBS) $$(call view_blocks,$$*)
 	$(call hash_inputs,$*,$(filter-out FORCE $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS),$^) \
 	  $(OUT)/$*/final.spef $(OUT)/$*/place/8_final.odb)
 

@@ -19,6 +19,8 @@ parser.add_argument("--levels", required=True)
 parser.add_argument("--corners", default="SS TT FF")
 parser.add_argument("--modes", default="func shift")
 parser.add_argument("--budgets", default="constraints/budgets_v1.rst constraints/budgets_v2.rst")
+parser.add_argument("--budget-constraints", action="append", default=[],
+                    help="VERSION=FOLDER of one budget version's constraints")
 parser.add_argument("--flat", action="append", default=[], help="NAME=FOLDER of one flat run")
 parser.add_argument("--flat-reports", default="func_SS func_FF shift_SS shift_FF")
 parser.add_argument("--run", default="handoff")
@@ -255,6 +257,14 @@ for level in levels:
 
 for budget in args.budgets.split():
     take(budget, os.path.join(args.out, "budgets", os.path.basename(budget)), "budgets")
+
+# The functional constraints of each level in each budget version. The
+# versions differ only in the partitions' inputs registered at the pin.
+for version in args.budget_constraints:
+    name, folder = version.split("=", 1)
+    for level in levels:
+        take(os.path.join(folder, f"{level}.func.sdc"),
+             os.path.join(args.out, "budgets", name, f"{level}.func.sdc"), "SDC", f"func, {name.replace('_', ' ')}")
 
 # -----------------------------------------------------------------------------
 #  Flat timing reports
