@@ -29,7 +29,10 @@ handoff-layouts:
 # differ from the layouts of the commits that the first flat run timed when
 # the budgets were set (flat timing record, section 2). The top's own
 # constraints are the same in both versions, and the flat run needs no view
-# of the top.
+# of the top. Around the partitions of version 1 the top's global route
+# overflows by 98 tracks and stops at the route gate, so this top is routed
+# as a first full pass with the gate open (flat timing record, section 9),
+# as the top of the first flat run was.
 BUDGET_V1_OUT = $(BUILD)/budget_v1
 BUDGET_V1_SDC = $(BUDGET_V1_OUT)/constraints
 budget_v1_make = $(MAKE) --no-print-directory OUT=$(BUDGET_V1_OUT) SDC_DIR=$(BUDGET_V1_SDC)
@@ -41,7 +44,8 @@ budget-v1-layouts: budget-v1-constraints
 	@mkdir -p $(HANDOFF_WORK)
 	$(budget_v1_make) final views LEVEL=aqm_slice || echo "budget version 1: layout of aqm_slice failed" >> $(HANDOFF_FAILED)
 	$(budget_v1_make) final views LEVEL=aqm_admit || echo "budget version 1: layout of aqm_admit failed" >> $(HANDOFF_FAILED)
-	$(budget_v1_make) final LEVEL=aqm_top || echo "budget version 1: layout of aqm_top failed" >> $(HANDOFF_FAILED)
+	$(budget_v1_make) final LEVEL=aqm_top ROUTE_GATE=open ROUTE_END_ITER=64 \
+	  || echo "budget version 1: layout of aqm_top failed" >> $(HANDOFF_FAILED)
 
 # ------------------------------------------------------------------------------
 # Flat timing runs
