@@ -999,6 +999,15 @@ top's own run over the top's (+1.0 ps there). That step now gives each
 such output a delay cell against the mean over every level's registers
 (the flat timing record, sections 6 and 7).
 
+The first run's layouts came from older commits. The hand-off rebuilds the
+layouts of version 1 from the checkout, with the same RTL, flow and
+floorplan and generated constraints of version 1, and its first flat run
+on them passes: setup +74.48 ps at SS and +300.95 ps at FF, hold
++16.65 ps at SS and +7.58 ps at FF in both modes, TNS 0 (hand-off
+``handoff_s9``, the flat timing record, section 9). Both partitions of
+version 1 miss in their own reading on exactly the inputs that version 2
+changed, so version 2 stays.
+
 10 Power
 ========
 

@@ -207,3 +207,93 @@ SS and +5.72 ps at FF in both modes, TNS 0 everywhere. The second flat run
 therefore passes on the closed layouts with budget version 2, against
 -11.04 ps of hold at FF before the top's output hold step (section 6) and
 -1,765.6 ps of setup at SS in the first run (section 2).
+
+9 First Flat Run Rebuilt from the Checkout
+==========================================
+
+The layouts of the first flat run (sections 1 and 2) came from older
+commits and cannot be rebuilt from a checkout. ``make handoff`` now rebuilds
+the layouts of budget version 1 from the checkout instead, and times them as
+its first flat run. ``flow/budget_v1.py`` writes the constraints of version 1
+from the committed ones: the partitions' inputs registered at the pin
+(``rsp_*`` and ``rst_n`` at the slice, ``dq_*``, ``nx_*`` and ``rst_n`` at the
+admission partition) take 800 ps again in place of 760 ps, and every other
+line is the same; the script stops unless it finds exactly the lines of the
+version 2 table (seen to stop when ``rst_n`` of the slice carried 770 ps).
+Every level is then built with those constraints in ``build/budget_v1``
+(``make budget-v1-layouts``, the variable ``SDC_DIR`` naming the
+constraints), the same RTL, flow and floorplan as the signed layouts. The
+top's own constraints are the same in both versions.
+
+The runs were made in the fresh clone of section 8, pulled to commits
+5fa1918 and caa5b11, whose builds of version 2 were found up to date. The
+layout table gives the flow's own final figures of each level of
+version 1 beside those of version 2. They are the layout stages' reading,
+whose port reference differs from sign-off's (the top of version 2 reads
+-64.9 ps there and +48.7 ps in ``so_top_s8``); no sign-off run was made on
+the layouts of version 1.
+
+============ ======================= ============= ============ ========= ==========
+Level        Run                     Setup at SS   Hold at FF   Cells     Router
+============ ======================= ============= ============ ========= ==========
+aqm_slice    ``budget_v1_slice``     -20.8 ps      +0.4 ps      18,414    0
+aqm_slice    version 2, make signoff -60.5 ps      -3.5 ps      18,674    0
+aqm_admit    ``budget_v1_admit``     -88.7 ps      -20.0 ps     25,400    0
+aqm_admit    version 2, make signoff -30.1 ps      -6.9 ps      25,604    0
+aqm_top      ``budget_v1_top``       -51.0 ps      +1.9 ps      45,499    0
+aqm_top      version 2, make signoff -64.9 ps      -5.8 ps      46,055    0
+============ ======================= ============= ============ ========= ==========
+
+The partitions took three to four minutes each, side by side, from
+synthesis to their views. Both partitions of version 1 miss in their own
+reading on exactly the inputs that version 2 changed, as their first whole
+runs did (``constraints/budgets_v2.rst``, section 1): the admission
+partition on ``dq_voq[7]`` (-88.7 ps), the slice on ``rsp_valid``
+(-20.8 ps). The partitions' abstracts are the same files in both versions,
+and only their timing views differ.
+
+Around the partitions of version 1 the top's global route overflowed by
+98 tracks on 60 edges, against 19 on 7 edges in version 2, and the route
+gate stopped it (``budget_v1_top_gate``). The congestion report places the
+overflow on ``cw2`` and ``cw3`` bus bits along the notch's line
+(x = 104 to 122 um, y = 143 to 241 um), the same region as version 2's; the
+placement had moved with the partitions' timing views (column north M6 at
+23% of its tracks against 14%). The top was therefore routed as a first
+full pass with the gate open (``ROUTE_GATE=open ROUTE_END_ITER=64``), as the
+top of the first flat run was, and ``make handoff`` builds it so. The router
+left 0 violations after 12 iterations in 17 minutes. The slew step placed 52
+and 3 repeaters; the output hold step found the mean clock arrival over
+every level's registers 3.0 ps after the top's own (14.6 ps in version 2)
+and placed no delay cell. The top took 45 minutes from global route to GDS.
+
+``make handoff HANDOFF_RUN=handoff_s9`` then found every layout of both
+versions up to date and wrote the hand-off in 3 minutes 8 seconds: 72
+files, nothing missing. Its first flat run, on the layouts of version 1 with
+the flow's SPEF read for every copy at both corners, passes:
+
+======= ====== ============= =========== ========== =========== =======
+Mode    Corner Setup WNS     Setup TNS   Hold WNS   Hold TNS    Verdict
+======= ====== ============= =========== ========== =========== =======
+func    SS     +74.48 ps     0           +16.65 ps  0           PASS
+func    FF     +300.95 ps    0           +7.58 ps   0           PASS
+shift   SS     +625.92 ps    0           +16.65 ps  0           PASS
+shift   FF     +758.22 ps    0           +7.58 ps   0           PASS
+======= ====== ============= =========== ========== =========== =======
+
+The worst setup crossing at SS runs from ``u_admit``'s head register file to
+``u_bank3``'s occupancy register (+74.48 ps); the packet inputs into the
+slices follow at +91.0 to +141.4 ps. The worst hold crossing at FF is the
+dequeue request into ``u_admit`` (+15.65 ps, ``dq_voq[2]``); the worst hold
+of all (+7.58 ps) lies on no path across a boundary. The same hand-off's
+second run repeats the figures of ``handoff_s8`` (setup +51.44 ps at SS,
+hold +6.04 ps at FF).
+
+The rebuilt first run thus passes, where the recorded one failed setup at
+SS by 1,765.6 ps (section 2). That record stands as the run that set
+version 2, on a top whose first routing left 439,693 violations; the
+rebuilt run shows what version 1 gives on the floorplan, tree and ECO steps
+of the closed design. Flat timing reads no port budget, so the two versions
+differ in it only through the layouts that each set of budgets led to.
+Version 2 stays the budget of the signed layouts: the 141 ps that
+version 1 leaves a partition for its registered inputs is what both
+partitions of version 1 miss in their own reading above.

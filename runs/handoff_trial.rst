@@ -84,3 +84,10 @@ rebuilds every level. The top is the older layout, built before the slices'
 keep pins moved, so its merged GDS is a test of the merge only, and the
 second flat run is set by that top's routing violations. No DRC or LVS ran
 on the hand-off's GDS.
+
+5 Later Change
+==============
+
+The variables ``FLAT_FIRST_RUN_<level>`` of this trial are gone. The first
+flat run now times layouts of budget version 1 that ``make handoff``
+rebuilds from the checkout (flat timing record, section 9).

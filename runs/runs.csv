@@ -184,3 +184,7 @@ so_top_s8,aqm_top,1a4d7ed,sign-off,48.7,0,48.7,1.1,19,0,6116.0,46046,top_route.r
 release_slice_s8,aqm_slice,1a4d7ed,sign-off (release bars),7.3,0,7.3,0.7,990,0,2568.6,18666,release.rst
 release_admit_s8,aqm_admit,1a4d7ed,sign-off (release bars),1.2,0,1.2,5.7,none,0,4361.1,25599,release.rst
 release_top_s8,aqm_top,1a4d7ed,sign-off (release bars),48.7,0,48.7,1.1,19,0,6116.0,46046,release.rst
+budget_v1_slice,aqm_slice,1a4d7ed,8_final,-20.8,-149.6,-20.8,0.4,not read,0,4390.8,18414,flat_timing.rst
+budget_v1_admit,aqm_admit,1a4d7ed,8_final,-88.7,-3619.6,-88.7,-20.0,not read,0,5700.2,25400,flat_timing.rst
+budget_v1_top_gate,aqm_top,1a4d7ed,7_global_route,-34.4,-40.6,-34.4,-6.7,98,not run,,,flat_timing.rst
+budget_v1_top,aqm_top,1a4d7ed,8_final,-51.0,-72.4,-51.0,1.9,98,0,57664.9,45499,flat_timing.rst

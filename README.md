@@ -75,6 +75,14 @@ Closed:
 - The second flat run passes in both modes at SS and FF on the closed
   layouts with budget version 2 (setup +50.08 ps, hold +5.72 ps;
   `runs/flat_timing.rst`, sections 7 and 8).
+- `make handoff` builds every view from a checkout, both flat runs
+  included: the first flat run now times layouts of budget version 1 that
+  it rebuilds from the checkout with generated constraints of version 1,
+  and passes (setup +74.48 ps at SS, hold +7.58 ps at FF; hand-off
+  `handoff_s9` at commit caa5b11, 72 files, nothing missing;
+  `runs/flat_timing.rst`, section 9). The first flat run recorded when
+  version 2 was set, on layouts of older commits, failed setup by
+  1,765.6 ps and stands in the same record, section 2.
 - The project's own checks pass scan shift at every level and chain,
   four-state reset, the expected failures, flat timing, utilization,
   channels and SLVT share, and each is seen to fail on a bad input.
@@ -83,10 +91,6 @@ Open besides the table:
 
 - The review finding on the last scan chain's hop through the notch corner
   stays open (`doc/design_review.rst`, section 5).
-- `make handoff` (hand-off `handoff_s8`, in the same clone after `make
-  signoff`) builds every view and the second flat run, which passes, and
-  fails only for the first flat run, whose layouts are of older commits and
-  cannot be rebuilt from this checkout (integration notes, section 2.1).
 - Whether the top's IR check should feed a partition's power in at one row
   of its pins, and whether the SRAMs' kit Liberty power should count beside
   the specification's macro figures, were not settled.
@@ -106,6 +110,7 @@ signoff` in one piece from a clean clone of commit 92457a1 (layout
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice +7.3 ps, admission +1.2 ps, top +48.7 ps | whole runs `so_slice_s8`, `so_admit_s8`, `so_top_s8` |
 | Hold at FF and TT, 8 ps | slack >= 0 | slice +0.7 ps (TT; +1.3 ps at FF), admission +5.7 ps, top +1.1 ps (FF) | the same runs |
 | Flat timing across the levels, budget version 2 | setup and hold >= 0 in both modes at SS and FF | setup +50.08 ps at SS, +280.95 ps at FF; hold +18.21 ps at SS, +5.72 ps at FF, in both modes | `make flat-timing` on those runs' netlists and parasitics, `runs/flat_timing.rst`, section 8 |
+| Flat timing across the levels, budget version 1 | both flat runs recorded | rebuilt from the checkout: setup +74.48 ps at SS, +300.95 ps at FF; hold +16.65 ps at SS, +7.58 ps at FF, in both modes (recorded first run on older commits: setup -1,765.6 ps at SS) | first flat run of `make handoff`, hand-off `handoff_s9`, `runs/flat_timing.rst`, sections 2 and 9 |
 | Placed setup at SS, ideal clocks | about 5% of the period (-47 ps) | slice +10.4 ps, admission +36.3 ps, top +5.0 ps (no endpoint fails) | run `place_slvt` (`make place-all`), `runs/placement.rst`, section 6 |
 | Throughput | >= 0.80 cells a cycle admitted and dequeued | 1.000 admitted, 0.915 dequeued; 0.963 with one slice's VOQs drained alone | bench run `workload`, sign-off bench check |
 | Decision to its slice | within 14 cycles of the last beat | at most 14 cycles at the slice's pins | every bench run |
@@ -163,11 +168,13 @@ that each must fail on). Other targets: `make synth`, `make place`,
 `make congestion-picture`. Results go to `build/`, which may be a link to a
 cache folder.
 
-`make handoff` rebuilds every level to its final views and collects the GDS,
-LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, both budget versions and
-both flat timing reports into `build/handoff/`, with a manifest. It fails on
-anything missing, and from a clean checkout on the first flat run, whose
-layouts are of older commits (integration notes, section 2).
+`make handoff` rebuilds every level to its final views, rebuilds the
+layouts of port budget version 1 in `build/budget_v1/` from constraints
+that `flow/budget_v1.py` generates (`make budget-v1-layouts`, about
+50 minutes more), times both flat runs and collects the GDS, LEF, Liberty
+at SS, TT and FF, netlists, SPEF, SDC, both budget versions with their
+constraints and both flat timing reports into `build/handoff/`, with a
+manifest. It fails on anything missing (integration notes, section 2).
 
 ## Repository
 
