@@ -47,8 +47,10 @@ Release 1.0 was run from the same clone after `make signoff`, at commit
 `aqm_slice` and `aqm_admit` and `SIGNOFF FAIL` for `aqm_top` on static IR
 drop alone, 29 groups passing (`runs/release.rst`). The port budgets are at
 version 2 (`constraints/budgets_v2.rst`). The last `.ci/run` on a clean
-clone passed on commit 9cfc280, whose flow and RTL are those of the
-release, in 15 minutes 5 seconds.
+clone passed on commit 0783a34, in 16 minutes 11 seconds; its RTL is the
+release's, and its flow differs from the release's only in the hand-off's
+layouts of budget version 1 and in naming the constraints' folder, whose
+default builds the release's layouts unchanged.
 
 Closed:
 
