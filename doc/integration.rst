@@ -73,7 +73,10 @@ commits. The hand-off ``handoff_s9`` of commit caa5b11, in the same clone,
 found the layouts of version 2 up to date, so that their views are the
 same files, built the layouts of version 1 (section 2.1) and wrote 72
 files with nothing missing, in 3 minutes 8 seconds once those layouts
-stood.
+stood. ``make handoff`` from a fresh clone of caa5b11 with an empty home
+folder (``handoff_s9_clean``) built every level of both versions and both
+flat runs in one piece in 7,744 s (2 hours 9 minutes) and wrote the same
+72 files, each with the SHA-256 of ``handoff_s9``.
 
 ========= ============================= ================ ===============
 Level     Layout run                    Sign-off run     Flow
@@ -433,13 +436,8 @@ data at each such stage. No chain ends on the first stage of a synchroniser.
 
 The following was not run or not checked.
 
-- ``make handoff`` ran in the clean clone of 92457a1 after ``make signoff``
-  (``handoff_s8``) and again at caa5b11 (``handoff_s9``), whose layouts of
-  version 2 it found up to date. A ``make handoff`` from a clean checkout
-  in one piece, with the layouts of version 1 built inside it, was not run;
-  those layouts were built by the same commands just before
-  (section 2.1). No DRC or LVS was run on the hand-off GDS itself;
-  sign-off's runs judged the same layouts' GDS.
+- No DRC or LVS was run on the hand-off GDS itself; sign-off's runs
+  judged the same layouts' GDS.
 - The layouts of budget version 1 had no sign-off run; only the flow's own
   figures and the first flat run judged them.
 - The top's Liberty view leaves out the path exceptions with ``-to`` (the

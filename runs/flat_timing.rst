@@ -288,6 +288,12 @@ of all (+7.58 ps) lies on no path across a boundary. The same hand-off's
 second run repeats the figures of ``handoff_s8`` (setup +51.44 ps at SS,
 hold +6.04 ps at FF).
 
+``make handoff HANDOFF_RUN=handoff_s9_clean`` from a fresh clone of caa5b11
+with an empty home folder then built every level of both versions from
+nothing in one piece, in 7,744 s, and gave the same DEF of every level and
+the same 72 hand-off files, each with the SHA-256 of ``handoff_s9``, so the
+same flat figures.
+
 The rebuilt first run thus passes, where the recorded one failed setup at
 SS by 1,765.6 ps (section 2). That record stands as the run that set
 version 2, on a top whose first routing left 439,693 violations; the

@@ -81,7 +81,8 @@ Closed:
   included: the first flat run now times layouts of budget version 1 that
   it rebuilds from the checkout with generated constraints of version 1,
   and passes (setup +74.48 ps at SS, hold +7.58 ps at FF; hand-off
-  `handoff_s9` at commit caa5b11, 72 files, nothing missing;
+  `handoff_s9` at commit caa5b11, 72 files, nothing missing, and the
+  same 72 files from a fresh clone in one piece in 2 hours 9 minutes;
   `runs/flat_timing.rst`, section 9). The first flat run recorded when
   version 2 was set, on layouts of older commits, failed setup by
   1,765.6 ps and stands in the same record, section 2.
