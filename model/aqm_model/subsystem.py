@@ -367,6 +367,8 @@ class AqmModel:
         reason = ""
         if profile_index >= self.drop_profiles:
             reason = "map"
+        elif self.frozen[voq]:
+            reason = "frozen"
         elif slot is None:
             reason = "pointer"
         elif self.free_count() <= LOW_POINTERS:

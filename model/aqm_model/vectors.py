@@ -653,7 +653,7 @@ def ecc_program():
     program.dequeue(62)
     program.read(REG_STATUS)
 
-    program.packet(3, 61, 0, 100, expect=1)
+    program.packet(3, 61, 0, 100, expect=0)
     program.packet(3, 63, 0, 100, expect=1)
     program.settle()
     program.dequeue(61)

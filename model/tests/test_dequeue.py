@@ -70,6 +70,24 @@ def test_double_bit_error_freezes_voq():
     assert model.dequeue(21).kind == "empty"
 
 
+def test_frozen_voq_refuses_cells():
+    model = open_model()
+    model.apb_write(REG_ECC_INJECT, 2)
+    model.request(0, 24, 0, True, True, 60)
+    model.request(1, 24, 0, True, False, 240)
+    assert model.dequeue(24).kind == "error"
+    free = model.apb_read(REG_FREE_COUNT)[0]
+    late = model.request(1, 24, 0, False, True, 10)
+    assert not late.admit and late.reason == "frozen" and late.marker
+    replies = model.send_packet(2, 24, 0, 500)
+    assert [reply.reason for reply in replies] == ["frozen", "packet", "packet"]
+    assert not any(reply.marker for reply in replies)
+    assert model.apb_read(REG_FREE_COUNT)[0] == free - 1
+    assert model.request(3, 25, 0, True, True, 60).admit
+    model.core_reset()
+    assert model.dequeue(24).kind == "empty"
+
+
 def test_release_returns_pointer():
     model = open_model()
     before = model.apb_read(REG_FREE_COUNT)[0]

@@ -315,6 +315,7 @@ module aqm_admit #(
   logic event_admit;
   logic event_drop;
   logic event_trim;
+  logic [255:0] frozen;
 
   aqm_admit_pipe u_pipe (
     .clk               (clk),
@@ -327,6 +328,7 @@ module aqm_admit #(
     .select_last       (select_last),
     .select_bytes      (select_bytes),
     .select_profile    (select_profile),
+    .frozen            (frozen),
     .lookup_profile    (lookup_profile),
     .lookup_dp         (lookup_dp),
     .lookup_ok         (lookup_ok),
@@ -406,6 +408,7 @@ module aqm_admit #(
     .copy_wr_addr       (copy_wr_addr),
     .copy_wr_data       (copy_wr_data),
     .copy_wr_mask       (copy_wr_mask),
+    .frozen             (frozen),
     .uncorrectable_seen (uncorrectable_seen),
     .frozen_voq         (frozen_voq)
   );

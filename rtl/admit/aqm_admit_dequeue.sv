@@ -40,6 +40,7 @@ module aqm_admit_dequeue (
   output logic [63:0] copy_wr_data,
   output logic [63:0] copy_wr_mask,
 
+  output logic [255:0] frozen,
   output logic        uncorrectable_seen,
   output logic [7:0]  frozen_voq
 );
@@ -98,7 +99,6 @@ module aqm_admit_dequeue (
 
   logic [12:0] forward_head;
   logic [15:0] forward_count;
-  logic [255:0] frozen;
 
   // ---------------------------------------------------------------------------
   // Input registers

@@ -17,6 +17,9 @@ module aqm_admit_pipe (
   input  logic [7:0]  select_bytes,
   input  logic [3:0]  select_profile,
 
+  // Frozen VOQs, refused like an unknown profile
+  input  logic [255:0] frozen,
+
   // Profile lookup
   output logic [3:0]  lookup_profile,
   output logic [1:0]  lookup_dp,
@@ -117,6 +120,7 @@ module aqm_admit_pipe (
   logic        a2_last;
   logic [7:0]  a2_bytes;
   logic        a2_profile_ok;
+  logic        a2_frozen;
   logic [15:0] a2_min;
   logic [15:0] a2_max;
   logic [7:0]  a2_slope;
@@ -215,6 +219,7 @@ module aqm_admit_pipe (
     a2_last        <= a1_last;
     a2_bytes       <= a1_bytes;
     a2_profile_ok  <= lookup_ok;
+    a2_frozen      <= frozen[a1_voq];
     a2_min         <= lookup_min;
     a2_max         <= lookup_max;
     a2_slope       <= lookup_slope;
@@ -281,7 +286,7 @@ module aqm_admit_pipe (
     a3_first         <= a2_first;
     a3_last          <= a2_last;
     a3_bytes         <= a2_bytes;
-    a3_profile_ok    <= a2_profile_ok;
+    a3_profile_ok    <= a2_profile_ok & ~a2_frozen;
     a3_tail_limit    <= a2_tail_limit;
     a3_has_pointer   <= a2_has_pointer;
     a3_pointer       <= a2_pointer;

@@ -21,8 +21,9 @@ module aqm_apb_core
   output logic [31:0] response_rdata,
 
   output logic        traffic_en,
-  output logic [1:0]  ecc_inject,
-  input  logic        ecc_inject_done,
+  output logic        ecc_write,
+  output logic [1:0]  ecc_write_bits,
+  input  logic [1:0]  ecc_armed,
   input  logic        deq_event,
   input  logic        corr_event,
   input  logic        uncorr_event,
@@ -133,7 +134,6 @@ module aqm_apb_core
   logic        deq_pulse;
   logic        corr_pulse;
   logic        uncorr_pulse;
-  logic        done_pulse;
   logic        uncorrectable_seen;
   logic [31:0] deq_count;
   logic [31:0] corr_count;
@@ -156,32 +156,35 @@ module aqm_apb_core
       deq_pulse    <= 1'b0;
       corr_pulse   <= 1'b0;
       uncorr_pulse <= 1'b0;
-      done_pulse   <= 1'b0;
     end else begin
       deq_pulse    <= deq_event;
       corr_pulse   <= corr_event;
       uncorr_pulse <= uncorr_event;
-      done_pulse   <= ecc_inject_done;
     end
     free_pointers <= free_count;
   end
 
-  // A write to ECC_INJECT wins over the done pulse of an earlier injection.
+  // ECC_INJECT is held by the descriptor writer, which each write arms once.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ecc_write <= 1'b0;
+    end else begin
+      ecc_write <= own_write && is_ecc;
+    end
+    if (own_write && is_ecc) begin
+      ecc_write_bits <= cfg_wdata[1:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       traffic_en         <= 1'b0;
-      ecc_inject         <= '0;
       uncorrectable_seen <= 1'b0;
       deq_count          <= '0;
       corr_count         <= '0;
     end else begin
       if (own_write && is_ctrl) begin
         traffic_en <= cfg_wdata[0];
-      end
-      if (own_write && is_ecc) begin
-        ecc_inject <= cfg_wdata[1:0];
-      end else if (done_pulse) begin
-        ecc_inject <= '0;
       end
       if (uncorr_pulse) begin
         uncorrectable_seen <= 1'b1;
@@ -197,7 +200,7 @@ module aqm_apb_core
       own_rdata = {31'd0, traffic_en};
     end
     if (is_ecc) begin
-      own_rdata = {30'd0, ecc_inject};
+      own_rdata = {30'd0, ecc_armed};
     end
     if (is_deq) begin
       own_rdata = deq_count;

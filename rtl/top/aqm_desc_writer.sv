@@ -36,8 +36,9 @@ module aqm_desc_writer
   input  logic [11:0] init_next,
 
   // Error injection
-  input  logic [1:0]  ecc_inject,
-  output logic        ecc_inject_done,
+  input  logic        ecc_write,
+  input  logic [1:0]  ecc_write_bits,
+  output logic [1:0]  ecc_armed,
 
   // Lanes to the banks
   output logic [3:0]  lane_a_valid,
@@ -81,9 +82,8 @@ module aqm_desc_writer
   // the head of its bank's free list, which the free lists keep encoded.
   descriptor_t early_data;
   logic [38:0] early_code;
-  logic        inject_taken;
+  logic [1:0]  inject_bits;
   logic        inject_early;
-  logic        inject_late;
   logic [1:0]  inject_flip;
 
   always_comb begin
@@ -101,21 +101,20 @@ module aqm_desc_writer
     .codeword (early_code)
   );
 
-  // One injection per register write: it is held off until the request is
-  // cleared, whenever the register block clears it. The choice is made one
-  // cycle before the write, and the done pulse keeps its cycle.
-  assign inject_early = early_valid & early_cell & (|ecc_inject) & ~inject_taken;
-  assign inject_flip  = {inject_early & ecc_inject[1], inject_early};
+  // Each register write arms one injection, taken by the first link after
+  // it. The write is seen ahead of the armed value, so that a link in the
+  // cycle after the write takes it.
+  assign inject_bits  = ecc_write ? ecc_write_bits : ecc_armed;
+  assign inject_early = early_valid & early_cell & (|inject_bits);
+  assign inject_flip  = {inject_early & inject_bits[1], inject_early};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      inject_taken    <= 1'b0;
-      inject_late     <= 1'b0;
-      ecc_inject_done <= 1'b0;
+      ecc_armed <= '0;
+    end else if (inject_early) begin
+      ecc_armed <= '0;
     end else begin
-      inject_taken    <= (inject_taken | inject_early) & (|ecc_inject);
-      inject_late     <= inject_early;
-      ecc_inject_done <= inject_late;
+      ecc_armed <= inject_bits;
     end
   end
 

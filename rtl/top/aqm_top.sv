@@ -415,8 +415,9 @@ module aqm_top
   // ---------------------------------------------------------------------------
   // Register block
   // ---------------------------------------------------------------------------
-  logic [1:0]  ecc_inject;
-  logic        ecc_inject_done;
+  logic        ecc_write;
+  logic [1:0]  ecc_write_bits;
+  logic [1:0]  ecc_armed;
   logic        deq_event;
   logic        corr_event;
   logic        uncorr_event;
@@ -449,8 +450,9 @@ module aqm_top
     .rst_n           (top_rst_n),
     .core_ready      (core_ready),
     .traffic_en      (traffic_en),
-    .ecc_inject      (ecc_inject),
-    .ecc_inject_done (ecc_inject_done),
+    .ecc_write       (ecc_write),
+    .ecc_write_bits  (ecc_write_bits),
+    .ecc_armed       (ecc_armed),
     .deq_event       (deq_event),
     .corr_event      (corr_event),
     .uncorr_event    (uncorr_event | refill_uncorrectable_held),
@@ -543,8 +545,9 @@ module aqm_top
     .init_write      (init_write),
     .init_index      (init_index),
     .init_next       (init_next),
-    .ecc_inject      (ecc_inject),
-    .ecc_inject_done (ecc_inject_done),
+    .ecc_write       (ecc_write),
+    .ecc_write_bits  (ecc_write_bits),
+    .ecc_armed       (ecc_armed),
     .lane_a_valid    (lane_a_valid),
     .lane_a_index    (lane_a_index),
     .lane_a_word     (lane_a_word),
