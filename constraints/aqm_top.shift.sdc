@@ -19,9 +19,11 @@ set_clock_uncertainty -hold  8  [get_clocks {clk apb_clk}]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The descriptor banks have a typical view only, so their delays take 10% each way.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_2048x39]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_2048x39]
+# Every SRAM has a typical view only, so its delays take 10% each way. The
+# register files lie inside the partitions and are timed here when the levels
+# are read flat.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeregfile_64x64 */fakeregfile_128x64}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeregfile_64x64 */fakeregfile_128x64}]
 
 # ------------------------------------------------------------------------------
 # Mode
