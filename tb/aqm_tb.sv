@@ -261,6 +261,7 @@ module aqm_tb;
   bit          head_known [VOQS];
   logic [12:0] head_pointer [VOQS];
   bit          frozen [VOQS];
+  longint      frozen_since [VOQS];
   int          in_flight [VOQS];
   longint      last_accept [VOQS];
   kind_t       last_kind [VOQS];
@@ -483,6 +484,26 @@ module aqm_tb;
     end
   endfunction
 
+  // A cell of a frozen VOQ whose last beat was accepted FREEZE_LEAD cycles
+  // before the error answer that froze it, or later, must be refused. The
+  // outcome of an earlier cell is free.
+  function automatic void check_frozen_admission(int s, expected_t front);
+    int     last_byte;
+    longint key;
+    if (!frozen[front.voq]) begin
+      return;
+    end
+    last_byte = PAYLOAD_BYTES * (front.next_cell + 1);
+    if (last_byte > front.length) begin
+      last_byte = front.length;
+    end
+    key = longint'(front.number) * 256 + (last_byte - 1) / BEAT_BYTES;
+    if (beat_accepted.exists(key) && beat_accepted[key] >= frozen_since[front.voq] - FREEZE_LEAD) begin
+      fail($sformatf("cw%0d cell %0d of voq %0d admitted, its last input beat came in cycle %0d and the error answer that froze the voq in %0d",
+                     s, front.next_cell, front.voq, beat_accepted[key], frozen_since[front.voq]));
+    end
+  endfunction
+
   // The cell must be the next one of the front packet, or the first cell of
   // a later packet when the cells between them were refused.
   function automatic void cell_complete(int s);
@@ -535,6 +556,7 @@ module aqm_tb;
 
     front = expected_queue[s][0];
     check_latency(s, front);
+    check_frozen_admission(s, front);
     front.next_cell++;
     expected_queue[s][0] = front;
     cells_admitted++;
@@ -676,6 +698,7 @@ module aqm_tb;
       last_activity = cycle;
       entry.announced = cycle;
       entry.corrupt   = 1'b0;
+      entry.suspect   = 1'b0;
       if (written_queue.size() > 0 && written_queue[0].beat0 + ANNOUNCE_DELAY == cycle) begin
         written = written_queue.pop_front();
         if (written.voq != dq_enq_voq) begin
@@ -782,7 +805,7 @@ module aqm_tb;
     if (request.too_soon || frozen[voq]) begin
       expected = KIND_ERROR;
     end else if (has_entry && entry.announced <= request.accepted + ANNOUNCE_SEEN) begin
-      expected = entry.corrupt ? KIND_ERROR : entry.kind;
+      expected = entry.corrupt || entry.suspect && got == KIND_ERROR ? KIND_ERROR : entry.kind;
       if (entry.announced > request.accepted) begin
         announce_meetings[entry.announced - request.accepted]++;
       end
@@ -811,8 +834,9 @@ module aqm_tb;
         if ({dq_rsp_ptr, dq_rsp_bytes, dq_rsp_slice, dq_rsp_eop, dq_rsp_trim} != '0) begin
           fail($sformatf("%s: error answer with fields set (%s)", where, response_text()));
         end
-        if (!request.too_soon && !frozen[voq] && has_entry && entry.corrupt) begin
-          frozen[voq] = 1'b1;
+        if (!request.too_soon && !frozen[voq] && has_entry && (entry.corrupt || entry.suspect)) begin
+          frozen[voq]       = 1'b1;
+          frozen_since[voq] = cycle;
         end
       end
 
@@ -1233,6 +1257,7 @@ module aqm_tb;
       head_known[voq]       = 1'b1;
       head_pointer[voq]     = placeholder(8'(voq));
       frozen[voq]           = 1'b0;
+      frozen_since[voq]     = 0;
       in_flight[voq]        = 0;
       last_accept[voq]      = -100;
       markers_expected[voq] = 0;
@@ -1781,6 +1806,14 @@ module aqm_tb;
     drain(8'd255);
   endtask
 
+  // Core reset between two parts of one run. The scheduler is stopped first,
+  // because the part before may leave it requesting on its own.
+  task automatic restart_core();
+    sched_mode = SCHED_OFF;
+    core_reset(16);
+    wait_core_ready();
+  endtask
+
   // Drains every queue, returns every pointer and compares the counters
   task automatic final_checks(input bit check_corrections = 1'b1,
                               input bit return_pointers = 1'b1);
@@ -2244,6 +2277,10 @@ module aqm_tb;
     settle();
     commit_swaps();
     final_checks();
+
+    // Re-armed injections from a clean core
+    restart_core();
+    run_ecc_rearm();
   endtask
 
   // Every VOQ takes one cell from the free lists and is read once more
@@ -2784,6 +2821,283 @@ module aqm_tb;
     final_checks(1'b1, 1'b0);
   endtask
 
+  // An uncorrectable head freezes its VOQ. Every cell of that VOQ whose last
+  // beat comes FREEZE_LEAD cycles before the error answer or later is refused
+  // and takes no pointer, a packet in progress is trimmed, and other VOQs are
+  // admitted.
+  task automatic run_frozen_voq();
+    logic [7:0]  voq;
+    logic [7:0]  other;
+    int          spanning;
+    int          length;
+    int          admitted;
+    int          refused;
+    logic [31:0] admit_count;
+    logic [31:0] drop_count;
+    logic [31:0] free_count;
+    longint      start;
+
+    base_config();
+    primers();
+
+    // Head linked with bits 0 and 1 flipped
+    voq = 8'(random_range(0, 254));
+    reg_write(REG_ECC_INJECT, 32'd2);
+    send(0, voq, 2'd0, random_range(1, PAYLOAD_BYTES), 0, 1);
+    settle();
+    reg_check(REG_ECC_INJECT, 32'd0);
+    voq_queue[voq][0].corrupt = 1'b1;
+
+    // A long packet decided across the freeze
+    spanning = packet_number;
+    send(1, voq, 2'd1, 40 * PAYLOAD_BYTES);
+    start = cycle;
+    while (voq_queue[voq].size() < 4 && cycle - start < 2000) begin
+      @(negedge clk);
+    end
+    dequeue_once(voq);
+    if (!frozen[voq]) begin
+      fail($sformatf("voq %0d answered %s to its uncorrectable head", voq,
+                     kind_name(last_kind[voq])));
+    end
+    reg_check(REG_STATUS, 32'h0000_0003 | 32'(voq) << 8);
+    settle();
+    if (records.exists(spanning) && records[spanning].admitted == records[spanning].cells) begin
+      fail($sformatf("voq %0d: all %0d cells of the packet in progress at the freeze admitted",
+                     voq, records[spanning].cells));
+    end
+
+    // Cells of the frozen VOQ alone take no pointer
+    release_all();
+    reg_read(REG_ADMIT_COUNT, admit_count);
+    reg_read(REG_DROP_COUNT, drop_count);
+    reg_read(REG_FREE_COUNT, free_count);
+    refused = 0;
+    for (int i = 0; i < 8; i++) begin
+      length = random_range(1, 4 * PAYLOAD_BYTES);
+      send(i % SLICES, voq, 2'(i), length, random_range(0, 20), 0);
+      refused += cell_count(length);
+    end
+    settle();
+    reg_check(REG_ADMIT_COUNT, admit_count);
+    reg_check(REG_DROP_COUNT, drop_count + 32'(refused));
+    reg_check(REG_FREE_COUNT, free_count);
+
+    // Other VOQs beside it are admitted in full
+    admitted = 0;
+    for (int i = 0; i < 16; i++) begin
+      length = random_range(1, 4 * PAYLOAD_BYTES);
+      other  = 8'((int'(voq) + 1 + i) % 255);
+      if (i % 2 == 0) begin
+        send(i % SLICES, voq, 2'd0, length, 0, 0);
+        refused += cell_count(length);
+      end else begin
+        send(i % SLICES, other, 2'd0, length, 0, cell_count(length));
+        admitted += cell_count(length);
+      end
+    end
+    settle();
+    reg_check(REG_ADMIT_COUNT, admit_count + 32'(admitted));
+    reg_check(REG_DROP_COUNT, drop_count + 32'(refused));
+    final_checks(1'b0);
+    reg_check(REG_STATUS, 32'h0000_0003 | 32'(voq) << 8);
+  endtask
+
+  // ECC_INJECT rewritten while the cell that takes the first injection is
+  // being linked. Each trial must end with the register at 0 and with either
+  // one injection of the second value on the first cell (the second write
+  // came first) or the first value on it and the second on the next cell.
+  localparam int REARM_TRIALS = 160;
+
+  function automatic logic [7:0] unfrozen_voq(logic [7:0] taken [$]);
+    int voq;
+    bit free;
+    for (int attempt = 0; attempt < 4 * VOQS; attempt++) begin
+      voq  = random_range(0, 254);
+      free = !frozen[voq] && voq_queue[voq].size() == 0;
+      foreach (taken[i]) begin
+        free &= int'(taken[i]) != voq;
+      end
+      if (free) begin
+        return 8'(voq);
+      end
+    end
+    fail("no VOQ left that is empty and not frozen");
+    return 8'd0;
+  endfunction
+
+  task automatic wait_announced(input logic [7:0] voq);
+    longint start;
+    start = cycle;
+    while (voq_queue[voq].size() == 0) begin
+      @(negedge clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("the cell for voq %0d was never announced", voq));
+        break;
+      end
+    end
+  endtask
+
+  // 0 for a clean cell, else the ECC_INJECT value that it took
+  task automatic injection_seen(input logic [7:0] voq, inout logic [31:0] corrections,
+                                output int value);
+    logic [31:0] count;
+    value = 0;
+    if (voq_queue[voq].size() == 0) begin
+      return;
+    end
+    voq_queue[voq][0].suspect = 1'b1;
+    dequeue_once(voq);
+    if (last_kind[voq] == KIND_ERROR) begin
+      value = 2;
+      return;
+    end
+    reg_read(REG_CORR_COUNT, count);
+    if (count - corrections > 1) begin
+      fail($sformatf("one dequeue of voq %0d took CORR_COUNT from %0d to %0d", voq,
+                     corrections, count));
+    end
+    value = count != corrections ? 1 : 0;
+    corrections = count;
+  endtask
+
+  task automatic run_ecc_rearm();
+    logic [31:0] data;
+    logic [31:0] corrections;
+    logic [7:0]  voqs [$];
+    int          first_value;
+    int          second_value;
+    int          cell_offset;
+    int          write_offset;
+    int          cell_slice;
+    int          cell_length;
+    int          seen [3];
+    longint      sent;
+    longint      second_start;
+    longint      second_done;
+    longint      announced;
+    bit          replaced;
+    bit          kept;
+    int          replaced_trials;
+    int          kept_trials;
+    int          first_frozen;
+
+    base_config();
+    primers();
+
+    // A write of 0 disarms
+    reg_write(REG_ECC_INJECT, 32'd1);
+    reg_check(REG_ECC_INJECT, 32'd1);
+    reg_write(REG_ECC_INJECT, 32'd0);
+    reg_check(REG_ECC_INJECT, 32'd0);
+    send(0, 8'd0, 2'd0, 100, 0, 1);
+    wait_announced(8'd0);
+    corrections = 0;
+    injection_seen(8'd0, corrections, seen[0]);
+    if (seen[0] != 0) begin
+      fail("a cell linked after ECC_INJECT was written 0 took an injection");
+    end
+
+    replaced_trials = 0;
+    kept_trials     = 0;
+    first_frozen    = -1;
+    for (int trial = 0; trial < REARM_TRIALS; trial++) begin
+      voqs.delete();
+      for (int i = 0; i < 3; i++) begin
+        voqs.push_back(unfrozen_voq(voqs));
+      end
+      first_value  = random_range(1, 2);
+      second_value = random_range(1, 2);
+      cell_offset  = random_range(0, 60);
+      write_offset = random_range(0, 40);
+      cell_slice   = random_range(0, SLICES - 1);
+      cell_length  = random_range(1, PAYLOAD_BYTES);
+
+      // Second write against the link of the first cell
+      reg_write(REG_ECC_INJECT, 32'(first_value));
+      fork
+        begin
+          wait_cycles(cell_offset);
+          sent = cycle;
+          send(cell_slice, voqs[0], 2'd0, cell_length, 0, 1);
+        end
+        begin
+          wait_cycles(write_offset);
+          second_start = cycle;
+          reg_write(REG_ECC_INJECT, 32'(second_value));
+          second_done = cycle;
+        end
+      join
+      wait_announced(voqs[0]);
+      announced = voq_queue[voqs[0]][0].announced;
+
+      // Two more links, in this order
+      cell_slice = random_range(0, SLICES - 1);
+      send(cell_slice, voqs[1], 2'd0, random_range(1, PAYLOAD_BYTES), 0, 1);
+      send(cell_slice, voqs[2], 2'd0, random_range(1, PAYLOAD_BYTES), 0, 1);
+      wait_announced(voqs[1]);
+      wait_announced(voqs[2]);
+      reg_read(REG_ECC_INJECT, data);
+      if (data != 0) begin
+        fail($sformatf("trial %0d: ECC_INJECT reads %0d after three links (writes of %0d and %0d, cell %0d and second write %0d cycles after the first)",
+                       trial, data, first_value, second_value, cell_offset, write_offset));
+        reg_write(REG_ECC_INJECT, 32'd0);
+      end
+
+      // Which cells took which bits
+      for (int i = 0; i < 3; i++) begin
+        injection_seen(voqs[i], corrections, seen[i]);
+        if (seen[i] == 2 && first_frozen < 0) begin
+          first_frozen = voqs[i];
+        end
+      end
+      replaced = seen[0] == second_value && seen[1] == 0 && seen[2] == 0;
+      kept     = seen[0] == first_value && seen[1] == second_value && seen[2] == 0;
+      if (second_start > announced) begin
+        replaced = 1'b0;
+      end
+      if (second_done < sent) begin
+        kept = 1'b0;
+      end
+      replaced_trials += replaced;
+      kept_trials     += kept;
+      if (!replaced && !kept) begin
+        fail($sformatf("trial %0d: cells took %0d, %0d and %0d after writes of %0d and %0d (cell %0d and second write %0d cycles after the first, write from cycle %0d to %0d, cell announced in %0d)",
+                       trial, seen[0], seen[1], seen[2], first_value, second_value, cell_offset,
+                       write_offset, second_start, second_done, announced));
+      end
+    end
+    note($sformatf("%0d trials: the second write replaced the first in %0d, both injected in %0d",
+                   REARM_TRIALS, replaced_trials, kept_trials));
+    if (replaced_trials == 0 || kept_trials == 0) begin
+      fail("the trials did not reach both orders of the second write and the first link");
+    end
+
+    final_checks(1'b0);
+    reg_check(REG_CORR_COUNT, corrections);
+    if (first_frozen >= 0) begin
+      reg_check(REG_STATUS, 32'h0000_0003 | 32'(first_frozen) << 8);
+    end
+  endtask
+
+  task automatic test_ecc();
+    test_program("ecc", 1'b0);
+
+    // Frozen VOQ admission from a clean core
+    restart_core();
+    run_frozen_voq();
+  endtask
+
+  task automatic test_frozen_voq();
+    power_up();
+    run_frozen_voq();
+  endtask
+
+  task automatic test_ecc_rearm();
+    power_up();
+    run_ecc_rearm();
+  endtask
+
   // A packet has no length limit, so its cell index wraps past 255.
   task automatic test_long_packet();
     power_up();
@@ -2830,11 +3144,13 @@ module aqm_tb;
       "empty":       test_empty();
       "dq_limit":    test_dq_limit();
       "apb":         test_apb();
-      "ecc":         test_program("ecc", 1'b0);
+      "ecc":         test_ecc();
       "reset_core":  test_reset_core();
       "reset_apb":   test_reset_apb();
       "reset_min":   test_reset_min();
       "ptr_low":     test_ptr_low();
+      "frozen_voq":  test_frozen_voq();
+      "ecc_rearm":   test_ecc_rearm();
       "long_packet": test_long_packet();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase

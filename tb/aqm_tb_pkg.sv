@@ -29,6 +29,7 @@ package aqm_tb_pkg;
   localparam int DEQUEUE_SPACING = 4;
   localparam int INPUT_GAP_BEAT  = 12;    // of every 15 beats, followed by one idle cycle
   localparam int TLAST_IDLE      = 4;
+  localparam int FREEZE_LEAD     = 3;     // cycles before the freezing error answer from which a last beat is refused
 
   // ===========================================================================
   // Register map
@@ -138,6 +139,7 @@ package aqm_tb_pkg;
     bit          eop;
     longint      announced;
     bit          corrupt;
+    bit          suspect;
   } entry_t;
 
   typedef struct {
