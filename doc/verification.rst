@@ -119,6 +119,10 @@ clock edges at which the bench samples the pins.
      - an error answer for a request one to three cycles after another for its VOQ, and for
        every request to a frozen VOQ
      - 9.4
+   * - frozen VOQs
+     - no cell of a frozen VOQ admitted whose last beat was accepted three cycles before the
+       error answer that froze it, or later
+     - 6.2
    * - pointer ownership
      - no cell-write beat to a pointer held by the fabric or still queued, one owner for
        every pointer
@@ -227,16 +231,24 @@ Review, section 2, and the second review's cases as in its section 4.
        while four slices send to one map word, one commit moves that word from profile 1 to
        profile 2 (or back) and swaps their tail limits of 0 and 65,535, for each of the 32
        words. A cell decided with the new map and the old profiles, or the reverse, would
-       be refused, so no cell may be refused
-     - minor point on shadows, section 9.8
+       be refused, so no cell may be refused. After a core reset, ECC_INJECT written 0
+       disarms, then 160 trials of a write of 1 or 2, a single-cell packet 0 to 60 cycles
+       later and a second write 0 to 40 cycles later. After two more links ECC_INJECT reads
+       0, and the dequeues show the second value on the first cell alone or the first value
+       on it and the second on the next
+     - minor point on shadows, section 9.8, re-armed injection, section 7.4
    * - ecc
      - model program: ECC_INJECT bit 0 corrected and counted, bit 1 answered with the error
        flag, the VOQ frozen and named in STATUS, a second frozen VOQ leaving STATUS
-       unchanged, other VOQs served. Both injections again while requests to four bank 3
-       VOQs in every cycle hold the injected write in that bank's write queue. Last, three
-       cells with a corrected error each take four requests one, two or three cycles apart,
-       and only the first request of each group dequeues and counts in CORR_COUNT
-     - minor point on uncorrectable heads, section 9.4
+       unchanged, a packet to a frozen VOQ refused, other VOQs served. Both injections again
+       while requests to four bank 3 VOQs in every cycle hold the injected write in that
+       bank's write queue. Three cells with a corrected error each take four requests one,
+       two or three cycles apart, and only the first request of each group dequeues and
+       counts in CORR_COUNT. After a core reset, an uncorrectable head freezes a VOQ while a
+       40-cell packet to it is decided. Every cell whose last beat comes three cycles before
+       the error answer or later is refused, and the packet is trimmed. Later cells to the
+       VOQ raise DROP_COUNT alone and take no pointer, while other VOQs are admitted in full
+     - minor point on uncorrectable heads, section 9.4, frozen VOQ admission, section 6.2
    * - reset_core
      - core reset alone in mid-traffic with pointers held, an APB access, a request and
        releases in the first cycle after it. Held pointers are offered until TRAFFIC_EN and
@@ -263,7 +275,10 @@ Review, section 2, and the second review's cases as in its section 4.
        slices keep sending
      - case 3, minor point on the reserve, finding 5
 
-A thirteenth run, long_packet, sends packets of 258 and 300 cells, whose cell
+The steps after the core reset in the ecc and apb runs can also be run alone
+from power-up, with ``+test=frozen_voq`` and ``+test=ecc_rearm``.
+
+One more run, long_packet, sends packets of 258 and 300 cells, whose cell
 index wraps past 255, and expects every cell admitted. On the RTL as of commit
 321be24 it failed, because cell 256 of a packet was taken as a first cell and
 admission's packet-order assertion fired. The slice's cutter now keeps a flag
@@ -286,10 +301,11 @@ overrides no parameter and reaches no signal inside ``dut``.
 6.1 Runs
 --------
 
-The results table gives every run of the bench as of commit e527ef6, which
-holds the RTL as of commit 321be24, with seed 1 in Verilator, as the sign-off's
-bench check ran it. Times are wall-clock seconds of one run on one core of a
-loaded machine. The four-state simulator and seeds 2 to 4 have not been run on
+The results table gives every run of the bench as of commit 83d0952, which
+holds the RTL as of commit dfe181f, with seed 1 in Verilator, as the sign-off's
+bench check ran it (run ``bench_s11``, ``--only design,bench`` at four cores).
+Times are wall-clock seconds of one run on one core of a machine that was
+also laying out two designs. The four-state simulator and seeds 2 to 4 have not been run on
 this bench.
 
 .. list-table::
@@ -303,66 +319,66 @@ this bench.
      - Figures
    * - workload
      - 8,150
-     - 0.40
+     - 0.11
      - pass
      - 1.000 cells admitted and 0.915 dequeued a cycle, 0.963 for one slice's VOQs
    * - trim
      - 16,588
-     - 0.56
+     - 0.20
      - pass
      -
    * - incast
      - 147,226
-     - 4.95
+     - 1.55
      - pass
      - 32 of the 64 band probes admitted
    * - bank_stress
-     - 23,219
-     - 0.90
+     - 29,702
+     - 0.55
      - pass
      -
    * - empty
      - 4,218
-     - 0.12
+     - 0.05
      - pass
      -
    * - dq_limit
      - 4,080
-     - 0.13
+     - 0.04
      - pass
      -
    * - apb
-     - 90,967
-     - 2.82
+     - 163,995
+     - 1.96
      - pass
-     -
+     - 160 re-arm trials: the second write replaced the first in 64, both injected in 96
    * - ecc
-     - 6,397
-     - 0.22
+     - 11,211
+     - 0.12
      - pass
      -
    * - reset_core
      - 14,250
-     - 0.78
+     - 0.21
      - pass
      -
    * - reset_apb
      - 8,756
-     - 0.41
+     - 0.13
      - pass
      -
    * - reset_min
      - 27,247
-     - 1.05
+     - 0.29
      - pass
      -
    * - ptr_low
      - 13,931
-     - 0.73
+     - 0.23
      - pass
      - 1.000 cells admitted a cycle from the free lists
 
-All twelve runs take 13.1 s of simulation together, against the 40 s allowed.
+All twelve runs take 5.4 s of simulation together, against the 40 s allowed.
 The longest wait from a cell's last input beat to its beat 0 was 18 cycles,
 and 14 for every request that the request spacing did not hold back.
 
