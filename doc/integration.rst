@@ -121,11 +121,12 @@ flat       ``flat/first/``,                  func, shift  flat timing reports of
 2.3 Estimates
 -------------
 
-Every SRAM view of the ASAP7 platform is typical-only. The constraints derate
-the register files and descriptor banks by 10% each way, and every Liberty
-view, flat report and timing figure of these notes that passes through an
-SRAM is an estimate. The SPEF, LEF, GDS and netlists do not depend on the
-SRAM views.
+Every SRAM view of the ASAP7 platform is typical-only. The constraints of every
+level derate its SRAMs by 10% each way, and the top's, which the flat runs read
+and the hand-off carries, derate the partitions' register files as well as the
+descriptor banks. Every Liberty view, flat report and timing figure of these
+notes that passes through an SRAM is an estimate. The SPEF, LEF, GDS and
+netlists do not depend on the SRAM views.
 
 2.4 Flat Runs
 -------------
@@ -251,7 +252,10 @@ the mean arrival of section 6.
 ========
 
 The two clocks are asynchronous to each other and need no phase relation.
-Both must run while their own reset is held.
+Both must run while their own reset is held. ``apb_clk`` may stop between APB
+accesses, and ``clk`` while no packet, cell, dequeue or release is in flight.
+A core-domain access waits while ``clk`` is stopped and completes when it runs
+again.
 
 The clock table gives each clock's pin in ``handoff_s8``.
 
@@ -386,8 +390,10 @@ releases go on. After an APB reset alone only SCRATCH needs writing again, and
 a write that the reset interrupted is repeated.
 
 STATUS bit 1 reports an uncorrectable descriptor. The VOQ named in STATUS bits
-15:8 then answers every request with the error flag until a core reset, so
-software schedules one when the fabric has drained the other VOQs. ECC_INJECT
+15:8 then answers every request with the error flag and refuses every cell,
+which DROP_COUNT counts, until a core reset (Aeolian-AQM Interface
+Specification, section 6.2). The other VOQs are admitted and dequeued as usual,
+so software schedules the reset when the fabric has drained them. ECC_INJECT
 exercises this path, and its errors appear on the next descriptor linked.
 
 10 Fabric Scheduler

@@ -61,8 +61,9 @@ after ``rst_n`` falls (the sixth if the fall is close to an edge). From then
 until ``core_ready`` rises, ``pkt<n>_tready``, ``dq_req_ready`` and
 ``dq_rel_ready`` are 0, and ``cw<n>_valid``, ``dq_rsp_valid`` and
 ``dq_enq_valid`` are 0. A transfer taken at one of the first five edges is
-lost with the state that the reset clears. While the APB logic is in reset,
-``apb_pready`` is 0.
+lost with the state that the reset clears. The APB logic enters reset at the
+third rising edge of ``apb_clk`` after ``apb_rst_n`` falls (the fourth if the
+fall is close to an edge). While it is in reset, ``apb_pready`` is 0.
 
 2.3 Core Reset Alone
 --------------------
@@ -87,7 +88,10 @@ A core reset with the APB domain running has the effects below.
   ``dq_rel_ready`` stay 0 until software sets TRAFFIC_EN.
 - Once TRAFFIC_EN is set, each slice accepts beats and discards them up to and
   including the first beat with ``tlast``, because AXI4-Stream marks no packet
-  start. The next beat starts a packet.
+  start. The next beat starts a packet. While a slice discards, ``tready``
+  is 1. The discard follows only the first setting of TRAFFIC_EN after a
+  core reset, and setting it again after a clear starts a packet with the
+  next beat.
 
 2.4 APB Reset Alone
 -------------------
@@ -95,12 +99,13 @@ A core reset with the APB domain running has the effects below.
 An APB reset with the core running leaves the core running, with every
 core-domain register unchanged and traffic undisturbed. SCRATCH is cleared.
 ``apb_pready`` is 0 while the APB logic is in reset, so an access in progress
-when ``apb_rst_n`` falls gets no response then. If the requester still
-presents it when the reset ends, it is taken as a new access and completes
-normally. A core-domain write that had already reached the core before the
-reset may thus be performed twice, which matters only for ECC_INJECT. The
-first access after the reset completes normally, with extra wait states while
-the synchroniser releases the APB logic.
+when ``apb_rst_n`` falls gets no response then. An access presented while the
+APB logic is in reset is taken as a new access when the reset ends. A
+core-domain write that had already reached the core before the reset may thus
+be performed twice, which matters only for ECC_INJECT. An access whose setup
+phase begins in the first ``apb_clk`` cycle after ``apb_rst_n`` rises
+completes normally, with at most one wait state more than section 7.2 gives
+(two if the rise is close to an edge).
 
 2.5 Both Resets
 ---------------
@@ -139,10 +144,11 @@ buffer (16 cells), it is 0 for exactly one cycle after each twelfth of every
 fifteen beats of a packet, counted from the packet's first beat, and for up to
 four cycles after a beat with ``tlast``, while the slice writes cell beats that
 take no input. In sustained traffic a port therefore accepts 15 beats in 16
-cycles. Every accepted beat is used. ``tready`` stays 0 at a packet start
-while TRAFFIC_EN is 0. If TRAFFIC_EN is cleared, the slice finishes the packet
-in progress and then holds ``tready`` at 0. A change of TRAFFIC_EN reaches
-``tready`` 3 cycles after it takes effect in the core.
+cycles. Every accepted beat after the discard of section 2.3 is used.
+``tready`` stays 0 at a packet start while TRAFFIC_EN is 0. If TRAFFIC_EN is
+cleared, the slice finishes the packet in progress and then holds ``tready``
+at 0. A change of TRAFFIC_EN reaches ``tready`` 3 cycles after it takes effect
+in the core.
 
 4 Cell Format
 =============
@@ -201,9 +207,10 @@ open while the reset is asserted. Cells of one slice leave in the order of the
 slice's input. The decision reaches the slice at most 14 cycles after the
 cycle in which the cell's last input beat was accepted, so beat 0 is at the
 pins at most 18 cycles after it. Requests of one slice are at least four
-cycles apart, so a cell completed less than four cycles after the one before
-it waits for its request. The 14 cycles are reached by the second of two cells
-that one ``tlast`` beat closes, and a cell that waits for no request spacing is
+cycles apart. A cell waits for request spacing when its slice's previous
+request was issued less than four cycles before the cycle after the cell's
+last beat, or later. The 14 cycles are reached by the second of two cells that
+one ``tlast`` beat closes, and a cell that waits for no request spacing is
 decided within 10. A refused cell is never written. The cell is announced on
 ``dq_enq_`` in the cycle after its last beat is at the pins.
 
@@ -261,11 +268,22 @@ nothing. An error answer is given to a request that comes too soon (section
 9.4), to every request for a frozen VOQ, and to a request whose head
 descriptor is uncorrectable, which freezes that VOQ until a core reset.
 
+A frozen VOQ also refuses every cell, as a VOQ mapped to a profile of
+DROP_PROFILES or more does (section 8.4), and the other VOQs are not
+affected. With R the cycle in which ``dq_rsp_error`` answers the request that
+froze the VOQ, every cell of it whose last beat is accepted in cycle R - 3 or
+later is refused. The outcome of a cell of it accepted before that is free.
+
 ``dq_req_ready`` is 1 from the cycle after ``core_ready`` rises, and it falls
 for as long as any bank's write queue, counting the writes that arrive in that
 cycle, holds five or more entries. It is registered, so it falls one cycle
-after the queue reaches five. Requests may be sent in every cycle, and a
-request is taken in every cycle in which both valid and ready are 1.
+after the queue reaches five. It stays low only while links and returns keep
+reaching that bank's queue, which the ports do not show. A stream of refused
+cells whose pointers all come from one bank sends that bank one return a cycle
+for as long as the stream lasts, so the time it stays low has no bound at the
+pins (Aeolian-AQM Specification, section 6.4). Requests may be sent in every
+cycle, and a request is taken in every cycle in which both valid and ready
+are 1.
 
 6.3 Releases
 ------------
@@ -315,16 +333,19 @@ Pin             Dir. Width Description
 ----------
 
 A transfer starts in the cycle in which ``apb_psel`` rises, and
-``apb_penable``, which APB3 raises in the next cycle, is not read. An access
-to an APB-domain register (ID, SCRATCH) completes with no wait state. An access to a core-domain register crosses to the core and back
-through the handshake and completes after four or five wait states, as the
-phase of the two clocks falls. A core-domain access that fails because the
-core is not ready completes after one wait state. Addresses are byte
-addresses of 32-bit registers, and an address that is not a multiple of 4 is
-unmapped. ``apb_pslverr`` is 1 for an unmapped address, for a write to a
-read-only register, and for a core-domain access while the core is in reset or
-initialising, or that loses the core's ready state while it waits. A failed
-write changes nothing.
+``apb_penable``, which APB3 raises in the next cycle, is not read. An access to
+an APB-domain register (ID, SCRATCH) completes with no wait state. Every other
+address, mapped or not, is answered from the core domain, with its wait states.
+A core-domain access crosses to the core and back through the handshake and
+completes after four or five wait states, as the phase of the two clocks falls.
+It acts in the core between its first cycle and ``apb_pready``, and a read
+returns the register's value in one ``clk`` cycle of that time. A core-domain
+access that fails because the core is not ready completes after one wait state.
+Addresses are byte addresses of 32-bit registers, and an address that is not a
+multiple of 4 is unmapped. ``apb_pslverr`` is 1 for an unmapped address, for a
+write to a read-only register, and for a core-domain access while the core is
+in reset or initialising, or that loses the core's ready state while it waits.
+A failed write changes nothing.
 
 7.3 Register Map
 ----------------
@@ -365,12 +386,15 @@ entry.
 Counters are 32 bits and wrap, and a read during an update returns the value
 before or after it. DEQ_COUNT counts data cells and end-markers dequeued, and
 CORR_COUNT the corrected errors found by dequeue reads. FREE_COUNT (13 bits) is
-the number of free pointers: those on the free lists (including the up to
-eight that the banks hold ahead), in the pointer queue, and in the admission
-partition's pointer buffer and end-marker reserves. It is
-7,936 after initialisation. An uncorrectable descriptor met on a free list
-ends that list, and the pointers behind it stay in FREE_COUNT but are not used
-again before a core reset.
+the number of free pointers: those on the free lists (including the up to eight
+that the banks hold ahead), in the pointer queue, and in the admission
+partition's pointer buffer and end-marker reserves. It is 7,936 after
+initialisation. FREE_COUNT also counts the pointers on their way from the
+pointer queue to the buffer, those that slots have taken and that are not yet
+decided, and the unused ones on their way back to a list, so during traffic it
+can exceed the pointers in the places above by up to 12. An uncorrectable
+descriptor met on a free list ends that list, and the pointers behind it stay
+in FREE_COUNT but are not used again before a core reset.
 
 Shadowed registers (WRED_SHIFT, MAP and PROFILE) are written into a shadow
 set, and a read returns the shadow value. Writing COMMIT with bit 0 set copies
@@ -381,17 +405,21 @@ one committed set. COMMIT reads as 0. A core reset clears both sets, and with
 all fields at 0 every cell is refused, so software must write and commit a
 profile before traffic.
 
-ECC_INJECT flips the named codeword bits of the next link write and then
-clears itself. Bit 0 alone gives a correctable error, and bit 1 an
-uncorrectable one. The error is found when that descriptor is dequeued.
+Each write of a nonzero value to ECC_INJECT arms exactly one injection, which
+flips the named codeword bits of the first link that reaches its bank's write
+queue after the write acts in the core. That link may be a cell or end-marker
+decided up to six cycles before the write. Bit 0 alone gives a correctable
+error, and bit 1 an uncorrectable one. The error is found when that descriptor
+is dequeued. ECC_INJECT reads the armed value until that link is chosen and 0
+after, so an injection stays pending while no cell or end-marker is linked. A
+write of 0 disarms it. A second nonzero write before the injection is made
+replaces the first, and one injection is made with the newer bits.
 
 STATUS bit 1 is set by the first uncorrectable descriptor, met either at a
 VOQ's head or on a free list. Bits 15:8 hold the VOQ of the first uncorrectable
 head and stay 0 if only a free list met one. Both hold until a core reset. Bit
 0 reads 1 whenever STATUS can be read, because a core-domain read fails while
-the core is not ready. CTRL and ECC_INJECT read back as written, and
-ECC_INJECT returns to 0 once its injection is done. An injection waits for the
-next link write, so it stays pending while no cell or end-marker is linked.
+the core is not ready. CTRL reads back as written.
 
 8 Admission Rules
 =================
@@ -450,10 +478,17 @@ the conditions below holds. The first two apply to first cells only.
 
 - WRED refuses it (section 8.3).
 - Its slice's reserved end-marker pointer is in use.
-- Its VOQ maps to a profile of DROP_PROFILES or more.
+- Its VOQ maps to a profile of DROP_PROFILES or more, or is frozen (section
+  6.2).
 - Its occupancy is at least tail_limit[p][d] (tail-drop).
 - No free pointer was at hand for its slot.
 - Eight or fewer pointers are free in all (FREE_COUNT).
+
+The second and fifth conditions depend on the pointer supply from the banks,
+which the ports do not show, so during traffic they can refuse a cell at any
+FREE_COUNT. At rest with nine or more pointers free, none of them behind an
+uncorrectable descriptor on a free list (section 7.4), neither refuses a
+cell.
 
 8.5 Trimming
 ------------
@@ -542,8 +577,8 @@ outcome is undefined.
 
 An APB access to a core-domain register during a core reset or the
 initialisation after it ends with ``apb_pslverr`` and changes nothing. ID and
-SCRATCH answer normally. After ``core_ready`` rises the next access completes
-normally.
+SCRATCH answer normally. An access whose setup phase begins one ``apb_clk``
+cycle or more after ``core_ready`` rises completes normally.
 
 9.8 Configuration During Traffic
 --------------------------------

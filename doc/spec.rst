@@ -131,11 +131,13 @@ of margin over the two that a reset needs.
 After a core reset ``aqm_admit`` writes the VOQ state (128 cycles) and the top
 writes every descriptor as unlinked while it builds each bank's free list
 (2,048 cycles, one word a cycle into each bank's write queue, the four banks in
-parallel). ``core_ready`` is registered from both done flags. Its exact timing
-is given in the Interface Specification, section 2.3. Until it rises no port
-accepts a transfer and no output is valid. The profiles, the VOQ map,
-TRAFFIC_EN and every counter are cleared, so software must write the profiles
-and set TRAFFIC_EN again before traffic resumes.
+parallel). At the ports of ``aqm_admit``, ``init_done`` rises at the 129th
+rising edge of ``clk`` at which ``rst_n`` is high, and no slice request or
+dequeue may reach it before then. ``core_ready`` is registered from both done
+flags. Its exact timing is given in the Interface Specification, section 2.3.
+Until it rises no port accepts a transfer and no output is valid. The profiles,
+the VOQ map, TRAFFIC_EN and every counter are cleared, so software must write
+the profiles and set TRAFFIC_EN again before traffic resumes.
 
 4 Modes and Scan
 ================
@@ -203,8 +205,11 @@ replaces the word and leaves the read data unchanged.
 The platform's behavioural models of the register files have the wrong ports,
 so the project keeps its own models in ``models/``. They start with random
 contents. Every SRAM view is typical-only, so figures that rest on them are
-estimates, and sign-off derates the macros by 10%. Clock-to-data is 218 ps
-(240 ps derated) and input setup and hold are 50 ps.
+estimates. The constraints of every level derate its macros by 10% each way,
+and those of the top derate every SRAM of the design, so that flat timing and
+chip integration read the partitions' register files as the partitions' own
+runs do. Clock-to-data is 218 ps (240 ps derated) and input setup and hold are
+50 ps.
 
 A pointer is 13 bits, with the bank in bits 12:11 and the index in bits 10:0.
 A pointer is also the cell's slot in the packet buffer.
@@ -256,9 +261,10 @@ is the slot period.
 
 ``aqm_admit`` serves the slices in fixed slots. A free-running two-bit counter
 started by the reset gives the slot, and slot s serves slice s, so a request
-waits at most three cycles and no slice contends with another. Each slice has a
-two-entry input queue. The admission table follows one cell X that enters A1 in
-cycle t.
+waits at most three cycles and no slice contends with another. At the ports of
+``aqm_admit`` a slice request is a one-cycle ``req_valid`` per cell, and each
+slice has a two-entry input queue. The admission table follows one cell X that
+enters A1 in cycle t.
 
 ====== ====== ===============================================================
 Stage  Cycle  Work
@@ -302,7 +308,9 @@ or from the one written on the edge of the read. A3 then compares the VOQ with
 the cell one ahead, selects its state and increments the 16-bit count in one
 cycle, with both occupancies and both tail-drop compares formed before the
 select. The WRED product is formed in A2 as average x slope against
-min_th x slope + lfsr, which needs no subtraction first. The WRED decision
+min_th x slope + lfsr, which needs no subtraction first, and no cell is
+refused there while lfsr is 65535, which gives the cap of the Interface
+Specification, section 8.3. The WRED decision
 of a first cell uses the average as read in A1, which holds the updates of
 every first cell that entered A1 at least four cycles before X. The average
 update in A4 uses the fully forwarded average, so no update is lost when first
@@ -310,11 +318,15 @@ cells of one VOQ arrive back to back. The occupancy uses the dequeue count as
 read from the copy in A1, so dequeues still in flight are not counted.
 
 WRED runs on a packet's first cell and tail-drop on every data cell, against
-the profile that the VOQ map gives. A3 keeps each slice's packet state (open,
-any cell linked, refused). A slice's next requests are already in flight when a
-refusal reaches it, so A3 refuses every later cell of a refused packet itself,
-with no drop check and no further end-marker, until that slice's next first
-cell. The rules are given in full in the Interface Specification, section 8.
+the profile that the VOQ map gives. A1 also reads the frozen flag of the cell's
+VOQ (section 6.3) and registers it into A2, and A3 refuses a cell whose flag is
+set exactly as it refuses one whose profile number is ``DROP_PROFILES`` or
+more, so its packet is trimmed like any other. A3 keeps each slice's packet
+state (open, any cell linked, refused). A slice's next requests are already in
+flight when a refusal reaches it, so A3 refuses every later cell of a refused
+packet itself, with no drop check and no further end-marker, until that slice's
+next first cell. The rules are given in full in the Interface Specification,
+section 8.
 
 The top pushes free pointers into a six-entry pointer buffer and gets a credit
 back for each one taken. Every slot takes one pointer in A1, whether the cell
@@ -356,8 +368,22 @@ E3     c + 6   new head and dequeue count written and forwarded, response at
 A request for the same VOQ accepted in c + 4 reads the head in its E0 in
 c + 7 through the forward from E3. A request accepted in c + 1 to c + 3 finds
 the first request in E0 to E2 and is answered with the error flag and no
-dequeue. Requests answered with the error flag count in this check too. A free pointer and a placeholder always read unlinked, so a dequeue
-that finds an unlinked head answers empty and changes nothing.
+dequeue. Requests answered with the error flag count in this check too. A
+free pointer and a placeholder always read unlinked, so a dequeue that finds
+an unlinked head answers empty and changes nothing. At the ports of
+``aqm_admit``, ``hd_*`` follow ``dq_valid`` by two cycles, and the top answers
+a head sent without ``hd_error`` with ``nx_*`` three cycles after
+``dq_valid``.
+
+An uncorrectable head sets the frozen flag of its VOQ at the end of E3, so the
+flag reads 1 from c + 7, the cycle after the error response is at the pins. A
+cell whose A1 falls in c + 7 or later is refused, and one in A1 before it is
+decided by the usual rules. A cell's last beat reaches the cutter one cycle
+after it is accepted, the request register and the slot queue take one cycle
+each, and A1 takes the cell from its slot one cycle later, so a cell enters A1
+at least four cycles after its last beat is accepted. Every cell of the VOQ
+whose last beat is accepted in c + 3 or later is therefore refused. Cells of
+the VOQ admitted before the freeze stay linked until a core reset.
 
 6.4 Top
 -------
@@ -416,6 +442,17 @@ queue pushes pointers to ``aqm_admit`` while it holds credits for the
 six-entry pointer buffer there.
 ``ptr_low`` is set while eight or fewer pointers are free in all.
 
+No bound can be given for how long ``dq_req_ready`` stays low. While no read
+holds its bank, a queue at five or more entries drains one write a cycle, so it
+stays there for as long as lane A brings it one write a cycle. A return joins
+its bank's pointers held ahead when there is room and goes from there to the
+pointer queue without a head read, so pointers can circle from the pointer
+buffer of ``aqm_admit`` through refused slots and the delay line back to the
+buffer. When every pointer in that circle belongs to one bank, as when the
+lists of the other banks are empty, a refused cell in every slot sends that
+bank one return a cycle, and the ready stays low for as long as such cells
+arrive.
+
 The cell-write stage registers each slice's 528-bit bus once next to its pins
 on the south edge. Its data and address flops are behind a clock gate enabled
 by the incoming valid, and the valid flop is on the free-running clock, so the
@@ -425,10 +462,20 @@ The APB block runs on ``apb_clk`` and reaches the core-side register block
 through the four-phase handshake. An access to a core-domain register while the
 synchronised ``core_ready`` is 0, or that loses it while waiting, ends with
 ``pslverr``. After a core reset the core side takes a request only after it
-has seen the request low. CTRL, ECC_INJECT, DEQ_COUNT, CORR_COUNT and
-FREE_COUNT are kept in the core side of the block, and every other core-domain
-address goes over the configuration bus to ``aqm_admit``. STATUS is answered
-there and merged with the top's core-ready and uncorrectable bits.
+has seen the request low. CTRL, DEQ_COUNT, CORR_COUNT and FREE_COUNT are kept
+in the core side of the block, and every other core-domain address but
+ECC_INJECT goes over the configuration bus to ``aqm_admit``. ``aqm_admit``
+answers STATUS with ``init_done`` in bit 0, its uncorrectable flag in bit 1 and
+the frozen VOQ in bits 15:8, and the top ORs its core-ready and uncorrectable
+bits into bits 0 and 1.
+
+A write to ECC_INJECT acts in the core side in cycle w and is registered
+towards the descriptor writer, which holds the armed bits until a link takes
+them, and a read of the register returns the armed bits. The descriptor writer
+picks the link at the delay line's second-last stage, which a link reaches in
+d + 7, so the first link there from w + 1 on takes the injection and enters
+lane A one cycle later. That link may have been decided in A3 as early as
+w - 6.
 
 6.5 Descriptor Format
 ---------------------
@@ -1114,4 +1161,15 @@ bc15501   Every other module's checks arm the same way. Reason: the
           ``last_byte`` bits, whose registers stand beside the cutter's byte
           count, 100 um from the keep pins. The result is unchanged for
           every keep that the interface specification allows.
+dfe181f   A frozen VOQ refuses every cell as an unknown profile does.
+          ``aqm_admit_dequeue`` exports its frozen flags, and
+          ``aqm_admit_pipe`` reads the cell's flag in A1 and clears the
+          profile check in A3 with it. Reason: a frozen VOQ is never
+          dequeued, so every cell linked into it kept its pointer until a
+          core reset.
+dfe181f   Each nonzero write to ECC_INJECT arms one injection, held in the
+          descriptor writer until a link takes it, and the register reads
+          the armed value. Reason: a write that acted in the cycle of an
+          injection or in the three after it made no injection, and one in
+          the last of those cycles left ECC_INJECT nonzero with none to come.
 ========= ==================================================================
