@@ -308,11 +308,13 @@ write_db $out/7_global_route.odb
 # ROUTE_DETAILED_OPTIONS adds options of the router's own for such a pass.
 set setup_floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR_PS)] ? $::env(ROUTE_SETUP_FLOOR_PS) : -50}]
 set gate_open [expr {[info exists ::env(ROUTE_GATE)] && $::env(ROUTE_GATE) eq "open"}]
-# A few tens of tracks on edges that the congestion report places may go on
-# to detailed routing. With 20 tracks on six edges at the notch's line, every
-# violation that it left lay at pins or straps on the die's edges (run
-# top_routed_floorplan).
-set overflow_limit 30
+# Overflow on the row of routing cells at the notch's line may go on to
+# detailed routing, which clears it there. With 20 tracks on six edges the
+# router left violations only at pins or straps on the die's edges (run
+# top_routed_floorplan), and with 98 tracks on 60 edges it left none after
+# 12 iterations (run budget_v1_top). A placement with more overflow stops
+# here.
+set overflow_limit 100
 set failures {}
 if {$overflow > $overflow_limit} {
   lappend failures "$overflow tracks of overflow at global route, above $overflow_limit"
