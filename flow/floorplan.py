@@ -26,6 +26,7 @@ LEVELS = {
     "aqm_slice": {
         "width": 115.0,
         "utilization": 0.54,
+        "core_rows": 222,
         "core_margin": 1.08,
         "routing_layers": ("M2", "M5"),
         "pin_layers": {"west": "M4", "east": "M4", "south": "M5", "north": "M5"},
@@ -43,6 +44,7 @@ LEVELS = {
     "aqm_admit": {
         "width": 115.0,
         "utilization": 0.52,
+        "core_rows": 293,
         "core_margin": 1.08,
         "routing_layers": ("M2", "M6"),
         "pin_layers": {"west": "M4", "east": "M4", "south": "M5", "north": "M5"},
@@ -153,11 +155,13 @@ def natural_key(name):
 # =============================================================================
 
 
-def size_die(settings, cell_area, macro_area):
+def size_die(settings):
     margin = settings["core_margin"]
     core_width = math.floor((settings["width"] - 2 * margin) / SITE_WIDTH) * SITE_WIDTH
-    core_height = (cell_area + macro_area) / (settings["utilization"] * core_width)
-    core_height = math.ceil(core_height / ROW_HEIGHT) * ROW_HEIGHT
+    # The rows were fixed at RTL freeze from the frozen RTL's area at the
+    # starting utilization, so later RTL changes move the utilization and not
+    # the outline
+    core_height = settings["core_rows"] * ROW_HEIGHT
     die = (0.0, 0.0, round(core_width + 2 * margin, 3), round(core_height + 2 * margin, 3))
     core = (margin, margin, round(margin + core_width, 3), round(margin + core_height, 3))
     return die, core
@@ -713,7 +717,7 @@ def main():
         pins = top_pins(settings, die, core, ports, placed, plans["aqm_slice"])
         core_area = polygon_area(core)
     else:
-        die, core = size_die(settings, cell_area, macro_area)
+        die, core = size_die(settings)
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         if args.level == "aqm_slice":
             placed, channel, channels = place_slice_macros(settings, core, macros, sizes)
