@@ -69,22 +69,20 @@ proc open_point {x y boxes core} {
   return 1
 }
 
-# The nearest open point to the middle of the span, searched along the
-# span's own direction first and then sideways.
-proc repeater_point {xd yd xl yl boxes core} {
-  set xm [expr {($xd + $xl) / 2.0}]
-  set ym [expr {($yd + $yl) / 2.0}]
-  set vertical [expr {abs($yl - $yd) >= abs($xl - $xd)}]
+# The nearest open point to the middle of the span, searched along a line
+# through one end of the span, in the span's own direction first and then
+# sideways.
+proc line_point {x0 y0 xm ym vertical boxes core} {
   for {set step 0} {$step < 400} {incr step} {
     foreach sign {1 -1} {
       set offset [expr {$sign * $step * 0.54}]
       foreach side {0 2 -2 4 -4 8 -8} {
         if {$vertical} {
-          set x [expr {$xl + $side}]
+          set x [expr {$x0 + $side}]
           set y [expr {$ym + $offset}]
         } else {
           set x [expr {$xm + $offset}]
-          set y [expr {$yl + $side}]
+          set y [expr {$y0 + $side}]
         }
         if {[open_point $x $y $boxes $core]} {
           return [list $x $y]
@@ -93,6 +91,34 @@ proc repeater_point {xd yd xl yl boxes core} {
     }
   }
   return {}
+}
+
+# Lines through the load and through the driver, both ways, and the point
+# that leaves the shorter longest half. A span from the west arm to the
+# south strip found its only open point on the load's column beside the
+# load, under the banks, so that two rounds of repeaters there kept the
+# whole span ahead of them (slew_repeater60159, 361 ps on the layout of
+# 2a7ad67).
+proc repeater_point {xd yd xl yl boxes core} {
+  set xm [expr {($xd + $xl) / 2.0}]
+  set ym [expr {($yd + $yl) / 2.0}]
+  set best {}
+  set best_half 0.0
+  foreach {x0 y0} [list $xl $yl $xd $yd] {
+    foreach vertical {1 0} {
+      set point [line_point $x0 $y0 $xm $ym $vertical $boxes $core]
+      if {$point eq ""} {
+        continue
+      }
+      lassign $point x y
+      set half [expr {max(abs($x - $xd) + abs($y - $yd), abs($x - $xl) + abs($y - $yl))}]
+      if {$best eq "" || $half < $best_half - 1e-6} {
+        set best $point
+        set best_half $half
+      }
+    }
+  }
+  return $best
 }
 
 if {$::env(ECO_STEP) eq "find"} {
