@@ -89,16 +89,18 @@ puts [format "eco_hold: mean arrival at FF %.1f ps over the top's %d registers, 
 # -----------------------------------------------------------------------------
 
 # The outputs timed on clk take their minimum delay later by the shift and a
-# margin of 24 ps. The shift comes short of the flat run's: on the layout of
+# margin of 28 ps. The shift comes short of the flat run's: on the layout of
 # 2a7ad67 this step put the whole design's mean 7.7 ps after the top's,
 # where the flat run at FF put it 21.2 ps after. There the top's registers
 # read 8.5 ps earlier extracted than on placement estimates, and the
 # admission partition's 19.1 ps later than its clock pin's arrival plus its
 # fast view's mean. With a margin of 8 ps this step read cw0_addr[4] at
 # +5.6 ps and the flat run at -5.0 ps, 23 outputs of cw0 and cw1 missing by
-# up to that, and with 20 ps the flat run on sign-off's parasitics still
-# read cw0_addr[10] at -0.5 ps. Only this session reads the shifted delays.
-set hold_margin 24.0
+# up to that. The flat run on sign-off's parasitics still read cw0_addr[10]
+# at -0.5 ps with 20 ps, and cw1_data[21] at -0.09 ps with 24 ps, about
+# 2.5 ps worse than on the flow's SPEF. Only this session reads the shifted
+# delays.
+set hold_margin 28.0
 set outputs [get_ports {pkt*_tready cw*_valid cw*_addr[*] cw*_beat[*] cw*_data[*]
   dq_req_ready dq_rsp_* dq_rel_ready dq_enq_* scan_out[0] scan_out[1] scan_out[2]
   scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
