@@ -303,3 +303,60 @@ differ in it only through the layouts that each set of budgets led to.
 Version 2 stays the budget of the signed layouts: the 141 ps that
 version 1 leaves a partition for its registered inputs is what both
 partitions of version 1 miss in their own reading above.
+
+10 Both Flat Runs after the Frozen-VOQ and Derate Repairs
+=========================================================
+
+The RTL of commit dfe181f and the top's constraints of commit b259afd,
+which derate every SRAM of the design by 10% where they had derated only
+the descriptor banks, needed every level laid out again (frozen VOQ, ECC_INJECT
+and derate repair record). On the dequeue loop's E0 path the head register
+file of ``u_admit`` now reads 239.80 ps clock to data at SS in the flat run,
+as in the partition's own run, against 228.9 ps at the general 5% before.
+
+The second flat run was first timed on the layouts of commit 2a7ad67
+(hand-off ``handoff_s11``) and missed hold at FF by 4.99 ps on 23 outputs
+of ``cw0`` and ``cw1``. The top's output hold step had shifted the outputs
+by 7.7 ps, where the flat run put the mean clock arrival over every level's
+registers 21.2 ps after the top's own. Its margin was raised from 8 ps to
+20, 24 and 28 ps, each time after the flat run on sign-off's parasitics
+still missed, by 0.50 ps and then by 0.09 ps, on outputs that the flow's SPEF
+read 0.7 to 2.5 ps better. The flat table gives the runs on the signed
+layouts (``make flat-timing`` on ``so_slice_s11``, ``so_admit_s11`` and
+``so_top_s11``) and the first run of hand-off ``handoff_s11d``, on the
+layouts of version 1 rebuilt at the same commit.
+
+====== ====== ====== ============= =========== ========== =======
+Run    Mode   Corner Setup WNS     Setup TNS   Hold WNS   Verdict
+====== ====== ====== ============= =========== ========== =======
+second func   SS     +76.71 ps     0           +20.60 ps  PASS
+second func   FF     +280.17 ps    0           +1.43 ps   PASS
+second shift  SS     +595.89 ps    0           +20.60 ps  PASS
+second shift  FF     +779.00 ps    0           +1.43 ps   PASS
+first  func   SS     +91.96 ps     0           +15.07 ps  PASS
+first  func   FF     +297.64 ps    0           +7.09 ps   PASS
+first  shift  SS     +643.56 ps    0           +15.07 ps  PASS
+first  shift  FF     +797.40 ps    0           +7.09 ps   PASS
+====== ====== ====== ============= =========== ========== =======
+
+The worst setup crossing of the second run at SS runs from ``u_admit``'s
+head register file to ``u_bank3``'s occupancy register (+76.71 ps), and the
+worst hold crossing at FF is the dequeue request into ``u_admit``
+(+1.79 ps, ``dq_voq[4]``). The worst hold of all at FF, +1.43 ps, is on the
+cell-write output ``cw0_data[282]``. On the flat run's parasitics the mean
+clock arrival over every level's registers lies 23.1 ps after the top's own
+at FF (top 203.8 ps, ``u_admit`` 242.1 ps, slices 221.8 to 236.2 ps), and
+the top's output hold step gives 1,619 outputs a delay cell against it. The
+same hand-off's second run, on the flow's SPEF, reads setup +69.83 ps at SS
+and hold +2.16 ps at FF.
+
+In the first run the worst setup at SS (+91.96 ps) lies on no path across a
+boundary, the packet inputs into the slices follow at +132.4 ps, and the
+worst hold crossing at FF is a packet input into ``u_slice3`` (+14.01 ps).
+Around the partitions of version 1 the top's global route now overflows by
+2,683 tracks on 1,619 edges, against 98 on 60 edges when the first rebuilt
+run was made (section 9); the router, with the gate open, leaves no
+violation, and the flow reads the top at +39.2 ps of setup and +0.5 ps of
+hold (43,003 cells, 35 output delay cells). The partitions of version 1
+read -20.8 ps (slice, unchanged) and -89.3 ps (admission partition,
+26,754 cells) in their own flow, on the inputs that version 2 changed.

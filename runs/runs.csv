@@ -188,3 +188,14 @@ budget_v1_slice,aqm_slice,1a4d7ed,8_final,-20.8,-149.6,-20.8,0.4,not read,0,4390
 budget_v1_admit,aqm_admit,1a4d7ed,8_final,-88.7,-3619.6,-88.7,-20.0,not read,0,5700.2,25400,flat_timing.rst
 budget_v1_top_gate,aqm_top,1a4d7ed,7_global_route,-34.4,-40.6,-34.4,-6.7,98,not run,,,flat_timing.rst
 budget_v1_top,aqm_top,1a4d7ed,8_final,-51.0,-72.4,-51.0,1.9,98,0,57664.9,45499,flat_timing.rst
+so_slice_s11,aqm_slice,dfe181f,sign-off,7.3,0,7.3,0.7,not read,0,2568.6,18666,repair.rst
+so_admit_s11a,aqm_admit,dfe181f,sign-off (goals failed: die 9405.4 um2),1.4,0,1.4,7.1,not read,0,4377.3,25211,repair.rst
+so_admit_s11,aqm_admit,dfe181f,sign-off,9.9,0,9.9,3.7,not read,0,4473.9,26264,repair.rst
+top_s11_tall,aqm_top,dfe181f,7_global_route (stopped),-16.9,-38.4,-16.9,-2.0,90,not run,,,repair.rst
+so_top_s11a,aqm_top,dfe181f,sign-off (electrical failed: one slew pin),90.4,0,90.4,3.1,39,0,6110.9,44721,repair.rst
+so_top_s11b,aqm_top,dfe181f,sign-off (IR open; own flat hold -0.50 ps),88.4,0,88.4,1.4,39,0,6147.6,45342,repair.rst
+so_top_s11c,aqm_top,dfe181f,sign-off (IR open; own flat hold -0.09 ps),88.4,0,88.4,1.4,39,0,6173.2,45774,repair.rst
+budget_v1_admit_s11,aqm_admit,dfe181f,8_final,-89.3,-2196.4,-89.3,-0.4,not read,0,5795.3,26754,flat_timing.rst
+top_s11,aqm_top,dfe181f,8_final,-16.9,-16.9,-16.9,-11.5,39,0,57657.0,46334,repair.rst
+so_top_s11,aqm_top,dfe181f,sign-off,88.4,0,88.4,1.4,39,0,6208.3,46325,repair.rst
+budget_v1_top_s11,aqm_top,dfe181f,8_final,39.2,0,39.2,0.5,2683,0,57506.5,43003,flat_timing.rst

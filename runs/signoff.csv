@@ -4,18 +4,18 @@ aqm_admit,bench_cells_admitted_per_cycle_from_free_lists,1
 aqm_admit,bench_cells_dequeued_per_cycle,0.915
 aqm_admit,bench_cycles,8150
 aqm_admit,bench_one_slice_dequeued_per_cycle,0.963
-aqm_admit,cell_area_um2,4361.14
+aqm_admit,cell_area_um2,4473.86
 aqm_admit,core_area_um2,8924.08
 aqm_admit,die_area_um2,9343.29
 aqm_admit,excepted_endpoints,0
 aqm_admit,exceptions,2
-aqm_admit,hold_slack_ns,0.0057
+aqm_admit,hold_slack_ns,0.003742
 aqm_admit,period_ns,0.941
-aqm_admit,power_mw,41.9056
-aqm_admit,setup_slack_ns,0.001202
-aqm_admit,synth_cells,18601
-aqm_admit,timed_endpoints,31924
-aqm_admit,wire_length_um,155909
+aqm_admit,power_mw,41.91
+aqm_admit,setup_slack_ns,0.009909
+aqm_admit,synth_cells,18755
+aqm_admit,timed_endpoints,31928
+aqm_admit,wire_length_um,156699
 aqm_slice,bench_cells_admitted_per_cycle,1
 aqm_slice,bench_cells_admitted_per_cycle_from_free_lists,1
 aqm_slice,bench_cells_dequeued_per_cycle,0.915
@@ -38,16 +38,16 @@ aqm_top,bench_cells_admitted_per_cycle_from_free_lists,1
 aqm_top,bench_cells_dequeued_per_cycle,0.915
 aqm_top,bench_cycles,8150
 aqm_top,bench_one_slice_dequeued_per_cycle,0.963
-aqm_top,cell_area_um2,6116.02
+aqm_top,cell_area_um2,6208.27
 aqm_top,core_area_um2,94993.5
 aqm_top,die_area_um2,96027.8
 aqm_top,excepted_endpoints,340
 aqm_top,exceptions,14
-aqm_top,hold_slack_ns,0.001063
+aqm_top,hold_slack_ns,0.001379
 aqm_top,max_delays_ns,0.941
 aqm_top,period_ns,0.941
-aqm_top,power_mw,368.137
-aqm_top,setup_slack_ns,0.048672
-aqm_top,synth_cells,21439
-aqm_top,timed_endpoints,32008
-aqm_top,wire_length_um,818387
+aqm_top,power_mw,368.833
+aqm_top,setup_slack_ns,0.088394
+aqm_top,synth_cells,21369
+aqm_top,timed_endpoints,32004
+aqm_top,wire_length_um,811883
