@@ -19,13 +19,10 @@ Specification.
 
 The design is not signed off: the partitions have ``SIGNOFF PASS``, and the
 top misses its static IR drop limit (README, status). The figures of these
-notes that rest on the layouts come from the hand-off ``handoff_s8``, built
-by ``make handoff`` in a clean clone of commit 92457a1 from the layouts
-that the whole sign-off runs ``so_slice_s8``, ``so_admit_s8`` and
-``so_top_s8`` of ``make signoff`` judged in the same clone, and each is
-rebuilt by ``make handoff``. The hand-off ``handoff_s9`` of commit caa5b11,
-in the same clone, found those layouts up to date and gave the same files
-of them; it adds the first flat run (section 2.4).
+notes that rest on the layouts come from the hand-off ``handoff_s11d``,
+built by ``make handoff`` at commit db9bc67 from the layouts that the whole
+sign-off runs ``so_slice_s11``, ``so_admit_s11`` and ``so_top_s11`` judged
+in the same checkout, and each is rebuilt by ``make handoff``.
 
 2 Hand-off Views
 ================
@@ -50,9 +47,9 @@ The first flat run times layouts of port budget version 1, which
 of version 1 from the committed ones, in which the partitions' inputs
 registered at the pin take 800 ps in place of 760 ps, and every level is
 built with them from the same RTL, flow and floorplan. Around the
-partitions of version 1 the top's global route overflows by 98 tracks and
-stops at the route gate, so that top is routed as a first full pass with
-the gate open; the router leaves no violation. These are not the layouts
+partitions of version 1 the top's global route overflows by 2,683 tracks on
+1,619 edges and stops at the route gate, so that top is routed as a first
+full pass with the gate open; the router leaves no violation. These are not the layouts
 of the older commits that the first flat run timed when version 2 was set
 (flat timing record, sections 2 and 9). The layouts of version 1 add about
 50 minutes to a hand-off from a clean checkout, most of it the top's.
@@ -66,24 +63,19 @@ reads 186.6 ps at FF, 243.4 ps at TT and 343.1 ps at SS.
 2.2 View List
 -------------
 
-The hand-off ``handoff_s8`` took every level from the checkout of
-92457a1, which its manifest names, in 196 s after ``make signoff``; its
-first flat run was reported missing, because its inputs were then of older
-commits. The hand-off ``handoff_s9`` of commit caa5b11, in the same clone,
-found the layouts of version 2 up to date, so that their views are the
-same files, built the layouts of version 1 (section 2.1) and wrote 72
-files with nothing missing, in 3 minutes 8 seconds once those layouts
-stood. ``make handoff`` from a fresh clone of caa5b11 with an empty home
-folder (``handoff_s9_clean``) built every level of both versions and both
-flat runs in one piece in 7,744 s (2 hours 9 minutes) and wrote the same
-72 files, each with the SHA-256 of ``handoff_s9``.
+The hand-off ``handoff_s11d`` took every level from the checkout of
+db9bc67, which its manifest names, after the whole sign-off runs of that
+checkout. It found the layouts of both budget versions up to date and wrote
+72 files, nothing missing, in 78 s. ``make handoff`` in one piece from a
+fresh clone, every level of both versions built from nothing, last ran at
+commit caa5b11, on the RTL before dfe181f (``handoff_s9_clean``, 7,744 s).
 
 ========= ============================= ================ ===============
 Level     Layout run                    Sign-off run     Flow
 ========= ============================= ================ ===============
-aqm_slice ``slice_edges_hold``          ``so_slice_s8``  92457a1
-aqm_admit ``admit_signoff_reading``     ``so_admit_s8``  92457a1
-aqm_top   ``top_s8_hold``               ``so_top_s8``    92457a1
+aqm_slice ``slice_edges_hold``          ``so_slice_s11`` db9bc67
+aqm_admit ``admit_s11``                 ``so_admit_s11`` db9bc67
+aqm_top   ``top_s11``                   ``so_top_s11``   db9bc67
 ========= ============================= ================ ===============
 
 The view table names each view of a level.
@@ -131,35 +123,33 @@ netlists do not depend on the SRAM views.
 2.4 Flat Runs
 -------------
 
-The flat table gives both flat runs of ``handoff_s9``, which time the
+The flat table gives both flat runs of ``handoff_s11d``, which time the
 handed-off netlists and the flow's SPEFs: the first on the layouts of
 budget version 1 rebuilt from the checkout (section 2.1), the second on the
-closed layouts of version 2, with the same figures as in ``handoff_s8``.
-The first flat run recorded when version 2 was set timed layouts of older
-commits and failed setup at SS by 1,765.6 ps; its figures stand in the
-record "First flat timing run", sections 1 to 3. The second flat run of
-``make signoff`` reads sign-off's parasitics instead and gives nearly the
-same figures (flat timing record, sections 8 and 9).
+signed layouts of version 2. The first flat run recorded when version 2 was
+set timed layouts of older commits and failed setup at SS by 1,765.6 ps;
+its figures stand in the record "First flat timing run", sections 1 to 3.
+The second flat run of ``make flat-timing`` reads sign-off's parasitics
+instead and reads the cell-write outputs up to about 2.5 ps worse in hold
+at FF (flat timing record, section 10).
 
 ====== ====== ====== ============ ============ ========== =======
 Run    Mode   Corner Setup WNS    Setup TNS    Hold WNS   Verdict
 ====== ====== ====== ============ ============ ========== =======
-first  func   SS     +74.48 ps    0            +16.65 ps  PASS
-first  func   FF     +300.95 ps   0            +7.58 ps   PASS
-first  shift  SS     +625.92 ps   0            +16.65 ps  PASS
-first  shift  FF     +758.22 ps   0            +7.58 ps   PASS
-second func   SS     +51.44 ps    0            +18.69 ps  PASS
-second func   FF     +279.42 ps   0            +6.04 ps   PASS
-second shift  SS     +632.18 ps   0            +18.69 ps  PASS
-second shift  FF     +754.52 ps   0            +6.04 ps   PASS
+first  func   SS     +91.96 ps    0            +15.07 ps  PASS
+first  func   FF     +297.64 ps   0            +7.09 ps   PASS
+first  shift  SS     +643.56 ps   0            +15.07 ps  PASS
+first  shift  FF     +797.40 ps   0            +7.09 ps   PASS
+second func   SS     +69.83 ps    0            +19.45 ps  PASS
+second func   FF     +278.92 ps   0            +2.16 ps   PASS
+second shift  SS     +587.05 ps   0            +19.45 ps  PASS
+second shift  FF     +775.57 ps   0            +2.16 ps   PASS
 ====== ====== ====== ============ ============ ========== =======
 
 Every mode and corner passes in both runs, with TNS 0. Flat timing reads no
 port budget, so the runs differ only through the layouts that each version
-led to. Before the top's output hold step, the second run of
-``handoff_s6`` missed hold at FF on nine ``cw2_data`` outputs (-6.9 ps),
-whose budget counts from the mean clock arrival, which the flat run takes
-over every level's registers (section 5).
+led to. The top's outputs meet their minimum delay against the mean clock
+arrival, which the flat run takes over every level's registers (section 5).
 
 3 Outline and Keep-outs
 =======================
@@ -179,7 +169,7 @@ placed apart and each needs its own notch for its PCS.
 4 Pins
 ======
 
-The pins are grouped by interface, and each group lies on one edge. The pin table gives the edges and layers of the abstract of ``handoff_s8``
+The pins are grouped by interface, and each group lies on one edge. The pin table gives the edges and layers of the abstract of ``handoff_s11d``
 and the budgets that the chip must meet at the macro's pins.
 
 ======================== ========================== ======= ======================= ====== ============= =============
@@ -197,8 +187,8 @@ APB clock and reset      ``apb_clk``, ``apb_rst_n`` 2       north               
 
 The packet pins of each port lie on the west edge beside its slice, so the
 chip's packet buses enter where the slices are. The span table gives the pin
-centres of the routed top of run ``top_s8_hold`` (``aqm_top.pins.txt`` of
-``handoff_s8``), on the floorplan of the specification's section 8, in
+centres of the routed top of run ``top_s11`` (``aqm_top.pins.txt`` of
+``handoff_s11d``), on the floorplan of the specification's section 8, in
 which the channels beside
 ``u_admit`` are 11.9 um wide and the partitions stand 3.5 um from the west
 edge. The ports of slices 2 and 3 lie 7.8 um higher than on the first routed
@@ -239,9 +229,10 @@ each output.
 
 The outputs on ``clk`` meet a minimum delay of 0 ps against a later
 reference as well: the mean arrival over every level's registers, the
-partitions' included, which lay 14.6 ps after the top's own mean at FF on
-the layout ``top_s8_hold``. The top's last ECO step gives each output that
-misses it a delay cell, and the flat run meets it (hold +5.72 ps at FF).
+partitions' included, which lay 23.1 ps after the top's own mean at FF
+on the layout ``top_s11``. The top's last ECO step gives each output that
+misses it by a margin a delay cell, 1,619 of them, and the flat run meets it
+(hold +1.43 ps at FF on sign-off's parasitics).
 
 The SDCs take each port's reference register from the SDC procedures of
 the sign-off command, which pick the register nearest the mean arrival of
@@ -257,7 +248,7 @@ accesses, and ``clk`` while no packet, cell, dequeue or release is in flight.
 A core-domain access waits while ``clk`` is stopped and completes when it runs
 again.
 
-The clock table gives each clock's pin in ``handoff_s8``.
+The clock table gives each clock's pin in ``handoff_s11d``.
 
 =========== ====== ========================================== =================================
 Clock       Period Pin                                        Notes
@@ -269,8 +260,8 @@ Clock       Period Pin                                        Notes
 =========== ====== ========================================== =================================
 
 The arrival table gives the clock arrivals at the macro's registers in each
-corner, from the clock reports of ``handoff_s8`` on the extracted
-parasitics of ``top_s8_hold``: the range and mean over the top's own
+corner, from the clock reports of ``handoff_s11d`` on the extracted
+parasitics of ``top_s11``: the range and mean over the top's own
 flip-flops, whose mean sets the budgets of section 5, and the mean over the
 port registers, which also counts the registers inside the partitions that
 meet a port. All are in ps from the clock pin.
@@ -279,13 +270,13 @@ meet a port. All are in ps from the clock pin.
 Corner ``clk`` registers Register mean Port register mean ``apb_clk``       APB register mean
        (range)                                            registers (range)
 ====== ================= ============= ================== ================= =================
-SS     319.5 to 354.8    331.2         331.1              100.7 to 103.5    102.0
-TT     233.7 to 258.1    242.2         242.8              75.0 to 76.8      75.9
-FF     184.0 to 203.5    191.9         193.2              60.1 to 61.3      60.8
+SS     331.8 to 354.5    342.3         344.3              63.5 to 66.6      65.3
+TT     242.8 to 260.9    251.5         252.4              47.0 to 48.9      48.2
+FF     192.4 to 209.8    200.2         200.5              37.5 to 39.2      38.5
 ====== ================= ============= ================== ================= =================
 
-The partitions' clock pins are reached at SS at 124.3 to 137.0 ps (slices)
-and 195.6 ps (``u_admit``), and their own trees add 219 ps and 166.5 ps.
+The partitions' clock pins are reached at SS at 116.1 to 153.8 ps (slices)
+and 216.0 ps (``u_admit``), and their own trees add 219 ps and 158.7 ps.
 
 The chip's tree must deliver ``clk`` to the pin early by the register mean,
 so that the macro's registers switch with the chip's. The clock reports of
@@ -319,12 +310,12 @@ VDD    7.216 + 50k            25 + 50k               32
 VSS    32.216 + 50k           50 + 50k               23
 ====== ====================== ====================== =====
 
-The partitions measure 0.93% (slice, run ``so_slice_s8``) and 0.95%
-(admission partition, run ``so_admit_s8``). The top, which counts every copy
-of the partitions at its own run's power (368.1 mW in all in ``so_top_s8``,
-229.3 mW of it the SRAMs' Liberty power, Aeolian-AQM Specification, section
-10.1), reads 14.70% on VDD and 15.24% on VSS in its whole run ``so_top_s8``,
-over its 2%. The check feeds each partition's power in at
+The partitions measure 0.93% (slice, run ``so_slice_s11``) and 0.96%
+(admission partition, run ``so_admit_s11``). The top, which counts every
+copy of the partitions at its own run's power (368.8 mW in all in
+``so_top_s11``; in ``so_top_s8``, 229.3 of its 368.1 mW was the SRAMs'
+Liberty power, Aeolian-AQM Specification, section 10.1), reads 14.70% on
+VDD and 15.24% on VSS in its whole run ``so_top_s11``, over its 2%. The check feeds each partition's power in at
 the middle row of its supply pins, and most of the drop lies in the slices'
 0.12 um M5 pin stripes between that row and the top's M8 via stacks, up to
 10 um away (run record of the top's clock tree and route, section 18). The
@@ -418,8 +409,8 @@ Scan is full scan with one clock domain per chain and no lock-up latches. In
 the shift mode ``scan_en`` is 1 and both clocks run at 10 ns from their own
 pins. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, all on the north
 edge. The chain table gives the lengths of the chains that the scan shift check
-traced and shifted on the layouts of ``handoff_s8`` (``make scan-shift-all``
-of the same ``make signoff``).
+traced and shifted on the layouts of ``handoff_s11d`` (``make scan-shift-all``
+after the whole runs of section 2.2).
 
 ===== =========================== =========== =======
 Chain Through                     Clock       Flops

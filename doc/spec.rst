@@ -591,7 +591,11 @@ over the core, which lies 1.08 um inside the die on its sides. The figures
 are those of ``make targets`` on the final layouts. Each partition's height is
 the whole number of row pairs nearest its target at the fixed width of
 114.97 um, and the L is set by the height of the stack and the banks, so the
-top stays below its 52%.
+top stays below its 52%. The floorplan holds the partitions' rows as
+settings (222 for the slice, 293 for the admission partition), so a later
+change of the RTL moves the utilization and not the outline. With the
+frozen-VOQ refusal of commit dfe181f the admission partition starts at 52.2%
+(``make targets`` after the whole run ``so_admit_s11``).
 
 ================ ========== =========== =============== ============ ========
 Level            Real area  Core at     Outline (um)    Die area     Util.
@@ -1024,36 +1028,38 @@ Version 2 is the one revision. The flat timing table gives both flat runs:
 the first on version 1 and the top's first routed layout, set by its
 routing violations and detours, and the second on version 2 and the closed
 layouts of every level, with sign-off's parasitics for every copy, as
-``make signoff`` ran it in one piece from a clean clone of commit 92457a1
-(the flat timing record, section 8).
+``make flat-timing`` ran it after the whole runs ``so_slice_s11``,
+``so_admit_s11`` and ``so_top_s11`` at commit db9bc67 (the flat timing
+record, section 10). The top's constraints derate every SRAM of the design
+by 10%, so the flat runs read the partitions' register files as their own
+runs do (section 5).
 
 ========= ====== ============ ============== ========== ============ ============
 Mode      Corner Setup WNS,   Setup TNS,     Hold WNS,  Setup WNS,   Hold WNS,
                  first        first          first      second       second
 ========= ====== ============ ============== ========== ============ ============
-func      SS     -1,765.6 ps  -940,998 ps    +19.6 ps   +50.08 ps    +18.21 ps
-func      FF     -504.8 ps    -9,665 ps      +2.7 ps    +280.95 ps   +5.72 ps
-shift     SS     +254.7 ps    0              +19.6 ps   +630.51 ps   +18.21 ps
-shift     FF     +605.2 ps    0              +2.7 ps    +751.96 ps   +5.72 ps
+func      SS     -1,765.6 ps  -940,998 ps    +19.6 ps   +76.71 ps    +20.60 ps
+func      FF     -504.8 ps    -9,665 ps      +2.7 ps    +280.17 ps   +1.43 ps
+shift     SS     +254.7 ps    0              +19.6 ps   +595.89 ps   +20.60 ps
+shift     FF     +605.2 ps    0              +2.7 ps    +779.00 ps   +1.43 ps
 ========= ====== ============ ============== ========== ============ ============
 
 The second run's TNS is 0 in every mode and corner, and every path that
-crosses a partition's boundary meets setup and hold. Before the top's last
-ECO step it missed hold at FF on the top's outputs, by up to 11.04 ps on
-24 of them (TNS -99.07 ps), whose budget counts from the mean clock
-arrival, which the flat run takes over every level's registers and the
-top's own run over the top's (+1.0 ps there). That step now gives each
-such output a delay cell against the mean over every level's registers
-(the flat timing record, sections 6 and 7).
+crosses a partition's boundary meets setup and hold. The top's outputs meet a
+minimum delay against the mean clock arrival, which the flat run takes over
+every level's registers and the top's own run over the top's. On the layout
+``top_s11`` the flat mean at FF lies 23.1 ps after the top's own. The
+top's last ECO step gives each output a delay cell where it misses against a
+shifted mean with a margin of 28 ps, 1,619 outputs in all, which the
+step's estimate of the shift needs (the flat timing record, section 10).
 
 The first run's layouts came from older commits. The hand-off rebuilds the
 layouts of version 1 from the checkout, with the same RTL, flow and
 floorplan and generated constraints of version 1, and its first flat run
-on them passes: setup +74.48 ps at SS and +300.95 ps at FF, hold
-+16.65 ps at SS and +7.58 ps at FF in both modes, TNS 0 (hand-off
-``handoff_s9``, the flat timing record, section 9). Both partitions of
-version 1 miss in their own reading on exactly the inputs that version 2
-changed, so version 2 stays.
+on them passes: setup +91.96 ps at SS and +297.64 ps at FF, hold +15.07 ps at SS and +7.09 ps at FF in both modes, TNS 0 (hand-off ``handoff_s11d``,
+the flat timing record, section 10). Both partitions of version 1 miss in
+their own reading on exactly the inputs that version 2 changed, so version 2
+stays.
 
 10 Power
 ========
@@ -1088,7 +1094,8 @@ are 21 M5 stripes of 0.12 um a net, and reads the top's M8 and M9 at
 0.401 ohm a square. The top's M9 straps are therefore 2.0 um wide in pairs
 every 6 um, as wide and as close as the deck allows, and its M8 straps
 1.6 um wide every 20 um. With them the top reads 14.70% on VDD and 15.24%
-on VSS (whole runs ``so_top_s7`` and ``so_top_s8``), against its 2%.
+on VSS (whole runs ``so_top_s7``, ``so_top_s8`` and ``so_top_s11``), against
+its 2%.
 Eight grids were judged (run record of the top's clock tree and route,
 section 18). Straps of the slices' own every 10 um, with a pair at each
 middle row, took the drop to about 6%, but the via stacks that they add over

@@ -386,13 +386,14 @@ and 14 for every request that the request spacing did not hold back.
 ------------
 
 Sign-off's coverage check over all twelve runs of the bench as of commit
-7a555cc gave the figures below. Coverage has not been measured again since.
+83d0952, with the RTL as of commit dfe181f, gave the figures below at the top
+(whole run ``so_top_s11``).
 
 ========== ========= ======
 Measure    Reached   Bar
 ========== ========= ======
-lines      99.8%     90%
-branches   98.8%     90%
+lines      99.9%     90%
+branches   99.0%     90%
 ========== ========= ======
 
 Six branch points were not reached. The ``else`` arms of the two
@@ -409,14 +410,14 @@ request queue in ``aqm_slice_requester``, the idle arm of the response bus in
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, from
 the text of each expression, so the draw moves where the RTL changes. The
-mutant table gives the outcome at the top on the frozen RTL with the bench as
-of commit 9cd6a51 (run ``so_mut1``, ``--only bench,mutants``).
+mutant table gives the outcome at the top with the RTL as of commit dfe181f
+and the bench as of commit 83d0952 (whole run ``so_top_s11``).
 
 ============= ====== ==== ========== ======== ====== ======
 Draw          Caught Hung Equivalent Survived Result Bar
 ============= ====== ==== ========== ======== ====== ======
 all modules   26     0    3          4        26/30  26/30
-control logic 13     1    2          6        14/20  14/20
+control logic 15     0    2          5        15/20  14/20
 ============= ====== ==== ========== ======== ====== ======
 
 On the RTL as of commit c5e590b the top's draw over all modules gave 24 of 30,
@@ -461,11 +462,8 @@ named there showed over all twelve runs.
        and rise in the same cycles
 
 The control draw's survivors are the same skid gate (twice more), the same
-free-list check bits, the reset of ``inject_late`` in the descriptor writer,
-the slot-unused term of ``aqm_admit_packet`` and an inverted header condition
-of the cutter. The reset of ``inject_late`` matters for one cycle inside the
-reset, while ``ecc_inject_done`` and the register block are held, and the
-ECC_INJECT request itself is cleared by the reset. The slot-unused mutant
+free-list check bits, the slot-unused term of ``aqm_admit_packet`` and an
+inverted header condition of the cutter. The slot-unused mutant
 returns an admitted cell's pointer in the cycle of that cell's link, and the
 delay line keeps the link and drops the return. The cutter's header condition
 has not been examined.
