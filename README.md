@@ -31,7 +31,9 @@ flow of commit db9bc67, every level was laid out again and signed off whole
 in this checkout, one level at a time with `--record`: `SIGNOFF PASS` for
 both partitions (`so_slice_s11`, `so_admit_s11`) and `SIGNOFF OPEN` for
 the top (`so_top_s11`, layout `top_s11`), whose every group passes but
-static IR drop. The project's own checks pass but the summed IR drop. Each
+static IR drop. No ECO or metal-change script was needed for these
+repairs, since every level was laid out again from the RTL. The project's
+own checks pass but the summed IR drop. Each
 open item stands in `signoff/pending` with its figure and cause:
 
 | Open item | Figure | Cause |
@@ -46,7 +48,7 @@ before dfe181f, gave the same verdicts in 2 hours 6 minutes
 (`runs/top_route.rst`, section 20), and Release 1.0 was run from that
 clone (`runs/release.rst`). The port budgets are at version 2
 (`constraints/budgets_v2.rst`). The last `.ci/run` on a clean clone passed
-on commit 0783a34, on the RTL before dfe181f.
+on commit ba94b3c, in 10 minutes 21 seconds.
 
 Closed:
 
@@ -75,8 +77,11 @@ Closed:
   wide every 6 um.
 - Both flat runs pass in both modes at SS and FF, reading every SRAM at 10%
   derate: the second, on the signed layouts with sign-off's parasitics,
-  setup +76.71 ps at SS and +280.17 ps at FF, hold +20.60 ps at SS and +1.43 ps at FF; the first, on layouts of budget version 1 rebuilt from the
-  checkout, setup +91.96 ps at SS and +297.64 ps at FF, hold +15.07 ps at SS and +7.09 ps at FF (`runs/flat_timing.rst`, section 10).
+  setup +76.71 ps at SS and +280.17 ps at FF, hold +20.60 ps at SS and
+  +1.43 ps at FF; the first, on layouts of budget version 1 rebuilt from
+  the checkout, setup +91.96 ps at SS and +297.64 ps at FF, hold
+  +15.07 ps at SS and +7.09 ps at FF (`runs/flat_timing.rst`,
+  section 10).
 - `make handoff` builds every view from a checkout, both flat runs included
   (hand-off `handoff_s11d`, 72 files, nothing missing).
 - The project's own checks pass scan shift at every level and chain,
@@ -95,9 +100,10 @@ Open besides the table:
   bank keeps it low for as long as the stream lasts (specification,
   section 6.4), so a stuck ready cannot be told from a legal one at the
   pins.
-- The top's output hold step estimates the flat run's mean clock arrival
-  13.5 ps short, and a margin of 24 ps covers it (`runs/repair.rst`,
-  section 3), which costs 1,619 delay cells.
+- The top's output hold step estimates the shift of the flat run's mean
+  clock arrival about 15 ps short (7.7 ps against 23.1 ps on `top_s11`),
+  and a margin of 28 ps covers it (`runs/repair.rst`, section 3), which
+  costs 1,619 delay cells and leaves the flat run 1.43 ps of hold at FF.
 - Noticed and left alone: the slices' global route reports 990 tracks of
   overflow though they route clean; the top's repair sizes `cw3`'s first
   repeaters to SLVT BUFx16f; around the partitions of budget version 1 the
