@@ -119,8 +119,11 @@ module aqm_desc_writer
   end
 
   // ---------------------------------------------------------------------------
-  // Lane A: links and returns, one register per bank
+  // Lane A: links and listed returns, one register per bank
   // ---------------------------------------------------------------------------
+  // A return held ahead is not written. It is on no list, and its descriptor
+  // still holds the unlinked word written when it was last freed.
+  logic [3:0]  bank_entry;
   logic [3:0]  bank_cell;
   logic [38:0] bank_code   [4];
   logic [6:0]  bank_return [4];
@@ -128,10 +131,16 @@ module aqm_desc_writer
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
       if (!rst_n) begin
-        lane_a_valid[bank] <= 1'b0;
+        bank_entry[bank] <= 1'b0;
       end else begin
-        lane_a_valid[bank] <= early_valid & (early_ptr[12:11] == 2'(bank));
+        bank_entry[bank] <= early_valid & (early_ptr[12:11] == 2'(bank));
       end
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      lane_a_valid[bank] = bank_entry[bank] & (bank_cell[bank] | return_listed[bank]);
     end
   end
 
@@ -201,6 +210,6 @@ module aqm_desc_writer
   // Checks
   // ---------------------------------------------------------------------------
   lane_a_follows_line : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-    (|lane_a_valid) == link_valid);
+    (|bank_entry) == link_valid);
 
 endmodule

@@ -130,9 +130,9 @@ module aqm_free_lists
 
   assign return_to_list = return_valid & ~(|return_ahead);
 
-  // A return held ahead is written with the list link all the same. It is
-  // unlinked and on no list, so the link is never followed. A release links
-  // to a return listed in the same cycle, else to its bank's head.
+  // Only a listed return is written, with the link to its bank's head. A
+  // release links to a return listed in the same cycle, else to its bank's
+  // head.
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       return_listed[bank] = return_to_list & (return_bank == 2'(bank));
