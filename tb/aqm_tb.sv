@@ -282,6 +282,7 @@ module aqm_tb;
   bit          release_hold = 1'b0;
   bit          release_bank0_burst = 1'b0;
   bit          bank0_bursting = 1'b0;
+  int          release_bank = -1;
   bit          release_stale = 1'b0;
   bit          drop_release = 1'b0;
   bit          release_busy = 1'b0;
@@ -304,6 +305,7 @@ module aqm_tb;
   int          direct_delay [$];
   longint      direct_last = 0;
   int          direct_issued = 0;
+  int          requests_taken = 0;
 
   // Counts since the last core reset
   int          cells_admitted = 0;
@@ -322,6 +324,14 @@ module aqm_tb;
   int          window_admitted = 0;
   int          window_dequeued = 0;
   int          ready_low_cycles = 0;
+
+  // Runs of dq_req_ready low
+  bit          ready_watch = 1'b0;
+  string       ready_watch_step = "";
+  string       ready_low_step = "";
+  int          ready_low_run = 0;
+  int          ready_low_longest = 0;
+  longint      ready_low_from = 0;
 
   // Reset tracking
   longint      reset_fall = -1;
@@ -950,6 +960,7 @@ module aqm_tb;
       in_flight[dq_req_voq]++;
       request_queue.push_back(request);
       direct_last = cycle;
+      requests_taken++;
     end
     if (dq_req_valid && !accepted) begin
       return;
@@ -1059,6 +1070,9 @@ module aqm_tb;
 
     pick = -1;
     foreach (held_queue[i]) begin
+      if (release_bank >= 0 && held_queue[i].ptr[12:11] != 2'(release_bank)) begin
+        continue;
+      end
       if (release_bank0_burst && held_queue[i].ptr[12:11] == 2'd0) begin
         if (bank0_bursting) begin
           pick = i;
@@ -1340,6 +1354,37 @@ module aqm_tb;
   endfunction
 
   // ===========================================================================
+  // Runs of dq_req_ready low
+  // ===========================================================================
+
+  function automatic void end_ready_low_run();
+    if (ready_low_run > READY_LOW_LIMIT) begin
+      fail($sformatf("%s: dq_req_ready low for %0d cycles in a row, from cycle %0d to %0d, over the limit of %0d",
+                     ready_low_step, ready_low_run, ready_low_from, cycle - 1, READY_LOW_LIMIT));
+    end
+    ready_low_run = 0;
+  endfunction
+
+  function automatic void watch_ready_low();
+    if (!ready_watch || core_in_reset()) begin
+      ready_low_run = 0;
+      return;
+    end
+    if (dq_req_ready === 1'b1) begin
+      end_ready_low_run();
+      return;
+    end
+    if (ready_low_run == 0) begin
+      ready_low_from = cycle;
+      ready_low_step = ready_watch_step;
+    end
+    ready_low_run++;
+    if (ready_low_run > ready_low_longest) begin
+      ready_low_longest = ready_low_run;
+    end
+  endfunction
+
+  // ===========================================================================
   // Clock tick
   // ===========================================================================
 
@@ -1355,6 +1400,7 @@ module aqm_tb;
       window_cycles++;
       ready_low_cycles += (dq_req_ready !== 1'b1);
     end
+    watch_ready_low();
     drive_requests();
     drive_releases();
     feed_packets();
@@ -1772,6 +1818,7 @@ module aqm_tb;
     release_hold        = 1'b0;
     release_bank0_burst = 1'b0;
     bank0_bursting      = 1'b0;
+    release_bank        = -1;
     release_min         = 0;
     release_max         = 0;
     foreach (held_queue[i]) begin
@@ -2473,6 +2520,202 @@ module aqm_tb;
     final_checks();
   endtask
 
+  // A stream of refused cells whose pointers all come from one bank. The
+  // fabric keeps every pointer of the other three banks, so each slot
+  // pointer, return and release lands in bank b while the backlog of cells
+  // on bank b is dequeued.
+  localparam int REFUSAL_STEP_CYCLES = 1500;
+
+  function automatic int held_in_bank(int bank);
+    int count;
+    count = 0;
+    foreach (held_queue[i]) begin
+      count += held_queue[i].ptr[12:11] == 2'(bank);
+    end
+    return count;
+  endfunction
+
+  function automatic int queued_descriptors();
+    int count;
+    count = 0;
+    for (int voq = 0; voq < VOQS; voq++) begin
+      if (!frozen[voq]) begin
+        count += voq_queue[voq].size();
+      end
+    end
+    return count;
+  endfunction
+
+  // One step of the backlog's dequeue, with dq_req_ready watched
+  task automatic refusal_step(input string step, output int longest, output int dequeued,
+                              output int taken);
+    int dequeued_before;
+    int taken_before;
+    @(negedge clk);
+    dequeued_before   = descriptors_dequeued;
+    taken_before      = requests_taken;
+    ready_watch_step  = step;
+    ready_low_longest = ready_low_run;
+    window_cycles     = 0;
+    ready_low_cycles  = 0;
+    measuring         = 1'b1;
+    ready_watch       = 1'b1;
+    wait_cycles(REFUSAL_STEP_CYCLES);
+    measuring = 1'b0;
+    longest   = ready_low_longest;
+    dequeued  = descriptors_dequeued - dequeued_before;
+    taken     = requests_taken - taken_before;
+    note($sformatf("%s: %0d requests taken, %0d cells dequeued, dq_req_ready low %0d of %0d cycles, at most %0d in a row",
+                   step, taken, dequeued, ready_low_cycles, window_cycles, longest));
+  endtask
+
+  task automatic run_one_bank_refusals();
+    int          bank;
+    int          probes;
+    int          queued;
+    int          on_bank;
+    int          backlog;
+    int          longest [2];
+    int          dequeued [2];
+    int          taken [2];
+    int          least_taken;
+    logic [31:0] free_count;
+    logic [31:0] map_word;
+    longint      start;
+
+    base_config();
+    primers();
+    release_all();
+    probes        = probe_percent;
+    probe_percent = 0;
+
+    // Free pointers used up by one-cell packets, nothing dequeued
+    sched_mode   = SCHED_OFF;
+    release_hold = 1'b1;
+    start_traffic(1, PAYLOAD_BYTES, VOQS);
+    for (int s = 0; s < SLICES; s++) begin
+      feed_voq_base[s] = 0;
+    end
+    start = cycle;
+    do begin
+      reg_read(REG_FREE_COUNT, free_count);
+      if (cycle - start > 40000) begin
+        fail($sformatf("FREE_COUNT still reads %0d after %0d cycles of one-cell packets",
+                       free_count, cycle - start));
+        break;
+      end
+    end while (free_count > SHORTAGE_FREE);
+    stop_traffic();
+    settle();
+    reg_read(REG_FREE_COUNT, free_count);
+    note($sformatf("free pointers used up: %0d cells queued, FREE_COUNT %0d",
+                   queued_descriptors(), free_count));
+
+    // Every cell dequeued and its pointer held
+    sched_mode = SCHED_AUTO;
+    sched_mask = '1;
+    wait_cycles(12000);
+    sched_mode = SCHED_OFF;
+    wait_responses();
+    note($sformatf("the fabric holds %0d pointers, %0d cells still queued", held_queue.size(),
+                   queued_descriptors()));
+
+    // Bank b's pointers come back and the others stay held
+    bank         = random_range(0, 3);
+    release_bank = bank;
+    release_min  = 0;
+    release_max  = 0;
+    foreach (held_queue[i]) begin
+      held_queue[i].due = cycle;
+    end
+    release_hold = 1'b0;
+    start = cycle;
+    while (held_in_bank(bank) > 0 || dq_rel_valid) begin
+      wait_cycles(16);
+      if (cycle - start > 20000) begin
+        fail($sformatf("bank %0d pointers were not taken back", bank));
+        break;
+      end
+    end
+    release_hold = 1'b1;
+    reg_read(REG_FREE_COUNT, free_count);
+    note($sformatf("bank %0d released, %0d pointers still held, FREE_COUNT %0d", bank,
+                   held_queue.size(), free_count));
+
+    // A backlog of one-cell packets on bank b, a beat offered in 40% of cycles
+    valid_percent = 40;
+    for (int i = 0; i < 2400; i++) begin
+      send(i % SLICES, 8'(random_range(0, VOQS - 1)), 2'(random_range(0, 3)),
+           random_range(1, PAYLOAD_BYTES));
+    end
+    settle();
+    valid_percent = 100;
+    queued  = 0;
+    on_bank = 0;
+    for (int voq = 0; voq < VOQS; voq++) begin
+      for (int i = 0; i < voq_queue[voq].size(); i++) begin
+        queued++;
+        on_bank += voq_queue[voq][i].ptr[12:11] == 2'(bank);
+      end
+    end
+    reg_read(REG_FREE_COUNT, free_count);
+    note($sformatf("%0d cells queued, %0d of them on bank %0d, FREE_COUNT %0d", queued, on_bank,
+                   bank, free_count));
+
+    // The backlog must outlast the quiet step, which can dequeue one cell a
+    // cycle at most, or the refusal stream meets no dequeues.
+    if (on_bank <= REFUSAL_STEP_CYCLES) begin
+      fail($sformatf("only %0d cells queued on bank %0d, %0d or more needed for the refusal stream",
+                     on_bank, bank, REFUSAL_STEP_CYCLES + 1));
+    end
+
+    // Every VOQ mapped to a profile that refuses
+    for (int word = 0; word < 32; word++) begin
+      for (int i = 0; i < 8; i++) begin
+        map_word[4*i +: 4] = 4'(random_range(DROP_PROFILES, 15));
+      end
+      reg_write(REG_MAP + 12'(4 * word), map_word);
+    end
+    reg_write(REG_COMMIT, 32'd1);
+
+    // Backlog dequeued and released 0 to 8 cycles late, nothing arriving
+    release_min  = 0;
+    release_max  = 8;
+    release_hold = 1'b0;
+    sched_mode   = SCHED_AUTO;
+    refusal_step("one-bank backlog with nothing arriving", longest[0], dequeued[0], taken[0]);
+
+    // The same while four ports send long packets and every cell is refused
+    backlog = queued_descriptors();
+    start_traffic(2000, 9000, VOQS);
+    for (int s = 0; s < SLICES; s++) begin
+      feed_voq_base[s] = 0;
+    end
+    refusal_step("one-bank backlog with every cell refused", longest[1], dequeued[1], taken[1]);
+    ready_watch = 1'b0;
+    end_ready_low_run();
+    stop_traffic();
+
+    figure("one_bank_ready_low_longest_no_input", real'(longest[0]));
+    figure("one_bank_dequeued_per_cycle_no_input", real'(dequeued[0]) / REFUSAL_STEP_CYCLES);
+    figure("one_bank_ready_low_longest_refused_input", real'(longest[1]));
+    figure("one_bank_dequeued_per_cycle_refused_input", real'(dequeued[1]) / REFUSAL_STEP_CYCLES);
+
+    // The ready rises at least once in every READY_LOW_LIMIT + 1 cycles, and
+    // the scheduler holds a request up while cells are queued
+    least_taken = REFUSAL_STEP_CYCLES / (READY_LOW_LIMIT + 1);
+    if (least_taken > backlog) begin
+      least_taken = backlog;
+    end
+    if (taken[1] < least_taken || backlog > 0 && dequeued[1] == 0) begin
+      fail($sformatf("with every cell refused, %0d requests taken and %0d cells dequeued in %0d cycles with %0d queued, at least %0d requests expected",
+                     taken[1], dequeued[1], REFUSAL_STEP_CYCLES, backlog, least_taken));
+    end
+
+    final_checks();
+    probe_percent = probes;
+  endtask
+
   task automatic test_dq_limit();
     power_up();
     base_config();
@@ -2516,6 +2759,15 @@ module aqm_tb;
     end
     wait_responses();
     final_checks();
+
+    // Refusals on one bank's pointers from a clean core
+    restart_core();
+    run_one_bank_refusals();
+  endtask
+
+  task automatic test_one_bank_refusals();
+    power_up();
+    run_one_bank_refusals();
   endtask
 
   task automatic test_reset_core();
@@ -3137,22 +3389,23 @@ module aqm_tb;
     check_cell_vectors();
 
     case (test_name)
-      "workload":    test_workload();
-      "trim":        test_program("trim");
-      "incast":      test_program("incast");
-      "bank_stress": test_bank_stress();
-      "empty":       test_empty();
-      "dq_limit":    test_dq_limit();
-      "apb":         test_apb();
-      "ecc":         test_ecc();
-      "reset_core":  test_reset_core();
-      "reset_apb":   test_reset_apb();
-      "reset_min":   test_reset_min();
-      "ptr_low":     test_ptr_low();
-      "frozen_voq":  test_frozen_voq();
-      "ecc_rearm":   test_ecc_rearm();
-      "long_packet": test_long_packet();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "workload":          test_workload();
+      "trim":              test_program("trim");
+      "incast":            test_program("incast");
+      "bank_stress":       test_bank_stress();
+      "empty":             test_empty();
+      "dq_limit":          test_dq_limit();
+      "apb":               test_apb();
+      "ecc":               test_ecc();
+      "reset_core":        test_reset_core();
+      "reset_apb":         test_reset_apb();
+      "reset_min":         test_reset_min();
+      "ptr_low":           test_ptr_low();
+      "frozen_voq":        test_frozen_voq();
+      "ecc_rearm":         test_ecc_rearm();
+      "long_packet":       test_long_packet();
+      "one_bank_refusals": test_one_bank_refusals();
+      default:             fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end

@@ -11,6 +11,7 @@ package aqm_tb_pkg;
   localparam int PAYLOAD_BYTES = 240;
   localparam int BEAT_BYTES    = 64;
   localparam int FREE_AT_IDLE  = POINTERS - VOQS;
+  localparam int SHORTAGE_FREE = 8;       // FREE_COUNT at or below which every cell is refused
   localparam int ANY           = 16'hFFFF;
   localparam int DROP_PROFILES = 9;
 
@@ -30,6 +31,9 @@ package aqm_tb_pkg;
   localparam int INPUT_GAP_BEAT  = 12;    // of every 15 beats, followed by one idle cycle
   localparam int TLAST_IDLE      = 4;
   localparam int FREEZE_LEAD     = 3;     // cycles before the freezing error answer from which a last beat is refused
+
+  // Longest run of dq_req_ready low (Aeolian-AQM Interface Specification, section 6.2)
+  localparam int READY_LOW_LIMIT = 327;
 
   // ===========================================================================
   // Register map
