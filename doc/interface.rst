@@ -276,14 +276,12 @@ later is refused. The outcome of a cell of it accepted before that is free.
 
 ``dq_req_ready`` is 1 from the cycle after ``core_ready`` rises, and it falls
 for as long as any bank's write queue, counting the writes that arrive in that
-cycle, holds five or more entries. It is registered, so it falls one cycle
-after the queue reaches five. It stays low only while links and returns keep
-reaching that bank's queue, which the ports do not show. A stream of refused
-cells whose pointers all come from one bank sends that bank one return a cycle
-for as long as the stream lasts, so the time it stays low has no bound at the
-pins (Aeolian-AQM Specification, section 6.4). Requests may be sent in every
-cycle, and a request is taken in every cycle in which both valid and ready
-are 1.
+cycle, holds five or more entries, and for at most 327 cycles in a row
+(Aeolian-AQM Specification, section 6.4). It is registered, so it falls one
+cycle after the queue reaches five. It stays low for long only while links
+reach one bank in nearly every cycle, as when the tails of many VOQs lie in
+that bank. Requests may be sent in every cycle, and a request is taken in
+every cycle in which both valid and ready are 1.
 
 6.3 Releases
 ------------

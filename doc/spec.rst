@@ -394,8 +394,8 @@ south-edge cell-write stage.
 
 Each bank controller owns one bank with a SEC-DED encoder and decoder and a
 ten-entry write queue. Two write lanes feed the queues. Lane A carries link
-writes and the return of unused pointers, lane B releases and initialisation,
-and each gives at most one write a cycle. Only the newest queued write of an
+writes and the unused pointers that return onto a free list, lane B releases
+and initialisation, and each gives at most one write a cycle. Only the newest queued write of an
 index is live, so a read matches at most one entry. The read index is
 compared with the live entries in the cycle in which the read is issued, and
 the match is registered with the address. In the next cycle a match replaces
@@ -442,16 +442,49 @@ queue pushes pointers to ``aqm_admit`` while it holds credits for the
 six-entry pointer buffer there.
 ``ptr_low`` is set while eight or fewer pointers are free in all.
 
-No bound can be given for how long ``dq_req_ready`` stays low. While no read
-holds its bank, a queue at five or more entries drains one write a cycle, so it
-stays there for as long as lane A brings it one write a cycle. A return joins
-its bank's pointers held ahead when there is room and goes from there to the
-pointer queue without a head read, so pointers can circle from the pointer
-buffer of ``aqm_admit`` through refused slots and the delay line back to the
-buffer. When every pointer in that circle belongs to one bank, as when the
-lists of the other banks are empty, a refused cell in every slot sends that
-bank one return a cycle, and the ready stays low for as long as such cells
-arrive.
+A return joins its bank's pointers held ahead when there is room, and goes
+from there to the pointer queue without a head read. Only a return that goes
+onto its list is written, with the link to the old head. A return held ahead
+is on no list, and its descriptor still holds the unlinked word written when
+it was last freed, so pointers can circle from the pointer buffer of
+``aqm_admit`` through refused slots and the delay line back to the buffer
+without a bank write.
+
+``dq_req_ready`` stays low for at most 327 cycles in a row. Let t be the
+first cycle in which a queue, with the writes arriving, holds five or more.
+Requests accepted up to t read their banks up to t + 3, and releases accepted
+up to t are written in t + 1. After that a bank sees no dequeue read, release
+or initialisation write, and a refill read only while fewer than three writes
+are queued. From t + 4 on, a queue of four or more entries loses one in every
+cycle in which lane A brings it nothing and never grows, and a queue of three
+or fewer stays there. A queue holds at most ten entries at t + 4, so it stays
+at five or more without a lane A write for at most six cycles, and in every
+other cycle of the run lane A writes into a queue of four or more. Such a bank
+reads no head of its free list up to that write. Each of its lane A writes
+therefore spends something that existed at t + 4: a link already decided, a
+VOQ tail, or a free pointer that was off the lists. Such a pointer is written
+at most once in the run, either when a later link writes it as a tail or when
+it returns onto its list. The table gives the terms.
+
+====================================================== ======
+Term                                                   Cycles
+====================================================== ======
+Dequeue reads accepted up to t, cycles t to t + 3      4
+Cycles at five or more without a write, four banks     24
+Links decided before t + 4                             8
+VOQ tails at t + 4                                     256
+Pointer queue                                          8
+Pointers held ahead or being read, four banks          8
+Pointers in ``aqm_admit`` and on their way back        19
+Total                                                  327
+====================================================== ======
+
+The 19 pointers of ``aqm_admit`` are the six that its credits allow between
+the pointer queue and A2, one in A3, the four slice reserves and eight on the
+way back from d + 1 to the delay line's output in d + 8. The run is that long
+only while links reach one bank in nearly every cycle. A stream of refused
+cells alone writes a bank only for the returns that go onto its list, which
+use up pointers of the last three terms.
 
 The cell-write stage registers each slice's 528-bit bus once next to its pins
 on the south edge. Its data and address flops are behind a clock gate enabled

@@ -219,8 +219,17 @@ Review, section 2, and the second review's cases as in its section 4.
    * - dq_limit
      - requests for one VOQ at the four-cycle limit, then one, two and three cycles after a
        request (error, nothing dequeued), four VOQs in turn in every cycle, and back-to-back
-       requests
-     - finding 11
+       requests. After a core reset, one-cell packets use up the free pointers, the fabric
+       dequeues them all and releases only those of one bank, and about 1,980 more are
+       queued, all but the first of each VOQ on that bank's pointers. Every map entry is
+       then set to 9 to 15. The backlog is dequeued and released 0 to 8 cycles late, for
+       1,500 cycles with nothing arriving and 1,500 while four ports send packets of 2,000
+       to 9,000 bytes, so each refused cell's slot pointer comes from that bank and returns
+       to it. ``dq_req_ready`` must never stay low for longer than the limit, and requests
+       must go on being taken. Prints ``FIGURE one_bank_ready_low_longest_refused_input``
+       and ``FIGURE one_bank_dequeued_per_cycle_refused_input``, and both again with
+       ``no_input`` for the quiet cycles
+     - finding 11, ready limit, section 6.2
    * - apb
      - model program: reset values, read and write of every register kind, ``pslverr`` for
        unmapped addresses, addresses that are not a multiple of 4 and read-only writes,
@@ -275,8 +284,9 @@ Review, section 2, and the second review's cases as in its section 4.
        slices keep sending
      - case 3, minor point on the reserve, finding 5
 
-The steps after the core reset in the ecc and apb runs can also be run alone
-from power-up, with ``+test=frozen_voq`` and ``+test=ecc_rearm``.
+The steps after the core reset in the ecc, apb and dq_limit runs can also be
+run alone from power-up, with ``+test=frozen_voq``, ``+test=ecc_rearm`` and
+``+test=one_bank_refusals``.
 
 One more run, long_packet, sends packets of 258 and 300 cells, whose cell
 index wraps past 255, and expects every cell admitted. On the RTL as of commit
@@ -507,8 +517,7 @@ value, and only the admitted total of the band probes is bounded.
 The wait states of an unmapped address are not judged. ``tready`` idling for
 at most four cycles after ``tlast`` is judged only in the workload window,
 where the holding buffer never fills. The cell-write address and data are not
-judged during a core reset or before the first beat after it. Counter wrap,
-the write-queue threshold behind ``dq_req_ready`` and an uncorrectable
-descriptor on a free list are not reached from the pins in a run of this
-length. Packets of more than 256 cells are only in the long_packet run,
+judged during a core reset or before the first beat after it. Counter wrap
+and an uncorrectable descriptor on a free list are not reached from the pins
+in a run of this length. Packets of more than 256 cells are only in the long_packet run,
 which is not among the twelve (section 4).
