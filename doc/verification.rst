@@ -311,12 +311,11 @@ overrides no parameter and reaches no signal inside ``dut``.
 6.1 Runs
 --------
 
-The results table gives every run of the bench as of commit 83d0952, which
-holds the RTL as of commit dfe181f, with seed 1 in Verilator, as the sign-off's
-bench check ran it (run ``bench_s11``, ``--only design,bench`` at four cores).
-Times are wall-clock seconds of one run on one core of a machine that was
-also laying out two designs. The four-state simulator and seeds 2 to 4 have not been run on
-this bench.
+The results table gives every run of the bench as of commit 198f196, which
+holds the RTL as of commit 040c9ac, with seed 1 in Verilator, as the whole
+sign-off run ``so_top_s12`` ran it at twelve cores. Times are wall-clock
+seconds of one run on one core. The four-state simulator and seeds 2 to 4
+have not been run on this bench.
 
 .. list-table::
    :header-rows: 1
@@ -329,22 +328,22 @@ this bench.
      - Figures
    * - workload
      - 8,150
-     - 0.11
+     - 0.13
      - pass
      - 1.000 cells admitted and 0.915 dequeued a cycle, 0.963 for one slice's VOQs
    * - trim
      - 16,588
-     - 0.20
+     - 0.17
      - pass
      -
    * - incast
      - 147,226
-     - 1.55
+     - 1.58
      - pass
      - 32 of the 64 band probes admitted
    * - bank_stress
-     - 29,702
-     - 0.55
+     - 28,501
+     - 0.57
      - pass
      -
    * - empty
@@ -353,42 +352,43 @@ this bench.
      - pass
      -
    * - dq_limit
-     - 4,080
-     - 0.04
+     - 47,173
+     - 0.87
      - pass
-     -
+     - one-bank step: ``dq_req_ready`` low at most 6 cycles in a row and 0.589 cells
+       dequeued a cycle with nothing arriving, 8 and 0.335 with every cell refused
    * - apb
      - 163,995
-     - 1.96
+     - 1.98
      - pass
      - 160 re-arm trials: the second write replaced the first in 64, both injected in 96
    * - ecc
      - 11,211
-     - 0.12
+     - 0.14
      - pass
      -
    * - reset_core
      - 14,250
-     - 0.21
+     - 0.17
      - pass
      -
    * - reset_apb
      - 8,756
-     - 0.13
+     - 0.15
      - pass
      -
    * - reset_min
      - 27,247
-     - 0.29
+     - 0.36
      - pass
      -
    * - ptr_low
      - 13,931
-     - 0.23
+     - 0.26
      - pass
      - 1.000 cells admitted a cycle from the free lists
 
-All twelve runs take 5.4 s of simulation together, against the 40 s allowed.
+All twelve runs take 6.4 s of simulation together, against the 40 s allowed.
 The longest wait from a cell's last input beat to its beat 0 was 18 cycles,
 and 14 for every request that the request spacing did not hold back.
 
@@ -396,8 +396,8 @@ and 14 for every request that the request spacing did not hold back.
 ------------
 
 Sign-off's coverage check over all twelve runs of the bench as of commit
-83d0952, with the RTL as of commit dfe181f, gave the figures below at the top
-(whole run ``so_top_s11``).
+198f196, with the RTL as of commit 040c9ac, gave the figures below at the top
+(whole run ``so_top_s12``).
 
 ========== ========= ======
 Measure    Reached   Bar
@@ -420,8 +420,8 @@ request queue in ``aqm_slice_requester``, the idle arm of the response bus in
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, from
 the text of each expression, so the draw moves where the RTL changes. The
-mutant table gives the outcome at the top with the RTL as of commit dfe181f
-and the bench as of commit 83d0952 (whole run ``so_top_s11``).
+mutant table gives the outcome at the top with the RTL as of commit 040c9ac
+and the bench as of commit 198f196 (whole run ``so_top_s12``).
 
 ============= ====== ==== ========== ======== ====== ======
 Draw          Caught Hung Equivalent Survived Result Bar
@@ -519,5 +519,8 @@ at most four cycles after ``tlast`` is judged only in the workload window,
 where the holding buffer never fills. The cell-write address and data are not
 judged during a core reset or before the first beat after it. Counter wrap
 and an uncorrectable descriptor on a free list are not reached from the pins
-in a run of this length. Packets of more than 256 cells are only in the long_packet run,
+in a run of this length. The one-bank step of the dq_limit run holds
+``dq_req_ready`` low for at most 8 cycles in a row, so the bound of 327 is
+checked but its larger terms, links into one bank in nearly every cycle, are
+not reached. Packets of more than 256 cells are only in the long_packet run,
 which is not among the twelve (section 4).

@@ -199,3 +199,8 @@ budget_v1_admit_s11,aqm_admit,dfe181f,8_final,-89.3,-2196.4,-89.3,-0.4,not read,
 top_s11,aqm_top,dfe181f,8_final,-16.9,-16.9,-16.9,-11.5,39,0,57657.0,46334,repair.rst
 so_top_s11,aqm_top,dfe181f,sign-off,88.4,0,88.4,1.4,39,0,6208.3,46325,repair.rst
 budget_v1_top_s11,aqm_top,dfe181f,8_final,39.2,0,39.2,0.5,2683,0,57506.5,43003,flat_timing.rst
+top_s12,aqm_top,040c9ac,8_final,-19.7,-32.5,-19.7,4.3,14,0,57465.7,44100,one_bank_refusals.rst
+so_slice_s12,aqm_slice,040c9ac,sign-off,7.3,0,7.3,0.7,not read,0,2568.6,18666,one_bank_refusals.rst
+so_admit_s12,aqm_admit,040c9ac,sign-off,9.9,0,9.9,3.7,not read,0,4473.9,26264,one_bank_refusals.rst
+so_top_s12,aqm_top,040c9ac,sign-off,46.4,0,46.4,4.7,14,0,6017.0,44091,one_bank_refusals.rst
+budget_v1_top_s12,aqm_top,040c9ac,8_final,-62.3,-804.8,-62.3,-11.3,3179,0,57659.8,44523,one_bank_refusals.rst
