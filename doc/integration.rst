@@ -19,9 +19,9 @@ Specification.
 
 The design is not signed off: the partitions have ``SIGNOFF PASS``, and the
 top misses its static IR drop limit (README, status). The figures of these
-notes that rest on the layouts come from the hand-off ``handoff_s11d``,
-built by ``make handoff`` at commit db9bc67 from the layouts that the whole
-sign-off runs ``so_slice_s11``, ``so_admit_s11`` and ``so_top_s11`` judged
+notes that rest on the layouts come from the hand-off ``handoff_s12``,
+built by ``make handoff`` at commit a287c8d from the layouts that the whole
+sign-off runs ``so_slice_s12``, ``so_admit_s12`` and ``so_top_s12`` judged
 in the same checkout, and each is rebuilt by ``make handoff``.
 
 2 Hand-off Views
@@ -47,8 +47,8 @@ The first flat run times layouts of port budget version 1, which
 of version 1 from the committed ones, in which the partitions' inputs
 registered at the pin take 800 ps in place of 760 ps, and every level is
 built with them from the same RTL, flow and floorplan. Around the
-partitions of version 1 the top's global route overflows by 2,683 tracks on
-1,619 edges and stops at the route gate, so that top is routed as a first
+partitions of version 1 the top's global route overflows by 3,179 tracks on
+1,747 edges and stops at the route gate, so that top is routed as a first
 full pass with the gate open; the router leaves no violation. These are not the layouts
 of the older commits that the first flat run timed when version 2 was set
 (flat timing record, sections 2 and 9). The layouts of version 1 add about
@@ -63,19 +63,20 @@ reads 186.6 ps at FF, 243.4 ps at TT and 343.1 ps at SS.
 2.2 View List
 -------------
 
-The hand-off ``handoff_s11d`` took every level from the checkout of
-db9bc67, which its manifest names, after the whole sign-off runs of that
-checkout. It found the layouts of both budget versions up to date and wrote
-72 files, nothing missing, in 78 s. ``make handoff`` in one piece from a
+The hand-off ``handoff_s12`` took every level from the checkout of
+a287c8d, which its manifest names, after the whole sign-off runs of commit
+2bc8b96, whose layouts and their inputs it holds unchanged. It found the
+layouts of both budget versions up to date and wrote 72 files, nothing
+missing, in 79 s. ``make handoff`` in one piece from a
 fresh clone, every level of both versions built from nothing, last ran at
 commit caa5b11, on the RTL before dfe181f (``handoff_s9_clean``, 7,744 s).
 
 ========= ============================= ================ ===============
 Level     Layout run                    Sign-off run     Flow
 ========= ============================= ================ ===============
-aqm_slice ``slice_edges_hold``          ``so_slice_s11`` db9bc67
-aqm_admit ``admit_s11``                 ``so_admit_s11`` db9bc67
-aqm_top   ``top_s11``                   ``so_top_s11``   db9bc67
+aqm_slice ``slice_edges_hold``          ``so_slice_s12`` db9bc67
+aqm_admit ``admit_s11``                 ``so_admit_s12`` db9bc67
+aqm_top   ``top_s12``                   ``so_top_s12``   db9bc67
 ========= ============================= ================ ===============
 
 The view table names each view of a level.
@@ -123,7 +124,7 @@ netlists do not depend on the SRAM views.
 2.4 Flat Runs
 -------------
 
-The flat table gives both flat runs of ``handoff_s11d``, which time the
+The flat table gives both flat runs of ``handoff_s12``, which time the
 handed-off netlists and the flow's SPEFs: the first on the layouts of
 budget version 1 rebuilt from the checkout (section 2.1), the second on the
 signed layouts of version 2. The first flat run recorded when version 2 was
@@ -136,14 +137,14 @@ at FF (flat timing record, section 10).
 ====== ====== ====== ============ ============ ========== =======
 Run    Mode   Corner Setup WNS    Setup TNS    Hold WNS   Verdict
 ====== ====== ====== ============ ============ ========== =======
-first  func   SS     +91.96 ps    0            +15.07 ps  PASS
-first  func   FF     +297.64 ps   0            +7.09 ps   PASS
-first  shift  SS     +643.56 ps   0            +15.07 ps  PASS
-first  shift  FF     +797.40 ps   0            +7.09 ps   PASS
-second func   SS     +69.83 ps    0            +19.45 ps  PASS
-second func   FF     +278.92 ps   0            +2.16 ps   PASS
-second shift  SS     +587.05 ps   0            +19.45 ps  PASS
-second shift  FF     +775.57 ps   0            +2.16 ps   PASS
+first  func   SS     +47.41 ps    0            +15.07 ps  PASS
+first  func   FF     +276.24 ps   0            +7.11 ps   PASS
+first  shift  SS     +590.47 ps   0            +15.07 ps  PASS
+first  shift  FF     +719.82 ps   0            +7.11 ps   PASS
+second func   SS     +43.15 ps    0            +21.46 ps  PASS
+second func   FF     +283.35 ps   0            +5.69 ps   PASS
+second shift  SS     +652.42 ps   0            +21.46 ps  PASS
+second shift  FF     +763.83 ps   0            +5.69 ps   PASS
 ====== ====== ====== ============ ============ ========== =======
 
 Every mode and corner passes in both runs, with TNS 0. Flat timing reads no
@@ -169,7 +170,7 @@ placed apart and each needs its own notch for its PCS.
 4 Pins
 ======
 
-The pins are grouped by interface, and each group lies on one edge. The pin table gives the edges and layers of the abstract of ``handoff_s11d``
+The pins are grouped by interface, and each group lies on one edge. The pin table gives the edges and layers of the abstract of ``handoff_s12``
 and the budgets that the chip must meet at the macro's pins.
 
 ======================== ========================== ======= ======================= ====== ============= =============
@@ -187,8 +188,8 @@ APB clock and reset      ``apb_clk``, ``apb_rst_n`` 2       north               
 
 The packet pins of each port lie on the west edge beside its slice, so the
 chip's packet buses enter where the slices are. The span table gives the pin
-centres of the routed top of run ``top_s11`` (``aqm_top.pins.txt`` of
-``handoff_s11d``), on the floorplan of the specification's section 8, in
+centres of the routed top of run ``top_s12`` (``aqm_top.pins.txt`` of
+``handoff_s12``), on the floorplan of the specification's section 8, in
 which the channels beside
 ``u_admit`` are 11.9 um wide and the partitions stand 3.5 um from the west
 edge. The ports of slices 2 and 3 lie 7.8 um higher than on the first routed
@@ -229,10 +230,10 @@ each output.
 
 The outputs on ``clk`` meet a minimum delay of 0 ps against a later
 reference as well: the mean arrival over every level's registers, the
-partitions' included, which lay 23.1 ps after the top's own mean at FF
-on the layout ``top_s11``. The top's last ECO step gives each output that
-misses it by a margin a delay cell, 1,619 of them, and the flat run meets it
-(hold +1.43 ps at FF on sign-off's parasitics).
+partitions' included, which lay 19.7 ps after the top's own mean at FF
+on the layout ``top_s12``. The top's last ECO step gives each output that
+misses it by a margin a delay cell, 1,012 of them, and the flat run meets it
+(hold +6.47 ps at FF on sign-off's parasitics).
 
 The SDCs take each port's reference register from the SDC procedures of
 the sign-off command, which pick the register nearest the mean arrival of
@@ -248,7 +249,7 @@ accesses, and ``clk`` while no packet, cell, dequeue or release is in flight.
 A core-domain access waits while ``clk`` is stopped and completes when it runs
 again.
 
-The clock table gives each clock's pin in ``handoff_s11d``.
+The clock table gives each clock's pin in ``handoff_s12``.
 
 =========== ====== ========================================== =================================
 Clock       Period Pin                                        Notes
@@ -260,8 +261,8 @@ Clock       Period Pin                                        Notes
 =========== ====== ========================================== =================================
 
 The arrival table gives the clock arrivals at the macro's registers in each
-corner, from the clock reports of ``handoff_s11d`` on the extracted
-parasitics of ``top_s11``: the range and mean over the top's own
+corner, from the clock reports of ``handoff_s12`` on the extracted
+parasitics of ``top_s12``: the range and mean over the top's own
 flip-flops, whose mean sets the budgets of section 5, and the mean over the
 port registers, which also counts the registers inside the partitions that
 meet a port. All are in ps from the clock pin.
@@ -270,13 +271,13 @@ meet a port. All are in ps from the clock pin.
 Corner ``clk`` registers Register mean Port register mean ``apb_clk``       APB register mean
        (range)                                            registers (range)
 ====== ================= ============= ================== ================= =================
-SS     331.8 to 354.5    342.3         344.3              63.5 to 66.6      65.3
-TT     242.8 to 260.9    251.5         252.4              47.0 to 48.9      48.2
-FF     192.4 to 209.8    200.2         200.5              37.5 to 39.2      38.5
+SS     406.2 to 431.7    418.6         423.2              81.0 to 84.7      83.6
+TT     304.3 to 319.7    310.9         313.6              60.5 to 63.7      62.4
+FF     244.1 to 257.0    250.1         252.0              48.4 to 51.4      50.1
 ====== ================= ============= ================== ================= =================
 
-The partitions' clock pins are reached at SS at 116.1 to 153.8 ps (slices)
-and 216.0 ps (``u_admit``), and their own trees add 219 ps and 158.7 ps.
+The partitions' clock pins are reached at SS at 193.2 to 213.4 ps (slices)
+and 293.9 ps (``u_admit``), and their own trees add 219.2 ps and 158.5 ps.
 
 The chip's tree must deliver ``clk`` to the pin early by the register mean,
 so that the macro's registers switch with the chip's. The clock reports of
@@ -310,12 +311,12 @@ VDD    7.216 + 50k            25 + 50k               32
 VSS    32.216 + 50k           50 + 50k               23
 ====== ====================== ====================== =====
 
-The partitions measure 0.93% (slice, run ``so_slice_s11``) and 0.96%
-(admission partition, run ``so_admit_s11``). The top, which counts every
-copy of the partitions at its own run's power (368.8 mW in all in
-``so_top_s11``; in ``so_top_s8``, 229.3 of its 368.1 mW was the SRAMs'
+The partitions measure 0.93% (slice, run ``so_slice_s12``) and 0.96%
+(admission partition, run ``so_admit_s12``). The top, which counts every
+copy of the partitions at its own run's power (368.2 mW in all in
+``so_top_s12``; in ``so_top_s8``, 229.3 of its 368.1 mW was the SRAMs'
 Liberty power, Aeolian-AQM Specification, section 10.1), reads 14.70% on
-VDD and 15.24% on VSS in its whole run ``so_top_s11``, over its 2%. The check feeds each partition's power in at
+VDD and 15.24% on VSS in its whole run ``so_top_s12``, over its 2%. The check feeds each partition's power in at
 the middle row of its supply pins, and most of the drop lies in the slices'
 0.12 um M5 pin stripes between that row and the top's M8 via stacks, up to
 10 um away (run record of the top's clock tree and route, section 18). The
@@ -409,7 +410,7 @@ Scan is full scan with one clock domain per chain and no lock-up latches. In
 the shift mode ``scan_en`` is 1 and both clocks run at 10 ns from their own
 pins. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, all on the north
 edge. The chain table gives the lengths of the chains that the scan shift check
-traced and shifted on the layouts of ``handoff_s11d`` (``make scan-shift-all``
+traced and shifted on the layouts of ``handoff_s12`` (``make scan-shift-all``
 after the whole runs of section 2.2).
 
 ===== =========================== =========== =======
@@ -420,8 +421,8 @@ Chain Through                     Clock       Flops
 2     ``u_slice2``                ``clk``     2,486
 3     ``u_slice3``                ``clk``     2,486
 4     ``u_admit``                 ``clk``     3,807
-5     ``u_admit``                 ``clk``     3,806
-6     top logic                   ``clk``     5,399
+5     ``u_admit``                 ``clk``     3,807
+6     top logic                   ``clk``     5,398
 7     register block, APB side    ``apb_clk`` 120
 ===== =========================== =========== =======
 

@@ -1061,9 +1061,9 @@ Version 2 is the one revision. The flat timing table gives both flat runs:
 the first on version 1 and the top's first routed layout, set by its
 routing violations and detours, and the second on version 2 and the closed
 layouts of every level, with sign-off's parasitics for every copy, as
-``make flat-timing`` ran it after the whole runs ``so_slice_s11``,
-``so_admit_s11`` and ``so_top_s11`` at commit db9bc67 (the flat timing
-record, section 10). The top's constraints derate every SRAM of the design
+``make flat-timing`` ran it after the whole runs ``so_slice_s12``,
+``so_admit_s12`` and ``so_top_s12`` at commit 2bc8b96 (the flat timing
+record, section 11). The top's constraints derate every SRAM of the design
 by 10%, so the flat runs read the partitions' register files as their own
 runs do (section 5).
 
@@ -1071,26 +1071,27 @@ runs do (section 5).
 Mode      Corner Setup WNS,   Setup TNS,     Hold WNS,  Setup WNS,   Hold WNS,
                  first        first          first      second       second
 ========= ====== ============ ============== ========== ============ ============
-func      SS     -1,765.6 ps  -940,998 ps    +19.6 ps   +76.71 ps    +20.60 ps
-func      FF     -504.8 ps    -9,665 ps      +2.7 ps    +280.17 ps   +1.43 ps
-shift     SS     +254.7 ps    0              +19.6 ps   +595.89 ps   +20.60 ps
-shift     FF     +605.2 ps    0              +2.7 ps    +779.00 ps   +1.43 ps
+func      SS     -1,765.6 ps  -940,998 ps    +19.6 ps   +35.60 ps    +21.27 ps
+func      FF     -504.8 ps    -9,665 ps      +2.7 ps    +279.61 ps   +6.47 ps
+shift     SS     +254.7 ps    0              +19.6 ps   +653.87 ps   +21.27 ps
+shift     FF     +605.2 ps    0              +2.7 ps    +755.56 ps   +6.47 ps
 ========= ====== ============ ============== ========== ============ ============
 
 The second run's TNS is 0 in every mode and corner, and every path that
 crosses a partition's boundary meets setup and hold. The top's outputs meet a
 minimum delay against the mean clock arrival, which the flat run takes over
 every level's registers and the top's own run over the top's. On the layout
-``top_s11`` the flat mean at FF lies 23.1 ps after the top's own. The
+``top_s12`` the flat mean at FF lies 19.7 ps after the top's own. The
 top's last ECO step gives each output a delay cell where it misses against a
-shifted mean with a margin of 28 ps, 1,619 outputs in all, which the
-step's estimate of the shift needs (the flat timing record, section 10).
+shifted mean with a margin of 28 ps, 1,012 outputs in all, which the
+step's estimate of the shift needs (the flat timing record, section 11).
 
 The first run's layouts came from older commits. The hand-off rebuilds the
 layouts of version 1 from the checkout, with the same RTL, flow and
 floorplan and generated constraints of version 1, and its first flat run
-on them passes: setup +91.96 ps at SS and +297.64 ps at FF, hold +15.07 ps at SS and +7.09 ps at FF in both modes, TNS 0 (hand-off ``handoff_s11d``,
-the flat timing record, section 10). Both partitions of version 1 miss in
+on them passes: setup +47.41 ps at SS and +276.24 ps at FF, hold
++15.07 ps at SS and +7.11 ps at FF in both modes, TNS 0 (hand-off
+``handoff_s12``, the flat timing record, section 11). Both partitions of version 1 miss in
 their own reading on exactly the inputs that version 2 changed, so version 2
 stays.
 

@@ -360,3 +360,42 @@ violation, and the flow reads the top at +39.2 ps of setup and +0.5 ps of
 hold (43,003 cells, 35 output delay cells). The partitions of version 1
 read -20.8 ps (slice, unchanged) and -89.3 ps (admission partition,
 26,754 cells) in their own flow, on the inputs that version 2 changed.
+
+11 Both Flat Runs after the One-Bank Repair
+===========================================
+
+The RTL of commit 040c9ac writes a returned slot pointer only when it goes
+onto its free list, and the top was laid out again from it (record of the
+one-bank repair). ``make flat-timing`` in ``make signoff`` at commit 2bc8b96
+timed the second run on the parasitics of ``so_slice_s12``, ``so_admit_s12``
+and ``so_top_s12``, and hand-off ``handoff_s12`` rebuilt the top of budget
+version 1 and timed the first run on it.
+
+====== ====== ====== ============= =========== ========== =======
+Run    Mode   Corner Setup WNS     Setup TNS   Hold WNS   Verdict
+====== ====== ====== ============= =========== ========== =======
+second func   SS     +35.60 ps     0           +21.27 ps  PASS
+second func   FF     +279.61 ps    0           +6.47 ps   PASS
+second shift  SS     +653.87 ps    0           +21.27 ps  PASS
+second shift  FF     +755.56 ps    0           +6.47 ps   PASS
+first  func   SS     +47.41 ps     0           +15.07 ps  PASS
+first  func   FF     +276.24 ps    0           +7.11 ps   PASS
+first  shift  SS     +590.47 ps    0           +15.07 ps  PASS
+first  shift  FF     +719.82 ps    0           +7.11 ps   PASS
+====== ====== ====== ============= =========== ========== =======
+
+The worst setup crossing of both runs at SS starts at ``u_admit``'s head
+register file, into ``u_bank3``'s occupancy register in the second run
+(+35.60 ps) and into ``u_bank2``'s address in the first (+47.41 ps). The
+second was +76.71 ps on ``top_s11``. In the top's own run the path goes
+from the head pin through a dozen buffers and gates into the bank's
+occupancy adder. Why it lost 41 ps was not examined. The top's tree reaches its registers later than before (mean
+418.6 ps at SS against 342.3 ps on ``top_s11``). On the flat run's
+parasitics the mean clock arrival over every level's registers lies 19.7 ps
+after the top's own at FF (top 258.1 ps, ``u_admit`` 296.1 ps, slices 265.6 to
+283.1 ps), and the top's output hold step, which estimated 9.1 ps, gives
+1,012 outputs a delay cell with its margin of 28 ps. The same hand-off's
+second run, on the flow's SPEF, reads setup +43.15 ps at SS and hold
++5.69 ps at FF. Around the partitions of version 1 the top's global route
+overflows by 3,179 tracks on 1,747 edges, and with the gate open the router
+leaves no violation.

@@ -130,7 +130,8 @@ write queue count::
 
     setup/func/SS: pass: 0.046368 ns (at least 0), u_admit/hd_ptr[11] to u_bank3.occupancy[3]$_SDFF_PP0_/D
 
-It was +88.4 ps on ``top_s11``, where a different path was worst. Hold at FF
+The top's worst setup was +88.4 ps on ``top_s11``, and the cause of the
+change was not examined. Hold at FF
 is +4.7 ps (was +1.4 ps). Coverage at the top is 99.9% of lines and 99.0%
 of branches, and 26 of 30 and 15 of 20 mutants are caught, as before. Power
 is 368.2 mW and static IR drop is 14.70% on VDD and 15.24% on VSS, as in

@@ -15,7 +15,7 @@ end-marker. The specification is in `doc/spec.rst` and `doc/interface.rst`.
 
 <img src="doc/img/aqm_top_routed.png" alt="aqm_top routed layout" width="280">
 
-The picture shows the routed top (layout `top_s11`, drawn by
+The picture shows the routed top (layout `top_s12`, drawn by
 `flow/picture.tcl` without signal wires):
 the four slices and the admission partition on the west arm of the L, with
 11.9 um channels beside the admission partition and 8 um ones elsewhere, the
@@ -25,28 +25,28 @@ and the notch for the fabric-side PCS to the northeast.
 
 ## Status
 
-**The design is not signed off.** On the RTL of commit dfe181f, which adds
-the frozen-VOQ refusal and one injection per ECC_INJECT write, and the
-flow of commit db9bc67, every level was laid out again and signed off whole
-in this checkout, one level at a time with `--record`: `SIGNOFF PASS` for
-both partitions (`so_slice_s11`, `so_admit_s11`) and `SIGNOFF OPEN` for
-the top (`so_top_s11`, layout `top_s11`), whose every group passes but
-static IR drop. No ECO or metal-change script was needed for these
-repairs, since every level was laid out again from the RTL. The project's
-own checks pass but the summed IR drop. Each
-open item stands in `signoff/pending` with its figure and cause:
+**The design is not signed off.** On the RTL of commit 040c9ac, which
+writes a returned slot pointer only when it goes onto its free list, and
+the flow of commit db9bc67, the top was laid out again and `make signoff`
+ran in one piece at commit 2bc8b96 (40 minutes 43 seconds, every layout
+already up to date), signing off every level whole with `--record`:
+`SIGNOFF PASS` for both partitions (`so_slice_s12`, `so_admit_s12`) and
+`SIGNOFF OPEN` for the top (`so_top_s12`, layout `top_s12`), whose every
+group passes but static IR drop. No ECO or metal-change script was made
+for this repair, so none stands in the tree. The project's own checks pass
+but the summed IR drop. Each open item stands in `signoff/pending` with
+its figure and cause:
 
 | Open item | Figure | Cause |
 |---|---|---|
 | Top static IR drop (`aqm_top:ir`) | 14.70% VDD, 15.24% VSS, at most 2% (17.45% and 17.91% before the M9 mesh) | the slices draw 68.6 mW each (9.6 W/mm2), which the check feeds in at the middle row of each slice's 0.12 um M5 supply stripes, and most of the drop lies in those stripes up to the top's M8 via stacks; three grids were built and eight judged, and the slices' own M8 straps took it to 6.24% but moved the placement, so that the routed top missed setup and hold (`runs/top_route.rst`, section 18); 229.3 of the 368.1 mW counted in `so_top_s8` is the kit Liberty's power of the SRAMs, to which sign-off adds the specification's macro figures (specification, section 10.1) |
 | Top plus partition IR (`own_targets`) | 16.17% with a slice, 16.20% with the admission partition, at most 3% | takes the top's figure above |
 
-The figures come from those runs and the own checks after them
-(`runs/repair.rst`). `make signoff` was not run in one piece on this RTL.
-Its last one-piece run, from a clean clone of commit 92457a1 on the RTL
-before dfe181f, gave the same verdicts in 2 hours 6 minutes
-(`runs/top_route.rst`, section 20), and Release 1.0 was run from that
-clone (`runs/release.rst`). The port budgets are at version 2
+The figures come from those runs, the own checks in the same `make
+signoff` and hand-off `handoff_s12` at commit a287c8d
+(`runs/one_bank_refusals.rst`). The release bars were last applied in
+Release 1.0, from a clean clone of commit 92457a1 on older RTL
+(`runs/release.rst`), and were not rerun. The port budgets are at version 2
 (`constraints/budgets_v2.rst`). The last `.ci/run` on a clean clone passed
 on commit ba94b3c, in 10 minutes 21 seconds.
 
@@ -59,31 +59,36 @@ Closed:
   mutant bar met at every level. A frozen VOQ refuses every cell, and each
   write of ECC_INJECT arms exactly one injection: the ecc and apb runs check
   both and fail on the RTL before dfe181f (`runs/repair.rst`, section 2).
+  Refused cells no longer hold `dq_req_ready` low: a return held ahead is
+  not written, the interface specification bounds a run of the ready low
+  at 327 cycles (section 6.2), and the dq_limit run fails on the RTL before
+  040c9ac with 1,484 cycles and passes on it with at most 8
+  (`runs/one_bank_refusals.rst`, section 2).
 - Constraints of every level and mode, the top's derating every SRAM of
   the design by 10%; synthesis, floorplan, grid, scan, placement, clock
   tree, routing, ECO steps, GDS and hand-off views of every level, rebuilt
   by `make signoff` and `make handoff`. The partitions' outlines are held at
   the RTL freeze.
 - `aqm_slice` and `aqm_admit`: `SIGNOFF PASS` in whole runs.
-- `aqm_top`: the global route leaves 39 tracks on 22 edges at the notch's
-  line and passes the route gate, which allows 100; the router leaves no
-  violation; sign-off passes setup (+88.4 ps at SS), hold (+1.4 ps at FF),
+- `aqm_top`: the global route leaves 14 tracks on 5 edges and passes the
+  route gate, which allows 100; the router leaves no
+  violation; sign-off passes setup (+46.4 ps at SS), hold (+4.7 ps at FF),
   slew, capacitance and fanout, DRC (no marker beyond a stock block's on
   200 of 1,000 windows), LVS, the levels check, power, clocks, constraints,
   crossings, equivalence, bench, gate-level simulation, coverage and
-  mutants. The SLVT share is 21.3%. The top's ECO steps repeat the last
-  slew misses and give 1,619 outputs a delay cell for hold against the
+  mutants. The SLVT share is 18.1%. The top's ECO steps repeat the last
+  slew misses and give 1,012 outputs a delay cell for hold against the
   mean clock arrival over every level's registers. The M9 straps are 2.0 um
   wide every 6 um.
 - Both flat runs pass in both modes at SS and FF, reading every SRAM at 10%
   derate: the second, on the signed layouts with sign-off's parasitics,
-  setup +76.71 ps at SS and +280.17 ps at FF, hold +20.60 ps at SS and
-  +1.43 ps at FF; the first, on layouts of budget version 1 rebuilt from
-  the checkout, setup +91.96 ps at SS and +297.64 ps at FF, hold
-  +15.07 ps at SS and +7.09 ps at FF (`runs/flat_timing.rst`,
-  section 10).
+  setup +35.60 ps at SS and +279.61 ps at FF, hold +21.27 ps at SS and
+  +6.47 ps at FF; the first, on layouts of budget version 1 rebuilt from
+  the checkout, setup +47.41 ps at SS and +276.24 ps at FF, hold
+  +15.07 ps at SS and +7.11 ps at FF (`runs/flat_timing.rst`,
+  section 11).
 - `make handoff` builds every view from a checkout, both flat runs included
-  (hand-off `handoff_s11d`, 72 files, nothing missing).
+  (hand-off `handoff_s12`, 72 files, nothing missing).
 - The project's own checks pass scan shift at every level and chain,
   four-state reset, the expected failures, flat timing, utilization,
   channels and SLVT share, and each is seen to fail on a bad input.
@@ -95,19 +100,27 @@ Open besides the table:
 - Whether the top's IR check should feed a partition's power in at one row
   of its pins, and whether the SRAMs' kit Liberty power should count beside
   the specification's macro figures, were not settled.
-- The interface specification gives no bound for how long `dq_req_ready`
-  stays low: a stream of refused cells whose pointers circle through one
-  bank keeps it low for as long as the stream lasts (specification,
-  section 6.4), so a stuck ready cannot be told from a legal one at the
-  pins.
+- The bound of 327 cycles on `dq_req_ready` low is derived (specification,
+  section 6.4) and checked by the bench, but no run holds the ready low for
+  more than 8 cycles, so its larger terms, links that reach one bank in
+  nearly every cycle, are not exercised. With every queued cell on one bank
+  and a refused cell in every slot, the port dequeues 0.335 cells a cycle,
+  since each cell costs that bank a read, a release write and, for the
+  returns that go onto its list, a third write.
 - The top's output hold step estimates the shift of the flat run's mean
-  clock arrival about 15 ps short (7.7 ps against 23.1 ps on `top_s11`),
-  and a margin of 28 ps covers it (`runs/repair.rst`, section 3), which
-  costs 1,619 delay cells and leaves the flat run 1.43 ps of hold at FF.
+  clock arrival short (9.1 ps against 19.7 ps on `top_s12`), and a margin
+  of 28 ps covers it (`runs/repair.rst`, section 3, and
+  `runs/one_bank_refusals.rst`, section 5), which costs 1,012
+  delay cells and leaves the flat run 6.47 ps of hold at FF.
+- On the new RTL the tree builder made `clk`'s tree with 201 leaves where
+  it made 279 before, and the top's registers are clocked later (mean
+  418.6 ps at SS against 342.3 ps on `top_s11`); the top's worst setup fell
+  from +88.4 ps to +46.4 ps, on the path from the admission partition's
+  head pin into a bank's occupancy register. Neither cause was examined.
 - Noticed and left alone: the slices' global route reports 990 tracks of
   overflow though they route clean; the top's repair sizes `cw3`'s first
   repeaters to SLVT BUFx16f; around the partitions of budget version 1 the
-  top's global route now overflows by 2,683 tracks on 1,619 edges (98 on
+  top's global route now overflows by 3,179 tracks on 1,747 edges (98 on
   60 when that version was set) and still routes with no violation with
   the gate open; an APB reset while a core-domain write of ECC_INJECT is
   in flight can perform that write twice, as the interface specification,
@@ -116,28 +129,28 @@ Open besides the table:
 ## Targets and results
 
 The table compares each target of the specification with what was measured.
-Sign-off runs: the whole runs `so_slice_s11`, `so_admit_s11` and
-`so_top_s11` (layout `top_s11`) at commit db9bc67; own checks: the runs
-after them (`runs/repair.rst`).
+Sign-off runs: the whole runs `so_slice_s12`, `so_admit_s12` and
+`so_top_s12` (layout `top_s12`) of `make signoff` at commit 2bc8b96; own
+checks: the same `make signoff` (`runs/one_bank_refusals.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice +7.3 ps, admission +9.9 ps, top +88.4 ps | whole runs `so_slice_s11`, `so_admit_s11`, `so_top_s11` |
-| Hold at FF and TT, 8 ps | slack >= 0 | slice +0.7 ps (TT; +1.3 ps at FF), admission +3.7 ps (FF), top +1.4 ps (FF) | the same runs |
-| Flat timing across the levels, budget version 2 | setup and hold >= 0 in both modes at SS and FF | setup +76.71 ps at SS, +280.17 ps at FF; hold +20.60 ps at SS, +1.43 ps at FF, in both modes | `make flat-timing` on those runs' netlists and parasitics, `runs/flat_timing.rst`, section 10 |
-| Flat timing across the levels, budget version 1 | both flat runs recorded | rebuilt from the checkout: setup +91.96 ps at SS, +297.64 ps at FF; hold +15.07 ps at SS, +7.09 ps at FF, in both modes (recorded first run on older commits: setup -1,765.6 ps at SS) | first flat run of `make handoff`, hand-off `handoff_s11d`, `runs/flat_timing.rst`, sections 2 and 10 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice +7.3 ps, admission +9.9 ps, top +46.4 ps | whole runs `so_slice_s12`, `so_admit_s12`, `so_top_s12` |
+| Hold at FF and TT, 8 ps | slack >= 0 | slice +0.7 ps (TT; +1.3 ps at FF), admission +3.7 ps (FF), top +4.7 ps (FF) | the same runs |
+| Flat timing across the levels, budget version 2 | setup and hold >= 0 in both modes at SS and FF | setup +35.60 ps at SS, +279.61 ps at FF; hold +21.27 ps at SS, +6.47 ps at FF, in both modes | `make flat-timing` on those runs' netlists and parasitics, `runs/flat_timing.rst`, section 11 |
+| Flat timing across the levels, budget version 1 | both flat runs recorded | rebuilt from the checkout: setup +47.41 ps at SS, +276.24 ps at FF; hold +15.07 ps at SS, +7.11 ps at FF, in both modes (recorded first run on older commits: setup -1,765.6 ps at SS) | first flat run of `make handoff`, hand-off `handoff_s12`, `runs/flat_timing.rst`, sections 2 and 11 |
 | Placed setup at SS, ideal clocks | about 5% of the period (-47 ps) | slice +10.4 ps, admission +36.3 ps, top +5.0 ps (no endpoint fails), on the RTL before dfe181f | run `place_slvt` (`make place-all`), `runs/placement.rst`, section 6 |
 | Throughput | >= 0.80 cells a cycle admitted and dequeued | 1.000 admitted, 0.915 dequeued; 0.963 with one slice's VOQs drained alone | bench run `workload`, sign-off bench check |
 | Decision to its slice | within 14 cycles of the last beat | at most 14 cycles at the slice's pins | every bench run |
-| Cells at synthesis | planned slice 20,000, admission 19,000, top 14,000 own; limit twice that | 11,399, 18,755 (`DROP_PROFILES` 9), 21,369 | sign-off size check of the three runs |
-| Placed cells | about 113,000 in all | routed: slice 18,666, admission 26,264, top 46,325 own; 147,253 in all with four slices, and 41 SRAMs | the three runs |
+| Cells at synthesis | planned slice 20,000, admission 19,000, top 14,000 own; limit twice that | 11,399, 18,755 (`DROP_PROFILES` 9), 21,332 | sign-off size check of the three runs |
+| Placed cells | about 113,000 in all | routed: slice 18,666, admission 26,264, top 44,091 own; 145,019 in all with four slices, and 41 SRAMs | the three runs |
 | Utilization at the start | slices 54%, admission and top 52% | 53.9%, 52.2%, 50.4% over the L without the notch (61.5% to 66.4% after routing) | `make targets` |
 | Channels between partitions | at most 12 um | 11.90 um at the widest | `make targets` |
-| SLVT share | at most 25% of cells | routed: slice 19.8%, admission 10.3%, top 21.3% | `make targets` |
+| SLVT share | at most 25% of cells | routed: slice 19.8%, admission 10.3%, top 18.1% | `make targets` |
 | Routing layers | slices M1 to M5, admission M1 to M6, top M1 to M7, M8 and M9 power | held at every level | sign-off routing check, floorplan check |
 | Slew, capacitance, fanout | library limits (slew 320 ps) | met at every level | sign-off electrical check |
 | Static IR drop | top at most 2% per rail, a partition 1%, top plus partition 3% | slice 0.93%, admission 0.96%; top 14.70% VDD and 15.24% VSS with the partitions' power (open); top plus partition 16.20% (open) | the three runs; `make targets` |
-| Power | none set | 368.8 mW at the top with every copy of the partitions (slice 68.6 mW, admission 41.9 mW, most of it the register files' Liberty power) | `so_top_s11`; SRAM views are typical-only, so power and IR are estimates |
+| Power | none set | 368.2 mW at the top with every copy of the partitions (slice 68.6 mW, admission 41.9 mW, most of it the register files' Liberty power) | `so_top_s12`; SRAM views are typical-only, so power and IR are estimates |
 | Coverage | 90% of lines and branches | 99.9% and 99.0% at the top; 99.2% and 96.6% at the slice; 100% and 100% at the admission partition | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 in control | slice 28 and 15; admission 28 and 16; top 26 and 15 | sign-off mutant checks |
 | DRC and LVS | no class of error beyond a stock block's | pass at every level; the top's DRC on 200 of 1,000 windows | the three runs |
@@ -177,9 +190,10 @@ lane, and each lane's output is printed when it ends.
 `make signoff` rebuilds every level from a clean checkout to GDS with its
 views (2 hours 6 minutes in one piece at commit 92457a1 with
 `SIGNOFF_CORES=12`, most of it the top's layout and whole run; at commit
-db9bc67 the partitions took about 4 minutes each to their views, the top
-about 50 from synthesis to its views and its whole run 20 to 25 minutes at
-10 or 12 cores), runs a whole sign-off of each level in turn and then the own checks
+2bc8b96, with the top laid out just before by `make views LEVEL=aqm_top` in
+49 minutes, it took 41 minutes, of which the partitions' whole runs took
+6 and 8 minutes and the top's 25), runs a whole sign-off of each level in
+turn and then the own checks
 (`scan-shift-all`, `fourstate-all`, `flat-timing`, `targets` and the cases
 that each must fail on). Other targets: `make synth`, `make place`,
 `make final` and `make views` with `LEVEL=...`, `make routed-picture` and
