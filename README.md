@@ -48,7 +48,7 @@ signoff` and hand-off `handoff_s12` at commit a287c8d
 Release 1.0, from a clean clone of commit 92457a1 on older RTL
 (`runs/release.rst`), and were not rerun. The port budgets are at version 2
 (`constraints/budgets_v2.rst`). The last `.ci/run` on a clean clone passed
-on commit ba94b3c, in 10 minutes 21 seconds.
+on commit 9d8fddc, in 11 minutes 59 seconds.
 
 Closed:
 
