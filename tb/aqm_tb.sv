@@ -253,6 +253,12 @@ module aqm_tb;
   logic [511:0]  cw_hold_data [SLICES];
   longint        last_activity = 0;
 
+  // Refill order
+  bit            refill_watch = 1'b0;
+  int            refill_slice = 0;
+  logic [7:0]    refill_voq   = '0;
+  int            refill_seen  = 0;
+
   // Written cells waiting for their announcement, in decision order
   written_t    written_queue [$];
 
@@ -514,6 +520,38 @@ module aqm_tb;
     end
   endfunction
 
+  // Cell 0 is written at its VOQ's placeholder and cell k at pointer
+  // k + SLICES - 1, because the reserves took the first SLICES pointers and
+  // each cell's pointer becomes the next placeholder. Round n / 4 takes one
+  // pointer from every bank, and a list gives rising indices with two held
+  // ahead in no fixed order, so an index runs at most one ahead of its round.
+  function automatic void check_refill_address(int s);
+    int          n;
+    logic [1:0]  bank;
+    int          highest;
+    logic [12:0] got;
+    if (!refill_watch || s != refill_slice) begin
+      return;
+    end
+    got = cw_cell_addr[s];
+    if (refill_seen == 0) begin
+      if (got !== placeholder(refill_voq)) begin
+        fail($sformatf("refill order: cell 0 of voq %0d on cw%0d expected at its placeholder 0x%h, got 0x%h",
+                       refill_voq, s, placeholder(refill_voq), got));
+      end
+    end else begin
+      n       = refill_seen + SLICES - 1;
+      bank    = refill_bank(n);
+      highest = FIRST_FREE + n / 4 + 1;
+      if (got[12:11] !== bank || int'(got[10:0]) < FIRST_FREE || int'(got[10:0]) > highest) begin
+        fail($sformatf("refill order: cell %0d of voq %0d on cw%0d expected in bank %0d at index %0d to %0d, got 0x%h (bank %0d index %0d)",
+                       refill_seen, refill_voq, s, bank, FIRST_FREE, highest, got, got[12:11],
+                       got[10:0]));
+      end
+    end
+    refill_seen++;
+  endfunction
+
   // The cell must be the next one of the front packet, or the first cell of
   // a later packet when the cells between them were refused.
   function automatic void cell_complete(int s);
@@ -582,6 +620,7 @@ module aqm_tb;
     written.beat0  = cw_cell_beat0[s];
     written.number = front.number;
     written_queue.push_back(written);
+    check_refill_address(s);
 
     if (front.next_cell == front.cells) begin
       decide_packet(front.number, front.cells);
@@ -3016,6 +3055,41 @@ module aqm_tb;
     final_checks();
   endtask
 
+  // One slice sends the first cells after a core reset to one VOQ, all
+  // admitted, with nothing refused, dequeued or released before them.
+  localparam int REFILL_CELLS = 48;
+
+  task automatic run_refill_order();
+    longint start;
+    start        = cycle;
+    refill_slice = random_range(0, SLICES - 1);
+    refill_voq   = 8'(random_range(0, VOQS - 1));
+    refill_seen  = 0;
+    refill_watch = 1'b1;
+
+    // The slice discards up to its first tlast after TRAFFIC_EN
+    send(refill_slice, refill_voq, 2'd0, BEAT_BYTES);
+    send(refill_slice, refill_voq, 2'd0, REFILL_CELLS * PAYLOAD_BYTES, 0, REFILL_CELLS);
+    settle();
+    refill_watch = 1'b0;
+    if (refill_seen != REFILL_CELLS) begin
+      fail($sformatf("refill order: %0d of %0d cells of voq %0d written on cw%0d", refill_seen,
+                     REFILL_CELLS, refill_voq, refill_slice));
+    end
+
+    drain(refill_voq, REFILL_CELLS);
+    release_all();
+    note($sformatf("refill order: %0d cells of voq %0d from slice %0d checked in %0d cycles",
+                   refill_seen, refill_voq, refill_slice, cycle - start));
+  endtask
+
+  task automatic test_refill_order();
+    power_up();
+    base_config();
+    run_refill_order();
+    final_checks();
+  endtask
+
   task automatic test_ptr_low();
     int          admitted_before;
     real         rate;
@@ -3023,6 +3097,7 @@ module aqm_tb;
     longint      start;
     power_up();
     base_config();
+    run_refill_order();
     primers();
     sched_mode   = SCHED_AUTO;
     release_hold = 1'b1;
@@ -3405,6 +3480,7 @@ module aqm_tb;
       "ecc_rearm":         test_ecc_rearm();
       "long_packet":       test_long_packet();
       "one_bank_refusals": test_one_bank_refusals();
+      "refill_order":      test_refill_order();
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -14,6 +14,7 @@ package aqm_tb_pkg;
   localparam int SHORTAGE_FREE = 8;       // FREE_COUNT at or below which every cell is refused
   localparam int ANY           = 16'hFFFF;
   localparam int DROP_PROFILES = 9;
+  localparam int FIRST_FREE    = 64;      // lowest index on a free list after a core reset
 
   // ===========================================================================
   // Timing at the pins, in clk cycles
@@ -265,6 +266,12 @@ package aqm_tb_pkg;
 
   function automatic logic [12:0] placeholder(logic [7:0] voq);
     return {voq[1:0], 5'd0, voq[7:2]};
+  endfunction
+
+  // Bank of pointer n taken by the pointer queue after a core reset, while
+  // every bank holds one at its turn. Round n / 4 starts at bank n / 4 mod 4.
+  function automatic logic [1:0] refill_bank(int n);
+    return 2'((n / 4 + n % 4) % 4);
   endfunction
 
   function automatic string kind_name(kind_t kind);
