@@ -438,8 +438,9 @@ a pointer every second cycle. A push onto the list while a read is in flight
 cancels that read. The queue takes the held pointers in turn from a starting
 bank that advances by one after every four pointers, so that no slot is tied
 to one bank, and a bank that holds none is passed over in the same cycle. The
-queue pushes pointers to ``aqm_admit`` while it holds credits for the
-six-entry pointer buffer there.
+first turn after a core reset starts at bank 0. A bank's two held pointers
+leave in no fixed order. The queue pushes pointers to ``aqm_admit`` while it
+holds credits for the six-entry pointer buffer there.
 ``ptr_low`` is set while eight or fewer pointers are free in all.
 
 A return joins its bank's pointers held ahead when there is room, and goes
@@ -563,7 +564,7 @@ written with a newly taken pointer as next, and that pointer becomes the new
 placeholder. End-markers count in the enqueue and dequeue counts like cells.
 The initial placeholder of VOQ v is index v[7:2] in bank v[1:0], so indices 0
 to 63 of each bank are the initial placeholders and indices 64 to 2047 start on
-the bank's free list.
+the bank's free list, which gives them in rising order.
 
 Each bank has its own free list, linked last in, first out through the next
 field. A pointer released on ``dq_rel_`` is written unlinked and goes to the
