@@ -12,8 +12,15 @@ OUT       ?= $(BUILD)
 LEVEL_DIR  = $(OUT)/$(LEVEL)
 LIB_DIR   := $(BUILD)/lib
 
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+# The machine's flow and kit folders, where the caller's environment names
+# none. A platform folder set in the environment is ignored, because another
+# flow's set-up may leave one there that is not ASAP7.
+FLOW_HOME    ?= /opt/orfs/flow
+PDK_ROOT     ?= /opt/pdk
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 NLDM_DIR     := $(PLATFORM_DIR)/lib/NLDM
+
+export FLOW_HOME PDK_ROOT
 
 .DEFAULT_GOAL := synth
 .SECONDEXPANSION:
@@ -164,14 +171,23 @@ include flow/handoff.mk
 # layouts from build/, so OUT keeps its default here. The top's route gate
 # stays closed, so a top whose global route overflows or misses setup by far
 # stops before detailed routing and fails its layout step.
-SIGNOFF_CORES  ?= 4
-SIGNOFF_FAILED  = $(BUILD)/signoff/failed.txt
-OWN_CHECKS     := scan-shift-all fourstate-all sim-expected-failures flat-timing targets checks-cases
+SIGNOFF_CORES   ?= 4
+SIGNOFF_FAILED   = $(BUILD)/signoff/failed.txt
+SIGNOFF_CONFIGS ?= $(foreach level,$(LEVELS),signoff/$(level).toml)
+OWN_CHECKS      := scan-shift-all fourstate-all sim-expected-failures flat-timing targets checks-cases
+
+# The layout step builds, level by level and the partitions first, exactly
+# the files that the configurations read. The top is laid out in a make of
+# its own, after the partitions' views exist, so that it reads those views
+# and not the abstracts of their placement.
+signoff_inputs = $(PYTHON) flow/signoff_inputs.py --level $(1) $(SIGNOFF_CONFIGS)
 
 signoff-layouts:
-	$(MAKE) --no-print-directory final views LEVEL=aqm_slice || echo "layout of aqm_slice" >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory final views LEVEL=aqm_admit || echo "layout of aqm_admit" >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory final LEVEL=aqm_top || echo "layout of aqm_top" >> $(SIGNOFF_FAILED)
+	@for level in $(LEVELS); do \
+	  echo "layout of $$level"; \
+	  inputs=$$($(call signoff_inputs,$$level)) && $(MAKE) --no-print-directory $$inputs \
+	    || echo "layout of $$level" >> $(SIGNOFF_FAILED); \
+	done
 
 signoff-runs:
 	$(SIGNOFF) run signoff/aqm_slice.toml -j $(SIGNOFF_CORES) --record || echo "sign-off of aqm_slice" >> $(SIGNOFF_FAILED)
@@ -181,17 +197,43 @@ signoff-runs:
 signoff-checks:
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || echo "$$check" >> $(SIGNOFF_FAILED); done
 
+# A dry run of make over an empty build folder, in an environment without
+# the flow's and kit's variables, must find a rule for every file that the
+# configurations read. It takes a second and needs no tool.
+PLAN_LEVELS ?= $(LEVELS)
+PLAN_OUT     = $(BUILD)/plan
+
+signoff-plan:
+	@rm -rf $(PLAN_OUT)
+	@mkdir -p $(PLAN_OUT)
+	@for level in $(PLAN_LEVELS); do \
+	  inputs=$$($(call signoff_inputs,$$level) --out $(PLAN_OUT)/empty) || exit 1; \
+	  env -u FLOW_HOME -u PDK_ROOT -u PLATFORM_DIR $(MAKE) --no-print-directory -n -B OUT=$(PLAN_OUT)/empty \
+	    $$inputs > $(PLAN_OUT)/$$level.log 2>&1 \
+	    || { grep -h "\*\*\*" $(PLAN_OUT)/$$level.log; \
+	         echo "signoff-plan: FAIL $$level: make finds no way to build the files that sign-off reads"; exit 1; }; \
+	  echo "signoff-plan: PASS $$level: $$(echo $$inputs | wc -w) files that sign-off reads, each with a rule"; \
+	done
+
+# The case names a file that no rule makes, so the plan must fail.
+signoff-plan-cases:
+	$(call expect_failure,signoff_plan_missing,^signoff-plan: FAIL aqm_slice,\
+	  $(MAKE) --no-print-directory signoff-plan SIGNOFF_CONFIGS=tests/cases/signoff_plan_missing.toml \
+	    PLAN_LEVELS=aqm_slice PLAN_OUT=$(CASES_DIR)/signoff_plan_missing/plan)
+
+# A plan that fails stops make signoff at once, since no layout would build.
 signoff:
 	@test "$(OUT)" = "$(BUILD)" || { echo "signoff: OUT must be $(BUILD)"; false; }
 	@mkdir -p $(dir $(SIGNOFF_FAILED))
 	@rm -f $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory signoff-plan
 	@$(MAKE) --no-print-directory signoff-layouts
 	@$(MAKE) --no-print-directory signoff-runs
 	@$(MAKE) --no-print-directory signoff-checks
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:"; cat $(SIGNOFF_FAILED); false; fi
 	@echo "make signoff: every level signed off and every own check passed"
 
-.PHONY: signoff signoff-layouts signoff-runs signoff-checks
+.PHONY: signoff signoff-layouts signoff-runs signoff-checks signoff-plan signoff-plan-cases
 
 clean-level:
 	rm -rf $(LEVEL_DIR)
@@ -268,6 +310,7 @@ ci-lane-partitions:
 	$(MAKE) --no-print-directory ci-function-aqm_admit
 
 ci-lane-build:
+	$(MAKE) --no-print-directory signoff-plan signoff-plan-cases
 	$(MAKE) --no-print-directory ci-model
 	$(MAKE) --no-print-directory ci-layout ci-equivalence
 	$(MAKE) --no-print-directory -j 3 ci-early

@@ -279,8 +279,13 @@ $(OUT)/%/final.def: $(OUT)/%/place/8_final.sha
 $(OUT)/%/final.v $(OUT)/%/final.spef: $(OUT)/%/final.def ;
 
 # Standard cells take their layout from the kit. The register files have none
-# and stay empty cells, which sign-off treats as black boxes.
-$(OUT)/%/final.gds: $(OUT)/%/final.def flow/stream_gds.py $$(foreach block,$$(BLOCKS_$$*),$(OUT)/$$(block)/final.gds)
+# and stay empty cells, which sign-off treats as black boxes. The blocks' GDS
+# files are named in explicit rules, because make does not chain the same
+# pattern rule into itself and would otherwise find no rule for the top's GDS
+# until the blocks' files exist.
+$(foreach level,$(LEVELS),$(if $(BLOCKS_$(level)),$(eval $(OUT)/$(level)/final.gds: $(foreach block,$(BLOCKS_$(level)),$(OUT)/$(block)/final.gds))))
+
+$(OUT)/%/final.gds: $(OUT)/%/final.def flow/stream_gds.py
 	@echo "$*: GDS"
 	@PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/stream_gds.py $* $< $@ \
 	  > $(OUT)/$*/place/stream_gds.log 2>&1 || { tail -n 30 $(OUT)/$*/place/stream_gds.log; rm -f $@; false; }
