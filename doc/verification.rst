@@ -277,16 +277,34 @@ Review, section 2, and the second review's cases as in its section 4.
        register, and a minimum APB reset in each APB cycle of one
      - reset lengths
    * - ptr_low
-     - the fabric holds every dequeued pointer. Admission from the free lists alone must
+     - first the refill-order step below. Then the fabric holds every dequeued pointer.
+       Admission from the free lists alone must
        reach 0.80 cells a cycle (``FIGURE cells_admitted_per_cycle_from_free_lists``), then
        the free pointers run out, FREE_COUNT falls to 16 or less and every refused packet
        with linked cells is closed. The pointers then come back at full rate while the
        slices keep sending
-     - case 3, minor point on the reserve, finding 5
+     - case 3, minor point on the reserve, finding 5, refill turns (specification,
+       section 6.4)
 
-The steps after the core reset in the ecc, apb and dq_limit runs can also be
-run alone from power-up, with ``+test=frozen_voq``, ``+test=ecc_rearm`` and
-``+test=one_bank_refusals``.
+The refill-order step follows the pointers from the free lists to the
+``cw<n>_addr`` pins. After a core reset each list gives indices 64 upwards,
+and the pointer queue takes one pointer from every bank in each round of four,
+round r starting at bank r mod 4 (Aeolian-AQM Specification, sections 6.4 and
+7). No bank is passed over, because each refills a pointer every second cycle
+while the queue takes at most one a cycle. With nothing refused, dequeued or
+released yet, the n-th pointer taken is
+therefore in bank (n div 4 + n mod 4) mod 4, at an index from 64 to
+65 + n div 4, because a bank's two held pointers leave in no fixed order. The
+four end-marker reserves take pointers 0 to 3 before TRAFFIC_EN is set. One
+slice, chosen by the seed, then sends a packet of 48 cells to one VOQ, all
+admitted, so cell 0 is written at the VOQ's placeholder and cell k at pointer
+k + 3, and the step fails on every cell outside its bank or index range.
+The VOQ is then drained and every pointer released.
+
+The steps after the core reset in the ecc, apb and dq_limit runs, and the
+refill-order step of the ptr_low run, can also be run alone from power-up,
+with ``+test=frozen_voq``, ``+test=ecc_rearm``, ``+test=one_bank_refusals``
+and ``+test=refill_order``.
 
 One more run, long_packet, sends packets of 258 and 300 cells, whose cell
 index wraps past 255, and expects every cell admitted. On the RTL as of commit
@@ -311,10 +329,10 @@ overrides no parameter and reaches no signal inside ``dut``.
 6.1 Runs
 --------
 
-The results table gives every run of the bench as of commit 198f196, which
-holds the RTL as of commit 040c9ac, with seed 1 in Verilator, as the whole
-sign-off run ``so_top_s12`` ran it at twelve cores. Times are wall-clock
-seconds of one run on one core. The four-state simulator and seeds 2 to 4
+The results table gives every run of the bench as of commit 235208c, with
+the RTL as of commit 040c9ac, with seed 1 in Verilator, as the whole
+sign-off run ``so_top_s13`` (commit ab4ff2f) ran it at twelve cores. Times
+are wall-clock seconds of one run on one core. The four-state simulator and seeds 2 to 4
 have not been run on this bench.
 
 .. list-table::
@@ -328,38 +346,38 @@ have not been run on this bench.
      - Figures
    * - workload
      - 8,150
-     - 0.13
+     - 0.11
      - pass
      - 1.000 cells admitted and 0.915 dequeued a cycle, 0.963 for one slice's VOQs
    * - trim
      - 16,588
-     - 0.17
+     - 0.15
      - pass
      -
    * - incast
      - 147,226
-     - 1.58
+     - 1.48
      - pass
      - 32 of the 64 band probes admitted
    * - bank_stress
      - 28,501
-     - 0.57
+     - 0.41
      - pass
      -
    * - empty
      - 4,218
-     - 0.05
+     - 0.06
      - pass
      -
    * - dq_limit
      - 47,173
-     - 0.87
+     - 0.60
      - pass
      - one-bank step: ``dq_req_ready`` low at most 6 cycles in a row and 0.589 cells
        dequeued a cycle with nothing arriving, 8 and 0.335 with every cell refused
    * - apb
      - 163,995
-     - 1.98
+     - 1.60
      - pass
      - 160 re-arm trials: the second write replaced the first in 64, both injected in 96
    * - ecc
@@ -369,26 +387,27 @@ have not been run on this bench.
      -
    * - reset_core
      - 14,250
-     - 0.17
+     - 0.19
      - pass
      -
    * - reset_apb
      - 8,756
-     - 0.15
+     - 0.12
      - pass
      -
    * - reset_min
      - 27,247
-     - 0.36
+     - 0.32
      - pass
      -
    * - ptr_low
-     - 13,931
-     - 0.26
+     - 14,633
+     - 0.27
      - pass
-     - 1.000 cells admitted a cycle from the free lists
+     - 1.000 cells admitted a cycle from the free lists; refill-order step: 48 cells
+       checked in 673 cycles
 
-All twelve runs take 6.4 s of simulation together, against the 40 s allowed.
+All twelve runs take 5.5 s of simulation together, against the 40 s allowed.
 The longest wait from a cell's last input beat to its beat 0 was 18 cycles,
 and 14 for every request that the request spacing did not hold back.
 
@@ -396,8 +415,8 @@ and 14 for every request that the request spacing did not hold back.
 ------------
 
 Sign-off's coverage check over all twelve runs of the bench as of commit
-198f196, with the RTL as of commit 040c9ac, gave the figures below at the top
-(whole run ``so_top_s12``).
+235208c, with the RTL as of commit 040c9ac, gave the figures below at the top
+(whole run ``so_top_s13``).
 
 ========== ========= ======
 Measure    Reached   Bar
@@ -421,7 +440,7 @@ request queue in ``aqm_slice_requester``, the idle arm of the response bus in
 Sign-off draws 30 mutants over all modules and 20 more in control logic, from
 the text of each expression, so the draw moves where the RTL changes. The
 mutant table gives the outcome at the top with the RTL as of commit 040c9ac
-and the bench as of commit 198f196 (whole run ``so_top_s12``).
+and the bench as of commit 235208c (whole run ``so_top_s13``).
 
 ============= ====== ==== ========== ======== ====== ======
 Draw          Caught Hung Equivalent Survived Result Bar
@@ -478,6 +497,12 @@ returns an admitted cell's pointer in the cycle of that cell's link, and the
 delay line keeps the link and drops the return. The cutter's header condition
 has not been examined.
 
+A fault outside both draws, the starting bank of the pointer queue's turns
+held at its reset value in ``aqm_free_lists``, changed only which buffer slot
+each cell took and passed every run. The refill-order step of the ptr_low
+run (section 4) catches it: the cell that takes pointer 8 is written in bank
+1 where bank 2 is due (``runs/refill_order.rst``).
+
 6.3.1 Admission Level
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -523,4 +548,6 @@ in a run of this length. The one-bank step of the dq_limit run holds
 ``dq_req_ready`` low for at most 8 cycles in a row, so the bound of 327 is
 checked but its larger terms, links into one bank in nearly every cycle, are
 not reached. Packets of more than 256 cells are only in the long_packet run,
-which is not among the twelve (section 4).
+which is not among the twelve (section 4). The refill-order step judges the
+bank of every cell's pointer exactly, but its index only within the range of
+section 4, because the order of a bank's two held pointers is free.
