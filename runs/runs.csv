@@ -204,3 +204,8 @@ so_slice_s12,aqm_slice,040c9ac,sign-off,7.3,0,7.3,0.7,not read,0,2568.6,18666,on
 so_admit_s12,aqm_admit,040c9ac,sign-off,9.9,0,9.9,3.7,not read,0,4473.9,26264,one_bank_refusals.rst
 so_top_s12,aqm_top,040c9ac,sign-off,46.4,0,46.4,4.7,14,0,6017.0,44091,one_bank_refusals.rst
 budget_v1_top_s12,aqm_top,040c9ac,8_final,-62.3,-804.8,-62.3,-11.3,3179,0,57659.8,44523,one_bank_refusals.rst
+clean_3588202,aqm_top,040c9ac,sign-off,46.4,0,46.4,4.7,14,0,6017.0,44091,clean_checkout.rst
+top_s13,aqm_top,040c9ac,8_final,-19.7,-32.5,-19.7,4.3,14,0,57465.7,44100,clean_checkout.rst
+so_slice_s13,aqm_slice,040c9ac,sign-off,7.3,0,7.3,0.7,not read,0,2568.6,18666,clean_checkout.rst
+so_admit_s13,aqm_admit,040c9ac,sign-off,9.9,0,9.9,3.7,not read,0,4473.9,26264,clean_checkout.rst
+so_top_s13,aqm_top,040c9ac,sign-off,46.4,0,46.4,4.7,14,0,6017.0,44091,clean_checkout.rst

@@ -25,15 +25,15 @@ and the notch for the fabric-side PCS to the northeast.
 
 ## Status
 
-**The design is not signed off.** On the RTL of commit 040c9ac, which
-writes a returned slot pointer only when it goes onto its free list, and
-the flow of commit db9bc67, the top was laid out again and `make signoff`
-ran in one piece at commit 2bc8b96 (40 minutes 43 seconds, every layout
-already up to date), signing off every level whole with `--record`:
-`SIGNOFF PASS` for both partitions (`so_slice_s12`, `so_admit_s12`) and
-`SIGNOFF OPEN` for the top (`so_top_s12`, layout `top_s12`), whose every
-group passes but static IR drop. No ECO or metal-change script was made
-for this repair, so none stands in the tree. The project's own checks pass
+**The design is not signed off.** On the RTL of commit 040c9ac and the
+flow of commit ab4ff2f, `make signoff` ran in one piece on a clean clone of
+commit ab4ff2f, in an environment that held only `PATH` and an empty home
+folder, and rebuilt every level from synthesis to GDS and views in 44
+minutes 38 seconds in all, signing off every level whole with `--record`:
+`SIGNOFF PASS` for both partitions (`so_slice_s13`, `so_admit_s13`) and
+`SIGNOFF OPEN` for the top (`so_top_s13`, layout `top_s13`, the same
+layout as `top_s12`), whose every group passes but static IR drop. No ECO
+or metal-change script stands in the tree. The project's own checks pass
 but the summed IR drop. Each open item stands in `signoff/pending` with
 its figure and cause:
 
@@ -42,8 +42,9 @@ its figure and cause:
 | Top static IR drop (`aqm_top:ir`) | 14.70% VDD, 15.24% VSS, at most 2% (17.45% and 17.91% before the M9 mesh) | the slices draw 68.6 mW each (9.6 W/mm2), which the check feeds in at the middle row of each slice's 0.12 um M5 supply stripes, and most of the drop lies in those stripes up to the top's M8 via stacks; three grids were built and eight judged, and the slices' own M8 straps took it to 6.24% but moved the placement, so that the routed top missed setup and hold (`runs/top_route.rst`, section 18); 229.3 of the 368.1 mW counted in `so_top_s8` is the kit Liberty's power of the SRAMs, to which sign-off adds the specification's macro figures (specification, section 10.1) |
 | Top plus partition IR (`own_targets`) | 16.17% with a slice, 16.20% with the admission partition, at most 3% | takes the top's figure above |
 
-The figures come from those runs, the own checks in the same `make
-signoff` and hand-off `handoff_s12` at commit a287c8d
+The figures come from those runs and the own checks in the same `make
+signoff` (`runs/clean_checkout.rst`, section 4), and from hand-off
+`handoff_s12` at commit a287c8d, whose layouts are the same
 (`runs/one_bank_refusals.rst`). The release bars were last applied in
 Release 1.0, from a clean clone of commit 92457a1 on older RTL
 (`runs/release.rst`), and were not rerun. The port budgets are at version 2
@@ -63,7 +64,15 @@ Closed:
   not written, the interface specification bounds a run of the ready low
   at 327 cycles (section 6.2), and the dq_limit run fails on the RTL before
   040c9ac with 1,484 cycles and passes on it with at most 8
-  (`runs/one_bank_refusals.rst`, section 2).
+  (`runs/one_bank_refusals.rst`, section 2). After a core reset the cells
+  of one slice must take their pointers in the pointer queue's bank turns
+  (the refill-order step of the ptr_low run), which fails on a starting
+  bank held at its reset value (`runs/refill_order.rst`).
+- `make signoff` builds exactly the files that the sign-off
+  configurations read, after `make signoff-plan` has shown that make has a
+  rule for each of them from an empty build folder and without the flow's
+  and kit's environment variables; CI runs that plan and its failing case
+  (`runs/clean_checkout.rst`).
 - Constraints of every level and mode, the top's derating every SRAM of
   the design by 10%; synthesis, floorplan, grid, scan, placement, clock
   tree, routing, ECO steps, GDS and hand-off views of every level, rebuilt
@@ -117,6 +126,19 @@ Open besides the table:
   418.6 ps at SS against 342.3 ps on `top_s11`); the top's worst setup fell
   from +88.4 ps to +46.4 ps, on the path from the admission partition's
   head pin into a bank's occupancy register. Neither cause was examined.
+- A failure of `make signoff` from a clean checkout on two other machines,
+  with the top's `synth.v` and the slice's LEF missing, was not reproduced
+  here: on a clean clone of commit 3588202 it reached the pending items
+  alone. Two faults that give those lines were mended, a GDS rule that
+  make could not chain while a partition's GDS was missing and a missing
+  default for `FLOW_HOME` (`runs/clean_checkout.rst`), but whatever stopped
+  the layouts on those machines is not known.
+- The refill-order step judges a pointer's index only within a range,
+  because the specification leaves free which of a bank's two held
+  pointers leaves first, and on the RTL one can stay behind for the whole
+  step. The reference model keeps no held pointers and counts a round after
+  four banks tried, not four pointers taken, and the bench does not compare
+  its addresses with the pins (`runs/refill_order.rst`, section 4).
 - Noticed and left alone: the slices' global route reports 990 tracks of
   overflow though they route clean; the top's repair sizes `cw3`'s first
   repeaters to SLVT BUFx16f; around the partitions of budget version 1 the
@@ -129,13 +151,13 @@ Open besides the table:
 ## Targets and results
 
 The table compares each target of the specification with what was measured.
-Sign-off runs: the whole runs `so_slice_s12`, `so_admit_s12` and
-`so_top_s12` (layout `top_s12`) of `make signoff` at commit 2bc8b96; own
-checks: the same `make signoff` (`runs/one_bank_refusals.rst`).
+Sign-off runs: the whole runs `so_slice_s13`, `so_admit_s13` and
+`so_top_s13` (layout `top_s13`) of `make signoff` at commit ab4ff2f; own
+checks: the same `make signoff` (`runs/clean_checkout.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice +7.3 ps, admission +9.9 ps, top +46.4 ps | whole runs `so_slice_s12`, `so_admit_s12`, `so_top_s12` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | slack >= 0 at 941 ps | slice +7.3 ps, admission +9.9 ps, top +46.4 ps | whole runs `so_slice_s13`, `so_admit_s13`, `so_top_s13` |
 | Hold at FF and TT, 8 ps | slack >= 0 | slice +0.7 ps (TT; +1.3 ps at FF), admission +3.7 ps (FF), top +4.7 ps (FF) | the same runs |
 | Flat timing across the levels, budget version 2 | setup and hold >= 0 in both modes at SS and FF | setup +35.60 ps at SS, +279.61 ps at FF; hold +21.27 ps at SS, +6.47 ps at FF, in both modes | `make flat-timing` on those runs' netlists and parasitics, `runs/flat_timing.rst`, section 11 |
 | Flat timing across the levels, budget version 1 | both flat runs recorded | rebuilt from the checkout: setup +47.41 ps at SS, +276.24 ps at FF; hold +15.07 ps at SS, +7.11 ps at FF, in both modes (recorded first run on older commits: setup -1,765.6 ps at SS) | first flat run of `make handoff`, hand-off `handoff_s12`, `runs/flat_timing.rst`, sections 2 and 11 |
@@ -150,7 +172,7 @@ checks: the same `make signoff` (`runs/one_bank_refusals.rst`).
 | Routing layers | slices M1 to M5, admission M1 to M6, top M1 to M7, M8 and M9 power | held at every level | sign-off routing check, floorplan check |
 | Slew, capacitance, fanout | library limits (slew 320 ps) | met at every level | sign-off electrical check |
 | Static IR drop | top at most 2% per rail, a partition 1%, top plus partition 3% | slice 0.93%, admission 0.96%; top 14.70% VDD and 15.24% VSS with the partitions' power (open); top plus partition 16.20% (open) | the three runs; `make targets` |
-| Power | none set | 368.2 mW at the top with every copy of the partitions (slice 68.6 mW, admission 41.9 mW, most of it the register files' Liberty power) | `so_top_s12`; SRAM views are typical-only, so power and IR are estimates |
+| Power | none set | 368.2 mW at the top with every copy of the partitions (slice 68.6 mW, admission 41.9 mW, most of it the register files' Liberty power) | `so_top_s13`; SRAM views are typical-only, so power and IR are estimates |
 | Coverage | 90% of lines and branches | 99.9% and 99.0% at the top; 99.2% and 96.6% at the slice; 100% and 100% at the admission partition | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 in control | slice 28 and 15; admission 28 and 16; top 26 and 15 | sign-off mutant checks |
 | DRC and LVS | no class of error beyond a stock block's | pass at every level; the top's DRC on 200 of 1,000 windows | the three runs |
@@ -179,26 +201,31 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests, synthesizes and places the slice
-through detailed placement, holds that layout to its supplies, macros,
+It checks that make has a rule for every file that the sign-off
+configurations read (`make signoff-plan`, a dry run over an empty build
+folder without `FLOW_HOME`, `PDK_ROOT` or `PLATFORM_DIR` in the environment)
+and that the check fails on its case, runs the reference model's tests,
+synthesizes and places the slice through detailed placement, holds that layout to its supplies, macros,
 constraints and floorplan and scan targets, proves its netlist equal to the
 RTL, and runs `signoff run --early` at every level and
 `signoff run --only lock,design,bench,coverage,mutants` at every level. The
 functional runs need no layout, so they run in two lanes beside the layout
 lane, and each lane's output is printed when it ends.
 
-`make signoff` rebuilds every level from a clean checkout to GDS with its
-views (2 hours 6 minutes in one piece at commit 92457a1 with
-`SIGNOFF_CORES=12`, most of it the top's layout and whole run; at commit
-2bc8b96, with the top laid out just before by `make views LEVEL=aqm_top` in
-49 minutes, it took 41 minutes, of which the partitions' whole runs took
-6 and 8 minutes and the top's 25), runs a whole sign-off of each level in
-turn and then the own checks
+`make signoff` first runs `make signoff-plan`, then rebuilds every level
+from a clean checkout to GDS and views, level by level and the partitions
+first, building exactly the files that the sign-off configurations read,
+runs a whole sign-off of each level in turn and then the own checks
 (`scan-shift-all`, `fourstate-all`, `flat-timing`, `targets` and the cases
-that each must fail on). Other targets: `make synth`, `make place`,
-`make final` and `make views` with `LEVEL=...`, `make routed-picture` and
-`make congestion-picture`. Results go to `build/`, which may be a link to a
-cache folder.
+that each must fail on). From a clean clone of commit ab4ff2f with
+`SIGNOFF_CORES=12` it took 44 minutes 38 seconds, of which the layouts took
+20 minutes, the whole runs of the slice, the admission partition and the
+top 4, 4 and 16, and the own checks under one. `FLOW_HOME` and `PDK_ROOT` default to
+`/opt/orfs/flow` and `/opt/pdk`, and a `PLATFORM_DIR` in the environment is
+ignored. Other targets: `make synth`, `make place`, `make final` and `make
+views` with `LEVEL=...`, `make routed-picture` and `make
+congestion-picture`. Results go to `build/`, which may be a link to a cache
+folder.
 
 `make handoff` rebuilds every level to its final views, rebuilds the
 layouts of port budget version 1 in `build/budget_v1/` from constraints
