@@ -49,7 +49,7 @@ signoff` (`runs/clean_checkout.rst`, section 4), and from hand-off
 Release 1.0, from a clean clone of commit 92457a1 on older RTL
 (`runs/release.rst`), and were not rerun. The port budgets are at version 2
 (`constraints/budgets_v2.rst`). The last `.ci/run` on a clean clone passed
-on commit 9d8fddc, in 11 minutes 59 seconds.
+on commit 2d8e3cb, in 6 minutes 14 seconds.
 
 Closed:
 
